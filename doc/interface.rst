@@ -1,0 +1,769 @@
+Osier-APG interface
+===================
+
+Osier-APG runs a microcoded test pattern and sends the pin formatter one beat per
+clk_pg cycle. This note gives what is seen at the ports and in the registers,
+fully enough to verify the block from. Cycle numbers count clk_pg edges. Bit
+fields are given as ``[msb:lsb]``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - clk_pg
+     - in
+     - 1
+     -
+     - west
+     - pattern clock, 133 MHz, gated inside the block
+   * - rst_pg_n
+     - in
+     - 1
+     - async
+     - west
+     - reset of the clk_pg domain, active low
+   * - clk_ref
+     - in
+     - 1
+     -
+     - north
+     - tester timebase, 50 MHz
+   * - rst_ref_n
+     - in
+     - 1
+     - async
+     - north
+     - reset of the clk_ref domain, active low
+   * - clk_ring
+     - in
+     - 1
+     -
+     - north
+     - register ring clock, 25 MHz
+   * - rst_ring_n
+     - in
+     - 1
+     - async
+     - north
+     - reset of the clk_ring domain, active low
+   * - fmt_valid
+     - out
+     - 1
+     - clk_pg
+     - east
+     - a beat is shown
+   * - fmt_ready
+     - in
+     - 1
+     - clk_pg
+     - east
+     - the formatter takes the shown beat
+   * - fmt_cmd
+     - out
+     - 4
+     - clk_pg
+     - east
+     - beat command
+   * - fmt_row
+     - out
+     - 18
+     - clk_pg
+     - east
+     - physical row
+   * - fmt_col
+     - out
+     - 12
+     - clk_pg
+     - east
+     - physical column
+   * - fmt_wdata
+     - out
+     - 64
+     - clk_pg
+     - east
+     - write word
+   * - fmt_expect
+     - out
+     - 64
+     - clk_pg
+     - east
+     - expected word of the read READ_LATENCY beats earlier
+   * - fmt_mask
+     - out
+     - 8
+     - clk_pg
+     - east
+     - byte mask of that compare, 1 means compare the byte
+   * - fmt_cmp
+     - out
+     - 1
+     - clk_pg
+     - east
+     - fmt_expect and fmt_mask belong to a compare
+   * - fmt_fail
+     - in
+     - 1
+     - clk_pg
+     - east
+     - formatter fail flag, a rising edge requests a halt
+   * - ring_in_data
+     - in
+     - 8
+     - clk_ring
+     - north
+     - ring bytes from the previous node
+   * - ring_in_frame
+     - in
+     - 1
+     - clk_ring
+     - north
+     - marks the bytes of a frame
+   * - ring_out_data
+     - out
+     - 8
+     - clk_ring
+     - north
+     - ring bytes to the next node
+   * - ring_out_frame
+     - out
+     - 1
+     - clk_ring
+     - north
+     - marks the bytes of a frame
+   * - sync_in
+     - in
+     - 1
+     - clk_ref
+     - north
+     - tester sync line, a rising edge restarts a halted pattern
+   * - scan_en
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable
+   * - scan_mode
+     - in
+     - 1
+     -
+     - south
+     - test mode: holds the root gate open and bypasses the reset synchronizers
+   * - scan_in
+     - in
+     - 8
+     -
+     - south
+     - scan chain inputs, chains 0 to 7
+   * - scan_out
+     - out
+     - 8
+     -
+     - south
+     - scan chain outputs, tied low in the RTL
+
+The top has one parameter, ``LOOP_COUNT`` (6 to 12, default 8), and the ring
+node address ``RING_NODE`` (default ``8'h21``).
+
+Formatter link
+--------------
+
+A beat is taken at a clk_pg edge where fmt_valid and fmt_ready are both high.
+While fmt_valid is high the beat's outputs hold until it is taken. fmt_valid
+never depends on fmt_ready in the same cycle, so the formatter may wait for
+fmt_valid before it raises fmt_ready. With fmt_ready high the link takes one beat
+every cycle without a gap, refresh beats included.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - fmt_cmd
+     - name
+     - source
+   * - 0
+     - NOP
+     - instruction, or the drain after END
+   * - 1
+     - ACT
+     - instruction
+   * - 2
+     - WR
+     - instruction
+   * - 3
+     - RD
+     - instruction
+   * - 4
+     - PRE
+     - instruction
+   * - 5
+     - REF
+     - inserted for each owed refresh, or an instruction
+   * - 6
+     - PREA
+     - instruction
+   * - 7
+     - MRS
+     - instruction
+   * - 8 to 15
+     - reserved
+     - passed as written
+
+A beat that the sequencer inserts (a refresh, or a drain NOP after END) shows
+fmt_row, fmt_col and fmt_wdata as zero and logs no compare. Beats are counted
+from the start of a pattern, every beat included. The beat that is READ_LATENCY
+beats after beat n shows fmt_cmp high if beat n's instruction had its cmp bit
+set, and then carries fmt_expect and fmt_mask for it. With fmt_cmp low,
+fmt_expect and fmt_mask are zero. During the first READ_LATENCY beats of a
+pattern fmt_cmp is low.
+
+Microinstruction
+----------------
+
+A word is 128 bits. u_mc0 holds bits 63 to 0 and u_mc1 bits 127 to 64. The
+sequencing fields lie in bits 22 to 41 of u_mc0, next to its address pins. Bits
+22 to 41 of u_mc1 (word bits 86 to 105) are reserved for more sequencing fields
+and must be zero. Every reserved bit must be zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [3:0]
+     - cmd
+     - beat command
+   * - [4]
+     - cmp
+     - log this beat as a compare
+   * - [12:5]
+     - mask
+     - byte mask logged with the compare
+   * - [15:13]
+     - bg
+     - background of the write word and of the logged compare
+   * - [16]
+     - dinv
+     - invert the background
+   * - [17]
+     - reseed
+     - reseed the write PRBS before this beat, and log the reseed
+   * - [20:18]
+     - xop
+     - X operation
+   * - [21]
+     -
+     - reserved
+   * - [25:22]
+     - op
+     - sequencing operation
+   * - [33:26]
+     - target
+     - branch, loop or call target
+   * - [37:34]
+     - loop
+     - loop counter index
+   * - [41:38]
+     -
+     - reserved
+   * - [44:42]
+     - yop
+     - Y operation
+   * - [63:45]
+     -
+     - reserved
+   * - [81:64]
+     - ximm
+     - X immediate
+   * - [105:82]
+     -
+     - reserved
+   * - [117:106]
+     - yimm
+     - Y immediate
+   * - [127:118]
+     -
+     - reserved
+
+Sequencing
+~~~~~~~~~~
+
+The sequencer issues one instruction per cycle with no bubble at a branch,
+loop, call or return. ``pc`` is the address of the instruction being issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - next address and effect
+   * - 0
+     - NEXT
+     - pc + 1
+   * - 1
+     - JUMP
+     - target
+   * - 2
+     - LOOP
+     - if counter ``loop`` is not zero: decrement it, go to target. If it is
+       zero: reload it from LOOP_RELOAD[loop], go to pc + 1
+   * - 3
+     - CALL
+     - push pc + 1, go to target
+   * - 4
+     - RET
+     - pop the top of the stack and go there
+   * - 5
+     - END
+     - the pattern ends after this beat
+   * - 6 to 15
+     - reserved
+     - as NEXT
+
+Addresses wrap from 255 to 0. A loop whose reload value is N runs its body N + 1
+times, so N = 0 runs it once and N = 2^24 - 1 runs it 2^24 times. A START loads
+every counter from its reload register. A LOOP whose index is LOOP_COUNT or more
+falls through to pc + 1 and changes no counter.
+
+The call stack holds four return addresses. A CALL with four entries held drops
+the oldest entry and sets the sticky flag stack_overflow. A RET with the stack
+empty ends the pattern as END does and sets stack_underflow.
+
+After END, or a RET that underflows, the sequencer issues READ_LATENCY drain NOP
+beats, so that the last compare leaves, and then goes idle. Owed refreshes may
+fall between drain beats. The sequencer is busy from the START until the last
+drain beat has passed the background stage.
+
+Address ALUs
+~~~~~~~~~~~~
+
+X has 18 bits and Y 12, and both wrap. Each instruction applies xop to X and yop
+to Y, and its beat carries X and Y after that operation. An inserted beat
+changes neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - xop, yop
+     - operation
+   * - 0
+     - hold
+   * - 1
+     - add XSTEP (YSTEP)
+   * - 2
+     - subtract XSTEP (YSTEP)
+   * - 3
+     - load XBASE (YBASE)
+   * - 4
+     - load ximm (yimm)
+   * - 5
+     - add 1
+   * - 6
+     - subtract 1
+   * - 7
+     - invert every bit
+
+A START loads X from XBASE and Y from YBASE.
+
+Scramble
+~~~~~~~~
+
+The logical address L has 30 bits, L[17:0] = X and L[29:18] = Y. Each of the 18
+row bits and 12 column bits takes one bit of L, chosen by its SCR_SEL register.
+A select of 30 or 31 gives 0. This forms the selected row R and column C.
+
+With SCR_CTRL.row_lut set, the row lookup SRAM is read at R[7:0], and its data
+bits [7:0] replace R[7:0]. With SCR_CTRL.col_lut set, the column lookup SRAM is
+read at C[7:0], and its bits [7:0] replace C[7:0]. The topology inversion of the
+beat is (row_lut and row word bit 31) XOR (col_lut and column word bit 31). The
+beat shows the result as fmt_row and fmt_col. Lookup bits 30 to 8 are unused.
+
+Backgrounds
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bg
+     - name
+     - 64-bit word
+   * - 0
+     - ZERO
+     - 0
+   * - 1
+     - FIX0
+     - register FIX0
+   * - 2
+     - FIX1
+     - register FIX1
+   * - 3
+     - ADDR
+     - {X, Y, 2'b00, X, Y, 2'b00}
+   * - 4
+     - CHECKER
+     - all ones where X[0] XOR Y[0] is 1, else zero
+   * - 5
+     - PRBS
+     - the next 64 bits of the PRBS-31 sequence
+   * - 6
+     - PATTERN
+     - pattern SRAM word at Y[7:0]
+   * - 7
+     - reserved
+     - 0
+
+The write word is the background XOR 64 copies of (dinv XOR topology inversion).
+The expected word is formed the same way from the logged fields of the compared
+beat, with its own PRBS and its own pattern SRAM.
+
+The PRBS-31 generator has a 31-bit state s. One step computes
+b = s[30] XOR s[27] and shifts it in, s = {s[29:0], b}. A word takes 64 steps,
+and word bit i is the b of step i. The write PRBS makes a word, and steps, only
+on beats with cmd WR and bg PRBS. Other beats that select PRBS show the word
+that the next such write would take, and do not step. The expect PRBS steps only
+on beats with fmt_cmp high whose logged bg is PRBS. A START loads both from SEED.
+An instruction with reseed loads the write PRBS from SEED before its own word.
+The expect PRBS is loaded from SEED when the logged beat with reseed comes to be
+compared, before its own word, whether or not that beat is a compare.
+
+Read log
+~~~~~~~~
+
+Every beat writes one entry of a 256-entry ring, and is compared against the
+entry written READ_LATENCY beats earlier. An entry holds X, Y, the topology
+inversion, dinv, bg, reseed, mask and cmp. A START clears every entry's compare
+flag, so fmt_cmp stays low until READ_LATENCY beats of the new pattern have
+been logged.
+
+Refresh
+-------
+
+The refresh timer counts clk_ref cycles while REF_CTRL.enable is set. Every
+REF_CTRL.interval cycles a refresh falls due. The timer loads interval while
+enable is clear, so interval can change only then. A refresh that falls due is
+owed until the sequencer inserts its REF beat. The owed count saturates at 8;
+a due refresh that finds 8 owed sets the sticky flag owed_overflow and is lost.
+
+The sequencer inserts a REF beat in place of the next instruction whenever one
+is owed, so owed refreshes leave back to back ahead of any later instruction.
+A REF beat takes one beat slot and stalls the fetch for it. REF beats are also
+inserted while the sequencer is idle.
+
+A refresh is late when its REF beat leaves more than one interval after it fell
+due, counting only time in which clk_pg runs with fmt_ready high. With no
+refresh already owed, the REF beat is shown at most 12 clk_pg cycles after the
+refresh falls due. A refresh that falls due while clk_pg is stopped leaves
+before the first beat of any instruction issued after the restart.
+
+Halt and restart
+----------------
+
+A halt is requested by a rising edge of fmt_fail while the gate is open, or by
+a write of CTRL.halt on the ring. fmt_fail is sampled on the free-running clock,
+so a flag that stays high through a stop and restart requests nothing more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - h
+     - the request is registered (fmt_fail high at h, low at h-1)
+   * - h+1
+     - the gate controller enters CLOSING
+   * - h+2
+     - last gated edge. fmt_valid falls. A beat not taken stays in the port
+       registers
+   * - after h+2
+     - clk_pg is stopped to every register but the gate controller. Every
+       state register holds
+   * - s
+     - a rising edge of sync_in, registered on clk_ref, reaches the controller
+       through its synchronizer
+   * - s+1
+     - first gated edge, full width. fmt_valid rises if a beat is held
+
+A rising edge of sync_in restarts only a closed gate. Owed refreshes leave first
+after the restart, behind the beats that were already in the pipeline.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released by a synchronizer of its own
+clock. A reset of one domain leaves the other domains running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect
+   * - rst_pg_n
+     - 4 clk_pg cycles (30 ns)
+     - the sequencer is idle, fmt_valid falls at once, the owed count and the
+       configuration registers are cleared, and the gate opens within 3 cycles.
+       A ring access to clk_pg space is answered NOT_READY and has no effect
+   * - rst_ref_n
+     - 2 clk_ref cycles (40 ns)
+     - no refresh falls due and sync_in is ignored. The release makes one
+       refresh due at once if REF_CTRL.enable is set. The reset can add one
+       owed refresh and never loses one
+   * - rst_ring_n
+     - 2 clk_ring cycles (80 ns)
+     - the ring outputs are idle, and bytes that arrive are dropped. A transfer
+       to clk_pg that is in flight either completes or has no effect
+
+No event is seen from a reset. For three clk_pg cycles after rst_pg_n releases,
+the gate controller takes the synchronized ring, refresh and sync levels as
+they are, so no request arrives from a reset of another domain. SRAM contents
+survive every reset.
+
+Register ring
+-------------
+
+The ring carries frames of 8 bytes, one byte per clk_ring cycle, with
+ring_in_frame high on each byte. Every node forwards every byte with one cycle
+of delay. A frame whose first byte is this node's address is answered by this
+node in the bytes it forwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - host sends
+     - node forwards
+   * - 0
+     - node address
+     - unchanged
+   * - 1
+     - command: 1 read, 2 write
+     - unchanged
+   * - 2
+     - ring register address
+     - unchanged
+   * - 3 to 6
+     - data, most significant byte first
+     - read data for a read, unchanged for a write
+   * - 7
+     - 0
+     - status: 0x80 done, 0x81 unknown command or register
+
+A write takes effect when byte 7 arrives. A frame that ends early changes
+nothing. Bytes past the eighth are forwarded unchanged.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ID
+     - read
+     - 0x41504731
+   * - 0x01
+     - CTRL
+     - write
+     - [0] halt: writing 1 requests a halt
+   * - 0x02
+     - MB_ADDR
+     - read, write
+     - [15:0] clk_pg address, [31] 1 for a write
+   * - 0x03
+     - MB_WDATA
+     - read, write
+     - write data
+   * - 0x04
+     - MB_GO
+     - write
+     - any write starts the access in MB_ADDR
+   * - 0x05
+     - MB_STATUS
+     - read
+     - [0] busy, [2:1] result of the last access, [3] a MB_GO was ignored
+       because the mailbox was busy
+   * - 0x06
+     - MB_RDATA
+     - read
+     - read data of the last access
+
+Mailbox
+~~~~~~~
+
+Accesses to clk_pg space go through the mailbox, one at a time. MB_GO starts an
+access and sets busy. The gate controller takes the request on the free-running
+clock, carries it out and answers. A MB_GO while busy is ignored and sets bit 3,
+which the next accepted MB_GO clears. After a reset of clk_pg the clk_pg end may
+not yet have answered the last request, and a MB_GO is then answered NOT_READY
+at once.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - OK
+     - done
+   * - 1
+     - NOT_READY
+     - the gate is closed or closing, or clk_pg was in reset. Nothing changed
+   * - 2
+     - REFUSED
+     - a write while the sequencer is busy. Nothing changed
+   * - 3
+     - BAD
+     - no such address, a read of an SRAM, or a value out of range. Nothing
+       changed
+
+STATUS is read at any time, with the gate closed too. Other reads are answered
+while the gate is open or closed. A write is carried out only with the gate
+open.
+
+.. list-table:: clk_pg registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - STATUS
+     - read
+     -
+     - [0] busy, [1] gate closed, [2] gate closing, [3] owed_overflow,
+       [7:4] owed count, [8] stack_overflow, [9] stack_underflow
+   * - 0x0001
+     - START
+     - write
+     -
+     - [7:0] start address. Starts a pattern. Clears the sticky flags
+   * - 0x0002
+     - LATENCY
+     - read, write
+     - 8
+     - [7:0] READ_LATENCY, 8 to 200
+   * - 0x0003
+     - REF_CTRL
+     - read, write
+     - 0
+     - [15:0] interval in clk_ref cycles, 16 or more, [31] enable
+   * - 0x0004
+     - SCR_CTRL
+     - read, write
+     - 0
+     - [0] row_lut, [1] col_lut
+   * - 0x0005
+     - SEED
+     - read, write
+     - 0x7FFFFFFF
+     - [30:0] PRBS seed
+   * - 0x0008, 0x0009
+     - FIX0
+     - read, write
+     - 0
+     - bits [31:0] and [63:32]
+   * - 0x000A, 0x000B
+     - FIX1
+     - read, write
+     - 0
+     - bits [31:0] and [63:32]
+   * - 0x000C
+     - XBASE
+     - read, write
+     - 0
+     - [17:0]
+   * - 0x000D
+     - XSTEP
+     - read, write
+     - 1
+     - [17:0]
+   * - 0x000E
+     - YBASE
+     - read, write
+     - 0
+     - [11:0]
+   * - 0x000F
+     - YSTEP
+     - read, write
+     - 1
+     - [11:0]
+   * - 0x0010 + k
+     - LOOP_RELOAD[k]
+     - read, write
+     - 0
+     - [23:0], k below LOOP_COUNT
+   * - 0x0020 + i
+     - SCR_SEL[i]
+     - read, write
+     - identity
+     - [4:0]. i below 18 selects row bit i (reset i), i from 18 to 29
+       selects column bit i - 18 (reset i)
+   * - 0x1000 to 0x13FF
+     - microcode
+     - write
+     -
+     - word [9:2], bits [1:0]: 0 for word bits 31:0, up to 3 for 127:96
+   * - 0x1400 to 0x15FF
+     - pattern
+     - write
+     -
+     - word [8:1], bit [0]: 0 for bits 31:0, 1 for 63:32. Writes both
+       pattern SRAMs
+   * - 0x1600 to 0x16FF
+     - row lookup
+     - write
+     -
+     - word [7:0]
+   * - 0x1700 to 0x17FF
+     - column lookup
+     - write
+     -
+     - word [7:0]
+
+Unlisted bits read as zero and are ignored on a write.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write while the sequencer is busy
+     - REFUSED, nothing changes. Reads are answered
+   * - ring access while the gate is closed or closing
+     - writes are NOT_READY with no effect. Reads are answered
+   * - ring access during rst_pg_n
+     - answered NOT_READY after the release. An SRAM write that was already
+       carried out when the reset came stays written
+   * - ring halt and fmt_fail together
+     - one halt
+   * - halt request while closing or closed
+     - ignored
+   * - sync_in while the gate is open or closing
+     - ignored
+   * - halt request and a ring write in the same cycle
+     - the write is NOT_READY
+   * - refresh due and halt
+     - the refresh is owed during the stop and leaves first after the restart
+   * - owed refresh and an instruction
+     - the refresh leaves first
+   * - log wrap
+     - entries are reused after 256 beats. READ_LATENCY of 200 or less never
+       reads an overwritten entry
+   * - START while a pattern runs
+     - REFUSED
+   * - halt while idle
+     - the gate closes, and sync_in opens it
