@@ -1,0 +1,123 @@
+include = "signoff/osier_apg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/osier_apg/1_synth/osier_apg.v"
+def = "build/osier_apg/final.def"
+gds = "build/osier_apg/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/osier_apg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/osier_apg_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and their chains are put in after the floorplan, and the RTL ties scan_out low"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_pg_n"]
+to = ["u_clock_control.u_reset_sync.first_stage", "u_clock_control.u_reset_sync.second_stage", "u_pg_reset_sync.first_stage", "u_pg_reset_sync.second_stage"]
+reason = "rst_pg_n is asserted asynchronously and released by its reset synchronizers, one on the free-running clock and one on the gated clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_pg_n"]
+to = ["u_clock_control.u_reset_seen.first_stage"]
+reason = "the gate controller sees the rst_pg_n level through a plain two-flop synchronizer, which opens the root gate so that the gated reset synchronizer can release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ref_n"]
+to = ["u_ref_reset_sync.first_stage", "u_ref_reset_sync.second_stage"]
+reason = "rst_ref_n is asserted asynchronously and released by the clk_ref reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+reason = "rst_ring_n is asserted asynchronously and released by the clk_ring reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_pg_n", "rst_ref_n", "rst_ring_n"]
+reason = "scan_mode bypasses the reset synchronizers, so each reset pin drives its domain's flops directly, and the tester holds the resets steady while it shifts"
+
+# CLK_PG TO CLK_REF
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.refresh_enable"]
+to = ["u_refresh_timer.u_enable_sync.first_stage"]
+reason = "REF_CTRL.enable is a level, taken into clk_ref by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.refresh_interval"]
+to = ["u_refresh_timer.interval_held"]
+reason = "the interval is loaded only while the synchronized enable reads 0, and software changes it only while the enable is clear"
+
+# CLK_REF TO CLK_PG
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_refresh_timer.refresh_due", "u_refresh_timer.sync_pulse"]
+to = ["u_clock_control.u_due_sync.first_stage", "u_clock_control.u_restart_sync.first_stage"]
+reason = "the refresh toggle and the one-cycle sync pulse (20 ns, longer than a clk_pg period) reach the free-running clk_pg branch through two-flop synchronizers"
+
+# CLK_RING TO CLK_PG
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.halt_request", "u_ring_node.mailbox_request"]
+to = ["u_clock_control.u_halt_sync.first_stage", "u_clock_control.u_request_sync.first_stage"]
+reason = "the ring halt level and the mailbox request toggle reach the gate controller through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.mailbox_address", "u_ring_node.mailbox_data"]
+to = ["u_clock_control.access_write", "u_clock_control.access_address", "u_clock_control.access_data"]
+reason = "the ring holds address and data from its request toggle until the answer, and clk_pg samples them only once the synchronized toggle has moved"
+
+# CLK_PG TO CLK_RING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.u_halt_sync.data_out", "u_clock_control.mailbox_ack"]
+to = ["u_ring_node.u_halt_ack_sync.first_stage", "u_ring_node.u_ack_sync.first_stage"]
+reason = "the halt echo and the mailbox acknowledge toggle return to the ring node through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clock_control.mailbox_result", "u_clock_control.mailbox_read_data"]
+to = ["u_ring_node.result", "u_ring_node.read_data"]
+reason = "the result and read data are set before the acknowledge toggles and held until the next request, and the ring takes them only once the synchronized acknowledge matches its request"
+
+# POWER
+# Feed points lie where the chip's TopMetal2 straps cross our TopMetal1 straps of the
+# same net. We assume that the chip runs its TopMetal2 straps east to west with one strap
+# of each net every 75.6 um. Each point is ["TopMetal1", x, y] in um, read off the routed
+# layout, since our strap positions are fixed only there.
+[power]
+mode = "func"
+sources.VDD = []
+sources.VSS = []
