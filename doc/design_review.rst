@@ -1,0 +1,169 @@
+Design review
+=============
+
+Each row is a case that was worked through the plan step by step and failed.
+The plan now carries the fix. Rows R1 to R11 come from the review of the plan
+before design work, and rows R12 to R15 from a second review of its
+implementation. A run named ``+test=NAME`` is a run of the top-level
+testbench. The runs for R8, R10 and R11 are flow runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - fmt_ready fell at the edge where beat n was shown, but its registered
+       copy was still 1. Beat n + 1 overwrote beat n in the port registers
+       and was taken twice once ready rose again.
+     - serious
+     - fmt_ready drives the port register hold and the skid buffer directly,
+       through a tree of about 175 loads inside the input budget. The beat in
+       flight goes into the two-entry skid buffer.
+     - ``+test=link``
+   * - R2
+     - A halt whose last gated edge met fmt_ready low loaded an empty beat
+       over the beat not yet taken, so the restarted stream lacked it.
+     - serious
+     - fmt_valid has its own register, cleared at the last gated edge. A beat
+       not taken stays in the port registers and is shown first after the
+       restart.
+     - ``+test=stop_restart``
+   * - R3
+     - The synchronizer of the refresh due count was on the gated tree and
+       froze during a stop. The owed flag came two or three edges after the
+       restart, so newly fetched instructions left ahead of owed REF beats.
+     - serious
+     - Each refresh due toggles a level that the free-running branch
+       synchronizes and counts, so the owed flag is current at the first
+       gated edge.
+     - ``+test=stop_restart``
+   * - R4
+     - The PRBS stepped on every accepted beat. A REF in the write pass moved
+       every later word by one step, refreshes fell elsewhere in the read
+       pass, and PRBS compares failed on a good device.
+     - serious
+     - The write PRBS steps only on beats that take a PRBS word (see R12),
+       the expect PRBS only on compare beats whose logged background is PRBS.
+       The reseed bit is logged.
+     - ``+test=workload``
+   * - R5
+     - After END the sequencer went idle with the last READ_LATENCY reads
+       still in the log. They were never compared, and the next START
+       compared their stale entries with fmt_cmp set.
+     - serious
+     - READ_LATENCY drain NOP beats follow END. START clears the compare
+       flags, so fmt_cmp stays low until READ_LATENCY beats are logged.
+     - ``+test=limits``
+   * - R6
+     - The clk_pg end of the ring handshake was on the gated tree. A halt froze
+       a ring write in flight, so the ring hung for the whole stop or a write
+       reported as refused took effect at the restart, and a frozen ring halt
+       stopped the pattern again.
+     - serious
+     - The clk_pg end is on the free-running branch and the ring halt goes
+       straight to the gate controller. Writes are NOT_READY with no effect
+       while the gate is closed or closing. STATUS is always answered.
+     - ``+test=ring``
+   * - R7
+     - rst_ref_n alone restarted the interval count, so the next refresh fell
+       due up to two intervals after the last one. Its clear of the Gray due
+       count changed two bits at once, and the clk_pg side could owe
+       spurious refreshes.
+     - serious
+     - A toggle per refresh due replaces the count. The release makes one
+       refresh due at once, so a gap is at most one interval plus the reset.
+       The reset can add one owed refresh and never loses one.
+     - ``+test=resets``
+   * - R8
+     - The free-running branch was clocked at about 0.3 ns against 2.5 ns at
+       the gated leaves. That is 2.2 ns of skew against the 0.6 ns limit,
+       and about -2.1 ns of hold from the gate controller into gated
+       registers.
+     - serious
+     - The free-running branch is balanced to the gated leaves. Only the root
+       gate's clock pin is early, and its enable path keeps about 4.5 ns.
+     - clock tree skew report over the whole clk_pg domain, and fast-corner
+       hold in sign-off
+   * - R9
+     - REF beats count toward READ_LATENCY and fall on different beats in a
+       stopped and an uninterrupted run, so a beat-by-beat comparison with
+       REF removed failed on expected words.
+     - moderate
+     - The test compares command, address and write data of the non-REF
+       beats, and checks each expected word, mask and compare flag exactly
+       READ_LATENCY beats after its read, counting every beat.
+     - ``+test=stop_restart``
+   * - R10
+     - With u_mc0 flush with the southwest corner, no rows lay within 100 um
+       of a corner pin for the root gate. Metal5 is horizontal and the macros
+       block Metal1 to Metal4, so the trunk could not climb north over them.
+     - moderate
+     - clk_pg enters on the west edge at the sequencer channel (y 150 to
+       270), with the root gate at the channel's west end. The trunk runs
+       east on Metal5 and north on Metal4 through the east strip.
+     - floorplan check of pin sides, and the clock tree report of root gate
+       distance and insertion
+   * - R11
+     - The core was sized from the area before scan. Scan adds 16.3 um2 a
+       flop (about 45,700 um2), so the placed design read 55% and the log
+       band's halo reached into the north strip.
+     - moderate
+     - Utilization is measured on the placed, scan-inserted design before
+       the clock tree. The core is 1,179.84 x 1,890.00 um and the bands are
+       recomputed.
+     - placement utilization check
+   * - R12
+     - The write PRBS stepped on every beat whose instruction selected the
+       PRBS background, reads included. In an element that reads and then
+       writes each address with PRBS data, the reads moved the write words
+       on while the expect PRBS did not, so the next read pass failed on a
+       good device.
+     - serious
+     - The write PRBS steps only on WR beats whose background is PRBS. Other
+       beats that select PRBS show the next write's word and do not step.
+     - ``+test=workload``
+   * - R13
+     - ``advance`` was the registered fmt_ready. A formatter that waits for
+       fmt_valid before raising fmt_ready never got a beat, so the link hung.
+       After a restart the port shows no beat in the first gated cycle, the
+       stale ``advance`` let one more beat into a full skid buffer, and that
+       beat was lost when fmt_ready next fell.
+     - serious
+     - ``advance`` is 1 when the link will hold two beats or fewer after the
+       edge, so the pipeline fills with fmt_ready low and the link never
+       holds more than three.
+     - ``+test=link`` for the hang, ``+test=stop_restart`` for the restart
+   * - R14
+     - rst_pg_n came while the gate was closed. The release flop of the gated
+       reset synchronizer had no clock, so the clk_pg domain stayed in reset
+       until a sync_in pulse, and an asynchronous reset of the gate enable
+       would have cut a runt pulse.
+     - serious
+     - gate_en has no asynchronous reset. A two-flop synchronizer of
+       rst_pg_n on the free-running clock sets it and the controller state
+       synchronously, so the gate opens with a full-width edge within 3
+       cycles and the gated synchronizer releases.
+     - ``+test=resets``
+   * - R15
+     - fmt_fail was sampled as a level on the gated clock. A flag still high
+       at the last gated edge was held through the stop, so the restart
+       either halted again at once or was held off by the pending request.
+     - serious
+     - fmt_fail is sampled on the free-running clock, only its rising edge
+       with the gate open is a request, and requests while closing or closed
+       are ignored.
+     - ``+test=stop_restart``
+
+Considered and not taken
+------------------------
+
+rst_pg_n clears fmt_valid asynchronously, so the formatter can see fmt_valid
+fall between its own clock edges. We keep this. Holding the formatter in reset
+with the pattern generator, or having it ignore the link while rst_pg_n is
+low, is part of the chip's reset ordering. *Osier-APG interface*, Resets states
+the behaviour, and *Osier-APG integration notes* gives the ordering.

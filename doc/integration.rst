@@ -1,0 +1,231 @@
+Osier-APG integration notes
+===========================
+
+Osier-APG is delivered as one flat hard block, ``osier_apg``, of 1,190.40 x
+1,904.64 um in IHP SG13G2, with its long edges east and west. It sits between
+the timing generator and the pin formatter of the tester ASIC and holds one
+supply pair, VDD and VSS, on TopMetal1. Its signals use Metal2 to Metal5, and
+TopMetal2 over the block belongs to the chip. Ports, registers and behaviour
+are specified in *Osier-APG interface*, and the floorplan, budgets and their
+derivations in *Osier-APG plan*.
+
+Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
+in the block's own frame.
+
+Ports and edges
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 22 18
+
+   * - edge
+     - ports
+     - span
+     - layer
+   * - west
+     - clk_pg, rst_pg_n
+     - y 150 to 270
+     - Metal3
+   * - east
+     - fmt_valid, fmt_ready, fmt_cmd[3:0], fmt_row[17:0], fmt_col[11:0],
+       fmt_wdata[63:0], fmt_expect[63:0], fmt_mask[7:0], fmt_cmp, fmt_fail
+     - y 900 to 1,200
+     - Metal3
+   * - north
+     - ring_in_data[7:0], ring_in_frame, ring_out_data[7:0],
+       ring_out_frame, sync_in, clk_ref, rst_ref_n, clk_ring, rst_ring_n
+     - x 20 to 1,160
+     - Metal2
+   * - south
+     - scan_en, scan_mode, scan_in[7:0], scan_out[7:0]
+     - x 820 to 1,160
+     - Metal2
+
+The formatter should sit east of the block, level with the link pins. Every
+input is timed as driven by ``sg13g2_buf_4``, and every output as loaded by
+10 fF. A heavier load or a weaker driver needs a buffer on the chip side.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - clock
+     - period
+     - source
+     - notes
+   * - clk_pg
+     - 7.5 ns
+     - timing generator, west pin
+     - Gated inside the block. Insertion up to 2.7 ns from the pin (2.4 ns
+       planned), skew within 0.6 ns.
+   * - clk_ref
+     - 20 ns
+     - tester timebase, north pin
+     - Keeps the refresh timer and the sync line running while clk_pg is
+       stopped.
+   * - clk_ring
+     - 40 ns
+     - register ring clock, north pin
+     - Keeps the ring live during a stop.
+
+The three clocks are asynchronous to each other, and the block synchronizes
+every crossing itself. In scan shift all three run at 40 ns from the tester.
+
+The link budgets count from the mean clock arrival at our registers, which the
+hand-off Liberty gives as the clock insertion of clk_pg. The chip should
+balance the formatter's clock to that arrival, not to our clk_pg pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - port group
+     - clock
+     - what the chip must meet
+   * - ``fmt_`` outputs
+     - clk_pg
+     - route to the formatter's registers and their setup within 3.0 ns. The
+       outputs change no earlier than the mean clock arrival, so the route
+       needs only the formatter's own hold time
+   * - fmt_ready, fmt_fail
+     - clk_pg
+     - arrive within 3.4 ns of the edge. A minimum delay of 0 is allowed
+   * - ``ring_`` inputs and outputs
+     - clk_ring
+     - 20 ns each way. A minimum delay of 0 is allowed
+   * - sync_in
+     - clk_ref
+     - arrive within 9 ns of the clk_ref edge
+   * - resets, scan_en, scan_mode, scan ports
+     - their own clock
+     - 50% of the period
+
+Resets
+------
+
+Each reset is asserted asynchronously and released by the block on its own
+clock. The minimum low times are given in *Osier-APG interface*, Resets, and
+count clock cycles, so the clock of each domain must run while its reset is
+low. At power-up the chip must assert all three together for at least 80 ns with
+every clock running, so that every synchronizer in the block holds a settled
+value at the release. After that each reset may be used alone, and the ring
+can be reset under a running pattern.
+
+rst_pg_n clears fmt_valid asynchronously, so the formatter can see fmt_valid
+fall between its own clock edges. The chip must hold the formatter in reset
+whenever rst_pg_n is low, or make the formatter ignore the link while it is
+low. After the release the link shows no beat until a START, or a REF once
+refresh is enabled again, so the two releases may come in either order.
+
+rst_pg_n also clears the configuration registers, which turns refresh off,
+and the owed refreshes. The SRAM contents survive, so after rst_pg_n the
+registers are written again over the ring before a START, and the microcode
+need not be reloaded.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - GDS
+     - the routed block, SRAM macros merged
+   * - LEF
+     - outline, pins, TopMetal1 supply pins, obstructions on Metal1 to
+       Metal5 and TopMetal1. TopMetal2 is left free
+   * - Liberty, per corner
+     - slow (1.08 V, 125 C) and fast (1.32 V, -40 C), functional mode, with
+       the clk_pg insertion used by the link budgets
+   * - scan-inserted netlist
+     - Verilog of the routed block, with the eight chains stitched and the
+       SRAMs as instances of their macros
+   * - SPEF
+     - parasitics of the routed block, slow corner with maximum RC and fast
+       corner with minimum RC
+   * - SDC, func and shift
+     - the block's constraints of both modes, with the written reason of
+       every exception
+   * - recovery and removal report
+     - the three reset trees at the slow and fast corners, from the final
+       sign-off run
+
+Power feed
+----------
+
+The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, over the
+full core height. VDD straps lie every 60.48 um from x 15.12, 20 in all, and
+VSS straps half a pitch east of them, 19 in all. The chip feeds them from
+horizontal TopMetal2 straps at a pitch of 100 um for each net, with TopVia2 at
+every crossing of straps of the same net. The block's static IR-drop analysis
+assumes a feed at each of these crossings. A coarser chip grid must be checked
+again with the block's grid before it is used.
+
+The specification's limit of 3% static drop per rail covers block and chip
+together. The block takes 1% (12 mV at 1.2 V) from its TopMetal1 straps to the
+cell and SRAM pins, and the chip gets 2% (24 mV) from its supply to the
+crossings. The block draws about 86 mW, 72 mA per rail at 1.2 V (estimate),
+and its grid is designed for 100 mA.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 24 26
+
+   * - chain
+     - domain
+     - flops (estimate)
+     - ports
+   * - 0 to 5
+     - clk_pg, gated and free-running
+     - about 430 each
+     - scan_in[5:0], scan_out[5:0]
+   * - 6
+     - clk_ref
+     - about 40
+     - scan_in[6], scan_out[6]
+   * - 7
+     - clk_ring
+     - about 170
+     - scan_in[7], scan_out[7]
+
+Shift runs at 25 MHz with scan_mode and scan_en high. scan_mode stays high
+for capture too, since it holds the root gate open and bypasses the reset
+synchronizers. No chain crosses clocks, so chains of different domains may be
+joined at the chip only through a lockup latch. The SRAMs and the logic that
+only they observe are not covered by scan.
+
+Parameters
+----------
+
+The top has two parameters, both fixed in the hand-off netlist. RING_NODE, the
+ring node address, is 8'h21, and LOOP_COUNT is 8. The ring address must be
+unique on the chip's ring. Another address needs a new hardening run with the
+parameter set, because the block is delivered flat.
+
+What the block does not do
+--------------------------
+
+* It does not compare read data. The formatter compares the DRAM data with
+  fmt_expect under fmt_mask and raises fmt_fail.
+* It does not time DRAM commands. The spacing of commands is whatever the
+  microcode issues, one beat per cycle.
+* It does not refresh the DRAM while clk_pg is stopped, while rst_pg_n is low
+  or while fmt_ready is held low. Owed refreshes leave first after a restart,
+  and a stop of 7 intervals or more can lose refreshes and set
+  owed_overflow.
+* It does not keep its configuration across rst_pg_n.
+* It does not test its own SRAMs. Their BIST inputs are tied off.
+* It does not check microcode. Reserved fields must be zero.
+* It does not generate, divide or forward clocks.
+* It has no power switch, isolation or level shifter, and no power ring.

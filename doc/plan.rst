@@ -1,0 +1,939 @@
+Osier-APG plan
+==============
+
+Osier-APG runs a microcoded DRAM test pattern and hands the pin formatter one
+beat per clk_pg cycle. A beat is a command with its physical row and column, a
+64-bit write word, and the expected word, byte mask and compare flag of the
+read issued READ_LATENCY beats before it. The block is hardened flat as
+``osier_apg`` in IHP SG13G2 with eight kit SRAM macros and about 31,000 placed
+instances. What is seen at its ports and registers is specified in *Osier-APG
+interface*, which this note cites by section and does not repeat.
+
+Units
+-----
+
+Each unit is one module in its own file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - unit
+     - clock
+     - contents
+   * - ``apg_sequencer``
+     - clk_pg, gated
+     - next-address logic, LOOP_COUNT loop counters of 24 bits with their zero
+       flags, four-entry call stack, REF and drain NOP insertion, beat sequence
+       number
+   * - ``apg_addr_alu``
+     - clk_pg, gated
+     - X ALU (18 bits) and Y ALU (12 bits)
+   * - ``apg_scramble``
+     - clk_pg, gated
+     - 30 per-bit selects, row and column lookups, topology inversion
+   * - ``apg_background``
+     - clk_pg, gated
+     - write word, write PRBS-31
+   * - ``apg_expect``
+     - clk_pg, gated
+     - read log, expect PRBS-31, expected word, mask and compare flag
+   * - ``apg_link``
+     - clk_pg, gated
+     - two-entry skid buffer, port registers, occupancy and ``advance``
+   * - ``apg_config``
+     - clk_pg, gated
+     - configuration registers and the SRAM load port
+   * - ``apg_clock_control``
+     - clk_pg, free-running
+     - root clock gate, gate controller, fmt_fail sampling, restart
+       synchronizer, owed-refresh count, clk_pg end of the mailbox and of the
+       ring halt
+   * - ``apg_refresh_timer``
+     - clk_ref
+     - interval counter, due toggle, REF_CTRL.enable synchronizer, sync_in
+       capture
+   * - ``apg_ring_node``
+     - clk_ring
+     - ring forwarding, frame decode, ring registers, ring end of the mailbox
+       and of the halt handshake
+
+Kit cells stand behind wrappers, so the units hold none:
+
+* ``apg_sram_1p256x64``, ``apg_sram_1p256x32`` and ``apg_sram_2p256x32``
+  instantiate the macros with A_DLY and B_DLY tied to 1 and the BIST inputs
+  tied to 0.
+* ``apg_clock_gate`` is ``sg13g2_slgcp_1`` with its test enable on scan_mode.
+* ``apg_sync`` is two flops with no reset.
+* ``apg_reset_sync`` asserts asynchronously, releases on its clock after two
+  flops, and is bypassed by scan_mode.
+
+Pipeline
+--------
+
+We number the clk_pg edges of one beat E1 to E6. In cycle 0 the two microcode
+SRAMs show the word at ``pc``. Their outputs hold it until the next read, so
+they serve as the microinstruction register. Every register of cycles 0 to 4 is
+enabled by the registered signal ``advance``: the fetch, loop counters, stack,
+ALUs, both PRBS states, log pointers, stage registers S1 to S4 and the SRAM
+read enables. A cycle with ``advance`` low changes no state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - edge or cycle
+     - write side
+     - expect side
+   * - cycle 0
+     - The next-address logic drives A_ADDR of u_mc0 and u_mc1.
+     - Log port B is addressed at the sequence number of the next beat less
+       READ_LATENCY.
+   * - E1
+     - ``ir`` (S1) takes the word, or a REF or drain NOP beat. The beat gets its
+       sequence number ``seq[7:0]``. Loop counters and the stack update.
+     - Log port B is read.
+   * - cycle 1
+     - The X and Y ALUs compute from ``ir``.
+     - The log entry leaves the SRAM.
+   * - E2
+     - X and Y registers (S2).
+     - The log entry is registered next to u_log0 and u_log1.
+   * - cycle 2
+     - The per-bit selects form R and C. The lookup SRAMs are addressed at
+       R[7:0] and C[7:0], u_pat_wr at Y[7:0].
+     - u_pat_exp is addressed at the logged Y[7:0]. The expect PRBS decides
+       whether to step.
+   * - E3
+     - Lookup and pattern SRAM reads, S3.
+     - Expect PRBS update, S3.
+   * - cycle 3
+     - The write PRBS decides whether to step.
+     - The expect pattern word leaves the SRAM.
+   * - E4
+     - S4 takes the lookup words and the write pattern word, registered next
+       to their macros, and the write PRBS word. The write PRBS state updates.
+     - S4 takes the expect pattern word and the expect PRBS word.
+   * - cycle 4
+     - Physical row and column (lookup bits replace the low 8 bits), topology
+       inversion, background select and inversion. An inserted beat forces
+       row, column and write word to zero.
+     - Expected word, mask and compare flag from the logged fields.
+   * - E5
+     - The beat enters the skid buffer. Log port A writes its entry.
+     -
+   * - E6
+     - Port registers. The beat is at the ``fmt_`` outputs.
+     -
+
+Command, row, column and write data leave at E6, six edges after the
+microinstruction register, which is the limit of the specification.
+
+The one path that must close in a single cycle runs from the microcode SRAM
+outputs through the next-address select to A_ADDR of both SRAMs. Apart from
+the SRAM outputs its inputs are registers only: pc + 1, the stack top, one zero
+flag per loop counter, ``advance`` and the registered REF-insert condition.
+Each counter forms cnt - 1 and cnt = 1 from its register during the SRAM
+access, so the LOOP decision after the access is a select among registered
+flags. When a LOOP consumes its counter, the zero flag becomes (reload = 0) if
+the counter was zero and is reloaded, and (cnt = 1) if it is decremented. A
+START sets every flag to (reload = 0). The sequencing fields lie in bits 22 to
+41 of u_mc0, whose outputs for these bits sit between x 258 and 527 um of the
+macro, around its address pins at x 376 to 399 um. The select therefore stays
+within about 150 um of both pin rows. While the sequencer is not busy, A_ADDR
+takes the configuration address instead, and that select is a register.
+
+The microcode read enable is ``advance`` while fetching, that is while running
+with no REF inserted. When a REF is inserted the word stays at the SRAM outputs
+and is issued in the next cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 8 28
+
+   * - instance
+     - macro
+     - size (um)
+     - pins
+     - use
+   * - u_mc0, u_mc1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - Metal2
+     - microcode, word bits 63:0 and 127:64
+   * - u_scr_row, u_scr_col
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - Metal2
+     - scramble lookups and their inversion bit 31
+   * - u_pat_wr
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - Metal2
+     - write pattern
+   * - u_pat_exp
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - Metal2
+     - expected pattern, loaded with the same data as u_pat_wr
+   * - u_log0, u_log1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - Metal2
+     - read log, port A writes, port B reads
+
+The macro area is 664,232 um2. Signal pins lie on the lower edge of each macro
+in its own frame, and the supply pins (VDD!, VDDARRAY! and VSS!) are Metal4
+stripes across the full macro height.
+
+Both ports of u_log0 and u_log1 are clocked by the gated clk_pg, so the log has
+no crossing. A log entry holds X in bits [17:0], Y in [29:18], the topology
+inversion in [30] and dinv in [31] of u_log0, and bg in [2:0], reseed in [3],
+mask in [11:4] and cmp in [12] of u_log1, whose bits [31:13] are zero. The
+entry of beat n is written at its E5 and read when beat n + READ_LATENCY enters
+S1, which is READ_LATENCY - 4 advancing edges later. With READ_LATENCY at
+least 8, a read does not meet the write of its address in the same cycle. With
+READ_LATENCY at most 200, the 256-entry ring is not overwritten before it is
+read.
+
+The SRAMs are loaded from the configuration port while the sequencer is idle.
+Loads are 32-bit writes that use the bit mask to pick the word's part, and they
+have priority over the sequencer's read address on every SRAM while it is idle.
+
+Link flow control
+-----------------
+
+The link holds at most three beats: two in the skid buffer and one in the port
+registers. A transfer is an edge where the registered fmt_valid and fmt_ready
+are both high. ``advance`` is a register whose next value is 1 when the
+occupancy after this edge will be 2 or less, so the next edge can take one more
+beat without loss. It does not wait for fmt_ready while the link has room.
+The pipeline therefore fills while fmt_ready is low, and a formatter may wait
+for fmt_valid before it raises fmt_ready.
+
+fmt_ready drives the hold of the port registers, the read side of the skid
+buffer, the occupancy count and the D input of ``advance`` directly, through a
+buffer tree of about 175 loads. With fmt_ready high the link holds one beat in
+the port registers and one in the skid buffer, ``advance`` stays 1, and one
+beat leaves every cycle.
+
+fmt_valid has its own register, whose next value is 1 when the port registers
+will be full after this edge and ``last_edge`` is 0. A beat that is not taken
+at the last gated edge before a stop stays in the port registers and is shown
+first after the restart.
+
+Clock control
+-------------
+
+The root gate ``u_clock_control.u_root_gate`` is the only gate on the clk_pg
+trunk. Its enable is the register ``gate_en``, and its test enable is
+scan_mode. A free-running branch, taken ahead of the gate, clocks
+``apg_clock_control``. The gate controller has three states:
+
+* OPEN. A halt request (a rising edge of fmt_fail, or of the synchronized ring
+  halt level) moves it to CLOSING.
+* CLOSING, for one cycle. The controller drives ``last_edge``. At the next edge
+  gate_en and fmt_valid fall and the state becomes CLOSED. That edge is the
+  last one that reaches the gated registers.
+* CLOSED. A rising edge of the synchronized sync pulse sets gate_en and returns
+  to OPEN. The gate is a latch-based ICG, so the next edge passes at full
+  width.
+
+Requests that arrive in CLOSING or CLOSED are ignored. fmt_fail is sampled on
+the free-running clock, so the flag is watched through a stop, and only its
+rising edge while the gate is open requests a halt. The sample register and the
+copy behind it reset to 1, so a flag that is high when a reset releases
+requests nothing.
+
+gate_en has no asynchronous reset, because a reset that changed it between
+edges could cut a runt pulse into the gated tree. A two-flop synchronizer of
+rst_pg_n on the free-running clock gives ``pg_reset_seen``. While it is high,
+gate_en is set and the state is forced to OPEN, both synchronously, so a gate
+that was closed opens with a full-width edge and the gated reset synchronizer
+gets the edges it needs to release. Nothing that feeds gate_en is reset
+asynchronously. The other controller registers use a free-running
+``apg_reset_sync``.
+
+For three cycles after the controller's reset releases, its edge detectors copy
+the synchronized ring halt, sync pulse, refresh toggle and mailbox request
+levels without acting on them. A level that changed because another domain was
+reset is then not taken for a request.
+
+Refresh
+-------
+
+The clk_ref side synchronizes REF_CTRL.enable with ``apg_sync``. It loads the
+interval into its own register only while the synchronized enable is 0, so the
+interval crosses as qualified data. While enabled, the counter counts clk_ref
+cycles. When it reaches interval - 1 a refresh falls due, the counter restarts
+at 0 and ``due_toggle`` flips. The release of rst_ref_n with the enable set
+makes one refresh due in the first cycle after the release.
+
+The free-running side synchronizes ``due_toggle``, and each change adds one to
+the owed count. The count has 4 bits and saturates at 8, and a refresh that
+falls due with 8 owed sets the sticky ``owed_overflow`` and is lost. The
+register ``owed_flag`` is (next count not zero), so it is current at the first
+gated edge after a restart. START clears ``owed_overflow``, and rst_pg_n clears
+the count.
+
+The sequencer takes a refresh (``ref_take``) in a cycle where ``advance`` and
+``owed_flag`` are both 1. The beat that enters S1 is then REF and the fetch
+holds. The controller decrements the count on that edge only if gate_en was 1
+before it, which tells whether the edge reached the gated registers.
+
+sync_in is captured by a clk_ref register, and a rising edge gives a pulse
+register of one clk_ref cycle (20 ns), which the free-running synchronizer
+always sees. The capture register and the one behind it reset to 1, so the line
+gives no pulse from a reset.
+
+Mailbox
+-------
+
+Ring accesses to clk_pg space pass through a two-phase handshake between the
+ring node and the free-running side of the gate controller.
+
+* On an accepted MB_GO the ring end copies MB_ADDR and MB_WDATA into request
+  registers, flips ``req_toggle`` and sets busy. The copy keeps the request
+  steady if the host writes MB_ADDR or MB_WDATA again before the answer.
+* The clk_pg end sees a request when its synchronized ``req_toggle`` differs
+  from its ``ack_toggle``. It samples the request registers, carries out the
+  access, sets the result and read data, and sets ``ack_toggle`` equal to the
+  synchronized request.
+* The ring end takes the result and read data once its synchronized
+  ``ack_toggle`` equals ``req_toggle``, and clears busy.
+
+Reads of STATUS and of configuration registers are answered at any time, with
+the gated registers holding their values while the gate is closed. A write is
+carried out only in OPEN, with no halt request in the same cycle and outside
+the three-cycle window after a reset. Otherwise it is answered NOT_READY. It
+then becomes a registered write strobe with address and data to
+``apg_config``, and it lands on the next edge, which is gated. Every accepted
+write therefore takes effect.
+
+The handshake survives a reset of either end.
+
+* rst_pg_n clears ``ack_toggle`` and sets the result to NOT_READY. In the
+  three-cycle window after the release, ``ack_toggle`` copies the synchronized
+  request. A request left open by the reset is then answered NOT_READY, and a
+  finished one is not carried out again. While the two toggles differ, a new
+  MB_GO is answered NOT_READY by the ring end at once.
+* rst_ring_n clears ``req_toggle``, busy and the write flag of the request
+  registers. The address and data of the request have no reset. If the clear
+  flips the toggle, or meets a request while the clk_pg end samples it, the
+  clk_pg end carries out either the whole access or a read of the same
+  address, and reads change nothing.
+
+The ring halt is a four-phase handshake. A CTRL.halt write raises
+``halt_req``. The clk_pg end echoes its synchronized level as ``halt_ack``, and
+the ring end drops ``halt_req`` when it sees the echo. Only a rising edge of the
+synchronized level is a request, so rst_ring_n, which clears ``halt_req``,
+makes none. A CTRL.halt write that arrives while the echo of the previous one
+is still high is held and raised once the echo falls.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized from the cell area after scan insertion, because utilization
+is measured on the placed, scan-inserted design before clock tree synthesis.
+Each flop becomes its scan twin, which for ``sg13g2_dfrbp_1`` adds 16.33 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - quantity
+     - value
+   * - standard cells before scan, 31,000 placed instances (estimate)
+     - 470,000 um2
+   * - flops (estimate)
+     - 2,800
+   * - scan area per flop, sg13g2_sdfrbp_1 (68.95 um2) less sg13g2_dfrbp_1
+       (52.62 um2)
+     - 16.33 um2
+   * - scan area, 2,800 x 16.33
+     - 45,723 um2
+   * - standard cells after scan
+     - 515,723 um2
+   * - macros
+     - 664,232 um2
+   * - cells and macros
+     - 1,179,955 um2
+   * - core at 53%
+     - 2,226,331 um2
+   * - width at 1.6:1, (2,226,331 / 1.6) ^ 0.5
+     - 1,179.60 um
+   * - height, 1.6 x width
+     - 1,887.36 um
+   * - core on the site grid, 2,458 sites of 0.48 um by 500 rows of 3.78 um
+     - 1,179.84 x 1,890.00 um
+   * - utilization of that core
+     - 52.9%
+   * - die, core offset (5.28, 7.56) um
+     - 1,190.40 x 1,904.64 um
+
+The die keeps 1.6:1, with the long edges east and west. The core starts 11
+sites and 2 rows from the die origin. All coordinates below are in um from the
+core's origin.
+
+Bands
+~~~~~
+
+Metal5 runs horizontally and the macros block Metal1 to Metal4, so a vertical
+wire can cross a band boundary only where there is no macro. Every macro
+therefore stands flush with the west core edge, and the strip east of the
+macros carries the pipeline registers between bands, the link stage and every
+vertical wire, the clock trunk included. Each pair of macros faces its pins
+into a shared channel. MX turns the pin edge north and R0 leaves it south.
+Halos are 20 um and channels between facing pins are at least 100 um. Macros
+start on row boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - band
+     - y (um)
+     - contents
+   * - sequencer
+     - 0.00 to 441.18
+     - u_mc0 (MX) 0.00 to 118.78, the sequencer channel 118.78 to 302.40,
+       u_mc1 (R0) 302.40 to 421.18. The clk_pg pin, root gate and gate
+       controller sit at the channel's west end.
+   * - address
+     - 441.18 to 860.74
+     - u_scr_row and u_scr_col (MX) 480.06 to 598.84, side by side, with the
+       address ALUs and scramble logic above them
+   * - data and link
+     - 860.74 to 1,238.76
+     - u_pat_wr (MX) 880.74 to 999.52, the data channel 999.52 to 1,099.98
+       with the background and expected-word logic, u_pat_exp (R0) 1,099.98
+       to 1,218.76. The link stage lies in the east strip at the ``fmt_`` pins.
+   * - log
+     - 1,238.76 to 1,676.53
+     - u_log0 (MX) 1,281.42 to 1,418.39, the log channel 1,418.39 to
+       1,519.56, u_log1 (R0) 1,519.56 to 1,656.53
+   * - north strip
+     - 1,676.53 to 1,890.00
+     - ring node, refresh timer, configuration write decode and read mux
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 44
+
+   * - macro
+     - orient
+     - x (um)
+     - y (um)
+     - pins face
+   * - u_mc0
+     - MX
+     - 0.00
+     - 0.00
+     - north, into the sequencer channel
+   * - u_mc1
+     - R0
+     - 0.00
+     - 302.40
+     - south, into the sequencer channel
+   * - u_scr_row
+     - MX
+     - 0.00
+     - 480.06
+     - north, into the address logic
+   * - u_scr_col
+     - MX
+     - 456.96
+     - 480.06
+     - north, into the address logic
+   * - u_pat_wr
+     - MX
+     - 0.00
+     - 880.74
+     - north, into the data channel
+   * - u_pat_exp
+     - R0
+     - 0.00
+     - 1,099.98
+     - south, into the data channel
+   * - u_log0
+     - MX
+     - 0.00
+     - 1,281.42
+     - north, into the log channel
+   * - u_log1
+     - R0
+     - 0.00
+     - 1,519.56
+     - south, into the log channel
+
+Placement blockages cover the gaps that are too narrow for useful logic:
+between the backs of u_mc1 and the lookup SRAMs (y 421.18 to 480.06, x up to
+893.60), between the two lookup SRAMs (x 416.64 to 456.96), and between the
+backs of u_pat_exp and u_log0 (y 1,218.76 to 1,281.42). The sequencer's
+registers are held to its channel (x 100 to 784.48, y 138.78 to 282.40), so the
+cycle 0 path stays next to the microcode SRAM pins. The x range from 0 to 100
+is left to the root gate and the gate controller.
+
+The east strip begins at the halo of the widest macro in each band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 22 24
+
+   * - band
+     - strip x (um)
+     - width (um)
+     - vertical tracks
+   * - sequencer, data and link
+     - 804.48 to 1,179.84
+     - 375.36
+     - 1,564
+   * - address
+     - 893.60 to 1,179.84
+     - 286.24
+     - 1,192
+   * - log
+     - 722.83 to 1,179.84
+     - 457.01
+     - 1,904
+
+Tracks count Metal2 and Metal4 at 0.48 um, and the TopMetal1 via stacks take
+about 7% of them. We count about 330 signals across the busiest band boundary
+(data and log) with the configuration registers placed near their loads, which
+is 23% of the tracks there. Fenced into the north strip, their 570 outputs
+would add to every boundary below it and bring that one to about 900 signals
+and 60%, in a strip that also holds the link stage. The configuration
+registers are therefore not fenced, and the placer puts them where their loads
+pull them.
+
+The placeable area outside macros, halos and blockages is about 1.33 mm2, so
+the cells after scan fill about 39% of it.
+
+Pins
+----
+
+Pins lie on Metal3 on the west and east edges and on Metal2 on the north and
+south edges. Scan pins stay east of u_mc0, whose obstructions cover Metal1 to
+Metal4 along the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 24 14
+
+   * - edge
+     - pins
+     - span (um)
+     - count
+   * - west
+     - clk_pg, rst_pg_n
+     - y 150 to 270
+     - 2
+   * - east
+     - fmt_valid, fmt_ready, fmt_cmd, fmt_row, fmt_col, fmt_wdata,
+       fmt_expect, fmt_mask, fmt_cmp, fmt_fail
+     - y 900 to 1,200
+     - 174
+   * - north
+     - ring_in_data, ring_in_frame, ring_out_data, ring_out_frame, sync_in,
+       clk_ref, rst_ref_n, clk_ring, rst_ring_n
+     - x 20 to 1,160
+     - 23
+   * - south
+     - scan_en, scan_mode, scan_in, scan_out
+     - x 820 to 1,160
+     - 18
+
+The west span lies in the sequencer channel within its halos (y 138.78 to
+282.40), so the root gate can stand within 100 um of clk_pg. The 174 link pins
+take 300 um of the data and link band at about 1.7 um (four Metal3 tracks), in
+front of the link stage.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 30 30
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - connects
+   * - Metal1
+     - horizontal
+     - 0.44
+     - rails at every row, 3.78
+     - cells
+   * - Metal5
+     - horizontal
+     - 2.2
+     - 40 per net, first VDD at 10 from the macro edge, over each macro only
+     - SRAM Metal4 supply pins at every crossing, TopMetal1 above
+   * - TopMetal1
+     - vertical
+     - 2.2
+     - 60.48 per net, first VDD at x 15.12, VSS half a pitch east
+     - Metal1 rails by via stacks at every crossing, Metal5 straps, and the
+       chip's TopMetal2. These straps are the block's supply pins.
+
+VDDARRAY! and VDD! of the SRAMs join VDD. Each macro is crossed by three or
+four Metal5 straps of each net. Over the cell area Metal5 carries no strap,
+because it is parallel to the rails and would only take signal tracks.
+Signals route on Metal2 to Metal5, and TopMetal2 belongs to the chip.
+
+The specification's limit of 3% static drop per rail holds for block and chip
+together, since their drops add. We take 1% (12 mV at 1.2 V) for the block,
+from its TopMetal1 feed points to the cell and macro pins, and leave 2%
+(24 mV) to the chip, from its supply to those feed points. The analysis feeds
+each TopMetal1 strap where the chip's TopMetal2 straps cross it, every 100 um
+along the strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - item (estimate)
+     - figure
+   * - SRAMs, datasheet typical power per MHz, each macro read or written
+       in each cycle, both ports of the log
+     - 69 mW
+   * - clock network, 30 pF at 1.2 V and 133.3 MHz
+     - 6 mW
+   * - logic, 31,000 nets of 13 fF at an activity of 0.15
+     - 12 mW
+   * - total, and current per rail at 1.2 V
+     - 86 mW, 72 mA
+   * - current per rail we design for
+     - 100 mA
+   * - Metal1 rail, 60.48 um between straps, 0.45 uA/um (three times the mean
+       logic density), drop at mid-span
+     - 0.06 mV
+   * - via stack TopMetal1 to Metal1, about 18 ohm at 27 uA
+     - 0.49 mV
+   * - TopMetal1, 100 um between feeds at 0.73 mA
+     - 0.09 mV
+   * - worst cell, sum of the three above
+     - 0.65 mV
+   * - Metal5 and TopVia1 over a 256x64 macro at 8 mA
+     - 0.18 mV
+
+The estimate is about 0.05% of the supply, well inside the block's share. We
+keep the grid as it is because Metal5 over the macros is needed for their pins
+anyway and TopMetal1 carries no signals.
+
+Clock plan
+----------
+
+The clk_pg tree is built from the root gate at the west end of the sequencer
+channel, within 100 um of the clk_pg pin. A buffered trunk with a non-default
+rule (double width and spacing) runs east along the channel on Metal5 and
+north through the east strip on Metal4, to the centroid of the gated sinks near
+the boundary of the address and data bands. Balanced branches run from there
+into every channel and band. The SRAM clock pins are sinks of the tree and sit
+on the pin rows facing the channels.
+
+The free-running branch is taken between the pin and the root gate and clocks
+about 150 flops of ``apg_clock_control``. It is balanced to the gated leaves by
+delay on the branch, so only the gate's own clock pin is early and the skew
+limit holds over the whole clk_pg domain, free-running and gated flops
+together. Paths between the controller and gated registers are then ordinary
+single-cycle paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - segment to the farthest leaf (slow, estimate)
+     - delay (ns)
+   * - clk_pg pin to the root gate, under 100 um
+     - 0.05
+   * - root gate, sg13g2_slgcp_1 into the trunk driver
+     - 0.30
+   * - trunk east on Metal5, about 800 um, one buffer stage
+     - 0.30
+   * - trunk north on Metal4, about 750 um, one buffer stage
+     - 0.30
+   * - branch to the farthest leaf group, up to 1,400 um
+     - 0.65
+   * - four leaf levels, fanout 8 or less
+     - 0.80
+   * - insertion
+     - 2.40
+
+We plan on 2.4 ns against the specification's limit of 2.7 ns from the pin and
+aim for 0.3 ns of skew against its limit of 0.6 ns in each domain. clk_ref and
+clk_ring have small separate trees in the north strip, from pins on the
+north edge.
+
+The clk_pg reset is a second tree. Its release flop, in the gated
+``apg_reset_sync``, is placed at the trunk's centroid and clocked by a balanced
+leaf, and its output is buffered to the reset pin of every gated register. The
+tree needs no balance, only a release within one period, which the timing
+budgets bound at 5.25 ns. The controller's reset synchronizer and those of
+clk_ref and clk_ring drive small local trees.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV (late paths
+times 1.05, early times 0.95) and the setup uncertainty of each clock. Port
+budgets count from the mean clock arrival at the registers, and sign-off holds
+the registers on port paths close to that mean. Figures that rest on the SRAM
+Liberty are estimates, because that Liberty is an abstract model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - path
+     - budget (ns)
+     - room for
+   * - microcode loop
+     - 7.5 - 0.225 - 5.56 (access 5.29 at 0.19 ns clock slew and 34 fF, times
+       1.05) + 0.40 (the address setup is -0.45 or more negative at these
+       slews, and we credit 0.40) - 0.05 (OCV on 0.5 ns of unshared SRAM
+       clock) = 2.07. Estimate.
+     - op decode, zero-flag select, next-address select and buffers to 16
+       address pins, about 1.7
+   * - 1P SRAM outputs
+     - 7.5 - 0.225 - 5.56 - 0.05 - 0.30 (flop setup) = 1.37. Estimate.
+     - one gate and the wire to a register next to the macro
+   * - log port B outputs
+     - 7.5 - 0.225 - 5.67 (5.40 times 1.05) - 0.05 - 0.30 = 1.26. Estimate.
+     - the wire to a register next to the macro
+   * - ``fmt_`` outputs
+     - 7.5 - 0.225 - 3.0 = 4.28 from the mean clock arrival
+     - clock-to-output (0.56), port register offset from the mean, output
+       buffer and wire to the pin
+   * - ``fmt_`` inputs
+     - 7.5 - 0.225 - 3.4 = 3.88 from the mean clock arrival
+     - the fmt_ready tree (three levels, about 1.2), the hold mux, the
+       ``advance`` logic and setup (0.30)
+   * - root gate enable
+     - 7.5 - 0.225 - 2.84 (gate_en at a leaf of up to 2.7, times 1.05) +
+       0.29 (gate clock pin at 0.3, times 0.95) - 0.25 (gate setup) = 4.48
+     - clock-to-output and the wire from gate_en, placed next to the gate.
+       4.8 at the planned insertion of 2.4
+   * - clk_pg reset release
+     - 7.5 - 0.225 - 0.6 (skew) - 0.15 (OCV on 1.5 ns of unshared clock) -
+       0.56 (clock-to-output) - 0.45 (recovery at 0.5 ns slew) = 5.52, so a
+       tree of 5.25 before derating
+     - the reset buffer tree, about 2 (estimate)
+   * - ring
+     - 40 - 20 - 1.2 = 18.8, in and out
+     - the ring node's input and output logic
+   * - sync_in
+     - 20 - 9 - 0.6 = 10.4
+     - the capture register in the north strip
+   * - crossings
+     - set_max_delay 7.5 (the shorter period) with -ignore_clock_latency, and
+       a false hold path
+     - wires between the north strip and the gate controller, about 1.5 mm
+
+Hold is also closed at the fast corner. The SRAM inputs need up to 0.41 ns of
+hold there (0.34 ns on the address), so SRAM inputs driven straight from a
+nearby flop get delay cells. The ``fmt_`` and ring inputs have a minimum input
+delay of 0, and their buffer trees outlast the offset of the port registers
+from the mean clock arrival.
+
+Every crossing is a two-flop synchronizer of a level or toggle, or data
+sampled only after its synchronized qualifier has moved. The bound of one
+clk_pg period keeps the data ahead of its qualifier. The resets are bounded
+from their pins to their synchronizers by one period of their own clock, with
+no hold check, because they are asynchronous. scan_en and scan_mode are held
+by case analysis in each mode.
+
+Reset lengths
+-------------
+
+A reset is asserted asynchronously, so its registers clear within the reset
+tree's delay and need no clock for that. Its length is set by the
+synchronizers without reset, which must hold a settled value when the reset
+releases, and by the clk_pg gate, which must be open. The lengths below are
+those of *Osier-APG interface*, Resets. The clock of each domain must run
+while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 57 30
+
+   * - reset
+     - what it must clear, and how long it takes
+     - minimum
+   * - rst_pg_n
+     - ``pg_reset_seen`` must set gate_en and the state. The first flop of
+       ``apg_sync`` samples the reset cleanly within one cycle and a setup
+       time of the assertion, since a metastable first sample is followed by
+       a clean one. The second flop and gate_en take one edge each, so gate_en
+       is set no later than 3 cycles and a setup time after the assertion,
+       and the next edge is gated. We round this up so that the first gated
+       edge falls inside the reset.
+     - 4 clk_pg cycles, 30 ns
+   * - rst_ref_n
+     - The REF_CTRL.enable synchronizer has no reset, so the release can make a
+       refresh due at once. It must hold the current enable when the reset
+       releases, which takes its two flops. The toggle flip from the reset and
+       the one from the release are then at least 80 ns apart, and the clk_pg
+       side counts both.
+     - 2 clk_ref cycles, 40 ns
+   * - rst_ring_n
+     - The synchronizers of ``ack_toggle`` and ``halt_ack`` have no reset and
+       must hold the current levels when the reset releases, which takes their
+       two flops. After the release the node takes a byte as the start of a
+       frame only after it has seen ring_in_frame low.
+     - 2 clk_ring cycles, 80 ns
+
+At power-up the three resets are asserted together for at least 80 ns, so
+every synchronizer without reset has been flushed and no control output is
+unknown at the release.
+
+Refresh rule
+------------
+
+A refresh falls due every REF_CTRL.interval clk_ref cycles, with an interval of
+at least 16. It is owed until its REF beat enters S1, and at most 8 are owed.
+"No refresh interval exceeded" means that every refresh that falls due has its
+REF beat accepted on the link within one interval of the time it fell due,
+counting only time in which clk_pg runs with fmt_ready high, and that
+``owed_overflow`` stays 0.
+
+With no refresh owed, a REF beat is shown at most 12 clk_pg cycles after its
+refresh falls due. The toggle reaches the synchronizer within one period (the
+bound of the crossing), and its first flop samples it at the next edge. The
+second flop, the owed count with ``owed_flag``, and S1 take one edge each, and
+the REF reaches the port registers five edges after S1. That is 10 cycles, or
+11 with a metastable first sample, against the bound of 12.
+
+After a restart with 8 owed, the last REF enters S1 at edge s + 8 and is
+accepted at s + 14. A refresh can have run at most 12 cycles before the stop,
+so none is older than 26 cycles of running time when it leaves. The shortest
+interval is 16 clk_ref cycles, 42.7 clk_pg cycles, so no interval is
+exceeded. At most one refresh is owed when a stop begins, and a stop shorter
+than 7 intervals adds at most 7, so it loses none. The stop-restart test keeps
+its stops shorter than that.
+
+Halt and restart
+----------------
+
+Edges are those of the clk_pg pin, and the edge names are those of *Osier-APG
+interface*, Halt and restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 44
+
+   * - edge
+     - gate controller, free-running
+     - gated side and link
+   * - h - 1
+     - fmt_fail sampled low. OPEN
+     - running
+   * - h
+     - fmt_fail sampled high. The sample and the copy behind it show a rising
+       edge, which is the request
+     - running
+   * - h + 1
+     - CLOSING. ``last_edge`` is 1. Ring writes are NOT_READY from here on
+     - running
+   * - h + 2
+     - CLOSED. gate_en falls
+     - last gated edge. fmt_valid falls. A beat taken at this edge counts, and
+       a beat not taken stays in the port registers. Every other register
+       takes its last value
+   * - after h + 2
+     - the owed count follows the refresh toggle, reads are answered, halt
+       requests are ignored
+     - no edge. Every register and the SRAM outputs hold. No beat is shown
+   * - s
+     - a rising edge of the synchronized sync pulse. gate_en rises, OPEN
+     - no edge
+   * - s + 1
+     - the owed count falls by one if a REF enters S1
+     - first gated edge, full width. fmt_valid rises if the port registers
+       hold a beat. With a refresh owed, a REF enters S1 and the fetch holds
+   * - s + 2
+     - the first ring write accepted after s lands here
+     - running
+
+The last gated edge comes 2 cycles after the request, inside the
+specification's 4. Every gated edge is an instruction boundary, since one
+instruction issues per cycle. At s + 1 the occupancy is at most 2 and no beat
+is taken, because fmt_valid was low, so ``advance`` can let in one beat and the
+link holds at most 3.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - mode
+     - clocks
+     - held
+     - timed
+   * - func
+     - clk_pg 7.5 ns, clk_ref 20 ns, clk_ring 40 ns, asynchronous
+     - scan_en 0, scan_mode 0
+     - the budgets above, setup at slow and hold at fast
+   * - shift
+     - all three at 40 ns, asynchronous
+     - scan_en 1, scan_mode 1. The root gate is held open by its test enable
+       and the reset synchronizers are bypassed
+     - shift paths within each domain, the resets from their pins, and scan
+       ports at 50% of the period
+
+Capture cycles run with scan_mode 1 and scan_en 0 at the shift clock. Their
+paths are the functional ones, which func times at 7.5 ns.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - chain
+     - domain
+     - flops (estimate)
+     - ports
+   * - 0 to 5
+     - clk_pg, gated and free-running
+     - about 430 each, 2,590 in all
+     - scan_in[5:0], scan_out[5:0]
+   * - 6
+     - clk_ref
+     - about 40
+     - scan_in[6], scan_out[6]
+   * - 7
+     - clk_ring
+     - about 170
+     - scan_in[7], scan_out[7]
+
+No chain crosses clocks, so no lockup latch is needed. The free-running and
+gated clk_pg flops share chains because the gate is open in shift mode and the
+two branches are balanced. The synchronizer flops are on the chains. The SRAMs
+are not, and BIST is not used. The RTL ties scan_out low, and the flow stitches
+the chains in placement order after scan insertion.
+
+Estimates
+---------
+
+These figures are estimates until the run that replaces them:
+
+* cell area, instance and flop counts at LOOP_COUNT = 8, until synthesis and
+  scan insertion
+* every budget that uses an SRAM access, setup or hold time, which rests on
+  the SRAM Liberty (an abstract model), and the fast corner, where the SRAM
+  models are characterised at -55 C against -40 C for the cells
+* clock insertion, skew and the reset tree delay, until clock tree synthesis
+* power and static IR drop, from the datasheets' typical SRAM power and an
+  assumed logic activity, until the workload run gives the activity
+* the wire counts across band boundaries and the scan chain lengths
