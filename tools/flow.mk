@@ -1,0 +1,143 @@
+# TOOLS
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+PICTURE_TOOL := openroad
+
+SYNTH_DIR := $(BUILD)/1_synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
+
+RTL_SOURCES := $(if $(wildcard $(RTL_FILE_LIST)),$(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_FILE_LIST) | grep -v '^ *[-+]'))
+KIT_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(SRAM_LEFS) $(SRAM_SLOW_LIBS)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE) $(PLATFORM_DIR)/setRC.tcl
+
+export DESIGN THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB SRAM_LEFS SRAM_SLOW_LIBS
+export RTL_FILE_LIST SDC_FILE SIGNOFF_SDC_DIR PLATFORM_DIR SYNTH_NETLIST REPORTS
+export EDA_NO_STAMP := 1
+
+.PHONY: FORCE
+FORCE:
+
+# CONTENT STAMPS
+# A stamp holds the md5 sums of a stage's inputs and is rewritten only when one of
+# them changes, so a stage reruns on new content and never on a new date alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# SYNTHESIS
+$(STAMPS)/1_synth.md5: FORCE
+	$(call write_stamp,$(RTL_FILE_LIST) $(RTL_SOURCES) $(SDC_FILE) tools/synth.tcl $(KIT_VIEWS))
+
+$(SYNTH_NETLIST): $(STAMPS)/1_synth.md5
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/1_synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.rpt
+
+# LAYOUT STAGES
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS STAGE)
+# Each stage starts from the saved database of the one before and saves its own
+# database and DEF. The stamp reads the previous DEF, whose content follows the
+# database's.
+define layout_stage
+$(STAMPS)/$(1).md5: $(BUILD)/$(3).odb FORCE
+	$$(call write_stamp,$(BUILD)/$(3).def flow/$(2).tcl $(FLOW_COMMON))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(BUILD)/$(3).odb OUTPUT_DB=$(BUILD)/$(1).odb OUTPUT_DEF=$(BUILD)/$(1).def OUTPUT_NETLIST=$(BUILD)/$(1).v \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 \
+	    || { rm -f $(BUILD)/$(1).odb; tail -n 30 $(LOGS)/$(1).log; exit 1; }
+	@grep -E '^\[INFO LPN-0001\]' $(LOGS)/$(1).log | tail -n 1 || true
+endef
+
+$(STAMPS)/2_1_floorplan.md5: $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl $(FLOW_COMMON) $(KIT_VIEWS))
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/2_1_floorplan.def \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOGS)/2_1_floorplan.log; exit 1; }
+
+$(eval $(call layout_stage,2_2_scan_insert,scan_insert,2_1_floorplan))
+$(eval $(call layout_stage,2_3_pdn,pdn,2_2_scan_insert))
+$(eval $(call layout_stage,3_1_global_place,global_place,2_3_pdn))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,3_1_global_place))
+$(eval $(call layout_stage,3_3_detail_place,detail_place,3_2_scan_stitch))
+
+# TIMING
+$(STAMPS)/timing_place.md5: $(BUILD)/3_3_detail_place.odb FORCE
+	$(call write_stamp,$(BUILD)/3_3_detail_place.def flow/report_timing.tcl $(FLOW_COMMON))
+
+$(REPORTS)/timing_place.rpt: $(STAMPS)/timing_place.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(BUILD)/3_3_detail_place.odb TIMING_REPORT=$@ \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl > $(LOGS)/timing_place.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOGS)/timing_place.log; exit 1; }
+	@grep -E '^(wns|tns)' $@
+
+# PICTURE
+$(STAMPS)/picture.md5: $(BUILD)/3_3_detail_place.odb FORCE
+	$(call write_stamp,$(BUILD)/3_3_detail_place.def flow/picture.tcl)
+
+$(BUILD)/$(DESIGN)_place.png: $(STAMPS)/picture.md5
+	@mkdir -p $(LOGS)
+	INPUT_DEF=$(BUILD)/3_3_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs one level down. The scan outputs leave
+# both designs, and scan_en is held at 0.
+EQUIV_RESULT := $(BUILD)/eqcheck/result.txt
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+EQ_NETLIST := $(BUILD)/3_2_scan_stitch.v
+comma := ,
+
+$(BUILD)/eqcheck/in/ref.v: $(STAMPS)/1_synth.md5
+	@mkdir -p $(@D) $(LOGS)
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(BUILD)/eqcheck/ref.findings -o $@ -f $(RTL_FILE_LIST) \
+	    > $(LOGS)/eqcheck_ref.log 2>&1 || { tail -n 20 $(LOGS)/eqcheck_ref.log; exit 1; }
+
+$(STAMPS)/eqcheck.md5: $(BUILD)/eqcheck/in/ref.v $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call write_stamp,$(BUILD)/eqcheck/in/ref.v $(EQ_NETLIST) $(SYNTH_DIR)/stages/hints.lec tools/eqcheck.yaml.in)
+
+$(BUILD)/eqcheck/result.txt: $(STAMPS)/eqcheck.md5
+	rm -rf $(BUILD)/eqcheck/in/stages $(BUILD)/eqcheck/result.txt
+	cp -r $(SYNTH_DIR)/stages $(BUILD)/eqcheck/in/stages
+	perl -0pe 's/\n\s*scan_out,/\n/; s/,\s*\n\s*scan_out\)/)/; s/^\s*output \[\d+:0\] scan_out;\n//m; s/^\s*assign scan_out\[\d+\] = .*;\n//mg' \
+	    $(EQ_NETLIST) > $(BUILD)/eqcheck/in/netlist.v
+	sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	    -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),'$(lib)'))|" \
+	    tools/eqcheck.yaml.in > $(BUILD)/eqcheck/job.yaml
+	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml > $(EQ_DIR)/run.log 2>&1; \
+	    status=$$?; tail -n 5 $(EQ_DIR)/run.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, see $(EQ_DIR)/run.log"; exit 1; fi
+	echo "equivalent: $(EQ_NETLIST)" > $@
+
+# CI GATES
+# The constraints must match every object that they name, in each stage that read
+# them, and every endpoint of the stitched design must be timed. Illegal macros and
+# open supplies stop their own stages.
+UNMATCHED_CONSTRAINT := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[SDC-002\] .*nothing is named
+CI_STAGES := 1_synth 2_1_floorplan 2_2_scan_insert 2_3_pdn 3_1_global_place 3_2_scan_stitch
+
+define ci_gates
+	@for stage in $(CI_STAGES); do \
+	    test -s $(LOGS)/$$stage.log || { echo "ci-flow: no log of $$stage"; exit 1; }; done
+	@test -f $(REPORTS)/unconstrained.rpt || { echo "ci-flow: no report of unconstrained endpoints"; exit 1; }
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(foreach stage,$(CI_STAGES),$(LOGS)/$(stage).log); then \
+	    echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@if [ -s $(REPORTS)/unconstrained.rpt ]; then \
+	    head -n 20 $(REPORTS)/unconstrained.rpt; echo "ci-flow: unconstrained endpoints"; exit 1; fi
+	@echo "ci-flow: constraints match, every endpoint is timed, macros are legal, supplies are connected"
+endef
