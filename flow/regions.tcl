@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    expr {[$master getType] eq "CORE" && ![$master isSequential]}
+}
+
+# Pins of macros, as INSTANCE/PIN patterns, with their nets.
+proc macro_pin_nets {block patterns direction} {
+    set nets {}
+    foreach pattern $patterns {
+        lassign [split $pattern /] inst_pattern pin_pattern
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $inst_pattern [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {![string match $pin_pattern [[$iterm getMTerm] getName]]} continue
+                if {[$iterm getIoType] ne $direction || [$iterm getNet] eq "NULL"} continue
+                lappend nets [$iterm getNet]
+                incr found
+            }
+        }
+        if {!$found} {
+            error "$pattern matches no connected $direction pin"
+        }
+    }
+    return $nets
+}
+
+# LOGIC CONES
+# Collects the logic before a net back to registers, macros and ports. A cell that
+# an earlier region claimed stays there.
+proc claim_cone {group net} {
+    set count 0
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {![is_logic $driver] || [$driver getGroup] ne "NULL"} continue
+            $group addInst $driver
+            incr count
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# The first registers that a net reaches through logic.
+proc first_registers {net} {
+    set found {}
+    set seen {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[is_logic $load]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                dict set found $load 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# REGIONS AND GROUPS
+foreach {name boxes} $regions {
+    set region [odb::dbRegion_create $block $name]
+    foreach {x1 y1 x2 y2} $boxes {
+        odb::dbBox_create $region \
+            [expr {round(($core_x + $x1) * $dbu)}] [expr {round(($core_y + $y1) * $dbu)}] \
+            [expr {round(($core_x + $x2) * $dbu)}] [expr {round(($core_y + $y2) * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set members [dict get $region_members $name]
+
+    set registers {}
+    foreach pattern [dict get $members registers] {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+            set excepted 0
+            foreach other [dict get $members except] {
+                if {[string match $other [$inst getName]]} {
+                    set excepted 1
+                }
+            }
+            if {!$excepted} {
+                dict set registers $inst 1
+                incr found
+            }
+        }
+        if {!$found} {
+            error "region $name: $pattern matches no register"
+        }
+    }
+    foreach net [macro_pin_nets $block [dict get $members after] OUTPUT] {
+        foreach inst [first_registers $net] {
+            dict set registers $inst 1
+        }
+    }
+
+    set cone_nets [macro_pin_nets $block [dict get $members before] INPUT]
+    foreach inst [dict keys $registers] {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            lappend cone_nets [[$inst findITerm D] getNet]
+        }
+    }
+    set logic 0
+    foreach net $cone_nets {
+        incr logic [claim_cone $group $net]
+    }
+    puts "region $name: [dict size $registers] registers, $logic logic cells"
+}

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Runs the landing checks, the sign-off subset beside the flow, and prints one closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+record() {
+    local name=$1
+    local status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name (log: $logs/$name.log)"
+        tail -n 30 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# FUNCTION CHECKS, BESIDE THE FLOW
+make signoff-function > "$logs/signoff-function.log" 2>&1 &
+function_pid=$!
+
+# FLOW THROUGH GLOBAL PLACEMENT
+make ci-flow > "$logs/ci-flow.log" 2>&1
+record ci-flow $?
+
+make equivalence > "$logs/equivalence.log" 2>&1
+record equivalence $?
+
+make signoff-early > "$logs/signoff-early.log" 2>&1
+record signoff-early $?
+
+make check-floorplan > "$logs/check-floorplan.log" 2>&1
+record check-floorplan $?
+
+make check-floorplan-selftest > "$logs/check-floorplan-selftest.log" 2>&1
+record check-floorplan-selftest $?
+
+wait "$function_pid"
+record signoff-function $?
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
