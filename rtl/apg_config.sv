@@ -1,0 +1,219 @@
+// Configuration registers and the SRAM load port of the clk_pg register space.
+module apg_config #(
+  parameter int LOOP_COUNT = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // MAILBOX ACCESS
+  input  logic [15:0]                 access_address,
+  input  logic [31:0]                 access_data,
+  input  logic                        write_strobe,
+  output logic [31:0]                 read_data,
+  output logic                        read_ok,
+  output logic                        write_ok,
+
+  // REGISTERS
+  output logic [7:0]                  latency,
+  output logic [15:0]                 refresh_interval,
+  output logic                        refresh_enable,
+  output logic                        row_lookup,
+  output logic                        column_lookup,
+  output logic [30:0]                 seed,
+  output logic [63:0]                 fixed0,
+  output logic [63:0]                 fixed1,
+  output logic [17:0]                 x_base,
+  output logic [17:0]                 x_step,
+  output logic [11:0]                 y_base,
+  output logic [11:0]                 y_step,
+  output logic [LOOP_COUNT-1:0][23:0] loop_reload,
+  output logic [29:0][4:0]            scramble_select,
+
+  // SRAM LOADS
+  output logic [1:0]                  microcode_write,
+  output logic [7:0]                  microcode_write_address,
+  output logic [63:0]                 half_word_mask,   // selects the 32 bits written
+  output logic                        pattern_write,
+  output logic [7:0]                  pattern_write_address,
+  output logic                        row_lookup_write,
+  output logic                        column_lookup_write,
+  output logic [7:0]                  lookup_write_address
+);
+
+  localparam logic [4:0] LOOP_LIMIT = 5'(LOOP_COUNT);
+
+  // ADDRESS DECODE
+  logic        page_registers;
+  logic [5:0]  register_index;
+  logic        is_start;
+  logic        is_latency;
+  logic        is_refresh;
+  logic        is_scramble_control;
+  logic        is_seed;
+  logic        is_fixed;
+  logic        is_base_step;
+  logic        is_loop;
+  logic        is_select;
+  logic        is_microcode;
+  logic        is_pattern;
+  logic        is_row_lookup;
+  logic        is_column_lookup;
+
+  assign page_registers = (access_address[15:6] == 10'd0);
+  assign register_index = access_address[5:0];
+  assign is_start = page_registers & (register_index == 6'h01);
+  assign is_latency = page_registers & (register_index == 6'h02);
+  assign is_refresh = page_registers & (register_index == 6'h03);
+  assign is_scramble_control = page_registers & (register_index == 6'h04);
+  assign is_seed = page_registers & (register_index == 6'h05);
+  assign is_fixed = page_registers & (register_index[5:2] == 4'h2);
+  assign is_base_step = page_registers & (register_index[5:2] == 4'h3);
+  assign is_loop = page_registers & (register_index[5:4] == 2'h1) & ({1'b0, register_index[3:0]} < LOOP_LIMIT);
+  assign is_select = page_registers & (register_index[5] == 1'b1) & (register_index[4:0] < 5'd30);
+  assign is_microcode = (access_address[15:10] == 6'b000100);
+  assign is_pattern = (access_address[15:9] == 7'b0001010);
+  assign is_row_lookup = (access_address[15:8] == 8'h16);
+  assign is_column_lookup = (access_address[15:8] == 8'h17);
+
+  // WRITE CHECKS
+  logic latency_in_range;
+  logic interval_in_range;
+
+  assign latency_in_range = (access_data[7:0] >= 8'd8) & (access_data[7:0] <= 8'd200);
+  assign interval_in_range = (access_data[15:0] >= 16'd16);
+  assign read_ok = is_latency | is_refresh | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select;
+  assign write_ok = is_start | (is_latency & latency_in_range) | (is_refresh & interval_in_range) | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select | is_microcode | is_pattern | is_row_lookup | is_column_lookup;
+
+  // READ DATA
+  always_comb begin
+    read_data = 32'd0;
+    if (is_latency) begin
+      read_data[7:0] = latency;
+    end
+    if (is_refresh) begin
+      read_data = {refresh_enable, 15'd0, refresh_interval};
+    end
+    if (is_scramble_control) begin
+      read_data[1:0] = {column_lookup, row_lookup};
+    end
+    if (is_seed) begin
+      read_data[30:0] = seed;
+    end
+    if (is_fixed) begin
+      case (register_index[1:0])
+        2'd0: read_data = fixed0[31:0];
+        2'd1: read_data = fixed0[63:32];
+        2'd2: read_data = fixed1[31:0];
+        default: read_data = fixed1[63:32];
+      endcase
+    end
+    if (is_base_step) begin
+      case (register_index[1:0])
+        2'd0: read_data[17:0] = x_base;
+        2'd1: read_data[17:0] = x_step;
+        2'd2: read_data[11:0] = y_base;
+        default: read_data[11:0] = y_step;
+      endcase
+    end
+    for (int k = 0; k < LOOP_COUNT; k++) begin
+      if (is_loop & (register_index[3:0] == 4'(k))) begin
+        read_data[23:0] = loop_reload[k];
+      end
+    end
+    for (int i = 0; i < 30; i++) begin
+      if (is_select & (register_index[4:0] == 5'(i))) begin
+        read_data[4:0] = scramble_select[i];
+      end
+    end
+  end
+
+  // REGISTER WRITES
+  // The clock controller issues a strobe only for an access that passed its checks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency <= 8'd8;
+      refresh_interval <= 16'd0;
+      refresh_enable <= 1'b0;
+      row_lookup <= 1'b0;
+      column_lookup <= 1'b0;
+      seed <= 31'h7FFFFFFF;
+      fixed0 <= 64'd0;
+      fixed1 <= 64'd0;
+      x_base <= 18'd0;
+      x_step <= 18'd1;
+      y_base <= 12'd0;
+      y_step <= 12'd1;
+    end else if (write_strobe) begin
+      if (is_latency) begin
+        latency <= access_data[7:0];
+      end
+      if (is_refresh) begin
+        refresh_interval <= access_data[15:0];
+        refresh_enable <= access_data[31];
+      end
+      if (is_scramble_control) begin
+        row_lookup <= access_data[0];
+        column_lookup <= access_data[1];
+      end
+      if (is_seed) begin
+        seed <= access_data[30:0];
+      end
+      if (is_fixed & (register_index[1:0] == 2'd0)) begin
+        fixed0[31:0] <= access_data;
+      end
+      if (is_fixed & (register_index[1:0] == 2'd1)) begin
+        fixed0[63:32] <= access_data;
+      end
+      if (is_fixed & (register_index[1:0] == 2'd2)) begin
+        fixed1[31:0] <= access_data;
+      end
+      if (is_fixed & (register_index[1:0] == 2'd3)) begin
+        fixed1[63:32] <= access_data;
+      end
+      if (is_base_step & (register_index[1:0] == 2'd0)) begin
+        x_base <= access_data[17:0];
+      end
+      if (is_base_step & (register_index[1:0] == 2'd1)) begin
+        x_step <= access_data[17:0];
+      end
+      if (is_base_step & (register_index[1:0] == 2'd2)) begin
+        y_base <= access_data[11:0];
+      end
+      if (is_base_step & (register_index[1:0] == 2'd3)) begin
+        y_step <= access_data[11:0];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < LOOP_COUNT; k++) begin : g_reload
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loop_reload[k] <= 24'd0;
+      end else if (write_strobe & is_loop & (register_index[3:0] == k)) begin
+        loop_reload[k] <= access_data[23:0];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 30; i++) begin : g_select
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scramble_select[i] <= 5'(i);
+      end else if (write_strobe & is_select & (register_index[4:0] == i)) begin
+        scramble_select[i] <= access_data[4:0];
+      end
+    end
+  end
+
+  // SRAM LOADS
+  assign microcode_write[0] = write_strobe & is_microcode & ~access_address[1];
+  assign microcode_write[1] = write_strobe & is_microcode & access_address[1];
+  assign microcode_write_address = access_address[9:2];
+  assign half_word_mask = access_address[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign pattern_write = write_strobe & is_pattern;
+  assign pattern_write_address = access_address[8:1];
+  assign row_lookup_write = write_strobe & is_row_lookup;
+  assign column_lookup_write = write_strobe & is_column_lookup;
+  assign lookup_write_address = access_address[7:0];
+
+endmodule
