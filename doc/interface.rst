@@ -169,7 +169,7 @@ Ports
      - south
      - scan chain outputs, tied low in the RTL
 
-The top has one parameter, ``LOOP_COUNT`` (6 to 12, default 8), and the ring
+The top has two parameters: ``LOOP_COUNT`` (6 to 12, default 12) and the ring
 node address ``RING_NODE`` (default ``8'h21``).
 
 Formatter link
@@ -556,7 +556,9 @@ node in the bytes it forwards.
      - status: 0x80 done, 0x81 unknown command or register
 
 A write takes effect when byte 7 arrives. A frame that ends early changes
-nothing. Bytes past the eighth are forwarded unchanged.
+nothing. Bytes past the eighth are forwarded unchanged. Frames must be
+separated by at least one cycle with ring_in_frame low, and after rst_ring_n the
+node decodes only a frame that starts after such a cycle.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -572,7 +574,8 @@ nothing. Bytes past the eighth are forwarded unchanged.
    * - 0x01
      - CTRL
      - write
-     - [0] halt: writing 1 requests a halt
+     - [0] halt: writing 1 requests a halt. A write while the previous halt
+       request is still being acknowledged is ignored
    * - 0x02
      - MB_ADDR
      - read, write

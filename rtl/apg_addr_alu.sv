@@ -26,60 +26,77 @@ module apg_addr_alu
 );
 
   // STAGE 1
-  // The operation is decoded into an addend, a carry and a load value on
-  // entry, so that each adder of stage 1 starts from registers alone.
-  logic [17:0] x_addend;
-  logic        x_carry;
-  logic        x_load;
-  logic        x_invert;
-  logic [17:0] x_load_value;
-  logic [11:0] y_addend;
-  logic        y_carry;
-  logic        y_load;
-  logic        y_invert;
-  logic [11:0] y_load_value;
+  // The raw fields are registered as they leave the microcode SRAM, and
+  // the operation is decoded in the cycle after.
+  logic [2:0]  s1_xop;
+  logic [2:0]  s1_yop;
+  logic [17:0] s1_ximm;
+  logic [11:0] s1_yimm;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      case (issue_xop)
-        AOP_ADD_STEP: x_addend <= x_step;
-        AOP_SUB_STEP: x_addend <= ~x_step;
-        AOP_DECREMENT: x_addend <= '1;
-        default: x_addend <= '0;
-      endcase
-      x_carry <= (issue_xop == AOP_SUB_STEP) | (issue_xop == AOP_INCREMENT);
-      x_load <= (issue_xop == AOP_LOAD_BASE) | (issue_xop == AOP_LOAD_IMMEDIATE);
-      x_invert <= (issue_xop == AOP_INVERT);
-      x_load_value <= (issue_xop == AOP_LOAD_BASE) ? x_base : issue_ximm;
-
-      case (issue_yop)
-        AOP_ADD_STEP: y_addend <= y_step;
-        AOP_SUB_STEP: y_addend <= ~y_step;
-        AOP_DECREMENT: y_addend <= '1;
-        default: y_addend <= '0;
-      endcase
-      y_carry <= (issue_yop == AOP_SUB_STEP) | (issue_yop == AOP_INCREMENT);
-      y_load <= (issue_yop == AOP_LOAD_BASE) | (issue_yop == AOP_LOAD_IMMEDIATE);
-      y_invert <= (issue_yop == AOP_INVERT);
-      y_load_value <= (issue_yop == AOP_LOAD_BASE) ? y_base : issue_yimm;
+      s1_xop <= issue_xop;
+      s1_yop <= issue_yop;
+      s1_ximm <= issue_ximm;
+      s1_yimm <= issue_yimm;
     end
   end
 
   // X AND Y
-  // Stage 2 holds the X and Y of the pattern, so an inserted beat carries them unchanged
-  logic [17:0] x_sum;
-  logic [11:0] y_sum;
+  // Every result is formed from registers, and the operation only selects
+  // at the end, so that its decode runs beside the carry chains. Stage 2
+  // holds the X and Y of the pattern, so an inserted beat carries them
+  // unchanged.
+  logic [17:0] x_plus_step;
+  logic [17:0] x_minus_step;
+  logic [17:0] x_plus_one;
+  logic [17:0] x_minus_one;
+  logic [17:0] x_next;
+  logic [11:0] y_plus_step;
+  logic [11:0] y_minus_step;
+  logic [11:0] y_plus_one;
+  logic [11:0] y_minus_one;
+  logic [11:0] y_next;
 
-  assign x_sum = s2_x + x_addend + {17'd0, x_carry};
-  assign y_sum = s2_y + y_addend + {11'd0, y_carry};
+  assign x_plus_step = s2_x + x_step;
+  assign x_minus_step = s2_x - x_step;
+  assign x_plus_one = s2_x + 18'd1;
+  assign x_minus_one = s2_x - 18'd1;
+  assign y_plus_step = s2_y + y_step;
+  assign y_minus_step = s2_y - y_step;
+  assign y_plus_one = s2_y + 12'd1;
+  assign y_minus_one = s2_y - 12'd1;
+
+  always_comb begin
+    case (s1_xop)
+      AOP_ADD_STEP: x_next = x_plus_step;
+      AOP_SUB_STEP: x_next = x_minus_step;
+      AOP_LOAD_BASE: x_next = x_base;
+      AOP_LOAD_IMMEDIATE: x_next = s1_ximm;
+      AOP_INCREMENT: x_next = x_plus_one;
+      AOP_DECREMENT: x_next = x_minus_one;
+      AOP_INVERT: x_next = ~s2_x;
+      default: x_next = s2_x;
+    endcase
+    case (s1_yop)
+      AOP_ADD_STEP: y_next = y_plus_step;
+      AOP_SUB_STEP: y_next = y_minus_step;
+      AOP_LOAD_BASE: y_next = y_base;
+      AOP_LOAD_IMMEDIATE: y_next = s1_yimm;
+      AOP_INCREMENT: y_next = y_plus_one;
+      AOP_DECREMENT: y_next = y_minus_one;
+      AOP_INVERT: y_next = ~s2_y;
+      default: y_next = s2_y;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       s2_x <= x_base;
       s2_y <= y_base;
     end else if (advance) begin
-      s2_x <= x_invert ? ~s2_x : (x_load ? x_load_value : x_sum);
-      s2_y <= y_invert ? ~s2_y : (y_load ? y_load_value : y_sum);
+      s2_x <= x_next;
+      s2_y <= y_next;
     end
   end
 

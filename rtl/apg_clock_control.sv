@@ -45,6 +45,10 @@ module apg_clock_control
   // RESETS
   // The gate enable has no reset. A plain synchronizer of rst_pg_n opens the
   // gate on the free-running clock, so the gated reset synchronizer can release.
+  // The registers that feed the gate enable are cleared by the same
+  // synchronizer, synchronously, so that its input changes only at clock
+  // edges. They clear, and the enable rises, at the third edge after
+  // rst_pg_n falls.
   logic reset_level;
   logic reset_seen;
   logic rst_n;
@@ -71,8 +75,8 @@ module apg_clock_control
 
   assign absorb = (absorb_count != 2'd3);
 
-  always_ff @(posedge clk_pg or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_pg) begin
+    if (reset_seen) begin
       absorb_count <= 2'd0;
     end else if (absorb) begin
       absorb_count <= absorb_count + 2'd1;
@@ -133,14 +137,20 @@ module apg_clock_control
   always_ff @(posedge clk_pg or negedge rst_n) begin
     if (!rst_n) begin
       halt_seen <= 1'b0;
-      restart_seen <= 1'b0;
       due_seen <= 1'b0;
       request_seen <= 1'b0;
     end else begin
       halt_seen <= halt_level;
-      restart_seen <= restart_level;
       due_seen <= due_level;
       request_seen <= request_level;
+    end
+  end
+
+  always_ff @(posedge clk_pg) begin
+    if (reset_seen) begin
+      restart_seen <= 1'b0;
+    end else begin
+      restart_seen <= restart_level;
     end
   end
 
@@ -161,8 +171,8 @@ module apg_clock_control
   assign restart = closed & restart_rise;
   assign last_edge = closing;
 
-  always_ff @(posedge clk_pg or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_pg) begin
+    if (reset_seen) begin
       closing <= 1'b0;
       closed <= 1'b0;
     end else begin
@@ -222,8 +232,11 @@ module apg_clock_control
 
   // MAILBOX CAPTURE
   // The ring holds the address and data from its toggle until the answer,
-  // so they are sampled once the synchronized toggle has moved.
+  // so they are sampled once the synchronized toggle has moved. The
+  // configuration registers its answer in the cycle after (sampled), and
+  // the access is carried out in the cycle after that (pending).
   logic access_write;
+  logic sampled;
   logic pending;
 
   always_ff @(posedge clk_pg) begin
@@ -273,13 +286,15 @@ module apg_clock_control
 
   always_ff @(posedge clk_pg or negedge rst_n) begin
     if (!rst_n) begin
+      sampled <= 1'b0;
       pending <= 1'b0;
       write_strobe <= 1'b0;
       start <= 1'b0;
       mailbox_result <= RESULT_NOT_READY;
       mailbox_read_data <= 32'd0;
     end else begin
-      pending <= request_event;
+      sampled <= request_event;
+      pending <= sampled;
       write_strobe <= pending & write_accepted;
       start <= start_accepted;
       if (pending) begin

@@ -3,6 +3,7 @@ module apg_config #(
   parameter int LOOP_COUNT = 8
 ) (
   input  logic                        clk,
+  input  logic                        clk_free,         // free-running clk_pg
   input  logic                        rst_n,
 
   // MAILBOX ACCESS
@@ -31,13 +32,12 @@ module apg_config #(
 
   // SRAM LOADS
   output logic [1:0]                  microcode_write,
-  output logic [7:0]                  microcode_write_address,
-  output logic [63:0]                 half_word_mask,   // selects the 32 bits written
   output logic                        pattern_write,
-  output logic [7:0]                  pattern_write_address,
   output logic                        row_lookup_write,
   output logic                        column_lookup_write,
-  output logic [7:0]                  lookup_write_address
+  output logic [7:0]                  load_address,
+  output logic [31:0]                 load_data,
+  output logic [63:0]                 half_word_mask    // selects the 32 bits written
 );
 
   localparam logic [4:0] LOOP_LIMIT = 5'(LOOP_COUNT);
@@ -81,50 +81,58 @@ module apg_config #(
 
   assign latency_in_range = (access_data[7:0] >= 8'd8) & (access_data[7:0] <= 8'd200);
   assign interval_in_range = (access_data[15:0] >= 16'd16);
-  assign read_ok = is_latency | is_refresh | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select;
-  assign write_ok = is_start | (is_latency & latency_in_range) | (is_refresh & interval_in_range) | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select | is_microcode | is_pattern | is_row_lookup | is_column_lookup;
 
   // READ DATA
+  logic [31:0] register_value;
+
   always_comb begin
-    read_data = 32'd0;
+    register_value = 32'd0;
     if (is_latency) begin
-      read_data[7:0] = latency;
+      register_value[7:0] = latency;
     end
     if (is_refresh) begin
-      read_data = {refresh_enable, 15'd0, refresh_interval};
+      register_value = {refresh_enable, 15'd0, refresh_interval};
     end
     if (is_scramble_control) begin
-      read_data[1:0] = {column_lookup, row_lookup};
+      register_value[1:0] = {column_lookup, row_lookup};
     end
     if (is_seed) begin
-      read_data[30:0] = seed;
+      register_value[30:0] = seed;
     end
     if (is_fixed) begin
       case (register_index[1:0])
-        2'd0: read_data = fixed0[31:0];
-        2'd1: read_data = fixed0[63:32];
-        2'd2: read_data = fixed1[31:0];
-        default: read_data = fixed1[63:32];
+        2'd0: register_value = fixed0[31:0];
+        2'd1: register_value = fixed0[63:32];
+        2'd2: register_value = fixed1[31:0];
+        default: register_value = fixed1[63:32];
       endcase
     end
     if (is_base_step) begin
       case (register_index[1:0])
-        2'd0: read_data[17:0] = x_base;
-        2'd1: read_data[17:0] = x_step;
-        2'd2: read_data[11:0] = y_base;
-        default: read_data[11:0] = y_step;
+        2'd0: register_value[17:0] = x_base;
+        2'd1: register_value[17:0] = x_step;
+        2'd2: register_value[11:0] = y_base;
+        default: register_value[11:0] = y_step;
       endcase
     end
     for (int k = 0; k < LOOP_COUNT; k++) begin
       if (is_loop & (register_index[3:0] == 4'(k))) begin
-        read_data[23:0] = loop_reload[k];
+        register_value[23:0] = loop_reload[k];
       end
     end
     for (int i = 0; i < 30; i++) begin
       if (is_select & (register_index[4:0] == 5'(i))) begin
-        read_data[4:0] = scramble_select[i];
+        register_value[4:0] = scramble_select[i];
       end
     end
+  end
+
+  // The answer is registered on the free-running clock, so that reads are
+  // answered with the gate closed. It is valid one cycle after the address.
+  always_ff @(posedge clk_free) begin
+    read_data <= register_value;
+    read_ok <= is_latency | is_refresh | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select;
+    write_ok <= is_start | (is_latency & latency_in_range) | (is_refresh & interval_in_range) | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select | is_microcode | is_pattern | is_row_lookup | is_column_lookup;
   end
 
   // REGISTER WRITES
@@ -206,14 +214,39 @@ module apg_config #(
   end
 
   // SRAM LOADS
-  assign microcode_write[0] = write_strobe & is_microcode & ~access_address[1];
-  assign microcode_write[1] = write_strobe & is_microcode & access_address[1];
-  assign microcode_write_address = access_address[9:2];
-  assign half_word_mask = access_address[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-  assign pattern_write = write_strobe & is_pattern;
-  assign pattern_write_address = access_address[8:1];
-  assign row_lookup_write = write_strobe & is_row_lookup;
-  assign column_lookup_write = write_strobe & is_column_lookup;
-  assign lookup_write_address = access_address[7:0];
+  // A load is registered on its strobe and reaches the macros one edge
+  // later. The SRAMs are loaded only while the sequencer is idle.
+  logic load_upper;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      microcode_write <= 2'b00;
+      pattern_write <= 1'b0;
+      row_lookup_write <= 1'b0;
+      column_lookup_write <= 1'b0;
+    end else begin
+      microcode_write[0] <= write_strobe & is_microcode & ~access_address[1];
+      microcode_write[1] <= write_strobe & is_microcode & access_address[1];
+      pattern_write <= write_strobe & is_pattern;
+      row_lookup_write <= write_strobe & is_row_lookup;
+      column_lookup_write <= write_strobe & is_column_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_strobe) begin
+      if (is_microcode) begin
+        load_address <= access_address[9:2];
+      end else if (is_pattern) begin
+        load_address <= access_address[8:1];
+      end else begin
+        load_address <= access_address[7:0];
+      end
+      load_data <= access_data;
+      load_upper <= access_address[0];
+    end
+  end
+
+  assign half_word_mask = load_upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
 endmodule

@@ -171,15 +171,31 @@ module apg_ring_node
   assign write_now = ring_in_frame & addressed & (byte_index == 4'd7) & command_write;
   assign write_value = shift;
 
-  // The mailbox address and data have no reset, to hold them steady for an open request across a ring reset
+  // A ring reset moves the request toggle, which the clk_pg end takes as a
+  // new request. Only the write flag is cleared, so that request is a read
+  // and has no effect. The address and data keep no reset, to stay steady
+  // while the clk_pg end may be sampling them for a request in flight.
+  logic        mailbox_write;
+  logic [15:0] mailbox_target;
+
+  always_ff @(posedge clk_ring or negedge rst_n) begin
+    if (!rst_n) begin
+      mailbox_write <= 1'b0;
+    end else if (write_now & (register_address == REG_MB_ADDR)) begin
+      mailbox_write <= write_value[31];
+    end
+  end
+
   always_ff @(posedge clk_ring) begin
     if (write_now & (register_address == REG_MB_ADDR)) begin
-      mailbox_address <= {write_value[31], write_value[15:0]};
+      mailbox_target <= write_value[15:0];
     end
     if (write_now & (register_address == REG_MB_WDATA)) begin
       mailbox_data <= write_value;
     end
   end
+
+  assign mailbox_address = {mailbox_write, mailbox_target};
 
   // HALT HANDSHAKE
   always_ff @(posedge clk_ring or negedge rst_n) begin

@@ -92,8 +92,11 @@ module apg_sequencer
   logic [7:0]                  pc_plus_one;
   logic [LOOP_COUNT-1:0][23:0] loop_counter;
   logic [LOOP_COUNT-1:0]       loop_zero;
+  logic [LOOP_COUNT-1:0]       loop_finished;   // zero flag after the LOOP issued last cycle
   logic [3:0][7:0]             stack;
   logic [2:0]                  stack_depth;
+  logic [7:0]                  stack_top;
+  logic                        stack_empty;
 
   // NEXT ADDRESS
   // Only microcode outputs and registers reach the address pins, to fit
@@ -107,13 +110,13 @@ module apg_sequencer
 
   always_comb begin
     loop_done = '1;
-    loop_done[LOOP_COUNT-1:0] = loop_zero;
+    loop_done[LOOP_COUNT-1:0] = loop_finished;
   end
 
   assign pc_plus_one = pc + 8'd1;
   assign take_target = (operation == OP_JUMP) | (operation == OP_CALL) | ((operation == OP_LOOP) & ~loop_done[loop_index]);
   assign take_return = (operation == OP_RET);
-  assign next_address = take_target ? target : (take_return ? stack[0] : pc_plus_one);
+  assign next_address = take_target ? target : (take_return ? stack_top : pc_plus_one);
 
   assign idle_address = start ? start_address : microcode_write_address;
   assign microcode_address = busy ? next_address : idle_address;
@@ -122,13 +125,11 @@ module apg_sequencer
   assign microcode_read = busy ? fetch : start;
 
   // PATTERN STATE
-  logic stack_empty;
   logic pattern_end;
   logic issue;
   logic issue_instruction;
   logic drain_last;
 
-  assign stack_empty = (stack_depth == 3'd0);
   assign pattern_end = fetch & ((operation == OP_END) | (take_return & stack_empty));
   assign issue = owed_refresh | running | draining;
   assign issue_instruction = ~owed_refresh & running;
@@ -138,19 +139,25 @@ module apg_sequencer
     if (!rst_n) begin
       running <= 1'b0;
       draining <= 1'b0;
-      drain_left <= 8'd0;
     end else if (start) begin
       running <= 1'b1;
       draining <= 1'b0;
-      drain_left <= latency;
     end else if (pattern_end) begin
       running <= 1'b0;
       draining <= 1'b1;
+    end else if (advance & draining & ~owed_refresh & (drain_left == 8'd1)) begin
+      draining <= 1'b0;
+    end
+  end
+
+  // The drain count does not wait for pattern_end, as draining never overlaps running
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_left <= 8'd0;
+    end else if (start) begin
+      drain_left <= latency;
     end else if (advance & draining & ~owed_refresh) begin
       drain_left <= drain_left - 8'd1;
-      if (drain_left == 8'd1) begin
-        draining <= 1'b0;
-      end
     end
   end
 
@@ -173,16 +180,28 @@ module apg_sequencer
   end
 
   // LOOP COUNTERS
+  // An issued LOOP only sets its counter's flag, and the counter moves on
+  // the next edge, to keep the 24-bit update off the microcode output.
+  // loop_finished is the zero flag with that update applied, formed from
+  // registers, for a LOOP that issues again in the next cycle.
   for (genvar k = 0; k < LOOP_COUNT; k++) begin : g_loop
-    logic consume;
+    logic consumed;
 
-    assign consume = fetch & (operation == OP_LOOP) & (loop_index == k);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        consumed <= 1'b0;
+      end else begin
+        consumed <= fetch & (operation == OP_LOOP) & (loop_index == k);
+      end
+    end
+
+    assign loop_finished[k] = consumed ? (loop_zero[k] ? (loop_reload[k] == 24'd0) : (loop_counter[k] == 24'd1)) : loop_zero[k];
 
     always_ff @(posedge clk) begin
-      if (start | (consume & loop_zero[k])) begin
+      if (start | (consumed & loop_zero[k])) begin
         loop_counter[k] <= loop_reload[k];
         loop_zero[k] <= (loop_reload[k] == 24'd0);
-      end else if (consume) begin
+      end else if (consumed) begin
         loop_counter[k] <= loop_counter[k] - 24'd1;
         loop_zero[k] <= (loop_counter[k] == 24'd1);
       end
@@ -190,17 +209,34 @@ module apg_sequencer
   end
 
   // CALL STACK
-  logic push;
-  logic pop;
+  // A push or pop is carried out one edge after its instruction issues, in
+  // the same way as the loop counters. The top and the empty flag include
+  // the operation still held.
+  logic       push_held;
+  logic       pop_held;
+  logic [7:0] push_address;
 
-  assign push = fetch & (operation == OP_CALL);
-  assign pop = fetch & take_return & ~stack_empty;
+  assign stack_top = push_held ? push_address : (pop_held ? stack[1] : stack[0]);
+  assign stack_empty = ~push_held & (pop_held ? (stack_depth == 3'd1) : (stack_depth == 3'd0));
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      stack <= {stack[2:0], pc_plus_one};
-    end else if (pop) begin
+    if (fetch) begin
+      push_address <= pc_plus_one;
+    end
+    if (push_held) begin
+      stack <= {stack[2:0], push_address};
+    end else if (pop_held) begin
       stack <= {stack[3], stack[3:1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_held <= 1'b0;
+      pop_held <= 1'b0;
+    end else begin
+      push_held <= fetch & (operation == OP_CALL);
+      pop_held <= fetch & take_return & ~stack_empty;
     end
   end
 
@@ -214,14 +250,14 @@ module apg_sequencer
       stack_overflow <= 1'b0;
       stack_underflow <= 1'b0;
     end else begin
-      if (push) begin
+      if (push_held) begin
         if (stack_depth == 3'd4) begin
           stack_overflow <= 1'b1;
         end else begin
           stack_depth <= stack_depth + 3'd1;
         end
       end
-      if (pop) begin
+      if (pop_held) begin
         stack_depth <= stack_depth - 3'd1;
       end
       if (fetch & take_return & stack_empty) begin

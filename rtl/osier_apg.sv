@@ -1,6 +1,6 @@
 // Osier-APG algorithmic pattern generator.
 module osier_apg #(
-  parameter int         LOOP_COUNT = 8,
+  parameter int         LOOP_COUNT = 12,
   parameter logic [7:0] RING_NODE = 8'h21
 ) (
   // CLOCKS AND RESETS
@@ -141,18 +141,18 @@ module osier_apg #(
   logic [LOOP_COUNT-1:0][23:0] loop_reload;
   logic [29:0][4:0]            scramble_select;
   logic [1:0]                  microcode_write;
-  logic [7:0]                  microcode_write_address;
-  logic [63:0]                 half_word_mask;
   logic                        pattern_write;
-  logic [7:0]                  pattern_write_address;
   logic                        row_lookup_write;
   logic                        column_lookup_write;
-  logic [7:0]                  lookup_write_address;
+  logic [7:0]                  load_address;
+  logic [31:0]                 load_data;
+  logic [63:0]                 half_word_mask;
 
   apg_config #(
     .LOOP_COUNT (LOOP_COUNT)
   ) u_config (
     .clk                     (clk_gated),
+    .clk_free                (clk_pg),
     .rst_n                   (pg_rst_n),
     .access_address          (access_address),
     .access_data             (access_data),
@@ -175,13 +175,12 @@ module osier_apg #(
     .loop_reload             (loop_reload),
     .scramble_select         (scramble_select),
     .microcode_write         (microcode_write),
-    .microcode_write_address (microcode_write_address),
-    .half_word_mask          (half_word_mask),
     .pattern_write           (pattern_write),
-    .pattern_write_address   (pattern_write_address),
     .row_lookup_write        (row_lookup_write),
     .column_lookup_write     (column_lookup_write),
-    .lookup_write_address    (lookup_write_address)
+    .load_address            (load_address),
+    .load_data               (load_data),
+    .half_word_mask          (half_word_mask)
   );
 
   // SEQUENCER
@@ -221,7 +220,7 @@ module osier_apg #(
     .start_address           (access_data[7:0]),
     .latency                 (latency),
     .loop_reload             (loop_reload),
-    .microcode_write_address (microcode_write_address),
+    .microcode_write_address (load_address),
     .microcode_low           (microcode_low),
     .microcode_high          (microcode_high),
     .microcode_address       (microcode_address),
@@ -256,7 +255,7 @@ module osier_apg #(
     .read_enable  (microcode_read),
     .write_enable (microcode_write[0]),
     .address      (microcode_address),
-    .write_data   ({access_data, access_data}),
+    .write_data   ({load_data, load_data}),
     .write_mask   (half_word_mask),
     .read_data    (microcode_low)
   );
@@ -266,7 +265,7 @@ module osier_apg #(
     .read_enable  (microcode_read),
     .write_enable (microcode_write[1]),
     .address      (microcode_address),
-    .write_data   ({access_data, access_data}),
+    .write_data   ({load_data, load_data}),
     .write_mask   (half_word_mask),
     .read_data    (microcode_high)
   );
@@ -314,7 +313,7 @@ module osier_apg #(
     .column_lookup        (column_lookup),
     .row_lookup_write     (row_lookup_write),
     .column_lookup_write  (column_lookup_write),
-    .lookup_write_address (lookup_write_address),
+    .lookup_write_address (load_address),
     .s2_valid             (s2_valid),
     .s2_x                 (s2_x),
     .s2_y                 (s2_y),
@@ -335,7 +334,7 @@ module osier_apg #(
     .read_enable  (row_read),
     .write_enable (row_lookup_write),
     .address      (row_address),
-    .write_data   (access_data),
+    .write_data   (load_data),
     .read_data    (row_word)
   );
 
@@ -344,7 +343,7 @@ module osier_apg #(
     .read_enable  (column_read),
     .write_enable (column_lookup_write),
     .address      (column_address),
-    .write_data   (access_data),
+    .write_data   (load_data),
     .read_data    (column_word)
   );
 
@@ -362,7 +361,7 @@ module osier_apg #(
     .fixed0                (fixed0),
     .fixed1                (fixed1),
     .pattern_write         (pattern_write),
-    .pattern_write_address (pattern_write_address),
+    .pattern_write_address (load_address),
     .s2_valid              (s2_valid),
     .pattern_index         (s2_y[7:0]),
     .s3_valid              (s3_valid),
@@ -386,7 +385,7 @@ module osier_apg #(
     .read_enable  (write_pattern_read),
     .write_enable (pattern_write),
     .address      (write_pattern_address),
-    .write_data   ({access_data, access_data}),
+    .write_data   ({load_data, load_data}),
     .write_mask   (half_word_mask),
     .read_data    (write_pattern_word)
   );
@@ -415,7 +414,7 @@ module osier_apg #(
     .fixed0                (fixed0),
     .fixed1                (fixed1),
     .pattern_write         (pattern_write),
-    .pattern_write_address (pattern_write_address),
+    .pattern_write_address (load_address),
     .beat_number           (beat_number),
     .s1_valid              (s1_valid),
     .s1_history            (s1_history),
@@ -447,7 +446,7 @@ module osier_apg #(
     .read_enable  (expect_pattern_read),
     .write_enable (pattern_write),
     .address      (expect_pattern_address),
-    .write_data   ({access_data, access_data}),
+    .write_data   ({load_data, load_data}),
     .write_mask   (half_word_mask),
     .read_data    (expect_pattern_word)
   );
