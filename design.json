@@ -58,15 +58,35 @@
   "bench": {
     "top": "osier_apg_tb",
     "files": [
-      "tb/*.sv"
+      "tb/apg_tb_pkg.sv",
+      "tb/apg_tb_if.sv",
+      "tb/apg_tb_formatter.sv",
+      "tb/apg_tb_ring_host.sv",
+      "tb/apg_tb_refresh_check.sv",
+      "tb/apg_tb_scoreboard.sv",
+      "tb/apg_tb_bench.sv",
+      "tb/osier_apg_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 30,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=stop_restart +seed=1",
+      "+test=stop_restart +seed=2",
+      "+test=link +seed=1",
+      "+test=link +seed=2",
+      "+test=ring +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=limits +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
-  "spec": "doc/interface.rst",
-  "model": null,
+  "spec": "doc/plan.rst",
+  "model": "model/apg_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

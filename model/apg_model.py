@@ -1,0 +1,460 @@
+MASK64 = (1 << 64) - 1
+MASK31 = (1 << 31) - 1
+
+# BEAT COMMANDS
+NOP, ACT, WR, RD, PRE, REF, PREA, MRS = range(8)
+
+# SEQUENCING OPERATIONS
+NEXT, JUMP, LOOP, CALL, RET, END = range(6)
+
+# ADDRESS OPERATIONS
+HOLD, ADD_STEP, SUB_STEP, LOAD_BASE, LOAD_IMM, INC, DEC, INVERT = range(8)
+
+# BACKGROUNDS
+ZERO, FIX0, FIX1, ADDR, CHECKER, PRBS, PATTERN = range(7)
+
+# CLK_PG REGISTER ADDRESSES
+START = 0x0001
+LATENCY = 0x0002
+REF_CTRL = 0x0003
+SCR_CTRL = 0x0004
+SEED = 0x0005
+FIX0_LO, FIX0_HI, FIX1_LO, FIX1_HI = 0x0008, 0x0009, 0x000A, 0x000B
+XBASE, XSTEP, YBASE, YSTEP = 0x000C, 0x000D, 0x000E, 0x000F
+LOOP_RELOAD = 0x0010
+SCR_SEL = 0x0020
+MICROCODE = 0x1000
+PATTERN_SRAM = 0x1400
+ROW_LUT = 0x1600
+COL_LUT = 0x1700
+
+LOG_DEPTH = 256
+STACK_DEPTH = 4
+
+
+class UnloadedWord(Exception):
+    pass
+
+
+def replicate(bit):
+    return MASK64 if bit else 0
+
+
+def prbs_word(state):
+    word = 0
+    for i in range(64):
+        b = ((state >> 30) ^ (state >> 27)) & 1
+        state = ((state << 1) | b) & MASK31
+        word |= b << i
+    return word, state
+
+
+def address_background(x, y):
+    half = (x << 14) | (y << 2)
+    return (half << 32) | half
+
+
+class Instruction:
+    # name: (lsb, width)
+    FIELDS = {
+        "cmd": (0, 4), "cmp": (4, 1), "mask": (5, 8), "bg": (13, 3),
+        "dinv": (16, 1), "reseed": (17, 1), "xop": (18, 3), "op": (22, 4),
+        "target": (26, 8), "loop": (34, 4), "yop": (42, 3),
+        "ximm": (64, 18), "yimm": (106, 12),
+    }
+
+    def __init__(self, **fields):
+        for name in self.FIELDS:
+            setattr(self, name, 0)
+        for name, value in fields.items():
+            if name not in self.FIELDS:
+                raise KeyError(name)
+            lsb, width = self.FIELDS[name]
+            if value < 0 or value >= (1 << width):
+                raise ValueError(f"{name}={value} does not fit {width} bits")
+            setattr(self, name, value)
+
+    def encode(self):
+        word = 0
+        for name, (lsb, width) in self.FIELDS.items():
+            word |= getattr(self, name) << lsb
+        return word
+
+    @classmethod
+    def decode(cls, word):
+        fields = {}
+        for name, (lsb, width) in cls.FIELDS.items():
+            fields[name] = (word >> lsb) & ((1 << width) - 1)
+        return cls(**fields)
+
+
+class Config:
+    """Register file and SRAM images as the ring leaves them."""
+
+    def __init__(self, loop_count=12):
+        self.loop_count = loop_count
+        self.latency = 8
+        self.ref_ctrl = 0
+        self.scr_ctrl = 0
+        self.seed = 0x7FFFFFFF
+        self.fix0 = 0
+        self.fix1 = 0
+        self.xbase = 0
+        self.xstep = 1
+        self.ybase = 0
+        self.ystep = 1
+        self.loop_reload = [0] * loop_count
+        self.scr_sel = list(range(30))
+        self.microcode = [None] * 256
+        self.pattern = [None] * 256
+        self.row_lut = [None] * 256
+        self.col_lut = [None] * 256
+        self.touched = {"pattern": set(), "row_lut": set(), "col_lut": set()}
+
+    def read(self, memory, address):
+        word = getattr(self, memory)[address]
+        if word is None:
+            raise UnloadedWord(f"{memory} {address:#x}")
+        self.touched[memory].add(address)
+        return word
+
+    def write(self, address, data):
+        """Apply a ring write of the clk_pg space, as a register file would."""
+        data &= 0xFFFFFFFF
+        if address == LATENCY:
+            self.latency = data & 0xFF
+        elif address == REF_CTRL:
+            self.ref_ctrl = data & 0x8000FFFF
+        elif address == SCR_CTRL:
+            self.scr_ctrl = data & 3
+        elif address == SEED:
+            self.seed = data & MASK31
+        elif address == FIX0_LO:
+            self.fix0 = (self.fix0 & ~0xFFFFFFFF) | data
+        elif address == FIX0_HI:
+            self.fix0 = (self.fix0 & 0xFFFFFFFF) | (data << 32)
+        elif address == FIX1_LO:
+            self.fix1 = (self.fix1 & ~0xFFFFFFFF) | data
+        elif address == FIX1_HI:
+            self.fix1 = (self.fix1 & 0xFFFFFFFF) | (data << 32)
+        elif address == XBASE:
+            self.xbase = data & 0x3FFFF
+        elif address == XSTEP:
+            self.xstep = data & 0x3FFFF
+        elif address == YBASE:
+            self.ybase = data & 0xFFF
+        elif address == YSTEP:
+            self.ystep = data & 0xFFF
+        elif LOOP_RELOAD <= address < LOOP_RELOAD + self.loop_count:
+            self.loop_reload[address - LOOP_RELOAD] = data & 0xFFFFFF
+        elif SCR_SEL <= address < SCR_SEL + 30:
+            self.scr_sel[address - SCR_SEL] = data & 0x1F
+        elif MICROCODE <= address < PATTERN_SRAM:
+            word = (address - MICROCODE) >> 2
+            part = (address - MICROCODE) & 3
+            old = self.microcode[word] or 0
+            old &= ~(0xFFFFFFFF << (32 * part))
+            self.microcode[word] = old | (data << (32 * part))
+        elif PATTERN_SRAM <= address < ROW_LUT:
+            word = (address - PATTERN_SRAM) >> 1
+            half = (address - PATTERN_SRAM) & 1
+            old = self.pattern[word] or 0
+            old &= ~(0xFFFFFFFF << (32 * half))
+            self.pattern[word] = old | (data << (32 * half))
+        elif ROW_LUT <= address < COL_LUT:
+            self.row_lut[address - ROW_LUT] = data
+        elif COL_LUT <= address < COL_LUT + 256:
+            self.col_lut[address - COL_LUT] = data
+        else:
+            raise ValueError(f"no register at {address:#06x}")
+
+    def registers(self):
+        """Every writable register as {address: value}."""
+        values = {
+            LATENCY: self.latency,
+            REF_CTRL: self.ref_ctrl,
+            SCR_CTRL: self.scr_ctrl,
+            SEED: self.seed,
+            FIX0_LO: self.fix0 & 0xFFFFFFFF, FIX0_HI: self.fix0 >> 32,
+            FIX1_LO: self.fix1 & 0xFFFFFFFF, FIX1_HI: self.fix1 >> 32,
+            XBASE: self.xbase, XSTEP: self.xstep,
+            YBASE: self.ybase, YSTEP: self.ystep,
+        }
+        for k, value in enumerate(self.loop_reload):
+            values[LOOP_RELOAD + k] = value
+        for i, value in enumerate(self.scr_sel):
+            values[SCR_SEL + i] = value
+        return values
+
+
+class Beat:
+    __slots__ = ("cmd", "row", "col", "wdata", "inserted", "x", "y", "topo",
+                 "dinv", "bg", "reseed", "mask", "cmp")
+
+    def __init__(self, cmd, row=0, col=0, wdata=0, inserted=False, x=0, y=0,
+                 topo=0, dinv=0, bg=0, reseed=0, mask=0, cmp=0):
+        self.cmd = cmd
+        self.row = row
+        self.col = col
+        self.wdata = wdata
+        self.inserted = inserted
+        self.x = x
+        self.y = y
+        self.topo = topo
+        self.dinv = dinv
+        self.bg = bg
+        self.reseed = reseed
+        self.mask = mask
+        self.cmp = cmp
+
+
+class Pattern:
+    """Sequencer, address ALUs, scramble and write background of one pattern.
+
+    step() issues the next non-REF beat, instruction or drain NOP, in order.
+    """
+
+    def __init__(self, config, start):
+        self.config = config
+        self.pc = start & 0xFF
+        self.counters = list(config.loop_reload)
+        self.stack = []
+        self.x = config.xbase & 0x3FFFF
+        self.y = config.ybase & 0xFFF
+        self.wprbs = config.seed & MASK31
+        self.stack_overflow = False
+        self.stack_underflow = False
+        self.drain_left = None
+        self.beats_issued = 0
+
+    @property
+    def done(self):
+        return self.drain_left == 0
+
+    def _alu(self, value, op, step, base, imm, width):
+        mask = (1 << width) - 1
+        if op == ADD_STEP:
+            value += step
+        elif op == SUB_STEP:
+            value -= step
+        elif op == LOAD_BASE:
+            value = base
+        elif op == LOAD_IMM:
+            value = imm
+        elif op == INC:
+            value += 1
+        elif op == DEC:
+            value -= 1
+        elif op == INVERT:
+            value = ~value
+        return value & mask
+
+    def _scramble(self):
+        cfg = self.config
+        logical = self.x | (self.y << 18)
+        row = 0
+        col = 0
+        for i in range(18):
+            sel = cfg.scr_sel[i] & 0x1F
+            if sel < 30:
+                row |= ((logical >> sel) & 1) << i
+        for i in range(12):
+            sel = cfg.scr_sel[18 + i] & 0x1F
+            if sel < 30:
+                col |= ((logical >> sel) & 1) << i
+        topo = 0
+        if cfg.scr_ctrl & 1:
+            word = cfg.read("row_lut", row & 0xFF)
+            row = (row & ~0xFF) | (word & 0xFF)
+            topo ^= (word >> 31) & 1
+        if cfg.scr_ctrl & 2:
+            word = cfg.read("col_lut", col & 0xFF)
+            col = (col & ~0xFF) | (word & 0xFF)
+            topo ^= (word >> 31) & 1
+        return row, col, topo
+
+    def _background(self, bg, x, y, cmd):
+        cfg = self.config
+        if bg == FIX0:
+            return cfg.fix0
+        if bg == FIX1:
+            return cfg.fix1
+        if bg == ADDR:
+            return address_background(x, y)
+        if bg == CHECKER:
+            return replicate((x ^ y) & 1)
+        if bg == PRBS:
+            word, state = prbs_word(self.wprbs)
+            if cmd == WR:
+                self.wprbs = state
+            return word
+        if bg == PATTERN:
+            return cfg.read("pattern", y & 0xFF)
+        return 0
+
+    def step(self):
+        cfg = self.config
+        self.beats_issued += 1
+        if self.drain_left is not None:
+            if self.drain_left == 0:
+                raise RuntimeError("pattern already ended")
+            self.drain_left -= 1
+            return Beat(NOP, inserted=True, x=self.x, y=self.y)
+
+        word = cfg.microcode[self.pc]
+        if word is None:
+            raise UnloadedWord(f"microcode {self.pc:#x}")
+        ins = Instruction.decode(word)
+        pc = self.pc
+
+        self.x = self._alu(self.x, ins.xop, cfg.xstep, cfg.xbase, ins.ximm, 18)
+        self.y = self._alu(self.y, ins.yop, cfg.ystep, cfg.ybase, ins.yimm, 12)
+        row, col, topo = self._scramble()
+        if ins.reseed:
+            self.wprbs = cfg.seed & MASK31
+        background = self._background(ins.bg, self.x, self.y, ins.cmd)
+        wdata = background ^ replicate(ins.dinv ^ topo)
+
+        ended = False
+        next_pc = (pc + 1) & 0xFF
+        if ins.op == JUMP:
+            next_pc = ins.target
+        elif ins.op == LOOP:
+            if ins.loop < cfg.loop_count:
+                if self.counters[ins.loop] != 0:
+                    self.counters[ins.loop] -= 1
+                    next_pc = ins.target
+                else:
+                    self.counters[ins.loop] = cfg.loop_reload[ins.loop]
+        elif ins.op == CALL:
+            if len(self.stack) == STACK_DEPTH:
+                self.stack.pop(0)
+                self.stack_overflow = True
+            self.stack.append((pc + 1) & 0xFF)
+            next_pc = ins.target
+        elif ins.op == RET:
+            if self.stack:
+                next_pc = self.stack.pop()
+            else:
+                self.stack_underflow = True
+                ended = True
+        elif ins.op == END:
+            ended = True
+        self.pc = next_pc
+        if ended:
+            self.drain_left = cfg.latency
+
+        return Beat(ins.cmd, row, col, wdata, x=self.x, y=self.y, topo=topo,
+                    dinv=ins.dinv, bg=ins.bg, reseed=ins.reseed,
+                    mask=ins.mask, cmp=ins.cmp)
+
+
+class ExpectSide:
+    """Expect PRBS and expected word, fed with the logged beat of each compare slot."""
+
+    def __init__(self, config):
+        self.config = config
+        self.eprbs = config.seed & MASK31
+
+    def compare(self, logged):
+        """(cmp, mask, expect) of the slot that compares the logged beat, zeros for no compare."""
+        cfg = self.config
+        if logged is None:
+            return 0, 0, 0
+        if logged.reseed:
+            self.eprbs = cfg.seed & MASK31
+        if not logged.cmp:
+            return 0, 0, 0
+        bg = logged.bg
+        if bg == FIX0:
+            word = cfg.fix0
+        elif bg == FIX1:
+            word = cfg.fix1
+        elif bg == ADDR:
+            word = address_background(logged.x, logged.y)
+        elif bg == CHECKER:
+            word = replicate((logged.x ^ logged.y) & 1)
+        elif bg == PRBS:
+            word, self.eprbs = prbs_word(self.eprbs)
+        elif bg == PATTERN:
+            word = cfg.read("pattern", logged.y & 0xFF)
+        else:
+            word = 0
+        return 1, logged.mask, word ^ replicate(logged.dinv ^ logged.topo)
+
+
+def run(config, start, max_beats=None):
+    """Non-REF beats of one pattern, instruction beats and drain NOPs.
+
+    Returns (beats, pattern). With max_beats the stream is cut there, for
+    patterns that are stopped by a reset.
+    """
+    pattern = Pattern(config, start)
+    beats = []
+    while not pattern.done:
+        if max_beats is not None and len(beats) >= max_beats:
+            break
+        beats.append(pattern.step())
+    return beats, pattern
+
+
+def compares(config, beats):
+    """(cmp, mask, expect) owed to each beat, shown READ_LATENCY beats after it."""
+    expect = ExpectSide(config)
+    return [expect.compare(None if beat.inserted else beat) for beat in beats]
+
+
+def stream(config, beats, refresh_slots):
+    """Full beat stream with REF beats inserted before the given non-REF indices.
+
+    refresh_slots maps a non-REF index to the number of REF beats that leave
+    just ahead of it. Each beat is returned as (cmd, row, col, wdata, cmp,
+    mask, expect), with the read log run entry by entry. It exists to check
+    that the per-beat compare list of compares() does not depend on where
+    refreshes fall.
+    """
+    latency = config.latency
+    log = [None] * LOG_DEPTH
+    expect = ExpectSide(config)
+    out = []
+    position = 0
+
+    def issue(beat):
+        nonlocal position
+        slot = (position - latency) % LOG_DEPTH
+        logged = log[slot] if position >= latency else None
+        cmp, mask, word = expect.compare(logged)
+        log[position % LOG_DEPTH] = None if (beat is None or beat.inserted) else beat
+        position += 1
+        if beat is None:
+            return (REF, 0, 0, 0, cmp, mask, word)
+        if beat.inserted:
+            return (beat.cmd, 0, 0, 0, cmp, mask, word)
+        return (beat.cmd, beat.row, beat.col, beat.wdata, cmp, mask, word)
+
+    for index, beat in enumerate(beats):
+        for _ in range(refresh_slots.get(index, 0)):
+            out.append(issue(None))
+        out.append(issue(beat))
+    return out
+
+
+def fnv_words(value, words):
+    for word in words:
+        value = ((value ^ (word & 0xFFFFFFFF)) * 0x100000001B3) & MASK64
+    return value
+
+
+FNV_BASIS = 0xCBF29CE484222325
+
+
+def beat_words(beat):
+    if beat.inserted:
+        return [beat.cmd << 18, 0, 0, 0]
+    return [(beat.cmd << 18) | beat.row, beat.col,
+            beat.wdata & 0xFFFFFFFF, beat.wdata >> 32]
+
+
+def compare_words(entry):
+    cmp, mask, word = entry
+    return [(cmp << 8) | mask, word & 0xFFFFFFFF, word >> 32]
