@@ -221,7 +221,8 @@ from the start of a pattern, every beat included. The beat that is READ_LATENCY
 beats after beat n shows fmt_cmp high if beat n's instruction had its cmp bit
 set, and then carries fmt_expect and fmt_mask for it. With fmt_cmp low,
 fmt_expect and fmt_mask are zero. During the first READ_LATENCY beats of a
-pattern fmt_cmp is low.
+pattern fmt_cmp is low, and so it is on every beat issued while the sequencer
+is idle, whatever LATENCY holds.
 
 Microinstruction
 ----------------

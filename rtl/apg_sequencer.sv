@@ -304,7 +304,7 @@ module apg_sequencer
     if (advance) begin
       s1_inserted <= ~issue_instruction;
       s1_last <= drain_last;
-      s1_history <= (pattern_beats >= latency);
+      s1_history <= (running | draining) & (pattern_beats >= latency);
       if (owed_refresh) begin
         s1_command <= CMD_REF;
       end else if (running) begin
