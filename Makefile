@@ -4,8 +4,9 @@ BUILD := build/$(DESIGN)
 
 # KIT VIEWS, READ IN PLACE
 # The cells' views come from the flow platform's copy of the kit, which sign-off
-# reads too. An SRAM's views come from there where the platform has them, else from
-# the kit.
+# reads too. An SRAM's LEF comes from there where the platform has it, else from the
+# kit. Its Liberty always comes from the kit, because the platform's copy states the
+# read data's capacitance limit in farads, which the tools read as zero.
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -13,10 +14,16 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2) $(KIT)/sg13g2_sram/$(1)/$(2)))
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(call sram_view,lef,$(macro).lef))
-SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(call sram_view,lib,$(macro)_slow_1p08V_125C.lib))
+SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Stages from the clock tree on are timed and repaired at both corners.
+CORNERS := slow fast
 
 # DESIGN INPUTS
 RTL_FILE_LIST := rtl/files.f
@@ -25,6 +32,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include tools/flow.mk
+include tools/sim.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
     signoff-early signoff-function ci clean-flow
