@@ -560,6 +560,13 @@ A write takes effect when byte 7 arrives. A frame that ends early changes
 nothing. Bytes past the eighth are forwarded unchanged. Frames must be
 separated by at least one cycle with ring_in_frame low, and after rst_ring_n the
 node decodes only a frame that starts after such a cycle.
+In a cycle with ring_in_frame low the node forwards ring_in_data unchanged, with
+ring_out_frame low.
+
+The node is released by a two-flop synchronizer. Counting the rising clk_ring
+edges after rst_ring_n rises, the bytes taken at edges 1 and 2 are dropped, and
+the byte taken at edge 3 is the first one forwarded, shown between edges 3 and
+4. rst_ring_n clears MB_STATUS bits 0 and 3.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -607,7 +614,9 @@ access and sets busy. The gate controller takes the request on the free-running
 clock, carries it out and answers. A MB_GO while busy is ignored and sets bit 3,
 which the next accepted MB_GO clears. After a reset of clk_pg the clk_pg end may
 not yet have answered the last request, and a MB_GO is then answered NOT_READY
-at once.
+at once. A MB_GO whose byte 7 arrives in the cycle in which the previous
+access is answered is either ignored (bit 3 set, the previous result kept) or
+accepted. Busy clears in both cases.
 
 .. list-table:: Results
    :header-rows: 1

@@ -142,6 +142,8 @@ class apg_tb_bench;
 
   task read_status(output logic [31:0] status);
     cfg_read(STATUS, status);
+    if (status[31:10] !== 0)
+      fail($sformatf("STATUS %08h, unlisted bits set", status));
   endtask
 
   // CASES
@@ -505,9 +507,114 @@ class apg_tb_bench;
       cfg_check(SCR_SEL + i, i);
   endtask
 
+  // Every register is written with a value of its own, last to first, and all are read back,
+  // so a write that lands in a second register is seen.
+  task distinct_registers();
+    logic [15:0] addresses[$];
+    logic [31:0] values[$];
+    logic [31:0] masks[$];
+    addresses = '{LATENCY, REF_CTRL, SCR_CTRL, SEED, FIX0_LO, FIX0_LO + 1, FIX1_LO, FIX1_LO + 1,
+                  XBASE, XSTEP, YBASE, YSTEP};
+    masks = '{32'h0000_00FF, 32'h0000_FFFF, 32'h0000_0003, 32'h7FFF_FFFF, 32'hFFFF_FFFF,
+              32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0003_FFFF, 32'h0003_FFFF,
+              32'h0000_0FFF, 32'h0000_0FFF};
+    for (int k = 0; k < LOOP_COUNT; k++) begin
+      addresses.push_back(LOOP_RELOAD + k);
+      masks.push_back(32'h00FF_FFFF);
+    end
+    for (int i = 0; i < 30; i++) begin
+      addresses.push_back(SCR_SEL + i);
+      masks.push_back(32'h0000_001F);
+    end
+    foreach (addresses[i])
+      values.push_back(masks[i] & (32'h9E37_79B9 * (i + 3) ^ 32'h5A5A_A5A5 >> (i % 7)));
+    values[0] = 32'd9 + urandom(190);
+    values[1] = 32'h0000_0010 | values[1];
+    for (int i = 0; i < 30; i++)
+      values[12 + LOOP_COUNT + i] = (i * 7 + 3) % 32;
+    for (int i = addresses.size() - 1; i >= 0; i--)
+      cfg_write(addresses[i], values[i]);
+    foreach (addresses[i])
+      cfg_check(addresses[i], values[i]);
+    cfg_write(REF_CTRL, 32'h0000_FFFF);
+    cfg_write(LATENCY, 8);
+  endtask
+
   task write_read(logic [15:0] address, logic [31:0] data, logic [31:0] want);
     cfg_write(address, data);
     cfg_check(address, want);
+  endtask
+
+  // FRAME TRAINS
+  logic [7:0] train_bytes[$];
+  bit train_frame[$];
+  bit train_judged[$];
+  logic [7:0] train_want[$];
+
+  function void train_clear();
+    train_bytes.delete();
+    train_frame.delete();
+    train_judged.delete();
+    train_want.delete();
+  endfunction
+
+  function void train_push(logic [7:0] data, bit framed, bit judged, logic [7:0] want);
+    train_bytes.push_back(data);
+    train_frame.push_back(framed);
+    train_judged.push_back(judged);
+    train_want.push_back(want);
+  endfunction
+
+  // The data in an idle cycle is not zero, to show that it is forwarded as it came.
+  function void train_gap(int cycles = 1);
+    logic [7:0] junk;
+    for (int i = 0; i < cycles; i++) begin
+      junk = 8'(urandom(256));
+      train_push(junk, 0, 1, junk);
+    end
+  endfunction
+
+  // The answer bytes of a cut read are not judged, as the node cannot know the frame is short.
+  function void train_cut(logic [7:0] bytes[], int length);
+    for (int i = 0; i < length; i++)
+      train_push(bytes[i], 1, !(bytes[0] == NODE && bytes[1] == 8'h01 && i >= 3), bytes[i]);
+  endfunction
+
+  function void train_full(logic [7:0] bytes[], logic [31:0] read_value, logic [7:0] status);
+    logic [7:0] want;
+    for (int i = 0; i < bytes.size(); i++) begin
+      want = bytes[i];
+      if (bytes[0] == NODE && i == 7)
+        want = status;
+      else if (bytes[0] == NODE && bytes[1] == 8'h01 && status == RING_DONE && i >= 3 && i <= 6)
+        want = read_value[8 * (6 - i) +: 8];
+      train_push(bytes[i], 1, 1, want);
+    end
+  endfunction
+
+  task train_run(string what);
+    logic [7:0] bytes[];
+    bit frame_bits[];
+    logic [7:0] out_data[];
+    bit out_frame[];
+    int wrong;
+    bytes = new[train_bytes.size()];
+    frame_bits = new[train_bytes.size()];
+    foreach (bytes[i]) begin
+      bytes[i] = train_bytes[i];
+      frame_bits[i] = train_frame[i];
+    end
+    ring.send_cycles(bytes, frame_bits, out_data, out_frame);
+    wrong = 0;
+    foreach (bytes[i])
+      if (out_frame[i] !== train_frame[i]
+          || (train_judged[i] && out_data[i] !== train_want[i])) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: cycle %0d of %0d forwarded as %02h frame %b, %02h frame %b wanted",
+                         what, i, bytes.size(), out_data[i], out_frame[i], train_want[i],
+                         train_frame[i]));
+      end
   endtask
 
   task test_ring();
@@ -561,6 +668,91 @@ class apg_tb_bench;
       fail($sformatf("a frame cut after five bytes wrote MB_WDATA: %08h", data));
     ring.forget();
 
+    note("frames cut after 2 to 7 bytes change nothing, and the frame one idle cycle later works");
+    value = 32'h1357_9BDF;
+    ring.write(RING_MB_WDATA, value);
+    ring.write(RING_MB_ADDR, {1'b1, 15'b0, XBASE});
+    for (int length = 2; length <= 7; length++) begin
+      logic [31:0] fresh;
+      fresh = 32'h2468_0000 | (length << 8) | urandom(256);
+      train_clear();
+      train_gap(2);
+      train_cut('{NODE, 8'h02, RING_MB_WDATA, 8'hDE, 8'hAD, 8'hBE, 8'hEF, 8'h00}, length);
+      train_gap();
+      train_full('{NODE, 8'h01, RING_MB_WDATA, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, value,
+                 RING_DONE);
+      train_gap();
+      train_cut('{NODE, 8'h01, RING_ID, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, length);
+      train_gap();
+      train_full('{NODE, 8'h01, RING_ID, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, ID_VALUE,
+                 RING_DONE);
+      train_gap();
+      train_cut('{NODE, 8'h01, RING_MB_ADDR, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, length);
+      train_gap();
+      train_cut('{NODE, 8'h02, RING_MB_GO, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, length);
+      train_gap();
+      train_cut('{NODE, 8'h02, RING_CTRL, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00}, length);
+      train_gap();
+      train_cut('{NODE, 8'h02, RING_MB_ADDR, 8'h00, 8'h00, 8'h00, 8'h0E, 8'h00}, length);
+      train_gap();
+      train_full('{NODE, 8'h01, RING_MB_ADDR, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00},
+                 {1'b1, 15'b0, XBASE}, RING_DONE);
+      train_gap();
+      train_cut('{8'h22, 8'h01, RING_ID, 8'h5A, 8'hA5, 8'h3C, 8'hC3, 8'h00}, length);
+      train_gap();
+      train_full('{NODE, 8'h02, RING_MB_WDATA, fresh[31:24], fresh[23:16], fresh[15:8],
+                   fresh[7:0], 8'h00}, 0, RING_DONE);
+      train_gap();
+      train_full('{NODE, 8'h01, RING_MB_WDATA, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, fresh,
+                 RING_DONE);
+      train_gap();
+      train_full('{8'h20, 8'h02, RING_CTRL, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00}, 0, 8'h00);
+      train_run($sformatf("frames cut after %0d bytes", length));
+      value = fresh;
+    end
+    ring.read(RING_MB_WDATA, data);
+    if (data !== value)
+      fail($sformatf("MB_WDATA reads %08h after the cut frames, %08h wanted", data, value));
+    ring.read(RING_MB_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("MB_STATUS %08h, a cut MB_GO started an access", status));
+    cfg_check(XBASE, 0);
+    expect_closed(0);
+
+    note("bytes past the eighth are forwarded unchanged, and a write in a long frame lands");
+    for (int length = 9; length <= 12; length++) begin
+      logic [7:0] long_bytes[];
+      value = 32'hA000_0000 | (length << 16) | urandom(65536);
+      train_clear();
+      long_bytes = new[length];
+      long_bytes[0] = NODE;
+      long_bytes[1] = 8'h02;
+      long_bytes[2] = RING_MB_WDATA;
+      for (int i = 0; i < 4; i++)
+        long_bytes[3 + i] = value[8 * (3 - i) +: 8];
+      long_bytes[7] = 8'h00;
+      for (int i = 8; i < length; i++)
+        long_bytes[i] = 8'(urandom(256));
+      train_full(long_bytes, 0, RING_DONE);
+      train_gap();
+      long_bytes[1] = 8'h01;
+      for (int i = 3; i < 7; i++)
+        long_bytes[i] = 8'(urandom(256));
+      train_full(long_bytes, value, RING_DONE);
+      train_gap();
+      long_bytes[2] = RING_ID;
+      train_full(long_bytes, ID_VALUE, RING_DONE);
+      train_gap();
+      long_bytes[0] = 8'h23;
+      train_full(long_bytes, 0, 8'h00);
+      train_gap();
+      train_run($sformatf("frames of %0d bytes", length));
+    end
+    ring.read(RING_MB_WDATA, data);
+    if (data !== value)
+      fail($sformatf("MB_WDATA reads %08h after the long frames, %08h wanted", data, value));
+    ring.forget();
+
     note("clk_pg registers: reset values, fields, unknown addresses and bad values");
     check_defaults();
     read_status(status);
@@ -584,6 +776,7 @@ class apg_tb_bench;
     for (int i = 0; i < 30; i++)
       write_read(SCR_SEL + i, 32'hFFFF_FFE0 | (29 - i), 29 - i);
     write_read(LATENCY, 8, 8);
+    distinct_registers();
     for (int i = 0; i < 10; i++) begin
       cfg_expect_result(0, missing[i], 0, BAD);
       if (i % 2 == 0)
@@ -760,6 +953,49 @@ class apg_tb_bench;
       fail("a frame in the first cycle after a ring reset was answered wrongly");
   endtask
 
+  // FORWARDING AFTER RST_RING_N
+  // The release is placed well clear of a clk_ring edge, so the edge count is exact.
+  task ring_release_check(real phase);
+    logic [7:0] taken[$];
+    logic [7:0] shown[$];
+    bit framed[$];
+    @(posedge vif.clk_ring);
+    #(5.0);
+    vif.rst_ring_n = 0;
+    ring.forget();
+    fork
+      for (int i = 0; i < 14; i++) begin
+        @(negedge vif.clk_ring);
+        vif.ring_in_data = 8'hC0 + i;
+        vif.ring_in_frame = 1;
+      end
+      begin
+        repeat (3) @(posedge vif.clk_ring);
+        #(phase);
+        vif.rst_ring_n = 1;
+        for (int k = 1; k <= 6; k++) begin
+          @(posedge vif.clk_ring);
+          shown.push_back(vif.ring_out_data);
+          framed.push_back(vif.ring_out_frame);
+          taken.push_back(vif.ring_in_data);
+        end
+      end
+    join
+    @(negedge vif.clk_ring);
+    vif.ring_in_frame = 0;
+    vif.ring_in_data = 0;
+    for (int k = 1; k <= 6; k++) begin
+      if (k <= RING_FIRST_TAKEN_EDGE && framed[k - 1] !== 1'b0)
+        fail($sformatf("edge %0d after rst_ring_n rose (%0.1f ns into the cycle) shows %02h %s",
+                       k, phase, shown[k - 1], "with ring_out_frame high"));
+      if (k > RING_FIRST_TAKEN_EDGE && (framed[k - 1] !== 1'b1 || shown[k - 1] !== taken[k - 2]))
+        fail($sformatf("edge %0d after rst_ring_n rose (%0.1f ns into the cycle) shows %02h %s %b, %s %02h",
+                       k, phase, shown[k - 1], "frame", framed[k - 1],
+                       "the byte taken one edge earlier was", taken[k - 2]));
+    end
+    repeat (4) @(posedge vif.clk_ring);
+  endtask
+
   task test_resets();
     logic [31:0] status;
     logic [31:0] data;
@@ -810,8 +1046,11 @@ class apg_tb_bench;
     formatter.set_mode(HIGH, 100);
     for (int k = 0; k < 16; k++) begin
       refs_before = refresh.total_refs;
-      while (refresh.total_refs == refs_before)
+      limit = $realtime + 20_000.0;
+      while (refresh.total_refs == refs_before && $realtime < limit)
         @(posedge vif.clk_pg);
+      if (refresh.total_refs == refs_before)
+        fail("no refresh beat for 20 us before a rst_ref_n");
       #(k * 50.0 + urandom(20));
       refs_before = refresh.total_refs;
       ref_reset(REF_RESET_NS);
@@ -940,6 +1179,95 @@ class apg_tb_bench;
     if (status[3] !== 1'b0)
       fail($sformatf("MB_STATUS %08h, an accepted MB_GO did not clear bit 3", status));
 
+    note("rst_ring_n clears MB_STATUS bits 0 and 3");
+    set_running(0);
+    vif.rst_pg_n = 0;
+    refresh.pg_reset_assert();
+    ring.write(RING_MB_ADDR, {1'b0, 15'b0, STATUS});
+    ring.write(RING_MB_GO, 0);
+    ring.write(RING_MB_GO, 0);
+    ring.read(RING_MB_STATUS, status);
+    if (status[3] !== 1'b1 || status[0] !== 1'b1)
+      fail($sformatf("MB_STATUS %08h after two MB_GO during rst_pg_n, bits 3 and 0 wanted",
+                     status));
+    @(posedge vif.clk_ring);
+    #(3.0 + urandom(30));
+    ring_reset(RING_RESET_NS);
+    repeat (4) @(posedge vif.clk_ring);
+    ring.read(RING_MB_STATUS, status);
+    if (status[3] !== 1'b0 || status[0] !== 1'b0)
+      fail($sformatf("MB_STATUS %08h after rst_ring_n, bits 3 and 0 clear wanted", status));
+    #(100.0);
+    vif.rst_pg_n = 1;
+    pg_cycles(4);
+    set_running(1);
+    access_retry(0, STATUS, 0, status);
+    ring.read(RING_MB_STATUS, status);
+    if (status[3] !== 1'b0)
+      fail($sformatf("MB_STATUS %08h, bit 3 set after an accepted MB_GO", status));
+
+    note("a MB_GO in each cycle around the answer to an access held by rst_pg_n");
+    begin
+      int ignored;
+      int accepted;
+      ignored = 0;
+      accepted = 0;
+      for (int step = 0; step < 24; step++) begin
+        real delay;
+        delay = step * RING_PERIOD / 2.0 + urandom(15);
+        // Each step resets clk_pg, so XBASE reads 0 unless the second MB_GO was carried out.
+        set_running(0);
+        vif.rst_pg_n = 0;
+        refresh.pg_reset_assert();
+        ring.write(RING_MB_ADDR, {1'b1, 15'b0, XBASE});
+        ring.write(RING_MB_WDATA, 32'h400 + step);
+        ring.write(RING_MB_GO, 0);
+        ring.read(RING_MB_STATUS, status);
+        if (status[3:0] !== 4'b0001)
+          fail($sformatf("step %0d: MB_STATUS %08h after an accepted MB_GO, 1 wanted", step,
+                         status));
+        fork
+          begin
+            #(4 * RING_PERIOD);
+            ring.write(RING_MB_GO, 0);
+          end
+          begin
+            #(delay);
+            vif.rst_pg_n = 1;
+          end
+        join
+        pg_cycles(4);
+        set_running(1);
+        ring.wait_done(status);
+        access_retry(0, XBASE, 0, data);
+        if (status[3] === 1'b1) begin
+          ignored++;
+          if (status[2:1] !== NOT_READY || data !== 0)
+            fail($sformatf("step %0d: MB_GO ignored, yet MB_STATUS %08h and XBASE %08h", step,
+                           status, data));
+        end else if (status[3] === 1'b0) begin
+          accepted++;
+          if (!(status[2:1] === OK && data === 32'h400 + step)
+              && !(status[2:1] === NOT_READY && data === 0))
+            fail($sformatf("step %0d: MB_GO accepted, yet MB_STATUS %08h and XBASE %08h",
+                           step, status, data));
+        end else begin
+          fail($sformatf("step %0d: MB_STATUS %08h", step, status));
+        end
+        ring.read(RING_MB_STATUS, status);
+        if (status[3] !== 1'b0)
+          fail($sformatf("step %0d: MB_STATUS %08h after an accepted MB_GO", step, status));
+        ring.forget();
+      end
+      note($sformatf("second MB_GO ignored %0d times, accepted %0d times", ignored, accepted));
+      if (ignored == 0 || accepted == 0)
+        fail("the sweep did not reach both sides of the answer");
+    end
+
+    note("forwarding resumes at a fixed clk_ring edge after rst_ring_n rises");
+    for (int trial = 0; trial < 6; trial++)
+      ring_release_check(5.0 + trial * 5.0 + urandom(4));
+
     note("rst_ring_n in each cycle of a mailbox write");
     value = 0;
     for (int offset = 0; offset < 10; offset++) begin
@@ -972,8 +1300,18 @@ class apg_tb_bench;
     halt_by_fail(edge_number);
     pg_cycles(10);
     expect_closed(1);
+    while ($realtime - halt_time < 10 * refresh.interval_ns)
+      #(100.0);
+    read_status(status);
+    if (status[7:4] < 2)
+      fail($sformatf("STATUS %08h after a stop of ten intervals, refreshes owed wanted", status));
+    refs_before = int'(scoreboard.refresh_beats);
     pg_reset(pg_reset_ns);
     expect_closed(0);
+    pg_cycles(100);
+    if (scoreboard.refresh_beats - refs_before > 1)
+      fail($sformatf("%0d refresh beats after rst_pg_n cleared the owed count",
+                     scoreboard.refresh_beats - refs_before));
     replay_registers(1);
     start_segment(1);
     wait_stream(10000);
@@ -1095,6 +1433,16 @@ class apg_tb_bench;
     check_end_status();
     run_segment(8);
     wait_stream(2000);
+    check_end_status();
+
+    note("each of the twelve loop counters runs loops of 66 to 1024 passes");
+    formatter.set_mode(RANDOM, 85);
+    run_segment(9);
+    wait_stream(4000);
+    check_end_status();
+    formatter.set_mode(HIGH, 100);
+    run_segment(10);
+    wait_stream(12000);
     check_end_status();
   endtask
 

@@ -69,6 +69,7 @@ package apg_tb_pkg;
   localparam real RING_PERIOD = 40.006;
   localparam real REF_RESET_NS = 40.0;
   localparam real RING_RESET_NS = 80.0;
+  localparam int RING_FIRST_TAKEN_EDGE = 3;  // edge that takes the first byte after rst_ring_n
 
   function automatic string result_name(logic [1:0] result);
     case (result)

@@ -78,6 +78,9 @@ class apg_tb_ring_host;
             else if (last_frame && !answer_slot(last_index) && vif.ring_out_data !== last_data)
               fail($sformatf("byte %0d forwarded as %02h, %02h came in", last_index,
                              vif.ring_out_data, last_data));
+            else if (!last_frame && vif.ring_out_data !== last_data)
+              fail($sformatf("idle cycle forwarded as %02h, %02h came in", vif.ring_out_data,
+                             last_data));
           end
           if (vif.ring_out_frame === 1'b1)
             received.push_back(vif.ring_out_data);
@@ -112,6 +115,33 @@ class apg_tb_ring_host;
     repeat (2) @(posedge vif.clk_ring);
     #1;
     answer = received;
+    frames_sent++;
+  endtask
+
+  // Drives one byte a cycle with no gap of its own, and returns what the node showed for
+  // each, sampled at the edge after the one that took it.
+  task send_cycles(input logic [7:0] bytes[], input bit frame_bits[],
+                   output logic [7:0] out_data[], output bit out_frame[]);
+    out_data = new[bytes.size()];
+    out_frame = new[bytes.size()];
+    foreach (bytes[i]) begin
+      @(negedge vif.clk_ring);
+      vif.ring_in_data = bytes[i];
+      vif.ring_in_frame = frame_bits[i];
+      @(posedge vif.clk_ring);
+      if (i > 0) begin
+        out_data[i - 1] = vif.ring_out_data;
+        out_frame[i - 1] = vif.ring_out_frame;
+      end
+    end
+    @(negedge vif.clk_ring);
+    vif.ring_in_frame = 0;
+    vif.ring_in_data = 0;
+    @(posedge vif.clk_ring);
+    out_data[bytes.size() - 1] = vif.ring_out_data;
+    out_frame[bytes.size() - 1] = vif.ring_out_frame;
+    repeat (2) @(posedge vif.clk_ring);
+    #1;
     frames_sent++;
   endtask
 

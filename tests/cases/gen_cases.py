@@ -493,6 +493,17 @@ def limits_case():
         instr(m.RD, bg=m.FIX0, op=m.END),
         instr(m.WR, label="t7", bg=m.FIX1, op=m.END),
     ])
+    # every counter in a loop of its own, one after the other
+    lines = [instr(m.ACT, xop=m.LOAD_BASE, yop=m.LOAD_BASE)]
+    for k in range(12):
+        if k % 3 == 2:
+            lines.append(instr(m.RD, label=f"l{k}", bg=m.ADDR, cmp=1, mask=0xFF, yop=m.INC,
+                               op=m.LOOP, loop=k, to=f"l{k}"))
+        else:
+            lines.append(instr(m.WR, label=f"l{k}", bg=m.ADDR, xop=m.INC if k % 2 else m.DEC,
+                               op=m.LOOP, loop=k, to=f"l{k}"))
+    lines.append(instr(m.PREA, op=m.END))
+    case.program(0x80, lines)
     base = {m.FIX0_LO: 0xDEADBEEF, m.FIX0_HI: 0x00C0FFEE, m.FIX1_HI: 0x80000001,
             m.XSTEP: 7, m.SEED: 0x5EED}
     loops = dict(base)
@@ -510,6 +521,12 @@ def limits_case():
     case.segment("fail_held", 0x68, {m.LATENCY: 40, m.LOOP_RELOAD + 5: 999}, records=256)
     case.segment("reload_first", 0x78, {m.LOOP_RELOAD + 7: 1})
     case.segment("reload_again", 0x78, {})
+    narrow = [0x41, 0x7E, 0x55, 0x6A, 0x4B, 0x73, 0x5C, 0x67, 0x79, 0x4D, 0x5F, 0x6D]
+    case.segment("every_counter", 0x80,
+                 {m.LATENCY: 8, **{m.LOOP_RELOAD + k: n for k, n in enumerate(narrow)}})
+    wide = [0x2A5, 0x15A, 0x3C3, 0x1E7, 0x30F, 0x258, 0x1B1, 0x3FF, 0x2D2, 0x10B, 0x36C, 0x2F0]
+    case.segment("every_counter_wide", 0x80,
+                 {m.LATENCY: 11, **{m.LOOP_RELOAD + k: n for k, n in enumerate(wide)}})
     return case
 
 
