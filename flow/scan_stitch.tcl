@@ -79,6 +79,26 @@ dict for {inst clock} $domain_of {
     }
 }
 
+# A flop whose reset pin is tied off holds an unknown value after reset. Ending a
+# chain on one would leave its scan output unknown in functional mode.
+set unreset {}
+dict for {inst clock} $domain_of {
+    set reset_pin [$inst findITerm RESET_B]
+    if {$reset_pin eq "NULL"} {
+        dict set unreset $inst 1
+        continue
+    }
+    lassign [net_driver [$reset_pin getNet]] kind driver
+    if {$kind eq "inst" && [string match *tie* [[$driver getMaster] getName]]} {
+        dict set unreset $inst 1
+    }
+}
+
+proc may_end_chain {inst} {
+    global first_stages unreset
+    expr {![dict exists $first_stages $inst] && ![dict exists $unreset $inst]}
+}
+
 # CHAINS BY LOCATION
 # The flops of one clock are cut into slabs of equal count from south to north, a
 # slab to each of the clock's chains. Each slab is walked in strips of the strip
@@ -121,13 +141,14 @@ dict for {clock chains} $chains_of {
         set keyed [lsort -integer -index 1 $keyed]
         set members [lmap entry $keyed { lindex $entry 0 }]
 
-        # A first stage at the end changes place with the last flop that is none.
-        if {[dict exists $first_stages [lindex $members end]]} {
+        # A first stage or a flop without reset at the end changes place with the
+        # last flop that is neither.
+        if {![may_end_chain [lindex $members end]]} {
             for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-                if {![dict exists $first_stages [lindex $members $index]]} break
+                if {[may_end_chain [lindex $members $index]]} break
             }
             if {$index < 0} {
-                error "chain [lindex $chains $slab] holds only synchronizer first stages"
+                error "chain [lindex $chains $slab] has no flop with a reset that is not a synchronizer first stage"
             }
             set swap [lindex $members $index]
             lset members $index [lindex $members end]
