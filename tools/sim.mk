@@ -108,3 +108,87 @@ bench-poppy: $(POPPY_DIR)/files.f
 
 cases:
 	cd $(SIM_ROOT) && python3 tests/cases/gen_cases.py
+
+# SCAN AND X CHECKS
+# Netlists run from an unknown start with the kit's cell models and path delays off.
+# A run passes only when the simulator exits 0 and the last verdict
+# line is a PASS, so a crash, a missing file or a timeout fails.
+NETLIST ?= $(SIM_ROOT)/build/osier_apg/3_3_detail_place.v
+SCAN_REPORT ?= $(SIM_ROOT)/build/osier_apg/reports/scan_chains.rpt
+CHECK_TIMEOUT ?= 900
+SCAN_DIR := $(SIM_DIR)/scan
+XCHECK_DIR := $(SIM_DIR)/xcheck
+GATE_SOURCES = -DFUNCTIONAL $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS))
+CHECK_FLAGS = --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SEED)
+
+# $(call check_run,NAME,TOP,DIR,SOURCES,OPTIONS,VERDICT): writes DIR/NAME.f and DIR/NAME.log
+define check_run
+mkdir -p $(3) && printf "%s\n" $(4) > $(3)/$(1).f && start=$$(date +%s.%N) && \
+status=0; cd $(SIM_ROOT) && timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(3)/$(1).f --top $(2) \
+  $(CHECK_FLAGS) $(5) > $(3)/$(1).log 2>&1 || status=$$?; \
+end=$$(date +%s.%N); \
+grep -v "warning:" $(3)/$(1).log | head -60; \
+awk -v a="$$start" -v b="$$end" -v s="$$status" \
+  'BEGIN { printf "simulator exit %d after %.1f s\n", s, b - a }'; \
+[ $$status -eq 0 ] && grep -E "^$(6) (PASS|FAIL)" $(3)/$(1).log | tail -1 | grep -q "$(6) PASS"
+endef
+
+# A broken chain must end as a FAIL verdict of the bench, not as a crash.
+define expect_fail
+grep -E "^$(2) (PASS|FAIL)" $(1) | tail -1 | grep -q "$(2) FAIL"
+endef
+
+scan_lengths = $$(awk 'NR > 1 && NF == 5 { printf "+chain_length%d=%d ", $$1, $$3 }' $(SCAN_REPORT))
+
+.PHONY: scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest
+
+scan-flush:
+	@test -f $(NETLIST) || { echo "SCAN FLUSH FAIL: no netlist $(NETLIST)"; exit 1; }
+	@test -f $(SCAN_REPORT) || { echo "SCAN FLUSH FAIL: no chain report $(SCAN_REPORT)"; exit 1; }
+	@echo "scan flush on $(NETLIST)"
+	@$(call check_run,flush,scan_flush_tb,$(SCAN_DIR),$(GATE_SOURCES) $(NETLIST) $(SIM_ROOT)/tb/scan_flush_tb.sv,-nospecify $(scan_lengths),SCAN FLUSH)
+
+# Each copy of the netlist has one chain tied low, crossed into another or cut short.
+SCAN_FAULTS := tie:--chain=2 cross:--chain=3:--other=4 short:--chain=5
+
+scan-flush-selftest:
+	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+	@test -f $(SCAN_REPORT) || { echo "no chain report $(SCAN_REPORT)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@status=0; for fault in $(SCAN_FAULTS); do \
+	  mode=$${fault%%:*}; options=$$(echo $${fault#*:} | tr ':' ' '); \
+	  broken=$(SCAN_DIR)/broken_$$mode.v; \
+	  python3 $(SIM_ROOT)/scripts/break_scan_chain.py $(NETLIST) $(SCAN_REPORT) $$broken \
+	    --mode $$mode $$options || { status=1; continue; }; \
+	  ( $(call check_run,broken_$$mode,scan_flush_tb,$(SCAN_DIR),$(GATE_SOURCES) $$broken $(SIM_ROOT)/tb/scan_flush_tb.sv,-nospecify $(scan_lengths),SCAN FLUSH) ) > /dev/null; \
+	  if $(call expect_fail,$(SCAN_DIR)/broken_$$mode.log,SCAN FLUSH); then \
+	    echo "$$mode: flush fails as it must: $$(grep -m1 '^ERROR' $(SCAN_DIR)/broken_$$mode.log)"; \
+	  else \
+	    echo "$$mode: flush did not fail (see $(SCAN_DIR)/broken_$$mode.log)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "SCAN FLUSH SELFTEST PASS"; else echo "SCAN FLUSH SELFTEST FAIL"; fi; \
+	exit $$status
+
+xcheck-rtl:
+	@$(call check_run,rtl,xcheck_tb,$(XCHECK_DIR),-DFUNCTIONAL $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(SIM_ROOT)/tb/xcheck_tb.sv,,XCHECK)
+
+xcheck-netlist:
+	@test -f $(NETLIST) || { echo "XCHECK FAIL: no netlist $(NETLIST)"; exit 1; }
+	@echo "x-check on $(NETLIST)"
+	@$(call check_run,netlist,xcheck_tb,$(XCHECK_DIR),$(GATE_SOURCES) $(NETLIST) $(SIM_ROOT)/tb/xcheck_tb.sv,-nospecify,XCHECK)
+
+# Removing only fmt_valid's reset is not enough, because it reloads from port_full at
+# the first edge. The copy takes the reset off both port registers.
+xcheck-selftest:
+	@mkdir -p $(XCHECK_DIR)
+	@sed "/port_full <= 1'b0;/d; /fmt_valid <= 1'b0;/d" $(SIM_ROOT)/rtl/apg_link.sv > $(XCHECK_DIR)/apg_link.sv
+	@test $$(diff $(SIM_ROOT)/rtl/apg_link.sv $(XCHECK_DIR)/apg_link.sv | grep -c '^<') -eq 2 \
+	  || { echo "XCHECK SELFTEST FAIL: the port register resets were not found"; exit 1; }
+	@( $(call check_run,selftest,xcheck_tb,$(XCHECK_DIR),-DFUNCTIONAL $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) $(patsubst %/rtl/apg_link.sv,$(XCHECK_DIR)/apg_link.sv,$(RTL_FILES)) $(SIM_ROOT)/tb/xcheck_tb.sv,,XCHECK) ) > /dev/null; \
+	if $(call expect_fail,$(XCHECK_DIR)/selftest.log,XCHECK); then \
+	  echo "x-check fails as it must: $$(grep -m1 '^ERROR' $(XCHECK_DIR)/selftest.log)"; \
+	  echo "XCHECK SELFTEST PASS"; \
+	else \
+	  echo "x-check did not fail (see $(XCHECK_DIR)/selftest.log)"; echo "XCHECK SELFTEST FAIL"; exit 1; \
+	fi
