@@ -12,9 +12,11 @@ REPORTS := $(BUILD)/reports
 
 RTL_SOURCES := $(if $(wildcard $(RTL_FILE_LIST)),$(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_FILE_LIST) | grep -v '^ *[-+]'))
 KIT_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(SRAM_LEFS) $(SRAM_SLOW_LIBS)
+FAST_VIEWS := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILE) $(PLATFORM_DIR)/setRC.tcl
 
-export DESIGN THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB SRAM_LEFS SRAM_SLOW_LIBS
+export DESIGN THREADS TECH_LEF STDCELL_LEF STDCELL_SLOW_LIB SRAM_LEFS SRAM_SLOW_LIBS STDCELL_FAST_LIB SRAM_FAST_LIBS
+export EXTRACTION_RULES
 export RTL_FILE_LIST SDC_FILE SIGNOFF_SDC_DIR PLATFORM_DIR SYNTH_NETLIST REPORTS
 export EDA_NO_STAMP := 1
 
@@ -41,18 +43,18 @@ $(SYNTH_NETLIST): $(STAMPS)/1_synth.md5
 	@cat $(SYNTH_DIR)/summary.rpt
 
 # LAYOUT STAGES
-# $(call layout_stage,STAGE,SCRIPT,PREVIOUS STAGE)
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS STAGE[,CORNERS])
 # Each stage starts from the saved database of the one before and saves its own
 # database and DEF. The stamp reads the previous DEF, whose content follows the
-# database's.
+# database's. A stage given corners loads the fast views too.
 define layout_stage
 $(STAMPS)/$(1).md5: $(BUILD)/$(3).odb FORCE
-	$$(call write_stamp,$(BUILD)/$(3).def flow/$(2).tcl $(FLOW_COMMON))
+	$$(call write_stamp,$(BUILD)/$(3).def flow/$(2).tcl $(FLOW_COMMON) $(if $(4),$(FAST_VIEWS)))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).md5
 	@mkdir -p $(LOGS) $(REPORTS)
 	INPUT_DB=$(BUILD)/$(3).odb OUTPUT_DB=$(BUILD)/$(1).odb OUTPUT_DEF=$(BUILD)/$(1).def OUTPUT_NETLIST=$(BUILD)/$(1).v \
-	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 \
+	    $(if $(4),CORNERS="$(4)") $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 \
 	    || { rm -f $(BUILD)/$(1).odb; tail -n 30 $(LOGS)/$(1).log; exit 1; }
 	@grep -E '^\[INFO LPN-0001\]' $(LOGS)/$(1).log | tail -n 1 || true
 endef
@@ -71,6 +73,10 @@ $(eval $(call layout_stage,2_3_pdn,pdn,2_2_scan_insert))
 $(eval $(call layout_stage,3_1_global_place,global_place,2_3_pdn))
 $(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,3_1_global_place))
 $(eval $(call layout_stage,3_3_detail_place,detail_place,3_2_scan_stitch))
+$(eval $(call layout_stage,4_1_cts,cts,3_3_detail_place,$(CORNERS)))
+$(eval $(call layout_stage,5_1_global_route,global_route,4_1_cts,$(CORNERS)))
+$(eval $(call layout_stage,5_2_route,route,5_1_global_route,$(CORNERS)))
+$(eval $(call layout_stage,6_1_eco,eco,5_2_route,$(CORNERS)))
 
 # TIMING
 $(STAMPS)/timing_place.md5: $(BUILD)/3_3_detail_place.odb FORCE
@@ -82,6 +88,94 @@ $(REPORTS)/timing_place.rpt: $(STAMPS)/timing_place.md5
 	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl > $(LOGS)/timing_place.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(LOGS)/timing_place.log; exit 1; }
 	@grep -E '^(wns|tns)' $@
+
+# STAGE TIMING
+# $(call stage_timing,STAGE): every check at both corners, on extracted wires once
+# the stage is routed.
+define stage_timing
+$(STAMPS)/timing_$(1).md5: $(BUILD)/$(1).odb FORCE
+	$$(call write_stamp,$(BUILD)/$(1).def flow/report_stage.tcl $(FLOW_COMMON) $(FAST_VIEWS))
+
+$(REPORTS)/timing_$(1).rpt: $(STAMPS)/timing_$(1).md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(BUILD)/$(1).odb TIMING_REPORT=$$@ CORNERS="$(CORNERS)" \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_stage.tcl > $(LOGS)/timing_$(1).log 2>&1 \
+	    || { rm -f $$@; tail -n 30 $(LOGS)/timing_$(1).log; exit 1; }
+	@head -n 5 $$@
+endef
+
+$(foreach stage,4_1_cts 5_1_global_route 5_2_route 6_1_eco,$(eval $(call stage_timing,$(stage))))
+
+# FINAL LAYOUT
+# The final database, DEF, netlist and GDS come from FINAL_STAGE, which is the
+# ECO on the routed design unless the routed design itself is asked for.
+FINAL_STAGE ?= 6_1_eco
+STDCELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+export STDCELL_GDS SRAM_GDS
+
+$(STAMPS)/final.md5: $(BUILD)/$(FINAL_STAGE).odb FORCE
+	$(call write_stamp,$(BUILD)/$(FINAL_STAGE).def flow/finish.tcl tools/write_gds.tcl $(FLOW_COMMON) $(FAST_VIEWS) $(STDCELL_GDS) $(SRAM_GDS))
+
+$(BUILD)/final.gds: $(STAMPS)/final.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(BUILD)/$(FINAL_STAGE).odb FINAL_DB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def \
+	    FINAL_NETLIST=$(BUILD)/final.v CORNERS="$(CORNERS)" \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/finish.tcl > $(LOGS)/final.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOGS)/final.log; exit 1; }
+	FINAL_DB=$(BUILD)/final.odb FINAL_GDS=$@ \
+	    $(LAYOUT_TOOL) -exit tools/write_gds.tcl > $(LOGS)/final_gds.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOGS)/final_gds.log; exit 1; }
+	@echo "final layout from $(FINAL_STAGE): $@"
+
+# CLOCK CHECK
+# Insertion and skew of each clock at each corner, one corner loaded at a time,
+# held to the limits of the settings or to CLOCK_SKEW_LIMIT and CLOCK_INSERTION_LIMIT.
+CLOCK_DB ?= $(BUILD)/final.odb
+define clock_check
+	@mkdir -p $(LOGS) $(REPORTS)
+	@status=0; for corner in $(CORNERS); do \
+	    INPUT_DB=$(CLOCK_DB) CORNERS=$$corner CLOCK_REPORT=$(REPORTS)/clock_$(1)$$corner.rpt $(2) \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_clock.tcl > $(LOGS)/clock_$(1)$$corner.log 2>&1; \
+	    result=$$?; \
+	    if [ ! -s $(REPORTS)/clock_$(1)$$corner.rpt ]; then tail -n 20 $(LOGS)/clock_$(1)$$corner.log; result=2; fi; \
+	    cat $(REPORTS)/clock_$(1)$$corner.rpt 2>/dev/null; \
+	    if [ $$result -ne 0 ]; then status=1; fi; \
+	done; exit $$status
+endef
+
+# HAND-OFF VIEWS
+# A LEF abstract, a Liberty model and SPEF for each corner, the netlist, the SDC of
+# both modes and the recovery and removal checks. Each corner has sessions of its
+# own, and the models are written from the functional constraints without their
+# driving cells.
+VIEWS := $(BUILD)/views
+VIEW_MODEL_SDC := $(VIEWS)/model_func.sdc
+
+$(STAMPS)/views.md5: $(BUILD)/final.gds FORCE
+	$(call write_stamp,$(BUILD)/final.def flow/views.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(FLOW_COMMON) $(FAST_VIEWS))
+
+$(VIEWS)/done: $(STAMPS)/views.md5
+	@rm -rf $(VIEWS); mkdir -p $(VIEWS) $(LOGS)
+	sed -e '/^ *set_driving_cell /d' constraints/$(DESIGN)_func.sdc > $(VIEW_MODEL_SDC)
+	@for corner in $(CORNERS); do \
+	    for step in timing model; do \
+	        sdc=constraints/$(DESIGN)_func.sdc; if [ $$step = model ]; then sdc=$(VIEW_MODEL_SDC); fi; \
+	        echo "views: $$step at $$corner"; \
+	        INPUT_DB=$(BUILD)/final.odb CORNERS=$$corner SDC_FILE=$$sdc VIEWS=$(VIEWS) VIEW_STEP=$$step \
+	            $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_$${step}_$$corner.log 2>&1 \
+	            || { tail -n 20 $(LOGS)/views_$${step}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	@for mode in func shift; do \
+	    echo "views: constraints of $$mode"; \
+	    INPUT_DB=$(BUILD)/final.odb CORNERS=slow SDC_FILE=constraints/$(DESIGN)_$$mode.sdc VIEWS=$(VIEWS) \
+	        VIEW_STEP=constraints VIEW_MODE=$$mode \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 \
+	        || { tail -n 20 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
+	done
+	rm -f $(VIEW_MODEL_SDC)
+	@ls $(VIEWS) > $@
 
 # PICTURE
 $(STAMPS)/picture.md5: $(BUILD)/3_3_detail_place.odb FORCE
