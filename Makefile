@@ -35,7 +35,8 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
-    signoff-early signoff-function ci clean-flow
+    cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest views \
+    signoff-early signoff-function signoff-timing signoff ci clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -44,6 +45,40 @@ floorplan: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_3_detail_place.odb
 
 timing: $(BUILD)/reports/timing_place.rpt
+
+cts: $(BUILD)/4_1_cts.odb
+
+global-route: $(BUILD)/5_1_global_route.odb
+
+route: $(BUILD)/5_2_route.odb
+
+# The final layout of the routed design, and of the ECO on it.
+finish gds:
+	$(MAKE) $(BUILD)/final.gds FINAL_STAGE=5_2_route
+
+eco:
+	$(MAKE) $(BUILD)/final.gds FINAL_STAGE=6_1_eco
+
+timing-route: $(BUILD)/reports/timing_5_2_route.rpt
+
+timing-final: $(BUILD)/reports/timing_6_1_eco.rpt
+
+# Clock insertion and skew of the final layout at both corners.
+check-clock: $(BUILD)/final.gds
+	$(call clock_check,,)
+
+# A skew limit of 0.1 ns must be refused.
+check-clock-selftest: $(BUILD)/final.gds
+	@if $(MAKE) --no-print-directory clock-check-tight > $(BUILD)/clock_tight.log 2>&1; then \
+	    cat $(BUILD)/clock_tight.log; echo "check-clock-selftest: a skew limit of 0.1 ns was not refused"; exit 1; fi
+	@grep '^FAIL: ' $(BUILD)/clock_tight.log
+	@echo "check-clock-selftest: a skew limit of 0.1 ns was refused"
+
+.PHONY: clock-check-tight
+clock-check-tight:
+	$(call clock_check,tight_,CLOCK_SKEW_LIMIT=0.1)
+
+views: $(VIEWS)/done
 
 picture: $(BUILD)/$(DESIGN)_place.png
 
@@ -75,7 +110,23 @@ signoff-early: $(BUILD)/3_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/early --early $(BUILD)/3_2_scan_stitch.def
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/function --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/function --only lock,design,bench,coverage,mutants
+
+signoff-timing:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/timing --only slack,electrical,clocks
+
+# FULL SIGN-OFF
+# Every stage from synthesis to the ECO'd GDS and the views, the sign-off command
+# on the final layout, then the checks of our own that it does not make.
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest \
+    scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence
+
+signoff: eco views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full; \
+	    status=$$?; \
+	    $(MAKE) --no-print-directory -k $(OWN_CHECKS) NETLIST=$(abspath $(BUILD))/final.v \
+	        SCAN_REPORT=$(abspath $(BUILD))/reports/scan_chains.rpt || status=1; \
+	    exit $$status
 
 ci:
 	scripts/ci.sh

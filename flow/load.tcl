@@ -7,9 +7,19 @@ foreach lef $::env(SRAM_LEFS) {
     read_lef $lef
 }
 
-read_liberty $::env(STDCELL_SLOW_LIB)
-foreach lib $::env(SRAM_SLOW_LIBS) {
-    read_liberty $lib
+# The stages up to detailed placement time the slow corner alone. From the clock
+# tree on, CORNERS names the slow and the fast corner, and every repair sees both.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set kind [string toupper $corner]
+    read_liberty -corner $corner $::env(STDCELL_${kind}_LIB)
+    foreach lib $::env(SRAM_${kind}_LIBS) {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # DESIGN
@@ -26,4 +36,25 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # A new floorplan sets the layers once its tracks are made.
 if {[info exists ::env(INPUT_DB)]} {
     set_routing_layers -signal $signal_layers
+}
+
+# EXTRACTED PARASITICS
+# The extraction rules are nominal. Each corner reads its own copy of the SPEF with
+# the capacitance scaled by capacitance_spread, as sign-off reads the wires, and the
+# copies stay in the folder given.
+proc read_corner_parasitics {folder} {
+    file mkdir $folder
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    write_spef $folder/nominal.spef
+    set source [open $folder/nominal.spef]
+    set text [read $source]
+    close $source
+    foreach corner $::corners {
+        set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_spread $corner] PF"]
+        set spef [open $folder/$corner.spef w]
+        puts -nonewline $spef $scaled
+        close $spef
+        read_spef -corner $corner $folder/$corner.spef
+    }
+    file delete $folder/nominal.spef
 }

@@ -76,3 +76,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach {x1 y1 x2 y2} $blockages {
     create_blockage -region [list [expr {$core_x + $x1}] [expr {$core_y + $y1}] [expr {$core_x + $x2}] [expr {$core_y + $y2}]]
 }
+foreach {x1 y1 x2 y2} $soft_blockages {
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round(($core_x + $x1) * $dbu)}] [expr {round(($core_y + $y1) * $dbu)}] \
+        [expr {round(($core_x + $x2) * $dbu)}] [expr {round(($core_y + $y2) * $dbu)}]]
+    $blockage setSoft
+}

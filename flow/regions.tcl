@@ -28,9 +28,43 @@ proc macro_pin_nets {block patterns direction} {
     return $nets
 }
 
+# Logic that is fed by the given registers alone, such as a counter's own compare.
+proc local_logic {registers} {
+    set local {}
+    foreach inst $registers {
+        dict set local $inst 1
+    }
+    set pending $registers
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || ![is_logic $load] || [dict exists $local $load]} continue
+                set fed 1
+                foreach input [$load getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                    foreach source [[$input getNet] getITerms] {
+                        if {[$source isOutputSignal] && ![dict exists $local [$source getInst]]} {
+                            set fed 0
+                        }
+                    }
+                }
+                if {$fed} {
+                    dict set local $load 1
+                    lappend pending $load
+                }
+            }
+        }
+    }
+    return $local
+}
+
 # LOGIC CONES
 # Collects the logic before a net back to registers, macros and ports. A cell that
-# an earlier region claimed stays there.
+# an earlier region claimed stays there, and so does a cell of the apart logic.
 proc claim_cone {group net} {
     set count 0
     set pending [list $net]
@@ -41,7 +75,7 @@ proc claim_cone {group net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set driver [$iterm getInst]
-            if {![is_logic $driver] || [$driver getGroup] ne "NULL"} continue
+            if {![is_logic $driver] || [$driver getGroup] ne "NULL" || [dict exists $::apart $driver]} continue
             $group addInst $driver
             incr count
             foreach input [$driver getITerms] {
@@ -92,13 +126,23 @@ foreach {name boxes} $regions {
     set group [odb::dbGroup_create $region $name]
     set members [dict get $region_members $name]
 
+    set apart_registers {}
+    foreach pattern [dict get $members apart] {
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+                lappend apart_registers $inst
+            }
+        }
+    }
+    set ::apart [local_logic $apart_registers]
+
     set registers {}
     foreach pattern [dict get $members registers] {
         set found 0
         foreach inst [$block getInsts] {
             if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
             set excepted 0
-            foreach other [dict get $members except] {
+            foreach other [concat [dict get $members except] [dict get $members apart]] {
                 if {[string match $other [$inst getName]]} {
                     set excepted 1
                 }
@@ -129,5 +173,5 @@ foreach {name boxes} $regions {
     foreach net $cone_nets {
         incr logic [claim_cone $group $net]
     }
-    puts "region $name: [dict size $registers] registers, $logic logic cells"
+    puts "region $name: [dict size $registers] registers, $logic logic cells, [expr {[dict size $::apart] - [llength $apart_registers]}] cells kept apart"
 }

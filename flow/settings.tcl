@@ -1,23 +1,22 @@
 # OUTLINE
-# The core holds the macros (664,232 um2) and the cells after scan, estimated at
-# 516,000 um2, at 53% utilization: (664,232 + 516,000) / 0.53 = 2.227 mm2. At 1.6:1
-# that is 1,180 um wide and 1,888 um tall. The core is snapped to whole sites
-# (0.48 um) and rows (3.78 um), 2,458 sites by 500 rows, and the die margins are
-# chosen so that the die itself stays at 1.6:1 (1,190.40 x 1,904.64 um). The lower
-# margin is a whole row, as the rows count from the die's origin.
+# The core is sized from the placed, scan-inserted design before the clock tree,
+# with 316,032 um2 of cells and 664,232 um2 of macros: 980,264 / 0.53 = 1,849,555
+# um2. At 1.6:1 that is 1,075.2 by 1,720.3 um, snapped to 2,239 sites of 0.48 um
+# and 455 rows of 3.78 um (1,074.72 by 1,719.90 um, 53.0%). The core starts on the
+# 0.48 by 0.42 um pin grid, and the die around it keeps 1.6:1 on the 5 nm grid.
 set site CoreSite
-set die_width 1190.40
-set die_height 1904.64
+set die_width 1085.30
+set die_height 1736.48
 set core_x 5.28
 set core_y 7.56
-set core_width 1179.84
-set core_height 1890.00
+set core_width 1074.72
+set core_height 1719.90
 
 # Utilization of cells and macros over the core, measured on the placed design
-# after scan. The band is enforced once the outline is frozen.
+# after scan.
 set utilization_target 0.53
-set utilization_band {0.51 0.55}
-set outline_frozen 0
+set utilization_band {0.52 0.54}
+set outline_frozen 1
 
 # ROUTING
 # The specification allows signals on Metal1 to Metal5 and leaves TopMetal2 to the
@@ -39,50 +38,70 @@ set macro_halo 20.0
 set macros {
     u_mc0     RM_IHPSG13_1P_256x64_c2_bm_bist MX   0.00    0.00 sequencer
     u_mc1     RM_IHPSG13_1P_256x64_c2_bm_bist R0   0.00  302.40 sequencer
-    u_scr_row RM_IHPSG13_1P_256x32_c2_bm_bist MX   0.00  480.06 address
-    u_scr_col RM_IHPSG13_1P_256x32_c2_bm_bist MX 456.96  480.06 address
-    u_pat_wr  RM_IHPSG13_1P_256x64_c2_bm_bist MX   0.00  880.74 data_link
+    u_scr_row RM_IHPSG13_1P_256x32_c2_bm_bist MX   0.00  464.94 address
+    u_scr_col RM_IHPSG13_1P_256x32_c2_bm_bist MX 456.96  464.94 address
+    u_pat_wr  RM_IHPSG13_1P_256x64_c2_bm_bist MX   0.00  846.72 data_link
     u_pat_exp RM_IHPSG13_1P_256x64_c2_bm_bist R0   0.00 1099.98 data_link
-    u_log0    RM_IHPSG13_2P_256x32_c2_bm_bist MX   0.00 1281.42 log
-    u_log1    RM_IHPSG13_2P_256x32_c2_bm_bist R0   0.00 1519.56 log
+    u_log0    RM_IHPSG13_2P_256x32_c2_bm_bist MX   0.00 1262.52 log
+    u_log1    RM_IHPSG13_2P_256x32_c2_bm_bist R0   0.00 1500.66 log
 }
 
 # Bands run the full core width, south to north. Each boundary lies one halo from
-# the nearest macro.
+# the nearest macro. Facing pin edges keep 183.62 um (sequencer), 134.48 um (data)
+# and 101.17 um (log) between them, and backs two halos and a row remainder. The
+# data channel is the widest after the sequencer's, because about 550 nets of the
+# two pattern SRAMs and their registers leave it through its east end. The north
+# strip keeps 62 um of rows, because its ring node and refresh timer are small and
+# the configuration registers are placed at their loads.
 set bands {
     sequencer    0.00  441.18
-    address    441.18  860.74
-    data_link  860.74 1238.76
-    log       1238.76 1676.53
-    north     1676.53 1890.00
+    address    441.18  826.72
+    data_link  826.72 1238.76
+    log       1238.76 1657.63
+    north     1657.63 1719.90
 }
 
 # Placement blockages over the gaps that are too narrow for useful logic: between
 # the backs of u_mc1 and the lookup SRAMs, between the two lookup SRAMs, and between
 # the backs of u_pat_exp and u_log0.
 set blockages {
-      0.00  421.18 893.60  480.06
-    416.64  480.06 456.96  598.84
-      0.00 1218.76 804.48 1281.42
+      0.00  421.18 893.60  464.94
+    416.64  464.94 456.96  583.72
+      0.00 1218.76 804.48 1262.52
+}
+
+# A soft blockage keeps the global placer out of the data channel, which it would
+# fill with logic from all over the die. Every net of a cell there must leave
+# through the channel's east end, and global routing overflowed there.
+set soft_blockages {
+      0.00  985.50 784.48 1079.98
 }
 
 # UNIT REGIONS
 # The sequencer is held to the channel between the microcode SRAMs, whose
 # sequencing fields (bits 22 to 41) and address pins lie between x 250 and 530.
-# Its group holds the sequencer's own state, the loop reload registers that its
-# counters load from, and every first register behind the SRAMs' outputs, which
-# has about 1.5 ns after the access and must sit next to the macro. The logic
-# before these registers and before the SRAMs' address and enable pins, back to
-# the next registers, joins them. Pipeline stages 2 to 4 stay out, so that they
-# move towards the units that read them. Boxes are x1 y1 x2 y2 from the core's
-# origin.
+# Its group holds the sequencer's own state and every first register behind the
+# SRAMs' outputs, which has about 1.5 ns after the access and must sit next to
+# the macro. The logic before these registers and before the SRAMs' address and
+# enable pins, back to the next registers, joins them. Pipeline stages 2 to 4
+# stay out, so that they move towards the units that read them.
+#
+# The loop counters, their zero flags and compares, and the reload registers are
+# kept apart. A counter moves one edge after its LOOP issues and reaches the
+# next-address logic through three flags, whereas its 24 bits and those of its
+# reload would all have to leave the channel, which has about 560 tracks across
+# its open east end. The box spans the pin rows with about 60 um to spare on
+# either side, because a box of the whole channel let the placer spread the
+# next-address logic 400 um west of the read data pins. Boxes are x1 y1 x2 y2
+# from the core's origin.
 set regions {
-    sequencer {100.00 138.78 784.48 282.40}
+    sequencer {200.00 138.78 660.00 282.40}
 }
 set region_members {
     sequencer {
-        registers {u_sequencer.* u_config.loop_reload*}
+        registers {u_sequencer.*}
         except    {u_sequencer.s2_* u_sequencer.s3_* u_sequencer.s4_*}
+        apart     {u_sequencer.loop_counter* u_sequencer.loop_zero* u_config.loop_reload*}
         after     {u_mc0.u_macro/A_DOUT* u_mc1.u_macro/A_DOUT*}
         before    {u_mc0.u_macro/A_ADDR* u_mc0.u_macro/A_MEN u_mc0.u_macro/A_REN u_mc0.u_macro/A_WEN
                    u_mc1.u_macro/A_ADDR* u_mc1.u_macro/A_MEN u_mc1.u_macro/A_REN u_mc1.u_macro/A_WEN}
@@ -96,9 +115,9 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_groups {
     reset_pg  west  {rst_pg_n}                                                    150 270
-    link      east  {fmt_*}                                                       900 1200
-    ring      north {ring_* sync_in clk_ref rst_ref_n clk_ring rst_ring_n}         20 1160
-    scan      south {scan_*}                                                      820 1160
+    link      east  {fmt_*}                                                       860 1200
+    ring      north {ring_* sync_in clk_ref rst_ref_n clk_ring rst_ring_n}         20 1050
+    scan      south {scan_*}                                                      820 1050
 }
 
 # The clk_pg pin is fixed in the middle of the sequencer channel, and the root gate
@@ -125,6 +144,67 @@ set strap_tm1_offset 15.12
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+# The gated trunk runs east along the sequencer channel on Metal5 and north through
+# the east strip on Metal4, to the centroid of the gated sinks, with a buffer every
+# trunk_step um. Nets above the leaves keep to clock_layers.
+set trunk_cell sg13g2_buf_16
+set trunk_step 750.0
+set trunk_strip_offset 10.0                   ;# east of the sequencer macros' halo
+set trunk_rule clock_trunk
+set clock_layers Metal4-Metal5
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_fanout 8                             ;# the library's fanout limit
+set skew_aim 0.15
+
+# The free-running branch gets buffers at its root until its mean arrival is within
+# balance_step of the gated leaves' mean.
+set balance_cell sg13g2_buf_2
+set balance_step 0.05
+
+# Targets of the clock report
+set insertion_limit 2.7
+set skew_limit 0.6
+
+# RESET TREE
+# The clk_pg reset leaves the gated reset synchronizer, which moves to the centroid
+# of its reset pins, and is buffered anew from there.
+set pg_reset_sync u_pg_reset_sync
+set reset_tree_cell sg13g2_buf_4
+
+# TIMING REPAIR
+# Routed wires are read 12% heavier at the slow corner and 12% lighter at the fast
+# one than the nominal extraction rules give them.
+set capacitance_spread {slow 1.12 fast 0.88}
+
+# SRAM inputs need up to 0.41 ns of hold at the fast corner, so hold is repaired to
+# a margin. Limits are repaired with a margin before the detailed route, because the
+# SRAMs' read data may drive only 64 fF and extracted wires come out heavier.
+set hold_margin 0.10
+set setup_margin 0.05
+set slew_margin 20
+set cap_margin 20
+
+# GLOBAL ROUTING
+# Capacity is held back most on Metal2, where the cells' pins crowd the tracks,
+# which keeps the detailed router fast.
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break M1.b
+
+# ECO
+# Up to eco_rounds rounds on the routed design. Limits keep a small margin there
+# against the heavier wires of the slow corner.
+set eco_rounds 4
+set eco_hold_floor 0.05
+set eco_cap_margin 5
 
 # SCAN
 # Each flop takes its scan twin, which adds SCD and SCE and keeps every other pin.

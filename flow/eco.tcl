@@ -1,0 +1,108 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Pins and places of a net's cells, to find the nets that an edit touched.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Each routed state is saved ahead of its extraction, which drops the router's
+# patches of metal, and the best of them becomes the stage's result.
+proc save_state {index} {
+    set stem [file rootname $::env(OUTPUT_DB)].state$index
+    write_db $stem.odb
+    write_def $stem.def
+    write_verilog $stem.v
+}
+save_state 0
+
+# ROUNDS
+# Up to eco_rounds rounds repair and route again while a limit is broken, setup
+# fails or hold keeps less than eco_hold_floor. Cells that a round leaves as they
+# were are locked while the new and resized ones are legalized, and only the nets
+# whose pins changed or moved lose their wires. A state counts one for each broken
+# limit and ten for each ns missed.
+set best {}
+for {set round 1} {1} {incr round} {
+    read_corner_parasitics [file rootname $::env(OUTPUT_DB)]_parasitics
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                      [sta::max_fanout_violation_count]}]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set cost [expr {$limits + 10.0 * max(0.0, -$setup) + 10.0 * max(0.0, $eco_hold_floor - $hold)}]
+    puts [format "eco state %d: %d limits broken, setup %.3f, hold %.3f" [expr {$round - 1}] $limits $setup $hold]
+    if {![llength $best] || $cost < [lindex $best 1]} {
+        set best [list [expr {$round - 1}] $cost]
+    }
+    if {$cost == 0.0 || $round > $eco_rounds} break
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+    remove_fillers
+    set before {}
+    foreach net [$block getNets] {
+        dict set before [$net getName] [net_signature $net]
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_design -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "eco round $round: $touched nets to route again"
+    global_route -end_incremental
+
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt
+    check_placement -verbose
+    save_state $round
+}
+
+# RESULT
+set stem [file rootname $::env(OUTPUT_DB)]
+puts "eco: state [lindex $best 0] kept"
+file copy -force $stem.state[lindex $best 0].odb $::env(OUTPUT_DB)
+file copy -force $stem.state[lindex $best 0].def $::env(OUTPUT_DEF)
+file copy -force $stem.state[lindex $best 0].v $::env(OUTPUT_NETLIST)
+file delete {*}[glob $stem.state*]
