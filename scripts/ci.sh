@@ -45,6 +45,13 @@ record check-floorplan $?
 make check-floorplan-selftest > "$logs/check-floorplan-selftest.log" 2>&1
 record check-floorplan-selftest $?
 
+# SCAN AND FOUR-STATE CHECKS ON THE STITCHED NETLIST
+stitched="NETLIST=$PWD/build/osier_apg/3_2_scan_stitch.v"
+for target in scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest; do
+    make "$target" "$stitched" > "$logs/$target.log" 2>&1
+    record "$target" $?
+done
+
 wait "$function_pid"
 record signoff-function $?
 
