@@ -158,6 +158,11 @@ set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set leaf_fanout 8                             ;# the library's fanout limit
 set skew_aim 0.15
 
+# Useful skew: the next-address loop from the microcode SRAMs' read data to their
+# own address pins and pc is the block's longest path, so these macros take their
+# clock from the parent of their leaf buffer, about one buffer earlier.
+set early_clock_pins {u_mc0.u_macro/A_CLK u_mc1.u_macro/A_CLK}
+
 # The free-running branch gets buffers at its root until its mean arrival is within
 # balance_step of the gated leaves' mean.
 set balance_cell sg13g2_buf_2

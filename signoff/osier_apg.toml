@@ -95,7 +95,7 @@ reason = "the ring halt level and the mailbox request toggle reach the gate cont
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.mailbox_address", "u_ring_node.mailbox_data"]
+from = ["u_ring_node.mailbox_write", "u_ring_node.mailbox_target", "u_ring_node.mailbox_data"]
 to = ["u_clock_control.access_write", "u_clock_control.access_address", "u_clock_control.access_data"]
 reason = "the ring holds address and data from its request toggle until the answer, and clk_pg samples them only once the synchronized toggle has moved"
 
