@@ -5,7 +5,7 @@ Osier-APG runs a microcoded DRAM test pattern and hands the pin formatter one
 beat per clk_pg cycle. A beat is a command with its physical row and column, a
 64-bit write word, and the expected word, byte mask and compare flag of the
 read issued READ_LATENCY beats before it. The block is hardened flat as
-``osier_apg`` in IHP SG13G2 with eight kit SRAM macros and about 31,000 placed
+``osier_apg`` in IHP SG13G2 with eight kit SRAM macros and about 20,000 placed
 instances. What is seen at its ports and registers is specified in *Osier-APG
 interface*, which this note cites by section and does not repeat.
 
@@ -339,9 +339,14 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core is sized from the cell area after scan insertion, because utilization
-is measured on the placed, scan-inserted design before clock tree synthesis.
-Each flop becomes its scan twin, which for ``sg13g2_dfrbp_1`` adds 16.33 um2.
+The synthesized netlist holds about 13,700 cells (13,679 by the sign-off size
+check), 2,765 of them flops, with LOOP_COUNT at 12. The architecture estimated
+31,000 placed instances and 470,000 um2 of cells, and the design needs far
+fewer. We therefore made 12, the largest LOOP_COUNT the specification allows,
+the default, and added no logic to reach a size.
+
+The outline, frozen with the RTL, is sized from the placed, scan-inserted
+design before clock tree synthesis, where utilization is measured.
 
 .. list-table::
    :header-rows: 1
@@ -349,33 +354,27 @@ Each flop becomes its scan twin, which for ``sg13g2_dfrbp_1`` adds 16.33 um2.
 
    * - quantity
      - value
-   * - standard cells before scan, 31,000 placed instances (estimate)
-     - 470,000 um2
-   * - flops (estimate)
-     - 2,800
-   * - scan area per flop, sg13g2_sdfrbp_1 (68.95 um2) less sg13g2_dfrbp_1
-       (52.62 um2)
-     - 16.33 um2
-   * - scan area, 2,800 x 16.33
-     - 45,723 um2
-   * - standard cells after scan
-     - 515,723 um2
+   * - placed cells after scan
+     - 316,032 um2
    * - macros
      - 664,232 um2
    * - cells and macros
-     - 1,179,955 um2
-   * - core at 53%
-     - 2,226,331 um2
-   * - width at 1.6:1, (2,226,331 / 1.6) ^ 0.5
-     - 1,179.60 um
+     - 980,264 um2
+   * - core at 53%, 980,264 / 0.53
+     - 1,849,555 um2
+   * - width at 1.6:1, (1,849,555 / 1.6) ^ 0.5
+     - 1,075.2 um
    * - height, 1.6 x width
-     - 1,887.36 um
-   * - core on the site grid, 2,458 sites of 0.48 um by 500 rows of 3.78 um
-     - 1,179.84 x 1,890.00 um
-   * - utilization of that core
-     - 52.9%
+     - 1,720.3 um
+   * - core on the site grid, 2,239 sites of 0.48 um by 455 rows of 3.78 um
+     - 1,074.72 x 1,719.90 um
+   * - utilization of that core, 980,264 / 1,848,411
+     - 53.0%
    * - die, core offset (5.28, 7.56) um
-     - 1,190.40 x 1,904.64 um
+     - 1,085.30 x 1,736.48 um, 1,884,600 um2
+
+After the clock tree, repair and ECO the block holds 19,974 cells and 52,677
+fill cells.
 
 The die keeps 1.6:1, with the long edges east and west. The core starts 11
 sites and 2 rows from the die origin. All coordinates below are in um from the
@@ -390,8 +389,8 @@ therefore stands flush with the west core edge, and the strip east of the
 macros carries the pipeline registers between bands, the link stage and every
 vertical wire, the clock trunk included. Each pair of macros faces its pins
 into a shared channel. MX turns the pin edge north and R0 leaves it south.
-Halos are 20 um and channels between facing pins are at least 100 um. Macros
-start on row boundaries.
+Halos are 20 um and macros start on row boundaries. The channels between
+facing pins are 183.62 um (sequencer), 134.48 um (data) and 101.17 um (log).
 
 .. list-table::
    :header-rows: 1
@@ -403,82 +402,46 @@ start on row boundaries.
    * - sequencer
      - 0.00 to 441.18
      - u_mc0 (MX) 0.00 to 118.78, the sequencer channel 118.78 to 302.40,
-       u_mc1 (R0) 302.40 to 421.18. The clk_pg pin, root gate and gate
-       controller sit at the channel's west end.
+       u_mc1 (R0) 302.40 to 421.18. The clk_pg pin and the root gate sit at
+       the channel's west end.
    * - address
-     - 441.18 to 860.74
-     - u_scr_row and u_scr_col (MX) 480.06 to 598.84, side by side, with the
-       address ALUs and scramble logic above them
+     - 441.18 to 826.72
+     - u_scr_row (MX) and u_scr_col (MX, at x 456.96) 464.94 to 583.72, with
+       the address ALUs and scramble logic above them
    * - data and link
-     - 860.74 to 1,238.76
-     - u_pat_wr (MX) 880.74 to 999.52, the data channel 999.52 to 1,099.98
-       with the background and expected-word logic, u_pat_exp (R0) 1,099.98
-       to 1,218.76. The link stage lies in the east strip at the ``fmt_`` pins.
+     - 826.72 to 1,238.76
+     - u_pat_wr (MX) 846.72 to 965.50, the data channel 965.50 to 1,099.98,
+       u_pat_exp (R0) 1,099.98 to 1,218.76. The link stage lies in the east
+       strip at the ``fmt_`` pins.
    * - log
-     - 1,238.76 to 1,676.53
-     - u_log0 (MX) 1,281.42 to 1,418.39, the log channel 1,418.39 to
-       1,519.56, u_log1 (R0) 1,519.56 to 1,656.53
+     - 1,238.76 to 1,657.63
+     - u_log0 (MX) 1,262.52 to 1,399.49, the log channel 1,399.49 to
+       1,500.66, u_log1 (R0) 1,500.66 to 1,637.63
    * - north strip
-     - 1,676.53 to 1,890.00
+     - 1,657.63 to 1,719.90
      - ring node, refresh timer, configuration write decode and read mux
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 14 14 44
-
-   * - macro
-     - orient
-     - x (um)
-     - y (um)
-     - pins face
-   * - u_mc0
-     - MX
-     - 0.00
-     - 0.00
-     - north, into the sequencer channel
-   * - u_mc1
-     - R0
-     - 0.00
-     - 302.40
-     - south, into the sequencer channel
-   * - u_scr_row
-     - MX
-     - 0.00
-     - 480.06
-     - north, into the address logic
-   * - u_scr_col
-     - MX
-     - 456.96
-     - 480.06
-     - north, into the address logic
-   * - u_pat_wr
-     - MX
-     - 0.00
-     - 880.74
-     - north, into the data channel
-   * - u_pat_exp
-     - R0
-     - 0.00
-     - 1,099.98
-     - south, into the data channel
-   * - u_log0
-     - MX
-     - 0.00
-     - 1,281.42
-     - north, into the log channel
-   * - u_log1
-     - R0
-     - 0.00
-     - 1,519.56
-     - south, into the log channel
-
 Placement blockages cover the gaps that are too narrow for useful logic:
-between the backs of u_mc1 and the lookup SRAMs (y 421.18 to 480.06, x up to
+between the backs of u_mc1 and the lookup SRAMs (y 421.18 to 464.94, x up to
 893.60), between the two lookup SRAMs (x 416.64 to 456.96), and between the
-backs of u_pat_exp and u_log0 (y 1,218.76 to 1,281.42). The sequencer's
-registers are held to its channel (x 100 to 784.48, y 138.78 to 282.40), so the
-cycle 0 path stays next to the microcode SRAM pins. The x range from 0 to 100
-is left to the root gate and the gate controller.
+backs of u_pat_exp and u_log0 (y 1,218.76 to 1,262.52, x up to 804.48). A soft
+blockage keeps the global placer out of the data channel inside its halos
+(y 985.50 to 1,079.98, x up to 784.48). Without it the placer filled the
+channel with configuration and ring logic, 1,085 nets crossed its mouth and
+global routing overflowed there.
+
+The sequencer is held to a region of its channel (x 200 to 660, y 138.78 to
+282.40) around the pin rows of the sequencing fields, so the cycle 0 path stays
+next to the pins. The region takes the sequencer's registers, the first
+registers behind the microcode read data, and the logic before them and before
+the SRAM address and enable pins. Pipeline stages 2 to 4 stay out, and so do
+the loop counters with their flags, compares and reload registers. With them
+inside, 1,041 nets crossed the channel's east end, which has about 560 tracks,
+and 632 cross it now. A region over the whole channel let the placer spread
+the next-address logic 400 um from the read data pins.
+
+The root gate stands at x 9.60 in the row beside the clk_pg pin. The placer
+puts the gate controller away from the gate, and its enable path meets timing.
 
 The east strip begins at the halo of the widest macro in each band.
 
@@ -491,29 +454,28 @@ The east strip begins at the halo of the widest macro in each band.
      - width (um)
      - vertical tracks
    * - sequencer, data and link
-     - 804.48 to 1,179.84
-     - 375.36
-     - 1,564
+     - 804.48 to 1,074.72
+     - 270.24
+     - 1,126
    * - address
-     - 893.60 to 1,179.84
-     - 286.24
-     - 1,192
+     - 893.60 to 1,074.72
+     - 181.12
+     - 754
    * - log
-     - 722.83 to 1,179.84
-     - 457.01
-     - 1,904
+     - 722.83 to 1,074.72
+     - 351.89
+     - 1,466
 
-Tracks count Metal2 and Metal4 at 0.48 um, and the TopMetal1 via stacks take
-about 7% of them. We count about 330 signals across the busiest band boundary
-(data and log) with the configuration registers placed near their loads, which
-is 23% of the tracks there. Fenced into the north strip, their 570 outputs
-would add to every boundary below it and bring that one to about 900 signals
-and 60%, in a strip that also holds the link stage. The configuration
-registers are therefore not fenced, and the placer puts them where their loads
-pull them.
+Tracks count Metal2 and Metal4 at 0.48 um, less about 7% for the TopMetal1 via
+stacks. We estimate about 330 signals across the busiest band boundary (data
+and log), 32% of its tracks, with the configuration registers placed near
+their loads. Fenced into the north strip, their 570 outputs would cross every
+boundary below it and bring that one to about 900 signals (86%). The
+configuration registers are therefore not fenced.
 
-The placeable area outside macros, halos and blockages is about 1.33 mm2, so
-the cells after scan fill about 39% of it.
+The placeable area outside macros, halos and blockages is 0.93 mm2, or
+0.86 mm2 outside the soft blockage too, and the placed cells after scan fill
+34% and 37% of these.
 
 Pins
 ----
@@ -537,22 +499,21 @@ Metal4 along the south edge.
    * - east
      - fmt_valid, fmt_ready, fmt_cmd, fmt_row, fmt_col, fmt_wdata,
        fmt_expect, fmt_mask, fmt_cmp, fmt_fail
-     - y 900 to 1,200
+     - y 860 to 1,200
      - 174
    * - north
      - ring_in_data, ring_in_frame, ring_out_data, ring_out_frame, sync_in,
        clk_ref, rst_ref_n, clk_ring, rst_ring_n
-     - x 20 to 1,160
+     - x 20 to 1,050
      - 23
    * - south
      - scan_en, scan_mode, scan_in, scan_out
-     - x 820 to 1,160
+     - x 820 to 1,050
      - 18
 
 The west span lies in the sequencer channel within its halos (y 138.78 to
-282.40), so the root gate can stand within 100 um of clk_pg. The 174 link pins
-take 300 um of the data and link band at about 1.7 um (four Metal3 tracks), in
-front of the link stage.
+282.40), with clk_pg at y 210. The 174 link pins need 292 um at four Metal3
+tracks (1.68 um) each and spread over 340 um in front of the link stage.
 
 Power grid
 ----------
@@ -606,10 +567,10 @@ along the strap.
      - 69 mW
    * - clock network, 30 pF at 1.2 V and 133.3 MHz
      - 6 mW
-   * - logic, 31,000 nets of 13 fF at an activity of 0.15
-     - 12 mW
+   * - logic, 20,442 routed nets of 13 fF at an activity of 0.15
+     - 8 mW
    * - total, and current per rail at 1.2 V
-     - 86 mW, 72 mA
+     - 83 mW, 69 mA
    * - current per rail we design for
      - 100 mA
    * - Metal1 rail, 60.48 um between straps, 0.45 uA/um (three times the mean
@@ -631,53 +592,55 @@ anyway and TopMetal1 carries no signals.
 Clock plan
 ----------
 
-The clk_pg tree is built from the root gate at the west end of the sequencer
-channel, within 100 um of the clk_pg pin. A buffered trunk with a non-default
-rule (double width and spacing) runs east along the channel on Metal5 and
-north through the east strip on Metal4, to the centroid of the gated sinks near
-the boundary of the address and data bands. Balanced branches run from there
-into every channel and band. The SRAM clock pins are sinks of the tree and sit
-on the pin rows facing the channels.
+The clk_pg tree starts at the root gate. A trunk of three sg13g2_buf_16 at
+double width and spacing runs east along the sequencer channel on Metal5 and
+north through the east strip on Metal4, 1,486 um in all, to the centroid of the
+gated sinks just above the address band. Balanced branches with clusters of 8
+sinks run from there into every channel and band, and the SRAM clock pins are
+sinks on the pin rows facing the channels.
 
-The free-running branch is taken between the pin and the root gate and clocks
-about 150 flops of ``apg_clock_control``. It is balanced to the gated leaves by
-delay on the branch, so only the gate's own clock pin is early and the skew
-limit holds over the whole clk_pg domain, free-running and gated flops
-together. Paths between the controller and gated registers are then ordinary
-single-cycle paths.
+The free-running branch clocks the 151 flops of ``apg_clock_control``. It
+starts at a buffer beside the root gate, so the pin drives two short wires,
+and is padded with buffers at its root to the gated leaves' mean arrival. Only
+the gate's own clock pin is then early, so the skew limit holds over the whole
+clk_pg domain and paths between the controller and gated registers are
+ordinary single-cycle paths.
+
+u_mc0 and u_mc1 take their clock one buffer earlier than the other sinks. This
+useful skew goes to the next-address loop from their read data to their own
+address pins and pc, the block's longest path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 36
+   :widths: 28 18 18 18 18
 
-   * - segment to the farthest leaf (slow, estimate)
-     - delay (ns)
-   * - clk_pg pin to the root gate, under 100 um
-     - 0.05
-   * - root gate, sg13g2_slgcp_1 into the trunk driver
-     - 0.30
-   * - trunk east on Metal5, about 800 um, one buffer stage
-     - 0.30
-   * - trunk north on Metal4, about 750 um, one buffer stage
-     - 0.30
-   * - branch to the farthest leaf group, up to 1,400 um
-     - 0.65
-   * - four leaf levels, fanout 8 or less
-     - 0.80
+   * - clk_pg, routed (ns)
+     - planned
+     - slow
+     - fast
+     - specification's limit
    * - insertion
-     - 2.40
+     - 2.4
+     - 1.99
+     - 0.85
+     - 2.7
+   * - skew
+     - 0.3 (aim)
+     - 0.33
+     - 0.19
+     - 0.6
 
-We plan on 2.4 ns against the specification's limit of 2.7 ns from the pin and
-aim for 0.3 ns of skew against its limit of 0.6 ns in each domain. clk_ref and
-clk_ring have small separate trees in the north strip, from pins on the
-north edge.
+Skew is taken over all registers and macro clock pins. It was 0.26 ns at slow
+before the microcode SRAMs were clocked early. clk_ref and clk_ring have small
+trees from pins on the north edge, with 0.024 ns and 0.052 ns of skew.
 
-The clk_pg reset is a second tree. Its release flop, in the gated
-``apg_reset_sync``, is placed at the trunk's centroid and clocked by a balanced
-leaf, and its output is buffered to the reset pin of every gated register. The
-tree needs no balance, only a release within one period, which the timing
-budgets bound at 5.25 ns. The controller's reset synchronizer and those of
-clk_ref and clk_ring drive small local trees.
+The clk_pg reset has its own buffer tree. The gated ``apg_reset_sync`` is
+moved to the centroid of its 762 reset pins, and the tree is built from there
+by halving the pins along their longer side, with a fanout of 8 or less. It
+needs no balance, only a release within one period, which the timing budgets
+bound at 5.25 ns. On the run before the useful skew was added, worst recovery
+was +1.71 ns at slow and worst removal +0.31 ns at fast. The controller's
+reset synchronizer and those of clk_ref and clk_ring drive small local trees.
 
 Timing budgets
 --------------
@@ -719,8 +682,8 @@ Liberty are estimates, because that Liberty is an abstract model.
    * - root gate enable
      - 7.5 - 0.225 - 2.84 (gate_en at a leaf of up to 2.7, times 1.05) +
        0.29 (gate clock pin at 0.3, times 0.95) - 0.25 (gate setup) = 4.48
-     - clock-to-output and the wire from gate_en, placed next to the gate.
-       4.8 at the planned insertion of 2.4
+     - clock-to-output and the wire from gate_en, which the placer puts away
+       from the gate. 5.2 at the measured 1.99
    * - clk_pg reset release
      - 7.5 - 0.225 - 0.6 (skew) - 0.15 (OCV on 1.5 ns of unshared clock) -
        0.56 (clock-to-output) - 0.45 (recovery at 0.5 ns slew) = 5.52, so a
@@ -735,7 +698,7 @@ Liberty are estimates, because that Liberty is an abstract model.
    * - crossings
      - set_max_delay 7.5 (the shorter period) with -ignore_clock_latency, and
        a false hold path
-     - wires between the north strip and the gate controller, about 1.5 mm
+     - wires between the north strip and the gate controller
 
 Hold is also closed at the fast corner. The SRAM inputs need up to 0.41 ns of
 hold there (0.34 ns on the address), so SRAM inputs driven straight from a
@@ -902,38 +865,39 @@ Scan chains
 
    * - chain
      - domain
-     - flops (estimate)
+     - flops
      - ports
    * - 0 to 5
      - clk_pg, gated and free-running
-     - about 430 each, 2,590 in all
+     - 429 or 430 each, 2,575 in all
      - scan_in[5:0], scan_out[5:0]
    * - 6
      - clk_ref
-     - about 40
+     - 41
      - scan_in[6], scan_out[6]
    * - 7
      - clk_ring
-     - about 170
+     - 149
      - scan_in[7], scan_out[7]
 
 No chain crosses clocks, so no lockup latch is needed. The free-running and
 gated clk_pg flops share chains because the gate is open in shift mode and the
 two branches are balanced. The synchronizer flops are on the chains. The SRAMs
 are not, and BIST is not used. The RTL ties scan_out low, and the flow stitches
-the chains in placement order after scan insertion.
+the chains in placement order after scan insertion. Each chain ends on a flop
+with a reset and not on the first stage of a synchronizer, so scan_out is
+known after a reset.
 
 Estimates
 ---------
 
-These figures are estimates until the run that replaces them:
+These figures are still estimates:
 
-* cell area, instance and flop counts at LOOP_COUNT = 8, until synthesis and
-  scan insertion
 * every budget that uses an SRAM access, setup or hold time, which rests on
   the SRAM Liberty (an abstract model), and the fast corner, where the SRAM
   models are characterised at -55 C against -40 C for the cells
-* clock insertion, skew and the reset tree delay, until clock tree synthesis
+* the reset tree delay
 * power and static IR drop, from the datasheets' typical SRAM power and an
-  assumed logic activity, until the workload run gives the activity
-* the wire counts across band boundaries and the scan chain lengths
+  assumed logic activity, until the workload run gives the activity and the
+  drop is analysed on the layout
+* the wire counts across band boundaries

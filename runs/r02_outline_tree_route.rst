@@ -17,15 +17,14 @@ causes, each fixed in the floorplan:
 
 - The loop counters, their zero flags and reload registers were pulled into the
   sequencer region. With LOOP_COUNT at 12 they sent 1,041 nets through the
-  east end of the microcode channel, which has about 560 tracks. They now stay
-  outside the region, and 632 nets cross there.
+  east end of the microcode channel. They now stay outside the region, and 632
+  nets cross there.
 - The region over the full channel width let the placer spread the
   next-address logic 400 um from the read-data pins, and the microcode loop
   failed. The region now spans x 200 to 660 um.
 - The placer filled the data channel with configuration and ring logic (1,085
-  nets across its mouth). A soft blockage keeps it for the background and
-  expected-word logic. A hard fence pushed the crowding into the east strip and
-  was dropped.
+  nets across its mouth). A soft blockage keeps the global placer out of it. A
+  hard fence pushed the crowding into the east strip and was dropped.
 
 Clock trees
 -----------
