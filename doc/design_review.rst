@@ -3,9 +3,10 @@ Design review
 
 Each row is a case that was worked through the plan step by step and failed.
 The plan now carries the fix. Rows R1 to R11 come from the review of the plan
-before design work, and rows R12 to R15 from a second review of its
-implementation. A run named ``+test=NAME`` is a run of the top-level
-testbench. The runs for R8, R10 and R11 are flow runs.
+before design work, and rows R12 to R15 from a second review of the plan.
+Rows R16 to R20 were found by the testbench, by review of the RTL and by
+sign-off while the design was built. A run named ``+test=NAME`` is a run of the
+top-level testbench. The runs for R8, R10 and R11 are flow runs.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +115,8 @@ testbench. The runs for R8, R10 and R11 are flow runs.
        band's halo reached into the north strip.
      - moderate
      - Utilization is measured on the placed, scan-inserted design before
-       the clock tree. The core is 1,179.84 x 1,890.00 um and the bands are
-       recomputed.
+       the clock tree. The outline was frozen from that measurement at
+       1,074.72 x 1,719.90 um of core (53.0%) and the bands recomputed.
      - placement utilization check
    * - R12
      - The write PRBS stepped on every beat whose instruction selected the
@@ -126,7 +127,7 @@ testbench. The runs for R8, R10 and R11 are flow runs.
      - serious
      - The write PRBS steps only on WR beats whose background is PRBS. Other
        beats that select PRBS show the next write's word and do not step.
-     - ``+test=workload``
+     - ``+test=link`` (a read-then-write march against a DRAM image)
    * - R13
      - ``advance`` was the registered fmt_ready. A formatter that waits for
        fmt_valid before raising fmt_ready never got a beat, so the link hung.
@@ -157,7 +158,51 @@ testbench. The runs for R8, R10 and R11 are flow runs.
      - fmt_fail is sampled on the free-running clock, only its rising edge
        with the gate open is a request, and requests while closing or closed
        are ignored.
-     - ``+test=stop_restart``
+     - ``+test=limits`` (fail flag held through a restart),
+       ``+test=stop_restart``
+   * - R16
+     - Found in implementation. After a pattern ended, LATENCY was raised
+       while idle. Refresh beats inserted while idle then compared log
+       entries of the ended pattern and showed stale compares.
+     - serious
+     - A beat compares only while the sequencer runs or drains. The
+       interface states that idle beats show fmt_cmp low.
+     - ``+test=link``
+   * - R17
+     - Found in implementation. rst_ring_n cleared the mailbox request toggle
+       but kept MB_ADDR, so with the toggle at 1 the clk_pg end saw a request
+       and repeated the last access, a START for example.
+     - serious
+     - rst_ring_n clears the write flag of MB_ADDR, so the request that a
+       reset can cause is a read, which has no effect. Address and data keep
+       their values, so a sample taken at the reset edge cannot mix bits.
+     - ``+test=resets``
+   * - R18
+     - Found in implementation. The gate controller's state was cleared
+       asynchronously by the free-running reset synchronizer, so an rst_pg_n
+       assertion changed the gate enable flop's input between clock edges,
+       next to the root gate.
+     - moderate
+     - The state in the cone of the gate enable is cleared synchronously
+       from the reset detector. Every input of the enable flop changes only
+       at clock edges.
+     - ``+test=resets`` (rst_pg_n during a stop)
+   * - R19
+     - Found in implementation. Five scan chains ended on pipeline flops
+       without a reset, so their scan outputs were unknown after reset in
+       functional mode.
+     - moderate
+     - The stitch moves a flop without a reset away from the chain end, as
+       it does a synchronizer first stage.
+     - four-state check on the netlist (``make xcheck-netlist``)
+   * - R20
+     - Found in implementation. Sign-off missed setup at slow by 0.013 ns
+       from u_mc0 read data to pc, where the SRAM's clock arrived 0.25 ns
+       after pc's.
+     - moderate
+     - The microcode SRAMs take their clock one buffer earlier than their
+       leaf buffer gave it, which only helps the paths into them.
+     - sign-off slack on the final layout
 
 Considered and not taken
 ------------------------
