@@ -36,7 +36,7 @@ include tools/sim.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
     cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest views \
-    signoff-early signoff-function signoff-timing signoff ci clean-flow
+    signoff-early signoff-function signoff-timing signoff power-sources ci clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -114,6 +114,10 @@ signoff-function:
 
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/timing --only slack,electrical,clocks
+
+# Feed points of the static IR-drop analysis, from the routed layout.
+power-sources: $(BUILD)/final.gds
+	python3 scripts/power_sources.py --def $(BUILD)/final.def --out signoff/$(DESIGN).power.toml
 
 # FULL SIGN-OFF
 # Every stage from synthesis to the ECO'd GDS and the views, the sign-off command

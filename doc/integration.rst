@@ -162,8 +162,8 @@ Power feed
 ----------
 
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, over the
-full core height. VDD straps lie every 60.48 um from x 15.12, 20 in all, and
-VSS straps half a pitch east of them, 19 in all. The chip feeds them from
+full core height. VDD straps lie every 60.48 um, 18 in all, and VSS straps
+half a pitch east of them, 18 in all. The chip feeds them from
 horizontal TopMetal2 straps at a pitch of 100 um for each net, with TopVia2 at
 every crossing of straps of the same net. The block's static IR-drop analysis
 assumes a feed at each of these crossings. A coarser chip grid must be checked

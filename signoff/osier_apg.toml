@@ -1,4 +1,4 @@
-include = "signoff/osier_apg.limits.toml"
+include = ["signoff/osier_apg.limits.toml", "signoff/osier_apg.power.toml"]
 design = "design.json"
 
 [files]
@@ -113,11 +113,9 @@ to = ["u_ring_node.result", "u_ring_node.read_data"]
 reason = "the result and read data are set before the acknowledge toggles and held until the next request, and the ring takes them only once the synchronized acknowledge matches its request"
 
 # POWER
-# Feed points lie where the chip's TopMetal2 straps cross our TopMetal1 straps of the
-# same net. We assume that the chip runs its TopMetal2 straps east to west with one strap
-# of each net every 75.6 um. Each point is ["TopMetal1", x, y] in um, read off the routed
-# layout, since our strap positions are fixed only there.
+# Feed points lie where the chip's TopMetal2 straps, east to west with one strap of
+# each net every 100 um, cross our TopMetal1 straps of the same net. The included
+# osier_apg.power.toml lists them, made from the routed layout by
+# scripts/power_sources.py (make power-sources).
 [power]
 mode = "func"
-sources.VDD = []
-sources.VSS = []
