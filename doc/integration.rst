@@ -172,8 +172,9 @@ again with the block's grid before it is used.
 The specification's limit of 3% static drop per rail covers block and chip
 together. The block takes 1% (12 mV at 1.2 V) from its TopMetal1 straps to the
 cell and SRAM pins, and the chip gets 2% (24 mV) from its supply to the
-crossings. The block draws about 86 mW, 72 mA per rail at 1.2 V (estimate),
-and its grid is designed for 100 mA.
+crossings. On the testbench workload the block draws 31.7 mW at the typical
+corner (26 mA per rail at 1.2 V), and the static drop inside the block is 0.87
+mV (0.073%), from the sign-off run recorded as run 04.
 
 Scan
 ----

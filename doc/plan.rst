@@ -587,7 +587,10 @@ along the strap.
 
 The estimate is about 0.05% of the supply, well inside the block's share. We
 keep the grid as it is because Metal5 over the macros is needed for their pins
-anyway and TopMetal1 carries no signals.
+anyway and TopMetal1 carries no signals. Sign-off measured 31.7 mW on the
+testbench workload at the typical corner, about 40% of the estimate because the
+SRAMs are not all accessed in every cycle, and a static drop of 0.87 mV (0.073%)
+per rail with the feed points above (run 04).
 
 Clock plan
 ----------

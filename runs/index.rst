@@ -1,0 +1,57 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup is the
+worst slack at the slow corner (1.08 V, 125 C) with 5% OCV and the SDC's
+uncertainty, hold the worst at the fast corner. Sign-off figures are from the
+sign-off command on the extracted layout, the others from the flow's own
+timing. Area is the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - core (mm2)
+   * - `01 <r01_first_placement.rst>`_
+     - b22113e
+     - detailed placement, ideal clocks
+     - -0.757
+     - -37.5
+     -
+     -
+     -
+     - 2.230
+   * - `02 <r02_outline_tree_route.rst>`_
+     - cb94194 (development build)
+     - ECO, sign-off timing subset
+     - +0.066
+     - 0
+     - +0.106
+     - none
+     - 0 (router)
+     - 1.848
+   * - `03 <r03_first_full_signoff.rst>`_
+     - 0b33370
+     - full sign-off, FAIL
+     - -0.013
+     - -0.030
+     - +0.102
+     - none
+     - 0 (KLayout)
+     - 1.848
+   * - `04 <r04_signoff.rst>`_
+     - 35e8ab9
+     - full sign-off
+     - +0.152
+     - 0
+     - +0.088
+     - none
+     - 0 (KLayout)
+     - 1.848
