@@ -1,8 +1,8 @@
 Osier-APG integration notes
 ===========================
 
-Osier-APG is delivered as one flat hard block, ``osier_apg``, of 1,190.40 x
-1,904.64 um in IHP SG13G2, with its long edges east and west. It sits between
+Osier-APG is delivered as one flat hard block, ``osier_apg``, of 1,085.30 x
+1,736.48 um in IHP SG13G2, with its long edges east and west. It sits between
 the timing generator and the pin formatter of the tester ASIC and holds one
 supply pair, VDD and VSS, on TopMetal1. Its signals use Metal2 to Metal5, and
 TopMetal2 over the block belongs to the chip. Ports, registers and behaviour
@@ -60,8 +60,8 @@ Clocks
    * - clk_pg
      - 7.5 ns
      - timing generator, west pin
-     - Gated inside the block. Insertion up to 2.7 ns from the pin (2.4 ns
-       planned), skew within 0.6 ns.
+     - Gated inside the block. Insertion up to 2.7 ns from the pin (1.99 ns
+       measured at slow), skew within 0.6 ns (0.33 ns).
    * - clk_ref
      - 20 ns
      - tester timebase, north pin
@@ -185,19 +185,19 @@ Scan
 
    * - chain
      - domain
-     - flops (estimate)
+     - flops
      - ports
    * - 0 to 5
      - clk_pg, gated and free-running
-     - about 430 each
+     - 429, and 430 in chain 5
      - scan_in[5:0], scan_out[5:0]
    * - 6
      - clk_ref
-     - about 40
+     - 41
      - scan_in[6], scan_out[6]
    * - 7
      - clk_ring
-     - about 170
+     - 149
      - scan_in[7], scan_out[7]
 
 Shift runs at 25 MHz with scan_mode and scan_en high. scan_mode stays high
@@ -210,7 +210,7 @@ Parameters
 ----------
 
 The top has two parameters, both fixed in the hand-off netlist. RING_NODE, the
-ring node address, is 8'h21, and LOOP_COUNT is 8. The ring address must be
+ring node address, is 8'h21, and LOOP_COUNT is 12. The ring address must be
 unique on the chip's ring. Another address needs a new hardening run with the
 parameter set, because the block is delivered flat.
 
