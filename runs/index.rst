@@ -57,3 +57,12 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `05 <r05_make_signoff.rst>`_
+     - 8094d16
+     - make signoff, clean checkout
+     - +0.152
+     - 0
+     - +0.088
+     - none
+     - 0 (KLayout)
+     - 1.848

@@ -21,8 +21,9 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Targets and results
 
-Figures come from the sign-off run on commit 35e8ab9 (run 04 in
-[runs/](runs/index.rst)) unless the row says otherwise. The sign-off limits are
+Figures come from `make signoff` on a clean checkout of commit 8094d16 (run 05
+in [runs/](runs/index.rst)), which repeated run 04 figure for figure, unless the
+row says otherwise. The sign-off limits are
 in `signoff/osier_apg.limits.toml`.
 
 | target | limit | result | source |
@@ -47,17 +48,17 @@ in `signoff/osier_apg.limits.toml`.
 | DRC and LVS, IHP decks without waiver | clean | 0 markers, LVS match | sign-off drc, lvs |
 | coverage of lines and branches | >= 90% | 99.4% and 99.4% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| planned size | about 31,000 placed instances | 19,866 placed cells, 13,679 logic cells | sign-off placement, size |
+| planned size | about 31,000 placed instances | 19,856 placed cells, 13,679 logic cells | sign-off placement, size |
 
 ## Status
 
-Signed off. The sign-off command gave SIGNOFF PASS on the layout of commit
-35e8ab9 (run 04: 29 checks passed, none open), and its IR-drop check passed
-again on commit 7168d82 with the feed points of the chip's grid. Our own
-checks passed on the same build: floorplan and utilization, clock insertion and
-skew, scan flush through all eight chains, four-state reset on the RTL and the
-final netlist, and equivalence of the stitched netlist with the RTL, each seen
-to fail on a bad input. `make ci` passes on the commit that carries this README.
+Signed off. `make signoff` on a clean checkout of commit 8094d16 gave SIGNOFF
+PASS (run 05: 30 checks passed, none open, the recorded figures matched), and
+our own checks passed on the same build: floorplan and utilization, clock
+insertion and skew, scan flush through all eight chains, four-state reset on
+the RTL and the final netlist, and equivalence of the stitched netlist with the
+RTL, each seen to fail on a bad input. Later commits change only documents and
+run records. `make ci` passes on the commit that carries this README.
 
 The RTL is frozen at commit cb94194. A later RTL change needs a reason from a
 report, a review or a failing test. The outline was fixed from the placed,
