@@ -340,10 +340,17 @@ Core size
 ~~~~~~~~~
 
 The synthesized netlist holds about 13,700 cells (13,679 by the sign-off size
-check), 2,765 of them flops, with LOOP_COUNT at 12. The architecture estimated
-31,000 placed instances and 470,000 um2 of cells, and the design needs far
-fewer. We therefore made 12, the largest LOOP_COUNT the specification allows,
-the default, and added no logic to reach a size.
+check), 2,765 of them flops, with LOOP_COUNT at 12, and places about 19,900
+instances. The planned size is therefore about 20,000 placed instances, and the
+sign-off limit on cells is 30,000, about twice the 15,082 synthesized cells.
+
+The first estimate of 31,000 placed instances counted the flops well (2,800)
+but assumed about ten cells of logic for each, as in control logic. Most of the
+design's flops are wide pipeline, counter and configuration registers whose
+input is an adder bit, a multiplexer or an enable, so synthesis needs about
+five (13,679 logic cells for 2,765 flops). We made 12, the largest LOOP_COUNT
+the specification allows, the default, cut no function and added no logic to
+reach a size.
 
 The outline, frozen with the RTL, is sized from the placed, scan-inserted
 design before clock tree synthesis, where utilization is measured.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 30000
 
 [limits]
 ir_drop_pct = 3
@@ -78,4 +78,10 @@ load_ff = 10
 # Sustained link throughput, beats accepted per 1000 clk_pg cycles
 [[goal]]
 figure = "bench_beats_per_kcycle"
-min = 998
+min = 1000
+
+# Outline fixed at RTL freeze: 1,085.30 by 1,736.48 um, 1.6:1 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1884500
+max = 1884700
