@@ -30,8 +30,8 @@ proc save_state {index} {
 save_state 0
 
 # ROUNDS
-# Up to eco_rounds rounds repair and route again while a limit is broken, setup
-# fails or hold keeps less than eco_hold_floor. Cells that a round leaves as they
+# Up to eco_rounds rounds repair and route again while a limit is broken, or setup
+# or hold keeps less than its floor. Cells that a round leaves as they
 # were are locked while the new and resized ones are legalized, and only the nets
 # whose pins changed or moved lose their wires. A state counts one for each broken
 # limit and ten for each ns missed.
@@ -42,7 +42,7 @@ for {set round 1} {1} {incr round} {
                       [sta::max_fanout_violation_count]}]
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    set cost [expr {$limits + 10.0 * max(0.0, -$setup) + 10.0 * max(0.0, $eco_hold_floor - $hold)}]
+    set cost [expr {$limits + 10.0 * max(0.0, $eco_setup_floor - $setup) + 10.0 * max(0.0, $eco_hold_floor - $hold)}]
     puts [format "eco state %d: %d limits broken, setup %.3f, hold %.3f" [expr {$round - 1}] $limits $setup $hold]
     if {![llength $best] || $cost < [lindex $best 1]} {
         set best [list [expr {$round - 1}] $cost]
@@ -62,7 +62,7 @@ for {set round 1} {1} {incr round} {
 
     global_route -start_incremental
     repair_design -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
     set locked {}

@@ -127,6 +127,7 @@ dict for {clock chains} $chains_of {
     set located [lsort -integer -index 2 $located]
     set count [llength $chains]
     set total [llength $located]
+    set slabs {}
     for {set slab 0} {$slab < $count} {incr slab} {
         set first [expr {$slab * $total / $count}]
         set last [expr {($slab + 1) * $total / $count - 1}]
@@ -139,16 +140,50 @@ dict for {clock chains} $chains_of {
         }
         set keyed [lsort -integer -index 2 $keyed]
         set keyed [lsort -integer -index 1 $keyed]
-        set members [lmap entry $keyed { lindex $entry 0 }]
+        lappend slabs [lmap entry $keyed { lindex $entry 0 }]
+    }
+
+    # A slab of flops that may not end a chain, such as a band of pipeline data
+    # registers without reset, takes the nearest flop that may from another slab
+    # of its clock, in exchange for its own last flop.
+    for {set slab 0} {$slab < $count} {incr slab} {
+        set members [lindex $slabs $slab]
+        if {[llength [lmap inst $members {expr {[may_end_chain $inst] ? $inst : [continue]}}]]} continue
+        set last [lindex $members end]
+        lassign [$last getLocation] last_x last_y
+        set best {}
+        for {set other 0} {$other < $count} {incr other} {
+            if {$other == $slab} continue
+            set candidates [lmap inst [lindex $slabs $other] {expr {[may_end_chain $inst] ? $inst : [continue]}}]
+            if {[llength $candidates] < 2} continue
+            foreach inst $candidates {
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$best eq "" || $distance < [lindex $best 2]} {
+                    set best [list $other $inst $distance]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "chain [lindex $chains $slab] has no flop with a reset that is not a synchronizer first stage"
+        }
+        lassign $best other inst
+        set other_members [lindex $slabs $other]
+        lset other_members [lsearch -exact $other_members $inst] $last
+        lset slabs $other $other_members
+        lset members end $inst
+        lset slabs $slab $members
+        puts "chain [lindex $chains $slab] ends on [$inst getName], taken from chain [lindex $chains $other]"
+    }
+
+    for {set slab 0} {$slab < $count} {incr slab} {
+        set members [lindex $slabs $slab]
 
         # A first stage or a flop without reset at the end changes place with the
         # last flop that is neither.
         if {![may_end_chain [lindex $members end]]} {
             for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
                 if {[may_end_chain [lindex $members $index]]} break
-            }
-            if {$index < 0} {
-                error "chain [lindex $chains $slab] has no flop with a reset that is not a synchronizer first stage"
             }
             set swap [lindex $members $index]
             lset members $index [lindex $members end]

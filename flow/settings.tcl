@@ -94,8 +94,15 @@ set soft_blockages {
 # either side, because a box of the whole channel let the placer spread the
 # next-address logic 400 um west of the read data pins. Boxes are x1 y1 x2 y2
 # from the core's origin.
+#
+# The root gate's enable register and the logic before it stand beside the gate,
+# so that the enable is a short net. Left to the placer they went to the
+# controller near the middle, and a 1,785 um net from a size-1 flop reached the
+# gate with a 1.7 ns transition at the slow corner. The registers that feed the
+# enable stay with the controller, where their other loads are.
 set regions {
-    sequencer {200.00 138.78 660.00 282.40}
+    sequencer    {200.00 138.78 660.00 282.40}
+    gate_control {  0.00 190.00  40.00 230.00}
 }
 set region_members {
     sequencer {
@@ -105,6 +112,13 @@ set region_members {
         after     {u_mc0.u_macro/A_DOUT* u_mc1.u_macro/A_DOUT*}
         before    {u_mc0.u_macro/A_ADDR* u_mc0.u_macro/A_MEN u_mc0.u_macro/A_REN u_mc0.u_macro/A_WEN
                    u_mc1.u_macro/A_ADDR* u_mc1.u_macro/A_MEN u_mc1.u_macro/A_REN u_mc1.u_macro/A_WEN}
+    }
+    gate_control {
+        registers {u_clock_control.gate_enable*}
+        except    {}
+        apart     {}
+        after     {}
+        before    {}
     }
 }
 
@@ -206,9 +220,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no
 
 # ECO
 # Up to eco_rounds rounds on the routed design. Limits keep a small margin there
-# against the heavier wires of the slow corner.
+# against the heavier wires of the slow corner. Setup is repaired there too while
+# it keeps less than eco_setup_floor, because a new placement can leave a long
+# adder path just above zero.
 set eco_rounds 4
 set eco_hold_floor 0.05
+set eco_setup_floor 0.10
+set eco_setup_margin 0.15
 set eco_cap_margin 5
 
 # SCAN
