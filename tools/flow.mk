@@ -235,3 +235,18 @@ define ci_gates
 	    head -n 20 $(REPORTS)/unconstrained.rpt; echo "ci-flow: unconstrained endpoints"; exit 1; fi
 	@echo "ci-flow: constraints match, every endpoint is timed, macros are legal, supplies are connected"
 endef
+
+# REVIEW REPORT
+# The microcode SRAM inputs, the root gate's enable and the worst endpoints by
+# class, on the final layout, one corner loaded at a time.
+REVIEW_PARASITICS ?= build/signoff/full/parasitics
+
+.PHONY: review-report
+review-report: $(BUILD)/final.gds
+	@mkdir -p $(LOGS) $(REPORTS)
+	@for corner in $(CORNERS); do \
+	    INPUT_DB=$(BUILD)/final.odb CORNERS=$$corner SDC_FILE=constraints/$(DESIGN)_func.sdc REVIEW_PARASITICS=$(REVIEW_PARASITICS) REVIEW_REPORT=$(REPORTS)/review_$$corner.rpt \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_review.tcl > $(LOGS)/review_$$corner.log 2>&1 \
+	        || { tail -n 20 $(LOGS)/review_$$corner.log; exit 1; }; \
+	    cat $(REPORTS)/review_$$corner.rpt; \
+	done
