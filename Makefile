@@ -125,8 +125,12 @@ power-sources: $(BUILD)/final.gds
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest \
     scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence
 
+# SIGNOFF_FLAGS=--record renews the recorded figures, and --release applies the
+# release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: eco views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS); \
 	    status=$$?; \
 	    $(MAKE) --no-print-directory -k $(OWN_CHECKS) NETLIST=$(abspath $(BUILD))/final.v \
 	        SCAN_REPORT=$(abspath $(BUILD))/reports/scan_chains.rpt || status=1; \
