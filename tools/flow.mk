@@ -145,37 +145,72 @@ define clock_check
 endef
 
 # HAND-OFF VIEWS
-# A LEF abstract, a Liberty model and SPEF for each corner, the netlist, the SDC of
-# both modes and the recovery and removal checks. Each corner has sessions of its
-# own, and the models are written from the functional constraints without their
-# driving cells.
+# A LEF abstract whose signal pins carry the gate and diffusion area of their nets, a
+# Liberty model of each mode at each corner, SPEF for each corner, the netlist, the
+# SDC of both modes and the recovery and removal checks. Each corner has sessions of
+# its own, and each mode's model is written from its constraints without their
+# driving cells. The shift model leaves scan_en free, so that it carries scan_en's
+# setup and hold to each clock for the edges between shift and capture.
 VIEWS := $(BUILD)/views
-VIEW_MODEL_SDC := $(VIEWS)/model_func.sdc
+VIEW_MODES := func shift
+export VIEW_MODES
 
 $(STAMPS)/views.md5: $(BUILD)/final.gds FORCE
-	$(call write_stamp,$(BUILD)/final.def flow/views.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(FLOW_COMMON) $(FAST_VIEWS))
+	$(call write_stamp,$(BUILD)/final.def flow/views.tcl $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN)_$(mode).sdc) $(FLOW_COMMON) $(FAST_VIEWS))
 
 $(VIEWS)/done: $(STAMPS)/views.md5
 	@rm -rf $(VIEWS); mkdir -p $(VIEWS) $(LOGS)
-	sed -e '/^ *set_driving_cell /d' constraints/$(DESIGN)_func.sdc > $(VIEW_MODEL_SDC)
+	for mode in $(VIEW_MODES); do \
+	    sed -e '/^ *set_driving_cell /d' -e '/^ *set_case_analysis 1 \[get_ports scan_en\]/d' \
+	        constraints/$(DESIGN)_$$mode.sdc > $(VIEWS)/model_$$mode.sdc; done
 	@for corner in $(CORNERS); do \
-	    for step in timing model; do \
-	        sdc=constraints/$(DESIGN)_func.sdc; if [ $$step = model ]; then sdc=$(VIEW_MODEL_SDC); fi; \
-	        echo "views: $$step at $$corner"; \
-	        INPUT_DB=$(BUILD)/final.odb CORNERS=$$corner SDC_FILE=$$sdc VIEWS=$(VIEWS) VIEW_STEP=$$step \
-	            $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_$${step}_$$corner.log 2>&1 \
-	            || { tail -n 20 $(LOGS)/views_$${step}_$$corner.log; exit 1; }; \
+	    echo "views: timing at $$corner"; \
+	    INPUT_DB=$(BUILD)/final.odb CORNERS=$$corner SDC_FILE=constraints/$(DESIGN)_func.sdc VIEWS=$(VIEWS) VIEW_STEP=timing \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_timing_$$corner.log 2>&1 \
+	        || { tail -n 20 $(LOGS)/views_timing_$$corner.log; exit 1; }; \
+	    for mode in $(VIEW_MODES); do \
+	        echo "views: $$mode model at $$corner"; \
+	        INPUT_DB=$(BUILD)/final.odb CORNERS=$$corner SDC_FILE=$(VIEWS)/model_$$mode.sdc VIEWS=$(VIEWS) \
+	            VIEW_STEP=model VIEW_MODE=$$mode \
+	            $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_model_$${mode}_$$corner.log 2>&1 \
+	            || { tail -n 20 $(LOGS)/views_model_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	done
-	@for mode in func shift; do \
+	@for mode in $(VIEW_MODES); do \
 	    echo "views: constraints of $$mode"; \
 	    INPUT_DB=$(BUILD)/final.odb CORNERS=slow SDC_FILE=constraints/$(DESIGN)_$$mode.sdc VIEWS=$(VIEWS) \
 	        VIEW_STEP=constraints VIEW_MODE=$$mode \
 	        $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 \
 	        || { tail -n 20 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
 	done
-	rm -f $(VIEW_MODEL_SDC)
+	rm -f $(VIEWS)/model_*.sdc
 	@ls $(VIEWS) > $@
+
+# VIEWS CHECK
+# $(call views_check,FOLDER,LOG NAME): the views of FOLDER read back, the netlist, LEF
+# and SDC in one session and each Liberty model in a session of its own, since a
+# second model of the same cell would lend it the first one's pins. A session passes
+# only on exit 0 with its closing count and no failure, error or unmatched object.
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
+
+define views_check
+	@mkdir -p $(LOGS)
+	@status=0; for part in design $(VIEW_MODELS); do \
+	    log=$(LOGS)/$(2)_$${part%.lib}.log; \
+	    VIEWS=$(1) VIEW_PART=$$part timeout 600 \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/check_views.tcl > $$log 2>&1; \
+	    code=$$?; \
+	    grep -E '^(PASS|FAIL): ' $$log || true; \
+	    grep -q '^FAIL: ' $$log && status=1; \
+	    stray=$$(grep -vE '^(PASS|FAIL): ' $$log | grep -E '$(UNMATCHED_CONSTRAINT)|^\[ERROR |^Error'); \
+	    if [ -n "$$stray" ]; then echo "$$stray" | sed "s|^|FAIL: $$part: |"; status=1; fi; \
+	    if ! grep -qE "^check-views: $$part: [1-9][0-9]* checks passed$$" $$log; then \
+	        echo "FAIL: $$part: no passing result (exit $$code), see $$log"; status=1; \
+	    elif [ $$code -ne 0 ]; then echo "FAIL: $$part: exit $$code, see $$log"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-views: $(1) refused"; exit 1; fi; \
+	echo "check-views: $(1) passed"
+endef
 
 # PICTURE
 $(STAMPS)/picture.md5: $(BUILD)/3_3_detail_place.odb FORCE
