@@ -36,6 +36,7 @@ include tools/sim.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
     cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest views \
+    check-views check-views-selftest \
     signoff-early signoff-function signoff-timing signoff power-sources ci clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -80,6 +81,46 @@ clock-check-tight:
 
 views: $(VIEWS)/done
 
+# Every view read back as the chip will read it: LEF, netlist, both SDC and each
+# Liberty model.
+check-views: $(VIEWS)/done
+	$(call views_check,$(VIEWS),views_check)
+
+# Copies of the views with one fault each must be refused, and the fault named,
+# while an undamaged copy passes: a pin dropped from the LEF, an SRAM of the netlist
+# given an unknown cell, a port renamed in the shift SDC and a Liberty model missing.
+VIEWS_DAMAGED := $(BUILD)/views_damaged
+VIEW_DAMAGES := lef_pin:scan_mode netlist_cell:RM_IHPSG13_2P_256x32_c2_bm_bist_unknown \
+    sdc_port:scan_enable liberty_missing:$(DESIGN)_shift_fast.lib
+
+check-views-selftest: $(VIEWS)/done
+	@rm -rf $(VIEWS_DAMAGED); mkdir -p $(VIEWS_DAMAGED)/clean
+	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/*.sdc $(VIEWS)/*.lib $(VIEWS_DAMAGED)/clean
+	@for damage in $(VIEW_DAMAGES); do cp -r $(VIEWS_DAMAGED)/clean $(VIEWS_DAMAGED)/$${damage%%:*}; done
+	perl -0pi -e 's/^  PIN scan_mode\n.*?^  END scan_mode\n//ms' $(VIEWS_DAMAGED)/lef_pin/$(DESIGN).lef
+	sed -i 's/^ *RM_IHPSG13_2P_256x32_c2_bm_bist \(\\u_log1\.\)/ RM_IHPSG13_2P_256x32_c2_bm_bist_unknown \1/' \
+	    $(VIEWS_DAMAGED)/netlist_cell/$(DESIGN).v
+	sed -i 's/get_ports {scan_en}/get_ports {scan_enable}/' $(VIEWS_DAMAGED)/sdc_port/$(DESIGN)_shift.sdc
+	rm $(VIEWS_DAMAGED)/liberty_missing/$(DESIGN)_shift_fast.lib
+	@status=0; \
+	if ! $(MAKE) --no-print-directory views-check-copy VIEWS_COPY=$(VIEWS_DAMAGED)/clean > $(VIEWS_DAMAGED)/clean.log 2>&1; then \
+	    cat $(VIEWS_DAMAGED)/clean.log; echo "check-views-selftest: the undamaged copy was refused"; status=1; \
+	else echo "check-views-selftest: the undamaged copy passed"; fi; \
+	for damage in $(VIEW_DAMAGES); do \
+	    name=$${damage%%:*}; token=$${damage#*:}; log=$(VIEWS_DAMAGED)/$$name.log; \
+	    if diff -rq $(VIEWS_DAMAGED)/clean $(VIEWS_DAMAGED)/$$name > /dev/null; then \
+	        echo "check-views-selftest: $$name left the copy unchanged"; status=1; continue; fi; \
+	    if $(MAKE) --no-print-directory views-check-copy VIEWS_COPY=$(VIEWS_DAMAGED)/$$name > $$log 2>&1; then \
+	        cat $$log; echo "check-views-selftest: $$name was not refused"; status=1; \
+	    elif ! grep '^FAIL: ' $$log | grep -F -- "$$token"; then \
+	        cat $$log; echo "check-views-selftest: $$name was refused without naming $$token"; status=1; \
+	    else echo "check-views-selftest: $$name was refused"; fi; \
+	done; exit $$status
+
+.PHONY: views-check-copy
+views-check-copy:
+	$(call views_check,$(VIEWS_COPY),views_check_$(notdir $(VIEWS_COPY)))
+
 picture: $(BUILD)/$(DESIGN)_place.png
 
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -123,7 +164,8 @@ power-sources: $(BUILD)/final.gds
 # Every stage from synthesis to the ECO'd GDS and the views, the sign-off command
 # on the final layout, then the checks of our own that it does not make.
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest \
-    scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence
+    check-views check-views-selftest scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist \
+    xcheck-selftest equivalence
 
 # SIGNOFF_FLAGS=--record renews the recorded figures, and --release applies the
 # release bars.

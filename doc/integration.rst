@@ -129,7 +129,11 @@ need not be reloaded.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout, and ``make
+check-views`` reads them back as the chip will: the LEF and each Liberty model
+must give the netlist's ports with their directions, the netlist must link
+against the kit's cells and SRAMs, and both SDC must match every name they
+use on it.
 
 .. list-table::
    :header-rows: 1
@@ -141,10 +145,12 @@ The Makefile builds every view from a clean checkout.
      - the routed block, SRAM macros merged
    * - LEF
      - outline, pins, TopMetal1 supply pins, obstructions on Metal1 to
-       Metal5 and TopMetal1. TopMetal2 is left free
-   * - Liberty, per corner
-     - slow (1.08 V, 125 C) and fast (1.32 V, -40 C), functional mode, with
-       the clk_pg insertion used by the link budgets
+       Metal5 and TopMetal1. TopMetal2 is left free. Each signal pin carries
+       the gate area of the cell inputs (ANTENNAGATEAREA) and the diffusion
+       area of the cell outputs and diodes (ANTENNADIFFAREA) on its net
+       inside the block
+   * - Liberty, per mode and corner
+     - the four models in the table below
    * - scan-inserted netlist
      - Verilog of the routed block, with the eight chains stitched and the
        SRAMs as instances of their macros
@@ -157,6 +163,40 @@ The Makefile builds every view from a clean checkout.
    * - recovery and removal report
      - the three reset trees at the slow and fast corners, from the final
        sign-off run
+
+Each Liberty model is written from its mode's SDC without the driving cells,
+and its library is named as its file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - file
+     - mode
+     - corner
+   * - osier_apg_func_slow.lib
+     - func
+     - slow (1.08 V, 125 C)
+   * - osier_apg_func_fast.lib
+     - func
+     - fast (1.32 V, -40 C)
+   * - osier_apg_shift_slow.lib
+     - shift
+     - slow (1.08 V, 125 C)
+   * - osier_apg_shift_fast.lib
+     - shift
+     - fast (1.32 V, -40 C)
+
+The functional models give the clk_pg insertion used by the link budgets, and
+hold scan_en and scan_mode at 0. The shift models hold scan_mode at 1 and leave
+scan_en free, so they carry its setup and hold to each of the three clocks for
+the edges between shift and capture (about 4.7 to 5.3 ns of setup to clk_pg at
+slow, through the scan_en buffer tree). Every model has setup and hold arcs on
+scan_in and clock-to-output arcs on scan_out. Beyond scan_en, the shift models
+differ from the functional ones only in the reset arcs, because scan_mode
+bypasses the reset synchronizers. scan_mode is static. It must settle before
+the first shift edge and stay until the last capture, and no model gives it an
+arc, only its pin capacitance.
 
 Power feed
 ----------

@@ -30,8 +30,9 @@ switch $::env(VIEW_STEP) {
         # TIMING MODEL
         # The constraints have no driving cell here, because the model would count
         # it into every arc from an input.
+        set library $::env(DESIGN)_$::env(VIEW_MODE)_$corner
         read_spef -corner $corner $views/$::env(DESIGN)_$corner.spef
-        write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
+        write_timing_model -library_name $library $views/$library.lib
     }
     constraints {
         read_spef -corner $corner $views/$::env(DESIGN)_$corner.spef

@@ -93,9 +93,10 @@ self-test. It takes about two minutes.
 
 `make signoff` rebuilds every stage from synthesis to the ECO'd GDS and the
 hand-off views, runs the whole sign-off, then our own checks: utilization and
-floorplan, clock insertion and skew, scan flush, four-state reset, equivalence.
-Other targets: `synth`, `place`, `cts`, `route`, `eco` (the final GDS),
-`views`, `bench`, `check-clock`, `scan-flush`, `xcheck-netlist`.
+floorplan, clock insertion and skew, read-back of the views, scan flush,
+four-state reset, equivalence. Other targets: `synth`, `place`, `cts`, `route`,
+`eco` (the final GDS), `views`, `check-views`, `bench`, `check-clock`,
+`scan-flush`, `xcheck-netlist`.
 
 The project needs the `signoff` command (the project's sign-off), the IHP SG13G2
 kit under `$PDK_ROOT` (default `/opt/pdk`) and its flow platform under
