@@ -746,6 +746,49 @@ open.
 
 Unlisted bits read as zero and are ignored on a write.
 
+The clk_ring edge at which busy clears cannot be seen from the ring. The node
+takes the answer at one edge, where busy, the result and the read data change
+together. The table counts clk_ring edges from the edge t that takes byte 7 of
+a MB_GO meeting the answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ring
+     - mailbox
+   * - t
+     - byte 7 of the MB_GO
+     - the answer is taken and busy clears. The MB_GO is ignored or accepted
+   * - t+1
+     - the idle cycle between frames
+     - busy would clear here if the answer were taken one edge later
+   * - t+2
+     - byte 0 of the next frame
+     -
+   * - t+5
+     - byte 3 of the next frame
+     - a read samples its register
+   * - t+9
+     - byte 7 of the next frame
+     - the earliest write, such as a second MB_GO
+
+A read therefore sees busy clear either way, and a second MB_GO comes long
+after it. An answer taken one edge later would copy the result and read data
+again at t+1 from the clk_pg end, which holds its answer until the next
+request. The copies could differ only if rst_pg_n fell in that cycle, and at
+the stated clocks even that changes nothing. The clk_pg end answers within five
+clk_pg cycles of the request, and the node takes the answer three or four
+clk_ring cycles after its MB_GO. The next MB_GO arrives nine cycles after it at
+the earliest. A MB_GO can therefore meet an answer only when rst_pg_n has held
+the access, and that answer is the one the clk_pg end shows while in reset
+(NOT_READY).
+
+With a clk_pg period above 48 ns an answer other than NOT_READY can meet a
+MB_GO. A late copy with rst_pg_n falling in the next cycle would then show
+NOT_READY. An answer that arrives one cycle later gives the same outcome, and
+the crossing allows that, so the status is correct in both cases.
+
 Ordering where requests meet
 ----------------------------
 

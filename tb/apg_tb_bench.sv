@@ -617,6 +617,132 @@ class apg_tb_bench;
       end
   endtask
 
+  // MB_GO AGAINST THE ANSWER
+  function void train_frame_of(logic [7:0] command, logic [7:0] register_address);
+    logic [7:0] bytes[8];
+    bytes = '{NODE, command, register_address, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    foreach (bytes[i])
+      train_push(bytes[i], 1, 0, bytes[i]);
+  endfunction
+
+  function logic [31:0] train_read_value(logic [7:0] out_data[], int first);
+    return {out_data[first + 3], out_data[first + 4], out_data[first + 5], out_data[first + 6]};
+  endfunction
+
+  // The read of SEED is held by rst_pg_n so that its answer can meet a MB_GO. Releasing
+  // 5 ns after a clk_ring edge makes the answer reach the node at the same edge at every
+  // clk_pg phase, so the MB_GO moves across it one cycle a step.
+  task go_meets_answer();
+    localparam int RELEASE_CYCLE = 8;
+    localparam int STEPS = 9;
+    int ignored;
+    int accepted;
+    int boundary;
+    ignored = 0;
+    accepted = 0;
+    boundary = -1;
+    for (int lead = 0; lead < STEPS; lead++) begin
+      logic [7:0] bytes[];
+      bit frame_bits[];
+      logic [7:0] out_data[];
+      bit out_frame[];
+      logic [31:0] status;
+      logic [31:0] seen;
+      logic [31:0] data;
+      int go_first;
+      int status_first;
+      int rdata_first;
+      int again_first;
+
+      set_running(0);
+      vif.rst_pg_n = 0;
+      refresh.pg_reset_assert();
+      ring.write(RING_MB_ADDR, {1'b0, 15'b0, SEED});
+      ring.write(RING_MB_GO, 0);
+      ring.read(RING_MB_STATUS, status);
+      if (status[3:0] !== 4'b0001)
+        fail($sformatf("lead %0d: MB_STATUS %08h with the access held, 1 wanted", lead, status));
+
+      train_clear();
+      train_gap(lead);
+      go_first = train_bytes.size();
+      train_frame_of(8'h02, RING_MB_GO);
+      train_gap();
+      status_first = train_bytes.size();
+      train_frame_of(8'h01, RING_MB_STATUS);
+      train_gap();
+      rdata_first = train_bytes.size();
+      train_frame_of(8'h01, RING_MB_RDATA);
+      train_gap();
+      again_first = train_bytes.size();
+      train_frame_of(8'h02, RING_MB_GO);
+      train_gap();
+      bytes = new[train_bytes.size()];
+      frame_bits = new[train_bytes.size()];
+      foreach (bytes[i]) begin
+        bytes[i] = train_bytes[i];
+        frame_bits[i] = train_frame[i];
+      end
+      fork
+        ring.send_cycles(bytes, frame_bits, out_data, out_frame);
+        begin
+          repeat (RELEASE_CYCLE + 1) @(negedge vif.clk_ring);
+          @(posedge vif.clk_ring);
+          #(5.0);
+          vif.rst_pg_n = 1;
+          formatter.set_fail(0);
+          scoreboard.restarted();
+        end
+      join
+      pg_cycles(4);
+      set_running(1);
+
+      foreach (out_frame[i])
+        if (out_frame[i] !== frame_bits[i])
+          fail($sformatf("lead %0d: cycle %0d forwarded with frame %b", lead, i, out_frame[i]));
+      if (out_data[go_first + 7] !== RING_DONE || out_data[status_first + 7] !== RING_DONE
+          || out_data[rdata_first + 7] !== RING_DONE || out_data[again_first + 7] !== RING_DONE)
+        fail($sformatf("lead %0d: status bytes %02h %02h %02h %02h", lead, out_data[go_first + 7],
+                       out_data[status_first + 7], out_data[rdata_first + 7],
+                       out_data[again_first + 7]));
+      seen = train_read_value(out_data, status_first);
+      data = train_read_value(out_data, rdata_first);
+
+      // The held access is answered NOT_READY, and an ignored MB_GO keeps that result.
+      if (seen[31:4] !== 0) begin
+        fail($sformatf("lead %0d: MB_STATUS %08h after the MB_GO", lead, seen));
+      end else if (seen[3] === 1'b1) begin
+        ignored++;
+        boundary = lead;
+        if (seen[0] === 1'b0 && seen[2:1] !== NOT_READY)
+          fail($sformatf("lead %0d: MB_GO ignored, yet MB_STATUS %08h, NOT_READY wanted", lead,
+                         seen));
+      end else begin
+        accepted++;
+        if (seen[0] === 1'b0 && !(seen[2:1] === OK && data === 32'h7FFF_FFFF)
+            && seen[2:1] !== NOT_READY)
+          fail($sformatf("lead %0d: MB_GO accepted, yet MB_STATUS %08h and MB_RDATA %08h", lead,
+                         seen, data));
+      end
+
+      // With the mailbox idle at the status read, the second MB_GO must be taken.
+      ring.wait_done(status);
+      if (seen[0] === 1'b0 && status[3] !== 1'b0)
+        fail($sformatf("lead %0d: MB_STATUS %08h, the second MB_GO found the mailbox busy", lead,
+                       status));
+      else if (status[3] === 1'b0 && status[2:1] !== OK)
+        fail($sformatf("lead %0d: second MB_GO answered %s", lead, result_name(status[2:1])));
+      ring.read(RING_MB_RDATA, data);
+      if (status[2:1] === OK && data !== 32'h7FFF_FFFF)
+        fail($sformatf("lead %0d: MB_RDATA %08h after the second MB_GO, 7FFFFFFF wanted", lead,
+                       data));
+    end
+    note($sformatf("MB_GO ignored %0d times, accepted %0d times, last ignored at lead %0d",
+                   ignored, accepted, boundary));
+    if (ignored == 0 || accepted == 0)
+      fail("the MB_GO sweep did not reach both sides of the answer");
+  endtask
+
   task test_ring();
     logic [31:0] data;
     logic [31:0] status;
@@ -795,6 +921,9 @@ class apg_tb_bench;
     pg_reset(pg_reset_ns);
     cfg_check(SCR_SEL + 5, 5);
     cfg_check(REF_CTRL, 0);
+
+    note("a MB_GO in the cycle the held access is answered, with frames back to back");
+    go_meets_answer();
 
     note("SRAM loads, and accesses while a pattern runs");
     load_case("ring");
