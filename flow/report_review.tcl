@@ -115,6 +115,32 @@ foreach macro {u_mc0.u_macro u_mc1.u_macro} {
 }
 say ""
 
+# LINK PORT REGISTERS
+# The formatter's clock is balanced to the mean clock arrival at the registers
+# behind the fmt_ ports.
+set link_clocks {}
+foreach port [get_ports fmt_*] {
+    set direction [get_property $port direction]
+    set paths [find_timing_paths -path_delay max -corner $corner \
+        {*}[expr {$direction eq "input" ? [list -from $port] : [list -to $port]}] \
+        -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+    foreach path $paths {
+        set register [expr {$direction eq "input" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+        set instance [lindex [split [get_full_name $register] /] 0]
+        set clock_pin [get_pins -quiet $instance/CLK]
+        if {[llength $clock_pin]} {
+            dict set link_clocks [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+        }
+    }
+}
+set arrivals [dict values $link_clocks]
+say "LINK PORT REGISTERS, %s corner" $corner
+say "%-22s %d" "registers" [llength $arrivals]
+say "%-22s %9.3f ns" "clock arrival, mean" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+say "%-22s %9.3f ns" "earliest" [tcl::mathfunc::min {*}$arrivals]
+say "%-22s %9.3f ns" "latest" [tcl::mathfunc::max {*}$arrivals]
+say ""
+
 # ROOT GATE
 # The clock gating check at the latch's enable, and the enable net's length.
 set gate [$block findInst u_clock_control.u_root_gate.u_cell]
@@ -176,5 +202,26 @@ foreach delay {max min} {
             [get_full_name [get_property $path endpoint]]
     }
     say ""
+}
+# FILL ALLOWANCE
+# The block carries no metal fill, and the chip's fill will load its wires. The
+# worst slack is taken again with every wire's capacitance 10% higher.
+set fill_allowance 1.10
+set source [open [expr {[llength $spef] == 1 ? [lindex $spef 0] : "[file rootname $::env(INPUT_DB)]_parasitics_$corner/$corner.spef"}]]
+set text [read $source]
+close $source
+if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> unit]} {
+    error "no C_UNIT in the parasitics"
+}
+set filled [file rootname $::env(REVIEW_REPORT)]_fill.spef
+set sink [open $filled w]
+puts -nonewline $sink [regsub {\*C_UNIT [0-9.]+ PF} $text "*C_UNIT [expr {$unit * $fill_allowance}] PF"]
+close $sink
+read_spef -corner $corner $filled
+file delete $filled
+say "WIRE CAPACITANCE TIMES %.2f, %s corner" $fill_allowance $corner
+foreach delay {max min} {
+    set path [worst_path $delay]
+    say "%-22s %s at %s" "worst $delay slack" [slack_of $path] [get_full_name [get_property $path endpoint]]
 }
 close $report
