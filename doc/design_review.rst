@@ -5,7 +5,8 @@ Each row is a case that was worked through the plan step by step and failed.
 The plan now carries the fix. Rows R1 to R11 come from the review of the plan
 before design work, and rows R12 to R15 from a second review of the plan.
 Rows R16 to R20 were found by the testbench, by review of the RTL and by
-sign-off while the design was built. A run named ``+test=NAME`` is a run of the
+sign-off while the design was built, and rows R21 to R24 by a review of the
+signed-off layout and while closing its findings. A run named ``+test=NAME`` is a run of the
 top-level testbench. The runs for R8, R10 and R11 are flow runs.
 
 .. list-table::
@@ -201,7 +202,43 @@ top-level testbench. The runs for R8, R10 and R11 are flow runs.
        after pc's.
      - moderate
      - The microcode SRAMs take their clock one buffer earlier than their
-       leaf buffer gave it, which only helps the paths into them.
+       leaf buffer gave it. That helps the paths from their read data and
+       costs the paths from registers into them the same amount of setup
+       (R21).
+     - sign-off slack on the final layout
+   * - R21
+     - Found in review of the layout. R20's record said the paths into u_mc0
+       and u_mc1 only gain from the earlier capture. That holds for hold. In
+       setup every register-to-SRAM input path loses the 0.23 to 0.32 ns.
+     - minor
+     - No change to the design. The plan and the record are corrected, and
+       the review report gives the worst of these paths at each corner
+       (+2.21 ns setup at slow, +0.053 ns hold at fast in run 06).
+     - ``make review-report`` on the final layout
+   * - R22
+     - Found in review of the layout. The placer put the root gate's enable
+       register near the middle of the block. Its 1,785 um net from a size-1
+       flop reached the gate with a 1.7 ns transition at slow.
+     - moderate
+     - The enable register and the logic before it are held to a region
+       beside the gate. The net is 236 um with a 0.21 ns transition, and the
+       gating check keeps +4.74 ns setup at slow and +0.86 ns hold at fast.
+     - ``make review-report``, sign-off slack and clocks
+   * - R23
+     - Found in implementation of R22. With the new placement one slab of
+       clk_pg flops, stitched as chain 4, held only pipeline flops without a
+       reset, and the stitch stopped.
+     - minor
+     - A slab with no flop that may end a chain takes the nearest such flop
+       from another slab of its clock, in exchange for its own last flop.
+     - scan flush and four-state check on the netlist
+   * - R24
+     - Found in implementation of R22. The new placement left a ripple-carry
+       path of the X address ALU at +0.06 ns of setup, and the ECO repaired
+       only failing paths.
+     - minor
+     - The ECO also repairs setup while it keeps less than 0.10 ns, with a
+       margin of 0.15 ns.
      - sign-off slack on the final layout
 
 Considered and not taken

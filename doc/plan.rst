@@ -447,8 +447,14 @@ inside, 1,041 nets crossed the channel's east end, which has about 560 tracks,
 and 632 cross it now. A region over the whole channel let the placer spread
 the next-address logic 400 um from the read data pins.
 
-The root gate stands at x 9.60 in the row beside the clk_pg pin. The placer
-puts the gate controller away from the gate, and its enable path meets timing.
+The root gate stands at x 9.60 in the row beside the clk_pg pin. Its enable
+register and the logic before it are held to a region beside it (x 0 to 40,
+y 190 to 230). The registers that feed that logic stay with the rest of the
+controller, where their other loads are. Left to the placer, the enable
+register stood 300 um east and 450 um north of the gate, and its 1,785 um net,
+driven by a size-1 flop, reached the gate with a 1.7 ns transition at slow.
+In the region the net is 236 um and its transition 0.21 ns, and the gating
+check keeps +4.74 ns of setup at slow and +0.86 ns of hold at fast (run 06).
 
 The east strip begins at the halo of the widest macro in each band.
 
@@ -596,8 +602,8 @@ The estimate is about 0.05% of the supply, well inside the block's share. We
 keep the grid as it is because Metal5 over the macros is needed for their pins
 anyway and TopMetal1 carries no signals. Sign-off measured 31.7 mW on the
 testbench workload at the typical corner, about 40% of the estimate because the
-SRAMs are not all accessed in every cycle, and a static drop of 0.87 mV (0.073%)
-per rail with the feed points above (run 04).
+SRAMs are not all accessed in every cycle, and a static drop of 1.17 mV (0.098%)
+per rail with the feed points above (run 06).
 
 Clock plan
 ----------
@@ -616,9 +622,16 @@ the gate's own clock pin is then early, so the skew limit holds over the whole
 clk_pg domain and paths between the controller and gated registers are
 ordinary single-cycle paths.
 
-u_mc0 and u_mc1 take their clock one buffer earlier than the other sinks. This
-useful skew goes to the next-address loop from their read data to their own
-address pins and pc, the block's longest path.
+u_mc0 and u_mc1 take their clock one buffer earlier than the other sinks, so
+their read data leaves earlier. This useful skew goes to the paths from their
+read data to pc and the other first registers, the block's longest. It is
+paid by every path from a register into the two SRAMs (address, enables, data
+and bit mask), which loses the same time in setup and gains it in hold. The
+loop from their read data back to their own address pins is launched and
+captured on the early clock and gains nothing. On the final layout (run 06)
+the two clock pins arrive 0.23 and 0.32 ns before the mean of pc at slow. The
+register-to-SRAM inputs keep at least +2.21 ns of setup at slow and +0.053 ns
+of hold at fast, both on the address pins.
 
 .. list-table::
    :header-rows: 1
@@ -631,18 +644,19 @@ address pins and pc, the block's longest path.
      - specification's limit
    * - insertion
      - 2.4
-     - 1.99
-     - 0.85
+     - 2.03
+     - 0.81
      - 2.7
    * - skew
      - 0.3 (aim)
-     - 0.33
-     - 0.19
+     - 0.38
+     - 0.16
      - 0.6
 
-Skew is taken over all registers and macro clock pins. It was 0.26 ns at slow
-before the microcode SRAMs were clocked early. clk_ref and clk_ring have small
-trees from pins on the north edge, with 0.024 ns and 0.052 ns of skew.
+Skew is taken over all registers and macro clock pins (run 06). It was 0.26 ns
+at slow before the microcode SRAMs were clocked early. clk_ref and clk_ring
+have small trees from pins on the north edge, with 0.004 ns and 0.036 ns of
+skew.
 
 The clk_pg reset has its own buffer tree. The gated ``apg_reset_sync`` is
 moved to the centroid of its 762 reset pins, and the tree is built from there
@@ -692,8 +706,8 @@ Liberty are estimates, because that Liberty is an abstract model.
    * - root gate enable
      - 7.5 - 0.225 - 2.84 (gate_en at a leaf of up to 2.7, times 1.05) +
        0.29 (gate clock pin at 0.3, times 0.95) - 0.25 (gate setup) = 4.48
-     - clock-to-output and the wire from gate_en, which the placer puts away
-       from the gate. 5.2 at the measured 1.99
+     - clock-to-output and the wire from gate_en, which stands beside the
+       gate. 4.74 measured (run 06)
    * - clk_pg reset release
      - 7.5 - 0.225 - 0.6 (skew) - 0.15 (OCV on 1.5 ns of unshared clock) -
        0.56 (clock-to-output) - 0.45 (recovery at 0.5 ns slew) = 5.52, so a

@@ -66,3 +66,12 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `06 <r06_closure.rst>`_
+     - 54ac49e (development build)
+     - full sign-off with ``--record``, corrected limits
+     - +0.139
+     - 0
+     - +0.068
+     - none
+     - 0 (KLayout)
+     - 1.848
