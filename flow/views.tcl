@@ -11,6 +11,9 @@ switch $::env(VIEW_STEP) {
         file rename -force $views/parasitics_$corner/$corner.spef $views/$::env(DESIGN)_$corner.spef
         file delete -force $views/parasitics_$corner
 
+        # The first timing update prints its notes here, not into the report.
+        report_worst_slack -max -digits 3
+
         set report $views/recovery_removal_$corner.rpt
         foreach delay {max min} {
             report_checks -path_group asynchronous -path_delay $delay -group_path_count 10 \

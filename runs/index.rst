@@ -5,7 +5,8 @@ Each run that decided something has a record beside this table. Setup is the
 worst slack at the slow corner (1.08 V, 125 C) with 5% OCV and the SDC's
 uncertainty, hold the worst at the fast corner. Sign-off figures are from the
 sign-off command on the extracted layout, the others from the flow's own
-timing. Area is the core. Overflow "none" means no gcell edge over its
+timing. Area is the core. The stop-restart test on the routed netlist of run
+06 has a record of its own, `r06_stop_restart.rst <r06_stop_restart.rst>`_. Overflow "none" means no gcell edge over its
 real capacity; the global router leaves 285 edges over the adjusted capacity
 that the settings hold back, all with free tracks.
 
