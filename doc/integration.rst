@@ -60,8 +60,8 @@ Clocks
    * - clk_pg
      - 7.5 ns
      - timing generator, west pin
-     - Gated inside the block. Insertion up to 2.7 ns from the pin (1.99 ns
-       measured at slow), skew within 0.6 ns (0.33 ns).
+     - Gated inside the block. Insertion up to 2.7 ns from the pin (2.03 ns
+       measured at slow, 0.81 ns at fast), skew within 0.6 ns (0.38 ns).
    * - clk_ref
      - 20 ns
      - tester timebase, north pin
@@ -77,7 +77,9 @@ every crossing itself. In scan shift all three run at 40 ns from the tester.
 
 The link budgets count from the mean clock arrival at our registers, which the
 hand-off Liberty gives as the clock insertion of clk_pg. The chip should
-balance the formatter's clock to that arrival, not to our clk_pg pin.
+balance the formatter's clock to that arrival, not to our clk_pg pin. At the
+178 registers behind the ``fmt_`` ports it is 1.87 ns at slow (1.82 to 1.99)
+and 0.81 ns at fast (0.76 to 0.87), from the clk_pg pin (run 06).
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +112,24 @@ Resets
 Each reset is asserted asynchronously and released by the block on its own
 clock. The minimum low times are given in *Osier-APG interface*, Resets, and
 count clock cycles, so the clock of each domain must run while its reset is
-low. At power-up the chip must assert all three together for at least 80 ns with
-every clock running, so that every synchronizer in the block holds a settled
-value at the release. After that each reset may be used alone, and the ring
-can be reset under a running pattern.
+low. After power-up each reset may be used alone, and the ring can be reset
+under a running pattern.
+
+At power-up the chip brings the block up in this order:
+
+#. Hold scan_mode and scan_en low, and rst_pg_n, rst_ref_n and rst_ring_n low
+   together.
+#. Start clk_pg, clk_ref and clk_ring, and keep all three resets low for at
+   least 80 ns (two clk_ring cycles, the longest minimum) after the clocks are
+   stable, so that every synchronizer in the block holds a settled value at
+   the release.
+#. Release the three resets in any order. Each is released on its own
+   clock, and the root gate is already open, since it opens within three
+   clk_pg cycles of rst_pg_n falling.
+#. Hold the formatter in reset until rst_pg_n is high, or make it ignore the
+   link until then (below).
+#. Load the microcode and pattern SRAMs and write the configuration over the
+   ring, then enable refresh and write START.
 
 rst_pg_n clears fmt_valid asynchronously, so the formatter can see fmt_valid
 fall between its own clock edges. The chip must hold the formatter in reset
@@ -198,6 +214,67 @@ bypasses the reset synchronizers. scan_mode is static. It must settle before
 the first shift edge and stay until the last capture, and no model gives it an
 arc, only its pin capacitance.
 
+Antennas and metal fill
+-----------------------
+
+Every signal pin of the LEF carries its net's figures inside the block: the
+gate area of the cell inputs (ANTENNAGATEAREA), the diffusion area of the cell
+outputs (ANTENNADIFFAREA) and the block's own metal on the pin layer
+(ANTENNAPARTIALMETALAREA). An input port's net reaches 0.11 to 1.93 um2 of
+gate, every output is driven by a buffer with 0.71 um2 of diffusion, and no
+port has a diode inside the block. The chip's antenna check
+and repair must therefore protect the chip's wire to each input. Inside the
+block the kit's antenna rules pass, also with the stricter count that takes no
+credit for a driver joined only on a higher metal (run 06).
+
+The block carries filler cells but no metal fill. The kit's density rules,
+run on the final GDS (run 06), pass on Activ and GatPoly. Metal1 passes its
+global rule but two 800 um windows hold 24.3%, and every layer above fails,
+so the chip's fill must bring these layers into range over the block. It
+must run on the merged GDS, because the LEF obstructs Metal1 to Metal5 and
+TopMetal1 over the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - layer
+     - global density
+     - lowest 800 um window
+     - rule
+   * - Activ
+     - 39.6%
+     - met
+     - 35% to 55%
+   * - Metal1
+     - 48.9%
+     - 24.3%
+     - 35% to 60% global, 25% in any window
+   * - Metal2
+     - 18.5%
+     - 16.1%
+     - 35% to 60% global, 25% in any window
+   * - Metal3
+     - 21.1%
+     - 19.3%
+     - 35% to 60% global, 25% in any window
+   * - Metal4
+     - 22.3%
+     - 20.5%
+     - 35% to 60% global, 25% in any window
+   * - Metal5
+     - 9.2%
+     - 7.5%
+     - 35% to 60% global, 25% in any window
+   * - TopMetal1
+     - 7.2%
+     - not a window rule
+     - 25% to 70% global
+
+The timing of the block was not analyzed with fill. With every wire's
+capacitance 10% higher as an allowance, setup keeps +0.108 ns at slow and hold
++0.054 ns at fast in our own report (run 06).
+
 Power feed
 ----------
 
@@ -213,8 +290,8 @@ The specification's limit of 3% static drop per rail covers block and chip
 together. The block takes 1% (12 mV at 1.2 V) from its TopMetal1 straps to the
 cell and SRAM pins, and the chip gets 2% (24 mV) from its supply to the
 crossings. On the testbench workload the block draws 31.7 mW at the typical
-corner (26 mA per rail at 1.2 V), and the static drop inside the block is 0.87
-mV (0.073%), from the sign-off run recorded as run 04.
+corner (26 mA per rail at 1.2 V), and the static drop inside the block is 1.17
+mV (0.098%), from the sign-off run recorded as run 06.
 
 Scan
 ----

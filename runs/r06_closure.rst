@@ -222,12 +222,14 @@ of 200 and no repair was needed. The copy is not kept in the repository.
 Metal density
 -------------
 
-The kit's density rules were run once on the final GDS (run_drc.py
---density_only, 38 minutes). The block holds no fill, and the global and
-800 um window minimums fail on every layer above Metal1. Fill is left to the
-chip's merge, and *Osier-APG integration notes* gives the figures. With every
-wire's capacitance 10% higher as an allowance for that fill, the report reads
-+0.108 ns setup at slow and +0.054 ns hold at fast.
+The kit's density rules were run once with KLayout on the final GDS (density
+only, 43 minutes). The block holds no fill. Activ (39.6%) and GatPoly pass,
+Metal1 passes globally (48.9%) with two 800 um windows at 24.3%, and every
+layer above fails its minimum: Metal2 18.5%, Metal3 21.1%, Metal4 22.3%,
+Metal5 9.2% and TopMetal1 7.2% globally, with windows down to 7.5% on Metal5.
+Fill is left to the chip's merge, and *Osier-APG integration notes* gives the
+figures. With every wire's capacitance 10% higher as an allowance for that
+fill, the report reads +0.108 ns setup at slow and +0.054 ns hold at fast.
 
 The surviving mutant
 --------------------

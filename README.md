@@ -19,67 +19,83 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the chip team's notes are
 [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0
+
+This is release 1.0 of the block. Its figures come from `make signoff
+SIGNOFF_FLAGS=--record` on the development build of commit 54ac49e (run 06 in
+[runs/](runs/index.rst)), which the release run on a clean checkout must
+repeat within the recorded margins. The hand-off views are the GDS, the LEF
+with antenna figures at the pins, Liberty of both modes at slow and fast, the
+scan-inserted netlist, SPEF of both corners, the SDC of both modes and the
+recovery and removal reports (`make views`, described in
+[doc/integration.rst](doc/integration.rst)).
+
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of commit 8094d16 (run 05
-in [runs/](runs/index.rst)), which repeated run 04 figure for figure, unless the
-row says otherwise. The sign-off limits are
-in `signoff/osier_apg.limits.toml`.
+The sign-off limits are in `signoff/osier_apg.limits.toml`.
 
 | target | limit | result | source |
 |---|---|---|---|
-| clk_pg at 7.5 ns, setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0 | +0.152 ns | sign-off slack |
+| clk_pg at 7.5 ns, setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0 | +0.139 ns | sign-off slack |
 | clk_ref 20 ns, clk_ring 40 ns, setup (600 ps, 1.2 ns uncertainty) | slack >= 0 | met | sign-off slack |
-| hold at fast, 50 ps uncertainty | slack >= 0 | +0.088 ns (slow +0.34 ns) | sign-off slack |
-| scan shift mode, all clocks 40 ns | slack >= 0 | setup +12.8 ns, hold +0.088 ns | sign-off slack |
+| hold at fast, 50 ps uncertainty | slack >= 0 | +0.068 ns (slow +0.395 ns) | sign-off slack |
+| scan shift mode, all clocks 40 ns | slack >= 0 | setup +12.79 ns, hold +0.068 ns | sign-off slack |
 | formatter link, east: output 3.0 ns, input 3.4 ns | budgets held | met | sign-off sdc, slack |
 | ring, north: 20 ns in and out; sync_in 9 ns | budgets held | met | sign-off sdc, slack |
-| clk_pg insertion from the pin | <= 2.7 ns | 1.99 ns slow, 0.85 ns fast | `make check-clock` |
-| skew in each domain, registers and macro clock pins | <= 0.6 ns | clk_pg 0.33, clk_ref 0.024, clk_ring 0.052 ns (slow) | `make check-clock` |
-| recovery and removal, three reset trees, both corners | slack >= 0 | recovery +2.43 / +5.41 ns, removal +0.74 / +0.26 ns (slow / fast) | sign-off slack, hand-off report |
+| clk_pg insertion from the pin | <= 2.7 ns | 2.03 ns slow, 0.81 ns fast | `make check-clock` |
+| skew in each domain, registers and macro clock pins | <= 0.6 ns | clk_pg 0.38, clk_ref 0.004, clk_ring 0.036 ns (slow) | `make check-clock` |
+| recovery and removal, three reset trees, both corners | slack >= 0 | recovery +2.40 / +5.40 ns, removal +0.62 / +0.22 ns (slow / fast) | sign-off slack, hand-off report |
 | halt to last gated edge | <= 4 cycles | 2 cycles, on the RTL and the routed netlist | testbench `stop_restart`, sign-off gatesim |
-| restart with a full-width first edge | full width | latch-based root gate, gating checks met | sign-off slack (gating) |
+| restart with a full-width first edge | full width | latch-based root gate, gating check +4.74 ns setup (slow), +0.86 ns hold (fast) | sign-off slack, `make review-report` |
 | stop-restart test, 20 halts in 50,000 cycles | same stream, no late refresh | pass on RTL and routed netlist | testbench, sign-off gatesim |
-| sustained link throughput | 1,000 beats per 1,000 cycles | 1,000 | testbench `workload` |
-| outline, 1.6:1, long edges east and west, fixed at RTL freeze | 1.6:1, die area 1,884,500 to 1,884,700 um2 | die 1,085.30 x 1,736.48 um (1,884,602 um2) | sign-off placement, goal |
+| sustained link throughput | 1,000 beats per 1,000 cycles | 1,000 | testbench `workload`, sign-off goal |
+| outline, 1.6:1, long edges east and west, fixed at RTL freeze | die area 1,884,500 to 1,884,700 um2 | die 1,085.30 x 1,736.48 um (1,884,602 um2) | sign-off goal |
 | utilization, placed scan design before the tree | 53% | 53.0% | `make check-floorplan` |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | sign-off routing, `make check-floorplan` |
-| static IR drop per rail | <= 3% (block share 1%) | 0.073% (0.87 mV), fed at the crossings with the chip's straps | sign-off ir |
+| static IR drop per rail | <= 3% (block share 1%) | 0.098% (1.17 mV), fed at the crossings with the chip's straps | sign-off ir |
 | DRC and LVS, IHP decks without waiver | clean | 0 markers, LVS match | sign-off drc, lvs |
+| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker | sign-off antenna, run 06 |
 | coverage of lines and branches | >= 90% | 99.4% and 99.4% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| planned size | about 20,000 placed instances (limit 30,000 cells) | 19,856 placed cells, 15,082 synthesized, 13,679 logic cells | sign-off placement, size |
+| planned size | about 20,000 placed instances (limit 30,000 cells) | 19,894 placed cells, 15,082 synthesized, 13,679 logic cells | sign-off placement, size |
 
 ## Status
 
-Signed off. `make signoff` on a clean checkout of commit 8094d16 gave SIGNOFF
-PASS (run 05: 30 checks passed, none open, the recorded figures matched), and
-our own checks passed on the same build: floorplan and utilization, clock
-insertion and skew, scan flush through all eight chains, four-state reset on
-the RTL and the final netlist, and equivalence of the stitched netlist with the
-RTL, each seen to fail on a bad input. Later commits change only documents and
-run records. `make ci` passes on the commit that carries this README.
+Signed off at run 06: `make signoff` gave SIGNOFF PASS against the corrected
+limits (29 checks passed, none open, `signoff/pending` removed), and our own
+checks passed on the same build: floorplan and utilization, clock insertion
+and skew, read-back of the hand-off views, scan flush through all eight
+chains, four-state reset on the RTL and the final netlist, and equivalence of
+the stitched netlist with the RTL, each seen to fail on a bad input.
 
 The RTL is frozen at commit cb94194. A later RTL change needs a reason from a
 report, a review or a failing test. The outline was fixed from the placed,
 scan-inserted design at 53%: the die is 1,085.30 by 1,736.48 um (1,884,602 um2)
-and the core 1,074.72 by 1,719.90 um.
+and the core 1,074.72 by 1,719.90 um. The design places about 20,000
+instances with LOOP_COUNT at 12, the largest the specification allows. The
+first estimate of 31,000 assumed twice the logic for each flop that the
+design needs, and nothing was added to reach it (*Osier-APG plan*, Core size).
 
-Open, each with its reason:
+Open or not checked, each with its reason:
 
+* Metal density is not part of the block's sign-off. The block has no metal
+  fill, and the kit's density rules, run once on the final GDS, find Metal2
+  to Metal5 and TopMetal1 below their minimums (Metal5 9.2%, TopMetal1 7.2%
+  against 35% and 25%) and two Metal1 windows at 24.3%. The chip's fill
+  must bring them into range on the merged GDS, and the integration notes give
+  each layer's figures. Timing with fill was not extracted. With 10% more wire
+  capacitance the block keeps +0.108 ns setup and +0.054 ns hold.
 * The locked limits carry no bar for clk_pg insertion (2.7 ns) or skew
   (0.6 ns), so `make check-clock` holds them.
-* Metal density was not checked, and the block has filler cells but no metal
-  fill. Fill is left to the chip's final merge.
-* One drawn mutant survives (the ring's MB_GO overrun flag set one cycle late
-  when a MB_GO meets an answer). No legal frame sequence can observe it,
-  because a status read samples four cycles later.
+* One drawn mutant survives (the mailbox busy flag cleared one clk_ring edge
+  late when a MB_GO meets the answer). The ring test sweeps that case with
+  frames at the tightest legal spacing, and no read can see the difference,
+  as *Osier-APG interface*, Mailbox shows.
 * Figures at the fast corner that involve SRAM pins rest on the kit's fast SRAM
   Liberty, characterized at -55 C against -40 C for the cells, and are
-  estimates.
-* The gate controller is placed by the placer near the middle of the block,
-  not beside the root gate. Its enable path meets timing with the tree
-  balanced, but it is long.
+  estimates. The worst hold of the block is on such a pin (+0.068 ns).
+* Timing models of scan_mode: it is static in test, and no model has an arc
+  for it.
 
 ## Building and testing
 
@@ -96,7 +112,9 @@ hand-off views, runs the whole sign-off, then our own checks: utilization and
 floorplan, clock insertion and skew, read-back of the views, scan flush,
 four-state reset, equivalence. Other targets: `synth`, `place`, `cts`, `route`,
 `eco` (the final GDS), `views`, `check-views`, `bench`, `check-clock`,
-`scan-flush`, `xcheck-netlist`.
+`scan-flush`, `xcheck-netlist`, and `review-report` (the microcode SRAM inputs,
+the root gate's enable and the worst endpoints by class on the final layout).
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 
 The project needs the `signoff` command (the project's sign-off), the IHP SG13G2
 kit under `$PDK_ROOT` (default `/opt/pdk`) and its flow platform under
