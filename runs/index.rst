@@ -76,3 +76,12 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `07 <r07_release.rst>`_
+     - 2f2d25c (tag v1.0)
+     - make signoff with ``--release``, clean checkout
+     - +0.139
+     - 0
+     - +0.068
+     - none
+     - 0 (KLayout)
+     - 1.848

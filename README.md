@@ -21,18 +21,21 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Release 1.0
 
-This is release 1.0 of the block. Its figures come from `make signoff
-SIGNOFF_FLAGS=--record` on the development build of commit 54ac49e (run 06 in
-[runs/](runs/index.rst)), which the release run on a clean checkout must
-repeat within the recorded margins. The hand-off views are the GDS, the LEF
-with antenna figures at the pins, Liberty of both modes at slow and fast, the
-scan-inserted netlist, SPEF of both corners, the SDC of both modes and the
-recovery and removal reports (`make views`, described in
+Release 1.0 is commit 2f2d25c, tagged `v1.0`. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of it gave SIGNOFF PASS under the
+release bars, with nothing open and the figures recorded in run 06 repeated
+(run 07 in [runs/](runs/index.rst), 27.8 minutes), and every own check passed.
+Later commits change only documents and run records. The hand-off views are
+the GDS, the LEF with antenna figures at the pins, Liberty of both modes at
+slow and fast, the scan-inserted netlist, SPEF of both corners, the SDC of both
+modes and the recovery and removal reports (`make views`, described in
 [doc/integration.rst](doc/integration.rst)).
 
 ## Targets and results
 
-The sign-off limits are in `signoff/osier_apg.limits.toml`.
+Figures come from run 07 (release, commit 2f2d25c), which repeated run 06,
+unless the row names another run. The sign-off limits are in
+`signoff/osier_apg.limits.toml`.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -46,27 +49,27 @@ The sign-off limits are in `signoff/osier_apg.limits.toml`.
 | skew in each domain, registers and macro clock pins | <= 0.6 ns | clk_pg 0.38, clk_ref 0.004, clk_ring 0.036 ns (slow) | `make check-clock` |
 | recovery and removal, three reset trees, both corners | slack >= 0 | recovery +2.40 / +5.40 ns, removal +0.62 / +0.22 ns (slow / fast) | sign-off slack, hand-off report |
 | halt to last gated edge | <= 4 cycles | 2 cycles, on the RTL and the routed netlist | testbench `stop_restart`, sign-off gatesim |
-| restart with a full-width first edge | full width | latch-based root gate, gating check +4.74 ns setup (slow), +0.86 ns hold (fast) | sign-off slack, `make review-report` |
-| stop-restart test, 20 halts in 50,000 cycles | same stream, no late refresh | pass on RTL and routed netlist | testbench, sign-off gatesim |
+| restart with a full-width first edge | full width | latch-based root gate, gating check +4.74 ns setup (slow), +0.86 ns hold (fast) | sign-off slack, `make review-report` (run 06) |
+| stop-restart test, 20 halts in 50,000 cycles | same stream, no late refresh | pass on RTL and routed netlist, worst refresh wait 12 of 267 cycles | testbench, sign-off gatesim ([record](runs/r06_stop_restart.rst)) |
 | sustained link throughput | 1,000 beats per 1,000 cycles | 1,000 | testbench `workload`, sign-off goal |
 | outline, 1.6:1, long edges east and west, fixed at RTL freeze | die area 1,884,500 to 1,884,700 um2 | die 1,085.30 x 1,736.48 um (1,884,602 um2) | sign-off goal |
 | utilization, placed scan design before the tree | 53% | 53.0% | `make check-floorplan` |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | sign-off routing, `make check-floorplan` |
 | static IR drop per rail | <= 3% (block share 1%) | 0.098% (1.17 mV), fed at the crossings with the chip's straps | sign-off ir |
-| DRC and LVS, IHP decks without waiver | clean | 0 markers, LVS match | sign-off drc, lvs |
-| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker | sign-off antenna, run 06 |
+| DRC and LVS, IHP decks without waiver | clean | 0 markers, LVS match (the extra DRC rules, which a release leaves out, in run 06) | sign-off drc, lvs |
+| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker | sign-off antenna; stricter count run 06 |
 | coverage of lines and branches | >= 90% | 99.4% and 99.4% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | planned size | about 20,000 placed instances (limit 30,000 cells) | 19,894 placed cells, 15,082 synthesized, 13,679 logic cells | sign-off placement, size |
 
 ## Status
 
-Signed off at run 06: `make signoff` gave SIGNOFF PASS against the corrected
-limits (29 checks passed, none open, `signoff/pending` removed), and our own
-checks passed on the same build: floorplan and utilization, clock insertion
-and skew, read-back of the hand-off views, scan flush through all eight
-chains, four-state reset on the RTL and the final netlist, and equivalence of
-the stitched netlist with the RTL, each seen to fail on a bad input.
+Signed off as release 1.0 (run 07): 30 checks passed, none open, no
+`signoff/pending`, and our own checks passed on the same build: floorplan and
+utilization, clock insertion and skew, read-back of the hand-off views, scan
+flush through all eight chains, four-state reset on the RTL and the final
+netlist, and equivalence of the stitched netlist with the RTL, each seen to
+fail on a bad input. `make ci` passes on the commit that carries this README.
 
 The RTL is frozen at commit cb94194. A later RTL change needs a reason from a
 report, a review or a failing test. The outline was fixed from the placed,
@@ -94,8 +97,8 @@ Open or not checked, each with its reason:
 * Figures at the fast corner that involve SRAM pins rest on the kit's fast SRAM
   Liberty, characterized at -55 C against -40 C for the cells, and are
   estimates. The worst hold of the block is on such a pin (+0.068 ns).
-* Timing models of scan_mode: it is static in test, and no model has an arc
-  for it.
+* scan_mode has no timing arc in any Liberty model, because it is static in
+  test mode. The integration notes state when it must settle.
 
 ## Building and testing
 
