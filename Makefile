@@ -126,11 +126,15 @@ picture: $(BUILD)/$(DESIGN)_place.png
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
     $(foreach lef,$(STDCELL_LEF) $(SRAM_LEFS),--lef $(lef))
 
-check-floorplan: $(BUILD)/3_3_detail_place.odb
-	$(CHECK_FLOORPLAN) --def $(BUILD)/3_3_detail_place.def
+# The functional design is judged as placed, and the spare cells apart.
+check-floorplan: $(BUILD)/3_4_spares.odb
+	$(CHECK_FLOORPLAN) --def $(BUILD)/3_3_detail_place.def --spares-def $(BUILD)/3_4_spares.def
 
-# The bad floorplan must be refused: its check exits 1 and names its faults.
-check-floorplan-selftest:
+# The bad floorplan must be refused: its check exits 1 and names its faults. So
+# must a spare stage that moved a placed cell and left a group one gate short.
+SPARES_BAD := $(BUILD)/spares_bad.def
+
+check-floorplan-selftest: $(BUILD)/3_4_spares.odb
 	@mkdir -p $(BUILD)
 	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad/osier_apg.def > $(BUILD)/floorplan_bad.log; \
 	    status=$$?; cat $(BUILD)/floorplan_bad.log; \
@@ -138,6 +142,15 @@ check-floorplan-selftest:
 	        echo "check-floorplan-selftest: the bad floorplan was not refused (exit $$status)"; exit 1; \
 	    fi
 	@echo "check-floorplan-selftest: the bad floorplan was refused"
+	perl -ne 'next if /^ *- spare_g00_xor2_1_0 /; s/^( *- _15060_ \S+ \+ PLACED \( )(\d+)/$$1.($$2 + 480)/e; print' \
+	    $(BUILD)/3_4_spares.def > $(SPARES_BAD)
+	$(CHECK_FLOORPLAN) --def $(BUILD)/3_3_detail_place.def --spares-def $(SPARES_BAD) > $(BUILD)/spares_bad.log; \
+	    status=$$?; grep -E '^(spares|FAIL): ' $(BUILD)/spares_bad.log; \
+	    if [ $$status -ne 1 ] || ! grep -q '^FAIL: spare stage moved or changed _15060_' $(BUILD)/spares_bad.log \
+	        || ! grep -q '^FAIL: spare_g00 holds 0 sg13g2_xor2_1' $(BUILD)/spares_bad.log; then \
+	        echo "check-floorplan-selftest: the bad spare stage was not refused (exit $$status)"; exit 1; \
+	    fi
+	@echo "check-floorplan-selftest: the bad spare stage was refused"
 
 equivalence: $(EQUIV_RESULT)
 

@@ -253,3 +253,27 @@ set scan_chains {
     6 clk_ref
     7 clk_ring
 }
+
+# SPARE CELLS
+# Groups of unused cells for metal-only changes after tape-out. A group holds
+# what a small register field needs: two flip-flops of the design's kind with
+# asynchronous reset, the common gates, a mux, two AND-OR gates and a strong
+# buffer. Every register of a unit lies within spare_reach um of a group.
+set spare_cells {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_inv_1     2
+    sg13g2_mux2_1    1
+    sg13g2_a21o_1    2
+    sg13g2_xor2_1    1
+    sg13g2_buf_4     1
+}
+set spare_tie {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+set spare_reach 250.0
+set spare_search 60.0
+set spare_gate_region gate_control
+set spare_mailbox_registers {u_clock_control.mailbox_* u_clock_control.access_* u_config.read_data*}
+set spare_logic_exclude {^sg13g2_(buf|tie|dlygate|fill|decap|antenna)}
+set spare_share_band {1.0 2.0}

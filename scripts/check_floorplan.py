@@ -461,11 +461,60 @@ def check_layers(check, settings, design):
         check.fail("supply wires lie on %s" % ", ".join(sorted(reserved & design["special_layers"])))
 
 
+def check_spares(check, settings, design, spared, masters, core):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    for name, component in design["components"].items():
+        other = spared["components"].get(name)
+        if other is None:
+            check.fail("spare stage removed %s" % name)
+        elif (other["x"], other["y"], other["orient"], other["master"]) != \
+                (component["x"], component["y"], component["orient"], component["master"]):
+            check.fail("spare stage moved or changed %s" % name)
+
+    groups = {}
+    for name, component in spared["components"].items():
+        if name in design["components"]:
+            continue
+        match = re.match(r"(spare_g\d+)_", name)
+        if not match:
+            check.fail("spare stage added %s, which is not a spare cell" % name)
+            continue
+        groups.setdefault(match.group(1), []).append(component["master"])
+
+    wanted = {row[0]: int(row[1]) for row in rows_of(settings["spare_cells"], 2)}
+    tie = tcl_words(settings["spare_tie"])[0]
+    exclude = re.compile(tcl_words(settings["spare_logic_exclude"])[0])
+    spare_cells = 0
+    spare_area = 0.0
+    for group, group_masters in sorted(groups.items()):
+        for master, count in wanted.items():
+            if group_masters.count(master) != count:
+                check.fail("%s holds %d %s, %d wanted" % (group, group_masters.count(master), master, count))
+        for master in group_masters:
+            if master not in wanted and master != tie:
+                check.fail("%s holds a %s" % (group, master))
+            spare_area += masters[master]["width"] * masters[master]["height"]
+            spare_cells += master != tie
+    logic_cells = sum(1 for component in design["components"].values()
+                      if masters.get(component["master"], {}).get("class") == "CORE"
+                      and not exclude.search(component["master"]))
+    share = 100.0 * spare_cells / logic_cells if logic_cells else 0.0
+    low, high = [float(value) for value in tcl_words(settings["spare_share_band"])]
+    print("spares: %d groups, %d spare cells (%.2f%% of %d logic cells), %.0f um2 with their ties, "
+          "%.2f%% of the core" % (len(groups), spare_cells, share, logic_cells, spare_area,
+                                   100 * spare_area / core_area))
+    if not groups:
+        check.fail("no spare cell groups")
+    elif not low <= share <= high:
+        check.fail("spare cells are %.2f%% of the logic cells, outside %.1f%% to %.1f%%" % (share, low, high))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan plan of the settings.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares-def", help="the same design with its spare cells added")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -478,6 +527,8 @@ def main():
     check_pins(check, settings, design, core)
     check_chains(check, settings, design, masters)
     check_layers(check, settings, design)
+    if args.spares_def:
+        check_spares(check, settings, design, read_def(args.spares_def), masters, core)
 
     for text in check.warnings:
         print("WARNING: " + text)

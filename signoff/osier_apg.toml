@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and their chains are put in after the floorplan, and the RTL ties scan_out low"
 
+# SPARE CELLS
+# The spare_g* groups have every input tied low and every output open. The
+# structure check finds no constant output or unread input in them, and an
+# [[allow]] entry that matches no finding fails, so none is listed.
+
 # RESETS
 [[crossing]]
 scheme = "reset"
