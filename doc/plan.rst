@@ -912,6 +912,59 @@ the chains in placement order after scan insertion. Each chain ends on a flop
 with a reset and not on the first stage of a synchronizer, so scan_out is
 known after a reset.
 
+Spare cells
+-----------
+
+The layout carries groups of unused cells, so that a fix found after tape-out
+can be made in metal alone. A group holds what a small register field or a
+changed decode needs, in the kinds that the design already uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - cell
+     - per group
+     - use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - register with asynchronous reset, as every flop of the design
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+     - decode terms
+   * - sg13g2_a21o_1
+     - 2
+     - a set or hold term, or a field ORed into read data
+   * - sg13g2_mux2_1, sg13g2_xor2_1
+     - 1 each
+     - a select, a compare or a parity bit
+   * - sg13g2_buf_4
+     - 1
+     - a long new net or an added load on a clock leaf
+
+Every input is tied low through sg13g2_tielo cells of at most eight loads, which
+holds the flip-flops in reset, and every output is open. The gates and ties are
+marked so that repair leaves them alone. The flip-flops are not marked, because
+the clock tree builder stops on a marked flop, and repair has nothing to do on
+them while their clock pin is tied.
+
+The groups go in after detailed placement, each cell into the free site nearest
+its group's seed with every other cell fixed, so the functional placement stays
+as it was and its utilization stays at 53.0%. One group stands in the gate
+controller's region by the root gate, where the halt logic and its
+free-running registers are. One stands beside the mailbox answer and the
+configuration read registers, which every register read passes. Every other
+group is seeded where some register of a unit lies farther than 250 um from
+any group, at the register that covers most of those. 250 um is well within
+what the block's own nets already span in a cycle.
+
+That gives 13 groups and 169 spare cells, 1.24% of the 13,679 logic cells,
+with 52 tie cells, in 3,491 um2 (0.19% of the core). The usual allowance is 1%
+to 2% of the logic. A fix of the size we expect, a status field or a changed
+decode, takes one or two groups, so 13 groups leave room for several fixes
+anywhere in the block, and a denser population would only add leakage and
+load the decks.
+
 Estimates
 ---------
 

@@ -85,3 +85,12 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `08 <r08_base.rst>`_
+     - 3a6b270 (record commit tagged v1.1-base)
+     - make signoff with ``--record``, clean checkout, spare cells
+     - +0.236
+     - 0
+     - +0.096
+     - none
+     - 0 (KLayout)
+     - 1.848
