@@ -230,6 +230,26 @@ module apg_clock_control
     end
   end
 
+  // HALT CAUSE
+  // A halt request sets the bit of each source that makes it, at the edge
+  // where closing rises. Both sources at one edge set both bits. A request
+  // that meets a closing or closed gate is not taken and sets nothing. The
+  // bits hold through the stop and after the restart, and an accepted START
+  // write clears them. A write is refused while a halt is requested, so the
+  // clear and a set never meet at one edge.
+  logic halted_on_fail;
+  logic halted_on_ring;
+
+  always_ff @(posedge clk_pg or negedge rst_n) begin
+    if (!rst_n) begin
+      halted_on_fail <= 1'b0;
+      halted_on_ring <= 1'b0;
+    end else begin
+      halted_on_fail <= (halted_on_fail & ~start_accepted) | (halt_request & fail_rise);
+      halted_on_ring <= (halted_on_ring & ~start_accepted) | (halt_request & halt_rise);
+    end
+  end
+
   // MAILBOX CAPTURE
   // The ring holds the address and data from its toggle until the answer,
   // so they are sampled once the synchronized toggle has moved. The
@@ -254,7 +274,8 @@ module apg_clock_control
   logic [1:0]  result;
   logic [31:0] answer_data;
 
-  assign status_word = {22'd0, stack_underflow, stack_overflow, owed_count, owed_overflow, closing, closed, busy};
+  assign status_word = {20'd0, halted_on_ring, halted_on_fail, stack_underflow, stack_overflow, owed_count, owed_overflow, closing,
+                        closed, busy};
   assign is_status = (access_address == 16'h0000);
 
   always_comb begin
