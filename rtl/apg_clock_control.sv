@@ -237,16 +237,19 @@ module apg_clock_control
   // bits hold through the stop and after the restart, and an accepted START
   // write clears them. A write is refused while a halt is requested, so the
   // clear and a set never meet at one edge.
+  logic halt_taken;
   logic halted_on_fail;
   logic halted_on_ring;
+
+  assign halt_taken = halt_request & ~reset_seen;
 
   always_ff @(posedge clk_pg or negedge rst_n) begin
     if (!rst_n) begin
       halted_on_fail <= 1'b0;
       halted_on_ring <= 1'b0;
     end else begin
-      halted_on_fail <= (halted_on_fail & ~start_accepted) | (halt_request & fail_rise);
-      halted_on_ring <= (halted_on_ring & ~start_accepted) | (halt_request & halt_rise);
+      halted_on_fail <= (halted_on_fail & ~start_accepted) | (halt_taken & fail_rise);
+      halted_on_ring <= (halted_on_ring & ~start_accepted) | (halt_taken & halt_rise);
     end
   end
 
