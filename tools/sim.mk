@@ -17,7 +17,8 @@ BENCH_RUNS := \
   "+test=ring +seed=1" \
   "+test=resets +seed=1" \
   "+test=resets +seed=2" \
-  "+test=limits +seed=1"
+  "+test=limits +seed=1" \
+  "+test=halt_cause +seed=1"
 
 # SOURCES
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
