@@ -81,7 +81,8 @@
       "+test=ring +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=limits +seed=1"
+      "+test=limits +seed=1",
+      "+test=halt_cause +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

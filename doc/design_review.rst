@@ -6,8 +6,11 @@ The plan now carries the fix. Rows R1 to R11 come from the review of the plan
 before design work, and rows R12 to R15 from a second review of the plan.
 Rows R16 to R20 were found by the testbench, by review of the RTL and by
 sign-off while the design was built, and rows R21 to R24 by a review of the
-signed-off layout and while closing its findings. A run named ``+test=NAME`` is a run of the
-top-level testbench. The runs for R8, R10 and R11 are flow runs.
+signed-off layout and while closing its findings. Rows R25 to R31 come from
+working the halt cause bits of STATUS through each case where requests meet,
+and *Osier-APG interface*, Halt and restart carries their fixes. A run named
+``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
+R11 are flow runs.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +243,70 @@ top-level testbench. The runs for R8, R10 and R11 are flow runs.
      - The ECO also repairs setup while it keeps less than 0.10 ns, with a
        margin of 0.15 ns.
      - sign-off slack on the final layout
+   * - R25
+     - A fmt_fail rise and a ring halt were taken at one edge. A cause field
+       that names one source would show only the first in some fixed order,
+       and software would miss the other.
+     - moderate
+     - Each source has its own sticky bit (STATUS[10] for fmt_fail, STATUS[11]
+       for CTRL.halt), and requests from both at one edge set both.
+     - ``+test=halt_cause`` (both at one edge, placed from the measured ring
+       halt delay)
+   * - R26
+     - A ring halt arrived one or two edges after a fmt_fail halt, while the
+       gate was closing or closed. A bit that followed its source's request
+       would name a source that did not stop the pattern.
+     - moderate
+     - A bit is set only by the request the controller takes, at the edge
+       where CLOSING begins. A request that meets CLOSING or CLOSED sets
+       nothing.
+     - ``+test=halt_cause`` (each source one and two edges behind the other,
+       and each during a stop)
+   * - R27
+     - A halt request came at the edge where a START write is carried out. A
+       START taken there would clear the bits at the edge that sets one, and
+       software would be told OK for a pattern that stopped before its first
+       beat.
+     - serious
+     - Every write is answered NOT_READY while a halt is requested, so the
+       START is not taken, the source's bit is set and the other keeps its
+       value.
+     - ``+test=halt_cause`` sweeps the fmt_fail rise across the START. It
+       checks that OK comes with STATUS[11] cleared and NOT_READY with it
+       kept, but cannot tell the edge of the write from the edge after it
+   * - R28
+     - A halt was taken at the edge after an accepted START. A clear taken one
+       edge late, from the sequencer's start pulse, would meet that set and
+       lose the bit.
+     - moderate
+     - The accepted START write clears the bits at its own edge, as it clears
+       owed_overflow.
+     - ``+test=halt_cause`` (a START answered OK and then a halt must leave
+       STATUS[10] set)
+   * - R29
+     - A reset of the ring or of clk_ref alone during a stop. Bits cleared by
+       every reset would lose the cause when the host resets its own domain
+       before it reads STATUS.
+     - minor
+     - Only a START answered OK and rst_pg_n clear the bits.
+     - ``+test=halt_cause`` (rst_ring_n and rst_ref_n alone, in a stop and
+       while running)
+   * - R30
+     - STATUS was read during a stop, the one time software needs the cause.
+       A cause kept in the gated domain and read only once the pattern runs
+       again would come too late to decide on the restart.
+     - moderate
+     - The bits sit with the gate controller on the free-running branch and
+       STATUS is answered with the gate closed (as R6).
+     - ``+test=halt_cause``, ``+test=stop_restart`` (each of its 20 halts)
+   * - R31
+     - rst_pg_n came during a stop. Bits cleared through the gated reset
+       synchronizer would clear only once the gate opened, so a read in the
+       first cycles after the release could show the old cause.
+     - minor
+     - The bits are cleared asynchronously by the free-running reset
+       synchronizer of the gate controller, as rst_pg_n falls.
+     - ``+test=halt_cause`` (rst_pg_n alone in a stop)
 
 Considered and not taken
 ------------------------

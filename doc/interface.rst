@@ -494,6 +494,21 @@ so a flag that stays high through a stop and restart requests nothing more.
 A rising edge of sync_in restarts only a closed gate. Owed refreshes leave first
 after the restart, behind the beats that were already in the pipeline.
 
+Two sticky bits of STATUS tell software why a pattern stopped. STATUS[10] is
+set at the edge where the gate controller takes a halt request from fmt_fail,
+and STATUS[11] at the edge where it takes one from a CTRL.halt write. That is
+edge h+1 of the table above, where the gate enters CLOSING. Requests from both
+sources at one edge set both bits. A request that meets a gate in CLOSING or
+CLOSED is not taken and sets nothing. The bits hold through the stop, after the
+restart and over later halts, so a second halt from the other source adds its
+bit and neither clears.
+
+Both bits are cleared by a write of START that is answered OK, at the edge
+where it clears owed_overflow, and by rst_pg_n as soon as it falls (through the
+clk_pg reset synchronizer, which asserts asynchronously). No other event clears
+them. Because a write is answered NOT_READY while a halt is requested, a clear
+and a set never meet at one edge.
+
 Resets
 ------
 
@@ -508,8 +523,9 @@ clock. A reset of one domain leaves the other domains running.
      - effect
    * - rst_pg_n
      - 4 clk_pg cycles (30 ns)
-     - the sequencer is idle, fmt_valid falls at once, the owed count and the
-       configuration registers are cleared, and the gate opens within 3 cycles.
+     - the sequencer is idle, fmt_valid falls at once, the owed count,
+       STATUS[10], STATUS[11] and the configuration registers are cleared, and
+       the gate opens within 3 cycles.
        A ring access to clk_pg space is answered NOT_READY and has no effect
    * - rst_ref_n
      - 2 clk_ref cycles (40 ns)
@@ -655,7 +671,9 @@ open.
      - read
      -
      - [0] busy, [1] gate closed, [2] gate closing, [3] owed_overflow,
-       [7:4] owed count, [8] stack_overflow, [9] stack_underflow
+       [7:4] owed count, [8] stack_overflow, [9] stack_underflow, [10]
+       halted on fmt_fail, [11] halted on CTRL.halt. Bits 10 and 11 are set
+       and cleared as Halt and restart gives
    * - 0x0001
      - START
      - write
@@ -806,8 +824,16 @@ Ordering where requests meet
        carried out when the reset came stays written
    * - ring halt and fmt_fail together
      - one halt
+   * - ring halt and fmt_fail taken at one edge
+     - one halt. STATUS[10] and STATUS[11] are both set
    * - halt request while closing or closed
      - ignored
+   * - halt request while closing or closed, from the source whose bit is
+       clear
+     - ignored. Its bit stays clear, and the other keeps its value
+   * - halt request at the edge where a START write is carried out
+     - the START is answered NOT_READY and not taken. The source's bit is set
+       and the other keeps its value
    * - sync_in while the gate is open or closing
      - ignored
    * - halt request and a ring write in the same cycle
@@ -823,3 +849,13 @@ Ordering where requests meet
      - REFUSED
    * - halt while idle
      - the gate closes, and sync_in opens it
+   * - STATUS read while closed
+     - answered OK, with the bits of the stop in STATUS[10] and STATUS[11]
+   * - rst_ring_n alone while STATUS[10] or STATUS[11] is set
+     - both bits keep their values, and the gate keeps its state
+   * - rst_ref_n alone while STATUS[10] or STATUS[11] is set
+     - both bits keep their values. A closed gate stays closed, as sync_in is
+       ignored during the reset
+   * - rst_pg_n alone during a stop
+     - both bits clear as rst_pg_n falls, and the gate opens within 3 cycles.
+       A later STATUS read shows both clear

@@ -31,6 +31,16 @@ COL_LUT = 0x1700
 LOG_DEPTH = 256
 STACK_DEPTH = 4
 
+# MAILBOX RESULTS
+OK, NOT_READY, REFUSED, BAD = range(4)
+
+# STATUS BITS
+STATUS_HALTED_ON_FAIL = 1 << 10
+STATUS_HALTED_ON_RING = 1 << 11
+
+# GATE STATES
+OPEN, CLOSING, CLOSED = range(3)
+
 
 class UnloadedWord(Exception):
     pass
@@ -185,6 +195,61 @@ class Config:
         for i, value in enumerate(self.scr_sel):
             values[SCR_SEL + i] = value
         return values
+
+
+class GateControl:
+    """Gate state and the halt cause bits of STATUS, one clk_pg edge a call.
+
+    fail and ring are halt requests that the controller sees ahead of this
+    edge: a rising edge of fmt_fail sampled at the edge before, or a rising
+    edge of the synchronized ring halt level. The edge that takes a request is
+    the one where CLOSING begins. restart is a synchronized sync_in rising
+    edge, and write the address of a valid write carried out at this edge.
+    rst_ref_n and rst_ring_n do not reach this state.
+    """
+
+    def __init__(self):
+        self.reset_pg()
+
+    def reset_pg(self):
+        self.state = OPEN
+        self.halted_on_fail = False
+        self.halted_on_ring = False
+
+    def edge(self, fail=False, ring=False, restart=False, write=None, busy=False):
+        """Advance one edge. Returns the result of the write, or None."""
+        taken = self.state == OPEN and (fail or ring)
+        result = None
+        if write is not None:
+            if self.state != OPEN or taken:
+                result = NOT_READY
+            elif busy:
+                result = REFUSED
+            else:
+                result = OK
+
+        # A START that is answered OK clears both bits, and a halt request
+        # makes every write NOT_READY, so a clear and a set never meet.
+        if result == OK and write == START:
+            self.halted_on_fail = False
+            self.halted_on_ring = False
+        if taken:
+            self.halted_on_fail |= fail
+            self.halted_on_ring |= ring
+
+        if taken:
+            self.state = CLOSING
+        elif self.state == CLOSING:
+            self.state = CLOSED
+        elif self.state == CLOSED and restart:
+            self.state = OPEN
+        return result
+
+    @property
+    def cause(self):
+        """STATUS bits 11 and 10 in place."""
+        return ((STATUS_HALTED_ON_FAIL if self.halted_on_fail else 0)
+                | (STATUS_HALTED_ON_RING if self.halted_on_ring else 0))
 
 
 class Beat:

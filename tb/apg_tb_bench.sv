@@ -21,6 +21,22 @@ class apg_tb_bench;
   int restarts_with_owed = 0;
   real halt_time = 0.0;
 
+  // HALT CAUSE
+  // STATUS[11:10] as the test expects them, {ring, fmt_fail}, checked at every
+  // STATUS read while known.
+  bit cause_known = 1;
+  logic [1:0] cause_want = 2'b00;
+  string cause_context = "after reset";
+  int cause_checks = 0;
+
+  // CLK_PG EDGE TIMES AND THE RING HALT DELAY
+  longint edge_base = 0;
+  real edge_base_time = 0.0;
+  real edge_period = 0.0;
+  real ring_delay_lo = -1.0e9;
+  real ring_delay_hi = 1.0e9;
+  int ring_samples = 0;
+
   function new(virtual apg_tb_if vif, string test_name, int seed, real pg_period);
     this.vif = vif;
     this.test_name = test_name;
@@ -72,7 +88,34 @@ class apg_tb_bench;
       formatter.run();
       ring.run();
       scoreboard.run();
+      watch_pg_reset();
     join_none
+  endtask
+
+  // HALT CAUSE EXPECTATION
+  function void cause_set(bit by_fail, bit by_ring, string where);
+    cause_want |= {by_ring, by_fail};
+    cause_context = where;
+  endfunction
+
+  function void cause_clear(string where);
+    cause_want = 2'b00;
+    cause_known = 1;
+    cause_context = where;
+  endfunction
+
+  function void cause_expect(logic [1:0] want, string where);
+    cause_want = want;
+    cause_known = 1;
+    cause_context = where;
+  endfunction
+
+  // rst_pg_n clears both bits as it falls.
+  task watch_pg_reset();
+    forever begin
+      @(negedge vif.rst_pg_n);
+      cause_clear("after rst_pg_n");
+    end
   endtask
 
   function void summary();
@@ -104,6 +147,8 @@ class apg_tb_bench;
     if (status[2:1] !== want)
       fail($sformatf("write %04h = %08h: %s, %s wanted", address, data,
                      result_name(status[2:1]), result_name(want)));
+    if (address == START && status[2:1] === OK)
+      cause_clear("after an accepted START");
     if (address == REF_CTRL && status[2:1] === OK) begin
       if (data[31])
         refresh.enable(sent, done, int'(data[15:0]));
@@ -142,8 +187,14 @@ class apg_tb_bench;
 
   task read_status(output logic [31:0] status);
     cfg_read(STATUS, status);
-    if (status[31:10] !== 0)
+    if (status[31:12] !== 0)
       fail($sformatf("STATUS %08h, unlisted bits set", status));
+    if (cause_known) begin
+      cause_checks++;
+      if (status[11:10] !== cause_want)
+        fail($sformatf("STATUS %08h %s, halt cause %b wanted in bits 11:10", status,
+                       cause_context, cause_want));
+    end
   endtask
 
   // CASES
@@ -222,6 +273,7 @@ class apg_tb_bench;
     edge_number = scoreboard.cycle;
     formatter.set_fail(1);
     scoreboard.expect_halt(edge_number);
+    cause_set(1, 0, "after a halt by fmt_fail");
     halts++;
   endtask
 
@@ -231,6 +283,7 @@ class apg_tb_bench;
     halt_time = $realtime;
     scoreboard.allow_drop(1);
     ring.write(RING_CTRL, 1);
+    cause_set(0, 1, "after a ring halt");
     halts++;
     pg_cycles(16);
     if (vif.fmt_valid !== 1'b0)
@@ -350,6 +403,7 @@ class apg_tb_bench;
       "ring": test_ring();
       "resets": test_resets();
       "limits": test_limits();
+      "halt_cause": test_halt_cause();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -376,12 +430,15 @@ class apg_tb_bench;
     longint start_cycle;
     longint edge_number;
     logic [31:0] status;
+    logic [1:0] causes;
     int plan;
     load_case("stop_restart");
     formatter.set_mode(HIGH, 100);
     run_segment(0);
     start_cycle = scoreboard.cycle;
+    causes = 2'b00;
 
+    // The one START comes first, so each halt adds its source to the cause bits.
     for (int i = 0; i < 20; i++) begin
       longint point;
       point = 1000 + i * 2400 + urandom(1200);
@@ -397,14 +454,20 @@ class apg_tb_bench;
         end
       endcase
 
-      if (i % 5 == 3)
+      if (i % 5 == 3) begin
         halt_by_ring();
-      else
+        causes[1] = 1;
+      end else begin
         halt_by_fail(edge_number);
+        causes[0] = 1;
+      end
+      cause_context = $sformatf("at halt %0d, by %s", i, i % 5 == 3 ? "the ring" : "fmt_fail");
       pg_cycles(10);
       read_status(status);
       if (status[1:0] !== 2'b11)
         fail($sformatf("halt %0d: STATUS %08h, busy and closed wanted", i, status));
+      if (status[11:10] !== causes)
+        fail($sformatf("halt %0d: STATUS %08h, halt cause %b wanted", i, status, causes));
       if (i % 4 == 1) begin
         cfg_write_expect(FIX1_LO, 32'h0F0F_0000 | i, NOT_READY);
         cfg_write_expect(START, 0, NOT_READY);
@@ -414,6 +477,9 @@ class apg_tb_bench;
       formatter.set_fail(0);
       #(urandom(500));
       read_status(status);
+      if (status[11:10] !== causes)
+        fail($sformatf("halt %0d: STATUS %08h before the restart, halt cause %b wanted", i,
+                       status, causes));
       if (i % 3 == 1)
         formatter.set_mode(LOW, 0);
       scoreboard.watch_restart(int'(status[7:4]));
@@ -432,6 +498,8 @@ class apg_tb_bench;
     check_end_status();
     $display("SUMMARY stop_restart: %0d halts, %0d restarts owing refreshes", halts,
              restarts_with_owed);
+    $display("SUMMARY stop_restart: halt cause bits %b at the end, %0d STATUS reads checked",
+             causes, cause_checks);
     $display("SUMMARY stop_restart: last beat %0d cycles after a request, %s %0d",
              scoreboard.max_halt_cycles, "beats ahead of owed refreshes at most",
              scoreboard.restart_max_beats);
@@ -983,11 +1051,12 @@ class apg_tb_bench;
     fork
       ring.write(RING_CTRL, 1);
       begin
-        @(ring.byte7_sent);
+        ring.wait_byte7();
         pg_cycles(urandom(6));
         halt_by_fail(edge_number);
       end
     join
+    cause_known = 0;
     pg_cycles(20);
     expect_closed(1);
     formatter.set_fail(0);
@@ -1011,7 +1080,7 @@ class apg_tb_bench;
       fork
         ring.write(RING_MB_GO, 0);
         begin
-          @(ring.byte7_sent);
+          ring.wait_byte7();
           repeat (offset) @(negedge vif.clk_pg);
           halt_by_fail(edge_number);
         end
@@ -1161,7 +1230,7 @@ class apg_tb_bench;
       fork
         ring.send(bytes, answer);
         begin
-          @(ring.byte7_sent);
+          ring.wait_byte7();
           repeat (offset) @(posedge vif.clk_ring);
           #(1.0 + urandom(30));
           ring_reset(RING_RESET_NS);
@@ -1261,7 +1330,7 @@ class apg_tb_bench;
       fork
         ring.write(RING_MB_GO, 0);
         begin
-          @(ring.byte7_sent);
+          ring.wait_byte7();
           @(posedge vif.clk_ring);
           repeat (offset) @(posedge vif.clk_pg);
           #(1.0 + urandom(5));
@@ -1406,7 +1475,7 @@ class apg_tb_bench;
       fork
         ring.send(bytes, answer);
         begin
-          @(ring.byte7_sent);
+          ring.wait_byte7();
           repeat (offset) @(posedge vif.clk_ring);
           #(1.0 + urandom(30));
           ring_reset(RING_RESET_NS);
@@ -1573,6 +1642,349 @@ class apg_tb_bench;
     run_segment(10);
     wait_stream(12000);
     check_end_status();
+  endtask
+
+  // HALT CAUSE
+  // Edge times come from a reference edge, as clk_pg runs at a fixed period.
+  task edge_reference();
+    @(negedge vif.clk_pg);
+    edge_base = scoreboard.cycle - 1;
+    edge_base_time = scoreboard.edge_time;
+  endtask
+
+  task edge_measure();
+    @(negedge vif.clk_pg);
+    edge_period = (scoreboard.edge_time - edge_base_time) / (scoreboard.cycle - 1 - edge_base);
+  endtask
+
+  function real edge_time_of(longint n);
+    return edge_base_time + (n - edge_base) * edge_period;
+  endfunction
+
+  function longint edge_after(real t);
+    return edge_base + longint'($rtoi((t - edge_base_time) / edge_period)) + 1;
+  endfunction
+
+  // The ring halt leaves at a fixed delay after byte 7 of the CTRL write, so the last
+  // gated edge L of a ring halt is the first clk_pg edge after sent + delay. Each
+  // ring halt narrows the delay to [time(L - 1), time(L)) - sent.
+  function void ring_sample(real sent, longint last);
+    real lo;
+    real hi;
+    lo = edge_time_of(last - 1) - sent;
+    hi = edge_time_of(last) - sent;
+    if (lo > ring_delay_lo)
+      ring_delay_lo = lo;
+    if (hi < ring_delay_hi)
+      ring_delay_hi = hi;
+    ring_samples++;
+    if (ring_delay_lo >= ring_delay_hi)
+      fail($sformatf("ring halt %0d ended at edge %0d, %0.3f ns after byte 7, outside %s",
+                     ring_samples, last, hi, "the delay of the earlier ring halts"));
+  endfunction
+
+  // The last gated edge of a ring halt sent at this time, or -1 where the delay
+  // known so far leaves two edges possible.
+  function longint ring_last_edge(real sent);
+    longint edge_number;
+    real lo;
+    real hi;
+    if (ring_samples < 2)
+      return -1;
+    lo = sent + ring_delay_lo;
+    hi = sent + ring_delay_hi;
+    edge_number = edge_after(lo);
+    if (edge_time_of(edge_number) < hi + 0.05 || lo - edge_time_of(edge_number - 1) < 0.05)
+      return -1;
+    return edge_number;
+  endfunction
+
+  // A ring halt with beats taken on every edge, so the last beat marks the last gated edge.
+  task ring_halt_sample(output longint last, output bit sampled);
+    real sent;
+    longint first_edge;
+    longint taken;
+    set_running(0);
+    halt_time = $realtime;
+    scoreboard.allow_drop(1);
+    fork
+      ring.write(RING_CTRL, 1);
+      begin
+        ring.wait_byte7();
+        sent = $realtime;
+        first_edge = scoreboard.cycle;
+        taken = scoreboard.accepted;
+      end
+    join
+    cause_set(0, 1, "after a ring halt");
+    halts++;
+    pg_cycles(16);
+    if (vif.fmt_valid !== 1'b0)
+      fail("fmt_valid still high after a ring halt");
+    scoreboard.expect_halt(scoreboard.cycle - 3);
+    last = scoreboard.last_take_edge;
+    sampled = scoreboard.accepted - taken == last - first_edge + 1;
+    if (sampled)
+      ring_sample(sent, last);
+  endtask
+
+  // One CTRL halt with a fmt_fail rise placed k edges after the one that meets it at
+  // one edge. The fail request is taken at edge F + 1, the ring request at R = L - 1.
+  //   k -2: ring meets CLOSED      k -1: ring meets CLOSING      k 0: both at one edge
+  //   k  1: fmt_fail meets CLOSING k  2: fmt_fail meets CLOSED
+  task cause_trial(int k, output bit judged);
+    real sent;
+    longint ring_last;
+    longint fail_edge;
+    longint first_edge;
+    longint taken;
+    longint last;
+    longint want_last;
+    logic [1:0] want;
+    logic [31:0] status;
+    bit raised;
+    judged = 0;
+    raised = 0;
+    ring_last = -1;
+    fail_edge = -1;
+    set_running(0);
+    halt_time = $realtime;
+    scoreboard.allow_drop(1);
+    fork
+      ring.write(RING_CTRL, 1);
+      begin
+        ring.wait_byte7();
+        sent = $realtime;
+        first_edge = scoreboard.cycle;
+        taken = scoreboard.accepted;
+        ring_last = ring_last_edge(sent);
+        fail_edge = ring_last - 2 + k;
+        if (ring_last >= 0 && fail_edge > scoreboard.cycle) begin
+          while (scoreboard.cycle < fail_edge)
+            @(negedge vif.clk_pg);
+          formatter.set_fail(1);
+          scoreboard.expect_halt(fail_edge);
+          raised = 1;
+        end
+      end
+    join
+    halts++;
+    pg_cycles(16);
+    if (vif.fmt_valid !== 1'b0)
+      fail("fmt_valid still high after a ring halt");
+    if (!raised)
+      scoreboard.expect_halt(scoreboard.cycle - 3);
+    last = scoreboard.last_take_edge;
+    if (scoreboard.accepted - taken != last - first_edge + 1) begin
+      note($sformatf("offset %0d: a beat was not taken on every edge, no judgement", k));
+      cause_known = 0;
+      read_status(status);
+      return;
+    end
+    if (!raised || k >= 0)
+      ring_sample(sent, last);
+    if (!raised) begin
+      cause_expect(2'b10, "after a ring halt alone");
+      read_status(status);
+      return;
+    end
+
+    want = k < 0 ? 2'b01 : k == 0 ? 2'b11 : 2'b10;
+    want_last = k <= 0 ? fail_edge + 2 : ring_last;
+    cause_expect(want, $sformatf("with fmt_fail at offset %0d from the ring halt", k));
+    read_status(status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("offset %0d: STATUS %08h, gate closed wanted", k, status));
+    if (last != want_last)
+      fail($sformatf("offset %0d: last gated edge %0d, %0d wanted (fmt_fail at %0d, ring %0d)",
+                     k, last, want_last, fail_edge, ring_last));
+    judged = 1;
+  endtask
+
+  task test_halt_cause();
+    logic [31:0] status;
+    longint edge_number;
+    longint last;
+    bit sampled;
+    bit judged;
+    int judgements[5];
+    int tries;
+    int trials;
+    int accepted;
+    int refused;
+
+    load_case("link");
+    formatter.set_mode(HIGH, 100);
+    edge_reference();
+    run_segment(0);
+    read_status(status);
+
+    note("fmt_fail alone, then requests, resets and a START while closed");
+    pg_cycles(100);
+    halt_by_fail(edge_number);
+    pg_cycles(10);
+    expect_closed(1);
+    ring.write(RING_CTRL, 1);
+    pg_cycles(20);
+    cause_context = "after a ring halt while closed";
+    expect_closed(1);
+    cfg_write_expect(START, start_address(0), NOT_READY);
+    ring_reset(RING_RESET_NS);
+    repeat (4) @(posedge vif.clk_ring);
+    cause_context = "after rst_ring_n while closed";
+    expect_closed(1);
+    ref_reset(REF_RESET_NS);
+    pg_cycles(20);
+    cause_context = "after rst_ref_n while closed";
+    expect_closed(1);
+    formatter.set_fail(0);
+    restart();
+    expect_valid_soon();
+    cause_context = "after the restart";
+    expect_closed(0);
+
+    note("a ring halt later adds its bit, and resets of the ring and clk_ref keep both");
+    edge_measure();
+    pg_cycles(30);
+    ring_halt_sample(last, sampled);
+    expect_closed(1);
+    formatter.set_fail(1);
+    pg_cycles(8);
+    formatter.set_fail(0);
+    cause_context = "after fmt_fail while closed";
+    expect_closed(1);
+    restart();
+    expect_valid_soon();
+    ring_reset(RING_RESET_NS);
+    repeat (4) @(posedge vif.clk_ring);
+    ref_reset(REF_RESET_NS);
+    pg_cycles(20);
+    cause_context = "after rst_ring_n and rst_ref_n while open";
+    read_status(status);
+    if (status[2:0] !== 3'b001)
+      fail($sformatf("STATUS %08h after resets of the ring and clk_ref, running wanted", status));
+    wait_stream(20000);
+    cause_context = "with the pattern ended";
+    read_status(status);
+
+    note("START clears both bits, then the ring alone");
+    start_segment(0);
+    read_status(status);
+    for (int i = 0; i < 3; i++) begin
+      pg_cycles(30 + urandom(60));
+      #(urandom(40));
+      ring_halt_sample(last, sampled);
+      expect_closed(1);
+      restart();
+      expect_valid_soon();
+    end
+
+    note("fmt_fail and a ring halt an edge or two apart, and at one edge");
+    foreach (judgements[i])
+      judgements[i] = 0;
+    trials = 0;
+    for (tries = 0; tries < 24; tries++) begin
+      int k;
+      k = tries % 5 - 2;
+      if (judgements[k + 2] > 0)
+        continue;
+      start_segment(0);
+      edge_measure();
+      pg_cycles(30 + urandom(60));
+      #(urandom(40));
+      trials++;
+      cause_trial(k, judged);
+      if (judged)
+        judgements[k + 2]++;
+      formatter.set_fail(0);
+      restart();
+      if (!scoreboard.finished())
+        expect_valid_soon();
+    end
+    note($sformatf("ring halt delay %0.3f to %0.3f ns after byte 7 from %0d halts", ring_delay_lo,
+                   ring_delay_hi, ring_samples));
+    note($sformatf("offsets -2 to 2 judged %0d %0d %0d %0d %0d times in %0d trials", judgements[0],
+                   judgements[1], judgements[2], judgements[3], judgements[4], trials));
+    foreach (judgements[i])
+      if (judgements[i] == 0)
+        fail($sformatf("no trial could place fmt_fail at offset %0d from the ring halt", i - 2));
+
+    note("a halt request against the edge of a START write");
+    accepted = 0;
+    refused = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [1:0] earlier;
+      wait_stream(20000);
+      halt_by_ring();
+      cause_context = $sformatf("after a ring halt while idle, offset %0d", offset);
+      read_status(status);
+      if (status[2:0] !== 3'b010)
+        fail($sformatf("offset %0d: STATUS %08h after a ring halt while idle", offset, status));
+      earlier = status[11:10];
+      if (earlier[1] !== 1'b1)
+        fail($sformatf("offset %0d: STATUS %08h, a ring halt while idle set no bit", offset,
+                       status));
+      restart();
+      pg_cycles(10);
+      ring.write(RING_MB_ADDR, {1'b1, 15'b0, START});
+      ring.write(RING_MB_WDATA, start_address(0));
+      scoreboard.arm(case_name, 0);
+      scoreboard.start_state = 1;
+      fork
+        ring.write(RING_MB_GO, 0);
+        begin
+          ring.wait_byte7();
+          repeat (offset) @(negedge vif.clk_pg);
+          halt_by_fail(edge_number);
+        end
+      join
+      ring.wait_done(status);
+      if (status[2:1] === OK) begin
+        accepted++;
+        scoreboard.start_state = 2;
+        cause_expect(2'b01, $sformatf("after a START answered OK, then fmt_fail, offset %0d",
+                                      offset));
+      end else if (status[2:1] === NOT_READY) begin
+        refused++;
+        scoreboard.aborted = 1;
+        cause_expect(earlier | 2'b01, $sformatf("after a START answered NOT_READY, offset %0d",
+                                               offset));
+      end else begin
+        fail($sformatf("offset %0d: START against a halt answered %s", offset,
+                       result_name(status[2:1])));
+        scoreboard.aborted = 1;
+        cause_known = 0;
+      end
+      pg_cycles(10);
+      expect_closed(1);
+      formatter.set_fail(0);
+      restart();
+      pg_cycles(6);
+    end
+    ring.forget();
+    note($sformatf("START against a halt: %0d answered OK, %0d NOT_READY", accepted, refused));
+    if (accepted == 0 || refused == 0)
+      fail("the START sweep did not reach both sides of the halt");
+
+    note("rst_pg_n alone in a stop clears both bits");
+    wait_stream(20000);
+    start_segment(0);
+    pg_cycles(100);
+    halt_by_fail(edge_number);
+    pg_cycles(10);
+    formatter.set_fail(0);
+    restart();
+    expect_valid_soon();
+    pg_cycles(30);
+    halt_by_ring();
+    cause_context = "after fmt_fail and a ring halt";
+    expect_closed(1);
+    pg_reset(pg_reset_ns);
+    expect_closed(0);
+    pg_cycles(20);
+    read_status(status);
+    $display("SUMMARY halt_cause: %0d halts, %0d STATUS reads checked, %0d ring halt samples",
+             halts, cause_checks, ring_samples);
   endtask
 
 endclass

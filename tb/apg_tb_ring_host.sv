@@ -9,7 +9,7 @@ class apg_tb_ring_host;
   virtual apg_tb_if vif;
   int errors = 0;
   bit judging = 0;
-  event byte7_sent;
+  longint byte7_count = 0;
   realtime last_go_time;
   longint frames_sent = 0;
   longint accesses = 0;
@@ -106,7 +106,7 @@ class apg_tb_ring_host;
       vif.ring_in_frame = 1;
       if (i == 7) begin
         last_go_time = $realtime;
-        -> byte7_sent;
+        byte7_count++;
       end
     end
     @(negedge vif.clk_ring);
@@ -116,6 +116,14 @@ class apg_tb_ring_host;
     #1;
     answer = received;
     frames_sent++;
+  endtask
+
+  // Returns as byte 7 of the next frame is driven. A named event would not do, as a
+  // wait that starts after an earlier trigger can wake on that one.
+  task wait_byte7();
+    longint seen;
+    seen = byte7_count;
+    wait (byte7_count != seen);
   endtask
 
   // Drives one byte a cycle with no gap of its own, and returns what the node showed for

@@ -25,6 +25,7 @@ class apg_tb_scoreboard;
   int errors = 0;
   bit judging = 0;
   longint cycle = 0;
+  real edge_time = 0.0;  // time of clk_pg edge cycle - 1
 
   // EXPECTED STREAM
   logic [175:0] records[$];
@@ -396,6 +397,7 @@ class apg_tb_scoreboard;
         end
         refresh.tick($realtime, ref_taken, vif.fmt_ready === 1'b1);
       end
+      edge_time = $realtime;
       cycle++;
     end
   endtask
