@@ -79,6 +79,20 @@ $(eval $(call layout_stage,5_1_global_route,global_route,4_1_cts,$(CORNERS)))
 $(eval $(call layout_stage,5_2_route,route,5_1_global_route,$(CORNERS)))
 $(eval $(call layout_stage,6_1_eco,eco,5_2_route,$(CORNERS)))
 
+# METAL-ONLY ECO
+# The patch of ECO_PATCH made in the spare cells and metal of the base's final
+# database, which stays where the base's own build left it.
+$(STAMPS)/7_1_metal_eco.md5: $(BASE_BUILD)/final.odb FORCE
+	$(call write_stamp,$(BASE_BUILD)/final.def flow/metal_eco.tcl $(ECO_PATCH) $(FLOW_COMMON) $(FAST_VIEWS))
+
+$(BUILD)/7_1_metal_eco.odb: $(STAMPS)/7_1_metal_eco.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(BASE_BUILD)/final.odb ECO_PATCH=$(ECO_PATCH) OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/7_1_metal_eco.def \
+	    OUTPUT_NETLIST=$(BUILD)/7_1_metal_eco.v CORNERS="$(CORNERS)" \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/metal_eco.tcl > $(LOGS)/7_1_metal_eco.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOGS)/7_1_metal_eco.log; exit 1; }
+	@grep -E '^patch: ' $(LOGS)/7_1_metal_eco.log
+
 # TIMING
 $(STAMPS)/timing_place.md5: $(BUILD)/3_3_detail_place.odb FORCE
 	$(call write_stamp,$(BUILD)/3_3_detail_place.def flow/report_timing.tcl $(FLOW_COMMON))
@@ -105,12 +119,12 @@ $(REPORTS)/timing_$(1).rpt: $(STAMPS)/timing_$(1).md5
 	@head -n 5 $$@
 endef
 
-$(foreach stage,4_1_cts 5_1_global_route 5_2_route 6_1_eco,$(eval $(call stage_timing,$(stage))))
+$(foreach stage,4_1_cts 5_1_global_route 5_2_route 6_1_eco 7_1_metal_eco,$(eval $(call stage_timing,$(stage))))
 
 # FINAL LAYOUT
 # The final database, DEF, netlist and GDS come from FINAL_STAGE, which is the
 # ECO on the routed design unless the routed design itself is asked for.
-FINAL_STAGE ?= 6_1_eco
+FINAL_STAGE ?= 7_1_metal_eco
 STDCELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 export STDCELL_GDS SRAM_GDS
@@ -226,10 +240,11 @@ $(BUILD)/$(DESIGN)_place.png: $(STAMPS)/picture.md5
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level down. The scan outputs leave
-# both designs, and scan_en is held at 0.
+# both designs, as wires in the netlist where port buffers drive them, and scan_en
+# is held at 0. EQ_NETLIST is the stitched netlist, or the final one.
 EQUIV_RESULT := $(BUILD)/eqcheck/result.txt
 EQ_DIR = $(realpath $(BUILD))/eqcheck
-EQ_NETLIST := $(BUILD)/3_2_scan_stitch.v
+EQ_NETLIST ?= $(BUILD)/3_2_scan_stitch.v
 comma := ,
 
 $(BUILD)/eqcheck/in/ref.v: $(STAMPS)/1_synth.md5
@@ -238,13 +253,17 @@ $(BUILD)/eqcheck/in/ref.v: $(STAMPS)/1_synth.md5
 	    --remove-port scan_out --findings $(BUILD)/eqcheck/ref.findings -o $@ -f $(RTL_FILE_LIST) \
 	    > $(LOGS)/eqcheck_ref.log 2>&1 || { tail -n 20 $(LOGS)/eqcheck_ref.log; exit 1; }
 
-$(STAMPS)/eqcheck.md5: $(BUILD)/eqcheck/in/ref.v $(BUILD)/3_2_scan_stitch.odb FORCE
+# A stage's netlist is written with its database, and the final one with the GDS.
+$(BUILD)/3_2_scan_stitch.v: $(BUILD)/3_2_scan_stitch.odb ;
+$(BUILD)/final.v: $(BUILD)/final.gds ;
+
+$(STAMPS)/eqcheck.md5: $(BUILD)/eqcheck/in/ref.v $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(BUILD)/eqcheck/in/ref.v $(EQ_NETLIST) $(SYNTH_DIR)/stages/hints.lec tools/eqcheck.yaml.in)
 
 $(BUILD)/eqcheck/result.txt: $(STAMPS)/eqcheck.md5
 	rm -rf $(BUILD)/eqcheck/in/stages $(BUILD)/eqcheck/result.txt
 	cp -r $(SYNTH_DIR)/stages $(BUILD)/eqcheck/in/stages
-	perl -0pe 's/\n\s*scan_out,/\n/; s/,\s*\n\s*scan_out\)/)/; s/^\s*output \[\d+:0\] scan_out;\n//m; s/^\s*assign scan_out\[\d+\] = .*;\n//mg' \
+	perl -0pe 's/\n\s*scan_out,/\n/; s/,\s*\n\s*scan_out\)/)/; s/^(\s*)output (\[\d+:0\]) scan_out;\n/$$1wire $$2 scan_out;\n/m; s/^\s*assign scan_out\[\d+\] = .*;\n//mg' \
 	    $(EQ_NETLIST) > $(BUILD)/eqcheck/in/netlist.v
 	sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
 	    -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),'$(lib)'))|" \
