@@ -6,8 +6,10 @@
 # ORs each bit into its read data when STATUS is read.
 
 # SPARES
-# Name, cell and the base cell that the nearest free spare is taken for.
-spare not_halt_taken   sg13g2_inv_1     {u_clock_control.fail_sample$_DFF_P_}
+# Name, cell and the base cell that the nearest free spare is taken for. The
+# next state of closing comes from a size-1 NOR4 by the root gate, so its
+# inverter is taken there, and the inverted term crosses to the halt logic.
+spare not_halt_taken   sg13g2_inv_1     {u_clock_control.closing$_DFF_P_}
 spare not_start        sg13g2_inv_1     {u_clock_control.fail_sample$_DFF_P_}
 spare not_fail_rise    sg13g2_nand2_1   {u_clock_control.fail_sample$_DFF_P_}
 spare not_halt_rise    sg13g2_nand2_1   {u_clock_control.fail_sample$_DFF_P_}
