@@ -8,7 +8,8 @@ Rows R16 to R20 were found by the testbench, by review of the RTL and by
 sign-off while the design was built, and rows R21 to R24 by a review of the
 signed-off layout and while closing its findings. Rows R25 to R31 come from
 working the halt cause bits of STATUS through each case where requests meet,
-and *Osier-APG interface*, Halt and restart carries their fixes. A run named
+and *Osier-APG interface*, Halt and restart carries their fixes. Rows R32 and
+R33 were found while the change was made in metal. A run named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -307,6 +308,23 @@ R11 are flow runs.
      - The bits are cleared asynchronously by the free-running reset
        synchronizer of the gate controller, as rst_pg_n falls.
      - ``+test=halt_cause`` (rst_pg_n alone in a stop)
+   * - R32
+     - The first metal-only patch took its set term from a NOR3 read as the
+       halt request. That net is the idle gate without an edge, and the final
+       netlist differed from the RTL in both new registers.
+     - serious
+     - The RTL sets the bits from the request the controller takes (the next
+       state of closing), which differs only while rst_pg_n holds them in
+       reset, and the patch reads closing's D pin.
+     - equivalence of the final netlist, sign-off equiv and rtl (run 09)
+   * - R33
+     - The patch's inverter of closing's next state stood 400 um from the
+       size-1 NOR4 that drives it, and the slew at slow reached 2.534 ns
+       against 2.507.
+     - moderate
+     - The inverter is taken from the spare group beside the NOR4 and drives
+       the long net itself.
+     - sign-off electrical (run 09)
 
 Considered and not taken
 ------------------------

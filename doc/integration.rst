@@ -12,6 +12,56 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
+Release 1.1
+-----------
+
+Release 1.1 adds two bits to STATUS. STATUS[10] reads 1 when the last halt
+came from fmt_fail and STATUS[11] when it came from a CTRL.halt write on the
+ring, so that software knows to read the formatter's fail log before it
+restarts. Both are sticky until an accepted START write or rst_pg_n, and are
+read during a stop too. *Osier-APG interface*, Halt and restart gives their set
+and clear, and its table of requests that meet gives every case. Nothing else
+changes at the ports or in the registers.
+
+The change is made in metal only, on the base of tag ``v1.1-base``, which is
+release 1.0 with 13 groups of spare cells (*Osier-APG plan*, Spare cells).
+Twelve spare cells of two groups are connected and 30 nets are routed again.
+No cell of the base moved, changed size, came or went, and the ports, pins,
+outline and base layers (every cell in its place, the filler cells too) are
+those of the base, which the sign-off command's frozen check holds. A chip built on the base can take
+release 1.1 as a change of the metal masks.
+
+.. list-table:: Views of release 1.1 against the base
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - change
+   * - GDS
+     - routing of the 30 changed nets on Metal1 to Metal5 and their vias
+   * - LEF
+     - none (the same file)
+   * - netlist
+     - 12 spare cells connected, 2 of them the new flip-flops
+   * - SPEF
+     - the 30 nets and their neighbours' coupling
+   * - Liberty
+     - no arc added or removed. The hold constraint of fmt_fail to clk_pg
+       rises by 21 ps at slow and 8 ps at fast, because the new flip-flops
+       share the clock leaf of the fmt_fail sampling flop, and every other
+       value moves by 2 ps or less
+   * - SDC, both modes
+     - none (the same files)
+   * - recovery and removal reports
+     - the two new flip-flops are new endpoints of the clk_pg reset tree.
+       The worst slacks move by 1 ps
+
+The new flip-flops are on the free-running clk_pg branch and are not on a scan
+chain. The chains, their lengths and the shift patterns of the base stay as
+they were, and the scan flush runs unchanged on the release 1.1 netlist. The
+two flip-flops and the ten gates before and after them (at most 80 stuck-at
+faults) can be tested only functionally, for example by the halt cause test.
+
 Ports and edges
 ---------------
 

@@ -955,8 +955,10 @@ controller's region by the root gate, where the halt logic and its
 free-running registers are. One stands beside the mailbox answer and the
 configuration read registers, which every register read passes. Every other
 group is seeded where some register of a unit lies farther than 250 um from
-any group, at the register that covers most of those. 250 um is well within
-what the block's own nets already span in a cycle.
+any group, at the register that covers most of those. In release 1.1 the
+longest new net ran 1,062 um between two groups, and the new paths still kept
+1.31 ns of setup at slow, so a reach of 250 um leaves a change room in the
+cycle.
 
 That gives 13 groups and 169 spare cells, 1.24% of the 13,679 logic cells,
 with 52 tie cells, in 3,491 um2 (0.19% of the core). The usual allowance is 1%
