@@ -25,7 +25,8 @@ changes at the ports or in the registers.
 
 The change is made in metal only, on the base of tag ``v1.1-base``, which is
 release 1.0 with 13 groups of spare cells (*Osier-APG plan*, Spare cells).
-Twelve spare cells of two groups are connected and 30 nets are routed again.
+Twelve spare cells of three groups are connected. 30 nets changed their pins,
+and with 7 neighbours that the router moved, 37 nets carry new wires.
 No cell of the base moved, changed size, came or went, and the ports, pins,
 outline and base layers (every cell in its place, the filler cells too) are
 those of the base, which the sign-off command's frozen check holds. A chip built on the base can take
@@ -38,13 +39,13 @@ release 1.1 as a change of the metal masks.
    * - view
      - change
    * - GDS
-     - routing of the 30 changed nets on Metal1 to Metal5 and their vias
+     - the wires and vias of 37 nets on Metal2 to Metal5
    * - LEF
      - none (the same file)
    * - netlist
      - 12 spare cells connected, 2 of them the new flip-flops
    * - SPEF
-     - the 30 nets and their neighbours' coupling
+     - the 37 nets and their neighbours' coupling
    * - Liberty
      - no arc added or removed. The hold constraint of fmt_fail to clk_pg
        rises by 21 ps at slow and 8 ps at fast, because the new flip-flops
@@ -275,10 +276,11 @@ gate, every output is driven by a buffer with 0.71 um2 of diffusion, and no
 port has a diode inside the block. The chip's antenna check
 and repair must therefore protect the chip's wire to each input. Inside the
 block the kit's antenna rules pass, also with the stricter count that takes no
-credit for a driver joined only on a higher metal (run 06).
+credit for a driver joined only on a higher metal (run 06, and run 10 on
+release 1.1).
 
 The block carries filler cells but no metal fill. The kit's density rules,
-run on the final GDS (run 06), pass on Activ and GatPoly. Metal1 passes its
+run on release 1.0's final GDS (run 06) and not again on release 1.1's, pass on Activ and GatPoly. Metal1 passes its
 global rule but two 800 um windows hold 24.3%, and every layer above fails,
 so the chip's fill must bring these layers into range over the block. It
 must run on the merged GDS, because the LEF obstructs Metal1 to Metal5 and

@@ -94,3 +94,21 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `09 <r09_metal_eco.rst>`_
+     - 9e800a0 (development build)
+     - metal-only ECO on the base, sign-off frozen, equiv, electrical, slack
+     - +0.235
+     - 0
+     - +0.095
+     - none
+     - router 0
+     - 1.848
+   * - `10 <r10_release.rst>`_
+     - 235011c (tag v1.1)
+     - make signoff with ``--release``, clean checkout, metal-only ECO
+     - +0.235
+     - 0
+     - +0.095
+     - none
+     - 0 (KLayout)
+     - 1.848

@@ -35,14 +35,13 @@ Two attempts failed before the patch held.
     spare answer_bit10       sg13g2_a21o_1    spare_g01_a21o_1_1        104.1 um from u_clock_control.mailbox_read_data[10]$_DFFE_PP0P_
     connect halted_on_fail/CLK (spare_g08_sdfrbpq_1_1) to clknet_leaf_4_clock_free24611
     patch: 12 spares, 30 connections, 30 nets to route again
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO ANT-0002] Found 0 net violations.
     PASS  frozen       6 of 6 items passed, 28 s
     PASS  electrical   19 of 19 items passed, 30 s
     PASS  slack        39 of 39 items passed, 30 s
     PASS  equiv        6 of 6 items passed, 30 s
 
-The detailed route of the 30 nets took under a second. The new flip-flops
+The detailed route of the 30 nets took under a second and left no violation,
+and the antenna check found none. The new flip-flops
 joined the nearest free-running leaf with room under the fanout limit, which
 clocks the fmt_fail sampling flop, and ``make check-clock`` on the ECO'd
 layout gave 2,587 sinks with the base's insertion and skew (1.954 and 0.366 ns

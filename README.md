@@ -19,84 +19,119 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the chip team's notes are
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 2f2d25c, tagged `v1.0`. `make signoff
+Release 1.1 adds the source of the last halt to STATUS: bit 10 for the
+formatter's fail flag and bit 11 for a ring write of CTRL.halt, so that the
+tester's software knows whether to read the formatter's fail log before it
+restarts (*Osier-APG interface*, Halt and restart). The change is made in
+metal only. It is wired in spare cells of the base tagged `v1.1-base`, which is
+release 1.0's RTL and flow with 13 groups of spare cells placed after
+detailed placement (run 08), so a chip built on the base takes release 1.1 as
+new metal masks. No cell of the base moves, changes size, comes or goes, and
+the sign-off command's frozen check holds ports, base layers, placement, pins,
+pin order and outline against the base.
+
+Release 1.1 is commit 235011c, tagged `v1.1`. `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of it gave SIGNOFF PASS under the
-release bars, with nothing open and the figures recorded in run 06 repeated
-(run 07 in [runs/](runs/index.rst), 27.8 minutes), and every own check passed.
-Later commits change only documents and run records. The hand-off views are
-the GDS, the LEF with antenna figures at the pins, Liberty of both modes at
-slow and fast, the scan-inserted netlist, SPEF of both corners, the SDC of both
-modes and the recovery and removal reports (`make views`, described in
-[doc/integration.rst](doc/integration.rst)).
+release bars, with the frozen check passing (run 10, 31.0 minutes), and every
+own check passed. Later commits change only documents and run records.
+
+`make signoff` unpacks the base commit (`BASE_COMMIT` in the Makefile, the
+commit tagged `v1.1-base`) into `build/base`, builds it there with its own
+Makefile to its final layout, makes the patch of `eco/status_cause.tcl` on that
+database (`make metal-eco`), writes the views and runs the sign-off and our
+checks. The base keeps its own scripts, so later flow edits cannot change it.
+
+| spare cells | value |
+|---|---|
+| groups | 13: one in the root gate's region, one by the mailbox, the rest so that every register lies within 250 um of a group |
+| per group | 2 scan flip-flops with asynchronous reset, 2 NAND2, 2 NOR2, 2 inverters, a MUX2, 2 AND-OR, an XOR2, a BUF4 |
+| population | 169 spare cells, 1.24% of the 13,679 logic cells, with 52 tie cells, 3,491 um2 (0.19% of the core) |
+| utilization | functional design 53.0%, spares apart, as `make check-floorplan` reports them |
+| used by release 1.1 | 12 cells of three groups (spare_g00 by the root gate, spare_g08 by the halt logic, spare_g01 by the mailbox), 30 nets with new pins |
+
+Release 1.0 is commit 2f2d25c, tagged `v1.0` (run 07), and the base is commit
+85e809c, tagged `v1.1-base` (run 08). Both build from their own checkouts.
 
 ## Targets and results
 
-Figures come from run 07 (release, commit 2f2d25c), which repeated run 06,
-unless the row names another run. The sign-off limits are in
-`signoff/osier_apg.limits.toml`.
+Figures come from run 10 (release 1.1, commit 235011c) unless the row names
+another run. The sign-off limits are in `signoff/osier_apg.limits.toml`.
 
 | target | limit | result | source |
 |---|---|---|---|
-| clk_pg at 7.5 ns, setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0 | +0.139 ns | sign-off slack |
+| clk_pg at 7.5 ns, setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0 | +0.235 ns | sign-off slack |
 | clk_ref 20 ns, clk_ring 40 ns, setup (600 ps, 1.2 ns uncertainty) | slack >= 0 | met | sign-off slack |
-| hold at fast, 50 ps uncertainty | slack >= 0 | +0.068 ns (slow +0.395 ns) | sign-off slack |
-| scan shift mode, all clocks 40 ns | slack >= 0 | setup +12.79 ns, hold +0.068 ns | sign-off slack |
+| hold at fast, 50 ps uncertainty | slack >= 0 | +0.095 ns (slow +0.340 ns) | sign-off slack |
+| scan shift mode, all clocks 40 ns | slack >= 0 | setup +13.24 ns, hold +0.095 ns | sign-off slack |
 | formatter link, east: output 3.0 ns, input 3.4 ns | budgets held | met | sign-off sdc, slack |
 | ring, north: 20 ns in and out; sync_in 9 ns | budgets held | met | sign-off sdc, slack |
-| clk_pg insertion from the pin | <= 2.7 ns | 2.03 ns slow, 0.81 ns fast | `make check-clock` |
-| skew in each domain, registers and macro clock pins | <= 0.6 ns | clk_pg 0.38, clk_ref 0.004, clk_ring 0.036 ns (slow) | `make check-clock` |
-| recovery and removal, three reset trees, both corners | slack >= 0 | recovery +2.40 / +5.40 ns, removal +0.62 / +0.22 ns (slow / fast) | sign-off slack, hand-off report |
+| clk_pg insertion from the pin | <= 2.7 ns | 1.955 ns slow, 0.789 ns fast | `make check-clock` |
+| skew in each domain, registers and macro clock pins | <= 0.6 ns | clk_pg 0.37, clk_ref 0.004, clk_ring 0.010 ns (slow) | `make check-clock` |
+| recovery and removal, three reset trees, both corners | slack >= 0 | recovery +1.94 / +5.18 ns, removal +0.62 / +0.22 ns (slow / fast) | sign-off slack, hand-off report |
 | halt to last gated edge | <= 4 cycles | 2 cycles, on the RTL and the routed netlist | testbench `stop_restart`, sign-off gatesim |
-| restart with a full-width first edge | full width | latch-based root gate, gating check +4.74 ns setup (slow), +0.86 ns hold (fast) | sign-off slack, `make review-report` (run 06) |
-| stop-restart test, 20 halts in 50,000 cycles | same stream, no late refresh | pass on RTL and routed netlist, worst refresh wait 12 of 267 cycles | testbench, sign-off gatesim ([record](runs/r06_stop_restart.rst)) |
+| restart with a full-width first edge | full width | latch-based root gate | sign-off slack |
+| stop-restart test, 20 halts in 50,000 cycles | same stream, no late refresh | pass on RTL and routed netlist, halt cause bits checked at every halt | testbench, sign-off gatesim |
+| halt cause in STATUS[11:10] | as specified | pass on RTL and routed netlist | testbench `halt_cause`, sign-off gatesim |
+| metal-only change on the base | no base cell added, removed, resized or moved | 0, 0, 0, 0; 37 nets routed again | sign-off frozen |
 | sustained link throughput | 1,000 beats per 1,000 cycles | 1,000 | testbench `workload`, sign-off goal |
 | outline, 1.6:1, long edges east and west, fixed at RTL freeze | die area 1,884,500 to 1,884,700 um2 | die 1,085.30 x 1,736.48 um (1,884,602 um2) | sign-off goal |
-| utilization, placed scan design before the tree | 53% | 53.0% | `make check-floorplan` |
+| utilization, placed scan design before the tree | 53% | 53.0%, spare cells 0.19% apart (run 08) | `make check-floorplan` of the base |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | sign-off routing, `make check-floorplan` |
-| static IR drop per rail | <= 3% (block share 1%) | 0.098% (1.17 mV), fed at the crossings with the chip's straps | sign-off ir |
-| DRC and LVS, IHP decks without waiver | clean | 0 markers, LVS match (the extra DRC rules, which a release leaves out, in run 06) | sign-off drc, lvs |
-| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker | sign-off antenna; stricter count run 06 |
+| static IR drop per rail | <= 3% (block share 1%) | 0.114% (1.37 mV), fed at the crossings with the chip's straps | sign-off ir |
+| DRC and LVS, IHP decks without waiver | clean | 0 markers, LVS match | sign-off drc, lvs |
+| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker | sign-off antenna; the kit's antenna deck with the stricter count on the release GDS (31 rules, 4.7 min) |
 | coverage of lines and branches | >= 90% | 99.4% and 99.4% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| planned size | about 20,000 placed instances (limit 30,000 cells) | 19,894 placed cells, 15,082 synthesized, 13,679 logic cells | sign-off placement, size |
+| planned size | about 20,000 placed instances (limit 30,000 cells) | 20,875 placed cells, 15,065 synthesized, 13,653 logic cells | sign-off placement, size |
+| power on the workload | reported | 31.85 mW | sign-off power |
 
 ## Status
 
-Signed off as release 1.0 (run 07): 30 checks passed, none open, no
-`signoff/pending`, and our own checks passed on the same build: floorplan and
-utilization, clock insertion and skew, read-back of the hand-off views, scan
-flush through all eight chains, four-state reset on the RTL and the final
-netlist, and equivalence of the stitched netlist with the RTL, each seen to
-fail on a bad input. `make ci` passes on the commit that carries this README.
+Signed off as release 1.1 (run 10): 31 checks passed, none open, no
+`signoff/pending`, and our own checks passed on the same build: floorplan,
+utilization and spare cells (by the base's own Makefile), clock insertion and
+skew on the ECO'd layout, read-back of the hand-off views, scan flush through
+all eight chains, four-state reset on the RTL and the final netlist, and
+equivalence of the final netlist with the RTL, each seen to fail on a bad
+input. `make ci` passes on the commit that carries this README.
 
-The RTL is frozen at commit cb94194. A later RTL change needs a reason from a
-report, a review or a failing test. The outline was fixed from the placed,
-scan-inserted design at 53%: the die is 1,085.30 by 1,736.48 um (1,884,602 um2)
-and the core 1,074.72 by 1,719.90 um. The design places about 20,000
-instances with LOOP_COUNT at 12, the largest the specification allows. The
-first estimate of 31,000 assumed twice the logic for each flop that the
-design needs, and nothing was added to reach it (*Osier-APG plan*, Core size).
+The outline was fixed from the placed, scan-inserted design at 53%: the die is
+1,085.30 by 1,736.48 um (1,884,602 um2) and the core 1,074.72 by 1,719.90 um.
+The design places about 21,000 instances with LOOP_COUNT at 12, the largest
+the specification allows. The first estimate of 31,000 assumed twice the logic
+for each flop that the design needs, and nothing was added to reach it
+(*Osier-APG plan*, Core size).
 
 Open or not checked, each with its reason:
 
+* The sign-off configuration does not list the spare cells under `[[allow]]`.
+  Its structure check finds no constant output or unread input in them, and an
+  entry that matches no finding fails that check, so a comment in the
+  configuration describes them instead.
+* The two new flip-flops are not on a scan chain, so that the chains and the
+  base's shift patterns stay valid. They and the ten gates around them (at
+  most 80 stuck-at faults) are covered only by functional tests.
 * Metal density is not part of the block's sign-off. The block has no metal
-  fill, and the kit's density rules, run once on the final GDS, find Metal2
-  to Metal5 and TopMetal1 below their minimums (Metal5 9.2%, TopMetal1 7.2%
-  against 35% and 25%) and two Metal1 windows at 24.3%. The chip's fill
-  must bring them into range on the merged GDS, and the integration notes give
-  each layer's figures. Timing with fill was not extracted. With 10% more wire
-  capacitance the block keeps +0.108 ns setup and +0.054 ns hold.
+  fill, and the kit's density rules, run once on release 1.0's GDS, found
+  Metal2 to Metal5 and TopMetal1 below their minimums (Metal5 9.2%, TopMetal1
+  7.2% against 35% and 25%) and two Metal1 windows at 24.3%. They were not run
+  again on release 1.1. The chip's fill must bring them into range on the
+  merged GDS, and the integration notes give each layer's figures. Timing with
+  fill was not extracted.
 * The locked limits carry no bar for clk_pg insertion (2.7 ns) or skew
   (0.6 ns), so `make check-clock` holds them.
 * One drawn mutant survives (the mailbox busy flag cleared one clk_ring edge
   late when a MB_GO meets the answer). The ring test sweeps that case with
   frames at the tightest legal spacing, and no read can see the difference,
   as *Osier-APG interface*, Mailbox shows.
+* The halt cause test cannot tell a START taken at the edge of a halt request
+  from one taken an edge earlier, because both answer OK with the same bits
+  (design review R27).
 * Figures at the fast corner that involve SRAM pins rest on the kit's fast SRAM
   Liberty, characterized at -55 C against -40 C for the cells, and are
-  estimates. The worst hold of the block is on such a pin (+0.068 ns).
+  estimates. The worst hold of the block is on such a pin.
 * scan_mode has no timing arc in any Liberty model, because it is static in
   test mode. The integration notes state when it must settle.
 
@@ -107,20 +142,24 @@ stitching with its gates (an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply fails it), the equivalence
 check of that netlist against the RTL, the sign-off command's early run on the
 stitched layout and its function checks (lock, design, bench, coverage,
-mutants), the floorplan check and the scan and four-state checks, each with its
-self-test. It takes about two minutes.
+mutants), the floorplan and spare cell check, the base built from its commit
+with the metal-only change on it and the sign-off command's frozen and
+structure checks of the result, and the scan and four-state checks, each with
+its self-test. It takes about three minutes.
 
-`make signoff` rebuilds every stage from synthesis to the ECO'd GDS and the
-hand-off views, runs the whole sign-off, then our own checks: utilization and
-floorplan, clock insertion and skew, read-back of the views, scan flush,
-four-state reset, equivalence. Other targets: `synth`, `place`, `cts`, `route`,
-`eco` (the final GDS), `views`, `check-views`, `bench`, `check-clock`,
-`scan-flush`, `xcheck-netlist`, and `review-report` (the microcode SRAM inputs,
-the root gate's enable and the worst endpoints by class on the final layout).
-`make signoff SIGNOFF_FLAGS=--release` applies the release bars.
+`make signoff` builds the base from its commit, makes the metal-only change,
+writes the hand-off views, runs the whole sign-off, then our own checks:
+utilization, floorplan and spare cells, clock insertion and skew, read-back of
+the views, scan flush, four-state reset, equivalence. `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars. Other targets: `base`,
+`metal-eco` (the final GDS of release 1.1), `synth`, `place`, `cts`, `route`,
+`eco` (the flow's own routed and repaired layout of the current RTL), `views`,
+`check-views`, `bench`, `check-clock`, `scan-flush`, `xcheck-netlist`, and
+`review-report` (the microcode SRAM inputs, the root gate's enable and the
+worst endpoints by class on the final layout).
 
-The project needs the `signoff` command (the project's sign-off), the IHP SG13G2
-kit under `$PDK_ROOT` (default `/opt/pdk`) and its flow platform under
+The project needs the `signoff` command (the project's sign-off), git, the IHP
+SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`) and its flow platform under
 `$FLOW_HOME` (default `/opt/orfs/flow`), KLayout's Python module for pictures,
 Python 3 and GNU make. Synthesis, layout, simulation and equivalence run on the
 tools listed, with their versions and the step each one runs, in
@@ -136,7 +175,8 @@ is never committed.
 | `model/` | reference model of the beat stream |
 | `tests/cases/` | case files and their generator, and a bad floorplan for the floorplan check |
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's SDC |
-| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, ECO and view scripts, with `settings.tcl` |
+| `flow/` | floorplan, macros, pins, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only ECO and view scripts, with `settings.tcl` |
+| `eco/` | the patch of release 1.1, a list of spare cells and connections |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `scripts/` | floorplan check, CI driver, layout picture, scan chain breaker for the self-test |
 | `runs/` | run table and a record of each run that decided something |
