@@ -85,3 +85,11 @@ min = 1000
 figure = "die_area_um2"
 min = 1884500
 max = 1884700
+
+# Power on the workload run, typical corner, over the whole run as in release 1.1 (31.85 mW): at least 20% lower
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 25.5
