@@ -15,6 +15,7 @@ module apg_background
 
   // STAGE 2
   input  logic        s2_valid,
+  input  logic [2:0]  s2_background,
   input  logic [7:0]  pattern_index,    // Y[7:0] of stage 2
 
   // STAGE 3
@@ -40,7 +41,8 @@ module apg_background
 );
 
   // PATTERN READ
-  assign pattern_read = advance & s2_valid;
+  // Only a PATTERN background uses the word
+  assign pattern_read = advance & s2_valid & (s2_background == BG_PATTERN);
   assign pattern_address = pattern_write ? pattern_write_address : pattern_index;
 
   // WRITE PRBS

@@ -5,6 +5,7 @@ module apg_config #(
   input  logic                        clk,
   input  logic                        clk_free,         // free-running clk_pg
   input  logic                        rst_n,
+  input  logic                        test_enable,      // scan shift opens every clock gate
 
   // MAILBOX ACCESS
   input  logic [15:0]                 access_address,
@@ -135,79 +136,230 @@ module apg_config #(
     write_ok <= is_start | (is_latency & latency_in_range) | (is_refresh & interval_in_range) | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select | is_microcode | is_pattern | is_row_lookup | is_column_lookup;
   end
 
+  // WRITE ENABLES
+  logic                  write_latency;
+  logic                  write_refresh;
+  logic                  write_scramble_control;
+  logic                  write_seed;
+  logic [3:0]            write_fixed;
+  logic [3:0]            write_base_step;
+  logic [LOOP_COUNT-1:0] write_loop;
+  logic [29:0]           write_select;
+
+  assign write_latency = write_strobe & is_latency;
+  assign write_refresh = write_strobe & is_refresh;
+  assign write_scramble_control = write_strobe & is_scramble_control;
+  assign write_seed = write_strobe & is_seed;
+
+  for (genvar w = 0; w < 4; w++) begin : g_word_write
+    assign write_fixed[w] = write_strobe & is_fixed & (register_index[1:0] == w);
+    assign write_base_step[w] = write_strobe & is_base_step & (register_index[1:0] == w);
+  end
+
+  for (genvar k = 0; k < LOOP_COUNT; k++) begin : g_loop_write
+    assign write_loop[k] = write_strobe & is_loop & (register_index[3:0] == k);
+  end
+
+  for (genvar i = 0; i < 30; i++) begin : g_select_write
+    assign write_select[i] = write_strobe & is_select & (register_index[4:0] == i);
+  end
+
+  // REGISTER CLOCK GATES
+  // Every register takes the clock only on its own write, as the ring writes
+  // them while the sequencer is idle and never during a pattern. The gates
+  // are held open while reset is asserted, so that the reset values are also
+  // loaded on clock edges. A simulator sees no reset edge when reset is low
+  // from time zero.
+  logic reset_open;
+
+  assign reset_open = ~rst_n;
+
+  logic       clk_latency;
+  logic       clk_refresh;
+  logic       clk_scramble_control;
+  logic       clk_seed;
+  logic [3:0] clk_fixed;
+  logic [3:0] clk_base_step;
+
+  apg_clock_gate u_latency_gate (
+    .clk         (clk),
+    .enable      (write_latency | reset_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_latency)
+  );
+
+  apg_clock_gate u_refresh_gate (
+    .clk         (clk),
+    .enable      (write_refresh | reset_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_refresh)
+  );
+
+  apg_clock_gate u_scramble_control_gate (
+    .clk         (clk),
+    .enable      (write_scramble_control | reset_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_scramble_control)
+  );
+
+  apg_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (write_seed | reset_open),
+    .test_enable (test_enable),
+    .gated_clk   (clk_seed)
+  );
+
+  for (genvar w = 0; w < 4; w++) begin : g_word_gate
+    apg_clock_gate u_fixed_gate (
+      .clk         (clk),
+      .enable      (write_fixed[w] | reset_open),
+      .test_enable (test_enable),
+      .gated_clk   (clk_fixed[w])
+    );
+
+    apg_clock_gate u_base_step_gate (
+      .clk         (clk),
+      .enable      (write_base_step[w] | reset_open),
+      .test_enable (test_enable),
+      .gated_clk   (clk_base_step[w])
+    );
+  end
+
   // REGISTER WRITES
   // The clock controller issues a strobe only for an access that passed its checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_latency or negedge rst_n) begin
     if (!rst_n) begin
       latency <= 8'd8;
+    end else begin
+      latency <= access_data[7:0];
+    end
+  end
+
+  always_ff @(posedge clk_refresh or negedge rst_n) begin
+    if (!rst_n) begin
       refresh_interval <= 16'd0;
       refresh_enable <= 1'b0;
+    end else begin
+      refresh_interval <= access_data[15:0];
+      refresh_enable <= access_data[31];
+    end
+  end
+
+  always_ff @(posedge clk_scramble_control or negedge rst_n) begin
+    if (!rst_n) begin
       row_lookup <= 1'b0;
       column_lookup <= 1'b0;
+    end else begin
+      row_lookup <= access_data[0];
+      column_lookup <= access_data[1];
+    end
+  end
+
+  always_ff @(posedge clk_seed or negedge rst_n) begin
+    if (!rst_n) begin
       seed <= 31'h7FFFFFFF;
-      fixed0 <= 64'd0;
-      fixed1 <= 64'd0;
+    end else begin
+      seed <= access_data[30:0];
+    end
+  end
+
+  always_ff @(posedge clk_fixed[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      fixed0[31:0] <= 32'd0;
+    end else begin
+      fixed0[31:0] <= access_data;
+    end
+  end
+
+  always_ff @(posedge clk_fixed[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      fixed0[63:32] <= 32'd0;
+    end else begin
+      fixed0[63:32] <= access_data;
+    end
+  end
+
+  always_ff @(posedge clk_fixed[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      fixed1[31:0] <= 32'd0;
+    end else begin
+      fixed1[31:0] <= access_data;
+    end
+  end
+
+  always_ff @(posedge clk_fixed[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      fixed1[63:32] <= 32'd0;
+    end else begin
+      fixed1[63:32] <= access_data;
+    end
+  end
+
+  always_ff @(posedge clk_base_step[0] or negedge rst_n) begin
+    if (!rst_n) begin
       x_base <= 18'd0;
+    end else begin
+      x_base <= access_data[17:0];
+    end
+  end
+
+  always_ff @(posedge clk_base_step[1] or negedge rst_n) begin
+    if (!rst_n) begin
       x_step <= 18'd1;
+    end else begin
+      x_step <= access_data[17:0];
+    end
+  end
+
+  always_ff @(posedge clk_base_step[2] or negedge rst_n) begin
+    if (!rst_n) begin
       y_base <= 12'd0;
+    end else begin
+      y_base <= access_data[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_base_step[3] or negedge rst_n) begin
+    if (!rst_n) begin
       y_step <= 12'd1;
-    end else if (write_strobe) begin
-      if (is_latency) begin
-        latency <= access_data[7:0];
-      end
-      if (is_refresh) begin
-        refresh_interval <= access_data[15:0];
-        refresh_enable <= access_data[31];
-      end
-      if (is_scramble_control) begin
-        row_lookup <= access_data[0];
-        column_lookup <= access_data[1];
-      end
-      if (is_seed) begin
-        seed <= access_data[30:0];
-      end
-      if (is_fixed & (register_index[1:0] == 2'd0)) begin
-        fixed0[31:0] <= access_data;
-      end
-      if (is_fixed & (register_index[1:0] == 2'd1)) begin
-        fixed0[63:32] <= access_data;
-      end
-      if (is_fixed & (register_index[1:0] == 2'd2)) begin
-        fixed1[31:0] <= access_data;
-      end
-      if (is_fixed & (register_index[1:0] == 2'd3)) begin
-        fixed1[63:32] <= access_data;
-      end
-      if (is_base_step & (register_index[1:0] == 2'd0)) begin
-        x_base <= access_data[17:0];
-      end
-      if (is_base_step & (register_index[1:0] == 2'd1)) begin
-        x_step <= access_data[17:0];
-      end
-      if (is_base_step & (register_index[1:0] == 2'd2)) begin
-        y_base <= access_data[11:0];
-      end
-      if (is_base_step & (register_index[1:0] == 2'd3)) begin
-        y_step <= access_data[11:0];
-      end
+    end else begin
+      y_step <= access_data[11:0];
     end
   end
 
   for (genvar k = 0; k < LOOP_COUNT; k++) begin : g_reload
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_reload;
+
+    apg_clock_gate u_reload_gate (
+      .clk         (clk),
+      .enable      (write_loop[k] | reset_open),
+      .test_enable (test_enable),
+      .gated_clk   (clk_reload)
+    );
+
+    always_ff @(posedge clk_reload or negedge rst_n) begin
       if (!rst_n) begin
         loop_reload[k] <= 24'd0;
-      end else if (write_strobe & is_loop & (register_index[3:0] == k)) begin
+      end else begin
         loop_reload[k] <= access_data[23:0];
       end
     end
   end
 
   for (genvar i = 0; i < 30; i++) begin : g_select
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_select;
+
+    apg_clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (write_select[i] | reset_open),
+      .test_enable (test_enable),
+      .gated_clk   (clk_select)
+    );
+
+    always_ff @(posedge clk_select or negedge rst_n) begin
       if (!rst_n) begin
         scramble_select[i] <= 5'(i);
-      end else if (write_strobe & is_select & (register_index[4:0] == i)) begin
+      end else begin
         scramble_select[i] <= access_data[4:0];
       end
     end
@@ -233,18 +385,25 @@ module apg_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_strobe) begin
-      if (is_microcode) begin
-        load_address <= access_address[9:2];
-      end else if (is_pattern) begin
-        load_address <= access_address[8:1];
-      end else begin
-        load_address <= access_address[7:0];
-      end
-      load_data <= access_data;
-      load_upper <= access_address[0];
+  logic clk_load;
+
+  apg_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (write_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (clk_load)
+  );
+
+  always_ff @(posedge clk_load) begin
+    if (is_microcode) begin
+      load_address <= access_address[9:2];
+    end else if (is_pattern) begin
+      load_address <= access_address[8:1];
+    end else begin
+      load_address <= access_address[7:0];
     end
+    load_data <= access_data;
+    load_upper <= access_address[0];
   end
 
   assign half_word_mask = load_upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};

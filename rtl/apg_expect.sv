@@ -19,6 +19,7 @@ module apg_expect
   input  logic [7:0]  beat_number,
   input  logic        s1_valid,
   input  logic        s1_history,
+  input  logic        history_next,
 
   // STAGE 4 LOG ENTRY
   input  logic        s4_valid,
@@ -63,8 +64,9 @@ module apg_expect
   assign log_write_data = {19'd0, s4_compare, s4_mask, s4_reseed, s4_background, s4_dinv, topology_invert, s4_y, s4_x};
 
   // LOG READ
-  // The entry READ_LATENCY beats back is read as the beat enters stage 1
-  assign log_read = advance;
+  // The entry READ_LATENCY beats back is read as the beat enters stage 1,
+  // and only for a beat whose history is kept, since no other beat uses it.
+  assign log_read = advance & history_next;
   assign log_read_address = beat_number - latency;
 
   // STAGE 2

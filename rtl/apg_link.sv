@@ -2,6 +2,7 @@
 module apg_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,    // scan shift opens every clock gate
   input  logic        last_edge,      // the gate closes after this edge
 
   // BEAT FROM STAGE 4
@@ -47,9 +48,19 @@ module apg_link (
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
   assign port_full_next = pop | (port_full & ~transfer);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid[write_pointer] <= {beat_command, beat_row, beat_column, beat_write_data, beat_expect, beat_mask, beat_compare};
+  // Each skid entry and the port registers take the clock only when loaded
+  logic [1:0] clk_skid;
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    apg_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == e)),
+      .test_enable (test_enable),
+      .gated_clk   (clk_skid[e])
+    );
+
+    always_ff @(posedge clk_skid[e]) begin
+      skid[e] <= {beat_command, beat_row, beat_column, beat_write_data, beat_expect, beat_mask, beat_compare};
     end
   end
 
@@ -86,26 +97,39 @@ module apg_link (
     if (!rst_n) begin
       port_full <= 1'b0;
       fmt_valid <= 1'b0;
-      fmt_cmd <= 4'd0;
-      fmt_cmp <= 1'b0;
     end else begin
       port_full <= port_full_next;
       fmt_valid <= port_full_next & ~last_edge;
-      if (pop) begin
-        fmt_cmd <= skid[read_pointer][170:167];
-        fmt_cmp <= skid[read_pointer][0];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      fmt_row <= skid[read_pointer][166:149];
-      fmt_col <= skid[read_pointer][148:137];
-      fmt_wdata <= skid[read_pointer][136:73];
-      fmt_expect <= skid[read_pointer][72:9];
-      fmt_mask <= skid[read_pointer][8:1];
+  // The gate is held open in reset, so that the port registers also take
+  // their reset values on clock edges.
+  logic clk_port;
+
+  apg_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (pop | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_port)
+  );
+
+  always_ff @(posedge clk_port or negedge rst_n) begin
+    if (!rst_n) begin
+      fmt_cmd <= 4'd0;
+      fmt_cmp <= 1'b0;
+    end else begin
+      fmt_cmd <= skid[read_pointer][170:167];
+      fmt_cmp <= skid[read_pointer][0];
     end
+  end
+
+  always_ff @(posedge clk_port) begin
+    fmt_row <= skid[read_pointer][166:149];
+    fmt_col <= skid[read_pointer][148:137];
+    fmt_wdata <= skid[read_pointer][136:73];
+    fmt_expect <= skid[read_pointer][72:9];
+    fmt_mask <= skid[read_pointer][8:1];
   end
 
 endmodule

@@ -6,6 +6,7 @@ module apg_sequencer
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_enable,   // scan shift opens every clock gate
   input  logic                        advance,
   input  logic                        owed_refresh,
 
@@ -31,11 +32,13 @@ module apg_sequencer
   output logic [7:0]                  beat_number,
   output logic                        s1_valid,
   output logic                        s1_history,    // READ_LATENCY beats of this pattern are logged
+  output logic                        history_next,  // the same for the beat entering stage 1
   output logic [2:0]                  issue_xop,     // operations of the beat entering stage 1
   output logic [2:0]                  issue_yop,
   output logic [17:0]                 issue_ximm,
   output logic [11:0]                 issue_yimm,
   output logic                        s2_valid,
+  output logic [2:0]                  s2_background,
   output logic                        s3_valid,
   output logic [3:0]                  s3_command,
   output logic [2:0]                  s3_background,
@@ -73,7 +76,6 @@ module apg_sequencer
   logic [3:0] s2_command;
   logic       s2_compare;
   logic [7:0] s2_mask;
-  logic [2:0] s2_background;
   logic       s2_dinv;
   logic       s2_reseed;
   logic       s3_inserted;
@@ -171,10 +173,19 @@ module apg_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_pc;
+
+  apg_clock_gate u_pc_gate (
+    .clk         (clk),
+    .enable      (start | fetch),
+    .test_enable (test_enable),
+    .gated_clk   (clk_pc)
+  );
+
+  always_ff @(posedge clk_pc) begin
     if (start) begin
       pc <= start_address;
-    end else if (fetch) begin
+    end else begin
       pc <= next_address;
     end
   end
@@ -197,11 +208,21 @@ module apg_sequencer
 
     assign loop_finished[k] = consumed ? (loop_zero[k] ? (loop_reload[k] == 24'd0) : (loop_counter[k] == 24'd1)) : loop_zero[k];
 
-    always_ff @(posedge clk) begin
-      if (start | (consumed & loop_zero[k])) begin
+    // A counter takes the clock only on START and on its own LOOP
+    logic clk_counter;
+
+    apg_clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (start | consumed),
+      .test_enable (test_enable),
+      .gated_clk   (clk_counter)
+    );
+
+    always_ff @(posedge clk_counter) begin
+      if (start | loop_zero[k]) begin
         loop_counter[k] <= loop_reload[k];
         loop_zero[k] <= (loop_reload[k] == 24'd0);
-      end else if (consumed) begin
+      end else begin
         loop_counter[k] <= loop_counter[k] - 24'd1;
         loop_zero[k] <= (loop_counter[k] == 24'd1);
       end
@@ -219,13 +240,31 @@ module apg_sequencer
   assign stack_top = push_held ? push_address : (pop_held ? stack[1] : stack[0]);
   assign stack_empty = ~push_held & (pop_held ? (stack_depth == 3'd1) : (stack_depth == 3'd0));
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      push_address <= pc_plus_one;
-    end
+  logic clk_push_address;
+  logic clk_stack;
+
+  apg_clock_gate u_push_address_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (test_enable),
+    .gated_clk   (clk_push_address)
+  );
+
+  apg_clock_gate u_stack_gate (
+    .clk         (clk),
+    .enable      (push_held | pop_held),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stack)
+  );
+
+  always_ff @(posedge clk_push_address) begin
+    push_address <= pc_plus_one;
+  end
+
+  always_ff @(posedge clk_stack) begin
     if (push_held) begin
       stack <= {stack[2:0], push_address};
-    end else if (pop_held) begin
+    end else begin
       stack <= {stack[3], stack[3:1]};
     end
   end
@@ -286,6 +325,8 @@ module apg_sequencer
   end
 
   // STAGE 1
+  assign history_next = (running | draining) & (pattern_beats >= latency);
+
   assign issue_xop = issue_instruction ? microcode_low[20:18] : AOP_HOLD;
   assign issue_yop = issue_instruction ? microcode_low[44:42] : AOP_HOLD;
   assign issue_ximm = microcode_high[17:0];
@@ -304,7 +345,7 @@ module apg_sequencer
     if (advance) begin
       s1_inserted <= ~issue_instruction;
       s1_last <= drain_last;
-      s1_history <= (running | draining) & (pattern_beats >= latency);
+      s1_history <= history_next;
       if (owed_refresh) begin
         s1_command <= CMD_REF;
       end else if (running) begin

@@ -154,6 +154,7 @@ module osier_apg #(
     .clk                     (clk_gated),
     .clk_free                (clk_pg),
     .rst_n                   (pg_rst_n),
+    .test_enable             (scan_en),
     .access_address          (access_address),
     .access_data             (access_data),
     .write_strobe            (write_strobe),
@@ -191,11 +192,13 @@ module osier_apg #(
   logic [7:0]  beat_number;
   logic        s1_valid;
   logic        s1_history;
+  logic        history_next;
   logic [2:0]  issue_xop;
   logic [2:0]  issue_yop;
   logic [17:0] issue_ximm;
   logic [11:0] issue_yimm;
   logic        s2_valid;
+  logic [2:0]  s2_background;
   logic        s3_valid;
   logic [3:0]  s3_command;
   logic [2:0]  s3_background;
@@ -214,6 +217,7 @@ module osier_apg #(
   ) u_sequencer (
     .clk                     (clk_gated),
     .rst_n                   (pg_rst_n),
+    .test_enable             (scan_en),
     .advance                 (advance),
     .owed_refresh            (owed_refresh),
     .start                   (start),
@@ -231,11 +235,13 @@ module osier_apg #(
     .beat_number             (beat_number),
     .s1_valid                (s1_valid),
     .s1_history              (s1_history),
+    .history_next            (history_next),
     .issue_xop               (issue_xop),
     .issue_yop               (issue_yop),
     .issue_ximm              (issue_ximm),
     .issue_yimm              (issue_yimm),
     .s2_valid                (s2_valid),
+    .s2_background           (s2_background),
     .s3_valid                (s3_valid),
     .s3_command              (s3_command),
     .s3_background           (s3_background),
@@ -363,6 +369,7 @@ module osier_apg #(
     .pattern_write         (pattern_write),
     .pattern_write_address (load_address),
     .s2_valid              (s2_valid),
+    .s2_background         (s2_background),
     .pattern_index         (s2_y[7:0]),
     .s3_valid              (s3_valid),
     .s3_command            (s3_command),
@@ -418,6 +425,7 @@ module osier_apg #(
     .beat_number           (beat_number),
     .s1_valid              (s1_valid),
     .s1_history            (s1_history),
+    .history_next          (history_next),
     .s4_valid              (s4_valid),
     .s4_x                  (s4_x),
     .s4_y                  (s4_y),
@@ -475,6 +483,7 @@ module osier_apg #(
   apg_link u_link (
     .clk             (clk_gated),
     .rst_n           (pg_rst_n),
+    .test_enable     (scan_en),
     .last_edge       (last_edge),
     .beat_valid      (s4_valid),
     .beat_command    (s4_command),
