@@ -31,21 +31,12 @@ SDC_FILE := constraints/$(DESIGN)_flow.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# RELEASE 1.1 BASE
-# Release 1.1 is a metal-only change on a base with spare cells, whose layout is
-# built by the Makefile of its own commit (tagged v1.1-base) in a tree of its own,
-# so that later flow edits can't change it. ECO_PATCH is the change.
-BASE_COMMIT := 85e809c3f9de3e5e0d5ff73d781639996ec33203
-BASE_TREE := build/base
-BASE_BUILD ?= $(BASE_TREE)/build/$(DESIGN)
-ECO_PATCH := eco/status_cause.tcl
-
 include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
     cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest views \
-    check-views check-views-selftest signoff-frozen \
+    check-views check-views-selftest \
     signoff-early signoff-function signoff-timing signoff power-sources ci clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -68,21 +59,6 @@ finish gds:
 
 eco:
 	$(MAKE) $(BUILD)/final.gds FINAL_STAGE=6_1_eco
-
-# The base tree is unpacked from its commit and built to its final layout, then
-# the patch is made on it.
-.PHONY: base metal-eco
-base:
-	@if [ "$$(cat $(BASE_TREE)/COMMIT 2>/dev/null)" != "$$(git rev-parse $(BASE_COMMIT))" ]; then \
-	    rm -rf $(BASE_TREE); mkdir -p $(BASE_TREE); \
-	    git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE); \
-	    git rev-parse $(BASE_COMMIT) > $(BASE_TREE)/COMMIT; fi
-	$(MAKE) -C $(BASE_TREE) eco
-
-metal-eco: base
-	$(MAKE) $(BUILD)/final.gds FINAL_STAGE=7_1_metal_eco
-
-$(BASE_TREE)/build/$(DESIGN)/final.odb $(BASE_TREE)/build/$(DESIGN)/final.def: base ;
 
 timing-route: $(BUILD)/reports/timing_5_2_route.rpt
 
@@ -166,11 +142,13 @@ check-floorplan-selftest: $(BUILD)/3_4_spares.odb
 	        echo "check-floorplan-selftest: the bad floorplan was not refused (exit $$status)"; exit 1; \
 	    fi
 	@echo "check-floorplan-selftest: the bad floorplan was refused"
-	perl -ne 'next if /^ *- spare_g00_xor2_1_0 /; s/^( *- _15060_ \S+ \+ PLACED \( )(\d+)/$$1.($$2 + 480)/e; print' \
-	    $(BUILD)/3_4_spares.def > $(SPARES_BAD)
+	@moved=$$(awk '$$1 == "-" && $$3 ~ /^sg13g2_(nand|nor|a2|o2|inv)/ && $$2 !~ /^spare_/ && / PLACED / { print $$2; exit }' \
+	    $(BUILD)/3_3_detail_place.def); \
+	    MOVED=$$moved perl -ne 'next if /^ *- spare_g00_xor2_1_0 /; s/^( *- \Q$$ENV{MOVED}\E \S+ \+ PLACED \( )(\d+)/$$1.($$2 + 480)/e; print' \
+	    $(BUILD)/3_4_spares.def > $(SPARES_BAD); \
 	$(CHECK_FLOORPLAN) --def $(BUILD)/3_3_detail_place.def --spares-def $(SPARES_BAD) > $(BUILD)/spares_bad.log; \
 	    status=$$?; grep -E '^(spares|FAIL): ' $(BUILD)/spares_bad.log; \
-	    if [ $$status -ne 1 ] || ! grep -q '^FAIL: spare stage moved or changed _15060_' $(BUILD)/spares_bad.log \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL: spare stage moved or changed $$moved\$$" $(BUILD)/spares_bad.log \
 	        || ! grep -q '^FAIL: spare_g00 holds 0 sg13g2_xor2_1' $(BUILD)/spares_bad.log; then \
 	        echo "check-floorplan-selftest: the bad spare stage was not refused (exit $$status)"; exit 1; \
 	    fi
@@ -190,9 +168,6 @@ signoff-early: $(BUILD)/3_2_scan_stitch.odb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/function --only lock,design,bench,coverage,mutants
 
-signoff-frozen:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/frozen --only frozen,structure
-
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/timing --only slack,electrical,clocks
 
@@ -201,23 +176,20 @@ power-sources: $(BUILD)/final.gds
 	python3 scripts/power_sources.py --def $(BUILD)/final.def --out signoff/$(DESIGN).power.toml
 
 # FULL SIGN-OFF
-# The base from its own commit, the metal-only change on it, the views, the
-# sign-off command on the final layout, then the checks of our own that it does
-# not make. The floorplan is the base's and is checked by the base's own
-# Makefile, and the scan chains are the base's.
-OWN_CHECKS := check-clock check-clock-selftest check-views check-views-selftest scan-flush \
-    scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence
+# The final layout and the views, the sign-off command on them, then the checks of
+# our own that it does not make.
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest check-views \
+    check-views-selftest scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence
 
 # SIGNOFF_FLAGS=--record renews the recorded figures, and --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: metal-eco views $(SYNTH_NETLIST)
+signoff: eco views $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS); \
 	    status=$$?; \
-	    $(MAKE) --no-print-directory -C $(BASE_TREE) -k check-floorplan check-floorplan-selftest || status=1; \
 	    $(MAKE) --no-print-directory -k $(OWN_CHECKS) NETLIST=$(abspath $(BUILD))/final.v \
-	        EQ_NETLIST=$(BUILD)/final.v SCAN_REPORT=$(abspath $(BASE_BUILD))/reports/scan_chains.rpt || status=1; \
+	        EQ_NETLIST=$(BUILD)/final.v || status=1; \
 	    exit $$status
 
 ci:

@@ -63,6 +63,27 @@ foreach {iterm x y} [net_loads $pin_net] {
 set gated_pins [lmap {iterm x y} [net_loads $gated_net] {pin_name $iterm}]
 puts "clk_pg: [llength $free_pins] free-running sinks, [llength $gated_pins] gated sinks"
 
+# REGISTER CLOCK GATES
+# Every clock gate behind the root gate moves to the centroid of the registers that
+# it drives, so that its own branch stays short, and its output gets a tree.
+set register_gates {}
+foreach iterm [$gated_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst findITerm GCLK] ne "NULL"} {
+        lappend register_gates $inst
+    }
+}
+set gate_nets {}
+foreach inst $register_gates {
+    set gate_net [[$inst findITerm GCLK] getNet]
+    lassign [centroid [net_loads $gate_net]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend gate_nets [$gate_net getName]
+}
+puts "clk_pg: [llength $register_gates] register clock gates placed at their registers"
+detailed_placement
+
 # RESET TREE
 # The reset leaves the synchronizer through its scan bypass mux. The buffers that
 # repair put on that net are removed, the synchronizer moves to the centroid of the
@@ -225,6 +246,8 @@ set free_net [[[$free_root findITerm X] getNet] getName]
 
 # BRANCHES
 # The other clocks get trees from their ports.
+# The branches behind the register clock gates are built first, so that the tree
+# above them is balanced with their delays.
 set tree_nets [list $tap_net $free_net]
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -233,6 +256,8 @@ foreach clock [all_clocks] {
     }
 }
 set_max_fanout $leaf_fanout [current_design]
+clock_tree_synthesis -clk_nets $gate_nets \
+    -buf_list $tree_cells -sink_clustering_size $leaf_fanout -max_skew $skew_aim
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $tree_cells -sink_clustering_size $leaf_fanout -max_skew $skew_aim
 set ::clock_tree_built 1

@@ -141,6 +141,7 @@ foreach {name boxes} $regions {
         set found 0
         foreach inst [$block getInsts] {
             if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+            if {[$inst findITerm D] eq "NULL"} continue
             set excepted 0
             foreach other [concat [dict get $members except] [dict get $members apart]] {
                 if {[string match $other [$inst getName]]} {

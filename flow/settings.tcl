@@ -13,9 +13,11 @@ set core_width 1074.72
 set core_height 1719.90
 
 # Utilization of cells and macros over the core, measured on the placed design
-# after scan.
+# after scan. The outline was sized for 53% at RTL freeze. Release 1.2 replaced
+# the enable multiplexers of the rarely loaded registers by clock gates, so the
+# same outline now holds less cell area.
 set utilization_target 0.53
-set utilization_band {0.52 0.54}
+set utilization_band {0.50 0.54}
 set outline_frozen 1
 
 # ROUTING

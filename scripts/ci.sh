@@ -45,13 +45,6 @@ record check-floorplan $?
 make check-floorplan-selftest > "$logs/check-floorplan-selftest.log" 2>&1
 record check-floorplan-selftest $?
 
-# METAL-ONLY CHANGE ON THE BASE
-make metal-eco > "$logs/metal-eco.log" 2>&1
-record metal-eco $?
-
-make signoff-frozen > "$logs/signoff-frozen.log" 2>&1
-record signoff-frozen $?
-
 # SCAN AND FOUR-STATE CHECKS ON THE STITCHED NETLIST
 stitched="NETLIST=$PWD/build/osier_apg/3_2_scan_stitch.v"
 for target in scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest; do

@@ -6,15 +6,6 @@ synth = "build/osier_apg/1_synth/osier_apg.v"
 def = "build/osier_apg/final.def"
 gds = "build/osier_apg/final.gds"
 
-# METAL-ONLY CHANGE
-# Release 1.1 is the base's routed layout with the halt cause wired in spare
-# cells and metal. Cells, their places, the base layers, the ports, pins and
-# outline must be those of the base.
-[frozen]
-start = "build/base/build/osier_apg/final.def"
-keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a metal-only change on the base of v1.1-base, so that the base layers of its masks are reused"
-
 # MODES
 [[mode]]
 name = "func"
