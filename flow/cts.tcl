@@ -295,29 +295,37 @@ foreach name $balance {
 detailed_placement
 
 # EARLY MACRO CLOCKS
-# Each listed clock pin leaves its leaf buffer for the net that feeds that buffer.
-# A buffer left without loads is removed with its net.
-foreach pin_name $early_clock_pins {
-    lassign [split $pin_name /] inst_name term_name
-    set iterm [[$block findInst $inst_name] findITerm $term_name]
-    set leaf_net [$iterm getNet]
-    set leaf_buffer {}
-    foreach other [$leaf_net getITerms] {
-        if {[$other isOutputSignal]} {
-            set leaf_buffer [$other getInst]
+# Each listed clock pin leaves its driving buffer for the net that feeds that
+# buffer, early_clock_levels times, while that net has room under the fanout
+# limit. A buffer left without loads is removed with its net.
+for {set level 0} {$level < $early_clock_levels} {incr level} {
+    foreach pin_name $early_clock_pins {
+        lassign [split $pin_name /] inst_name term_name
+        set iterm [[$block findInst $inst_name] findITerm $term_name]
+        set leaf_net [$iterm getNet]
+        set leaf_buffer {}
+        foreach other [$leaf_net getITerms] {
+            if {[$other isOutputSignal]} {
+                set leaf_buffer [$other getInst]
+            }
         }
+        if {$leaf_buffer eq "" || [[$leaf_buffer getMaster] getName] ni $tree_cells} {
+            error "$pin_name is not driven by a buffer of the tree"
+        }
+        set parent_net [[$leaf_buffer findITerm A] getNet]
+        set parent_loads [llength [lsearch -all -inline -not [lmap other [$parent_net getITerms] {$other isInputSignal}] 0]]
+        if {$parent_loads >= $leaf_fanout} {
+            puts "early clock: $pin_name stays on [$leaf_net getName], [$parent_net getName] has $parent_loads loads"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $parent_net
+        if {[llength [$leaf_net getITerms]] == 1} {
+            odb::dbInst_destroy $leaf_buffer
+            odb::dbNet_destroy $leaf_net
+        }
+        puts "early clock: $pin_name now on [$parent_net getName]"
     }
-    if {$leaf_buffer eq "" || [[$leaf_buffer getMaster] getName] ni $tree_cells} {
-        error "$pin_name is not driven by a buffer of the tree"
-    }
-    set parent_net [[$leaf_buffer findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $parent_net
-    if {[llength [$leaf_net getITerms]] == 1} {
-        odb::dbInst_destroy $leaf_buffer
-        odb::dbNet_destroy $leaf_net
-    }
-    puts "early clock: $pin_name now on [$parent_net getName]"
 }
 detailed_placement
 

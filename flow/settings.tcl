@@ -176,8 +176,11 @@ set skew_aim 0.15
 
 # Useful skew: the next-address loop from the microcode SRAMs' read data to their
 # own address pins and pc is the block's longest path, so these macros take their
-# clock from the parent of their leaf buffer, about one buffer earlier.
+# clock from above their leaf buffer. The register gates' branches put pc about
+# one buffer later than the other registers, so the pins move up two levels where
+# the fanout limit leaves room.
 set early_clock_pins {u_mc0.u_macro/A_CLK u_mc1.u_macro/A_CLK}
+set early_clock_levels 2
 
 # The free-running branch gets buffers at its root until its mean arrival is within
 # balance_step of the gated leaves' mean.
