@@ -227,9 +227,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no
 # Up to eco_rounds rounds on the routed design. Limits keep a small margin there
 # against the heavier wires of the slow corner. Setup is repaired there too while
 # it keeps less than eco_setup_floor, because a new placement can leave a long
-# adder path just above zero.
+# adder path just above zero. Hold is repaired while it keeps less than
+# eco_hold_floor, which stands above the sign-off's own spread, because the worst
+# hold lies on SRAM data inputs whose fast Liberty is an estimate.
 set eco_rounds 4
-set eco_hold_floor 0.05
+set eco_hold_floor 0.08
 set eco_setup_floor 0.10
 set eco_setup_margin 0.15
 set eco_cap_margin 5
