@@ -221,7 +221,11 @@ set layer_adjustments {
 }
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break M1.b
+
+# Free sites are filled with decap cells where they fit, largest first. Their
+# Metal1 stays 0.13 um inside the cell edge and the router draws no Metal1 wire,
+# so M1.b holds beside every cell of the library.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 # Up to eco_rounds rounds on the routed design. Limits keep a small margin there
