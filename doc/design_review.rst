@@ -9,7 +9,10 @@ sign-off while the design was built, and rows R21 to R24 by a review of the
 signed-off layout and while closing its findings. Rows R25 to R31 come from
 working the halt cause bits of STATUS through each case where requests meet,
 and *Osier-APG interface*, Halt and restart carries their fixes. Rows R32 and
-R33 were found while the change was made in metal. A run named
+R33 were found while the change was made in metal. Rows R34 to R36 come from
+working the clock gates and SRAM read enables of release 1.2 through reset,
+scan, the tree and the enables' timing, and rows R37 and R38 from the review
+of release 1.1. A run named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -325,6 +328,56 @@ R11 are flow runs.
      - The inverter is taken from the spare group beside the NOR4 and drives
        the long net itself.
      - sign-off electrical (run 09)
+
+   * - R34
+     - The configuration registers were behind closed gates while the clk_pg
+       reset was asserted. The reset is asynchronous, but the simulator saw no
+       reset edge with the reset low from time zero, and LATENCY read 0 after
+       reset where 8 is specified.
+     - serious
+     - The gates of registers with a reset are also enabled while the reset
+       is asserted, so the reset values load on clock edges as well.
+     - ``+test=ring`` (reset values of every register), ``+test=resets``,
+       sign-off bench and gatesim
+   * - R35
+     - Built in one pass with the tree above them, the gates' branches were
+       not balanced against the ungated registers. The tree was balanced to
+       the gates' clock pins, and clk_pg reached 3.20 ns of insertion and
+       1.45 ns of skew at slow.
+     - serious
+     - The flow places each gate at its registers and builds the gates'
+       branches first, then the tree above them, which balances the gate and
+       its branch: 2.32 ns and 0.29 ns.
+     - ``make check-clock`` (run 13)
+   * - R36
+     - A gate's enable is timed at the gate's clock pin, which sees the edge
+       one branch earlier than its registers, so an enable has less time
+       than the multiplexer it replaces. The port registers' enable comes
+       from fmt_ready, whose input budget leaves 4.1 ns of the cycle.
+     - moderate
+     - Each gate stands at its registers, so its branch is short. The worst
+       clock-gating check keeps +0.84 ns of setup at slow (a configuration
+       gate's decode) and +0.23 ns of hold at fast, in both modes (run 13),
+       and +1.28 ns and +0.21 ns at release (run 14).
+     - sign-off slack, gating checks in func and shift (runs 13 and 14)
+   * - R37
+     - The flow settings left decap cells out of the fill because they break
+       M1.b, and no run showed it.
+     - minor
+     - A layout filled with decap cells passed the kit's DRC deck, main and
+       extra rules, with no marker. The cells' Metal1 stays 0.13 um inside
+       their edges and the router draws no Metal1 wire. The flow now fills
+       with sg13g2_decap_8 and decap_4 where they fit: 1,645 pF between the
+       rails, 36.6 uW of leakage.
+     - run 12, and sign-off drc of release 1.2 (run 14)
+   * - R38
+     - The README and the run records named releases by tags, and the landed
+       repository holds no tags.
+     - minor
+     - Every release is named by its commit, and the run table lists each
+       release's commit, run and verdict. Each commit was checked to be in
+       the landed history.
+     - the release table of the run records
 
 Considered and not taken
 ------------------------

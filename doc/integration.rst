@@ -12,56 +12,82 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds two bits to STATUS. STATUS[10] reads 1 when the last halt
-came from fmt_fail and STATUS[11] when it came from a CTRL.halt write on the
-ring, so that software knows to read the formatter's fail log before it
-restarts. Both are sticky until an accepted START write or rst_pg_n, and are
-read during a stop too. *Osier-APG interface*, Halt and restart gives their set
-and clear, and its table of requests that meet gives every case. Nothing else
-changes at the ports or in the registers.
+Release 1.2 draws less than half the power of release 1.1 on the testbench
+workload, with the same ports, registers, behaviour, outline, pins and
+timing budgets. It is a new implementation of changed RTL, so every mask is
+new, and a chip built for release 1.1 takes it as a new block. Clock gates
+replace the enable multiplexers of the registers that seldom load, and the
+read log and the write pattern SRAM are read only where their words are used
+(*Osier-APG plan*, Clock gating and Power).
 
-The change is made in metal only, on the base of tag ``v1.1-base``, which is
-release 1.0 with 13 groups of spare cells (*Osier-APG plan*, Spare cells).
-Twelve spare cells of three groups are connected. 30 nets changed their pins,
-and with 7 neighbours that the router moved, 37 nets carry new wires.
-No cell of the base moved, changed size, came or went, and the ports, pins,
-outline and base layers (every cell in its place, the filler cells too) are
-those of the base, which the sign-off command's frozen check holds. A chip built on the base can take
-release 1.1 as a change of the metal masks.
+.. list-table:: Power at the typical corner (1.2 V, 25 C), clk_pg at 7.5 ns
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-.. list-table:: Views of release 1.1 against the base
+   * - testbench workload
+     - release 1.1, mW
+     - release 1.2, mW
+     - release 1.2, mA per rail
+     - source
+   * - whole run, as the sign-off check measures it
+     - 31.85
+     - 14.63
+     - 12.2
+     - run 14
+   * - ring configuration, sequencer idle (197 us)
+     - 28.10
+     - 9.76
+     - 8.1
+     - runs 11 and 14
+   * - pattern stream, one beat a cycle (74 us)
+     - 69.23
+     - 53.91
+     - 44.9
+     - runs 11 and 14
+   * - the two windows, time-weighted
+     - 39.31
+     - 21.80
+     - 18.2
+     - runs 11 and 14
+
+The chip's power budget should take 21.8 mW (18.2 mA per rail) for the
+workload, and 53.9 mW (44.9 mA per rail) while a pattern streams. The
+whole-run check counts SRAM accesses at about the square of their duty, so its
+14.63 mW is low for a run that is partly idle. Leakage is 42 uW, 37 uW of it in the decap fill. The SRAM
+figures rest on the kit's typical SRAM models and are estimates.
+
+.. list-table:: Views of release 1.2 against release 1.1
    :header-rows: 1
    :widths: 26 74
 
    * - view
      - change
    * - GDS
-     - the wires and vias of 37 nets on Metal2 to Metal5
+     - every layer, from a new placement and routing
    * - LEF
-     - none (the same file)
+     - same outline, pins, pin layers and supply straps. The obstructions and
+       the pins' antenna figures are those of the new layout
    * - netlist
-     - 12 spare cells connected, 2 of them the new flip-flops
+     - new. 73 clock gates (sg13g2_slgcp_1) and no enable multiplexers on
+       their registers
    * - SPEF
-     - the 37 nets and their neighbours' coupling
+     - new
    * - Liberty
-     - no arc added or removed. The hold constraint of fmt_fail to clk_pg
-       rises by 21 ps at slow and 8 ps at fast, because the new flip-flops
-       share the clock leaf of the fmt_fail sampling flop, and every other
-       value moves by 2 ps or less
+     - same pins and arcs, new values. The mean clk_pg arrival at the port
+       registers, which the link budgets count from, is 2.14 ns at slow and
+       0.91 ns at fast (1.75 and 0.77 ns in release 1.1, by the sign-off
+       clocks check)
    * - SDC, both modes
      - none (the same files)
    * - recovery and removal reports
-     - the two new flip-flops are new endpoints of the clk_pg reset tree.
-       The worst slacks move by 1 ps
+     - new values, all slacks positive
 
-The new flip-flops are on the free-running clk_pg branch and are not on a scan
-chain. The chains, their lengths and the shift patterns of the base stay as
-they were, and the scan flush runs unchanged on the release 1.1 netlist. The
-two flip-flops and the ten gates before and after them (at most 80 stuck-at
-faults) can be tested only functionally, for example by the halt cause test.
+Release 1.1 (commit 235011c) added STATUS[10] and STATUS[11], the source of
+the last halt, as a metal-only change on the base of commit 85e809c. Release
+1.2 carries them in its RTL, and their flip-flops are now on a scan chain.
 
 Ports and edges
 ---------------
@@ -111,8 +137,10 @@ Clocks
    * - clk_pg
      - 7.5 ns
      - timing generator, west pin
-     - Gated inside the block. Insertion up to 2.7 ns from the pin (2.03 ns
-       measured at slow, 0.81 ns at fast), skew within 0.6 ns (0.38 ns).
+     - Gated inside the block, at its root and before 1,586 of its
+       registers. Insertion up to 2.7 ns from the pin (2.34 ns measured at
+       slow, 0.93 ns at fast), skew within 0.6 ns (0.52 ns, of which u_mc0's
+       early clock sets the earliest end).
    * - clk_ref
      - 20 ns
      - tester timebase, north pin
@@ -129,8 +157,9 @@ every crossing itself. In scan shift all three run at 40 ns from the tester.
 The link budgets count from the mean clock arrival at our registers, which the
 hand-off Liberty gives as the clock insertion of clk_pg. The chip should
 balance the formatter's clock to that arrival, not to our clk_pg pin. At the
-178 registers behind the ``fmt_`` ports it is 1.87 ns at slow (1.82 to 1.99)
-and 0.81 ns at fast (0.76 to 0.87), from the clk_pg pin (run 06).
+registers behind the ``fmt_`` ports it is 2.14 ns at slow and 0.91 ns at
+fast from the clk_pg pin, with 0.089 ns between the earliest and latest of
+them (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +305,14 @@ gate, every output is driven by a buffer with 0.71 um2 of diffusion, and no
 port has a diode inside the block. The chip's antenna check
 and repair must therefore protect the chip's wire to each input. Inside the
 block the kit's antenna rules pass, also with the stricter count that takes no
-credit for a driver joined only on a higher metal (run 06, and run 10 on
-release 1.1).
+credit for a driver joined only on a higher metal (run 06, run 10 on
+release 1.1 and run 14 on release 1.2).
 
-The block carries filler cells but no metal fill. The kit's density rules,
-run on release 1.0's final GDS (run 06) and not again on release 1.1's, pass on Activ and GatPoly. Metal1 passes its
-global rule but two 800 um windows hold 24.3%, and every layer above fails,
-so the chip's fill must bring these layers into range over the block. It
+The block carries filler and decap cells but no metal fill. The kit's
+density rules, run on release 1.2's final GDS (run 14, 34 minutes), pass on
+Activ, GatPoly and Metal1, whose windows the decap cells now fill. Every
+layer above fails, so the chip's fill must bring these layers into range over
+the block. It
 must run on the merged GDS, because the LEF obstructs Metal1 to Metal5 and
 TopMetal1 over the whole block.
 
@@ -294,29 +324,25 @@ TopMetal1 over the whole block.
      - global density
      - lowest 800 um window
      - rule
-   * - Activ
-     - 39.6%
+   * - Activ, GatPoly, Metal1
      - met
-     - 35% to 55%
-   * - Metal1
-     - 48.9%
-     - 24.3%
-     - 35% to 60% global, 25% in any window
+     - met
+     - as the kit's rules
    * - Metal2
-     - 18.5%
-     - 16.1%
+     - 17.8%
+     - 15.2%
      - 35% to 60% global, 25% in any window
    * - Metal3
-     - 21.1%
-     - 19.3%
+     - 20.4%
+     - 18.6%
      - 35% to 60% global, 25% in any window
    * - Metal4
-     - 22.3%
-     - 20.5%
+     - 21.3%
+     - 19.6%
      - 35% to 60% global, 25% in any window
    * - Metal5
-     - 9.2%
-     - 7.5%
+     - 8.9%
+     - 7.9%
      - 35% to 60% global, 25% in any window
    * - TopMetal1
      - 7.2%
@@ -341,9 +367,11 @@ again with the block's grid before it is used.
 The specification's limit of 3% static drop per rail covers block and chip
 together. The block takes 1% (12 mV at 1.2 V) from its TopMetal1 straps to the
 cell and SRAM pins, and the chip gets 2% (24 mV) from its supply to the
-crossings. On the testbench workload the block draws 31.7 mW at the typical
-corner (26 mA per rail at 1.2 V), and the static drop inside the block is 1.17
-mV (0.098%), from the sign-off run recorded as run 06.
+crossings. On the testbench workload the block draws 14.63 mW at the typical
+corner by the sign-off check (12.2 mA per rail at 1.2 V), and the static drop
+inside the block is 0.70 mV (0.058%) (run 14). While a pattern streams the block draws
+53.9 mW (44.9 mA per rail), and the drop scales with the current to about
+2.6 mV (0.22%), still well inside the block's share.
 
 Scan
 ----
@@ -358,7 +386,7 @@ Scan
      - ports
    * - 0 to 5
      - clk_pg, gated and free-running
-     - 429, and 430 in chain 5
+     - 429 or 430, 2,577 in all
      - scan_in[5:0], scan_out[5:0]
    * - 6
      - clk_ref
@@ -369,9 +397,11 @@ Scan
      - 149
      - scan_in[7], scan_out[7]
 
-Shift runs at 25 MHz with scan_mode and scan_en high. scan_mode stays high
-for capture too, since it holds the root gate open and bypasses the reset
-synchronizers. No chain crosses clocks, so chains of different domains may be
+Shift runs at 25 MHz with scan_mode and scan_en high. scan_en holds every
+register clock gate open during shift. scan_mode stays high for capture too,
+since it holds the root gate open and bypasses the reset synchronizers. In
+capture the register clock gates follow their functional enables, so a
+pattern generator must model them. Every flop of the block is on a chain. No chain crosses clocks, so chains of different domains may be
 joined at the chip only through a lockup latch. The SRAMs and the logic that
 only they observe are not covered by scan.
 

@@ -63,7 +63,8 @@ Kit cells stand behind wrappers, so the units hold none:
 * ``apg_sram_1p256x64``, ``apg_sram_1p256x32`` and ``apg_sram_2p256x32``
   instantiate the macros with A_DLY and B_DLY tied to 1 and the BIST inputs
   tied to 0.
-* ``apg_clock_gate`` is ``sg13g2_slgcp_1`` with its test enable on scan_mode.
+* ``apg_clock_gate`` is ``sg13g2_slgcp_1``. The root gate takes scan_mode as
+  its test enable, and the register clock gates take scan_en.
 * ``apg_sync`` is two flops with no reset.
 * ``apg_reset_sync`` asserts asynchronously, releases on its clock after two
   flops, and is bypassed by scan_mode.
@@ -76,7 +77,9 @@ SRAMs show the word at ``pc``. Their outputs hold it until the next read, so
 they serve as the microinstruction register. Every register of cycles 0 to 4 is
 enabled by the registered signal ``advance``: the fetch, loop counters, stack,
 ALUs, both PRBS states, log pointers, stage registers S1 to S4 and the SRAM
-read enables. A cycle with ``advance`` low changes no state.
+read enables. A cycle with ``advance`` low changes no state. The loop
+counters, pc, the return address and the stack load through clock gates whose
+enables contain ``advance`` (see Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +197,9 @@ no crossing. A log entry holds X in bits [17:0], Y in [29:18], the topology
 inversion in [30] and dinv in [31] of u_log0, and bg in [2:0], reseed in [3],
 mask in [11:4] and cmp in [12] of u_log1, whose bits [31:13] are zero. The
 entry of beat n is written at its E5 and read when beat n + READ_LATENCY enters
-S1, which is READ_LATENCY - 4 advancing edges later. With READ_LATENCY at
+S1, which is READ_LATENCY - 4 advancing edges later. It is read only when that
+beat's history is kept (S1's history flag), since no other beat uses the
+entry, and the stage 2 fields of any other beat are then ignored. With READ_LATENCY at
 least 8, a read does not meet the write of its address in the same cycle. With
 READ_LATENCY at most 200, the 256-entry ring is not overwritten before it is
 read.
@@ -382,6 +387,13 @@ design before clock tree synthesis, where utilization is measured.
 
 After the clock tree, repair and ECO the block holds 19,974 cells and 52,677
 fill cells.
+
+Release 1.2 keeps this outline. Its clock gates replace 1,586 enable
+multiplexers, so synthesis gives 11,005 logic cells (by the size check) and
+the placed, scan-inserted design covers 290,133 um2 of cells, 51.6% of the
+core with the macros. The floorplan check's band reaches down to 50% for that.
+After the clock tree, repair and ECO release 1.2 holds 17,150 cells, and
+55,868 fill cells of which 47,922 are decap cells.
 
 The die keeps 1.6:1, with the long edges east and west. The core starts 11
 sites and 2 rows from the die origin. All coordinates below are in um from the
@@ -603,7 +615,8 @@ keep the grid as it is because Metal5 over the macros is needed for their pins
 anyway and TopMetal1 carries no signals. Sign-off measured 31.7 mW on the
 testbench workload at the typical corner, about 40% of the estimate because the
 SRAMs are not all accessed in every cycle, and a static drop of 1.17 mV (0.098%)
-per rail with the feed points above (run 06).
+per rail with the feed points above (run 06). Release 1.2 draws 14.63 mW and
+drops 0.70 mV (0.058%) (run 14).
 
 Clock plan
 ----------
@@ -633,6 +646,14 @@ the two clock pins arrive 0.23 and 0.32 ns before the mean of pc at slow. The
 register-to-SRAM inputs keep at least +2.21 ns of setup at slow and +0.053 ns
 of hold at fast, both on the address pins.
 
+In release 1.2, pc takes its clock through its own gate, one branch below the
+leaves that its neighbours share, and one level up left u_mc0 only 0.12 ns
+ahead of pc. The pins therefore move up to two levels, where the fanout limit
+leaves room on the net above. u_mc0 moves two levels and arrives 0.34 ns ahead
+of the mean of pc at slow. The net above u_mc1 then holds 8 loads, so u_mc1
+stays one level up (0.07 ns ahead), and its worst path from its read data
+keeps +0.71 ns at slow (run 13).
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
@@ -644,19 +665,21 @@ of hold at fast, both on the address pins.
      - specification's limit
    * - insertion
      - 2.4
-     - 2.03
-     - 0.81
+     - 2.34
+     - 0.93
      - 2.7
    * - skew
      - 0.3 (aim)
-     - 0.38
-     - 0.16
+     - 0.52
+     - 0.20
      - 0.6
 
-Skew is taken over all registers and macro clock pins (run 06). It was 0.26 ns
-at slow before the microcode SRAMs were clocked early. clk_ref and clk_ring
-have small trees from pins on the north edge, with 0.004 ns and 0.036 ns of
-skew.
+Skew is taken over all registers and macro clock pins, gated and ungated
+(release 1.2, run 14). The earliest sink is u_mc0's clock pin, so the skew
+holds its early clock. In release 1.0 (run 06) insertion was 2.03 and 0.81 ns
+and skew 0.38 and 0.16 ns, and 0.26 ns at slow before the microcode SRAMs
+were clocked early. clk_ref and clk_ring have small trees from pins on the
+north edge, with 0.005 ns and 0.019 ns of skew at slow.
 
 The clk_pg reset has its own buffer tree. The gated ``apg_reset_sync`` is
 moved to the centroid of its 762 reset pins, and the tree is built from there
@@ -665,6 +688,230 @@ needs no balance, only a release within one period, which the timing budgets
 bound at 5.25 ns. On the run before the useful skew was added, worst recovery
 was +1.71 ns at slow and worst removal +0.31 ns at fast. The controller's
 reset synchronizer and those of clk_ref and clk_ring drive small local trees.
+
+Clock gating
+------------
+
+Apart from the root gate, every register group that loads rarely takes clk_pg
+through a clock gate of its own, an ``apg_clock_gate`` enabled by the group's
+load condition. The gate replaces the enable multiplexer in front of each
+register. The other registers keep their multiplexers, since they load in
+nearly every cycle of a pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - registers
+     - flops
+     - gates
+     - enable
+   * - configuration: LATENCY, REF_CTRL, SCR_CTRL, SEED, the fixed words, bases
+       and steps, 12 loop reloads, 30 scramble selects
+     - 684
+     - 54
+     - the register's own write strobe, or the clk_pg reset
+   * - configuration load port: address, data, half select
+     - 41
+     - 1
+     - any write strobe
+   * - loop counters with their zero flags
+     - 300
+     - 12
+     - START or the counter's own LOOP
+   * - pc
+     - 8
+     - 1
+     - START or a fetch
+   * - return address
+     - 8
+     - 1
+     - a fetch
+   * - call stack
+     - 32
+     - 1
+     - a push or a pop
+   * - link skid entries
+     - 342
+     - 2
+     - a push into the entry
+   * - link port registers
+     - 171
+     - 1
+     - a pop, or the clk_pg reset
+
+That is 73 gates for 1,586 of the 2,767 flops. Each enable is the condition
+that the multiplexer used to take, so a register loads on exactly the same
+edges as before. The gates of registers with a reset are also open while the
+clk_pg reset is asserted. The reset is asynchronous and needs no clock, but a
+simulator sees no reset edge when the reset is low from time zero, and the
+registers would then start unknown (design review R34).
+
+scan_en is the register gates' test enable, so scan shift clocks every flop. In
+capture cycles the gates follow their functional enables, and the root gate
+stays open through scan_mode as before.
+
+The flow moves each gate to the centroid of its registers once they are placed.
+The tree builder then builds each gate's own branch first and the tree above
+the gates after it, so that the tree above balances the gate and its branch
+against the ungated registers. Built in one pass, the tree was balanced to the
+gates' clock pins, and the gated registers arrived 1.45 ns after the earliest
+sink (R35). The enable of a gate is timed as a clock-gating check against the
+gate's own clock pin, which sees the edge one branch earlier than its
+registers.
+
+Power
+-----
+
+On the testbench workload at the typical corner, release 1.1 drew 31.85 mW by
+the sign-off power check. The workload configures the block over the ring for
+197 us with the sequencer idle and then streams 9,684 beats in 74 us. clk_pg
+runs throughout, and the root gate stays open. Run 11 splits the figure.
+
+.. list-table:: Release 1.1, typical corner, mW
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - group
+     - whole run
+     - configuration
+     - pattern stream
+   * - clock network (537 buffers, root gate)
+     - 6.34
+     - 6.34
+     - 6.34
+   * - registers (2,791 flops)
+     - 14.67
+     - 14.74
+     - 16.35
+   * - combinational logic
+     - 1.08
+     - 0.05
+     - 3.81
+   * - SRAMs (8 macros)
+     - 9.76
+     - 6.97
+     - 42.73
+   * - total
+     - 31.85
+     - 28.10
+     - 69.23
+
+Registers and their clock network took two thirds of the power, although most
+registers hold their value in most cycles. The check charges a flop that holds
+42.9 fJ per cycle at its clock pin (the kit's Liberty gives 21.4 fJ for the
+conditional table alone), so the register figure is almost all clock-pin
+energy. The two read-log SRAMs took a quarter, because they read in every
+cycle that ``advance`` was high, the idle configuration included, at 26.0 pJ a
+read (3.47 mW a port). The SRAM figures rest on the kit's typical abstract
+model and are estimates.
+
+The check weighs an SRAM's conditional access energy by the product of its
+enable pins' duties. Our enables come from one net or nearly so, so over a run
+that is partly idle an access is counted at about the square of its duty. The
+two windows together come to 39.3 mW, against 31.85 mW for the run in one
+piece. The goal of 25.5 mW is stated on the whole run as the check measures
+it, so we judge by that figure and give the windows beside it.
+
+We estimated each measure's saving from these figures before building it. A
+group's register saving is its register power times the share of cycles in
+which it does not load. Its leaf buffers save the same share of their power,
+divided evenly among their sinks, and each new gate costs 4 uW, which we count
+in the clock network's row. The measures were built together in one RTL
+change, so the result of each is the change in its units' register or
+SRAM figures between the two layouts.
+
+.. list-table:: Savings, whole workload run, typical corner, mW
+   :header-rows: 1
+   :widths: 44 20 12 12 12
+
+   * - measure
+     - units
+     - estimate
+     - result
+     - after
+   * - log reads only for beats whose history is kept
+     - u_log0, u_log1
+     - 6.44
+     - 6.42
+     - 1.22
+   * - write pattern SRAM read only for the PATTERN background
+     - u_pat_wr
+     - 0.49
+     - 0.48
+     - 0.01
+   * - gates on the configuration registers and load port
+     - u_config registers
+     - 3.88
+     - 3.88
+     - 0.23
+   * - gates on the link's skid and port registers
+     - u_link registers
+     - 2.53
+     - 2.08
+     - 1.06
+   * - gates on the loop counters, pc, return address and stack
+     - u_sequencer registers
+     - 1.91
+     - 1.90
+     - 0.89
+   * - leaf buffers behind the new gates, less the 73 gates
+     - clock network
+     - 2.08
+     - 2.08
+     - 4.26
+   * - the rest of the block
+     - other registers, SRAMs, logic, decap leakage
+     - 0
+     - 0.39
+     - 6.96
+   * - whole block
+     -
+     - 17.33
+     - 17.22
+     - 14.63
+
+The link saved less than estimated because its entries also take data while
+loaded. The rest of the block saved 0.39 mW, mainly in the enable multiplexers
+that the gates replaced, after 0.04 mW of new leakage in the decap fill. Release 1.2 thus draws 14.63 mW on the
+workload by the check, 54% below release 1.1 (run 14).
+
+.. list-table:: Release 1.2 beside release 1.1 by window, typical corner, mW
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - window
+     - release 1.1
+     - release 1.2
+     - change
+   * - whole run, as the check measures it
+     - 31.85
+     - 14.63
+     - -54%
+   * - configuration, 0 to 197,259 ns
+     - 28.10
+     - 9.76
+     - -65%
+   * - pattern stream, 197,259 ns to the end
+     - 69.23
+     - 53.91
+     - -22%
+   * - the two windows, time-weighted
+     - 39.31
+     - 21.80
+     - -45%
+
+By the windows, which count the SRAM accesses at their duty within each
+phase, release 1.2 draws 21.80 mW over the workload, also within the goal. In
+the stream the SRAMs take 36.10 mW of the 53.91, and the registers 9.87. The
+stream gains less, since the pipeline, link and log are busy there, and the
+registers that the gates stop are idle mainly while the ring configures the
+block. The integration notes give the chip's budget by these figures.
+
+A gate on ``busy`` for the 778 pipeline registers of the address, data and
+expect paths, idle for 73% of the workload, was estimated at 4.10 mW and not
+built. The goal was met without it, and it would change when those
+registers load, which the gates above do not.
 
 Timing budgets
 --------------
@@ -893,7 +1140,7 @@ Scan chains
      - ports
    * - 0 to 5
      - clk_pg, gated and free-running
-     - 429 or 430 each, 2,575 in all
+     - 429 or 430 each, 2,577 in all
      - scan_in[5:0], scan_out[5:0]
    * - 6
      - clk_ref
@@ -905,8 +1152,9 @@ Scan chains
      - scan_in[7], scan_out[7]
 
 No chain crosses clocks, so no lockup latch is needed. The free-running and
-gated clk_pg flops share chains because the gate is open in shift mode and the
-two branches are balanced. The synchronizer flops are on the chains. The SRAMs
+gated clk_pg flops share chains because every gate is open in shift mode and
+the branches are balanced. Every flop of the design is on a chain, the halt
+cause registers included. The synchronizer flops are on the chains. The SRAMs
 are not, and BIST is not used. The RTL ties scan_out low, and the flow stitches
 the chains in placement order after scan insertion. Each chain ends on a flop
 with a reset and not on the first stage of a synchronizer, so scan_out is
@@ -950,7 +1198,7 @@ them while their clock pin is tied.
 
 The groups go in after detailed placement, each cell into the free site nearest
 its group's seed with every other cell fixed, so the functional placement stays
-as it was and its utilization stays at 53.0%. One group stands in the gate
+as it was and its utilization stays as placed (51.6% in release 1.2). One group stands in the gate
 controller's region by the root gate, where the halt logic and its
 free-running registers are. One stands beside the mailbox answer and the
 configuration read registers, which every register read passes. Every other
@@ -960,10 +1208,11 @@ longest new net ran 1,062 um between two groups, and the new paths still kept
 1.31 ns of setup at slow, so a reach of 250 um leaves a change room in the
 cycle.
 
-That gives 13 groups and 169 spare cells, 1.24% of the 13,679 logic cells,
-with 52 tie cells, in 3,491 um2 (0.19% of the core). The usual allowance is 1%
-to 2% of the logic. A fix of the size we expect, a status field or a changed
-decode, takes one or two groups, so 13 groups leave room for several fixes
+In release 1.2 that gives 14 groups and 182 spare cells, 1.65% of the 11,005
+logic cells, with 56 tie cells, in 3,759 um2 (0.20% of the core). Release 1.1
+had 13 groups, 1.24% of 13,679 logic cells. The usual allowance is 1% to 2% of
+the logic. A fix of the size we expect, a status field or a changed decode,
+takes one or two groups, so 14 groups leave room for several fixes
 anywhere in the block, and a denser population would only add leakage and
 load the decks.
 

@@ -77,7 +77,7 @@ that the settings hold back, all with free tracks.
      - 0 (KLayout)
      - 1.848
    * - `07 <r07_release.rst>`_
-     - 2f2d25c (tag v1.0)
+     - 2f2d25c (release 1.0)
      - make signoff with ``--release``, clean checkout
      - +0.139
      - 0
@@ -86,7 +86,7 @@ that the settings hold back, all with free tracks.
      - 0 (KLayout)
      - 1.848
    * - `08 <r08_base.rst>`_
-     - 3a6b270 (record commit tagged v1.1-base)
+     - 3a6b270 (build files of the base, commit 85e809c)
      - make signoff with ``--record``, clean checkout, spare cells
      - +0.236
      - 0
@@ -104,7 +104,7 @@ that the settings hold back, all with free tracks.
      - router 0
      - 1.848
    * - `10 <r10_release.rst>`_
-     - 235011c (tag v1.1)
+     - 235011c (release 1.1)
      - make signoff with ``--release``, clean checkout, metal-only ECO
      - +0.235
      - 0
@@ -112,3 +112,70 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `11 <r11_power_baseline.rst>`_
+     - 235011c (release 1.1's build)
+     - sign-off power in two windows, breakdown by group, unit and phase
+     -
+     -
+     -
+     -
+     -
+     - 1.848
+   * - `12 <r12_decap.rst>`_
+     - 4719bfc (development build)
+     - route stage with and without decap fill, sign-off routing and drc
+     - -0.28 (route stage)
+     - -0.60
+     -
+     - none
+     - 0 (KLayout)
+     - 1.848
+   * - `13 <r13_clock_gating.rst>`_
+     - fb8f3f2, then a051182 (development builds)
+     - full sign-off of build A, then timing, power and record of build B
+     - +0.184, then +0.315
+     - 0
+     - +0.090, then +0.131
+     - none
+     - 0 (KLayout)
+     - 1.848
+   * - `14 <r14_release.rst>`_
+     - cb32f8f (release 1.2)
+     - make signoff with ``--release``, clean checkout
+     - +0.314
+     - 0
+     - +0.131
+     - none
+     - 0 (KLayout)
+     - 1.848
+
+Releases
+--------
+
+Releases are named by their commits. The repository carries no tags, and each
+release builds from a checkout of its commit with ``make signoff
+SIGNOFF_FLAGS=--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - verdict
+   * - 1.0
+     - 2f2d25c
+     - `07 <r07_release.rst>`_
+     - SIGNOFF PASS under the release bars
+   * - base of 1.1 (spare cells)
+     - 85e809c
+     - `08 <r08_base.rst>`_
+     - SIGNOFF PASS with ``--record``, not a release
+   * - 1.1
+     - 235011c
+     - `10 <r10_release.rst>`_
+     - SIGNOFF PASS under the release bars, frozen check against 85e809c
+   * - 1.2
+     - cb32f8f
+     - `14 <r14_release.rst>`_
+     - SIGNOFF PASS under the release bars, power goal met (14.63 mW)

@@ -5,7 +5,7 @@ Run 07: release 1.0
 every stage from synthesis to the ECO'd GDS and the views, the whole sign-off
 under the release bars with nothing open, compared with the figures recorded
 in run 06, then our own checks. It took 27.8 minutes, 20 of them in the
-gate-level runs, and exited 0. The commit is tagged ``v1.0``.
+gate-level runs, and exited 0. Release 1.0 is this commit, 2f2d25c.
 
 ::
 

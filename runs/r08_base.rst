@@ -7,7 +7,8 @@ which puts 13 groups of spare cells into free sites with every other cell fixed
 (*Osier-APG plan*, Spare cells). Nothing else changed. ``make signoff
 SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 3a6b270, from synthesis
 to the views, and exited 0 after 35.3 minutes. The record commit that carries
-this file is tagged ``v1.1-base``, and its build files are those of 3a6b270.
+this file, 85e809c, is the base of release 1.1, and its build files are those of
+3a6b270.
 
 ::
 

@@ -2,10 +2,10 @@ Run 10: release 1.1
 ===================
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 235011c:
-the base unpacked from commit 85e809c (tag ``v1.1-base``) and built by its own
+the base unpacked from commit 85e809c and built by its own
 Makefile, the metal-only patch on its final database, the views, the whole
 sign-off under the release bars with the frozen check, then our own checks.
-It took 31.0 minutes and exited 0. The commit is tagged ``v1.1``.
+It took 31.0 minutes and exited 0. Release 1.1 is this commit, 235011c.
 
 ::
 
