@@ -153,7 +153,7 @@ nothing, an illegal macro or an unconnected supply fails it), the equivalence
 check of that netlist against the RTL, the sign-off command's early run on the
 stitched layout and its function checks (lock, design, bench, coverage,
 mutants), the floorplan and spare cell check, and the scan and four-state
-checks, each with its self-test. It takes about CI_MINUTES minutes.
+checks, each with its self-test. It takes about two minutes.
 
 `make signoff` builds the layout from synthesis to the ECO, writes the
 hand-off views, runs the whole sign-off, then our own checks: utilization,
