@@ -60,7 +60,7 @@ Build B: useful skew back, and a hold floor
 -------------------------------------------
 
 The early macro clocks now move up to two levels above their leaves where the
-fanout limit leaves room (a051182). u_mc0 goes two levels up and arrives
+fanout limit leaves room (f5e50a3). u_mc0 goes two levels up and arrives
 0.338 ns ahead of pc. The net above u_mc1 then holds 8 loads, so u_mc1 stays
 one level up (0.066 ns ahead), and its worst path from its read data keeps
 +0.71 ns at slow. Moving both gave a fanout of 9 on that net, which the ECO
@@ -68,7 +68,7 @@ could not mend.
 
 The ECO then stopped with hold at +0.051 ns at fast on u_log1's data input,
 just above its floor of 0.05 ns. That pin's fast Liberty is an estimate, so
-the floor is now 0.08 ns, and another round took hold to +0.140 ns.
+the floor is now 0.08 ns (a051182), and another round took hold to +0.140 ns.
 
 .. list-table::
    :header-rows: 1
