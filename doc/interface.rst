@@ -540,7 +540,251 @@ clock. A reset of one domain leaves the other domains running.
 No event is seen from a reset. For three clk_pg cycles after rst_pg_n releases,
 the gate controller takes the synchronized ring, refresh and sync levels as
 they are, so no request arrives from a reset of another domain. SRAM contents
-survive every reset.
+survive every reset; a memory BIST run leaves them undefined, and rst_pg_n
+stops a run and clears MBIST_STATUS and MBIST_FAIL.
+
+Memory BIST
+-----------
+
+The block tests its eight SRAMs itself when the chip's test program asks for
+it over the ring. A run is started by a write of MBIST_CTRL, runs in functional
+mode on the gated clk_pg, and is read back in MBIST_STATUS and MBIST_FAIL. The
+pattern generator sends no beat while it runs. A run leaves the content of
+every SRAM undefined, so microcode, patterns and lookups must be loaded again
+before the next START.
+
+.. list-table:: Memories, by index
+   :header-rows: 1
+   :widths: 8 16 10 10 56
+
+   * - index
+     - instance
+     - width
+     - group
+     - path
+   * - 0
+     - u_mc0
+     - 64
+     - 0
+     - the macro's own BIST pins (A_BIST_*), A_BIST_EN high for group 0
+   * - 1
+     - u_mc1
+     - 64
+     - 0
+     - as u_mc0
+   * - 2
+     - u_scr_row
+     - 32
+     - 0
+     - the functional pins, through a multiplexer in the wrapper
+   * - 3
+     - u_scr_col
+     - 32
+     - 0
+     - as u_scr_row
+   * - 4
+     - u_pat_wr
+     - 64
+     - 1
+     - as u_scr_row
+   * - 5
+     - u_pat_exp
+     - 64
+     - 1
+     - as u_scr_row
+   * - 6
+     - u_log0
+     - 32
+     - 1
+     - the functional pins, written on port A and read on port B
+   * - 7
+     - u_log1
+     - 32
+     - 1
+     - as u_log0
+
+Algorithm
+~~~~~~~~~
+
+Each memory of N = 256 words of W bits runs the elements below. The four
+memories of a group run together, one operation in each cycle, each at the
+same address with the same operation; group 0 runs first, then group 1.
+
+A background b gives each address a its word D_b(a): for b = 0 (solid) every
+bit is 0; for b = 1 (word-alternating) D_1(a) is 0x55..55 for an even a and
+0xAA..AA for an odd a, cut to the memory's width. In the elements, 0 stands for
+D_b(a) and 1 for its complement. Up is address 0 to 255, down 255 to 0.
+
+.. list-table:: Elements
+   :header-rows: 1
+   :widths: 10 30 20 40
+
+   * - element
+     - operations at each address
+     - order
+     - cycles
+   * - 0
+     - w0
+     - up
+     - N
+   * - 1
+     - r0, w1
+     - up
+     - 2N
+   * - 2
+     - r1, w0
+     - up
+     - 2N
+   * - 3
+     - r0, w1
+     - down
+     - 2N
+   * - 4
+     - r1, w0
+     - down
+     - 2N
+   * - 5
+     - r0
+     - up
+     - N
+   * - 6
+     - masked write, then read
+     - up
+     - 2N
+
+Elements 0 to 5 (March C-) run with b = 0 and then again with b = 1. Element 6
+runs once, after them, on b = 1: it writes the complement of D_1(a) with the
+bit mask M(a) = D_1(a) (a mask bit of 1 writes its bit), so half the bits are
+written and half are masked, and each bit is masked at every other address.
+Its read expects (complement of D_1 where M is 1) and (D_1 where M is 0), which
+is 0 in every bit. A memory thus sees 11N = 2,816 writes and 2,816 reads, and a
+group 22N = 5,632 operations.
+
+Each read is compared with its expected word one cycle after the read data is
+registered. A read fails when any bit differs. With MBIST_CTRL.compare_test set
+at the start, the expected word of every read has bit (a mod W) inverted, so on
+good memories every read fails in exactly one bit.
+
+Run length
+~~~~~~~~~~
+
+MBIST_STATUS.busy sets at the edge that carries out the start write, e0. Each
+group takes 4 cycles before its first operation, 5,632 cycles of operations
+and 8 cycles after its last, so busy clears and done sets at edge e0 + 11,288:
+84.66 us at 7.5 ns. The figure counts gated edges; a halt adds the time that the
+gate is closed. A ring poll of MBIST_STATUS shows the edge at which the clk_pg
+end took the read, within five clk_pg cycles of its MB_GO.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 8 58
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0040
+     - MBIST_CTRL
+     - write
+     -
+     - [0] start, [1] compare_test. A write with [0] set starts a run under
+       the rules below, and compare_test is taken for the whole run. A write
+       with [0] clear changes nothing
+   * - 0x0041
+     - MBIST_STATUS
+     - read
+     - 0
+     - [0] busy, [1] done, [15:8] fail: bit 8 + i is set when a read of
+       memory i has failed, [31:16] fail count, at most 22,528
+   * - 0x0042
+     - MBIST_FAIL
+     - read
+     - 0
+     - the first read that failed: [2:0] memory index, [5:3] element, [6]
+       background, [15:8] address. Of memories that fail at the same read, the
+       lowest index. All 0 while no read has failed (element 0 has no read)
+
+done is set when a run ends and cleared by the start of the next. A start
+clears fail, the fail count and MBIST_FAIL. The fail count adds one for each
+memory whose read fails, so four memories that fail at one read add four.
+
+.. list-table:: Results of a run on good memories
+   :header-rows: 1
+
+   * - run
+     - MBIST_STATUS
+     - MBIST_FAIL
+   * - compare_test clear
+     - 0x0000_0002
+     - 0x0000_0000
+   * - compare_test set
+     - 0x5800_FF02 (every read of all eight memories, 8 x 2,816 = 22,528)
+     - 0x0000_0008 (memory 0, element 1, background 0, address 0)
+
+Requests during a run
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - MBIST_CTRL start while the sequencer is busy
+     - REFUSED, nothing changes
+   * - MBIST_CTRL start while a beat is in the pipeline, the skid buffer or
+       the port registers (STATUS.busy clear, but fmt_valid high or a beat
+       still to leave), or while a refresh is owed
+     - REFUSED, nothing changes. Software polls and writes again
+   * - MBIST_CTRL start while REF_CTRL.enable is set
+     - REFUSED, nothing changes
+   * - MBIST_CTRL start while a run is going (a second start)
+     - REFUSED, the run goes on unchanged
+   * - any write while a run is going: START, REF_CTRL, LATENCY and the other
+       registers, microcode, pattern and lookup words, MBIST_CTRL
+     - REFUSED, nothing changes. Reads are answered, MBIST_STATUS and
+       MBIST_FAIL included
+   * - any write while the gate is closed or closing, or with a halt
+       requested
+     - NOT_READY, as at any time
+   * - fmt_fail rises, or CTRL.halt is written, during a run
+     - a halt as in Halt and restart. The run stops with the gate and
+       resumes at the restart where it stopped; the result is that of a run
+       without the halt. STATUS[10] and STATUS[11] are set as for a pattern
+   * - a refresh owed during a run (rst_ref_n alone can make one owed, see
+       Resets)
+     - it is held, and its REF beat leaves after the run ends. A refresh
+       that comes due while a start write is carried out is held the same way
+   * - rst_pg_n during a run
+     - the run stops at once. MBIST_STATUS and MBIST_FAIL read 0 after the
+       release, and the content of every SRAM is undefined
+   * - rst_ring_n alone during a run
+     - the run goes on and its result is unchanged. A mailbox access in flight
+       completes or has no effect, as at any time
+   * - rst_ref_n alone during a run
+     - the run goes on and its result is unchanged. A refresh that the reset
+       makes owed leaves after the run ends
+   * - START after a run
+     - accepted as after a reset. Patterns that read microcode, pattern or
+       lookup words must have them loaded again
+
+No beat leaves while a run is going, so fmt_valid stays low from the start to
+the end of the run, and fmt_cmp with it. The workload never starts a run.
+
+While a run goes, a write is answered NOT_READY if the gate is closed or
+closing or a halt is requested, and otherwise REFUSED, also where it would be
+BAD at other times (an address with no register, a value out of range).
+MBIST_CTRL reads as BAD, like START. STATUS[0] shows the sequencer and stays 0
+during a run.
+
+In scan shift and capture (scan_en or scan_mode high) every A_BIST_EN pin,
+every BIST multiplexer select and every memory enable that the BIST drives is
+held low, so no macro switches its clock multiplexer. The functional enables of
+the six multiplexed memories are not held, so scan leaves their content
+undefined, as in release 1.2. The BIST's flops are on the clk_pg chains.
 
 Register ring
 -------------
@@ -648,7 +892,8 @@ accepted. Busy clears in both cases.
      - the gate is closed or closing, or clk_pg was in reset. Nothing changed
    * - 2
      - REFUSED
-     - a write while the sequencer is busy. Nothing changed
+     - a write while the sequencer is busy or a memory BIST run is going,
+       or a BIST start that Memory BIST refuses. Nothing changed
    * - 3
      - BAD
      - no such address, a read of an SRAM, or a value out of range. Nothing
@@ -740,6 +985,23 @@ open.
      - identity
      - [4:0]. i below 18 selects row bit i (reset i), i from 18 to 29
        selects column bit i - 18 (reset i)
+   * - 0x0040
+     - MBIST_CTRL
+     - write
+     -
+     - [0] start, [1] compare_test (Memory BIST)
+   * - 0x0041
+     - MBIST_STATUS
+     - read
+     - 0
+     - [0] busy, [1] done, [15:8] fail of memories 7 to 0, [31:16] fail
+       count (Memory BIST)
+   * - 0x0042
+     - MBIST_FAIL
+     - read
+     - 0
+     - first failure: [2:0] memory, [5:3] element, [6] background, [15:8]
+       address (Memory BIST)
    * - 0x1000 to 0x13FF
      - microcode
      - write
@@ -847,6 +1109,8 @@ Ordering where requests meet
        reads an overwritten entry
    * - START while a pattern runs
      - REFUSED
+   * - MBIST_CTRL start, and every write during a run
+     - as Memory BIST, Requests during a run, gives
    * - halt while idle
      - the gate closes, and sync_in opens it
    * - STATUS read while closed

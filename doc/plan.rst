@@ -61,8 +61,10 @@ Each unit is one module in its own file.
 Kit cells stand behind wrappers, so the units hold none:
 
 * ``apg_sram_1p256x64``, ``apg_sram_1p256x32`` and ``apg_sram_2p256x32``
-  instantiate the macros with A_DLY and B_DLY tied to 1 and the BIST inputs
-  tied to 0.
+  instantiate the macros with A_DLY and B_DLY tied to 1, A_BIST_EN tied low and
+  the memory BIST's multiplexer ahead of the functional pins.
+  ``apg_sram_microcode`` drives the microcode macros' own BIST pins (Memory
+  BIST).
 * ``apg_clock_gate`` is ``sg13g2_slgcp_1``. The root gate takes scan_mode as
   its test enable, and the register clock gates take scan_en.
 * ``apg_sync`` is two flops with no reset.
@@ -740,12 +742,17 @@ nearly every cycle of a pattern.
      - 1
      - a pop, or the clk_pg reset
 
-That is 73 gates for 1,586 of the 2,767 flops. Each enable is the condition
-that the multiplexer used to take, so a register loads on exactly the same
-edges as before. The gates of registers with a reset are also open while the
-clk_pg reset is asserted. The reset is asynchronous and needs no clock, but a
-simulator sees no reset edge when the reset is low from time zero, and the
-registers would then start unknown (design review R34).
+That is 73 gates for 1,586 of the 2,767 flops of release 1.2. Each enable is
+the condition that the multiplexer used to take, so a register loads on exactly
+the same edges as before. Release 1.3 adds nine gates for the memory BIST, the
+controller's and one in each collar, which open only during a run.
+
+Release 1.2 also held the gates of registers with a reset open while the clk_pg
+reset was asserted, because a simulator sees no reset edge when a reset is low
+from time zero and the registers then started unknown (R34). The reset is
+asynchronous and needs no clock, so the term had no purpose in silicon.
+Release 1.3 drops it, and the benches start every reset with a falling edge
+(R44).
 
 scan_en is the register gates' test enable, so scan shift clocks every flop. In
 capture cycles the gates follow their functional enables, and the root gate
@@ -1215,6 +1222,211 @@ the logic. A fix of the size we expect, a status field or a changed decode,
 takes one or two groups, so 14 groups leave room for several fixes
 anywhere in the block, and a denser population would only add leakage and
 load the decks.
+
+Memory BIST
+-----------
+
+The block tests its eight SRAMs when the chip's test program starts a run over
+the ring (*Osier-APG interface*, Memory BIST, gives the registers, the
+algorithm as seen from outside and the rules where requests meet). The run is
+functional: it uses the gated clk_pg at 133 MHz, the SRAMs' clock pins and, for
+six of them, their functional pins. This section gives how it is built.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``apg_mbist`` (u_mbist)
+     - the controller, by the configuration registers: the state of the run,
+       one control register set for each group, the delay of the control to
+       the compare, the fail inputs, MBIST_STATUS and MBIST_FAIL. Its
+       registers sit behind a clock gate of their own, open only while a run
+       goes and at the start write
+   * - ``apg_mbist_collar`` (u_collar in each SRAM wrapper)
+     - one module, instanced at each SRAM port that the BIST drives. It
+       expands its group's control (operation, address, data polarity,
+       background, mask element) into the port's address, data, bit mask and
+       enables, compares the registered read data with the word it forms
+       itself, and returns one registered fail bit. It holds the capture
+       registers of the bits that no functional register takes. Its registers
+       sit behind a clock gate of their own, with the controller's run enable,
+       so that each gate stands by its collar
+   * - SRAM wrappers
+     - ``apg_sram_1p256x32``, ``apg_sram_1p256x64`` and ``apg_sram_2p256x32``
+       hold a multiplexer ahead of A_ADDR, A_DIN, A_BM and the enables (B_ADDR
+       and B's enables for the log's read port), with A_BIST_EN tied low.
+       ``apg_sram_microcode`` drives the macro's own A_BIST_* pins, ties
+       A_BIST_CLK to the net of A_CLK and checks the static rule of A_BIST_EN
+       by an assertion
+
+Memory index, group and width are those of *Osier-APG interface*, Memory
+BIST. Group 0 is u_mc0, u_mc1, u_scr_row and u_scr_col, group 1 is u_pat_wr,
+u_pat_exp, u_log0 and u_log1: each group has two 64-bit and two 32-bit memories,
+so both draw about the same power.
+
+Path to the memories
+~~~~~~~~~~~~~~~~~~~~
+
+u_scr_row, u_scr_col, u_pat_wr, u_pat_exp, u_log0 and u_log1 are tested through
+their functional pins. The wrapper's multiplexer selects the collar's address,
+data, mask and enables while MBIST select is high, which the controller holds
+from the start of a run to its end, and the macro's A_BIST_EN is tied low. The
+BIST then also covers these functional pins, the functional clock pin and the
+wires to them (*Osier-APG plan review*, B4). The inputs keep about 2.2 ns of
+setup slack in release 1.2, so the multiplexer costs no timing. Where the
+function ties a pin to 1 (the bit mask of the lookups and of the log's write
+port), the multiplexer is a gate that passes the collar's value. Pins that
+neither the function nor the BIST uses stay tied (the log's A_REN, B_WEN,
+B_DIN and B_BM).
+
+u_mc0 and u_mc1 use the macro's internal multiplexer: a cell ahead of their
+A_ADDR would lengthen the microcode loop, the block's longest path. A_BIST_CLK
+is tied to the net of A_CLK, so the Liberty's read arcs, which start at A_CLK,
+stay true in BIST, and the clock tree takes both pins. A_BIST_EN has no arc in
+the Liberty and is static: the controller raises it 6 cycles before the first
+access of group 0 reaches the pins and lowers it 7 cycles after the last, with
+every enable of the macro low in between. The datasheet allows no access one
+cycle before or after it changes; the wrapper's assertion checks two cycles
+each side in every bench run. rst_pg_n during a run is the one exception: the
+controller's reset lowers A_BIST_EN at once, possibly in the cycle after an
+access, and the content is discarded then. The functional pins of u_mc0 and
+u_mc1 that the BIST does not reach (A_ADDR, A_DIN, A_BM, A_WEN, A_MEN, A_REN)
+are exercised by every microcode load and pattern, and the integration notes
+list them as covered by the chip's functional test only. A_CLK is among them:
+with A_BIST_EN high the macro takes its clock from A_BIST_CLK.
+
+In scan shift and capture, scan_en or scan_mode holds low every A_BIST_EN,
+every multiplexer select and every enable that a collar drives. Capture is
+included because a captured A_BIST_EN and read bit would otherwise switch the
+macro's clock multiplexer and access it at one edge. The functional enables
+still reach the six multiplexed memories in shift, as in release 1.2, so scan
+leaves their content undefined.
+
+Pipeline
+~~~~~~~~
+
+The controller issues one operation in each cycle of a group. An operation
+issued in cycle t reaches the pins through five register stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - stage
+     - registers
+     - content
+   * - t+1
+     - controller, control A (one set for each group)
+     - read, write, address [7:0], polarity, background, mask element: drive
+       the collars, whose logic forms the port's inputs. The longest route, to
+       the far collar, has the whole period
+   * - t+2
+     - the SRAM's edge
+     - the access
+   * - t+2
+     - controller, control B (each group)
+     - read, address [5:0], polarity, background, mask element
+   * - t+3
+     - read data registers; controller, control C
+     - the read data beside the macro; control C drives the compare
+   * - t+4
+     - collar fail register
+     - OR of the compare of every bit
+   * - t+5
+     - controller fail inputs
+     - fail of each memory, with the element, background and address of the
+       operation from a four-stage delay of control A
+
+The read data registers are those the function already has beside each macro,
+where they take the bit unchanged and load on ``advance``, which is 1
+throughout a run because the link is empty: the pattern words at stage 4 of
+u_background and u_expect (all 64 bits of u_pat_wr and u_pat_exp), the log
+fields at E2 (all 32 bits of u_log0, bits [12:0] of u_log1) and the lookup words
+at stage 4 of u_scramble (bits [7:0] and 31). The collars capture the rest: bits
+[30:8] of each lookup, bits [31:13] of u_log1, and all 64 bits of u_mc0 and
+u_mc1, whose read data feeds the sequencer's decode and pc and no register
+unchanged. That is 193 capture registers at the pins. The compare has a whole
+period from registers, against the 1.9 ns that a compare in the read's own
+cycle would need after the access (B2). The microcode read data gains one D pin
+load on each bit; run records give the slack of the microcode loop and of the
+compare apart.
+
+Compare and its test
+~~~~~~~~~~~~~~~~~~~~
+
+The collar forms the expected word of a read from control C: 0 for the mask
+element's read, else D_b(a) inverted when the polarity is 1, and with
+MBIST_CTRL.compare_test set, bit (a mod W) inverted in addition by a one-hot
+decode of the address. Its fail register is the OR of the XOR of each bit. With compare_test set every read of
+a good memory fails in exactly one bit, so a fail count of 22,528 (8 x 2,816)
+shows that every collar's compare and OR tree, fail wire, fail input and
+the counter work, and a stuck XOR shows as a count short by the reads of its
+bits (B5). The compare starts at scan flops, which the scan chains test.
+
+Cycle count
+~~~~~~~~~~~
+
+A group takes 4 cycles before its first operation (A_BIST_EN of u_mc0 and
+u_mc1 is high by then), 22 x 256 = 5,632 operations, and 8 cycles after its
+last, which lets the last compare reach the controller and A_BIST_EN fall two
+cycles clear of the last access. A run is 2 x 5,644 = 11,288 cycles, 84.7 us at
+7.5 ns; a halt adds the time the gate is closed.
+
+Clock gating
+~~~~~~~~~~~~
+
+The controller's gate is enabled while a run goes and by the decoded start
+write, so the start edge is clocked. The collar gates (eight, one beside each
+collar) take the controller's registered run enable. Idle, the BIST draws no
+clock power but the gates' own, and its registers hold MBIST_STATUS and
+MBIST_FAIL for the read-back. scan_en opens every gate in shift.
+
+Floorplan
+~~~~~~~~~
+
+Each collar's registers and compare logic are held to a strip of rows in front
+of its macro's pin edge, found by query from the macro's placed signal pins:
+the first 20 um of rows outside the macro's halo, across the macro's width.
+The capture registers then sit beside the read data pins they take, and the
+read data nets gain about 40 um of wire. The strips are the rows that the
+sequencer box and the data channel's soft blockage leave in front of the pins,
+so both shrink by 20 um on their pin sides. The collar's clock gate is moved
+to the centroid of its registers like every register gate, and the wrapper's
+multiplexers are left to the placer, which puts them at the pins they drive.
+
+The controller has no region. Its nets pull it to the configuration
+registers in the east strip at mid-height, the middle of the collars' span.
+In the frozen core the east strip is about 290 um wide (270 um inside the
+halos), and the longest route from the controller to a collar is about 2.4 mm,
+which the register stages at both ends give a whole period.
+
+Area
+~~~~
+
+Counted at the kit's cell areas: about 600 wrapper multiplexers (about
+11,000 um2), 193 capture registers as scan flops (about 13,300 um2), about 180
+controller, control and fail registers (about 12,400 um2), 384 compare XORs
+with their OR trees (about 7,000 um2) and the collars' data and mask drivers
+(about 1,000 um2): about 45,000 um2, 2.4% of the core. The capture registers
+are 65 more than the architecture counted, because the lookups and u_log1 have
+functional registers on part of their bits only, and the controller holds the
+delay of control for the first failure. Utilization on the frozen outline rises
+from 51.6% to about 54%; ``make check-floorplan`` states the figure against the
+band of *Osier-APG plan*, Core size.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+During a run four memories are accessed in every cycle. In a write element that
+is up to 4 x 8.5 mW for the SRAMs alone at the typical corner (63.4 pJ a write
+at 133 MHz). The run's power is taken by the sign-off power check from a scratch
+copy of the configuration whose workload is the BIST run, and its static IR
+drop from the same activity, held to 3%.
 
 Estimates
 ---------
