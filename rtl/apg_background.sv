@@ -36,6 +36,7 @@ module apg_background
   output logic        pattern_read,
   output logic [7:0]  pattern_address,
   input  logic [63:0] pattern_word,
+  output logic [63:0] pattern_word_registered,  // for the memory BIST
 
   output logic [63:0] write_word
 );
@@ -74,6 +75,8 @@ module apg_background
       s4_pattern <= pattern_word;
     end
   end
+
+  assign pattern_word_registered = s4_pattern;
 
   // WRITE WORD
   logic [63:0] word;

@@ -17,6 +17,7 @@ module apg_clock_control
   // REFRESH
   input  logic        refresh_due,      // clk_ref toggle
   input  logic        advance,
+  input  logic        refresh_hold,     // a memory BIST run starts or goes on
   output logic        owed_refresh,
 
   // MAILBOX
@@ -38,6 +39,7 @@ module apg_clock_control
 
   // STATUS
   input  logic        busy,
+  input  logic        refused,          // the configuration refuses the write
   input  logic        stack_overflow,
   input  logic        stack_underflow
 );
@@ -193,7 +195,11 @@ module apg_clock_control
   );
 
   // OWED REFRESHES
-  // A REF beat leaves on a gated edge, and gate_enable tells whether this edge is one
+  // A REF beat leaves on a gated edge, and gate_enable tells whether this edge is one.
+  // A refresh owed during a memory BIST run waits for its end, because no beat may
+  // leave while the SRAMs are under test. It also waits while a BIST start is being
+  // carried out, so that none enters the pipeline after the start was checked.
+  logic       bist_start_hold;
   logic [3:0] owed_count;
   logic [3:0] owed_next;
   logic       owed_overflow;
@@ -221,7 +227,7 @@ module apg_clock_control
       owed_overflow <= 1'b0;
     end else begin
       owed_count <= owed_next;
-      owed_refresh <= (owed_next != 4'd0);
+      owed_refresh <= (owed_next != 4'd0) & ~refresh_hold & ~bist_start_hold;
       if (start_accepted) begin
         owed_overflow <= 1'b0;
       end else if (refresh_lost) begin
@@ -270,6 +276,8 @@ module apg_clock_control
     end
   end
 
+  assign bist_start_hold = access_write & (access_address == 16'h0040) & access_data[0] & (sampled | pending);
+
   // MAILBOX EXECUTION
   logic [31:0] status_word;
   logic        is_status;
@@ -296,7 +304,7 @@ module apg_clock_control
       end
     end else if (closing | closed | halt_request) begin
       result = RESULT_NOT_READY;
-    end else if (busy) begin
+    end else if (busy | refused) begin
       result = RESULT_REFUSED;
     end else if (!write_ok) begin
       result = RESULT_BAD;

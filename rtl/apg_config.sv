@@ -14,6 +14,15 @@ module apg_config #(
   output logic [31:0]                 read_data,
   output logic                        read_ok,
   output logic                        write_ok,
+  output logic                        refused,
+
+  // MEMORY BIST
+  input  logic                        mbist_busy,
+  input  logic                        mbist_ready,      // sequencer idle, pipeline empty, no refresh
+  input  logic [31:0]                 mbist_status,
+  input  logic [15:0]                 mbist_failure,
+  output logic                        mbist_start,
+  output logic                        mbist_compare_test,
 
   // REGISTERS
   output logic [7:0]                  latency,
@@ -59,6 +68,9 @@ module apg_config #(
   logic        is_pattern;
   logic        is_row_lookup;
   logic        is_column_lookup;
+  logic        is_mbist_control;
+  logic        is_mbist_status;
+  logic        is_mbist_failure;
 
   assign page_registers = (access_address[15:6] == 10'd0);
   assign register_index = access_address[5:0];
@@ -75,6 +87,9 @@ module apg_config #(
   assign is_pattern = (access_address[15:9] == 7'b0001010);
   assign is_row_lookup = (access_address[15:8] == 8'h16);
   assign is_column_lookup = (access_address[15:8] == 8'h17);
+  assign is_mbist_control = (access_address == 16'h0040);
+  assign is_mbist_status = (access_address == 16'h0041);
+  assign is_mbist_failure = (access_address == 16'h0042);
 
   // WRITE CHECKS
   logic latency_in_range;
@@ -126,15 +141,26 @@ module apg_config #(
         register_value[4:0] = scramble_select[i];
       end
     end
+    if (is_mbist_status) begin
+      register_value = mbist_status;
+    end
+    if (is_mbist_failure) begin
+      register_value[15:0] = mbist_failure;
+    end
   end
 
   // The answer is registered on the free-running clock, so that reads are
   // answered with the gate closed. It is valid one cycle after the address.
   always_ff @(posedge clk_free) begin
     read_data <= register_value;
-    read_ok <= is_latency | is_refresh | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select;
-    write_ok <= is_start | (is_latency & latency_in_range) | (is_refresh & interval_in_range) | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select | is_microcode | is_pattern | is_row_lookup | is_column_lookup;
+    read_ok <= is_latency | is_refresh | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select | is_mbist_status | is_mbist_failure;
+    write_ok <= is_start | (is_latency & latency_in_range) | (is_refresh & interval_in_range) | is_scramble_control | is_seed | is_fixed | is_base_step | is_loop | is_select | is_microcode | is_pattern | is_row_lookup | is_column_lookup | is_mbist_control;
+    refused <= mbist_busy | (is_mbist_control & access_data[0] & ~mbist_ready);
   end
+
+  // MEMORY BIST START
+  assign mbist_start = write_strobe & is_mbist_control & access_data[0];
+  assign mbist_compare_test = access_data[1];
 
   // WRITE ENABLES
   logic                  write_latency;
@@ -166,14 +192,7 @@ module apg_config #(
 
   // REGISTER CLOCK GATES
   // Every register takes the clock only on its own write, as the ring writes
-  // them while the sequencer is idle and never during a pattern. The gates
-  // are held open while reset is asserted, so that the reset values are also
-  // loaded on clock edges. A simulator sees no reset edge when reset is low
-  // from time zero.
-  logic reset_open;
-
-  assign reset_open = ~rst_n;
-
+  // them while the sequencer is idle and never during a pattern
   logic       clk_latency;
   logic       clk_refresh;
   logic       clk_scramble_control;
@@ -183,28 +202,28 @@ module apg_config #(
 
   apg_clock_gate u_latency_gate (
     .clk         (clk),
-    .enable      (write_latency | reset_open),
+    .enable      (write_latency),
     .test_enable (test_enable),
     .gated_clk   (clk_latency)
   );
 
   apg_clock_gate u_refresh_gate (
     .clk         (clk),
-    .enable      (write_refresh | reset_open),
+    .enable      (write_refresh),
     .test_enable (test_enable),
     .gated_clk   (clk_refresh)
   );
 
   apg_clock_gate u_scramble_control_gate (
     .clk         (clk),
-    .enable      (write_scramble_control | reset_open),
+    .enable      (write_scramble_control),
     .test_enable (test_enable),
     .gated_clk   (clk_scramble_control)
   );
 
   apg_clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (write_seed | reset_open),
+    .enable      (write_seed),
     .test_enable (test_enable),
     .gated_clk   (clk_seed)
   );
@@ -212,14 +231,14 @@ module apg_config #(
   for (genvar w = 0; w < 4; w++) begin : g_word_gate
     apg_clock_gate u_fixed_gate (
       .clk         (clk),
-      .enable      (write_fixed[w] | reset_open),
+      .enable      (write_fixed[w]),
       .test_enable (test_enable),
       .gated_clk   (clk_fixed[w])
     );
 
     apg_clock_gate u_base_step_gate (
       .clk         (clk),
-      .enable      (write_base_step[w] | reset_open),
+      .enable      (write_base_step[w]),
       .test_enable (test_enable),
       .gated_clk   (clk_base_step[w])
     );
@@ -332,7 +351,7 @@ module apg_config #(
 
     apg_clock_gate u_reload_gate (
       .clk         (clk),
-      .enable      (write_loop[k] | reset_open),
+      .enable      (write_loop[k]),
       .test_enable (test_enable),
       .gated_clk   (clk_reload)
     );
@@ -351,7 +370,7 @@ module apg_config #(
 
     apg_clock_gate u_select_gate (
       .clk         (clk),
-      .enable      (write_select[i] | reset_open),
+      .enable      (write_select[i]),
       .test_enable (test_enable),
       .gated_clk   (clk_select)
     );

@@ -39,11 +39,13 @@ module apg_expect
   output logic        log_read,
   output logic [7:0]  log_read_address,
   input  logic [63:0] log_read_data,
+  output logic [63:0] log_read_registered,      // bits 44 to 0, for the memory BIST
 
   // PATTERN SRAM
   output logic        pattern_read,
   output logic [7:0]  pattern_address,
   input  logic [63:0] pattern_word,
+  output logic [63:0] pattern_word_registered,  // for the memory BIST
 
   // EXPECTED WORD
   output logic [63:0] expected_word,
@@ -172,6 +174,9 @@ module apg_expect
       e4_pattern <= pattern_word;
     end
   end
+
+  assign log_read_registered = {19'd0, e2_compare, e2_mask, e2_reseed, e2_background, e2_dinv, e2_topology, e2_y, e2_x};
+  assign pattern_word_registered = e4_pattern;
 
   // EXPECTED WORD
   logic [63:0] word;

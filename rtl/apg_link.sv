@@ -15,6 +15,7 @@ module apg_link (
   input  logic [7:0]  beat_mask,
   input  logic        beat_compare,
   output logic        advance,
+  output logic        empty,          // no beat in the skid buffer or the port registers
 
   // FORMATTER
   output logic        fmt_valid,
@@ -47,6 +48,7 @@ module apg_link (
   assign pop = (~port_full | transfer) & (skid_count != 2'd0);
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
   assign port_full_next = pop | (port_full & ~transfer);
+  assign empty = (skid_count == 2'd0) & ~port_full;
 
   // Each skid entry and the port registers take the clock only when loaded
   logic [1:0] clk_skid;
@@ -103,13 +105,11 @@ module apg_link (
     end
   end
 
-  // The gate is held open in reset, so that the port registers also take
-  // their reset values on clock edges.
   logic clk_port;
 
   apg_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (pop | ~rst_n),
+    .enable      (pop),
     .test_enable (test_enable),
     .gated_clk   (clk_port)
   );

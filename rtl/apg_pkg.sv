@@ -37,6 +37,26 @@ package apg_pkg;
   localparam logic [1:0] RESULT_REFUSED = 2'd2;
   localparam logic [1:0] RESULT_BAD = 2'd3;
 
+  // MEMORY BIST CONTROL
+  // One access set drives a group's collars, and one compare set, two edges
+  // later, forms the expected word of the reads it registered
+  typedef struct packed {
+    logic       read;
+    logic       write;
+    logic [7:0] address;
+    logic       polarity;
+    logic       background;
+    logic       mask_element;
+  } mbist_access_t;
+
+  typedef struct packed {
+    logic       read;
+    logic [5:0] address;
+    logic       polarity;
+    logic       background;
+    logic       mask_element;
+  } mbist_compare_t;
+
   // PRBS-31
   // Bits 0 to 30 are the state from s[30] down to s[0]. Bit 31 + i is the
   // bit shifted in by step i, which is s[30] ^ s[27] of that step.

@@ -21,9 +21,11 @@ module apg_scramble (
   output logic            row_read,
   output logic [7:0]      row_address,
   input  logic [31:0]     row_word,
+  output logic [31:0]     row_word_registered,       // bits 31 and 7 to 0, for the memory BIST
   output logic            column_read,
   output logic [7:0]      column_address,
   input  logic [31:0]     column_word,
+  output logic [31:0]     column_word_registered,
 
   // PHYSICAL ADDRESS
   output logic [17:0]     physical_row,
@@ -77,6 +79,9 @@ module apg_scramble (
       s4_column_invert <= column_word[31];
     end
   end
+
+  assign row_word_registered = {s4_row_invert, 23'd0, s4_row_low};
+  assign column_word_registered = {s4_column_invert, 23'd0, s4_column_low};
 
   // PHYSICAL ROW AND COLUMN
   logic [17:0] row_mapped;

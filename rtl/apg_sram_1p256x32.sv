@@ -1,23 +1,83 @@
-// Single-port 256 x 32 SRAM macro with its test pins tied off.
-module apg_sram_1p256x32 (
-  input  logic        clk,
-  input  logic        read_enable,
-  input  logic        write_enable,
-  input  logic [7:0]  address,
-  input  logic [31:0] write_data,
-  output logic [31:0] read_data
+// Single-port 256 x 32 SRAM macro, tested by the memory BIST through its functional pins.
+module apg_sram_1p256x32
+  import apg_pkg::*;
+#(
+  parameter logic [31:0] CAPTURE = '1    // read data bits that no functional register takes unchanged
+) (
+  input  logic           clk,
+  input  logic           test_enable,    // scan shift opens the collar's gate
+  input  logic           test_hold,      // scan shift and capture hold the BIST's pins low
+  input  logic           read_enable,
+  input  logic           write_enable,
+  input  logic [7:0]     address,
+  input  logic [31:0]    write_data,
+  output logic [31:0]    read_data,
+
+  // MEMORY BIST
+  input  logic           bist_select,
+  input  logic           bist_run,
+  input  mbist_access_t  bist_access,
+  input  mbist_compare_t bist_compare,
+  input  logic           bist_compare_test,
+  input  logic [31:0]    bist_registered_data,
+  output logic           bist_fail
 );
+
+  // BIST COLLAR
+  logic        bist_read;
+  logic        bist_write;
+  logic [7:0]  bist_address;
+  logic [31:0] bist_data;
+  logic [31:0] bist_mask;
+
+  apg_mbist_collar #(
+    .WIDTH   (32),
+    .CAPTURE (CAPTURE)
+  ) u_collar (
+    .clk             (clk),
+    .test_enable     (test_enable),
+    .test_hold       (test_hold),
+    .run             (bist_run),
+    .access          (bist_access),
+    .compare         (bist_compare),
+    .compare_test    (bist_compare_test),
+    .memory_read     (bist_read),
+    .memory_write    (bist_write),
+    .memory_address  (bist_address),
+    .memory_data     (bist_data),
+    .memory_mask     (bist_mask),
+    .read_data       (read_data),
+    .registered_data (bist_registered_data),
+    .fail            (bist_fail)
+  );
+
+  // PIN MULTIPLEXER
+  logic        select;
+  logic        memory_enable;
+  logic        memory_write;
+  logic        memory_read;
+  logic [7:0]  memory_address;
+  logic [31:0] memory_data;
+  logic [31:0] memory_mask;
+
+  assign select = bist_select & ~test_hold;
+  assign memory_enable = select ? (bist_read | bist_write) : (read_enable | write_enable);
+  assign memory_write = select ? bist_write : write_enable;
+  assign memory_read = select ? bist_read : read_enable;
+  assign memory_address = select ? bist_address : address;
+  assign memory_data = select ? bist_data : write_data;
+  assign memory_mask = select ? bist_mask : '1;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (read_enable | write_enable),
-    .A_WEN       (write_enable),
-    .A_REN       (read_enable),
-    .A_ADDR      (address),
-    .A_DIN       (write_data),
+    .A_MEN       (memory_enable),
+    .A_WEN       (memory_write),
+    .A_REN       (memory_read),
+    .A_ADDR      (memory_address),
+    .A_DIN       (memory_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
-    .A_BM        ({32{1'b1}}),
+    .A_BM        (memory_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

@@ -2,6 +2,8 @@ rtl/apg_pkg.sv
 rtl/apg_sync.sv
 rtl/apg_reset_sync.sv
 rtl/apg_clock_gate.sv
+rtl/apg_mbist_collar.sv
+rtl/apg_sram_microcode.sv
 rtl/apg_sram_1p256x64.sv
 rtl/apg_sram_1p256x32.sv
 rtl/apg_sram_2p256x32.sv
@@ -15,4 +17,5 @@ rtl/apg_expect.sv
 rtl/apg_link.sv
 rtl/apg_refresh_timer.sv
 rtl/apg_ring_node.sv
+rtl/apg_mbist.sv
 rtl/osier_apg.sv

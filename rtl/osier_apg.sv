@@ -67,6 +67,9 @@ module osier_apg #(
   logic        busy;
   logic        stack_overflow;
   logic        stack_underflow;
+  logic        refused;
+  logic        mbist_busy;
+  logic        mbist_start;
 
   apg_clock_control u_clock_control (
     .clk_pg            (clk_pg),
@@ -80,6 +83,7 @@ module osier_apg #(
     .last_edge         (last_edge),
     .refresh_due       (refresh_due),
     .advance           (advance),
+    .refresh_hold      (mbist_busy | mbist_start),
     .owed_refresh      (owed_refresh),
     .mailbox_request   (mailbox_request),
     .mailbox_address   (mailbox_address),
@@ -95,6 +99,7 @@ module osier_apg #(
     .read_ok           (read_ok),
     .write_ok          (write_ok),
     .busy              (busy),
+    .refused           (refused),
     .stack_overflow    (stack_overflow),
     .stack_underflow   (stack_underflow)
   );
@@ -147,6 +152,10 @@ module osier_apg #(
   logic [7:0]                  load_address;
   logic [31:0]                 load_data;
   logic [63:0]                 half_word_mask;
+  logic                        mbist_ready;
+  logic [31:0]                 mbist_status;
+  logic [15:0]                 mbist_failure;
+  logic                        mbist_compare_test_in;
 
   apg_config #(
     .LOOP_COUNT (LOOP_COUNT)
@@ -161,6 +170,13 @@ module osier_apg #(
     .read_data               (read_data),
     .read_ok                 (read_ok),
     .write_ok                (write_ok),
+    .refused                 (refused),
+    .mbist_busy              (mbist_busy),
+    .mbist_ready             (mbist_ready),
+    .mbist_status            (mbist_status),
+    .mbist_failure           (mbist_failure),
+    .mbist_start             (mbist_start),
+    .mbist_compare_test      (mbist_compare_test_in),
     .latency                 (latency),
     .refresh_interval        (refresh_interval),
     .refresh_enable          (refresh_enable),
@@ -182,6 +198,36 @@ module osier_apg #(
     .load_address            (load_address),
     .load_data               (load_data),
     .half_word_mask          (half_word_mask)
+  );
+
+  // MEMORY BIST
+  // The BIST's selects, enables and A_BIST_EN are held low in scan shift and
+  // capture, so that no macro switches its clock multiplexer under test
+  logic                           test_hold;
+  logic                           mbist_select;
+  logic                           mbist_microcode_enable;
+  apg_pkg::mbist_access_t [1:0]  mbist_access;
+  apg_pkg::mbist_compare_t [1:0] mbist_compare;
+  logic                           mbist_compare_test;
+  logic [7:0]                     mbist_fail;
+
+  assign test_hold = scan_en | scan_mode;
+
+  apg_mbist u_mbist (
+    .clk                (clk_gated),
+    .rst_n              (pg_rst_n),
+    .test_enable        (scan_en),
+    .start              (mbist_start),
+    .start_compare_test (mbist_compare_test_in),
+    .busy               (mbist_busy),
+    .status             (mbist_status),
+    .failure            (mbist_failure),
+    .select             (mbist_select),
+    .microcode_enable   (mbist_microcode_enable),
+    .access             (mbist_access),
+    .compare            (mbist_compare),
+    .compare_test       (mbist_compare_test),
+    .fail               (mbist_fail)
   );
 
   // SEQUENCER
@@ -256,24 +302,42 @@ module osier_apg #(
     .s4_reseed               (s4_reseed)
   );
 
-  apg_sram_1p256x64 u_mc0 (
-    .clk          (clk_gated),
-    .read_enable  (microcode_read),
-    .write_enable (microcode_write[0]),
-    .address      (microcode_address),
-    .write_data   ({load_data, load_data}),
-    .write_mask   (half_word_mask),
-    .read_data    (microcode_low)
+  apg_sram_microcode u_mc0 (
+    .clk               (clk_gated),
+    .rst_n             (pg_rst_n),
+    .test_enable       (scan_en),
+    .test_hold         (test_hold),
+    .read_enable       (microcode_read),
+    .write_enable      (microcode_write[0]),
+    .address           (microcode_address),
+    .write_data        ({load_data, load_data}),
+    .write_mask        (half_word_mask),
+    .read_data         (microcode_low),
+    .bist_enable       (mbist_microcode_enable),
+    .bist_run          (mbist_busy),
+    .bist_access       (mbist_access[0]),
+    .bist_compare      (mbist_compare[0]),
+    .bist_compare_test (mbist_compare_test),
+    .bist_fail         (mbist_fail[0])
   );
 
-  apg_sram_1p256x64 u_mc1 (
-    .clk          (clk_gated),
-    .read_enable  (microcode_read),
-    .write_enable (microcode_write[1]),
-    .address      (microcode_address),
-    .write_data   ({load_data, load_data}),
-    .write_mask   (half_word_mask),
-    .read_data    (microcode_high)
+  apg_sram_microcode u_mc1 (
+    .clk               (clk_gated),
+    .rst_n             (pg_rst_n),
+    .test_enable       (scan_en),
+    .test_hold         (test_hold),
+    .read_enable       (microcode_read),
+    .write_enable      (microcode_write[1]),
+    .address           (microcode_address),
+    .write_data        ({load_data, load_data}),
+    .write_mask        (half_word_mask),
+    .read_data         (microcode_high),
+    .bist_enable       (mbist_microcode_enable),
+    .bist_run          (mbist_busy),
+    .bist_access       (mbist_access[0]),
+    .bist_compare      (mbist_compare[0]),
+    .bist_compare_test (mbist_compare_test),
+    .bist_fail         (mbist_fail[1])
   );
 
   // ADDRESS ALUS
@@ -304,9 +368,11 @@ module osier_apg #(
   logic        row_read;
   logic [7:0]  row_address;
   logic [31:0] row_word;
+  logic [31:0] row_word_registered;
   logic        column_read;
   logic [7:0]  column_address;
   logic [31:0] column_word;
+  logic [31:0] column_word_registered;
   logic [17:0] physical_row;
   logic [11:0] physical_column;
   logic        topology_invert;
@@ -327,36 +393,61 @@ module osier_apg #(
     .row_read             (row_read),
     .row_address          (row_address),
     .row_word             (row_word),
+    .row_word_registered  (row_word_registered),
     .column_read          (column_read),
     .column_address       (column_address),
     .column_word          (column_word),
+    .column_word_registered (column_word_registered),
     .physical_row         (physical_row),
     .physical_column      (physical_column),
     .topology_invert      (topology_invert)
   );
 
-  apg_sram_1p256x32 u_scr_row (
-    .clk          (clk_gated),
-    .read_enable  (row_read),
-    .write_enable (row_lookup_write),
-    .address      (row_address),
-    .write_data   (load_data),
-    .read_data    (row_word)
+  apg_sram_1p256x32 #(
+    .CAPTURE (32'h7FFF_FF00)
+  ) u_scr_row (
+    .clk                  (clk_gated),
+    .test_enable          (scan_en),
+    .test_hold            (test_hold),
+    .read_enable          (row_read),
+    .write_enable         (row_lookup_write),
+    .address              (row_address),
+    .write_data           (load_data),
+    .read_data            (row_word),
+    .bist_select          (mbist_select),
+    .bist_run             (mbist_busy),
+    .bist_access          (mbist_access[0]),
+    .bist_compare         (mbist_compare[0]),
+    .bist_compare_test    (mbist_compare_test),
+    .bist_registered_data (row_word_registered),
+    .bist_fail            (mbist_fail[2])
   );
 
-  apg_sram_1p256x32 u_scr_col (
-    .clk          (clk_gated),
-    .read_enable  (column_read),
-    .write_enable (column_lookup_write),
-    .address      (column_address),
-    .write_data   (load_data),
-    .read_data    (column_word)
+  apg_sram_1p256x32 #(
+    .CAPTURE (32'h7FFF_FF00)
+  ) u_scr_col (
+    .clk                  (clk_gated),
+    .test_enable          (scan_en),
+    .test_hold            (test_hold),
+    .read_enable          (column_read),
+    .write_enable         (column_lookup_write),
+    .address              (column_address),
+    .write_data           (load_data),
+    .read_data            (column_word),
+    .bist_select          (mbist_select),
+    .bist_run             (mbist_busy),
+    .bist_access          (mbist_access[0]),
+    .bist_compare         (mbist_compare[0]),
+    .bist_compare_test    (mbist_compare_test),
+    .bist_registered_data (column_word_registered),
+    .bist_fail            (mbist_fail[3])
   );
 
   // BACKGROUND
   logic        write_pattern_read;
   logic [7:0]  write_pattern_address;
   logic [63:0] write_pattern_word;
+  logic [63:0] write_pattern_registered;
   logic [63:0] write_word;
 
   apg_background u_background (
@@ -384,17 +475,29 @@ module osier_apg #(
     .pattern_read          (write_pattern_read),
     .pattern_address       (write_pattern_address),
     .pattern_word          (write_pattern_word),
+    .pattern_word_registered (write_pattern_registered),
     .write_word            (write_word)
   );
 
-  apg_sram_1p256x64 u_pat_wr (
-    .clk          (clk_gated),
-    .read_enable  (write_pattern_read),
-    .write_enable (pattern_write),
-    .address      (write_pattern_address),
-    .write_data   ({load_data, load_data}),
-    .write_mask   (half_word_mask),
-    .read_data    (write_pattern_word)
+  apg_sram_1p256x64 #(
+    .CAPTURE (64'd0)
+  ) u_pat_wr (
+    .clk                  (clk_gated),
+    .test_enable          (scan_en),
+    .test_hold            (test_hold),
+    .read_enable          (write_pattern_read),
+    .write_enable         (pattern_write),
+    .address              (write_pattern_address),
+    .write_data           ({load_data, load_data}),
+    .write_mask           (half_word_mask),
+    .read_data            (write_pattern_word),
+    .bist_select          (mbist_select),
+    .bist_run             (mbist_busy),
+    .bist_access          (mbist_access[1]),
+    .bist_compare         (mbist_compare[1]),
+    .bist_compare_test    (mbist_compare_test),
+    .bist_registered_data (write_pattern_registered),
+    .bist_fail            (mbist_fail[4])
   );
 
   // EXPECTED WORD
@@ -404,9 +507,11 @@ module osier_apg #(
   logic        log_read;
   logic [7:0]  log_read_address;
   logic [63:0] log_read_data;
+  logic [63:0] log_read_registered;
   logic        expect_pattern_read;
   logic [7:0]  expect_pattern_address;
   logic [63:0] expect_pattern_word;
+  logic [63:0] expect_pattern_registered;
   logic [63:0] expected_word;
   logic [7:0]  expected_mask;
   logic        expected_compare;
@@ -441,45 +546,86 @@ module osier_apg #(
     .log_read              (log_read),
     .log_read_address      (log_read_address),
     .log_read_data         (log_read_data),
+    .log_read_registered   (log_read_registered),
     .pattern_read          (expect_pattern_read),
     .pattern_address       (expect_pattern_address),
     .pattern_word          (expect_pattern_word),
+    .pattern_word_registered (expect_pattern_registered),
     .expected_word         (expected_word),
     .expected_mask         (expected_mask),
     .expected_compare      (expected_compare)
   );
 
-  apg_sram_1p256x64 u_pat_exp (
-    .clk          (clk_gated),
-    .read_enable  (expect_pattern_read),
-    .write_enable (pattern_write),
-    .address      (expect_pattern_address),
-    .write_data   ({load_data, load_data}),
-    .write_mask   (half_word_mask),
-    .read_data    (expect_pattern_word)
+  apg_sram_1p256x64 #(
+    .CAPTURE (64'd0)
+  ) u_pat_exp (
+    .clk                  (clk_gated),
+    .test_enable          (scan_en),
+    .test_hold            (test_hold),
+    .read_enable          (expect_pattern_read),
+    .write_enable         (pattern_write),
+    .address              (expect_pattern_address),
+    .write_data           ({load_data, load_data}),
+    .write_mask           (half_word_mask),
+    .read_data            (expect_pattern_word),
+    .bist_select          (mbist_select),
+    .bist_run             (mbist_busy),
+    .bist_access          (mbist_access[1]),
+    .bist_compare         (mbist_compare[1]),
+    .bist_compare_test    (mbist_compare_test),
+    .bist_registered_data (expect_pattern_registered),
+    .bist_fail            (mbist_fail[5])
   );
 
-  apg_sram_2p256x32 u_log0 (
-    .clk           (clk_gated),
-    .write_enable  (log_write),
-    .write_address (log_write_address),
-    .write_data    (log_write_data[31:0]),
-    .read_enable   (log_read),
-    .read_address  (log_read_address),
-    .read_data     (log_read_data[31:0])
+  apg_sram_2p256x32 #(
+    .CAPTURE (32'd0)
+  ) u_log0 (
+    .clk                  (clk_gated),
+    .test_enable          (scan_en),
+    .test_hold            (test_hold),
+    .write_enable         (log_write),
+    .write_address        (log_write_address),
+    .write_data           (log_write_data[31:0]),
+    .read_enable          (log_read),
+    .read_address         (log_read_address),
+    .read_data            (log_read_data[31:0]),
+    .bist_select          (mbist_select),
+    .bist_run             (mbist_busy),
+    .bist_access          (mbist_access[1]),
+    .bist_compare         (mbist_compare[1]),
+    .bist_compare_test    (mbist_compare_test),
+    .bist_registered_data (log_read_registered[31:0]),
+    .bist_fail            (mbist_fail[6])
   );
 
-  apg_sram_2p256x32 u_log1 (
-    .clk           (clk_gated),
-    .write_enable  (log_write),
-    .write_address (log_write_address),
-    .write_data    (log_write_data[63:32]),
-    .read_enable   (log_read),
-    .read_address  (log_read_address),
-    .read_data     (log_read_data[63:32])
+  apg_sram_2p256x32 #(
+    .CAPTURE (32'hFFFF_E000)
+  ) u_log1 (
+    .clk                  (clk_gated),
+    .test_enable          (scan_en),
+    .test_hold            (test_hold),
+    .write_enable         (log_write),
+    .write_address        (log_write_address),
+    .write_data           (log_write_data[63:32]),
+    .read_enable          (log_read),
+    .read_address         (log_read_address),
+    .read_data            (log_read_data[63:32]),
+    .bist_select          (mbist_select),
+    .bist_run             (mbist_busy),
+    .bist_access          (mbist_access[1]),
+    .bist_compare         (mbist_compare[1]),
+    .bist_compare_test    (mbist_compare_test),
+    .bist_registered_data (log_read_registered[63:32]),
+    .bist_fail            (mbist_fail[7])
   );
 
   // FORMATTER LINK
+  // A memory BIST run starts only with the sequencer idle, no beat in the
+  // pipeline or the link, and no refresh owed or enabled
+  logic link_empty;
+
+  assign mbist_ready = ~busy & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & link_empty & ~refresh_enable & ~owed_refresh;
+
   apg_link u_link (
     .clk             (clk_gated),
     .rst_n           (pg_rst_n),
@@ -494,6 +640,7 @@ module osier_apg #(
     .beat_mask       (expected_mask),
     .beat_compare    (expected_compare),
     .advance         (advance),
+    .empty           (link_empty),
     .fmt_valid       (fmt_valid),
     .fmt_ready       (fmt_ready),
     .fmt_cmd         (fmt_cmd),
