@@ -295,14 +295,54 @@ foreach name $balance {
 detailed_placement
 
 # EARLY MACRO CLOCKS
-# Each listed clock pin leaves its driving buffer for the net that feeds that
-# buffer, early_clock_levels times, while that net has room under the fanout
-# limit. A buffer left without loads is removed with its net.
+# The tree builder takes A_BIST_CLK of a listed macro as a sink of its own, so it
+# is joined to the net of A_CLK first. Both pins then leave their driving buffer
+# together for the net that feeds that buffer, early_clock_levels times, while
+# that net has room under the fanout limit. A buffer left without loads is
+# removed with its net.
+proc remove_if_unloaded {net} {
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+        odb::dbNet_destroy $net
+    }
+}
+
+foreach pin_name $early_clock_pins {
+    lassign [split $pin_name /] inst_name term_name
+    set inst [$block findInst $inst_name]
+    set clock_net [[$inst findITerm $term_name] getNet]
+    foreach joined $joined_clock_terms {
+        set iterm [$inst findITerm $joined]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $clock_net} continue
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $clock_net
+        remove_if_unloaded $old_net
+        puts "early clock: $inst_name/$joined joins [$clock_net getName]"
+    }
+}
+
+# A move is made only where the pins' new arrival stays within the skew limit
+# of the latest sink, less early_clock_margin for the routed wires.
+estimate_parasitics -placement
+set latest 0.0
+foreach pin [concat $gated_pins $free_pins] {
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+}
+set earliest_allowed [expr {$latest - $skew_limit + $early_clock_margin}]
+puts [format "early clock: latest sink %.3f ns, macro pins no earlier than %.3f ns" $latest $earliest_allowed]
+
 for {set level 0} {$level < $early_clock_levels} {incr level} {
     foreach pin_name $early_clock_pins {
         lassign [split $pin_name /] inst_name term_name
-        set iterm [[$block findInst $inst_name] findITerm $term_name]
-        set leaf_net [$iterm getNet]
+        set inst [$block findInst $inst_name]
+        set leaf_net [[$inst findITerm $term_name] getNet]
+        set iterms {}
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                lappend iterms $iterm
+            }
+        }
         set leaf_buffer {}
         foreach other [$leaf_net getITerms] {
             if {[$other isOutputSignal]} {
@@ -314,19 +354,25 @@ for {set level 0} {$level < $early_clock_levels} {incr level} {
         }
         set parent_net [[$leaf_buffer findITerm A] getNet]
         set parent_loads [llength [lsearch -all -inline -not [lmap other [$parent_net getITerms] {$other isInputSignal}] 0]]
-        if {$parent_loads >= $leaf_fanout} {
+        if {$parent_loads + [llength $iterms] - 1 >= $leaf_fanout} {
             puts "early clock: $pin_name stays on [$leaf_net getName], [$parent_net getName] has $parent_loads loads"
             continue
         }
-        $iterm disconnect
-        $iterm connect $parent_net
-        if {[llength [$leaf_net getITerms]] == 1} {
-            odb::dbInst_destroy $leaf_buffer
-            odb::dbNet_destroy $leaf_net
+        set parent_arrival [get_property [get_pins [pin_name [$leaf_buffer findITerm A]]] arrival_max_rise]
+        if {$parent_arrival < $earliest_allowed} {
+            puts [format "early clock: %s stays on %s, %s arrives at %.3f ns" $pin_name [$leaf_net getName] \
+                [$parent_net getName] $parent_arrival]
+            continue
         }
-        puts "early clock: $pin_name now on [$parent_net getName]"
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $parent_net
+        }
+        remove_if_unloaded $leaf_net
+        puts "early clock: $pin_name and [expr {[llength $iterms] - 1}] more pins now on [$parent_net getName]"
     }
 }
+
 detailed_placement
 
 # TIMING REPAIR

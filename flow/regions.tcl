@@ -115,6 +115,45 @@ proc first_registers {net} {
     return [dict keys $found]
 }
 
+# BIST COLLAR STRIPS
+# Each collar's registers and compare logic are held to the first rows outside
+# the halo along the pin edge of its macro, found from the macro's placed signal
+# pins.
+foreach wrapper $collar_wrappers {
+    set macro [$block findInst $wrapper.u_macro]
+    if {$macro eq "NULL"} {
+        error "collar $wrapper: no macro $wrapper.u_macro"
+    }
+    set box [$macro getBBox]
+    set pin_low {}
+    set pin_high {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        if {$pin_low eq "" || [$pin_box yMin] < $pin_low} {
+            set pin_low [$pin_box yMin]
+        }
+        if {$pin_high eq "" || [$pin_box yMax] > $pin_high} {
+            set pin_high [$pin_box yMax]
+        }
+    }
+    if {$pin_low eq ""} {
+        error "collar $wrapper: the macro has no connected signal pin"
+    }
+    set x1 [expr {[$box xMin] / double($dbu) - $core_x}]
+    set x2 [expr {[$box xMax] / double($dbu) - $core_x}]
+    if {$pin_low - [$box yMin] < [$box yMax] - $pin_high} {
+        set y2 [expr {[$box yMin] / double($dbu) - $core_y - $macro_halo}]
+        set y1 [expr {$y2 - $collar_depth}]
+    } else {
+        set y1 [expr {[$box yMax] / double($dbu) - $core_y + $macro_halo}]
+        set y2 [expr {$y1 + $collar_depth}]
+    }
+    lappend regions ${wrapper}_collar [list $x1 $y1 $x2 $y2]
+    dict set region_members ${wrapper}_collar [dict create registers [list $wrapper.u_collar.*] \
+        except {} apart {} after {} before {}]
+}
+
 # REGIONS AND GROUPS
 foreach {name boxes} $regions {
     set region [odb::dbRegion_create $block $name]
@@ -159,7 +198,15 @@ foreach {name boxes} $regions {
     }
     foreach net [macro_pin_nets $block [dict get $members after] OUTPUT] {
         foreach inst [first_registers $net] {
-            dict set registers $inst 1
+            set excepted 0
+            foreach other [dict get $members except] {
+                if {[string match $other [$inst getName]]} {
+                    set excepted 1
+                }
+            }
+            if {!$excepted} {
+                dict set registers $inst 1
+            }
         }
     }
 

@@ -17,7 +17,7 @@ set core_height 1719.90
 # the enable multiplexers of the rarely loaded registers by clock gates, so the
 # same outline now holds less cell area.
 set utilization_target 0.53
-set utilization_band {0.50 0.54}
+set utilization_band {0.50 0.55}
 set outline_frozen 1
 
 # ROUTING
@@ -76,7 +76,7 @@ set blockages {
 # fill with logic from all over the die. Every net of a cell there must leave
 # through the channel's east end, and global routing overflowed there.
 set soft_blockages {
-      0.00  985.50 784.48 1079.98
+      0.00 1005.50 784.48 1059.98
 }
 
 # UNIT REGIONS
@@ -103,13 +103,13 @@ set soft_blockages {
 # gate with a 1.7 ns transition at the slow corner. The registers that feed the
 # enable stay with the controller, where their other loads are.
 set regions {
-    sequencer    {200.00 138.78 660.00 282.40}
+    sequencer    {200.00 158.78 660.00 262.40}
     gate_control {  0.00 190.00  40.00 230.00}
 }
 set region_members {
     sequencer {
         registers {u_sequencer.*}
-        except    {u_sequencer.s2_* u_sequencer.s3_* u_sequencer.s4_*}
+        except    {u_sequencer.s2_* u_sequencer.s3_* u_sequencer.s4_* u_mc0.u_collar.* u_mc1.u_collar.*}
         apart     {u_sequencer.loop_counter* u_sequencer.loop_zero* u_config.loop_reload*}
         after     {u_mc0.u_macro/A_DOUT* u_mc1.u_macro/A_DOUT*}
         before    {u_mc0.u_macro/A_ADDR* u_mc0.u_macro/A_MEN u_mc0.u_macro/A_REN u_mc0.u_macro/A_WEN
@@ -123,6 +123,13 @@ set region_members {
         before    {}
     }
 }
+
+# Each memory BIST collar is held to the first collar_depth um of rows in front
+# of its macro's pin edge, which the sequencer box and the data channel's soft
+# blockage leave free. Its capture registers then sit at the read data pins, and
+# its compare beside them.
+set collar_wrappers {u_mc0 u_mc1 u_scr_row u_scr_col u_pat_wr u_pat_exp u_log0 u_log1}
+set collar_depth 20.0
 
 # PINS
 # Spans are along the edge, in um from the core's origin. Scan pins stay east of
@@ -180,7 +187,9 @@ set skew_aim 0.15
 # one buffer later than the other registers, so the pins move up two levels where
 # the fanout limit leaves room.
 set early_clock_pins {u_mc0.u_macro/A_CLK u_mc1.u_macro/A_CLK}
-set early_clock_levels 2
+set joined_clock_terms {A_BIST_CLK}             ;# shares the net of A_CLK and moves with it
+set early_clock_levels 3
+set early_clock_margin 0.08
 
 # The free-running branch gets buffers at its root until its mean arrival is within
 # balance_step of the gated leaves' mean.
