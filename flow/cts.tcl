@@ -297,7 +297,7 @@ detailed_placement
 # EARLY MACRO CLOCKS
 # The tree builder takes A_BIST_CLK of a listed macro as a sink of its own, so it
 # is joined to the net of A_CLK first. Both pins then leave their driving buffer
-# together for the net that feeds that buffer, early_clock_levels times, while
+# together for the net that feeds that buffer, up to the levels listed, while
 # that net has room under the fanout limit. A buffer left without loads is
 # removed with its net.
 proc remove_if_unloaded {net} {
@@ -307,7 +307,7 @@ proc remove_if_unloaded {net} {
     }
 }
 
-foreach pin_name $early_clock_pins {
+foreach {pin_name levels} $early_clock_pins {
     lassign [split $pin_name /] inst_name term_name
     set inst [$block findInst $inst_name]
     set clock_net [[$inst findITerm $term_name] getNet]
@@ -332,8 +332,9 @@ foreach pin [concat $gated_pins $free_pins] {
 set earliest_allowed [expr {$latest - $skew_limit + $early_clock_margin}]
 puts [format "early clock: latest sink %.3f ns, macro pins no earlier than %.3f ns" $latest $earliest_allowed]
 
-for {set level 0} {$level < $early_clock_levels} {incr level} {
-    foreach pin_name $early_clock_pins {
+for {set level 0} {$level < 3} {incr level} {
+    foreach {pin_name levels} $early_clock_pins {
+        if {$level >= $levels} continue
         lassign [split $pin_name /] inst_name term_name
         set inst [$block findInst $inst_name]
         set leaf_net [[$inst findITerm $term_name] getNet]

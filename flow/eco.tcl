@@ -62,6 +62,7 @@ for {set round 1} {1} {incr round} {
 
     global_route -start_incremental
     repair_design -cap_margin $eco_cap_margin
+    buffer_slow_macro_inputs $macro_input_slew $macro_input_buffer
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin
 

@@ -13,6 +13,7 @@ global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+buffer_slow_macro_inputs $macro_input_slew $macro_input_buffer
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

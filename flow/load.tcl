@@ -58,3 +58,28 @@ proc read_corner_parasitics {folder} {
     }
     file delete $folder/nominal.spef
 }
+
+# SLOW MACRO INPUTS
+# A driver with no larger size in the library can leave a slow edge at a macro's
+# input pin, which repair reports and leaves. A buffer beside the pin then takes
+# the pin alone.
+proc buffer_slow_macro_inputs {limit cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[get_property [get_pins $name] slew_max] <= $limit} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $cell -load_pins [list $name] -location [list $x $y] \
+                -buffer_name macro_input -net_name macro_input
+            incr count
+        }
+    }
+    puts "macro inputs: $count pins buffered, slew over $limit ns"
+}

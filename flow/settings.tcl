@@ -184,11 +184,11 @@ set skew_aim 0.15
 # Useful skew: the next-address loop from the microcode SRAMs' read data to their
 # own address pins and pc is the block's longest path, so these macros take their
 # clock from above their leaf buffer. The register gates' branches put pc about
-# one buffer later than the other registers, so the pins move up two levels where
-# the fanout limit leaves room.
-set early_clock_pins {u_mc0.u_macro/A_CLK u_mc1.u_macro/A_CLK}
+# one buffer later than the other registers, so u_mc0 moves up two levels where
+# the fanout limit and the skew limit leave room. u_mc1 moves one: each pin
+# added to a net high in the tree slows every sink below it.
+set early_clock_pins {u_mc0.u_macro/A_CLK 2 u_mc1.u_macro/A_CLK 1}   ;# pin, levels at most
 set joined_clock_terms {A_BIST_CLK}             ;# shares the net of A_CLK and moves with it
-set early_clock_levels 3
 set early_clock_margin 0.08
 
 # The free-running branch gets buffers at its root until its mean arrival is within
@@ -217,6 +217,10 @@ set capacitance_spread {slow 1.12 fast 0.88}
 set hold_margin 0.10
 set setup_margin 0.05
 set slew_margin 20
+# The SRAMs' inputs allow 0.595 ns at slow; a pin left above macro_input_slew
+# gets a buffer of its own
+set macro_input_slew 0.50
+set macro_input_buffer sg13g2_buf_4
 set cap_margin 20
 
 # GLOBAL ROUTING
