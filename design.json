@@ -85,7 +85,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=limits +seed=1",
-      "+test=halt_cause +seed=1"
+      "+test=halt_cause +seed=1",
+      "+test=mbist +seed=1",
+      "+test=mbist_rules +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -37,6 +37,26 @@ class apg_tb_bench;
   real ring_delay_hi = 1.0e9;
   int ring_samples = 0;
 
+  // MEMORY BIST
+  // Run times count from the clk_ring edge that took byte 7 of the start's MB_GO.
+  bit mbist_window = 0;           // a run is going, so no beat and no compare may show
+  bit mbist_flagged = 0;
+  longint mbist_window_edges = 0;
+  logic [31:0] mbist_want_status[2];
+  logic [31:0] mbist_want_fail[2];
+  int mbist_cycles = 0;
+  bit mbist_compare = 0;
+  real mbist_go = 0.0;
+  real mbist_stopped_lo = 0.0;    // time the gate was closed during the run, bounds
+  real mbist_stopped_hi = 0.0;
+  logic [31:0] mbist_seen = 0;    // MBIST_STATUS at the last poll of the run
+  logic [31:0] mbist_held_status = 0;  // the words the last run left
+  logic [31:0] mbist_held_fail = 0;
+  int mbist_runs = 0;
+  int mbist_polls = 0;
+  int mbist_timed = 0;
+  logic [31:0] ref_ctrl_value = 0;  // REF_CTRL as last written with OK
+
   function new(virtual apg_tb_if vif, string test_name, int seed, real pg_period);
     this.vif = vif;
     this.test_name = test_name;
@@ -89,6 +109,7 @@ class apg_tb_bench;
       ring.run();
       scoreboard.run();
       watch_pg_reset();
+      watch_mbist();
     join_none
   endtask
 
@@ -110,11 +131,13 @@ class apg_tb_bench;
     cause_context = where;
   endfunction
 
-  // rst_pg_n clears both bits as it falls.
+  // rst_pg_n clears both bits as it falls, with the registers, and stops a BIST run.
   task watch_pg_reset();
     forever begin
       @(negedge vif.rst_pg_n);
       cause_clear("after rst_pg_n");
+      ref_ctrl_value = 0;
+      mbist_window = 0;
     end
   endtask
 
@@ -150,6 +173,7 @@ class apg_tb_bench;
     if (address == START && status[2:1] === OK)
       cause_clear("after an accepted START");
     if (address == REF_CTRL && status[2:1] === OK) begin
+      ref_ctrl_value = data & 32'h8000_FFFF;
       if (data[31])
         refresh.enable(sent, done, int'(data[15:0]));
       else
@@ -404,6 +428,8 @@ class apg_tb_bench;
       "resets": test_resets();
       "limits": test_limits();
       "halt_cause": test_halt_cause();
+      "mbist": test_mbist();
+      "mbist_rules": test_mbist_rules();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -558,21 +584,35 @@ class apg_tb_bench;
                      register_address, status, want));
   endtask
 
-  task check_defaults();
-    cfg_check(LATENCY, 8);
-    cfg_check(REF_CTRL, 0);
-    cfg_check(SCR_CTRL, 0);
-    cfg_check(SEED, 32'h7FFF_FFFF);
-    for (int i = 0; i < 4; i++)
-      cfg_check(FIX0_LO + i, 0);
-    cfg_check(XBASE, 0);
-    cfg_check(XSTEP, 1);
-    cfg_check(YBASE, 0);
-    cfg_check(YSTEP, 1);
+  // READ-WRITE REGISTERS AND THEIR RESET VALUES
+  function void register_list(output logic [15:0] addresses[$]);
+    addresses = '{LATENCY, REF_CTRL, SCR_CTRL, SEED, FIX0_LO, FIX0_LO + 1, FIX1_LO, FIX1_LO + 1,
+                  XBASE, XSTEP, YBASE, YSTEP};
     for (int k = 0; k < LOOP_COUNT; k++)
-      cfg_check(LOOP_RELOAD + k, 0);
+      addresses.push_back(LOOP_RELOAD + k);
     for (int i = 0; i < 30; i++)
-      cfg_check(SCR_SEL + i, i);
+      addresses.push_back(SCR_SEL + i);
+  endfunction
+
+  function logic [31:0] reset_value(logic [15:0] address);
+    if (address == LATENCY)
+      return 8;
+    if (address == SEED)
+      return 32'h7FFF_FFFF;
+    if (address == XSTEP || address == YSTEP)
+      return 1;
+    if (address >= SCR_SEL && address < SCR_SEL + 30)
+      return address - SCR_SEL;
+    return 0;
+  endfunction
+
+  task check_defaults();
+    logic [15:0] addresses[$];
+    register_list(addresses);
+    foreach (addresses[i])
+      cfg_check(addresses[i], reset_value(addresses[i]));
+    cfg_check(MBIST_STATUS, 0);
+    cfg_check(MBIST_FAIL, 0);
   endtask
 
   // Every register is written with a value of its own, last to first, and all are read back,
@@ -824,7 +864,7 @@ class apg_tb_bench;
     logic [15:0] missing[10];
     logic [15:0] memories[6];
 
-    missing = '{16'h0006, 16'h0007, 16'h001C, 16'h001F, 16'h003E, 16'h003F, 16'h0040, 16'h0FFF,
+    missing = '{16'h0006, 16'h0007, 16'h001C, 16'h001F, 16'h003E, 16'h003F, 16'h0043, 16'h0FFF,
                 16'h1800, 16'hFFFF};
     memories = '{16'h1000, 16'h13FF, 16'h1400, 16'h15FF, 16'h1600, 16'h17FF};
 
@@ -1985,6 +2025,665 @@ class apg_tb_bench;
     read_status(status);
     $display("SUMMARY halt_cause: %0d halts, %0d STATUS reads checked, %0d ring halt samples",
              halts, cause_checks, ring_samples);
+  endtask
+
+  // MEMORY BIST
+  task watch_mbist();
+    forever begin
+      @(posedge vif.clk_pg);
+      if (mbist_window && vif.rst_pg_n === 1'b1) begin
+        mbist_window_edges++;
+        // fmt_cmp counts only with fmt_valid; the port keeps the last beat's value
+        if (vif.fmt_valid !== 1'b0 && !mbist_flagged) begin
+          fail($sformatf("fmt_valid %b (fmt_cmp %b) during a BIST run", vif.fmt_valid,
+                         vif.fmt_cmp));
+          mbist_flagged = 1;
+        end
+      end
+    end
+  endtask
+
+  task load_mbist_results();
+    int found;
+    found = 0;
+    foreach (case_ops[i]) begin
+      if (case_ops[i][63:56] == OP_MBIST_RESULT) begin
+        if (case_ops[i][47:32] == MBIST_STATUS)
+          mbist_want_status[case_ops[i][48]] = case_ops[i][31:0];
+        else
+          mbist_want_fail[case_ops[i][48]] = case_ops[i][31:0];
+        found++;
+      end
+      if (case_ops[i][63:56] == OP_MBIST_CYCLES) begin
+        mbist_cycles = int'(case_ops[i][31:0]);
+        found++;
+      end
+    end
+    if (found != 5)
+      fail($sformatf("%s holds %0d of the 5 BIST result words", case_name, found));
+    note($sformatf("model: %0d cycles, MBIST_STATUS %08h and %08h, MBIST_FAIL %08h and %08h",
+                   mbist_cycles, mbist_want_status[0], mbist_want_status[1], mbist_want_fail[0],
+                   mbist_want_fail[1]));
+  endtask
+
+  task wait_until(real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  function real run_time(real cycles);
+    return mbist_go + cycles * pg_period;
+  endfunction
+
+  task load_srams(int index);
+    foreach (case_ops[i])
+      if (case_ops[i][63:56] == OP_WRITE && case_ops[i][55:48] == index
+          && case_ops[i][47:32] >= MICROCODE)
+        cfg_write(case_ops[i][47:32], case_ops[i][31:0]);
+  endtask
+
+  // Registers as the case left them, REF_CTRL as last written.
+  function logic [31:0] case_register(int index, logic [15:0] address);
+    logic [31:0] value;
+    value = reset_value(address);
+    foreach (case_ops[i])
+      if (case_ops[i][63:56] == OP_REPLAY && case_ops[i][55:48] == index
+          && case_ops[i][47:32] == address)
+        value = case_ops[i][31:0];
+    if (address == REF_CTRL)
+      value = ref_ctrl_value;
+    return value;
+  endfunction
+
+  task registers_hold(int index);
+    logic [15:0] addresses[$];
+    register_list(addresses);
+    foreach (addresses[i])
+      cfg_check(addresses[i], case_register(index, addresses[i]));
+  endtask
+
+  // The watch begins as the MB_GO frame ends, well after the start write has been
+  // carried out.
+  task mbist_start(input bit compare_test, input logic [1:0] want);
+    logic [31:0] status;
+    real taken;
+    ring.go(1, MBIST_CTRL, {30'b0, compare_test, 1'b1});
+    taken = ring.last_go_time + RING_PERIOD / 2.0;
+    if (want === OK) begin
+      mbist_window = 1;
+      mbist_flagged = 0;
+    end
+    ring.wait_done(status);
+    if (status[2:1] !== want)
+      fail($sformatf("BIST start with compare_test %0d: %s, %s wanted", compare_test,
+                     result_name(status[2:1]), result_name(want)));
+    if (status[2:1] === OK) begin
+      mbist_go = taken;
+      mbist_compare = compare_test;
+      mbist_stopped_lo = 0.0;
+      mbist_stopped_hi = 0.0;
+      mbist_seen = 0;
+      mbist_runs++;
+      mbist_window = 1;
+    end else if (want === OK) begin
+      mbist_window = 0;
+    end
+  endtask
+
+  // A poll taken up to 6 cycles before the stated end must see busy, one taken 6 or more
+  // after it must see done: either request may take five cycles to reach the clk_pg end.
+  function void mbist_judge(real taken, logic [31:0] status, logic [31:0] failure);
+    real early;
+    real late;
+    real at;
+    logic [31:0] want;
+    mbist_polls++;
+    want = mbist_want_status[mbist_compare];
+    early = run_time(mbist_cycles - 6) + mbist_stopped_lo;
+    late = run_time(mbist_cycles + 6) + mbist_stopped_hi;
+    at = (taken - mbist_go) / pg_period;
+    if (status[7:2] !== 0 || failure[31:16] !== 0 || failure[7] !== 1'b0)
+      fail($sformatf("MBIST_STATUS %08h MBIST_FAIL %08h, unlisted bits set", status, failure));
+    if (taken <= early && status[1:0] !== 2'b01)
+      fail($sformatf("MBIST_STATUS %08h at %0.1f cycles into the run, busy wanted up to %0d",
+                     status, at, mbist_cycles));
+    if (taken >= late && status[1:0] !== 2'b10)
+      fail($sformatf("MBIST_STATUS %08h at %0.1f cycles into the run, done wanted from %0d",
+                     status, at, mbist_cycles));
+    if (status[1:0] === 2'b10) begin
+      if (status !== want || failure !== mbist_want_fail[mbist_compare])
+        fail($sformatf("run ended with MBIST_STATUS %08h MBIST_FAIL %08h, model %08h %08h",
+                       status, failure, want, mbist_want_fail[mbist_compare]));
+      return;
+    end
+    if (status[1:0] !== 2'b01) begin
+      fail($sformatf("MBIST_STATUS %08h at %0.1f cycles into the run", status, at));
+      return;
+    end
+
+    // With compare_test every read fails, group 0 first: the words only grow towards
+    // the result, and MBIST_FAIL holds the first failure once one is counted.
+    if (!mbist_compare) begin
+      if (status !== 32'h0000_0001 || failure !== 0)
+        fail($sformatf("MBIST_STATUS %08h MBIST_FAIL %08h during a run on good memories",
+                       status, failure));
+      return;
+    end
+    if (status[31:16] < mbist_seen[31:16] || (status[15:8] & mbist_seen[15:8]) != mbist_seen[15:8])
+      fail($sformatf("MBIST_STATUS %08h after %08h", status, mbist_seen));
+    if (status[31:16] > want[31:16] || (status[15:8] & ~want[15:8]) != 0)
+      fail($sformatf("MBIST_STATUS %08h during the run, past the result %08h", status, want));
+    if (status[15:12] != 0 && status[11:8] != 4'hF)
+      fail($sformatf("MBIST_STATUS %08h, group 1 fails before every memory of group 0",
+                     status));
+    if ((status[31:16] != 0 && failure !== mbist_want_fail[1])
+        || (failure !== 0 && failure !== mbist_want_fail[1]))
+      fail($sformatf("MBIST_FAIL %08h after MBIST_STATUS %08h, %08h wanted", failure, status,
+                     mbist_want_fail[1]));
+    mbist_seen = status;
+  endfunction
+
+  // A read that keeps the time of the clk_ring edge that took byte 7 of its MB_GO.
+  task timed_read(input logic [15:0] address, output logic [31:0] data, output real taken);
+    logic [31:0] status;
+    ring.go(0, address, 0);
+    taken = ring.last_go_time + RING_PERIOD / 2.0;
+    ring.wait_done(status);
+    data = 'x;
+    if (status[2:1] !== OK)
+      fail($sformatf("read %04h: %s", address, result_name(status[2:1])));
+    else
+      ring.read(RING_MB_RDATA, data);
+  endtask
+
+  task mbist_poll(output logic [31:0] status, output logic [31:0] failure);
+    real taken;
+    timed_read(MBIST_STATUS, status, taken);
+    cfg_read(MBIST_FAIL, failure);
+    mbist_judge(taken, status, failure);
+  endtask
+
+  task mbist_address();
+    if (!ring.address_known || ring.address_cache !== {16'b0, MBIST_STATUS})
+      ring.write(RING_MB_ADDR, {16'b0, MBIST_STATUS});
+  endtask
+
+  // A poll whose MB_GO is taken at the clk_ring edge nearest to `take`, at or before it
+  // (ahead set) or at or after it. Byte 7 is driven half a cycle ahead of that edge.
+  task mbist_poll_at(input real take, input bit ahead, output logic [31:0] status,
+                     output real taken);
+    logic [31:0] mailbox_status;
+    logic [31:0] failure;
+    real target;
+    mbist_address();
+    target = take - RING_PERIOD / 2.0;
+    if ($realtime + 10 * RING_PERIOD > target)
+      fail($sformatf("no time left to place a poll at %0.1f ns", take));
+    else
+      #(target - $realtime - 10 * RING_PERIOD);
+    @(negedge vif.clk_ring);
+    if (ahead)
+      while ($realtime + 9 * RING_PERIOD <= target + 0.001)
+        @(negedge vif.clk_ring);
+    else
+      while ($realtime + 8 * RING_PERIOD < target - 0.001)
+        @(negedge vif.clk_ring);
+    ring.write(RING_MB_GO, 0);
+    ring.accesses++;
+    taken = ring.last_go_time + RING_PERIOD / 2.0;
+    ring.wait_done(mailbox_status);
+    status = 'x;
+    if (mailbox_status[2:1] !== OK)
+      fail($sformatf("MBIST_STATUS read: %s", result_name(mailbox_status[2:1])));
+    else
+      ring.read(RING_MB_RDATA, status);
+    cfg_read(MBIST_FAIL, failure);
+    mbist_judge(taken, status, failure);
+    mbist_timed++;
+    note($sformatf("MBIST_STATUS %08h at %0.2f cycles from the start's MB_GO", status,
+                   (taken - mbist_go) / pg_period));
+  endtask
+
+  // The first poll is placed where the run should have ended, then one a microsecond.
+  task mbist_wait_end();
+    logic [31:0] status;
+    logic [31:0] failure;
+    real limit;
+    wait_until(run_time(mbist_cycles + 6) + mbist_stopped_hi);
+    limit = $realtime + 20_000.0;
+    mbist_poll(status, failure);
+    while (status[0] === 1'b1 && $realtime < limit) begin
+      #(1000.0);
+      mbist_poll(status, failure);
+    end
+    if (status[1:0] !== 2'b10)
+      fail($sformatf("MBIST_STATUS %08h %0.0f cycles after the start", status,
+                     ($realtime - mbist_go) / pg_period));
+    mbist_window = 0;
+    mbist_held_status = status;
+    mbist_held_fail = failure;
+  endtask
+
+  // A halt during a run, the checks of the stop, and a restart by sync_in. The closed time
+  // moves the end of the run, known to within the delays of the request and the restart.
+  task mbist_halt(bit by_ring, real when);
+    logic [31:0] status;
+    logic [31:0] frozen;
+    logic [31:0] failure;
+    longint edge_number;
+    real saved_hi;
+    real stopped;
+    wait_until(when);
+    saved_hi = mbist_stopped_hi;
+    mbist_stopped_hi = 1.0e12;
+    if (by_ring)
+      halt_by_ring();
+    else
+      halt_by_fail(edge_number);
+    pg_cycles(10);
+    cause_context = $sformatf("in a BIST run halted by %s", by_ring ? "the ring" : "fmt_fail");
+    read_status(status);
+    if (status[2:0] !== 3'b010)
+      fail($sformatf("STATUS %08h in a halted BIST run, gate closed and busy clear wanted",
+                     status));
+    mbist_poll(frozen, failure);
+    if (frozen[1:0] !== 2'b01)
+      fail($sformatf("MBIST_STATUS %08h in a halted run, busy wanted", frozen));
+    cfg_write_expect(MBIST_CTRL, 32'h0000_0001, NOT_READY);
+    cfg_write_expect(LATENCY, 99, NOT_READY);
+    #(200.0 + urandom(1500));
+
+    // In a compare test the count moves with every read, so it shows a run that goes on
+    // while the gate is closed.
+    mbist_poll(status, failure);
+    if (status !== frozen)
+      fail($sformatf("MBIST_STATUS moved from %08h to %08h while the gate was closed", frozen,
+                     status));
+    formatter.set_fail(0);
+    stopped = $realtime - halt_time;
+    restart();
+    mbist_stopped_lo += stopped > 600.0 ? stopped - 600.0 : 0.0;
+    mbist_stopped_hi = saved_hi + stopped + 120.0;
+  endtask
+
+  // rst_ref_n may make one refresh owed even with REF_CTRL.enable clear. It is held
+  // through the run, and its REF beat is the only one after the end.
+  int owed_in_run = 0;
+  longint refs_before_end = 0;
+
+  function void owed_after_run(logic [31:0] status);
+    owed_in_run = int'(status[7:4]);
+    refs_before_end = scoreboard.refresh_beats;
+    refresh.extra++;
+    if (owed_in_run > 1 || status[3] !== 1'b0)
+      fail($sformatf("STATUS %08h after rst_ref_n in a run, one refresh owed at most", status));
+    note($sformatf("%0d refresh owed after rst_ref_n in the run", owed_in_run));
+  endfunction
+
+  task owed_left();
+    logic [31:0] status;
+    pg_cycles(40);
+    if (scoreboard.refresh_beats - refs_before_end != owed_in_run)
+      fail($sformatf("%0d refresh beats after the run, %0d owed during it",
+                     scoreboard.refresh_beats - refs_before_end, owed_in_run));
+    read_status(status);
+    if (status[7:4] !== 0)
+      fail($sformatf("STATUS %08h after the run, no refresh owed wanted", status));
+  endtask
+
+  // A MBIST_STATUS read whose MB_GO is taken at the first clk_ring edge after rst_pg_n
+  // (which 0) or rst_ref_n (which 1) ends. With rst_ref_n, sync_in also rises in the
+  // first clk_ref cycle after the release.
+  task reset_then_read(input int which, input real length, output logic [1:0] result,
+                       output logic [31:0] data);
+    logic [31:0] status;
+    real lead;
+    mbist_address();
+    lead = 2.0 + urandom(15);
+    @(negedge vif.clk_ring);
+    fork
+      ring.write(RING_MB_GO, 0);
+      begin
+        #(8.5 * RING_PERIOD - lead - length);
+        if (which == 0) begin
+          set_running(0);
+          refresh.pg_reset_assert();
+          vif.rst_pg_n = 0;
+          #(1.0);
+          if (vif.fmt_valid !== 1'b0)
+            fail("fmt_valid did not fall at once with rst_pg_n");
+          #(length - 1.0);
+          vif.rst_pg_n = 1;
+          formatter.set_fail(0);
+          scoreboard.restarted();
+        end else begin
+          refresh.ref_reset_assert($realtime);
+          vif.rst_ref_n = 0;
+          #(length);
+          vif.rst_ref_n = 1;
+          refresh.ref_reset_release($realtime);
+          @(negedge vif.clk_ref);
+          vif.sync_in = 1;
+          @(negedge vif.clk_ref);
+          vif.sync_in = 0;
+        end
+      end
+    join
+    ring.accesses++;
+    ring.wait_done(status);
+    result = status[2:1];
+    data = 'x;
+    if (result === OK)
+      ring.read(RING_MB_RDATA, data);
+    if (which == 0) begin
+      pg_cycles(4);
+      set_running(1);
+    end
+  endtask
+
+  task test_mbist();
+    logic [31:0] status;
+    logic [31:0] failure;
+    logic [31:0] data;
+    logic [1:0] result;
+    logic [7:0] bytes[];
+    logic [7:0] answer[];
+    real taken;
+    longint refs_before;
+
+    load_case("mbist");
+    load_mbist_results();
+    formatter.set_mode(HIGH, 100);
+
+    note("reset values, and a run on good memories");
+    cfg_check(MBIST_STATUS, 0);
+    cfg_check(MBIST_FAIL, 0);
+    cfg_expect_result(0, MBIST_CTRL, 0, BAD);
+    mbist_start(0, OK);
+    $display("FIGURE mbist_start_ns %0d", $rtoi(mbist_go + 5 * pg_period) + 1);
+    mbist_poll(status, failure);
+    for (int i = 1; i <= 3; i++) begin
+      wait_until(run_time(i * 2500 + urandom(1500)));
+      mbist_poll(status, failure);
+    end
+    mbist_poll_at(run_time(mbist_cycles - 6), 1, status, taken);
+    $display("FIGURE mbist_end_ns %0d", $rtoi(taken));
+    mbist_wait_end();
+
+    note("a pattern after the run, with microcode, patterns and lookups loaded again");
+    run_segment(0);
+    wait_stream(20000);
+    check_end_status();
+
+    note("the compare test: every read of every memory fails in one bit");
+    mbist_start(1, OK);
+    for (int i = 0; i < 3; i++) begin
+      wait_until(run_time(i * 3000 + urandom(1500)));
+      mbist_poll(status, failure);
+    end
+    mbist_poll_at(run_time(mbist_cycles + 6), 0, status, taken);
+    mbist_wait_end();
+
+    note("a compare test run halted twice by fmt_fail and once by CTRL.halt");
+    mbist_start(1, OK);
+    mbist_halt(0, run_time(10 + urandom(400)));
+    mbist_halt(1, run_time(5400 + urandom(500)) + mbist_stopped_hi);
+    mbist_poll(status, failure);
+    mbist_halt(0, run_time(7000 + urandom(3500)) + mbist_stopped_hi);
+    mbist_wait_end();
+
+    note("rst_ring_n alone at its minimum length in a compare test run, with a read in flight");
+    mbist_start(1, OK);
+    wait_until(run_time(1000 + urandom(6000)));
+    mbist_address();
+    bytes = '{NODE, 8'h02, RING_MB_GO, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    fork
+      ring.send(bytes, answer);
+      begin
+        ring.wait_byte7();
+        repeat (urandom(4)) @(posedge vif.clk_ring);
+        #(1.0 + urandom(30));
+        ring_reset(RING_RESET_NS);
+      end
+    join
+    @(negedge vif.clk_ring);
+    first_cycle_ring_access();
+    ring.read(RING_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads %08h after a ring reset in a run", data));
+    mbist_poll(status, failure);
+    mbist_poll_at(run_time(mbist_cycles - 6), 1, status, taken);
+    mbist_wait_end();
+
+    note("rst_ref_n alone at its minimum length in a run, then sync_in and a read at once");
+    mbist_start(0, OK);
+    wait_until(run_time(1000 + urandom(8000)));
+    reset_then_read(1, REF_RESET_NS, result, data);
+    if (result !== OK || data !== 32'h0000_0001)
+      fail($sformatf("read at the end of rst_ref_n: %s, MBIST_STATUS %08h",
+                     result_name(result), data));
+    read_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("STATUS %08h after sync_in in a run, gate open and busy clear wanted",
+                     status));
+    owed_after_run(status);
+    mbist_poll_at(run_time(mbist_cycles + 6), 0, status, taken);
+    mbist_wait_end();
+    owed_left();
+
+    note("rst_pg_n at its minimum length stops a compare test run and clears its words");
+    mbist_start(1, OK);
+    wait_until(run_time(2000 + urandom(7000)));
+    mbist_poll(status, failure);
+    if (status[31:16] == 0 || failure == 0)
+      fail($sformatf("MBIST_STATUS %08h MBIST_FAIL %08h, a failure wanted before the reset",
+                     status, failure));
+    reset_then_read(0, pg_reset_ns, result, data);
+    if (!(result === NOT_READY || (result === OK && data === 0)))
+      fail($sformatf("read at the end of rst_pg_n: %s, MBIST_STATUS %08h",
+                     result_name(result), data));
+    access_retry(0, MBIST_STATUS, 0, data);
+    if (data !== 0)
+      fail($sformatf("MBIST_STATUS %08h after rst_pg_n", data));
+    access_retry(0, MBIST_FAIL, 0, data);
+    if (data !== 0)
+      fail($sformatf("MBIST_FAIL %08h after rst_pg_n", data));
+    read_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("STATUS %08h after rst_pg_n", status));
+    check_defaults();
+    wait_until(run_time(mbist_cycles + 200));
+    cfg_check(MBIST_STATUS, 0);
+
+    note("a pattern after rst_pg_n cut a run");
+    run_segment(0);
+    wait_stream(20000);
+    check_end_status();
+    $display("SUMMARY mbist: %0d runs, %0d polls judged, %0d placed at the stated end, %0d %s",
+             mbist_runs, mbist_polls, mbist_timed, mbist_window_edges,
+             "clk_pg edges watched in runs");
+  endtask
+
+  // A start is refused while the pattern runs. Then the pattern ends with fmt_ready low,
+  // so with STATUS.busy clear beats still wait in the pipeline and the port, and a
+  // start must be refused until they have left.
+  task drain_refusal(input int left, inout int reached);
+    logic [31:0] status;
+    bit busy_clear;
+    bit shown;
+    int remaining;
+    formatter.set_mode(LOW, 0);
+    start_segment(0);
+    read_status(status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS %08h with the pattern held by fmt_ready, busy wanted", status));
+    mbist_start(0, REFUSED);
+    formatter.set_mode(HIGH, 100);
+    while (!scoreboard.finished() && scoreboard.beat_count - scoreboard.next_beat > left) begin
+      @(posedge vif.clk_pg);
+      #(0.5);
+    end
+    formatter.set_mode(LOW, 0);
+    pg_cycles(8);
+    remaining = scoreboard.beat_count - scoreboard.next_beat;
+    busy_clear = 0;
+    for (int polls = 0; polls < 6 && !busy_clear; polls++) begin
+      read_status(status);
+      busy_clear = status[0] === 1'b0;
+    end
+    shown = vif.fmt_valid === 1'b1;
+    if (remaining > 0 && !shown)
+      fail($sformatf("%0d beats wait behind fmt_ready, yet fmt_valid is low", remaining));
+    mbist_start(0, REFUSED);
+    mbist_start(1, REFUSED);
+    if (busy_clear && shown && vif.fmt_valid === 1'b1)
+      reached++;
+    if (busy_clear)
+      note($sformatf("starts refused with %0d beats waiting and STATUS.busy clear", remaining));
+    else
+      note($sformatf("starts refused with %0d beats waiting and STATUS.busy set", remaining));
+    cfg_check(MBIST_STATUS, mbist_held_status);
+    cfg_check(MBIST_FAIL, mbist_held_fail);
+    formatter.set_mode(HIGH, 100);
+    wait_stream(2000);
+    check_end_status();
+  endtask
+
+  task refresh_refusals();
+    logic [31:0] status;
+    real lowered;
+    note("a start with REF_CTRL.enable set is refused");
+    cfg_write(REF_CTRL, 32'h8000_0030);
+    pg_cycles(300);
+    mbist_start(0, REFUSED);
+
+    note("a start with refreshes owed behind fmt_ready is refused");
+    formatter.set_mode(LOW, 0);
+    lowered = $realtime;
+    status = 0;
+    for (int polls = 0; polls < 20 && status[7:4] < 2; polls++)
+      read_status(status);
+    cfg_write(REF_CTRL, 32'h0000_0030);
+    read_status(status);
+    if (status[7:4] == 0 || status[3] !== 1'b0)
+      fail($sformatf("STATUS %08h after %0.0f ns with fmt_ready low, %s", status,
+                     $realtime - lowered, "refreshes owed and no overflow wanted"));
+    mbist_start(0, REFUSED);
+    cfg_check(MBIST_STATUS, mbist_held_status);
+    formatter.set_mode(HIGH, 100);
+    pg_cycles(100);
+    read_status(status);
+    if (status[7:4] !== 0)
+      fail($sformatf("STATUS %08h, refreshes still owed with fmt_ready high", status));
+  endtask
+
+  // Writes during a run are refused and change nothing, and reads are answered.
+  task requests_during_run();
+    logic [15:0] addresses[$];
+    logic [31:0] values[$];
+    logic [31:0] status;
+    logic [31:0] failure;
+    real limit;
+    mbist_start(1, REFUSED);
+    mbist_start(0, REFUSED);
+    addresses = '{START, REF_CTRL, LATENCY, SCR_CTRL, SEED, FIX0_LO, FIX1_LO + 1, XBASE, XSTEP,
+                  YBASE, YSTEP, LOOP_RELOAD + 3, SCR_SEL + 7, MICROCODE + 16'h0200,
+                  PATTERN_SRAM + 16'h0191, ROW_LUT + 16'h0041, COL_LUT + 16'h00C7, MBIST_CTRL,
+                  MBIST_CTRL, LATENCY, REF_CTRL, 16'h0043, 16'h1800};
+    values = '{32'h0000_0080, 32'h8000_0020, 32'd100, 32'h0, 32'h1234_5678, 32'hFFFF_FFFF, 32'h0,
+               32'h1_5555, 32'h7, 32'h123, 32'h9, 32'hABC, 32'd3, 32'h0040_0002, 32'h5A5A_5A5A,
+               32'h8000_00FF, 32'h0000_0011, 32'h0, 32'h2, 32'd7, 32'h8000_000F, 32'h1,
+               32'h5555_5555};
+    limit = run_time(mbist_cycles) - 3000.0;
+    foreach (addresses[i]) begin
+      if ($realtime > limit) begin
+        fail("the run ended before every write during it was tried");
+        break;
+      end
+      cfg_write_expect(addresses[i], values[i], REFUSED);
+    end
+    mbist_poll(status, failure);
+    read_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("STATUS %08h during a run, busy clear and gate open wanted", status));
+    cfg_expect_result(0, MBIST_CTRL, 0, BAD);
+    foreach (addresses[i])
+      if (addresses[i] > START && addresses[i] < MBIST_CTRL)
+        cfg_check(addresses[i], case_register(0, addresses[i]));
+    mbist_poll(status, failure);
+  endtask
+
+  task test_mbist_rules();
+    logic [31:0] status;
+    logic [31:0] failure;
+    int reached;
+
+    load_case("mbist_rules");
+    load_mbist_results();
+    formatter.set_mode(HIGH, 100);
+    segment_writes(0);
+    reached = 0;
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        note("microcode, patterns and lookups loaded again after the run");
+        load_srams(0);
+      end
+      note($sformatf("a start while %0d beats of a pattern wait behind fmt_ready", round + 1));
+      drain_refusal(round + 1, reached);
+      case (round)
+        0: begin
+          refresh_refusals();
+          note("a run on good memories, with a second start, writes and reads during it");
+          mbist_start(0, OK);
+          requests_during_run();
+        end
+        1: begin
+          note("a run on good memories, with a second start, halted by fmt_fail and CTRL.halt");
+          mbist_start(0, OK);
+          mbist_start(1, REFUSED);
+          mbist_halt(0, run_time(300 + urandom(5000)));
+          mbist_halt(1, run_time(5700 + urandom(4500)) + mbist_stopped_hi);
+        end
+        default: begin
+          note("a write of MBIST_CTRL with start clear changes nothing, then a compare test");
+          cfg_write_expect(MBIST_CTRL, 32'h0000_0002, OK);
+          cfg_write_expect(MBIST_CTRL, 32'h0000_0000, OK);
+          pg_cycles(100);
+          cfg_check(MBIST_STATUS, mbist_held_status);
+          cfg_check(MBIST_FAIL, mbist_held_fail);
+          mbist_start(1, OK);
+          mbist_start(0, REFUSED);
+          mbist_poll(status, failure);
+          note("rst_ref_n alone in the run, after refreshes earlier in the test");
+          wait_until(run_time(500 + urandom(8000)));
+          @(posedge vif.clk_ref);
+          #(2.0 + urandom(15));
+          ref_reset(REF_RESET_NS);
+          read_status(status);
+          owed_after_run(status);
+        end
+      endcase
+      mbist_wait_end();
+      if (round == 2)
+        owed_left();
+      registers_hold(0);
+    end
+
+    note("a pattern after the last run, and a start while it runs");
+    load_srams(0);
+    formatter.set_mode(LOW, 0);
+    start_segment(0);
+    mbist_start(1, REFUSED);
+    cfg_check(MBIST_STATUS, mbist_held_status);
+    cfg_check(MBIST_FAIL, mbist_held_fail);
+    formatter.set_mode(HIGH, 100);
+    wait_stream(2000);
+    check_end_status();
+    if (reached == 0)
+      fail("no start was tried with STATUS.busy clear and a beat still in the port");
+    $display("SUMMARY mbist_rules: %0d runs, %0d polls judged, %0d of 3 %s, %0d %s",
+             mbist_runs, mbist_polls, reached, "starts tried with STATUS.busy clear and beats waiting",
+             mbist_window_edges, "clk_pg edges watched in runs");
   endtask
 
 endclass

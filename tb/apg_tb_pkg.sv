@@ -34,6 +34,9 @@ package apg_tb_pkg;
   localparam logic [15:0] PATTERN_SRAM = 16'h1400;
   localparam logic [15:0] ROW_LUT = 16'h1600;
   localparam logic [15:0] COL_LUT = 16'h1700;
+  localparam logic [15:0] MBIST_CTRL = 16'h0040;
+  localparam logic [15:0] MBIST_STATUS = 16'h0041;
+  localparam logic [15:0] MBIST_FAIL = 16'h0042;
   localparam int LOOP_COUNT = 12;
 
   // MAILBOX RESULTS
@@ -46,6 +49,8 @@ package apg_tb_pkg;
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_START = 8'h02;
   localparam logic [7:0] OP_REPLAY = 8'h03;
+  localparam logic [7:0] OP_MBIST_RESULT = 8'h04;
+  localparam logic [7:0] OP_MBIST_CYCLES = 8'h05;
   localparam logic [7:0] OP_END = 8'hFF;
   localparam int FLAG_INSTRUCTION_REF = 1;
   localparam int FLAG_DRAM = 2;

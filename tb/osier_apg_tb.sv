@@ -5,6 +5,7 @@ import apg_tb_pkg::*;
 module osier_apg_tb;
 
   localparam real WATCHDOG_NS = 20_000_000.0;
+  localparam real RESET_FALL_NS = 200.0;
 
   apg_tb_if tif();
   apg_tb_bench bench;
@@ -58,9 +59,9 @@ module osier_apg_tb;
     tif.clk_pg = 0;
     tif.clk_ref = 0;
     tif.clk_ring = 0;
-    tif.rst_pg_n = 0;
-    tif.rst_ref_n = 0;
-    tif.rst_ring_n = 0;
+    tif.rst_pg_n = 1;
+    tif.rst_ref_n = 1;
+    tif.rst_ring_n = 1;
     tif.sync_in = 0;
     tif.fmt_ready = 0;
     tif.fmt_fail = 0;
@@ -102,8 +103,15 @@ module osier_apg_tb;
         end
       end
     join_none
+
+    // The resets start high and fall once every reset synchronizer has taken the high
+    // level, so the registers behind them see an edge. Nothing is judged before the fall.
+    #(RESET_FALL_NS);
+    tif.rst_pg_n = 0;
+    tif.rst_ref_n = 0;
+    tif.rst_ring_n = 0;
     bench.start_agents();
-    #(2.0);
+    #(1.0);
     bench.run_test();
     finish_run();
   end

@@ -15,7 +15,13 @@ BANNER = "// Made by tests/cases/gen_cases.py from the reference model. Do not e
 OP_WRITE = 0x01
 OP_START = 0x02
 OP_REPLAY = 0x03
+OP_MBIST_RESULT = 0x04
+OP_MBIST_CYCLES = 0x05
 OP_END = 0xFF
+
+# MEMORY BIST REGISTERS
+MBIST_STATUS = 0x0041
+MBIST_FAIL = 0x0042
 
 # STREAM FLAGS
 FLAG_INSTRUCTION_REF = 1
@@ -71,6 +77,7 @@ class Case:
         self.config.col_lut = random_words(seed * 3 + 3, 32)
         self.microcode = {}
         self.segments = []
+        self.mbist = False
 
     def program(self, base, lines):
         for offset, instruction in enumerate(assemble(base, lines)):
@@ -123,6 +130,8 @@ class Case:
             lines.append((OP_START, index, m.START, seg.start))
         for index, replay in enumerate(replays):
             lines += [(OP_REPLAY, index, a, d) for a, d in replay]
+        if self.mbist:
+            lines += mbist_lines()
         lines.append((OP_END, 0, 0, 0))
         return lines, streams
 
@@ -181,6 +190,21 @@ def self_check(config, beats, entries, rng):
         want = entries[source] if source is not None else (0, 0, 0)
         if tuple(shown[4:]) != tuple(want):
             raise RuntimeError(f"model disagrees with itself at beat {position}")
+
+
+def mbist_lines():
+    """The words a run on good memories leaves, with compare_test clear and set."""
+    lines = []
+    cycles = None
+    for compare_test in (0, 1):
+        result = m.mbist_run(compare_test=bool(compare_test))
+        if cycles is not None and result["cycles"] != cycles:
+            raise RuntimeError("the compare test changes the length of a run")
+        cycles = result["cycles"]
+        lines.append((OP_MBIST_RESULT, compare_test, MBIST_STATUS, result["status"]))
+        lines.append((OP_MBIST_RESULT, compare_test, MBIST_FAIL, result["fail"]))
+    lines.append((OP_MBIST_CYCLES, 0, 0, cycles))
+    return lines
 
 
 def hex_line(value, digits):
@@ -530,6 +554,68 @@ def limits_case():
     return case
 
 
+# A pattern after a BIST run reads every kind of SRAM word that the run overwrote:
+# microcode, both pattern SRAMs, both lookups and the log.
+def mbist_case():
+    case = Case("mbist", 7)
+    case.program(0x30, [
+        instr(m.ACT, xop=m.LOAD_BASE, yop=m.LOAD_BASE, reseed=1),
+        instr(m.WR, label="outer", bg=m.PATTERN, xop=m.INC),
+        instr(m.WR, bg=m.PRBS, dinv=1, yop=m.INC),
+        instr(m.RD, bg=m.PATTERN, cmp=1, mask=0xFF),
+        instr(m.RD, bg=m.PRBS, cmp=1, mask=0xA5, dinv=1),
+        instr(m.RD, bg=m.CHECKER, cmp=1, mask=0xFF, op=m.LOOP, loop=0, to="outer"),
+        instr(m.PRE, op=m.CALL, to="sub"),
+        instr(m.RD, bg=m.ADDR, cmp=1, mask=0x3C, xop=m.LOAD_BASE, yop=m.LOAD_BASE,
+              op=m.LOOP, loop=1, to="outer"),
+        instr(m.PREA, op=m.END),
+        instr(m.WR, label="sub", bg=m.FIX0, xop=m.LOAD_IMM, ximm=0x2A5C3),
+        instr(m.RD, bg=m.FIX1, cmp=1, mask=0xFF, dinv=1, reseed=1, op=m.RET),
+    ])
+    registers = {
+        m.LATENCY: 16, m.SEED: 0x1D2C3B4A,
+        m.FIX0_LO: 0x76543210, m.FIX0_HI: 0xFEDCBA98,
+        m.FIX1_LO: 0x0F1E2D3C, m.FIX1_HI: 0x4B5A6978,
+        m.XBASE: 0x10F70, m.YBASE: 0x2E8,
+        m.LOOP_RELOAD + 0: 15, m.LOOP_RELOAD + 1: 3, m.SCR_CTRL: 3,
+    }
+    case.segment("after_run", 0x30, registers, records=500)
+    case.mbist = True
+    return case
+
+
+# Compares run to the end of the pattern, so every drain beat shows one, and the
+# expected words come from the SRAMs that a BIST run would overwrite.
+def mbist_rules_case():
+    case = Case("mbist_rules", 8)
+    case.program(0x80, [
+        instr(m.ACT, xop=m.LOAD_BASE, yop=m.LOAD_BASE, reseed=1),
+        instr(m.WR, label="fill", bg=m.PATTERN, xop=m.INC, yop=m.INC, op=m.LOOP, loop=0,
+              to="fill"),
+        instr(m.WR, bg=m.PRBS, xop=m.LOAD_BASE, yop=m.LOAD_BASE),
+        instr(m.RD, label="check", bg=m.PATTERN, cmp=1, mask=0xFF, xop=m.INC, yop=m.INC,
+              op=m.LOOP, loop=1, to="check"),
+        instr(m.RD, bg=m.PRBS, cmp=1, mask=0x7E, xop=m.LOAD_BASE),
+        instr(m.RD, label="tail", bg=m.PATTERN, cmp=1, mask=0xDB, dinv=1, yop=m.DEC,
+              op=m.LOOP, loop=2, to="tail"),
+        instr(m.RD, bg=m.ADDR, cmp=1, mask=0xFF, op=m.END),
+    ])
+    registers = {
+        m.LATENCY: 24, m.SEED: 0x3C5A7E19,
+        m.FIX0_LO: 0xA1B2C3D4, m.FIX0_HI: 0x0BADF00D,
+        m.FIX1_LO: 0x13572468, m.FIX1_HI: 0x9ABCDEF0,
+        m.XBASE: 0x20A41, m.XSTEP: 0x00123, m.YBASE: 0x3C7, m.YSTEP: 0x015,
+        m.LOOP_RELOAD + 0: 11, m.LOOP_RELOAD + 1: 11, m.LOOP_RELOAD + 2: 14,
+        m.LOOP_RELOAD + 3: 0xABCDE, m.SCR_CTRL: 3,
+    }
+    row = [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 30, 31]
+    col = [18, 19, 20, 21, 22, 23, 24, 25, 16, 17, 26, 27]
+    registers.update(scramble(row, col))
+    case.segment("drain", 0x80, registers, records=500)
+    case.mbist = True
+    return case
+
+
 def scramble(row, col):
     registers = {}
     for i, sel in enumerate(row + col):
@@ -537,7 +623,8 @@ def scramble(row, col):
     return registers
 
 
-CASES = [workload_case, stop_case, link_case, ring_case, resets_case, limits_case]
+CASES = [workload_case, stop_case, link_case, ring_case, resets_case, limits_case, mbist_case,
+         mbist_rules_case]
 
 
 def main():
