@@ -523,3 +523,285 @@ def beat_words(beat):
 def compare_words(entry):
     cmp, mask, word = entry
     return [(cmp << 8) | mask, word & 0xFFFFFFFF, word >> 32]
+
+
+# MEMORY BIST
+MBIST_CTRL = 0x0040
+MBIST_STATUS = 0x0041
+MBIST_FAIL = 0x0042
+
+MBIST_WORDS = 256
+MBIST_GROUP_LEAD = 4      # cycles ahead of a group's first operation
+MBIST_GROUP_TRAIL = 8     # cycles behind its last
+MBIST_COUNT_LIMIT = 0xFFFF
+
+
+class MbistMemory:
+    """One memory as the BIST sees it: index, instance, width, group and ports."""
+
+    def __init__(self, index, name, width, group, two_port=False, own_bist_pins=False):
+        self.index = index
+        self.name = name
+        self.width = width
+        self.group = group
+        self.two_port = two_port              # written on port A, read on port B
+        self.own_bist_pins = own_bist_pins    # A_BIST_* pins, functional pins unused
+
+
+MBIST_MEMORIES = (
+    MbistMemory(0, "u_mc0", 64, 0, own_bist_pins=True),
+    MbistMemory(1, "u_mc1", 64, 0, own_bist_pins=True),
+    MbistMemory(2, "u_scr_row", 32, 0),
+    MbistMemory(3, "u_scr_col", 32, 0),
+    MbistMemory(4, "u_pat_wr", 64, 1),
+    MbistMemory(5, "u_pat_exp", 64, 1),
+    MbistMemory(6, "u_log0", 32, 1, two_port=True),
+    MbistMemory(7, "u_log1", 32, 1, two_port=True),
+)
+
+MBIST_MEMORY_INDEX = {memory.name: memory.index for memory in MBIST_MEMORIES}
+
+# March C- as (operations, descending); an operation is (read, polarity)
+MARCH_C_MINUS = (
+    (((False, 0),), False),
+    (((True, 0), (False, 1)), False),
+    (((True, 1), (False, 0)), False),
+    (((True, 0), (False, 1)), True),
+    (((True, 1), (False, 0)), True),
+    (((True, 0),), False),
+)
+MASK_ELEMENT = 6
+
+
+def mbist_background(background, address, width):
+    """D_b(a): 0 for the solid background, 0x55.. at even and 0xAA.. at odd addresses."""
+    if background == 0:
+        return 0
+    word = 0x5555555555555555 if address % 2 == 0 else 0xAAAAAAAAAAAAAAAA
+    return word & ((1 << width) - 1)
+
+
+class MbistOperation:
+    __slots__ = ("element", "background", "address", "read", "polarity", "masked")
+
+    def __init__(self, element, background, address, read, polarity=0, masked=False):
+        self.element = element
+        self.background = background
+        self.address = address
+        self.read = read
+        self.polarity = polarity
+        self.masked = masked
+
+    def write_word(self, width):
+        """(data, mask) of a write, the mask's 1 writing its bit."""
+        full = (1 << width) - 1
+        word = mbist_background(self.background, self.address, width)
+        if self.masked:
+            return word ^ full, word
+        return word ^ (full if self.polarity else 0), full
+
+    def expected(self, width, compare_test=False):
+        if self.masked:
+            word = 0
+        else:
+            word = mbist_background(self.background, self.address, width)
+            if self.polarity:
+                word ^= (1 << width) - 1
+        if compare_test:
+            word ^= 1 << (self.address % width)
+        return word
+
+
+def mbist_operations(words=MBIST_WORDS):
+    """The operations of one group, one a cycle, in the order they are issued."""
+    for background in (0, 1):
+        for element, (steps, descending) in enumerate(MARCH_C_MINUS):
+            addresses = range(words - 1, -1, -1) if descending else range(words)
+            for address in addresses:
+                for read, polarity in steps:
+                    yield MbistOperation(element, background, address, read, polarity)
+    for address in range(words):
+        yield MbistOperation(MASK_ELEMENT, 1, address, False, masked=True)
+        yield MbistOperation(MASK_ELEMENT, 1, address, True, masked=True)
+
+
+# FAULTS
+STUCK, TRANSITION, COUPLING, MASK_WRITE, PIN, COMPARE = (
+    "stuck", "transition", "coupling", "mask", "pin", "compare")
+FUNCTIONAL_PINS = ("A_ADDR", "A_DIN", "A_BM", "B_ADDR")
+
+
+class MbistFault:
+    """One fault of one memory, or of its collar's compare.
+
+    stuck: bit `bit` of word `address` holds `value`. A write leaves it and a
+      read returns it.
+    transition: that bit cannot change to `value`. A write that would take it
+      from the other value to `value` leaves it unchanged (value 1 is a
+      rising transition fault).
+    coupling: a write that changes the aggressor bit (`address`, `bit`) to
+      `value` sets the victim bit (`victim_address`, `victim_bit`) to
+      `victim_value` (an idempotent coupling fault). Any other write to the
+      aggressor, and every write to the victim, acts normally.
+    mask: at word `address`, a write whose mask bit `bit` is clear writes that
+      bit all the same.
+    pin: functional input `pin` (A_ADDR, A_DIN, A_BM, or the two-port read
+      address B_ADDR) is stuck at `value` in bit `bit`, at the macro's pin.
+      The memories that the BIST reaches through their own A_BIST_* pins do
+      not see it in a run.
+    compare: the collar's compare of bit `bit` is stuck at `value`, 0 hiding
+      every difference in that bit and 1 failing every read.
+    """
+
+    def __init__(self, memory, kind, address=0, bit=0, value=0, victim_address=0,
+                 victim_bit=0, victim_value=0, pin=None):
+        if isinstance(memory, str):
+            memory = MBIST_MEMORY_INDEX[memory]
+        if kind not in (STUCK, TRANSITION, COUPLING, MASK_WRITE, PIN, COMPARE):
+            raise ValueError(f"unknown fault kind {kind}")
+        width = MBIST_MEMORIES[memory].width
+        if kind == PIN:
+            if pin not in FUNCTIONAL_PINS:
+                raise ValueError(f"unknown pin {pin}")
+            if pin == "B_ADDR" and not MBIST_MEMORIES[memory].two_port:
+                raise ValueError(f"{MBIST_MEMORIES[memory].name} has no B_ADDR")
+            limit = 8 if pin.endswith("ADDR") else width
+        else:
+            limit = width
+        if not 0 <= bit < limit or not 0 <= victim_bit < width:
+            raise ValueError("bit out of range")
+        if not 0 <= address < MBIST_WORDS or not 0 <= victim_address < MBIST_WORDS:
+            raise ValueError("address out of range")
+        if kind == COUPLING and victim_address == address:
+            raise ValueError("aggressor and victim share a word")
+        self.memory = memory
+        self.kind = kind
+        self.address = address
+        self.bit = bit
+        self.value = value & 1
+        self.victim_address = victim_address
+        self.victim_bit = victim_bit
+        self.victim_value = victim_value & 1
+        self.pin = pin
+
+    @property
+    def name(self):
+        return MBIST_MEMORIES[self.memory].name
+
+    def describe(self):
+        if self.kind == STUCK:
+            return f"{self.name} word {self.address} bit {self.bit} stuck at {self.value}"
+        if self.kind == TRANSITION:
+            edge = "rise" if self.value else "fall"
+            return f"{self.name} word {self.address} bit {self.bit} cannot {edge}"
+        if self.kind == COUPLING:
+            edge = "rising" if self.value else "falling"
+            return (f"{self.name} word {self.address} bit {self.bit} {edge} sets word "
+                    f"{self.victim_address} bit {self.victim_bit} to {self.victim_value}")
+        if self.kind == MASK_WRITE:
+            return f"{self.name} word {self.address} bit {self.bit} written while masked"
+        if self.kind == PIN:
+            return f"{self.name} {self.pin}[{self.bit}] stuck at {self.value}"
+        return f"{self.name} collar compare of bit {self.bit} stuck at {self.value}"
+
+
+class MbistArray:
+    """Content of one macro under its faults. Unwritten bits are unknown."""
+
+    def __init__(self, memory, faults):
+        self.memory = memory
+        self.width = memory.width
+        self.full = (1 << memory.width) - 1
+        self.words = [0] * MBIST_WORDS
+        self.known = [0] * MBIST_WORDS
+        self.faults = [f for f in faults if f.memory == memory.index and f.kind != COMPARE]
+        self.pins = [] if memory.own_bist_pins else [f for f in self.faults if f.kind == PIN]
+
+    def _pin(self, name, value):
+        for fault in self.pins:
+            if fault.pin == name:
+                value = (value & ~(1 << fault.bit)) | (fault.value << fault.bit)
+        return value
+
+    def write(self, address, data, mask):
+        address = self._pin("A_ADDR", address)
+        data = self._pin("A_DIN", data)
+        mask = self._pin("A_BM", mask)
+        old = self.words[address]
+        for fault in self.faults:
+            if fault.kind == MASK_WRITE and fault.address == address:
+                mask |= 1 << fault.bit
+        new = (old & ~mask) | (data & mask)
+        known = self.known[address] | mask
+        for fault in self.faults:
+            if fault.address != address or fault.kind not in (TRANSITION, COUPLING):
+                continue
+            bit = 1 << fault.bit
+            changes = (self.known[address] & bit) and bool(old & bit) != fault.value \
+                and bool(new & bit) == fault.value
+            if not changes:
+                continue
+            if fault.kind == TRANSITION:
+                new = (new & ~bit) | (old & bit)
+            else:
+                victim = 1 << fault.victim_bit
+                word = self.words[fault.victim_address]
+                self.words[fault.victim_address] = (word & ~victim) | (
+                    victim if fault.victim_value else 0)
+                self.known[fault.victim_address] |= victim
+        self.words[address] = new
+        self.known[address] = known
+        self._hold(address)
+
+    def _hold(self, address):
+        for fault in self.faults:
+            if fault.kind == STUCK and fault.address == address:
+                bit = 1 << fault.bit
+                self.words[address] = (self.words[address] & ~bit) | (bit if fault.value else 0)
+                self.known[address] |= bit
+
+    def read(self, address):
+        address = self._pin("B_ADDR" if self.memory.two_port else "A_ADDR", address)
+        self._hold(address)
+        if self.known[address] != self.full:
+            raise ValueError(f"{self.memory.name} reads unwritten bits of word {address}")
+        return self.words[address]
+
+
+def mbist_run(compare_test=False, faults=()):
+    """MBIST_STATUS and MBIST_FAIL after a run, its fail count and its length in cycles."""
+    faults = tuple(faults)
+    stuck_compare = {}
+    for fault in faults:
+        if fault.kind == COMPARE:
+            stuck_compare.setdefault(fault.memory, []).append(fault)
+    fail_bits = 0
+    count = 0
+    first = None
+    cycles = 0
+    for group in (0, 1):
+        members = [m for m in MBIST_MEMORIES if m.group == group]
+        arrays = [MbistArray(m, faults) for m in members]
+        operations = 0
+        for operation in mbist_operations():
+            operations += 1
+            for array in arrays:
+                width = array.width
+                if not operation.read:
+                    data, mask = operation.write_word(width)
+                    array.write(operation.address, data, mask)
+                    continue
+                difference = array.read(operation.address) ^ operation.expected(width, compare_test)
+                for fault in stuck_compare.get(array.memory.index, ()):
+                    bit = 1 << fault.bit
+                    difference = (difference & ~bit) | (bit if fault.value else 0)
+                if difference:
+                    index = array.memory.index
+                    fail_bits |= 1 << index
+                    count = min(count + 1, MBIST_COUNT_LIMIT)
+                    if first is None:
+                        first = (index | (operation.element << 3)
+                                 | (operation.background << 6) | (operation.address << 8))
+        cycles += MBIST_GROUP_LEAD + operations + MBIST_GROUP_TRAIL
+    status = (count << 16) | (fail_bits << 8) | 0x2
+    return dict(status=status, fail=first or 0, count=count, cycles=cycles)
