@@ -179,7 +179,8 @@ power-sources: $(BUILD)/final.gds
 # The final layout and the views, the sign-off command on them, then the checks of
 # our own that it does not make.
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest check-views \
-    check-views-selftest scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence
+    check-views-selftest scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence \
+    mbist-faults mbist-faults-selftest
 
 # SIGNOFF_FLAGS=--record renews the recorded figures, and --release applies the
 # release bars.

@@ -52,6 +52,12 @@ for target in scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-se
     record "$target" $?
 done
 
+# MEMORY BIST FAULTS ON THE RTL
+for target in mbist-faults-rtl mbist-faults-selftest; do
+    make "$target" > "$logs/$target.log" 2>&1
+    record "$target" $?
+done
+
 wait "$function_pid"
 record signoff-function $?
 
