@@ -18,7 +18,9 @@ BENCH_RUNS := \
   "+test=resets +seed=1" \
   "+test=resets +seed=2" \
   "+test=limits +seed=1" \
-  "+test=halt_cause +seed=1"
+  "+test=halt_cause +seed=1" \
+  "+test=mbist +seed=1" \
+  "+test=mbist_rules +seed=1"
 
 # SOURCES
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -193,3 +195,59 @@ xcheck-selftest:
 	else \
 	  echo "x-check did not fail (see $(XCHECK_DIR)/selftest.log)"; echo "XCHECK SELFTEST FAIL"; exit 1; \
 	fi
+
+# MEMORY BIST FAULTS
+# Every fault case runs on one build of the design with the project's own SRAM
+# models. The script writes the file list, the rows of plusargs and the compare
+# force, and runs MBIST_BATCH with SOURCES, ROWS and RESULTS set. The batch leaves
+# each row's output in RESULTS/N.log and its exit status, or how it ended, in
+# RESULTS/N.exit.
+MBIST_DIR := $(SIM_DIR)/mbist
+MBIST_NETLIST ?= $(SIM_ROOT)/build/osier_apg/final.v
+MBIST_JOBS ?= 4
+MBIST_CASE_TIMEOUT ?= 600
+
+define MBIST_BATCH
+rm -rf "$$RESULTS/batch"
+status=0
+$(POPPY) batch --plain -f "$$SOURCES" --top mbist_fault_tb --timescale 1ns/1ps --threads 1 --build-threads $(MBIST_JOBS) \
+  $$OPTIONS --lanes "$$ROWS" --out "$$RESULTS/batch" -j $(MBIST_JOBS) --timeout $(MBIST_CASE_TIMEOUT) || status=$$?
+awk '{ n = $$1; $$1 = ""; sub(/^ V EXIT status=/, ""); sub(/^ /, ""); print > (out "/" n ".exit") }' \
+  out="$$RESULTS" "$$RESULTS/batch/records.txt" || status=1
+for row in "$$RESULTS"/batch/rows/*; do cp "$$row/stdout" "$$RESULTS/$${row##*/}.log" || status=1; done
+exit $$status
+endef
+
+# $(call mbist_faults,FOLDER,DESIGN,SOURCES,SIMULATOR OPTIONS,SCRIPT OPTIONS)
+mbist_faults = $(shell mkdir -p $(MBIST_DIR)/$(1))$(file >$(MBIST_DIR)/batch.sh,$(MBIST_BATCH))\
+  printf "%s\n" $(3) > $(MBIST_DIR)/$(1)/design.f && \
+  cd $(SIM_ROOT) && OPTIONS="$(4)" python3 scripts/mbist_faults.py --design $(2) \
+  --sources $(MBIST_DIR)/$(1)/design.f --work $(MBIST_DIR)/$(1) --batch $(MBIST_DIR)/batch.sh $(5)
+
+MBIST_RTL_SOURCES = $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES)
+MBIST_NETLIST_SOURCES = $(addprefix -v ,$(CELL_MODELS)) $(MBIST_NETLIST)
+
+.PHONY: mbist-faults mbist-faults-rtl mbist-faults-netlist mbist-faults-selftest
+
+mbist-faults:
+	@status=0; $(MAKE) --no-print-directory mbist-faults-rtl || status=1; \
+	$(MAKE) --no-print-directory mbist-faults-netlist || status=1; exit $$status
+
+mbist-faults-rtl:
+	@$(call mbist_faults,rtl,rtl,$(MBIST_RTL_SOURCES),,)
+
+mbist-faults-netlist:
+	@test -f $(MBIST_NETLIST) || { echo "MBIST FAULTS FAIL: no netlist $(MBIST_NETLIST)"; exit 1; }
+	@$(call mbist_faults,netlist,netlist,$(MBIST_NETLIST_SOURCES),-nospecify,--netlist $(MBIST_NETLIST))
+
+# A case with its fault switched off in the SRAM model must be reported as failing
+# on its values, while the fault-free case beside it passes.
+mbist-faults-selftest:
+	@( $(call mbist_faults,selftest,rtl,$(MBIST_RTL_SOURCES),,--selftest) ) > $(MBIST_DIR)/selftest.log 2>&1; \
+	status=$$?; cat $(MBIST_DIR)/selftest.log; \
+	if [ $$status -eq 0 ]; then echo "MBIST FAULTS SELFTEST FAIL: the switched-off case passed"; exit 1; fi; \
+	if ! grep -q '^PASS: clean ' $(MBIST_DIR)/selftest.log; then \
+	  echo "MBIST FAULTS SELFTEST FAIL: the fault-free case did not pass"; exit 1; fi; \
+	if ! sed -n '/^FAIL: .*\.off /,/ cases in /p' $(MBIST_DIR)/selftest.log | grep -q '^    MBIST_STATUS 0x.*, expected'; then \
+	  echo "MBIST FAULTS SELFTEST FAIL: the switched-off case did not fail on its MBIST_STATUS"; exit 1; fi; \
+	echo "MBIST FAULTS SELFTEST PASS"
