@@ -12,7 +12,10 @@ and *Osier-APG interface*, Halt and restart carries their fixes. Rows R32 and
 R33 were found while the change was made in metal. Rows R34 to R36 come from
 working the clock gates and SRAM read enables of release 1.2 through reset,
 scan, the tree and the enables' timing, and rows R37 and R38 from the review
-of release 1.1. A run named
+of release 1.1. Rows R39 to R46 come from the review of the plan for the
+memory BIST of release 1.3, row R47 from the review of release 1.2, and rows
+R48 to R56 from a review of the BIST's specification before its RTL. A run
+named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -378,6 +381,157 @@ R11 are flow runs.
        release's commit, run and verdict. Each commit was checked to be in
        the landed history.
      - the release table of the run records
+   * - R39
+     - A pattern ended with READ_LATENCY 8 and fmt_ready low, so drain
+       beats were still in the pipeline. A BIST start taken because the
+       sequencer was idle raised the log SRAMs' BIST enables, the trailing
+       beats' log writes were lost and their expected-side reads returned
+       March data: fmt_cmp high with a garbage word, a false fail and a
+       halt. Refreshes due during the run could also send REF beats.
+     - serious
+     - A start is accepted only with the sequencer idle, no beat in the
+       pipeline, the skid buffer or the port registers, no refresh owed and
+       REF_CTRL.enable clear; every write is REFUSED during a run, and owed
+       refreshes are held until it ends.
+     - ``+test=mbist_rules``
+   * - R40
+     - The collar compared read data in the read's own cycle. A 256x64
+       macro spreads its read data pins over 763 um, so XOR, OR tree and
+       repeaters needed about 1.9 ns against the 1.68 ns left after the
+       access.
+     - serious
+     - The compare works from registered read data one cycle after the
+       read: the functional registers beside the macros where they take the
+       bit unchanged, and capture registers at the pins for the rest (193).
+       The compare paths and the microcode loop are reported apart.
+     - sign-off slack, release run
+   * - R41
+     - The plan claimed the BIST fit under 53% of the frozen outline; per-
+       collar control registers and syndromes alone came to 53.25%.
+     - serious
+     - Control is registered once per group, each collar returns one fail
+       bit, and only the first failure is recorded. The area is counted and
+       the utilization stated against the band.
+     - ``make check-floorplan``
+   * - R42
+     - The macros' internal BIST multiplexer switches address, data, mask,
+       enables and clock, so a BIST through it never exercises the
+       functional pins: an open on A_DIN[17] of u_pat_wr or on A_CLK of
+       u_log0 passes.
+     - moderate
+     - The six memories fed from registers are tested through their
+       functional pins, with the multiplexer in the wrapper and A_BIST_EN
+       tied low. u_mc0 and u_mc1 keep the internal multiplexer, and their
+       functional pins are listed as covered by the chip's functional test.
+     - ``make mbist-faults`` (a stuck functional pin of each of the six)
+   * - R43
+     - A stuck-at-0 on one XOR of a collar hides every fault in its column,
+       and nothing tests the compare cone, which starts at unscanned macro
+       outputs.
+     - moderate
+     - The compare is fed from scan flops, and the compare test inverts one
+       expected bit of every read, so every read of every memory must fail
+       and be counted.
+     - ``+test=mbist`` (compare test), ``make mbist-faults`` (stuck XOR)
+   * - R44
+     - rst_pg_n during a run lowers A_BIST_EN within a cycle of an access,
+       against the datasheet's one-cycle rule.
+     - minor
+     - Stated as the one exception, since the content is discarded; the
+       wrapper's assertion is disabled while the clk_pg reset is asserted.
+     - ``+test=mbist_rules``
+   * - R45
+     - The peak power of a run used the read energy.
+     - minor
+     - The write energy (63.4 pJ, 8.5 mW a memory at the typical corner) is
+       used, and the run's power and IR drop are reported from its own
+       activity.
+     - BIST power run
+   * - R46
+     - The floorplan figures for the BIST's routes did not use the frozen
+       core.
+     - minor
+     - The east strip is about 290 um wide and the longest controller to
+       collar route about 2.4 mm, with a register stage at each end.
+     - sign-off slack
+   * - R47
+     - The 73 register clock gates were held open while reset was asserted,
+       for a simulator that sees no reset edge when reset is low from time
+       zero. That put gates and a reset-to-enable path into silicon for a
+       simulation start.
+     - moderate
+     - No silicon reason stands: every register behind those gates has an
+       asynchronous reset. The term is dropped and the benches start each
+       reset with a falling edge. Release 1.2's bench, which holds the
+       resets low from time zero, fails on the new RTL (LATENCY reads 0),
+       and the new bench passes.
+     - run 15, every bench run
+   * - R48
+     - A reset of clk_ref alone during a run could make a refresh owed, and
+       a REF beat would leave during the run, as would one that came due
+       between the start's check and its edge.
+     - serious
+     - Owed refreshes are held during a run and while a start write is
+       carried out, and leave after the run.
+     - ``+test=mbist_rules``
+   * - R49
+     - A captured A_BIST_EN and read bit in scan capture would switch a
+       macro's clock multiplexer and access it at one edge; the
+       specification claimed shift writes no memory.
+     - moderate
+     - scan_en or scan_mode holds the BIST's pins low in shift and capture.
+       The functional enables are not held, as in release 1.2, and the
+       specification says so.
+     - sign-off slack (shift mode), ``make scan-flush``
+   * - R50
+     - The BIST's clock gates stayed closed in reset, so with a reset low
+       from time zero the BIST's registers started unknown in simulation.
+     - moderate
+     - The registers have asynchronous resets, and the benches start each
+       reset with an edge (R47). The bench checks MBIST_STATUS and
+       MBIST_FAIL read 0 after reset.
+     - ``+test=mbist``
+   * - R51
+     - Capture registers placed at the centroid of a collar's pins would
+       add about 380 um of wire to a read data pin of u_mc0, beyond its
+       load limit.
+     - moderate
+     - Each collar is held to the rows in front of its macro's pins, so
+       every capture register sits beside its pin.
+     - sign-off electrical and slack
+   * - R52
+     - The area count left out the compare test's inversion and decode.
+     - moderate
+     - The area is taken from the placed design and stated with the band's
+       upper limit.
+     - ``make check-floorplan``
+   * - R53
+     - A saturating fail count can never saturate, since a run has 22,528
+       reads.
+     - minor
+     - The count does not saturate; the specification gives its maximum.
+     - ``+test=mbist`` (compare test)
+   * - R54
+     - A_CLK of u_mc0 and u_mc1 is not reached by the BIST, and the log's
+       A_REN was said to be gated although no read uses port A.
+     - minor
+     - A_CLK joins the listed pins of the microcode SRAMs, and the log's
+       A_REN stays tied.
+     - integration notes
+   * - R55
+     - Sections outside the BIST's still described release 1.2 (BIST inputs
+       tied off, chain lengths, gate counts).
+     - minor
+     - Units, Clock gating and Scan chains give the BIST's wrappers, gates
+       and chain lengths.
+     - ``make check-floorplan``, ``make scan-flush``
+   * - R56
+     - The answer to a BAD write during a run, to a read of MBIST_CTRL and
+       STATUS.busy during a run were not given.
+     - minor
+     - A write during a run is REFUSED where it would be BAD, MBIST_CTRL
+       reads BAD, STATUS[0] stays 0.
+     - ``+test=mbist_rules``
 
 Considered and not taken
 ------------------------

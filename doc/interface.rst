@@ -672,8 +672,9 @@ MBIST_STATUS.busy sets at the edge that carries out the start write, e0. Each
 group takes 4 cycles before its first operation, 5,632 cycles of operations
 and 8 cycles after its last, so busy clears and done sets at edge e0 + 11,288:
 84.66 us at 7.5 ns. The figure counts gated edges; a halt adds the time that the
-gate is closed. A ring poll of MBIST_STATUS shows the edge at which the clk_pg
-end took the read, within five clk_pg cycles of its MB_GO.
+gate is closed. The start write is carried out at the sixth clk_pg edge after
+the clk_ring edge that takes its MB_GO, and a poll of MBIST_STATUS reads the
+status within five clk_pg cycles of its MB_GO.
 
 Registers
 ~~~~~~~~~
@@ -772,7 +773,9 @@ Requests during a run
        lookup words must have them loaded again
 
 No beat leaves while a run is going, so fmt_valid stays low from the start to
-the end of the run, and fmt_cmp with it. The workload never starts a run.
+the end of the run, and no compare reaches the formatter. The other fmt_
+outputs keep the values of the last beat, as whenever fmt_valid is low. The
+workload never starts a run.
 
 While a run goes, a write is answered NOT_READY if the gate is closed or
 closing or a halt is requested, and otherwise REFUSED, also where it would be

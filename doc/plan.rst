@@ -752,7 +752,7 @@ reset was asserted, because a simulator sees no reset edge when a reset is low
 from time zero and the registers then started unknown (R34). The reset is
 asynchronous and needs no clock, so the term had no purpose in silicon.
 Release 1.3 drops it, and the benches start every reset with a falling edge
-(R44).
+(R47).
 
 scan_en is the register gates' test enable, so scan shift clocks every flop. In
 capture cycles the gates follow their functional enables, and the root gate
@@ -1147,7 +1147,7 @@ Scan chains
      - ports
    * - 0 to 5
      - clk_pg, gated and free-running
-     - 429 or 430 each, 2,577 in all
+     - 497 each, 2,982 in all (429 or 430 before the BIST)
      - scan_in[5:0], scan_out[5:0]
    * - 6
      - clk_ref
@@ -1161,8 +1161,9 @@ Scan chains
 No chain crosses clocks, so no lockup latch is needed. The free-running and
 gated clk_pg flops share chains because every gate is open in shift mode and
 the branches are balanced. Every flop of the design is on a chain, the halt
-cause registers included. The synchronizer flops are on the chains. The SRAMs
-are not, and BIST is not used. The RTL ties scan_out low, and the flow stitches
+cause registers included. The synchronizer flops are on the chains, and so are
+the memory BIST's controller, collar and capture registers. The SRAMs are
+not; the memory BIST tests them. The RTL ties scan_out low, and the flow stitches
 the chains in placement order after scan insertion. Each chain ends on a flop
 with a reset and not on the first stage of a synchronizer, so scan_out is
 known after a reset.
