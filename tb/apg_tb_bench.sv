@@ -55,6 +55,9 @@ class apg_tb_bench;
   int mbist_runs = 0;
   int mbist_polls = 0;
   int mbist_timed = 0;
+  int mbist_refs_held = 0;        // refreshes owed in the run, to leave after its end
+  int mbist_refs_after = 0;
+  real mbist_first_ref = -1.0;
   logic [31:0] ref_ctrl_value = 0;  // REF_CTRL as last written with OK
 
   function new(virtual apg_tb_if vif, string test_name, int seed, real pg_period);
@@ -2033,8 +2036,17 @@ class apg_tb_bench;
       @(posedge vif.clk_pg);
       if (mbist_window && vif.rst_pg_n === 1'b1) begin
         mbist_window_edges++;
+        // A refresh held through the run may show its REF beat once busy has cleared,
+        // which is before the poll that closes the watch.
+        if (vif.fmt_valid === 1'b1 && vif.fmt_cmd === CMD_REF && mbist_refs_held > 0
+            && $realtime >= run_time(mbist_cycles + 5) + mbist_stopped_lo) begin
+          if (vif.fmt_ready === 1'b1) begin
+            if (mbist_refs_after == 0)
+              mbist_first_ref = $realtime;
+            mbist_refs_after++;
+          end
         // fmt_cmp counts only with fmt_valid; the port keeps the last beat's value
-        if (vif.fmt_valid !== 1'b0 && !mbist_flagged) begin
+        end else if (vif.fmt_valid !== 1'b0 && !mbist_flagged) begin
           fail($sformatf("fmt_valid %b (fmt_cmp %b) during a BIST run", vif.fmt_valid,
                          vif.fmt_cmp));
           mbist_flagged = 1;
@@ -2123,6 +2135,9 @@ class apg_tb_bench;
       mbist_stopped_lo = 0.0;
       mbist_stopped_hi = 0.0;
       mbist_seen = 0;
+      mbist_refs_held = 0;
+      mbist_refs_after = 0;
+      mbist_first_ref = -1.0;
       mbist_runs++;
       mbist_window = 1;
     end else if (want === OK) begin
@@ -2307,18 +2322,31 @@ class apg_tb_bench;
   endtask
 
   // rst_ref_n may make one refresh owed even with REF_CTRL.enable clear. It is held
-  // through the run, and its REF beat is the only one after the end.
+  // through the run, and its REF beat is the only one after the end. With want below
+  // zero the test cannot tell whether the reset flips the due toggle.
   int owed_in_run = 0;
   longint refs_before_end = 0;
 
-  function void owed_after_run(logic [31:0] status);
+  function void owed_after_run(logic [31:0] status, int want);
     owed_in_run = int'(status[7:4]);
     refs_before_end = scoreboard.refresh_beats;
+    mbist_refs_held = owed_in_run;
     refresh.extra++;
     if (owed_in_run > 1 || status[3] !== 1'b0)
       fail($sformatf("STATUS %08h after rst_ref_n in a run, one refresh owed at most", status));
+    else if (want >= 0 && owed_in_run != want)
+      fail($sformatf("STATUS %08h after rst_ref_n in a run, %0d refresh owed wanted", status,
+                     want));
     note($sformatf("%0d refresh owed after rst_ref_n in the run", owed_in_run));
   endfunction
+
+  task owed_held(string where);
+    logic [31:0] status;
+    read_status(status);
+    if (status[7:4] !== 4'(owed_in_run) || status[3] !== 1'b0 || status[2:0] !== 3'b000)
+      fail($sformatf("STATUS %08h %s, %0d refresh owed, gate open and busy clear wanted",
+                     status, where, owed_in_run));
+  endtask
 
   task owed_left();
     logic [31:0] status;
@@ -2326,9 +2354,59 @@ class apg_tb_bench;
     if (scoreboard.refresh_beats - refs_before_end != owed_in_run)
       fail($sformatf("%0d refresh beats after the run, %0d owed during it",
                      scoreboard.refresh_beats - refs_before_end, owed_in_run));
+    if (owed_in_run > 0 && mbist_refs_after != owed_in_run)
+      fail($sformatf("%0d of %0d held REF beats seen between the end of the run and the poll",
+                     mbist_refs_after, owed_in_run));
+    if (mbist_refs_after > 0)
+      note($sformatf("held REF beat shown %0.1f cycles after the stated end of the run",
+                     (mbist_first_ref - run_time(mbist_cycles + 6)) / pg_period));
     read_status(status);
     if (status[7:4] !== 0)
       fail($sformatf("STATUS %08h after the run, no refresh owed wanted", status));
+  endtask
+
+  // Wait for an idle sequencer, no refresh owed and nothing in the link.
+  task refreshes_settled(string where);
+    logic [31:0] status;
+    int polls;
+    for (polls = 0; polls < 10; polls++) begin
+      read_status(status);
+      if (status[7:4] === 0 && status[0] === 1'b0)
+        break;
+    end
+    if (status[7:4] !== 0 || status[3:0] !== 4'b0000)
+      fail($sformatf("STATUS %08h %s, idle with no refresh owed wanted", status, where));
+    pg_cycles(16);
+    if (vif.fmt_valid !== 1'b0)
+      fail($sformatf("fmt_valid high %s with no refresh owed", where));
+  endtask
+
+  // rst_ref_n takes the due toggle to its reset level, whatever that is, and each due
+  // flips it. After an odd count of dues the next rst_ref_n with REF_CTRL.enable clear
+  // flips it once more, so it owes exactly one refresh.
+  task odd_dues(int count, int interval);
+    longint counted;
+    real limit;
+    counted = scoreboard.refresh_beats;
+    refresh.extra++;
+    ref_reset(REF_RESET_NS);
+    refreshes_settled("after rst_ref_n with REF_CTRL.enable clear");
+    if (scoreboard.refresh_beats - counted > 1)
+      fail($sformatf("%0d refresh beats after one rst_ref_n with REF_CTRL.enable clear",
+                     scoreboard.refresh_beats - counted));
+    note($sformatf("%0d refresh owed by rst_ref_n with REF_CTRL.enable clear",
+                   scoreboard.refresh_beats - counted));
+
+    counted = scoreboard.refresh_beats;
+    cfg_write(REF_CTRL, 32'h8000_0000 | 32'(interval));
+    limit = $realtime + (count + 1) * interval * REF_PERIOD + 2000.0;
+    while (scoreboard.refresh_beats - counted < count && $realtime < limit)
+      @(posedge vif.clk_pg);
+    cfg_write(REF_CTRL, 32'(interval));
+    refreshes_settled("after REF_CTRL.enable was cleared");
+    if (scoreboard.refresh_beats - counted != count)
+      fail($sformatf("%0d refresh beats with REF_CTRL.enable set, %0d wanted",
+                     scoreboard.refresh_beats - counted, count));
   endtask
 
   // A MBIST_STATUS read whose MB_GO is taken at the first clk_ring edge after rst_pg_n
@@ -2466,7 +2544,7 @@ class apg_tb_bench;
     if (status[2:0] !== 3'b000)
       fail($sformatf("STATUS %08h after sync_in in a run, gate open and busy clear wanted",
                      status));
-    owed_after_run(status);
+    owed_after_run(status, -1);
     mbist_poll_at(run_time(mbist_cycles + 6), 0, status, taken);
     mbist_wait_end();
     owed_left();
@@ -2651,16 +2729,22 @@ class apg_tb_bench;
           pg_cycles(100);
           cfg_check(MBIST_STATUS, mbist_held_status);
           cfg_check(MBIST_FAIL, mbist_held_fail);
+          note("three refreshes due after rst_ref_n, then REF_CTRL.enable cleared");
+          odd_dues(3, 200);
           mbist_start(1, OK);
           mbist_start(0, REFUSED);
           mbist_poll(status, failure);
-          note("rst_ref_n alone in the run, after refreshes earlier in the test");
+          note("rst_ref_n alone in the run owes one refresh, held to the end of the run");
           wait_until(run_time(500 + urandom(8000)));
           @(posedge vif.clk_ref);
           #(2.0 + urandom(15));
           ref_reset(REF_RESET_NS);
           read_status(status);
-          owed_after_run(status);
+          owed_after_run(status, 1);
+          mbist_poll(status, failure);
+          owed_held("after a poll in the run");
+          wait_until(run_time(mbist_cycles - 400));
+          owed_held("near the end of the run");
         end
       endcase
       mbist_wait_end();
