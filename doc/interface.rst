@@ -531,7 +531,8 @@ clock. A reset of one domain leaves the other domains running.
      - 2 clk_ref cycles (40 ns)
      - no refresh falls due and sync_in is ignored. The release makes one
        refresh due at once if REF_CTRL.enable is set. The reset can add one
-       owed refresh and never loses one
+       owed refresh and never loses one: it adds one when an odd number of
+       refreshes fell due since the previous rst_ref_n
    * - rst_ring_n
      - 2 clk_ring cycles (80 ns)
      - the ring outputs are idle, and bytes that arrive are dropped. A transfer
@@ -757,8 +758,11 @@ Requests during a run
        without the halt. STATUS[10] and STATUS[11] are set as for a pattern
    * - a refresh owed during a run (rst_ref_n alone can make one owed, see
        Resets)
-     - it is held, and its REF beat leaves after the run ends. A refresh
-       that comes due while a start write is carried out is held the same way
+     - it is held, and its REF beat is the first beat after the run, within
+       10 clk_pg cycles of its end. A refresh that comes due while a start
+       write is carried out is held the same way. A held refresh is late by
+       the run's length, so the test program runs the BIST with DRAM refresh
+       off
    * - rst_pg_n during a run
      - the run stops at once. MBIST_STATUS and MBIST_FAIL read 0 after the
        release, and the content of every SRAM is undefined
