@@ -12,6 +12,137 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
+Release 1.3
+-----------
+
+Release 1.3 adds a memory BIST of the eight SRAMs, which the chip's test
+program starts and reads back over the ring in functional mode at 133 MHz
+(*Osier-APG interface*, Memory BIST, and *Osier-APG plan*, Memory BIST).
+Nothing else of the ports, registers, behaviour, modes, outline or pins
+changes, and the workload never starts the BIST. It is a new implementation of
+changed RTL, so every mask is new.
+
+Test program
+~~~~~~~~~~~~
+
+Each step is a mailbox access over the ring (MB_ADDR, MB_WDATA, MB_GO, then
+MB_STATUS and MB_RDATA).
+
+#. Let the last pattern end and its beats leave: STATUS[0] (busy) reads 0, the
+   owed count STATUS[7:4] reads 0, and the formatter takes the beats in the
+   link (fmt_ready high).
+#. Write REF_CTRL with bit 31 clear. Refresh of the DRAM stops for the run.
+#. Write MBIST_CTRL (0x0040) with 0x1. The answer is OK, or REFUSED while a
+   beat or a refresh is still in flight; poll and write again.
+#. Poll MBIST_STATUS (0x0041) until bit 0 (busy) is 0 and bit 1 (done) is 1.
+   A run takes 11,288 clk_pg cycles, 84.7 us, plus any time the gate is
+   stopped by a halt. A poll every 10 us is enough.
+#. A good part reads MBIST_STATUS 0x0000_0002 and MBIST_FAIL (0x0042)
+   0x0000_0000. A failing part shows each failing memory's bit in
+   MBIST_STATUS[15:8] (bit 8 for u_mc0 up to bit 15 for u_log1), the number of
+   failing reads in [31:16], and the first failure in MBIST_FAIL.
+#. The compare test: write MBIST_CTRL with 0x3 and poll as above. A good part
+   reads MBIST_STATUS 0x5800_FF02 (every one of 22,528 reads failed in one
+   bit, in every memory) and MBIST_FAIL 0x0000_0008. Any other count shows a
+   broken compare, fail wire or counter.
+#. Load the microcode, pattern and lookup SRAMs again, since a run leaves them
+   undefined, then write REF_CTRL and START as after power-up.
+
+rst_pg_n stops a run at once and clears both registers. rst_ring_n and
+rst_ref_n alone leave it going. A refresh that falls due during a run is owed
+and leaves as the first beat after it.
+
+The BIST tests u_scr_row, u_scr_col, u_pat_wr, u_pat_exp, u_log0 and u_log1
+through their functional pins. u_mc0 and u_mc1 are tested through their own
+BIST pins, so their functional pins A_ADDR, A_DIN, A_BM, A_WEN, A_MEN, A_REN
+and A_CLK are covered only by the chip's functional test, which loads
+microcode and runs a pattern.
+
+.. list-table:: Power during a BIST run, typical corner (1.2 V, 25 C), clk_pg at 7.5 ns
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - figure
+     - mW
+     - mA per rail
+     - source
+   * - the sign-off power check over the run (SRAMs 12.44 mW)
+     - 30.8
+     - 25.7
+     - run 16
+   * - with the SRAM accesses at their real rate (estimate)
+     - 43.2
+     - 36.0
+     - run 16
+   * - peak, four SRAMs written in every cycle (estimate)
+     - 52
+     - 43
+     - *Osier-APG plan*, Memory BIST
+
+The check counts an SRAM access at the product of its enable pins' duties,
+which is about half the real rate in a run where each memory is busy half the
+time, so the estimate adds the check's SRAM figure once more. Static IR drop at
+the check's activity is 1.27 mV (0.106%) on VDD and 1.01 mV on VSS, against
+3%. The SRAM figures rest on the kit's typical SRAM models and are estimates.
+
+.. list-table:: Power on the testbench workload
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - testbench workload
+     - release 1.2, mW
+     - release 1.3, mW
+     - release 1.3, mA per rail
+     - source
+   * - whole run, as the sign-off check measures it
+     - 14.63
+     - 15.33
+     - 12.8
+     - run 16
+   * - ring configuration, sequencer idle (197 us)
+     - 9.76
+     - 10.23
+     - 8.5
+     - run 16
+   * - pattern stream, one beat a cycle (74 us)
+     - 53.91
+     - 55.23
+     - 46.0
+     - run 16
+   * - the two windows, time-weighted
+     - 21.80
+     - 22.49
+     - 18.7
+     - run 16
+
+The BIST's registers are behind nine clock gates that stay closed unless a
+run goes. The workload's power rises by the larger clock tree and the wider
+SRAM input nets.
+
+.. list-table:: Views of release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - change
+   * - GDS
+     - every layer, from a new placement and routing
+   * - LEF
+     - same outline, pins, pin layers and supply straps. The obstructions and
+       the pins' antenna figures are those of the new layout
+   * - netlist
+     - new: the BIST controller, eight collars, 193 capture registers and 82
+       register clock gates. A_BIST_EN of u_mc0 and u_mc1 is driven, and their
+       A_BIST_CLK shares the net of A_CLK
+   * - SPEF
+     - new
+   * - Liberty
+     - same pins and arcs, new values
+   * - SDC, both modes
+     - none (the same files)
+   * - recovery and removal reports
+     - new values, all slacks positive
+
 Release 1.2
 -----------
 
@@ -137,10 +268,10 @@ Clocks
    * - clk_pg
      - 7.5 ns
      - timing generator, west pin
-     - Gated inside the block, at its root and before 1,586 of its
-       registers. Insertion up to 2.7 ns from the pin (2.34 ns measured at
-       slow, 0.93 ns at fast), skew within 0.6 ns (0.52 ns, of which u_mc0's
-       early clock sets the earliest end).
+     - Gated inside the block, at its root and before about 2,000 of its
+       registers (82 register gates). Insertion up to 2.7 ns from the pin
+       (2.35 ns measured at slow, 0.98 ns at fast), skew within 0.6 ns (0.49
+       ns, of which u_mc0's early clock sets the earliest end).
    * - clk_ref
      - 20 ns
      - tester timebase, north pin
@@ -218,7 +349,8 @@ low. After the release the link shows no beat until a START, or a REF once
 refresh is enabled again, so the two releases may come in either order.
 
 rst_pg_n also clears the configuration registers, which turns refresh off,
-and the owed refreshes. The SRAM contents survive, so after rst_pg_n the
+and the owed refreshes. The SRAM contents survive, unless a memory BIST run
+was going, so after rst_pg_n the
 registers are written again over the ring before a START, and the microcode
 need not be reloaded.
 
@@ -306,10 +438,10 @@ port has a diode inside the block. The chip's antenna check
 and repair must therefore protect the chip's wire to each input. Inside the
 block the kit's antenna rules pass, also with the stricter count that takes no
 credit for a driver joined only on a higher metal (run 06, run 10 on
-release 1.1 and run 14 on release 1.2).
+release 1.1, run 14 on release 1.2 and run 16 on release 1.3).
 
 The block carries filler and decap cells but no metal fill. The kit's
-density rules, run on release 1.2's final GDS (run 14, 34 minutes), pass on
+density rules, run on release 1.3's final GDS (run 16, 34 minutes), pass on
 Activ, GatPoly and Metal1, whose windows the decap cells now fill. Every
 layer above fails, so the chip's fill must bring these layers into range over
 the block. It
@@ -329,20 +461,20 @@ TopMetal1 over the whole block.
      - met
      - as the kit's rules
    * - Metal2
-     - 17.8%
-     - 15.2%
+     - 18.8%
+     - 16.3%
      - 35% to 60% global, 25% in any window
    * - Metal3
-     - 20.4%
-     - 18.6%
+     - 22.9%
+     - 21.0%
      - 35% to 60% global, 25% in any window
    * - Metal4
-     - 21.3%
-     - 19.6%
+     - 22.8%
+     - 21.5%
      - 35% to 60% global, 25% in any window
    * - Metal5
+     - 10.5%
      - 8.9%
-     - 7.9%
      - 35% to 60% global, 25% in any window
    * - TopMetal1
      - 7.2%
@@ -386,7 +518,7 @@ Scan
      - ports
    * - 0 to 5
      - clk_pg, gated and free-running
-     - 429 or 430, 2,577 in all
+     - 497, 2,982 in all
      - scan_in[5:0], scan_out[5:0]
    * - 6
      - clk_ref
@@ -403,7 +535,9 @@ since it holds the root gate open and bypasses the reset synchronizers. In
 capture the register clock gates follow their functional enables, so a
 pattern generator must model them. Every flop of the block is on a chain. No chain crosses clocks, so chains of different domains may be
 joined at the chip only through a lockup latch. The SRAMs and the logic that
-only they observe are not covered by scan.
+only they observe are not covered by scan; the memory BIST tests the SRAMs.
+scan_en and scan_mode hold every BIST multiplexer select, A_BIST_EN and BIST
+memory enable low in shift and capture.
 
 Parameters
 ----------
@@ -425,7 +559,10 @@ What the block does not do
   and a stop of 7 intervals or more can lose refreshes and set
   owed_overflow.
 * It does not keep its configuration across rst_pg_n.
-* It does not test its own SRAMs. Their BIST inputs are tied off.
+* It does not test the functional pins of u_mc0 and u_mc1 in its memory
+  BIST, and it does not repair an SRAM: the macros have no spare rows or
+  columns.
+* It does not keep SRAM contents across a memory BIST run.
 * It does not check microcode. Reserved fields must be zero.
 * It does not generate, divide or forward clocks.
 * It has no power switch, isolation or level shifter, and no power ring.

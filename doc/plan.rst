@@ -1416,9 +1416,13 @@ with their OR trees (about 7,000 um2) and the collars' data and mask drivers
 (about 1,000 um2): about 45,000 um2, 2.4% of the core. The capture registers
 are 65 more than the architecture counted, because the lookups and u_log1 have
 functional registers on part of their bits only, and the controller holds the
-delay of control for the first failure. Utilization on the frozen outline rises
-from 51.6% to about 54%; ``make check-floorplan`` states the figure against the
-band of *Osier-APG plan*, Core size.
+delay of control for the first failure. The compare test adds a second XOR on
+each bit and a one-hot decode of the address in each collar.
+
+The placed, scan-inserted design holds 334,374 um2 of cells, 44,241 um2 more
+than release 1.2, so the count held. Utilization on the frozen outline rises
+from 51.6% to 54.0%, and the floorplan check's band now reaches 55%, 1.0 point
+above it (run 15).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1427,7 +1431,11 @@ During a run four memories are accessed in every cycle. In a write element that
 is up to 4 x 8.5 mW for the SRAMs alone at the typical corner (63.4 pJ a write
 at 133 MHz). The run's power is taken by the sign-off power check from a scratch
 copy of the configuration whose workload is the BIST run, and its static IR
-drop from the same activity, held to 3%.
+drop from the same activity, held to 3%. That check gives 30.8 mW, of which
+12.4 mW in the SRAMs, and 1.27 mV of drop (0.106%). It counts an SRAM access
+at the product of its enable pins' duties, about half the real rate here, so
+the SRAMs' real share is about 25 mW and the run about 43 mW; the drop scales
+with it and stays far below 3% (run 16).
 
 Estimates
 ---------

@@ -148,6 +148,24 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `15 <r15_mbist.rst>`_
+     - c7a7c81 to 44080d8 (development builds)
+     - ECO, flow timing, clock and floorplan checks, sign-off timing subset
+     - -0.168, then +0.068
+     - -1.362, then 0
+     - +0.199, then +0.101
+     - none
+     -
+     - 1.848
+   * - `16 <r16_release.rst>`_
+     - e614c22, then c923f1e (release 1.3)
+     - make signoff with ``--release``, clean checkout
+     - +0.078
+     - 0
+     - +0.095
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------
@@ -179,3 +197,8 @@ SIGNOFF_FLAGS=--release``.
      - cb32f8f
      - `14 <r14_release.rst>`_
      - SIGNOFF PASS under the release bars, power goal met (14.63 mW)
+   * - 1.3
+     - c923f1e
+     - `16 <r16_release.rst>`_
+     - SIGNOFF PASS under the release bars, power goal met (15.33 mW), memory
+       BIST faults found on RTL and routed netlist
