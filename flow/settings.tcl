@@ -102,9 +102,16 @@ set soft_blockages {
 # controller near the middle, and a 1,785 um net from a size-1 flop reached the
 # gate with a 1.7 ns transition at the slow corner. The registers that feed the
 # enable stay with the controller, where their other loads are.
+#
+# The memory BIST controller is kept by the configuration registers, whose
+# placement centre lay at about x 805 to 863, y 680 to 760 in releases 1.2 and
+# 1.3, in the east strip between the lookup SRAMs' halo and the data band. Left
+# to the placer, its control registers spread towards the collars, up to 700 um
+# from the rest of the controller.
 set regions {
     sequencer    {200.00 158.78 660.00 262.40}
     gate_control {  0.00 190.00  40.00 230.00}
+    mbist        {800.00 610.00 1070.00 790.00}
 }
 set region_members {
     sequencer {
@@ -114,6 +121,13 @@ set region_members {
         after     {u_mc0.u_macro/A_DOUT* u_mc1.u_macro/A_DOUT*}
         before    {u_mc0.u_macro/A_ADDR* u_mc0.u_macro/A_MEN u_mc0.u_macro/A_REN u_mc0.u_macro/A_WEN
                    u_mc1.u_macro/A_ADDR* u_mc1.u_macro/A_MEN u_mc1.u_macro/A_REN u_mc1.u_macro/A_WEN}
+    }
+    mbist {
+        registers {u_mbist.*}
+        except    {}
+        apart     {}
+        after     {}
+        before    {}
     }
     gate_control {
         registers {u_clock_control.gate_enable*}
