@@ -404,17 +404,17 @@ R11 are flow runs.
        read: the functional registers beside the macros where they take the
        bit unchanged, and capture registers at the pins for the rest (193).
        The compare paths and the microcode loop are reported apart.
-     - sign-off slack, run 16 (compare +0.329 ns, capture +0.278 ns,
-       microcode loop +0.078 ns)
+     - sign-off slack, run 17 (compare +0.162 ns, capture +0.221 ns,
+       microcode loop +0.175 ns)
    * - R41
      - The plan claimed the BIST fit under 53% of the frozen outline; per-
        collar control registers and syndromes alone came to 53.25%.
      - serious
      - Control is registered once per group, each collar returns one fail
        bit, and only the first failure is recorded. The area is counted and
-       the utilization stated against the band: 54.0% with 44,241 um2 added,
+       the utilization stated against the band: 54.0% with 44,395 um2 added,
        and the band's upper edge at 55%.
-     - ``make check-floorplan`` (run 16)
+     - ``make check-floorplan`` (run 17)
    * - R42
      - The macros' internal BIST multiplexer switches address, data, mask,
        enables and clock, so a BIST through it never exercises the
@@ -448,7 +448,7 @@ R11 are flow runs.
      - The write energy (63.4 pJ, 8.5 mW a memory at the typical corner) is
        used, and the run's power and IR drop are reported from its own
        activity.
-     - BIST power run, run 16
+     - BIST power run, run 17
    * - R46
      - The floorplan figures for the BIST's routes did not use the frozen
        core.
@@ -506,7 +506,7 @@ R11 are flow runs.
      - moderate
      - The area is taken from the placed design and stated with the band's
        upper limit (54.0% against 55%).
-     - ``make check-floorplan`` (run 16)
+     - ``make check-floorplan`` (run 17)
    * - R53
      - A saturating fail count can never saturate, since a run has 22,528
        reads.

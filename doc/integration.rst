@@ -67,13 +67,13 @@ microcode and runs a pattern.
      - mA per rail
      - source
    * - the sign-off power check over the run (SRAMs 12.44 mW)
-     - 30.8
-     - 25.7
-     - run 16
+     - 29.9
+     - 25.0
+     - run 17
    * - with the SRAM accesses at their real rate (estimate)
-     - 43.2
-     - 36.0
-     - run 16
+     - 42.4
+     - 35.3
+     - run 17
    * - peak, four SRAMs written in every cycle (estimate)
      - 52
      - 43
@@ -82,8 +82,8 @@ microcode and runs a pattern.
 The check counts an SRAM access at the product of its enable pins' duties,
 which is about half the real rate in a run where each memory is busy half the
 time, so the estimate adds the check's SRAM figure once more. Static IR drop at
-the check's activity is 1.27 mV (0.106%) on VDD and 1.01 mV on VSS, against
-3%. The SRAM figures rest on the kit's typical SRAM models and are estimates.
+the check's activity is 1.38 mV (0.115%) on VDD and 1.92 mV (0.160%) on
+VSS, against 3%. The SRAM figures rest on the kit's typical SRAM models and are estimates.
 
 .. list-table:: Power on the testbench workload
    :header-rows: 1
@@ -96,24 +96,24 @@ the check's activity is 1.27 mV (0.106%) on VDD and 1.01 mV on VSS, against
      - source
    * - whole run, as the sign-off check measures it
      - 14.63
-     - 15.33
-     - 12.8
-     - run 16
+     - 15.15
+     - 12.6
+     - run 17
    * - ring configuration, sequencer idle (197 us)
      - 9.76
-     - 10.23
-     - 8.5
-     - run 16
+     - 10.05
+     - 8.4
+     - run 17
    * - pattern stream, one beat a cycle (74 us)
      - 53.91
-     - 55.23
-     - 46.0
-     - run 16
+     - 55.08
+     - 45.9
+     - run 17
    * - the two windows, time-weighted
      - 21.80
-     - 22.49
-     - 18.7
-     - run 16
+     - 22.32
+     - 18.6
+     - run 17
 
 The BIST's registers are behind nine clock gates that stay closed unless a
 run goes. The workload's power rises by the larger clock tree and the wider
@@ -137,7 +137,8 @@ SRAM input nets.
    * - SPEF
      - new
    * - Liberty
-     - same pins and arcs, new values
+     - same pins and arcs, new values. The mean clk_pg arrival at the port
+       registers is 2.14 ns at slow and 0.94 ns at fast
    * - SDC, both modes
      - none (the same files)
    * - recovery and removal reports
@@ -270,8 +271,8 @@ Clocks
      - timing generator, west pin
      - Gated inside the block, at its root and before about 2,000 of its
        registers (82 register gates). Insertion up to 2.7 ns from the pin
-       (2.35 ns measured at slow, 0.98 ns at fast), skew within 0.6 ns (0.49
-       ns, of which u_mc0's early clock sets the earliest end).
+       (2.34 ns measured at slow, 0.99 ns at fast), skew within 0.6 ns (0.32
+       ns at slow).
    * - clk_ref
      - 20 ns
      - tester timebase, north pin
@@ -288,9 +289,9 @@ every crossing itself. In scan shift all three run at 40 ns from the tester.
 The link budgets count from the mean clock arrival at our registers, which the
 hand-off Liberty gives as the clock insertion of clk_pg. The chip should
 balance the formatter's clock to that arrival, not to our clk_pg pin. At the
-registers behind the ``fmt_`` ports it is 2.14 ns at slow and 0.91 ns at
-fast from the clk_pg pin, with 0.089 ns between the earliest and latest of
-them (run 14).
+registers behind the ``fmt_`` ports it is 2.14 ns at slow and 0.94 ns at
+fast from the clk_pg pin, with 0.090 ns between the earliest and latest of
+them at slow (run 17; 2.14 and 0.91 ns in release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -438,10 +439,10 @@ port has a diode inside the block. The chip's antenna check
 and repair must therefore protect the chip's wire to each input. Inside the
 block the kit's antenna rules pass, also with the stricter count that takes no
 credit for a driver joined only on a higher metal (run 06, run 10 on
-release 1.1, run 14 on release 1.2 and run 16 on release 1.3).
+release 1.1, run 14 on release 1.2 and run 17 on release 1.3).
 
 The block carries filler and decap cells but no metal fill. The kit's
-density rules, run on release 1.3's final GDS (run 16, 34 minutes), pass on
+density rules, run on release 1.3's final GDS (run 17, 31 minutes), pass on
 Activ, GatPoly and Metal1, whose windows the decap cells now fill. Every
 layer above fails, so the chip's fill must bring these layers into range over
 the block. It
@@ -461,20 +462,20 @@ TopMetal1 over the whole block.
      - met
      - as the kit's rules
    * - Metal2
-     - 18.8%
-     - 16.3%
+     - 19.2%
+     - 16.6%
      - 35% to 60% global, 25% in any window
    * - Metal3
      - 22.9%
-     - 21.0%
+     - 21.3%
      - 35% to 60% global, 25% in any window
    * - Metal4
-     - 22.8%
-     - 21.5%
+     - 22.6%
+     - 21.3%
      - 35% to 60% global, 25% in any window
    * - Metal5
-     - 10.5%
-     - 8.9%
+     - 10.3%
+     - 8.8%
      - 35% to 60% global, 25% in any window
    * - TopMetal1
      - 7.2%

@@ -777,7 +777,7 @@ Requests during a run
        lookup words must have them loaded again
 
 No beat leaves while a run is going, so fmt_valid stays low from the start to
-the end of the run, and no compare reaches the formatter. The other fmt_
+the end of the run, and no compare reaches the formatter. The other ``fmt_``
 outputs keep the values of the last beat, as whenever fmt_valid is low. The
 workload never starts a run.
 

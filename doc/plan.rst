@@ -395,7 +395,9 @@ multiplexers, so synthesis gives 11,005 logic cells (by the size check) and
 the placed, scan-inserted design covers 290,133 um2 of cells, 51.6% of the
 core with the macros. The floorplan check's band reaches down to 50% for that.
 After the clock tree, repair and ECO release 1.2 holds 17,150 cells, and
-55,868 fill cells of which 47,922 are decap cells.
+55,868 fill cells of which 47,922 are decap cells. Release 1.3 adds the memory
+BIST (Memory BIST, Area): 334,528 um2 of cells, 54.0%, and 20,114 cells after
+the ECO with 51,899 fill cells, of which 43,645 are decap cells (run 17).
 
 The die keeps 1.6:1, with the long edges east and west. The core starts 11
 sites and 2 rows from the die origin. All coordinates below are in um from the
@@ -656,6 +658,15 @@ of the mean of pc at slow. The net above u_mc1 then holds 8 loads, so u_mc1
 stays one level up (0.07 ns ahead), and its worst path from its read data
 keeps +0.71 ns at slow (run 13).
 
+In release 1.3 the tree has 2,994 clock pins, and two levels up put u_mc0
+0.69 ns before the latest register, beyond the skew limit. A move is now made
+only while the pins' arrival at the tree stage stays within the skew limit of
+the latest sink, less 0.08 ns, and only u_mc0 may move two levels, since each
+pin moved onto a net high in the tree slows every sink below it. A_BIST_CLK
+joins the net of A_CLK first and moves with it. On the release layout the net
+two levels up had no room, so u_mc0 moved one level, and the microcode loop
+keeps +0.175 ns at slow (runs 15 and 17).
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
@@ -668,16 +679,17 @@ keeps +0.71 ns at slow (run 13).
    * - insertion
      - 2.4
      - 2.34
-     - 0.93
+     - 0.99
      - 2.7
    * - skew
      - 0.3 (aim)
-     - 0.52
+     - 0.32
      - 0.20
      - 0.6
 
-Skew is taken over all registers and macro clock pins, gated and ungated
-(release 1.2, run 14). The earliest sink is u_mc0's clock pin, so the skew
+Skew is taken over all registers and macro clock pins, gated and ungated,
+A_BIST_CLK included (release 1.3, run 17; release 1.2 had 2.34 and 0.52 ns at
+slow). The earliest sink is u_mc0's clock pin, so the skew
 holds its early clock. In release 1.0 (run 06) insertion was 2.03 and 0.81 ns
 and skew 0.38 and 0.16 ns, and 0.26 ns at slow before the microcode SRAMs
 were clocked early. clk_ref and clk_ring have small trees from pins on the
@@ -1217,7 +1229,9 @@ longest new net ran 1,062 um between two groups, and the new paths still kept
 cycle.
 
 In release 1.2 that gives 14 groups and 182 spare cells, 1.65% of the 11,005
-logic cells, with 56 tie cells, in 3,759 um2 (0.20% of the core). Release 1.1
+logic cells, with 56 tie cells, in 3,759 um2 (0.20% of the core). Release 1.3
+has 15 groups and 195 spare cells, 1.50% of 13,041 logic cells, in 4,028 um2
+(0.22%). Release 1.1
 had 13 groups, 1.24% of 13,679 logic cells. The usual allowance is 1% to 2% of
 the logic. A fix of the size we expect, a status field or a changed decode,
 takes one or two groups, so 14 groups leave room for several fixes
@@ -1400,8 +1414,10 @@ so both shrink by 20 um on their pin sides. The collar's clock gate is moved
 to the centroid of its registers like every register gate, and the wrapper's
 multiplexers are left to the placer, which puts them at the pins they drive.
 
-The controller has no region. Its nets pull it to the configuration
-registers in the east strip at mid-height, the middle of the collars' span.
+The controller is held to a box by the configuration registers, in the east
+strip at mid-height, the middle of the collars' span (x 800 to 1070, y 610 to
+790 um). Left to the placer, its control registers spread towards the collars
+over 800 um (run 16).
 In the frozen core the east strip is about 290 um wide (270 um inside the
 halos), and the longest route from the controller to a collar is about 2.4 mm,
 which the register stages at both ends give a whole period.
@@ -1419,10 +1435,10 @@ functional registers on part of their bits only, and the controller holds the
 delay of control for the first failure. The compare test adds a second XOR on
 each bit and a one-hot decode of the address in each collar.
 
-The placed, scan-inserted design holds 334,374 um2 of cells, 44,241 um2 more
+The placed, scan-inserted design holds 334,528 um2 of cells, 44,395 um2 more
 than release 1.2, so the count held. Utilization on the frozen outline rises
 from 51.6% to 54.0%, and the floorplan check's band now reaches 55%, 1.0 point
-above it (run 15).
+above it (run 17).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1431,11 +1447,11 @@ During a run four memories are accessed in every cycle. In a write element that
 is up to 4 x 8.5 mW for the SRAMs alone at the typical corner (63.4 pJ a write
 at 133 MHz). The run's power is taken by the sign-off power check from a scratch
 copy of the configuration whose workload is the BIST run, and its static IR
-drop from the same activity, held to 3%. That check gives 30.8 mW, of which
-12.4 mW in the SRAMs, and 1.27 mV of drop (0.106%). It counts an SRAM access
+drop from the same activity, held to 3%. That check gives 29.9 mW, of which
+12.4 mW in the SRAMs, and 1.92 mV of drop (0.160%). It counts an SRAM access
 at the product of its enable pins' duties, about half the real rate here, so
-the SRAMs' real share is about 25 mW and the run about 43 mW; the drop scales
-with it and stays far below 3% (run 16).
+the SRAMs' real share is about 25 mW and the run about 42 mW; the drop scales
+with it and stays far below 3% (run 17).
 
 Estimates
 ---------

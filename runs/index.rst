@@ -158,11 +158,20 @@ that the settings hold back, all with free tracks.
      -
      - 1.848
    * - `16 <r16_release.rst>`_
-     - e614c22, then c923f1e (release 1.3)
-     - make signoff with ``--release``, clean checkout
+     - e614c22, then c923f1e
+     - make signoff with ``--release``, clean checkout, superseded
      - +0.078
      - 0
      - +0.095
+     - none
+     - 0 (KLayout)
+     - 1.848
+   * - `17 <r17_release.rst>`_
+     - 19c5fde (release 1.3)
+     - make signoff with ``--release``, clean checkout
+     - +0.126
+     - 0
+     - +0.094
      - none
      - 0 (KLayout)
      - 1.848
@@ -198,7 +207,7 @@ SIGNOFF_FLAGS=--release``.
      - `14 <r14_release.rst>`_
      - SIGNOFF PASS under the release bars, power goal met (14.63 mW)
    * - 1.3
-     - c923f1e
-     - `16 <r16_release.rst>`_
+     - 19c5fde
+     - `17 <r17_release.rst>`_
      - SIGNOFF PASS under the release bars, power goal met (15.33 mW), memory
        BIST faults found on RTL and routed netlist

@@ -1,10 +1,13 @@
-Run 16: release 1.3
-===================
+Run 16: first release build of 1.3 (superseded by run 17)
+==========================================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit c923f1e:
 synthesis, the layout to the ECO, the views, the whole sign-off under the
-release bars, then our own checks. It took 36.1 minutes and exited 0. Release
-1.3 is this commit, c923f1e.
+release bars, then our own checks. It took 36.1 minutes and exited 0 with
+SIGNOFF PASS. It is not the release: the layout left the BIST controller's
+registers spread from x 107 to 908 um, where the plan keeps the controller by
+the configuration registers (mean x 863, y 678), so commit 19c5fde holds it
+there, and run 17 is the release. The figures below are this build's.
 
 ::
 
@@ -44,6 +47,16 @@ held-refresh check (commit b060bf5), which changes no design file. Run 16
 repeats that build's layout figure for figure. The BIST run's power, the
 workload windows, the stricter antenna deck and the density rules below were
 run on the build of e614c22.
+
+Placement of the controller
+---------------------------
+
+The plan keeps the controller by the configuration registers. On this layout
+the controller's 204 registers lay from x 107 to 908 um and y 163 to 1009 um
+(mean x 400, y 654), its control and compare registers drawn towards the
+collars, while the configuration registers' mean was x 863, y 678. Nothing
+failed for it, but the controller was not where the plan puts it, and the
+reset and control nets spread over the die.
 
 Memory BIST figures
 -------------------

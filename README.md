@@ -43,9 +43,9 @@ as they were, and the workload never starts the BIST.
 * The mailbox refuses a start while beats are in flight or refresh is on, and
   every write during a run. Refreshes owed during a run wait for its end.
 * Each collar is held to the rows in front of its macro's pins, by query
-  from the placed pins. The clock tree takes the new clock pins within the
-  2.7 ns and 0.6 ns limits, and u_mc0's early clock is bounded by the skew
-  limit.
+  from the placed pins, and the controller to a box by the configuration
+  registers. The clock tree takes the new clock pins within the 2.7 ns and
+  0.6 ns limits, and u_mc0's early clock is bounded by the skew limit.
 * The register gates are no longer held open in reset: every register behind
   them has an asynchronous reset, and the benches start each reset with an
   edge (design review R47).
@@ -56,56 +56,58 @@ as they were, and the workload never starts the BIST.
 *Osier-APG plan*, Memory BIST, gives the design and its area, and the
 integration notes the test program, its power and what it leaves uncovered.
 
-Release 1.3 is commit c923f1e. `make signoff SIGNOFF_FLAGS=--release` on
-a clean checkout of it gave SIGNOFF PASS under the release bars (run 16,
-36.1 minutes), and every own check passed, `make mbist-faults`
+Release 1.3 is commit 19c5fde. `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of it gave SIGNOFF PASS under the release bars (run 17,
+32.8 minutes), and every own check passed, `make mbist-faults`
 included. Later commits change only documents and run records.
 
 Earlier releases are named by their commits and build from their own
-checkouts with `make signoff SIGNOFF_FLAGS=--release`: release 1.2 is cb32f8f
+checkouts with `make signoff SIGNOFF_FLAGS=--release`. Run 16 built an earlier
+commit of release 1.3 (c923f1e) and passed, but left the BIST controller spread
+over the die. Release 1.2 is cb32f8f
 (run 14), release 1.1 235011c (run 10, a metal-only change on the base
 85e809c, run 08) and release 1.0 2f2d25c (run 07). `runs/index.rst` lists
 each release with its run and verdict.
 
 ## Targets and results
 
-Figures come from run 16 (release 1.3, commit c923f1e) unless the row
+Figures come from run 17 (release 1.3, commit 19c5fde) unless the row
 names another run. The sign-off limits are in `signoff/osier_apg.limits.toml`.
 
 | target | limit | result | source |
 |---|---|---|---|
-| power on the workload, typical corner, whole run | <= 25.5 mW | 15.33 mW (release 1.2: 14.63); 22.49 mW by the configuration and stream windows | sign-off power and goal; windows: run 16 |
-| clk_pg at 7.5 ns, setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0 | +0.078 ns (release 1.2 +0.314), on the microcode loop; BIST compare +0.329, capture +0.278 ns | sign-off slack |
+| power on the workload, typical corner, whole run | <= 25.5 mW | 15.15 mW (release 1.2: 14.63); 22.32 mW by the configuration and stream windows | sign-off power and goal; windows: run 17 |
+| clk_pg at 7.5 ns, setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0 | +0.126 ns (release 1.2 +0.314); microcode loop +0.175, BIST compare +0.162, capture +0.221 ns | sign-off slack |
 | clk_ref 20 ns, clk_ring 40 ns, setup (600 ps, 1.2 ns uncertainty) | slack >= 0 | met | sign-off slack |
-| hold at fast, 50 ps uncertainty | slack >= 0 | +0.095 ns (release 1.2 +0.131), at an SRAM input | sign-off slack |
-| clock-gating checks, func and shift | slack >= 0 | setup +0.644 ns at slow, hold +0.273 ns at fast (82 register gates and the root gate) | sign-off slack |
-| scan shift mode, all clocks 40 ns | slack >= 0 | setup +12.06 ns, hold +0.095 ns | sign-off slack |
+| hold at fast, 50 ps uncertainty | slack >= 0 | +0.094 ns (release 1.2 +0.131), at an SRAM input | sign-off slack |
+| clock-gating checks, func and shift | slack >= 0 | setup +0.760 ns at slow, hold +0.323 ns at fast (82 register gates and the root gate) | sign-off slack |
+| scan shift mode, all clocks 40 ns | slack >= 0 | setup +14.31 ns, hold +0.094 ns | sign-off slack |
 | formatter link, east: output 3.0 ns, input 3.4 ns | budgets held | met | sign-off sdc, slack, clocks |
 | ring, north: 20 ns in and out; sync_in 9 ns | budgets held | met | sign-off sdc, slack |
-| clk_pg insertion from the pin, over every clock pin (A_BIST_CLK included) | <= 2.7 ns | 2.351 ns slow, 0.982 ns fast | `make check-clock` |
-| skew in each domain, registers and macro clock pins, gated and ungated | <= 0.6 ns | clk_pg 0.491 (u_mc0's early clock sets its earliest end), clk_ref 0.020, clk_ring 0.040 ns (slow) | `make check-clock` |
-| recovery and removal, three reset trees, both corners | slack >= 0 | recovery +2.18 / +5.31 ns, removal +0.84 / +0.26 ns (slow / fast) | sign-off slack |
+| clk_pg insertion from the pin, over every clock pin (A_BIST_CLK included) | <= 2.7 ns | 2.340 ns slow, 0.993 ns fast | `make check-clock` |
+| skew in each domain, registers and macro clock pins, gated and ungated | <= 0.6 ns | clk_pg 0.317, clk_ref 0.022, clk_ring 0.008 ns (slow) | `make check-clock` |
+| recovery and removal, three reset trees, both corners | slack >= 0 | recovery +0.86 / +4.73 ns, removal +0.79 / +0.29 ns (slow / fast) | sign-off slack |
 | halt to last gated edge | <= 4 cycles | 2 cycles, on the RTL and the routed netlist | testbench `stop_restart`, sign-off gatesim |
 | stop-restart test, 20 halts in 50,000 cycles | same stream, no late refresh | pass on RTL and routed netlist | testbench, sign-off gatesim |
 | halt cause in STATUS[11:10] | as specified | pass on RTL and routed netlist | testbench `halt_cause`, sign-off gatesim |
 | memory BIST result, compare test, refused requests, halts and resets in a run | as specified | pass on RTL and routed netlist | testbench `mbist`, `mbist_rules`, sign-off gatesim |
 | memory BIST finds each injected fault with its memory and first failure | 52 of 52 | 52 of 52 on RTL and routed netlist | `make mbist-faults` |
-| memory BIST run | as specified | 11,288 cycles, 84.7 us; 30.8 mW by the power check (43 mW estimated), IR drop 0.106% | run 16 |
+| memory BIST run | as specified | 11,288 cycles, 84.7 us; 29.9 mW by the power check (42 mW estimated), IR drop 0.160% | run 17 |
 | sustained link throughput | 1,000 beats per 1,000 cycles | 1,000 | testbench `workload`, sign-off goal |
 | outline, 1.6:1, fixed at RTL freeze | die area 1,884,500 to 1,884,700 um2 | die 1,085.30 x 1,736.48 um (1,884,602 um2) | sign-off goal |
-| utilization, placed scan design before the tree | stated | 54.0% (51.6% in release 1.2; the BIST adds 44,240 um2), spare cells 0.23% apart | `make check-floorplan` |
+| utilization, placed scan design before the tree | stated | 54.0% (51.6% in release 1.2; the BIST adds 44,395 um2), spare cells 0.22% apart | `make check-floorplan` |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | sign-off routing, `make check-floorplan` |
-| static IR drop per rail | <= 3% (block share 1%) | 0.081% (0.98 mV) on the workload | sign-off ir |
+| static IR drop per rail | <= 3% (block share 1%) | 0.073% (0.88 mV) on the workload | sign-off ir |
 | DRC and LVS, IHP decks without waiver | clean | 0 markers, LVS match | sign-off drc, lvs |
-| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker (31 rules, 7.3 min, run 16) | sign-off antenna; the kit's antenna deck with the stricter count |
+| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker (31 rules, 6.5 min, run 17) | sign-off antenna; the kit's antenna deck with the stricter count |
 | coverage of lines and branches | >= 90% | 99.5% and 99.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the mutants drawn in the BIST were caught | sign-off mutants |
 | scan chains | every flop on a chain, flush through all | 8 chains, 3,172 flops, flush passes | `make scan-flush` |
-| planned size | about 20,000 placed instances (limit 30,000 cells) | 14,095 synthesized cells, 13,041 logic cells | sign-off placement, size |
+| planned size | about 20,000 placed instances (limit 30,000 cells) | 20,114 placed cells, 14,095 synthesized, 13,041 logic cells | sign-off placement, size |
 
 ## Status
 
-Signed off as release 1.3 (run 16): 30 checks passed, none open, no
+Signed off as release 1.3 (run 17): 30 checks passed, none open, no
 `signoff/pending`, and our own checks passed on the same build: floorplan,
 utilization and spare cells, clock insertion and skew, read-back of the
 hand-off views, scan flush through all eight chains, four-state reset on the
@@ -126,18 +128,18 @@ Open or not checked, each with its reason:
   SRAM's access energy by the product of its enable pins' duties, which come
   from one net, so over a partly idle run an access counts at about the
   square of its duty. Measured in two windows (the ring configuration and the
-  pattern stream), release 1.3 draws 22.49 mW and release 1.2 21.80 mW. The
+  pattern stream), release 1.3 draws 22.32 mW and release 1.2 21.80 mW. The
   goal holds by either figure, and the integration notes budget the chip by
-  the windows. The BIST run's own figure (30.8 mW) is low for the same
-  reason; the integration notes give an estimate of 43 mW.
+  the windows. The BIST run's own figure (29.9 mW) is low for the same
+  reason; the integration notes give an estimate of 42 mW.
 * The sign-off configuration does not list the spare cells under `[[allow]]`.
   Its structure check finds no constant output or unread input in them, and
   an entry that matches no finding fails that check, so a comment in the
   configuration describes them instead.
 * Metal density is not part of the block's sign-off, and the block has no
   metal fill. On release 1.3's GDS the kit's density rules pass on Activ,
-  GatPoly and Metal1 and fail on Metal2 to Metal5 and TopMetal1 (Metal5 10.5%
-  against 35%, run 16). The chip's fill must bring them into range, and timing with
+  GatPoly and Metal1 and fail on Metal2 to Metal5 and TopMetal1 (Metal5 10.3%
+  against 35%, run 17). The chip's fill must bring them into range, and timing with
   fill was not extracted.
 * The locked limits carry no bar for clk_pg insertion (2.7 ns) or skew
   (0.6 ns), so `make check-clock` holds them.
@@ -156,9 +158,12 @@ Open or not checked, each with its reason:
   design. Scan capture with the BIST pins held low is not simulated.
 * A refresh that comes due while a start write is carried out, which the RTL
   holds, cannot be produced from the ring and is not tested.
-* Setup fell from +0.314 ns to +0.078 ns on the microcode loop: its read data
-  carry the capture registers' loads, and the larger tree leaves u_mc0 less
-  lead on pc within the skew limit (run 15).
+* Setup fell from +0.314 ns to +0.126 ns, and the microcode loop to +0.175 ns:
+  its read data carry the capture registers' loads, and the larger tree
+  leaves u_mc0 less lead on pc within the skew limit (runs 15 and 17).
+* Recovery fell from +1.86 ns to +0.86 ns at slow: repair strung 12 buffers
+  in series on one branch of the clk_pg reset tree. It passes, and the branch
+  was not rebuilt (run 17).
 * The halt cause test cannot tell a START taken at the edge of a halt request
   from one taken an edge earlier (design review R27).
 * A gate on `busy` for the 778 pipeline registers, estimated at 4.10 mW, was
