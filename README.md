@@ -141,6 +141,10 @@ Open or not checked, each with its reason:
   GatPoly and Metal1 and fail on Metal2 to Metal5 and TopMetal1 (Metal5 10.3%
   against 35%, run 17). The chip's fill must bring them into range, and timing with
   fill was not extracted.
+* Releases 1.0 and 1.1 still build from their commits, but their sign-off's
+  lock check now fails: it compares their limits with today's locked limits,
+  which gained the power goal in release 1.2. Release 1.2's commit passes it
+  (checked on clean clones of 2f2d25c, 235011c and cb32f8f).
 * The locked limits carry no bar for clk_pg insertion (2.7 ns) or skew
   (0.6 ns), so `make check-clock` holds them.
 * One drawn mutant survives, the same as in release 1.1 (the mailbox busy
