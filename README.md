@@ -61,10 +61,10 @@ a clean checkout of it gave SIGNOFF PASS under the release bars (run 17,
 32.8 minutes), and every own check passed, `make mbist-faults`
 included. Later commits change only documents and run records.
 
-Earlier releases are named by their commits and build from their own
-checkouts with `make signoff SIGNOFF_FLAGS=--release`. Run 16 built an earlier
-commit of release 1.3 (c923f1e) and passed, but left the BIST controller spread
-over the die. Release 1.2 is cb32f8f
+Run 16 built an earlier commit of release 1.3 (c923f1e) and passed under the
+same bars, but left the BIST controller spread over the die, so it is not the
+release. Earlier releases are named by their commits and build from their own
+checkouts with `make signoff SIGNOFF_FLAGS=--release`: release 1.2 is cb32f8f
 (run 14), release 1.1 235011c (run 10, a metal-only change on the base
 85e809c, run 08) and release 1.0 2f2d25c (run 07). `runs/index.rst` lists
 each release with its run and verdict.
