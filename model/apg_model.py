@@ -628,7 +628,8 @@ def mbist_operations(words=MBIST_WORDS):
 # FAULTS
 STUCK, TRANSITION, COUPLING, MASK_WRITE, PIN, COMPARE = (
     "stuck", "transition", "coupling", "mask", "pin", "compare")
-FUNCTIONAL_PINS = ("A_ADDR", "A_DIN", "A_BM", "B_ADDR")
+ENABLE_PINS = ("A_MEN", "A_WEN", "B_MEN", "B_REN", "B_WEN")
+FUNCTIONAL_PINS = ("A_ADDR", "A_DIN", "A_BM", "B_ADDR") + ENABLE_PINS
 
 
 class MbistFault:
@@ -648,7 +649,11 @@ class MbistFault:
     pin: functional input `pin` (A_ADDR, A_DIN, A_BM, or the two-port read
       address B_ADDR) is stuck at `value` in bit `bit`, at the macro's pin.
       The memories that the BIST reaches through their own A_BIST_* pins do
-      not see it in a run.
+      not see it in a run. An enable pin (A_MEN, A_WEN, or B_MEN, B_REN,
+      B_WEN of the two-port read port) has bit 0 only, and the macro then
+      acts as its datasheet's operation table gives. Such a macro powers up
+      with the words of mbist_power_up() and its output register at 0,
+      because a run that cannot write or read it reports what it held.
     compare: the collar's compare of bit `bit` is stuck at `value`, 0 hiding
       every difference in that bit and 1 failing every read.
     """
@@ -663,9 +668,12 @@ class MbistFault:
         if kind == PIN:
             if pin not in FUNCTIONAL_PINS:
                 raise ValueError(f"unknown pin {pin}")
-            if pin == "B_ADDR" and not MBIST_MEMORIES[memory].two_port:
-                raise ValueError(f"{MBIST_MEMORIES[memory].name} has no B_ADDR")
-            limit = 8 if pin.endswith("ADDR") else width
+            if pin.startswith("B_") and not MBIST_MEMORIES[memory].two_port:
+                raise ValueError(f"{MBIST_MEMORIES[memory].name} has no {pin}")
+            if pin in ENABLE_PINS:
+                limit = 1
+            else:
+                limit = 8 if pin.endswith("ADDR") else width
         else:
             limit = width
         if not 0 <= bit < limit or not 0 <= victim_bit < width:
@@ -700,9 +708,17 @@ class MbistFault:
                     f"{self.victim_address} bit {self.victim_bit} to {self.victim_value}")
         if self.kind == MASK_WRITE:
             return f"{self.name} word {self.address} bit {self.bit} written while masked"
+        if self.kind == PIN and self.pin in ENABLE_PINS:
+            return f"{self.name} {self.pin} stuck at {self.value}"
         if self.kind == PIN:
             return f"{self.name} {self.pin}[{self.bit}] stuck at {self.value}"
         return f"{self.name} collar compare of bit {self.bit} stuck at {self.value}"
+
+
+def mbist_power_up(address, width):
+    """Word `address` of a macro at power-up, as the fault bench fills it."""
+    word = ((address + 1) * 0x9E3779B97F4A7C15) & MASK64
+    return word >> (64 - width)
 
 
 class MbistArray:
@@ -714,8 +730,14 @@ class MbistArray:
         self.full = (1 << memory.width) - 1
         self.words = [0] * MBIST_WORDS
         self.known = [0] * MBIST_WORDS
+        self.output = None
         self.faults = [f for f in faults if f.memory == memory.index and f.kind != COMPARE]
         self.pins = [] if memory.own_bist_pins else [f for f in self.faults if f.kind == PIN]
+        self.enables = {f.pin: f.value for f in self.pins if f.pin in ENABLE_PINS}
+        if self.enables:
+            self.words = [mbist_power_up(a, self.width) for a in range(MBIST_WORDS)]
+            self.known = [self.full] * MBIST_WORDS
+            self.output = 0
 
     def _pin(self, name, value):
         for fault in self.pins:
@@ -767,6 +789,42 @@ class MbistArray:
             raise ValueError(f"{self.memory.name} reads unwritten bits of word {address}")
         return self.words[address]
 
+    def _enable(self, pin, driven):
+        return bool(self.enables.get(pin, driven))
+
+    def access(self, operation):
+        """One operation at the macro's pins. Returns the output register after a read.
+
+        The collar drives A_DIN and A_BM in a read as in a write of the same
+        polarity, so a read that becomes a write-through writes that word.
+        The two-port macro is written on port A, whose A_MEN and A_WEN both
+        carry the write, and read on port B, whose B_MEN and B_REN both carry
+        the read, with A_REN, B_WEN, B_DIN and B_BM tied low.
+        """
+        address = operation.address
+        read = operation.read
+        data, mask = operation.write_word(self.width)
+        if self.memory.two_port:
+            if self._enable("A_MEN", not read) and self._enable("A_WEN", not read):
+                self.write(address, data, mask)
+            # B_BM is tied low, so a B_WEN high writes no bit and a
+            # write-through returns the stored word as a read does
+            if self._enable("B_MEN", read) and self._enable("B_REN", read):
+                self.output = self.read(address)
+        else:
+            enable = self._enable("A_MEN", True)
+            if enable and self._enable("A_WEN", not read):
+                self.write(address, data, mask)
+                if read:
+                    self.output = self.words[self._pin("A_ADDR", address)]
+            elif enable and read:
+                self.output = self.read(address)
+        if not read:
+            return None
+        if self.output is None:
+            raise ValueError(f"{self.memory.name} compares an output register never loaded")
+        return self.output
+
 
 def mbist_run(compare_test=False, faults=()):
     """MBIST_STATUS and MBIST_FAIL after a run, its fail count and its length in cycles."""
@@ -787,11 +845,10 @@ def mbist_run(compare_test=False, faults=()):
             operations += 1
             for array in arrays:
                 width = array.width
+                output = array.access(operation)
                 if not operation.read:
-                    data, mask = operation.write_word(width)
-                    array.write(operation.address, data, mask)
                     continue
-                difference = array.read(operation.address) ^ operation.expected(width, compare_test)
+                difference = output ^ operation.expected(width, compare_test)
                 for fault in stuck_compare.get(array.memory.index, ()):
                     bit = 1 << fault.bit
                     difference = (difference & ~bit) | (bit if fault.value else 0)

@@ -26,17 +26,35 @@ COMPARE_SIGNAL = "u_collar.difference"
 COMPARE_WORD = "u_expect.e4_pattern"
 COMPARE_FAIL = COMPARE_MEMORY + ".u_collar.fail"
 BUSY_SIGNAL = "u_mbist.busy"
+GATE_SIGNAL = "u_clock_control.gate_enable"
 CELL_OUTPUTS = ("X", "Y", "Q", "Q_N", "GCLK")
 FORWARD_DEPTH = 12
 
+# A read issued in cycle t of a run shows in MBIST_STATUS from gated edge t + 6. A halt
+# must fall further than HALT_MARGIN cycles from every failing read to be judged, and
+# the halt request leaves the bench about HALT_LATENCY cycles ahead of the stop.
+RESULT_LAG = 6
+HALT_MARGIN = 24
+HALT_LATENCY = {"ring": 100, "fail": 60}
+HALT_SOURCES = {"ring": "CTRL.halt", "fail": "fmt_fail"}
+
 
 class Case:
-    def __init__(self, name, faults=(), compare_test=False, switched_off=False):
+    def __init__(self, name, faults=(), compare_test=False, switched_off=False, expects_fault=None,
+                 halt=None, halted=True):
         self.name = name
         self.faults = tuple(faults)
         self.compare_test = compare_test
         self.switched_off = switched_off
+        self.expects_fault = not switched_off if expects_fault is None else expects_fault
+        self.halt = halt                      # (source, cycles after the start) or None
+        self.halted = halted
         self.expected = m.mbist_run(compare_test=compare_test, faults=self.faults)
+
+    def variant(self, suffix, **changes):
+        settings = dict(faults=self.faults, compare_test=self.compare_test, halt=self.halt)
+        settings.update(changes)
+        return Case(self.name + suffix, **settings)
 
     @property
     def macro_fault(self):
@@ -52,6 +70,10 @@ class Case:
         parts = [fault.describe() for fault in self.faults] or ["no fault"]
         if self.compare_test:
             parts.append("compare test")
+        if self.halt is not None:
+            parts.append("halted by %s after %d cycles%s" % (
+                HALT_SOURCES.get(self.halt[0], self.halt[0]), self.halt[1],
+                "" if self.halted else " (halt left out)"))
         if self.switched_off:
             parts.append("fault switched off in the macro model")
         return ", ".join(parts)
@@ -75,6 +97,8 @@ class Case:
             words.append("+compare_test")
         if self.switched_off:
             words.append("+fault_off")
+        if self.halt is not None and self.halted:
+            words += ["+halt_by=" + self.halt[0], "+halt_after=%d" % self.halt[1]]
         words += ["+expect_status=%08x" % self.expected["status"],
                   "+expect_fail=%08x" % self.expected["fail"]]
         return " ".join(words)
@@ -90,6 +114,92 @@ def fail(message):
 # unwritten, and the result of a run would rest on the power-up content.
 PIN_FAULTS = (("u_scr_row", "A_ADDR"), ("u_scr_col", "A_DIN"), ("u_pat_wr", "A_BM"),
               ("u_pat_exp", "A_ADDR"), ("u_log0", "B_ADDR"), ("u_log1", "A_DIN"))
+
+
+# Enable pins of the six memories, each stuck at both values. The wrappers drive
+# A_MEN as the OR of A_WEN and A_REN on a single-port macro, both A_MEN and A_WEN
+# from the write on the two-port port A, and both B_MEN and B_REN from the read on
+# port B, with B_WEN tied low. A stuck value is detected when it takes away a write
+# or a read, because the r0 and r1 of elements 1 and 2 then see one word and
+# expect its two complements. The values below change nothing that a read returns.
+ENABLE_FAULTS = {False: ("A_WEN", "A_MEN"), True: ("A_WEN", "A_MEN", "B_MEN", "B_REN", "B_WEN")}
+TIED_VALUES = {("B_WEN", 0)}
+NOT_DETECTABLE = {
+    (False, "A_WEN", 1): "a read becomes a write-through of the word the collar drives on "
+                         "A_DIN and A_BM, which is the word the read expects",
+    (False, "A_MEN", 1): "A_MEN is driven as the OR of A_WEN and A_REN, and with both low "
+                         "the macro does nothing",
+    (True, "A_WEN", 1): "A_MEN carries the same write enable and A_REN is tied low, so "
+                        "A_WEN only acts in a write",
+    (True, "A_MEN", 1): "A_WEN carries the same write enable and A_REN is tied low, so "
+                        "A_MEN only acts in a write",
+    (True, "B_MEN", 1): "B_REN carries the same read enable and B_WEN is tied low, so "
+                        "B_MEN only acts in a read",
+    (True, "B_REN", 1): "B_MEN carries the same read enable and B_WEN is tied low, so "
+                        "B_REN only acts in a read",
+    (True, "B_WEN", 1): "B_BM is tied low, so a read that becomes a write-through writes "
+                        "no bit and returns the stored word",
+}
+
+
+def enable_faults():
+    for memory in m.MBIST_MEMORIES:
+        if memory.own_bist_pins:
+            continue
+        for pin in ENABLE_FAULTS[memory.two_port]:
+            for value in (0, 1):
+                if (pin, value) not in TIED_VALUES:
+                    yield memory, pin, value
+
+
+def not_detectable(fault):
+    if fault is None or fault.kind != m.PIN or fault.pin not in m.ENABLE_PINS:
+        return None
+    return NOT_DETECTABLE.get((m.MBIST_MEMORIES[fault.memory].two_port, fault.pin, fault.value))
+
+
+def failing_reads(case):
+    """(cycle, memory index, operation) of every failing read, cycles counted from the start edge."""
+    if case.compare_test or case.compare_fault is not None:
+        fail("%s: the cycle of a read is not worked out under a compare test" % case.name)
+    reads = []
+    start = 0
+    for group in (0, 1):
+        arrays = [m.MbistArray(memory, case.faults) for memory in m.MBIST_MEMORIES
+                  if memory.group == group]
+        cycle = start + m.MBIST_GROUP_LEAD
+        for operation in m.mbist_operations():
+            for array in arrays:
+                output = array.access(operation)
+                if operation.read and output != operation.expected(array.width):
+                    reads.append((cycle, array.memory.index, operation))
+            cycle += 1
+        start = cycle + m.MBIST_GROUP_TRAIL
+    return reads
+
+
+def shown_result(reads, edges):
+    """MBIST_STATUS and MBIST_FAIL after `edges` gated edges of a run that is still busy."""
+    shown = [read for read in reads if read[0] + RESULT_LAG <= edges]
+    bits = 0
+    for cycle, index, operation in shown:
+        bits |= 1 << index
+    first = 0
+    if shown:
+        cycle, index, operation = shown[0]
+        first = index | operation.element << 3 | operation.background << 6 | operation.address << 8
+    return len(shown) << 16 | bits << 8 | 0x1, first
+
+
+def halt_point(case, source):
+    """Cycles from the start to the halt request, for a stop halfway between the two
+    failing reads furthest apart."""
+    cycles = [read[0] + RESULT_LAG for read in failing_reads(case)]
+    gaps = [(later - earlier, earlier, later) for earlier, later in zip(cycles, cycles[1:])]
+    if not gaps:
+        fail("%s: fewer than two failing reads to halt between" % case.name)
+    gap, earlier, later = max(gaps)
+    return (earlier + later) // 2 - HALT_LATENCY[source]
 
 
 def draw_cases(seed):
@@ -138,11 +248,25 @@ def draw_cases(seed):
     cases.append(Case(COMPARE_MEMORY + ".compare", [stuck]))
     cases.append(Case(COMPARE_MEMORY + ".compare_hides", [stuck, column_cell]))
     cases.append(Case(COMPARE_MEMORY + ".compare_test", [stuck], compare_test=True))
+
+    for memory, pin, value in enable_faults():
+        cases.append(Case("%s.%s%d" % (memory.name, pin, value), [m.MbistFault(
+            memory.index, m.PIN, value=value, pin=pin)]))
+
+    # A stuck cell in each group, with the run halted between its failing reads
+    for name, source in (("u_log1", "ring"), ("u_scr_col", "fail")):
+        memory = m.MBIST_MEMORIES[m.MBIST_MEMORY_INDEX[name]]
+        fault = m.MbistFault(memory.index, m.STUCK, rng.randrange(m.MBIST_WORDS),
+                             rng.randrange(memory.width), rng.randrange(2))
+        case = Case("%s.halt_%s" % (name, source), [fault])
+        case.halt = (source, halt_point(case, source))
+        cases.append(case)
     return cases, compare_bit
 
 
 def check_list(cases):
-    """Every memory fault that the run reaches sets exactly its memory's fail bit."""
+    """Every memory fault that the run reaches sets exactly its memory's fail bit, and
+    a halted run read by read ends at the model's result."""
     clean = m.mbist_run()
     for case in cases:
         fault = case.macro_fault
@@ -152,8 +276,15 @@ def check_list(cases):
         if fault.kind == m.PIN and m.MBIST_MEMORIES[fault.memory].own_bist_pins:
             if case.expected != clean:
                 fail("%s: the model finds a pin that the run does not use" % case.name)
+        elif not_detectable(fault):
+            if case.expected != clean:
+                fail("%s: the model finds %s, listed as not detectable" % (case.name, fault.describe()))
         elif bits != 1 << fault.memory or case.expected == clean:
             fail("%s: the model gives fail bits %02x for %s" % (case.name, bits, fault.describe()))
+        if case.halt is not None:
+            status, first = shown_result(failing_reads(case), case.expected["cycles"])
+            if (status ^ 0x3, first) != (case.expected["status"], case.expected["fail"]):
+                fail("%s: the reads one by one give %08x %08x" % (case.name, status ^ 0x3, first))
 
 
 # DESIGN PROBES
@@ -250,22 +381,25 @@ def fail_paths(cells, loads, net):
 
 
 def design_probes(design, netlist, bit):
-    """(busy net, compare net, forced value, description) under the design."""
+    """(busy net, gate enable net, compare net, forced value, description) under the design."""
     if design == "rtl":
         signal = "%s.%s[%d]" % (COMPARE_MEMORY, COMPARE_SIGNAL, bit)
-        return BUSY_SIGNAL, signal, 0, signal
+        return BUSY_SIGNAL, GATE_SIGNAL, signal, 0, signal
     with open(netlist) as source:
-        if not re.search(r"(?m)^\s*wire\s+\\%s\s*;" % re.escape(BUSY_SIGNAL), source.read()):
-            fail("%s holds no net %s" % (netlist, BUSY_SIGNAL))
-    return ("\\" + BUSY_SIGNAL,) + compare_cell(netlist, bit)
+        text = source.read()
+    for name in (BUSY_SIGNAL, GATE_SIGNAL):
+        if not re.search(r"(?m)^\s*wire\s+\\%s\s*;" % re.escape(name), text):
+            fail("%s holds no net %s" % (netlist, name))
+    return ("\\" + BUSY_SIGNAL, "\\" + GATE_SIGNAL) + compare_cell(netlist, bit)
 
 
 def write_probes(path, probes):
-    busy, net, value, description = probes
-    busy, net = (name + " " if name.startswith("\\") else name for name in (busy, net))
+    busy, gate, net, value, description = probes
+    busy, gate, net = (name + " " if name.startswith("\\") else name for name in (busy, gate, net))
     with open(path, "w") as out:
         out.write('string compare_force_name = "%s";\n' % description.replace("\\", "\\\\"))
-        out.write("wire probe_busy = dut.%s;\n\n" % busy)
+        out.write("wire probe_busy = dut.%s;\n" % busy)
+        out.write("wire probe_gate = dut.%s;\n\n" % gate)
         out.write("task automatic force_compare();\n")
         out.write("  force dut.%s = 1'b%d;\n" % (net, value))
         out.write("endtask\n")
@@ -273,21 +407,24 @@ def write_probes(path, probes):
 
 # RESULTS
 def parse_log(path):
-    found = {"status": [], "fail": [], "window": [], "busy": [], "armed": [], "forced": [],
+    found = {"status": [], "fail": [], "window": [], "busy": [], "stopped": [], "halt_cycles": [],
+             "halt_status": [], "halt_fail": [], "armed": [], "held": [], "forced": [],
              "errors": [], "verdict": None}
+    words = {"MBIST_STATUS": "status", "MBIST_FAIL": "fail", "MBIST_BUSY_CYCLES": "busy",
+             "MBIST_STOPPED_CYCLES": "stopped", "MBIST_HALT_CYCLES": "halt_cycles",
+             "MBIST_HALT_STATUS": "halt_status", "MBIST_HALT_FAIL": "halt_fail"}
     with open(path, errors="replace") as log:
         for line in log:
             line = line.rstrip("\n")
-            if line.startswith("MBIST_STATUS "):
-                found["status"].append(line.split()[1])
-            elif line.startswith("MBIST_FAIL "):
-                found["fail"].append(line.split()[1])
+            first = line.split(" ", 1)[0]
+            if first in words:
+                found[words[first]].append(line[len(first):].strip())
             elif line.startswith("MBIST_CYCLES_WINDOW "):
                 found["window"].append(line.split()[1:])
-            elif line.startswith("MBIST_BUSY_CYCLES "):
-                found["busy"].append(line.split()[1])
             elif line.startswith("FAULT ARMED "):
                 found["armed"].append(line[len("FAULT ARMED "):])
+            elif line.startswith("FAULT HELD "):
+                found["held"].append(line[len("FAULT HELD "):])
             elif line.startswith("COMPARE FORCED "):
                 found["forced"].append(line[len("COMPARE FORCED "):])
             elif line.startswith("ERROR") or line.startswith("FATAL"):
@@ -295,6 +432,52 @@ def parse_log(path):
             elif line in ("MBIST RUN PASS", "MBIST RUN FAIL"):
                 found["verdict"] = line
     return found
+
+
+def number(values, name, problems):
+    if len(values) != 1 or not values[0].isdigit():
+        problems.append("%s unparsed: %s" % (name, values))
+        return None
+    return int(values[0])
+
+
+def word(values, name, problems):
+    if len(values) != 1 or not re.fullmatch(r"0x[0-9a-fA-F]{8}", values[0]):
+        problems.append("%s unparsed: %s" % (name, values))
+        return None
+    return int(values[0], 16)
+
+
+def judge_halt(case, found, stopped):
+    """The halted run's results at the stop, against the model's reads before it."""
+    if not (found["halt_cycles"] or found["halt_status"] or found["halt_fail"]):
+        return ["no halt: the run gave no results at a stop"]
+    problems = []
+    if stopped == 0:
+        problems.append("no halt: the gate did not stop in the run")
+    edges = number(found["halt_cycles"], "MBIST_HALT_CYCLES", problems)
+    status = word(found["halt_status"], "MBIST_HALT_STATUS", problems)
+    first = word(found["halt_fail"], "MBIST_HALT_FAIL", problems)
+    if None in (edges, status, first):
+        return problems
+    reads = failing_reads(case)
+    near = [read for read in reads if abs(read[0] + RESULT_LAG - edges) < HALT_MARGIN]
+    if near:
+        problems.append("the stop after %d edges is within %d cycles of the failing read of "
+                        "cycle %d, so the result at the stop is not decided" % (
+                            edges, HALT_MARGIN, near[0][0]))
+        return problems
+    want_status, want_first = shown_result(reads, edges)
+    if status != want_status:
+        problems.append("MBIST_HALT_STATUS 0x%08x after %d edges, expected 0x%08x" % (
+            status, edges, want_status))
+    if first != want_first:
+        problems.append("MBIST_HALT_FAIL 0x%08x after %d edges, expected 0x%08x" % (
+            first, edges, want_first))
+    if not 0 < want_status >> 16 < case.expected["count"]:
+        problems.append("the stop after %d edges has %d of the %d failing reads ahead of it" % (
+            edges, want_status >> 16, case.expected["count"]))
+    return problems
 
 
 def judge(case, results, index):
@@ -318,28 +501,78 @@ def judge(case, results, index):
             problems.append("MBIST_%s unparsed: %s" % (key.upper(), values))
         elif int(values[0], 16) != case.expected[key]:
             problems.append("MBIST_%s %s, expected 0x%08x" % (key.upper(), values[0], case.expected[key]))
+
+    # A stop of the gate adds its cycles to the run's length in clk_pg cycles
+    stopped = number(found["stopped"], "stopped cycles", problems) or 0
+    length = case.expected["cycles"] + stopped
     if len(found["window"]) != 1 or not all(v.isdigit() for v in found["window"][0]):
         problems.append("cycle window unparsed: %s" % found["window"])
     else:
         low, high = (int(v) for v in found["window"][0])
-        if not low <= case.expected["cycles"] <= high:
-            problems.append("run of %d cycles outside the window %d to %d" % (
-                case.expected["cycles"], low, high))
-    if len(found["busy"]) != 1 or not found["busy"][0].isdigit():
-        problems.append("busy cycles unparsed: %s" % found["busy"])
-    elif int(found["busy"][0]) != case.expected["cycles"]:
-        problems.append("busy for %s cycles, expected %d" % (found["busy"][0], case.expected["cycles"]))
+        if not low <= length <= high:
+            problems.append("run of %d cycles outside the window %d to %d" % (length, low, high))
+    busy = number(found["busy"], "busy cycles", problems)
+    if busy is not None and busy != length:
+        problems.append("busy for %d cycles, expected %d and %d stopped" % (
+            busy, case.expected["cycles"], stopped))
+    if case.halt is not None:
+        problems += judge_halt(case, found, stopped)
+    elif stopped or found["halt_cycles"]:
+        problems.append("the gate stopped for %d cycles in a run with no halt" % stopped)
+
     fault = case.macro_fault
-    if fault is None or case.switched_off:
+    if fault is None or not case.expects_fault:
         if found["armed"]:
             problems.append("a fault was armed: %s" % found["armed"])
+        if found["held"]:
+            problems.append("a stuck enable was held: %s" % found["held"])
     elif len(found["armed"]) != 1:
         problems.append("%d faults armed, expected one in %s" % (len(found["armed"]), fault.name))
     elif not re.search(r"(^|[.\\])%s[. ]" % re.escape(fault.name), found["armed"][0]):
         problems.append("fault armed in the wrong instance: %s" % found["armed"][0])
+    elif fault.kind == m.PIN and fault.pin in m.ENABLE_PINS:
+        held = [re.fullmatch(r".*: (\d+) edges", line) for line in found["held"]]
+        if len(held) != 1 or held[0] is None or int(held[0].group(1)) == 0:
+            problems.append("the stuck %s never held its pin against the drive: %s" % (
+                fault.pin, found["held"]))
     if (case.compare_fault is not None) != bool(found["forced"]):
         problems.append("compare force %s" % ("missing" if case.compare_fault else "unexpected"))
     return problems
+
+
+# SELF-TEST
+STATUS_WRONG = r"^MBIST_STATUS 0x[0-9a-f]{8}, expected"
+UNFINISHED = r"^(no result|simulator ended|verdict missing)|unparsed"
+
+
+def selftest_cases(cases):
+    """The fault-free case, and each case on a bad input with the check its run must fail."""
+    drawn = {case.name: case for case in cases}
+    checks = [(drawn["clean"], None),
+              (drawn[SELFTEST_CASE].variant(".off", switched_off=True), STATUS_WRONG)]
+    for case in cases:
+        fault = case.macro_fault
+        if case.halt is not None:
+            checks.append((case.variant(".off", switched_off=True), STATUS_WRONG))
+            checks.append((case.variant(".no_halt", halted=False), r"^no halt"))
+        elif fault is not None and fault.kind == m.PIN and fault.pin in m.ENABLE_PINS:
+            if not_detectable(fault):
+                # Its result is that of good memories either way, so the run is judged
+                # as one that arms the fault
+                checks.append((case.variant(".off", switched_off=True, expects_fault=True),
+                               r"^0 faults armed"))
+            else:
+                checks.append((case.variant(".off", switched_off=True), STATUS_WRONG))
+    return checks
+
+
+def print_not_detectable(cases):
+    listed = [(case.name, not_detectable(case.macro_fault)) for case in cases]
+    listed = [(name, reason) for name, reason in listed if reason]
+    if listed:
+        print("Not detectable by the algorithm, run to show a result as on good memories:")
+    for name, reason in listed:
+        print("  %-22s %s" % (name, reason))
 
 
 def main():
@@ -351,20 +584,23 @@ def main():
     parser.add_argument("--batch", required=True,
                         help="shell script that runs each row of $ROWS on $SOURCES into $RESULTS")
     parser.add_argument("--selftest", action="store_true",
-                        help="a fault-free case and %s with the fault switched off" % SELFTEST_CASE)
+                        help="a fault-free case and each case on a bad input, which must fail")
     parser.add_argument("--list", action="store_true", help="print the cases and stop")
     args = parser.parse_args()
 
     cases, compare_bit = draw_cases(SEED)
     check_list(cases)
+    musts = {}
     if args.selftest:
-        drawn = {case.name: case for case in cases}
-        cases = [drawn["clean"], Case(SELFTEST_CASE + ".off", drawn[SELFTEST_CASE].faults,
-                                      switched_off=True)]
+        checks = selftest_cases(cases)
+        cases = [case for case, must in checks]
+        musts = {case.name: must for case, must in checks}
     if args.list:
         for case in cases:
             print("%-24s %-70s %08x %08x" % (case.name, case.describe(), case.expected["status"],
                                              case.expected["fail"]))
+        if not args.selftest:
+            print_not_detectable(cases)
         return 0
 
     if args.design == "netlist" and not args.netlist:
@@ -394,6 +630,7 @@ def main():
     batch = subprocess.run(["bash", os.path.abspath(args.batch)], cwd=ROOT, env=environment)
     elapsed = time.time() - start
     failed = 0
+    wrong = 0
     for index, case in enumerate(cases):
         problems = judge(case, results, index)
         failed += bool(problems)
@@ -402,10 +639,27 @@ def main():
             case.expected["fail"]))
         for problem in problems:
             print("    " + problem)
+        if args.selftest:
+            must = musts[case.name]
+            if must is None and problems:
+                print("    NOT AS IT MUST: the case must pass")
+                wrong += 1
+            elif must is not None and any(re.search(UNFINISHED, problem) for problem in problems):
+                print("    NOT AS IT MUST: the run must end with results")
+                wrong += 1
+            elif must is not None and not any(re.search(must, problem) for problem in problems):
+                print("    NOT AS IT MUST: the case must fail on '%s'" % must)
+                wrong += 1
     print("%d cases in %.1f s, %d passed, %d failed" % (len(cases), elapsed, len(cases) - failed, failed))
     if batch.returncode != 0:
         print("the batch ended with exit %d" % batch.returncode)
         failed += 1
+    if args.selftest:
+        print("%d of %d cases ended as they must" % (len(cases) - wrong, len(cases)))
+        verdict = wrong == 0 and batch.returncode == 0
+        print("MBIST FAULTS SELFTEST %s" % ("PASS" if verdict else "FAIL"))
+        return 0 if verdict else 1
+    print_not_detectable(cases)
     print("MBIST FAULTS %s" % ("PASS" if failed == 0 else "FAIL"))
     return 1 if failed else 0
 

@@ -44,13 +44,14 @@ module mbist_fault_tb;
     .scan_out(scan_out)
   );
 
-  // The controller's busy and the force of one collar's compare bit, named for the
-  // design under test
+  // The controller's busy, the root gate's enable and the force of one collar's
+  // compare bit, named for the design under test
   `include "mbist_design_probes.svh"
 
   int errors = 0;
   longint pg_edges = 0;
   longint busy_edges = 0;
+  longint stopped_edges = 0;
   bit running = 0;
 
   function automatic void fail(input string text);
@@ -58,10 +59,21 @@ module mbist_fault_tb;
     $display("ERROR: %0t %s", $time, text);
   endfunction
 
+  // The gate enable is a register of the free-running clock, so it is sampled at the
+  // falling edge, where it decides whether the next rising edge passes the gate
+  logic gate_open = 1'b1;
+
+  always @(negedge tif.clk_pg) begin
+    gate_open <= probe_gate;
+  end
+
   always @(posedge tif.clk_pg) begin
     pg_edges++;
-    if (probe_busy === 1'b1)
+    if (probe_busy === 1'b1) begin
       busy_edges++;
+      if (gate_open !== 1'b1)
+        stopped_edges++;
+    end
     if (running && (tif.fmt_valid !== 1'b0 || tif.fmt_cmp !== 1'b0))
       fail($sformatf("fmt_valid %b fmt_cmp %b during the run", tif.fmt_valid, tif.fmt_cmp));
   end
@@ -74,6 +86,66 @@ module mbist_fault_tb;
     else
       $display("MBIST RUN FAIL");
     $finish;
+  endtask
+
+  // HALT AND RESTART
+  // The run is halted a given number of clk_pg cycles after its start, by a CTRL.halt
+  // write or a rising fmt_fail, held while its results are read twice, and restarted
+  // by sync_in
+  task automatic halt_run(input int after, input string source);
+    logic [1:0]  result;
+    logic [1:0]  cause;
+    logic [31:0] status;
+    logic [31:0] frozen;
+    logic [31:0] failure;
+    logic [31:0] later;
+    longint      gated;
+    int          polls;
+
+    repeat (after) @(posedge tif.clk_pg);
+    if (source == "ring") begin
+      cause = 2'b10;
+      ring.write(RING_CTRL, 32'd1);
+    end else if (source == "fail") begin
+      cause = 2'b01;
+      @(negedge tif.clk_pg);
+      tif.fmt_fail = 1;
+    end else begin
+      fail($sformatf("unknown halt source '%s'", source));
+      return;
+    end
+
+    status = 0;
+    for (polls = 0; polls < 8 && status[1] !== 1'b1; polls++) begin
+      ring.access(1'b0, STATUS, 0, result, status);
+      if (result !== OK)
+        fail($sformatf("STATUS read in the halt answered %s", result_name(result)));
+    end
+    if (status[2:0] !== 3'b010 || status[11:10] !== cause)
+      fail($sformatf("STATUS %08h in the halt, a closed gate and halt cause %b wanted", status, cause));
+    gated = busy_edges - stopped_edges;
+
+    ring.access(1'b0, MBIST_STATUS, 0, result, frozen);
+    if (result !== OK)
+      fail($sformatf("MBIST_STATUS read in the halt answered %s", result_name(result)));
+    ring.access(1'b0, MBIST_FAIL, 0, result, failure);
+    if (result !== OK)
+      fail($sformatf("MBIST_FAIL read in the halt answered %s", result_name(result)));
+    #(2000.0);
+    ring.access(1'b0, MBIST_STATUS, 0, result, later);
+    if (later !== frozen)
+      fail($sformatf("MBIST_STATUS moved from %08h to %08h in the halt", frozen, later));
+    if (busy_edges - stopped_edges != gated)
+      fail($sformatf("%0d gated edges of the run in the halt", busy_edges - stopped_edges - gated));
+    $display("MBIST_HALT_CYCLES %0d", gated);
+    $display("MBIST_HALT_STATUS 0x%08h", frozen);
+    $display("MBIST_HALT_FAIL 0x%08h", failure);
+
+    tif.fmt_fail = 0;
+    @(negedge tif.clk_ref);
+    tif.sync_in = 1;
+    repeat (2) @(negedge tif.clk_ref);
+    tif.sync_in = 0;
   endtask
 
   // CLOCKS
@@ -109,6 +181,8 @@ module mbist_fault_tb;
     bit          compare_test;
     bit          done;
     int          polls;
+    int          halt_after;
+    string       halt_source;
     longint      start_before;
     longint      start_after;
     longint      busy_before;
@@ -158,6 +232,12 @@ module mbist_fault_tb;
     end
     running = 1;
 
+    if ($value$plusargs("halt_after=%d", halt_after)) begin
+      if (!$value$plusargs("halt_by=%s", halt_source))
+        halt_source = "ring";
+      halt_run(halt_after, halt_source);
+    end
+
     // POLL
     done = 0;
     busy_before = start_after;
@@ -194,6 +274,7 @@ module mbist_fault_tb;
     $display("MBIST_FAIL 0x%08h", first_fail);
     $display("MBIST_CYCLES_WINDOW %0d %0d", busy_before - start_after, done_after - start_before);
     $display("MBIST_BUSY_CYCLES %0d", busy_edges);
+    $display("MBIST_STOPPED_CYCLES %0d", stopped_edges);
     if ($value$plusargs("expect_status=%h", expected) && status !== expected)
       fail($sformatf("MBIST_STATUS %08h, expected %08h", status, expected));
     if ($value$plusargs("expect_fail=%h", expected) && first_fail !== expected)

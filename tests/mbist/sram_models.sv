@@ -39,7 +39,8 @@ module sram_model_array #(
 );
 
   typedef enum int {NONE, STUCK, TRANSITION, COUPLING, MASK, PIN} fault_kind_t;
-  typedef enum int {PIN_A_ADDR, PIN_A_DIN, PIN_A_BM, PIN_B_ADDR} fault_pin_t;
+  typedef enum int {PIN_A_ADDR, PIN_A_DIN, PIN_A_BM, PIN_B_ADDR, PIN_A_MEN, PIN_A_WEN, PIN_B_MEN,
+                    PIN_B_REN, PIN_B_WEN} fault_pin_t;
 
   logic [WIDTH-1:0] memory [0:255];
 
@@ -53,8 +54,9 @@ module sram_model_array #(
   //                           fault_victim_value
   //   +fault_kind=mask        a write at fault_address with mask bit fault_bit clear
   //                           writes that bit all the same
-  //   +fault_kind=pin         functional input fault_pin (A_ADDR, A_DIN, A_BM, B_ADDR)
-  //                           is stuck at fault_value in bit fault_bit
+  //   +fault_kind=pin         functional input fault_pin (A_ADDR, A_DIN, A_BM, B_ADDR,
+  //                           or an enable A_MEN, A_WEN, B_MEN, B_REN, B_WEN) is stuck
+  //                           at fault_value in bit fault_bit
   fault_kind_t kind = NONE;
   fault_pin_t  pin = PIN_A_ADDR;
   int          fault_address = 0;
@@ -74,6 +76,15 @@ module sram_model_array #(
       return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // A stuck enable leaves the result of a run to what the macro held at power-up,
+  // so the array then starts from the reference model's words and the output
+  // registers from 0
+  function automatic logic [WIDTH-1:0] power_up_word(input int address);
+    logic [63:0] word;
+    word = 64'(address + 1) * 64'h9E37_79B9_7F4A_7C15;
+    return word[63 -: WIDTH];
   endfunction
 
   function automatic int plusarg_int(input string name, input int fallback);
@@ -114,9 +125,16 @@ module sram_model_array #(
         "A_DIN": pin = PIN_A_DIN;
         "A_BM": pin = PIN_A_BM;
         "B_ADDR": pin = PIN_B_ADDR;
+        "A_MEN": pin = PIN_A_MEN;
+        "A_WEN": pin = PIN_A_WEN;
+        "B_MEN": pin = PIN_B_MEN;
+        "B_REN": pin = PIN_B_REN;
+        "B_WEN": pin = PIN_B_WEN;
         default: $display("ERROR: %s: unknown fault pin '%s'", path, pin_name);
       endcase
-      if (kind == PIN)
+      if (kind == PIN && pin >= PIN_A_MEN)
+        $display("FAULT ARMED %s: %s stuck at %0d", path, pin_name, fault_value);
+      else if (kind == PIN)
         $display("FAULT ARMED %s: %s[%0d] stuck at %0d", path, pin_name, fault_bit, fault_value);
       else if (kind == COUPLING)
         $display("FAULT ARMED %s: %s word %0d bit %0d value %0d, victim word %0d bit %0d value %0d",
@@ -126,6 +144,11 @@ module sram_model_array #(
         $display("FAULT ARMED %s: %s word %0d bit %0d value %0d", path, kind_name, fault_address,
                  fault_bit, fault_value);
       if (kind == STUCK) memory[fault_address][fault_bit] = fault_value;
+      if (kind == PIN && pin >= PIN_A_MEN) begin
+        for (int i = 0; i < 256; i++) memory[i] = power_up_word(i);
+        a_dout = '0;
+        b_dout = '0;
+      end
     end
   end
 
@@ -138,6 +161,32 @@ module sram_model_array #(
     if (kind == PIN && pin == which) word[fault_bit] = fault_value;
     return word;
   endfunction
+
+  // The enables read the fault state directly, so that a tied pin takes its stuck
+  // value as soon as the fault is armed
+  wire  a_men_pin = (kind == PIN && pin == PIN_A_MEN) ? fault_value : a_men;
+  wire  a_wen_pin = (kind == PIN && pin == PIN_A_WEN) ? fault_value : a_wen;
+  wire  b_men_pin = (kind == PIN && pin == PIN_B_MEN) ? fault_value : b_men;
+  wire  b_ren_pin = (kind == PIN && pin == PIN_B_REN) ? fault_value : b_ren;
+  wire  b_wen_pin = (kind == PIN && pin == PIN_B_WEN) ? fault_value : b_wen;
+
+  // Edges at which a stuck enable differs from the value its pin is driven to
+  int   held_edges = 0;
+
+  always @(posedge a_clk) begin
+    if (a_bist_en !== 1'b1 && ((a_men_pin !== a_men) || (a_wen_pin !== a_wen)))
+      held_edges++;
+  end
+
+  always @(posedge b_clk) begin
+    if (b_bist_en !== 1'b1 && ((b_men_pin !== b_men) || (b_ren_pin !== b_ren) || (b_wen_pin !== b_wen)))
+      held_edges++;
+  end
+
+  final begin
+    if (kind == PIN && pin >= PIN_A_MEN)
+      $display("FAULT HELD %m: %0d edges", held_edges);
+  end
 
   // CELL ACCESS
   task automatic write_word(input logic [7:0] address, input logic [WIDTH-1:0] data,
@@ -165,8 +214,8 @@ module sram_model_array #(
   // PORT A
   wire             a_sel = a_bist_en;
   wire             a_clk_mux = a_sel ? a_bist_clk : a_clk;
-  wire             a_men_mux = a_sel ? a_bist_men : a_men;
-  wire             a_wen_mux = a_sel ? a_bist_wen : a_wen;
+  wire             a_men_mux = a_sel ? a_bist_men : a_men_pin;
+  wire             a_wen_mux = a_sel ? a_bist_wen : a_wen_pin;
   wire             a_ren_mux = a_sel ? a_bist_ren : a_ren;
   wire [7:0]       a_addr_mux = a_sel ? a_bist_addr : pin_address(a_addr, PIN_A_ADDR);
   wire [WIDTH-1:0] a_din_mux = a_sel ? a_bist_din : pin_word(a_din, PIN_A_DIN);
@@ -184,9 +233,9 @@ module sram_model_array #(
   // PORT B
   wire             b_sel = b_bist_en;
   wire             b_clk_mux = b_sel ? b_bist_clk : b_clk;
-  wire             b_men_mux = b_sel ? b_bist_men : b_men;
-  wire             b_wen_mux = b_sel ? b_bist_wen : b_wen;
-  wire             b_ren_mux = b_sel ? b_bist_ren : b_ren;
+  wire             b_men_mux = b_sel ? b_bist_men : b_men_pin;
+  wire             b_wen_mux = b_sel ? b_bist_wen : b_wen_pin;
+  wire             b_ren_mux = b_sel ? b_bist_ren : b_ren_pin;
   wire [7:0]       b_addr_mux = b_sel ? b_bist_addr : pin_address(b_addr, PIN_B_ADDR);
   wire [WIDTH-1:0] b_din_mux = b_sel ? b_bist_din : b_din;
   wire [WIDTH-1:0] b_bm_mux = b_sel ? b_bist_bm : b_bm;
