@@ -240,14 +240,11 @@ mbist-faults-netlist:
 	@test -f $(MBIST_NETLIST) || { echo "MBIST FAULTS FAIL: no netlist $(MBIST_NETLIST)"; exit 1; }
 	@$(call mbist_faults,netlist,netlist,$(MBIST_NETLIST_SOURCES),-nospecify,--netlist $(MBIST_NETLIST))
 
-# A case with its fault switched off in the SRAM model must be reported as failing
-# on its values, while the fault-free case beside it passes.
+# The fault-free case must pass. A case with its fault switched off in the SRAM
+# model, or with its halt left out, must be reported as failing on the check that
+# the change breaks. The script judges each case and gives the verdict.
 mbist-faults-selftest:
 	@( $(call mbist_faults,selftest,rtl,$(MBIST_RTL_SOURCES),,--selftest) ) > $(MBIST_DIR)/selftest.log 2>&1; \
 	status=$$?; cat $(MBIST_DIR)/selftest.log; \
-	if [ $$status -eq 0 ]; then echo "MBIST FAULTS SELFTEST FAIL: the switched-off case passed"; exit 1; fi; \
-	if ! grep -q '^PASS: clean ' $(MBIST_DIR)/selftest.log; then \
-	  echo "MBIST FAULTS SELFTEST FAIL: the fault-free case did not pass"; exit 1; fi; \
-	if ! sed -n '/^FAIL: .*\.off /,/ cases in /p' $(MBIST_DIR)/selftest.log | grep -q '^    MBIST_STATUS 0x.*, expected'; then \
-	  echo "MBIST FAULTS SELFTEST FAIL: the switched-off case did not fail on its MBIST_STATUS"; exit 1; fi; \
-	echo "MBIST FAULTS SELFTEST PASS"
+	if [ $$status -ne 0 ] || ! grep -q '^MBIST FAULTS SELFTEST PASS$$' $(MBIST_DIR)/selftest.log; then \
+	  echo "MBIST FAULTS SELFTEST FAIL"; exit 1; fi
