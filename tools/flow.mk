@@ -145,6 +145,29 @@ define clock_check
 	done; exit $$status
 endef
 
+# RESET TREE CHECK
+# $(call reset_check,DATABASE,REPORT NAME): each reset tree of the database at the
+# slow corner, held to the depth of the settings.
+define reset_check
+	@mkdir -p $(LOGS) $(REPORTS)
+	@INPUT_DB=$(1) CORNERS=slow RESET_REPORT=$(REPORTS)/$(2).rpt \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_reset.tcl > $(LOGS)/$(2).log 2>&1; \
+	result=$$?; \
+	if ! grep -q '^check-reset: ' $(REPORTS)/$(2).rpt 2>/dev/null; then \
+	    tail -n 20 $(LOGS)/$(2).log; echo "FAIL: no reset tree report (exit $$result)"; exit 1; fi; \
+	cat $(REPORTS)/$(2).rpt; exit $$result
+endef
+
+# $(call reset_damage,DATABASE,OUTPUT,LENGTH): a copy of the database with LENGTH
+# buffers strung ahead of one reset pin.
+define reset_damage
+	@mkdir -p $(LOGS)
+	INPUT_DB=$(1) OUTPUT_DB=$(2) STRING_LENGTH=$(3) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/damage_reset.tcl > $(LOGS)/reset_damage.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/reset_damage.log; exit 1; }
+	@grep '^damage: ' $(LOGS)/reset_damage.log
+endef
+
 # HAND-OFF VIEWS
 # A LEF abstract whose signal pins carry the gate and diffusion area of their nets, a
 # Liberty model of each mode at each corner, SPEF for each corner, the netlist, the
