@@ -36,6 +36,7 @@ include tools/sim.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
     cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest views \
+    check-reset check-reset-selftest \
     check-views check-views-selftest \
     signoff-early signoff-function signoff-timing signoff power-sources ci clean-flow
 
@@ -78,6 +79,26 @@ check-clock-selftest: $(BUILD)/final.gds
 .PHONY: clock-check-tight
 clock-check-tight:
 	$(call clock_check,tight_,CLOCK_SKEW_LIMIT=0.1)
+
+# Each reset tree's levels, buffers, latest arrival and longest chain at the slow
+# corner, held to the depth that the settings state for it.
+check-reset: $(BUILD)/final.gds
+	$(call reset_check,$(BUILD)/final.odb,reset)
+
+# Three buffers strung ahead of one reset pin must be refused.
+RESET_DAMAGED := $(BUILD)/reset_string.odb
+
+check-reset-selftest: $(BUILD)/final.gds
+	$(call reset_damage,$(BUILD)/final.odb,$(RESET_DAMAGED),3)
+	@if $(MAKE) --no-print-directory reset-check-damaged > $(BUILD)/reset_string.log 2>&1; then \
+	    cat $(BUILD)/reset_string.log; echo "check-reset-selftest: the string of buffers was not refused"; exit 1; fi
+	@grep '^FAIL: .*more than the tree' $(BUILD)/reset_string.log \
+	    || { cat $(BUILD)/reset_string.log; echo "check-reset-selftest: refused, but not for the chain"; exit 1; }
+	@echo "check-reset-selftest: the string of buffers was refused"
+
+.PHONY: reset-check-damaged
+reset-check-damaged:
+	$(call reset_check,$(RESET_DAMAGED),reset_string)
 
 views: $(VIEWS)/done
 
@@ -178,7 +199,8 @@ power-sources: $(BUILD)/final.gds
 # FULL SIGN-OFF
 # The final layout and the views, the sign-off command on them, then the checks of
 # our own that it does not make.
-OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest check-views \
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest check-reset \
+    check-reset-selftest check-views \
     check-views-selftest scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence \
     mbist-faults mbist-faults-selftest
 

@@ -84,94 +84,151 @@ foreach inst $register_gates {
 puts "clk_pg: [llength $register_gates] register clock gates placed at their registers"
 detailed_placement
 
-# RESET TREE
-# The reset leaves the synchronizer through its scan bypass mux. The buffers that
+# RESET TREES
+# Each reset leaves its synchronizer through the scan bypass mux. The buffers that
 # repair put on that net are removed, the synchronizer moves to the centroid of the
-# reset pins, and a tree of buffers is built from there by halving the pins along
-# their longer side, with no driver above the fanout limit.
-set stages {}
-foreach inst [$block getInsts] {
-    if {[string match "$pg_reset_sync.*_stage*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-        dict set stages [lindex [split [$inst getName] .\$] 1] $inst
+# reset pins, and the tree is built anew from the pins up. A group takes at most
+# leaf_fanout inputs within its level's span, and its buffer is sized for the pins
+# and the wire that it drives. The tree's nets are then held, so that later repair
+# can size its buffers but never buffer its nets again.
+proc reset_source {sync} {
+    set block [ord::get_db_block]
+    set stages {}
+    foreach inst [$block getInsts] {
+        if {[string match "$sync.*_stage*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+            dict set stages [lindex [split [string range [$inst getName] [string length $sync]+1 end] \$] 0] $inst
+        }
     }
-}
-if {![dict exists $stages first_stage] || ![dict exists $stages second_stage]} {
-    error "no two stages in $pg_reset_sync"
-}
-set release [dict get $stages second_stage]
-set bypass {}
-foreach iterm [[[$release findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential] && [$inst findITerm S] ne "NULL"} {
-        lappend bypass $inst
+    if {![dict exists $stages first_stage] || ![dict exists $stages second_stage]} {
+        error "no two stages in $sync"
     }
-}
-if {[llength $bypass] != 1} {
-    error "$pg_reset_sync: found [llength $bypass] cells behind the release flop"
-}
-set reset_net {}
-foreach iterm [$bypass getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set reset_net [$iterm getNet]
+
+    # Repair may have buffered the release flop's output ahead of the mux.
+    set bypass {}
+    set pending [list [[[dict get $stages second_stage] findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} continue
+            if {[$inst findITerm S] ne "NULL" && [[$iterm getMTerm] getName] eq "A0"} {
+                lappend bypass $inst
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
     }
+    if {[llength $bypass] != 1} {
+        error "$sync: found [llength $bypass] bypass muxes behind the release flop"
+    }
+    set reset_net [[$bypass findITerm X] getNet]
+    return [list [dict get $stages first_stage] [dict get $stages second_stage] $bypass $reset_net]
 }
 
-set tree_buffers {}
-set pending [list $reset_net]
-while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        lappend tree_buffers [$inst getName]
-        lappend pending [[$inst findITerm X] getNet]
+proc net_buffers {net} {
+    set buffers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            lappend buffers [$inst getName]
+            lappend pending [[$inst findITerm X] getNet]
+        }
     }
-}
-if {[llength $tree_buffers]} {
-    remove_buffers {*}$tree_buffers
+    return $buffers
 }
 
-set reset_loads [net_loads $reset_net]
-lassign [centroid $reset_loads] reset_x reset_y
-puts "clk_pg reset: [expr {[llength $reset_loads] / 3}] pins, [llength $tree_buffers] buffers removed, centroid [format %.0f $reset_x] [format %.0f $reset_y]"
-foreach inst [list [dict get $stages first_stage] $release $bypass] {
-    $inst setLocation [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
-    $inst setPlacementStatus PLACED
+proc node_span {nodes} {
+    set xs [lmap {pin x y} $nodes {set x}]
+    set ys [lmap {pin x y} $nodes {set y}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc split_loads {loads parts} {
-    if {$parts <= 1} {
-        return [list $loads]
+proc group_nodes {nodes span} {
+    if {[llength $nodes] / 3 <= $::leaf_fanout && ($span <= 0 || [node_span $nodes] <= $span)} {
+        return [list $nodes]
     }
-    set points [lmap {iterm x y} $loads {list $iterm $x $y}]
+    set points [lmap {pin x y} $nodes {list $pin $x $y}]
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set points [lsort -real -index $axis $points]
-    set first [expr {$parts / 2}]
-    set cut [expr {round([llength $points] * $first / double($parts))}]
-    return [concat [split_loads [concat {*}[lrange $points 0 [expr {$cut - 1}]]] $first] \
-        [split_loads [concat {*}[lrange $points $cut end]] [expr {$parts - $first}]]]
+    set cut [expr {[llength $points] / 2}]
+    return [concat [group_nodes [concat {*}[lrange $points 0 [expr {$cut - 1}]]] $span] \
+        [group_nodes [concat {*}[lrange $points $cut end]] $span]]
 }
 
-proc build_reset_tree {loads} {
-    set count [expr {[llength $loads] / 3}]
-    if {$count <= $::leaf_fanout} {
-        return 0
+# A buffer's load is its pins and a wire from the group's centroid to each of them.
+proc reset_buffer_cell {nodes x y} {
+    set load 0.0
+    foreach {pin px py} $nodes {
+        set load [expr {$load + [dict get $::reset_tree_pin_load [lindex [split $pin /] end]] +
+                        $::reset_tree_wire_load * (abs($px - $x) + abs($py - $y))}]
     }
-    set parts [expr {min($::leaf_fanout, int(ceil($count / double($::leaf_fanout))))}]
-    set buffers 0
-    foreach group [split_loads $loads $parts] {
-        lassign [centroid $group] x y
-        insert_buffer -buffer_cell $::reset_tree_cell -load_pins [lmap {iterm - -} $group {pin_name $iterm}] \
-            -location [list $x $y] -buffer_name reset_tree -net_name reset_tree
-        incr buffers [expr {1 + [build_reset_tree $group]}]
+    foreach {cell limit} $::reset_tree_cells {
+        if {$load <= $limit || $limit == 0} {
+            return $cell
+        }
     }
-    return $buffers
 }
-puts "clk_pg reset: [build_reset_tree $reset_loads] buffers of $reset_tree_cell"
+
+proc build_reset_tree {sync depth} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [reset_source $sync] first release bypass reset_net
+    set removed [net_buffers $reset_net]
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+
+    set nodes {}
+    foreach {iterm x y} [net_loads $reset_net] {
+        lappend nodes [pin_name $iterm] $x $y
+    }
+    lassign [centroid $nodes] sync_x sync_y
+    foreach inst [list $first $release $bypass] {
+        $inst setLocation [expr {round($sync_x * $dbu)}] [expr {round($sync_y * $dbu)}]
+        $inst setPlacementStatus PLACED
+    }
+
+    set level 0
+    set cells {}
+    set nets [list [$reset_net getName]]
+    while {[llength $nodes] > 3} {
+        set span [lindex [concat $::reset_tree_spans 0] [expr {min($level, [llength $::reset_tree_spans])}]]
+        set parents {}
+        foreach group [group_nodes $nodes $span] {
+            lassign [centroid $group] x y
+            set cell [reset_buffer_cell $group $x $y]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap {pin - -} $group {set pin}] \
+                -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
+            set name [get_full_name $buffer]
+            lappend parents "$name/A" $x $y
+            lappend nets [[[[$block findInst $name] findITerm X] getNet] getName]
+            dict incr cells $cell
+        }
+        set nodes $parents
+        incr level
+        if {$level > $depth} {
+            error "$sync: the reset tree needs more than $depth levels"
+        }
+    }
+    foreach net $nets {
+        set_dont_touch [get_nets $net]
+    }
+    puts [format "%s reset: %d levels, %s, %d buffers removed, synchronizer at %.0f %.0f" $sync $level \
+        [join [lmap {cell count} $cells {set _ "$count $cell"}] ", "] [llength $removed] $sync_x $sync_y]
+}
+
+foreach {sync depth} $reset_trees {
+    build_reset_tree $sync $depth
+}
 detailed_placement
 
 # TRUNK
@@ -296,10 +353,10 @@ detailed_placement
 
 # EARLY MACRO CLOCKS
 # The tree builder takes A_BIST_CLK of a listed macro as a sink of its own, so it
-# is joined to the net of A_CLK first. Both pins then leave their driving buffer
-# together for the net that feeds that buffer, up to the levels listed, while
-# that net has room under the fanout limit. A buffer left without loads is
-# removed with its net.
+# is joined to the net of A_CLK first. The clock pins of each listed group of
+# macros then get a buffer of their own beside them, whose input leaves the leaf
+# net for the net that feeds it, up to the levels given, while that net has room
+# under the fanout limit. A buffer left without loads is removed with its net.
 proc remove_if_unloaded {net} {
     if {[llength [$net getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
@@ -307,19 +364,37 @@ proc remove_if_unloaded {net} {
     }
 }
 
-foreach {pin_name levels} $early_clock_pins {
-    lassign [split $pin_name /] inst_name term_name
-    set inst [$block findInst $inst_name]
-    set clock_net [[$inst findITerm $term_name] getNet]
-    foreach joined $joined_clock_terms {
-        set iterm [$inst findITerm $joined]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $clock_net} continue
-        set old_net [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $clock_net
-        remove_if_unloaded $old_net
-        puts "early clock: $inst_name/$joined joins [$clock_net getName]"
+set macro_clock_buffers {}
+foreach group $early_clock_macros {
+    set pins {}
+    set clock_net {}
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach inst_name $group {
+        set inst [$block findInst $inst_name]
+        foreach term_name [concat A_CLK $joined_clock_terms] {
+            set iterm [$inst findITerm $term_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            if {$clock_net eq ""} {
+                set clock_net [$iterm getNet]
+            } elseif {[$iterm getNet] ne $clock_net} {
+                set old_net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $clock_net
+                remove_if_unloaded $old_net
+            }
+            lappend pins [pin_name $iterm]
+        }
+        set box [[$inst findITerm A_CLK] getBBox]
+        set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $group]}]
+        set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $group]}]
     }
+    set buffer [insert_buffer -buffer_cell $macro_clock_cell -load_pins $pins -location [list $pin_x $pin_y] \
+        -buffer_name clock_macro -net_name clock_macro]
+    set buffer [$block findInst [get_full_name $buffer]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    lappend macro_clock_buffers $buffer [lindex $pins 0]
+    puts "early clock: [join $pins {, }] driven by [$buffer getName]"
 }
 
 # A move is made only where the pins' new arrival stays within the skew limit
@@ -332,18 +407,10 @@ foreach pin [concat $gated_pins $free_pins] {
 set earliest_allowed [expr {$latest - $skew_limit + $early_clock_margin}]
 puts [format "early clock: latest sink %.3f ns, macro pins no earlier than %.3f ns" $latest $earliest_allowed]
 
-for {set level 0} {$level < 3} {incr level} {
-    foreach {pin_name levels} $early_clock_pins {
-        if {$level >= $levels} continue
-        lassign [split $pin_name /] inst_name term_name
-        set inst [$block findInst $inst_name]
-        set leaf_net [[$inst findITerm $term_name] getNet]
-        set iterms {}
-        foreach iterm [$leaf_net getITerms] {
-            if {[$iterm getInst] eq $inst} {
-                lappend iterms $iterm
-            }
-        }
+for {set level 0} {$level < $early_clock_levels} {incr level} {
+    foreach {buffer macro_pin} $macro_clock_buffers {
+        set input [$buffer findITerm A]
+        set leaf_net [$input getNet]
         set leaf_buffer {}
         foreach other [$leaf_net getITerms] {
             if {[$other isOutputSignal]} {
@@ -351,35 +418,41 @@ for {set level 0} {$level < 3} {incr level} {
             }
         }
         if {$leaf_buffer eq "" || [[$leaf_buffer getMaster] getName] ni $tree_cells} {
-            error "$pin_name is not driven by a buffer of the tree"
+            puts "early clock: $macro_pin stays on [$leaf_net getName], which no buffer of the tree drives"
+            continue
         }
         set parent_net [[$leaf_buffer findITerm A] getNet]
         set parent_loads [llength [lsearch -all -inline -not [lmap other [$parent_net getITerms] {$other isInputSignal}] 0]]
-        if {$parent_loads + [llength $iterms] - 1 >= $leaf_fanout} {
-            puts "early clock: $pin_name stays on [$leaf_net getName], [$parent_net getName] has $parent_loads loads"
+        if {$parent_loads >= $leaf_fanout} {
+            puts "early clock: $macro_pin stays on [$leaf_net getName], [$parent_net getName] has $parent_loads loads"
             continue
         }
+        set own_delay [expr {[get_property [get_pins $macro_pin] arrival_max_rise] -
+                             [get_property [get_pins [pin_name $input]] arrival_max_rise]}]
         set parent_arrival [get_property [get_pins [pin_name [$leaf_buffer findITerm A]]] arrival_max_rise]
-        if {$parent_arrival < $earliest_allowed} {
-            puts [format "early clock: %s stays on %s, %s arrives at %.3f ns" $pin_name [$leaf_net getName] \
-                [$parent_net getName] $parent_arrival]
+        if {$parent_arrival + $own_delay < $earliest_allowed} {
+            puts [format "early clock: %s stays on %s, it would arrive at %.3f ns from %s" $macro_pin \
+                [$leaf_net getName] [expr {$parent_arrival + $own_delay}] [$parent_net getName]]
             continue
         }
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $parent_net
-        }
+        $input disconnect
+        $input connect $parent_net
         remove_if_unloaded $leaf_net
-        puts "early clock: $pin_name and [expr {[llength $iterms] - 1}] more pins now on [$parent_net getName]"
+        estimate_parasitics -placement
+        puts [format "early clock: %s now on %s, at %.3f ns" $macro_pin [$parent_net getName] \
+            [get_property [get_pins $macro_pin] arrival_max_rise]]
     }
 }
-
+foreach {buffer macro_pin} $macro_clock_buffers {
+    set_dont_touch [$buffer getName]
+}
 detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+guard_sram_hold
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
+guard_sram_hold
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -64,7 +65,7 @@ for {set round 1} {1} {incr round} {
     repair_design -cap_margin $eco_cap_margin
     buffer_slow_macro_inputs $macro_input_slew $macro_input_buffer
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_floor
 
     set locked {}
     foreach inst [$block getInsts] {

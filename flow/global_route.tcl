@@ -15,7 +15,8 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 buffer_slow_macro_inputs $macro_input_slew $macro_input_buffer
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+guard_sram_hold
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
 

@@ -83,3 +83,8 @@ proc buffer_slow_macro_inputs {limit cell} {
     }
     puts "macro inputs: $count pins buffered, slew over $limit ns"
 }
+
+# SRAM HOLD GUARD
+proc guard_sram_hold {} {
+    set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins $::sram_clock_pins]
+}

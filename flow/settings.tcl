@@ -201,8 +201,10 @@ set skew_aim 0.15
 # one buffer later than the other registers, so u_mc0 moves up two levels where
 # the fanout limit and the skew limit leave room. u_mc1 moves one: each pin
 # added to a net high in the tree slows every sink below it.
-set early_clock_pins {u_mc0.u_macro/A_CLK 2 u_mc1.u_macro/A_CLK 1}   ;# pin, levels at most
+set early_clock_macros {u_mc0.u_macro u_mc1.u_macro}   ;# groups that share a buffer
+set early_clock_levels 2
 set joined_clock_terms {A_BIST_CLK}             ;# shares the net of A_CLK and moves with it
+set macro_clock_cell sg13g2_buf_8
 set early_clock_margin 0.08
 
 # The free-running branch gets buffers at its root until its mean arrival is within
@@ -214,11 +216,31 @@ set balance_step 0.05
 set insertion_limit 2.7
 set skew_limit 0.6
 
-# RESET TREE
-# The clk_pg reset leaves the gated reset synchronizer, which moves to the centroid
-# of its reset pins, and is buffered anew from there.
-set pg_reset_sync u_pg_reset_sync
-set reset_tree_cell sg13g2_buf_4
+# RESET TREES
+# Each synchronizer's reset is buffered anew from the centroid of its reset pins,
+# with at most leaf_fanout inputs to a buffer. The leaves span at most 120 um (half
+# perimeter) and the next level 400 um, so that no buffer drives a long wire to a
+# few pins, and the levels above are bounded by fanout alone. The depth is the most
+# buffers that the tree may put between the bypass mux and a reset pin.
+set reset_trees {
+    u_pg_reset_sync   4
+    u_ref_reset_sync  3
+    u_ring_reset_sync 3
+    u_clock_control.u_reset_sync 3
+}
+set reset_tree_spans {120.0 400.0}
+
+# A buffer is sized for its load, which counts each pin and 0.18 fF for each um from
+# the group's centroid to it (Metal2 to Metal4). Loads are in pF, the size's upper
+# limit for a transition near 0.2 ns at the slow corner.
+set reset_tree_wire_load 0.00018
+set reset_tree_pin_load {RESET_B 0.0048 A 0.016}
+set reset_tree_cells {
+    sg13g2_buf_2  0.035
+    sg13g2_buf_4  0.070
+    sg13g2_buf_8  0.140
+    sg13g2_buf_16 0
+}
 
 # TIMING REPAIR
 # Routed wires are read 12% heavier at the slow corner and 12% lighter at the fast
@@ -229,13 +251,20 @@ set capacitance_spread {slow 1.12 fast 0.88}
 # a margin. Limits are repaired with a margin before the detailed route, because the
 # SRAMs' read data may drive only 64 fF and extracted wires come out heavier.
 set hold_margin 0.10
-set setup_margin 0.05
+set setup_margin 0.35
 set slew_margin 20
 # The SRAMs' inputs allow 0.595 ns at slow; a pin left above macro_input_slew
 # gets a buffer of its own
 set macro_input_slew 0.50
 set macro_input_buffer sg13g2_buf_4
 set cap_margin 20
+
+# The SRAMs' fast Liberty is characterized at -55 C and the cells' at -40 C. From
+# the fast to the typical view (80 C) an SRAM input's hold grows by 0.297 ns at
+# most, and 15 C of that is 0.056 ns, so the SRAM clock pins take 0.06 ns of hold
+# uncertainty more than the clocks' own 0.05 ns wherever hold is repaired.
+set sram_hold_uncertainty 0.11
+set sram_clock_pins {*.u_macro/A_CLK *.u_macro/B_CLK}
 
 # GLOBAL ROUTING
 # Capacity is held back most on Metal2, where the cells' pins crowd the tracks,
@@ -263,8 +292,8 @@ set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # hold lies on SRAM data inputs whose fast Liberty is an estimate.
 set eco_rounds 4
 set eco_hold_floor 0.08
-set eco_setup_floor 0.10
-set eco_setup_margin 0.15
+set eco_setup_floor 0.34
+set eco_setup_margin 0.40
 set eco_cap_margin 5
 
 # SCAN
