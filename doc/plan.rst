@@ -667,6 +667,14 @@ joins the net of A_CLK first and moves with it. On the release layout the net
 two levels up had no room, so u_mc0 moved one level, and the microcode loop
 keeps +0.175 ns at slow (runs 15 and 17).
 
+In release 1.4 each of u_mc0 and u_mc1 has a buffer of its own (sg13g2_buf_8)
+for A_CLK and A_BIST_CLK beside its clock pin, and it is this buffer's input
+that moves up to two levels under the same rule. The pins now see a sharp edge
+(0.08 ns against 0.22 ns from a shared leaf), which saves about 0.04 ns of
+access time, and no other sink shares their net. One buffer for both macros was
+tried and dropped (run 18): the loop then lost more to the routed tree than it
+gained.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
@@ -695,13 +703,35 @@ and skew 0.38 and 0.16 ns, and 0.26 ns at slow before the microcode SRAMs
 were clocked early. clk_ref and clk_ring have small trees from pins on the
 north edge, with 0.005 ns and 0.019 ns of skew at slow.
 
-The clk_pg reset has its own buffer tree. The gated ``apg_reset_sync`` is
-moved to the centroid of its 762 reset pins, and the tree is built from there
-by halving the pins along their longer side, with a fanout of 8 or less. It
-needs no balance, only a release within one period, which the timing budgets
-bound at 5.25 ns. On the run before the useful skew was added, worst recovery
-was +1.71 ns at slow and worst removal +0.31 ns at fast. The controller's
-reset synchronizer and those of clk_ref and clk_ring drive small local trees.
+Reset trees
+~~~~~~~~~~~
+
+Each of the four reset synchronizers (``u_pg_reset_sync``, the gate
+controller's ``u_clock_control.u_reset_sync``, ``u_ref_reset_sync`` and
+``u_ring_reset_sync``) drives a buffer tree of its own from its scan bypass
+mux. The tree stage removes the buffers that placement repair put on the net,
+moves the synchronizer to the centroid of its reset pins, and builds the tree
+from the pins up. The pins are split along the longer side of their box until
+a group has 8 pins or fewer and spans at most 120 um (half perimeter). The
+group buffers are grouped again within 400 um, and the levels above by fanout
+alone, up to one root buffer beside the mux. Each buffer is sized for its
+pins and for 0.18 fF per um from the group's centroid to each of them, from
+sg13g2_buf_2 up to sg13g2_buf_16. The tree's nets are then marked, so that
+repair may size its buffers but never buffer its nets again.
+
+A tree needs no balance, only a release within one period, which the timing
+budgets bound at 5.25 ns. The settings state each tree's depth, the most
+buffers from the mux to a reset pin: 4 for the 899 pins of clk_pg's gated
+domain, 3 for the others (50, 21 and 53 pins). ``make check-reset`` reports
+each tree's pins, buffers by size, pins by level, the latest release at the
+slow corner with its recovery slack, and the longest chain, and fails on a
+chain longer than the stated depth. Its self-test strings three buffers onto
+one reset pin of the final layout.
+
+In release 1.3 the clk_pg tree was built by halving the pins, three levels
+deep. Setup repair after the clock tree rebuilt it into 15 levels, and the
+fanout and slew repair of the global-route stage and the ECO added strings of
+buffers, up to 32 in series (run 18). The nets are marked since release 1.4.
 
 Clock gating
 ------------
@@ -1002,6 +1032,75 @@ clk_pg period keeps the data ahead of its qualifier. The resets are bounded
 from their pins to their synchronizers by one period of their own clock, with
 no hold check, because they are asynchronous. scan_en and scan_mode are held
 by case analysis in each mode.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Release 1.4 holds every class of setup path to +0.31 ns at sign-off, the
+margin of release 1.2. The ECO's own timing of the routed layout reads within
+about 0.03 ns of the sign-off's, so the ECO repairs setup while it keeps less
+than 0.34 ns and aims at 0.40 ns. Repair after the clock tree and on global
+routes aims at 0.35 ns. Hold is repaired to 0.10 ns and the ECO's floor stays
+at 0.08 ns, which covers the sign-off's spread. Hold repair keeps the setup
+margin of its stage, because a delay cell put on a shared input (pc's, in run
+18) otherwise takes the loop's setup down to a few picoseconds.
+
+Hold at the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's fast SRAM views are characterized at 1.32 V and -55 C, the cells' at
+1.32 V and -40 C. A hold check at an SRAM input therefore compares cell delays
+at -40 C with a hold time at -55 C, and the SRAM's hold time at -40 C is not
+given. We bound it from the kit's views. From the fast to the typical view
+(80 C, with process and supply) no table entry of an input's hold time grows
+by more than 0.297 ns (the address pins), and we take all of it as
+temperature. 15 C of it is 0.056 ns.
+
+.. list-table:: Worst hold time in each view and its growth, ns
+   :header-rows: 1
+
+   * - input pins
+     - fast
+     - typical
+     - slow
+     - growth, fast to typical
+     - share of 15 C
+   * - address (every macro)
+     - 0.642
+     - 0.927
+     - 1.380
+     - 0.297
+     - 0.056
+   * - data and bit mask, 1P 256x64
+     - 0.479
+     - 0.752
+     - 1.218
+     - 0.273
+     - 0.051
+   * - data and bit mask, 1P 256x32
+     - 0.427
+     - 0.666
+     - 1.076
+     - 0.239
+     - 0.045
+   * - data and bit mask, 2P 256x32
+     - 0.464
+     - 0.618
+     - 1.202
+     - 0.153
+     - 0.029
+   * - enables
+     - 0.493
+     - 0.677
+     - 0.939
+     - 0.188
+     - 0.035
+
+``scripts/sram_hold_margin.py`` reads the three views of each macro and gives
+the table. Every SRAM clock pin therefore carries 0.06 ns more hold
+uncertainty (0.11 ns in place of the clocks' 0.05 ns) wherever the flow
+repairs hold, so the SRAM inputs are held to 0.14 ns at the fast corner and
+every other endpoint to 0.08 ns. The sign-off's constraints are unchanged.
 
 Reset lengths
 -------------
@@ -1460,8 +1559,8 @@ These figures are still estimates:
 
 * every budget that uses an SRAM access, setup or hold time, which rests on
   the SRAM Liberty (an abstract model), and the fast corner, where the SRAM
-  models are characterised at -55 C against -40 C for the cells
-* the reset tree delay
+  models are characterised at -55 C against -40 C for the cells (Hold at the
+  SRAM pins bounds the difference)
 * power and static IR drop, from the datasheets' typical SRAM power and an
   assumed logic activity, until the workload run gives the activity and the
   drop is analysed on the layout
