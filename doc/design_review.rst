@@ -14,7 +14,8 @@ working the clock gates and SRAM read enables of release 1.2 through reset,
 scan, the tree and the enables' timing, and rows R37 and R38 from the review
 of release 1.1. Rows R39 to R46 come from the review of the plan for the
 memory BIST of release 1.3, row R47 from the review of release 1.2, and rows
-R48 to R56 from a review of the BIST's specification before its RTL. A run
+R48 to R56 from a review of the BIST's specification before its RTL. Rows R57
+to R62 come from reading the paths of release 1.3 for release 1.4. A run
 named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
@@ -534,6 +535,53 @@ R11 are flow runs.
      - A write during a run is REFUSED where it would be BAD, MBIST_CTRL
        reads BAD, STATUS[0] stays 0.
      - ``+test=mbist_rules``
+   * - R57
+     - Setup repair after the clock tree rebuilt the clk_pg reset tree, and
+       fanout and slew repair strung buffers onto it, 32 in series, so that
+       recovery fell to +0.86 ns.
+     - moderate
+     - Each reset tree is built from its pins up by fanout and span, sized
+       for pins and wire, and its nets are marked, so that repair can only
+       size its buffers. A check holds each tree to its stated depth.
+     - ``make check-reset``, runs 18 and 19
+   * - R58
+     - The trees of the gate controller's, clk_ref's and clk_ring's reset
+       synchronizers were left to placement repair, with no stated depth (14
+       buffers in series on the controller's).
+     - minor
+     - The same builder and check serve all four synchronizers.
+     - ``make check-reset``
+   * - R59
+     - Hold repair could put a delay cell on an input that the microcode loop
+       shares with a short path, and keep only positive setup (0.035 ns left
+       on pc[2]).
+     - moderate
+     - Hold repair keeps the setup margin of its stage.
+     - run 18, layout E
+   * - R60
+     - The fast SRAM views are characterized at -55 C against -40 C for the
+       cells, which can hide a hold miss at the SRAM inputs.
+     - moderate
+     - The plan bounds the difference at 0.06 ns from the kit's views, and
+       every SRAM clock pin carries that much more hold uncertainty wherever
+       the flow repairs hold.
+     - sign-off hold at the SRAM pins, run 19
+   * - R61
+     - u_mc0's clock pins shared a size-4 leaf buffer with five other pins, so
+       A_CLK saw a 0.22 ns edge and came after pc's clock.
+     - minor
+     - Each microcode SRAM has its own buffer for A_CLK and A_BIST_CLK, moved
+       up the tree within the skew limit.
+     - sign-off slack, microcode loop
+   * - R62
+     - A_WEN stuck at 1 on a single-port memory behind the BIST multiplexer
+       is not seen by the BIST, because the collar drives the expected word
+       on the data pins during a read, so the write-through returns it.
+     - minor
+     - None in release 1.4, whose function is frozen. Driving the complement
+       of the expected word during reads would find it. The fault bench runs
+       the case and lists it as not detectable.
+     - ``make mbist-faults``
 
 Considered and not taken
 ------------------------
