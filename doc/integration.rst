@@ -12,6 +12,42 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the ports, registers, behaviour, modes, outline, pins and
+timing budgets of release 1.3 and changes only the layout from the clock tree
+on: the reset trees, the microcode SRAMs' clock buffers and the repair
+margins (*Osier-APG plan*, Reset trees, Repair margins and Hold at the SRAM
+pins). The cells' placement before the tree is that of release 1.3, but every
+metal and via layer and the buffers are new, so the chip takes it as a new
+block.
+
+.. list-table:: Views of release 1.4 against release 1.3
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - change
+   * - GDS
+     - every metal and via layer, and the buffer and fill cells
+   * - LEF
+     - same outline, pins, pin layers and supply straps; new obstructions and
+       antenna figures
+   * - netlist
+     - same registers and logic; new clock, reset and repair buffers
+   * - SPEF, Liberty, recovery and removal reports
+     - new values. clk_pg insertion is 2.565 ns at slow and 1.074 ns at fast
+       (2.340 and 0.993 in release 1.3); the mean clk_pg arrival at the 179
+       link port registers is 2.18 ns at slow and 0.90 ns at fast (``make
+       review-report``)
+   * - SDC, both modes
+     - none (the same files)
+
+Power on the testbench workload is 15.11 mW (15.15 mW in release 1.3) by the
+sign-off check, and static IR drop 1.29 mV (0.107%). The power of a BIST run
+was not measured again.
+
 Release 1.3
 -----------
 
@@ -271,8 +307,8 @@ Clocks
      - timing generator, west pin
      - Gated inside the block, at its root and before about 2,000 of its
        registers (82 register gates). Insertion up to 2.7 ns from the pin
-       (2.34 ns measured at slow, 0.99 ns at fast), skew within 0.6 ns (0.32
-       ns at slow).
+       (2.565 ns measured at slow, 1.074 ns at fast, release 1.4), skew
+       within 0.6 ns (0.573 ns at slow).
    * - clk_ref
      - 20 ns
      - tester timebase, north pin
@@ -439,7 +475,8 @@ port has a diode inside the block. The chip's antenna check
 and repair must therefore protect the chip's wire to each input. Inside the
 block the kit's antenna rules pass, also with the stricter count that takes no
 credit for a driver joined only on a higher metal (run 06, run 10 on
-release 1.1, run 14 on release 1.2 and run 17 on release 1.3).
+release 1.1, run 14 on release 1.2, run 17 on release 1.3 and run 19 on
+release 1.4).
 
 The block carries filler and decap cells but no metal fill. The kit's
 density rules, run on release 1.3's final GDS (run 17, 31 minutes), pass on

@@ -686,19 +686,21 @@ gained.
      - specification's limit
    * - insertion
      - 2.4
-     - 2.34
-     - 0.99
+     - 2.57
+     - 1.07
      - 2.7
    * - skew
      - 0.3 (aim)
-     - 0.32
-     - 0.20
+     - 0.57
+     - 0.27
      - 0.6
 
 Skew is taken over all registers and macro clock pins, gated and ungated,
-A_BIST_CLK included (release 1.3, run 17; release 1.2 had 2.34 and 0.52 ns at
-slow). The earliest sink is u_mc0's clock pin, so the skew
-holds its early clock. In release 1.0 (run 06) insertion was 2.03 and 0.81 ns
+A_BIST_CLK included (release 1.4, run 19). Release 1.3 had 2.34 and 0.32 ns
+at slow, release 1.2 2.34 and 0.52 ns. The earliest sink is u_mc1's clock
+pin, so the skew holds the early clocks. The latest is a register of u_expect's stage 4,
+at the end of a branch of six buffers whose last two are of sizes 4 and 2.
+Why the spread grew from release 1.3 was not established. In release 1.0 (run 06) insertion was 2.03 and 0.81 ns
 and skew 0.38 and 0.16 ns, and 0.26 ns at slow before the microcode SRAMs
 were clocked early. clk_ref and clk_ring have small trees from pins on the
 north edge, with 0.005 ns and 0.019 ns of skew at slow.

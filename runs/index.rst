@@ -175,6 +175,25 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `18 <r18_margins.rst>`_
+     - 85c37f9 and its development builds
+     - diagnosis of run 17's layout, five layouts to the ECO, sign-off timing
+       subset of three
+     - +0.316, then +0.351
+     - 0
+     - +0.123, then +0.125
+     - none
+     -
+     - 1.848
+   * - `19 <r19_release.rst>`_
+     - db1621d (release 1.4)
+     - make signoff with ``--release``, clean checkout
+     - +0.351
+     - 0
+     - +0.125
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------
@@ -209,5 +228,10 @@ SIGNOFF_FLAGS=--release``.
    * - 1.3
      - 19c5fde
      - `17 <r17_release.rst>`_
-     - SIGNOFF PASS under the release bars, power goal met (15.33 mW), memory
+     - SIGNOFF PASS under the release bars, power goal met (15.15 mW), memory
        BIST faults found on RTL and routed netlist
+   * - 1.4
+     - db1621d
+     - `19 <r19_release.rst>`_
+     - SIGNOFF PASS under the release bars, power goal met (15.11 mW), every
+       setup class at +0.31 ns or more, reset trees within their depth
