@@ -45,8 +45,10 @@ block.
      - none (the same files)
 
 Power on the testbench workload is 15.11 mW (15.15 mW in release 1.3) by the
-sign-off check, and static IR drop 1.29 mV (0.107%). The power of a BIST run
-was not measured again.
+sign-off check, 10.19 mW in the ring configuration window and 54.56 mW in the
+pattern stream window (22.28 mW time-weighted, 22.32 in release 1.3), and
+static IR drop 1.29 mV (0.107%). The power of a BIST run was not measured
+again.
 
 Release 1.3
 -----------
