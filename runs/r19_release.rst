@@ -391,12 +391,12 @@ Power on the workload is 15.11 mW at the typical corner (15.15 mW in release
 SRAMs 2.85 mW and leakage 0.04 mW. Static IR drop on the workload is 1.29 mV
 (0.107%) on VDD and 1.25 mV on VSS, against 3% (0.073% in release 1.3).
 
-On the development build of this layout, the two windows of run 17, with
-scratch copies of the configuration that
-count activity from 0 to 197,459 ns (ring configuration, sequencer idle) and
-from there to the end (pattern stream): 10.19 mW (10.05 in release 1.3) and
-54.56 mW (55.08), 22.28 mW time-weighted (22.32). The power of a BIST run was
-not measured again.
+On the development build of this layout, the two windows of run 17 were
+measured with scratch copies of the configuration that count activity from 0
+to 197,459 ns (ring configuration, sequencer idle) and from there to the end
+(pattern stream): 10.19 mW (10.05 in release 1.3) and 54.56 mW (55.08),
+22.28 mW time-weighted (22.32). The power of a BIST run was not measured
+again.
 
 Layout checks beyond the sign-off
 ---------------------------------
