@@ -47,8 +47,9 @@ block.
 Power on the testbench workload is 15.11 mW (15.15 mW in release 1.3) by the
 sign-off check, 10.19 mW in the ring configuration window and 54.56 mW in the
 pattern stream window (22.28 mW time-weighted, 22.32 in release 1.3), and
-static IR drop 1.29 mV (0.107%). The power of a BIST run was not measured
-again.
+static IR drop 1.29 mV (0.107%). A BIST run gives 29.73 mW by the check
+(about 42.2 mW with the SRAM accesses at their real rate) and 1.68 mV (0.140%)
+of drop on VSS, against 29.9 mW and 0.160% in release 1.3.
 
 Release 1.3
 -----------

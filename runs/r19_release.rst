@@ -395,8 +395,11 @@ On the development build of this layout, the two windows of run 17 were
 measured with scratch copies of the configuration that count activity from 0
 to 197,459 ns (ring configuration, sequencer idle) and from there to the end
 (pattern stream): 10.19 mW (10.05 in release 1.3) and 54.56 mW (55.08),
-22.28 mW time-weighted (22.32). The power of a BIST run was not measured
-again.
+22.28 mW time-weighted (22.32). With the BIST run as workload (from
+``mbist_start_ns`` 6,289 to ``mbist_end_ns`` 90,863) the check gives 29.73 mW
+(29.94 in release 1.3), of which SRAMs 12.44 mW, so about 42.2 mW with the
+SRAM accesses at their real rate, and static IR drop 1.41 mV (0.118%) on VDD
+and 1.68 mV (0.140%) on VSS.
 
 Layout checks beyond the sign-off
 ---------------------------------
@@ -410,5 +413,5 @@ On the GDS of this layout (the first run's build, whose DEF is this run's):
   TopMetal1 7.2% are below their minimums (35%, 25% for TopMetal1), as in
   release 1.3. The block has no metal fill.
 
-Not run: timing with metal fill, the BIST run's power,
+Not run: timing with metal fill,
 and a scan capture simulation.

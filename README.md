@@ -89,7 +89,7 @@ changed. The sign-off limits are in `signoff/osier_apg.limits.toml`.
 | halt cause in STATUS[11:10] | as specified | pass on RTL and routed netlist | testbench `halt_cause`, sign-off gatesim |
 | memory BIST result, compare test, refused requests, halts and resets in a run | as specified | pass on RTL and routed netlist | testbench `mbist`, `mbist_rules`, sign-off gatesim |
 | memory BIST finds each injected fault with its memory and first failure | every case | 88 of 88 on RTL and routed netlist (52 of 52) | `make mbist-faults` |
-| memory BIST run | as specified | 11,288 cycles, 84.7 us; 29.9 mW by the power check (42 mW estimated), IR drop 0.160% (run 17, not measured again) | run 17 |
+| memory BIST run | as specified | 11,288 cycles, 84.7 us; 29.7 mW by the power check (42 mW estimated), IR drop 0.140% (29.9 mW, 0.160%) | power and IR checks with the BIST run as workload, run 19 |
 | sustained link throughput | 1,000 beats per 1,000 cycles | 1,000 | testbench `workload`, sign-off goal |
 | outline, 1.6:1, fixed at RTL freeze | die area 1,884,500 to 1,884,700 um2 | die 1,085.30 x 1,736.48 um (1,884,602 um2) | sign-off goal |
 | utilization, placed scan design before the tree | in the band, <= 54.0% | 54.0% (54.0%), spare cells 0.22% apart | `make check-floorplan` |
@@ -138,7 +138,7 @@ Open or not checked, each with its reason:
   pattern stream), release 1.4 draws 22.28 mW and release 1.3 22.32 mW. The
   goal holds by either figure, and the integration notes budget the chip by
   the windows.
-  The BIST run's own figure (29.9 mW, run 17) is low for the same reason; the
+  The BIST run's own figure (29.7 mW, run 19) is low for the same reason; the
   integration notes give an estimate of 42 mW.
 * The fault bench cannot see A_WEN stuck at 1 on u_scr_row, u_scr_col,
   u_pat_wr and u_pat_exp: the collar drives the expected word on the data
