@@ -413,5 +413,4 @@ On the GDS of this layout (the first run's build, whose DEF is this run's):
   TopMetal1 7.2% are below their minimums (35%, 25% for TopMetal1), as in
   release 1.3. The block has no metal fill.
 
-Not run: timing with metal fill,
-and a scan capture simulation.
+Not run: timing with metal fill, and a scan capture simulation.
