@@ -123,9 +123,13 @@ added to reach it (*Osier-APG plan*, Core size).
 Open or not checked, each with its reason:
 
 * The clk_pg skew is 0.573 ns against the 0.6 ns limit (0.317 ns in release
-  1.3), and the insertion 2.565 ns against 2.7 ns. The latest sink is a
-  register of u_expect's stage 4 at the end of a six-buffer branch; why the
-  spread grew was not established. Both limits hold, with little room.
+  1.3), and the insertion 2.565 ns against 2.7 ns. Part of it is by design:
+  the microcode SRAMs' clocks now move up two levels, as early as the skew
+  limit less 0.08 ns allows at the tree stage. The registers alone spread
+  over 0.511 ns at sign-off (0.320 ns in release 1.3), from a mailbox
+  register of the gate controller to a capture register of u_scr_row's
+  collar, and why that spread grew was not established. Both limits hold,
+  with little room.
 * Repair sized 196 of the clk_pg reset tree's 206 buffers down to sg13g2_buf_1,
   where recovery had 4 ns to spare. The marking allows sizing, so the check
   passes; the tree's delay is the repaired one.
