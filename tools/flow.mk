@@ -158,14 +158,15 @@ define reset_check
 	cat $(REPORTS)/$(2).rpt; exit $$result
 endef
 
-# $(call reset_damage,DATABASE,OUTPUT,LENGTH): a copy of the database with LENGTH
-# buffers strung ahead of one reset pin.
+# $(call reset_damage,DATABASE,OUTPUT,LENGTH,KIND): a copy of the database with
+# LENGTH buffers strung ahead of one reset pin (string), or with every tree buffer
+# at the smallest size (downsize).
 define reset_damage
 	@mkdir -p $(LOGS)
-	INPUT_DB=$(1) OUTPUT_DB=$(2) STRING_LENGTH=$(3) \
-	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/damage_reset.tcl > $(LOGS)/reset_damage.log 2>&1 \
-	    || { tail -n 20 $(LOGS)/reset_damage.log; exit 1; }
-	@grep '^damage: ' $(LOGS)/reset_damage.log
+	INPUT_DB=$(1) OUTPUT_DB=$(2) STRING_LENGTH=$(3) RESET_DAMAGE=$(4) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/damage_reset.tcl > $(LOGS)/reset_damage_$(4).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/reset_damage_$(4).log; exit 1; }
+	@grep '^damage: ' $(LOGS)/reset_damage_$(4).log
 endef
 
 # HAND-OFF VIEWS
