@@ -69,36 +69,51 @@ timing-final: $(BUILD)/reports/timing_6_1_eco.rpt
 check-clock: $(BUILD)/final.gds
 	$(call clock_check,,)
 
-# A skew limit of 0.1 ns must be refused.
+# Bars of 0.1 ns on skew and on the registers' spread must both be refused.
 check-clock-selftest: $(BUILD)/final.gds
 	@if $(MAKE) --no-print-directory clock-check-tight > $(BUILD)/clock_tight.log 2>&1; then \
-	    cat $(BUILD)/clock_tight.log; echo "check-clock-selftest: a skew limit of 0.1 ns was not refused"; exit 1; fi
-	@grep '^FAIL: ' $(BUILD)/clock_tight.log
-	@echo "check-clock-selftest: a skew limit of 0.1 ns was refused"
+	    cat $(BUILD)/clock_tight.log; echo "check-clock-selftest: bars of 0.1 ns were not refused"; exit 1; fi
+	@grep '^FAIL: .* skew ' $(BUILD)/clock_tight.log \
+	    || { cat $(BUILD)/clock_tight.log; echo "check-clock-selftest: the skew bar was not refused"; exit 1; }
+	@grep '^FAIL: .* register spread ' $(BUILD)/clock_tight.log \
+	    || { cat $(BUILD)/clock_tight.log; echo "check-clock-selftest: the spread bar was not refused"; exit 1; }
+	@echo "check-clock-selftest: bars of 0.1 ns on skew and spread were refused"
 
 .PHONY: clock-check-tight
 clock-check-tight:
-	$(call clock_check,tight_,CLOCK_SKEW_LIMIT=0.1)
+	$(call clock_check,tight_,CLOCK_SKEW_LIMIT=0.1 CLOCK_SPREAD_LIMIT=0.1)
 
-# Each reset tree's levels, buffers, latest arrival and longest chain at the slow
-# corner, held to the depth that the settings state for it.
+# Each reset tree's levels, buffers, latest arrival, longest chain and worst
+# transitions at the slow corner, held to the depth that the settings state for it
+# and to the transition bar.
 check-reset: $(BUILD)/final.gds
 	$(call reset_check,$(BUILD)/final.odb,reset)
 
-# Three buffers strung ahead of one reset pin must be refused.
+# Three buffers strung ahead of one reset pin must be refused for the chain, and
+# every tree buffer at the smallest size for its transitions.
 RESET_DAMAGED := $(BUILD)/reset_string.odb
+RESET_SMALL := $(BUILD)/reset_small.odb
 
 check-reset-selftest: $(BUILD)/final.gds
-	$(call reset_damage,$(BUILD)/final.odb,$(RESET_DAMAGED),3)
+	$(call reset_damage,$(BUILD)/final.odb,$(RESET_DAMAGED),3,string)
 	@if $(MAKE) --no-print-directory reset-check-damaged > $(BUILD)/reset_string.log 2>&1; then \
 	    cat $(BUILD)/reset_string.log; echo "check-reset-selftest: the string of buffers was not refused"; exit 1; fi
 	@grep '^FAIL: .*more than the tree' $(BUILD)/reset_string.log \
 	    || { cat $(BUILD)/reset_string.log; echo "check-reset-selftest: refused, but not for the chain"; exit 1; }
 	@echo "check-reset-selftest: the string of buffers was refused"
+	$(call reset_damage,$(BUILD)/final.odb,$(RESET_SMALL),0,downsize)
+	@if $(MAKE) --no-print-directory reset-check-small > $(BUILD)/reset_small.log 2>&1; then \
+	    cat $(BUILD)/reset_small.log; echo "check-reset-selftest: the smallest buffers were not refused"; exit 1; fi
+	@grep '^FAIL: .*above the bar' $(BUILD)/reset_small.log \
+	    || { cat $(BUILD)/reset_small.log; echo "check-reset-selftest: refused, but not for a transition"; exit 1; }
+	@echo "check-reset-selftest: the tree at the smallest size was refused"
 
-.PHONY: reset-check-damaged
+.PHONY: reset-check-damaged reset-check-small
 reset-check-damaged:
 	$(call reset_check,$(RESET_DAMAGED),reset_string)
+
+reset-check-small:
+	$(call reset_check,$(RESET_SMALL),reset_small)
 
 views: $(VIEWS)/done
 

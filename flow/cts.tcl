@@ -30,10 +30,6 @@ proc centroid {loads} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 # PORT BUFFERS
 # Every port that switches meets a buffer first. The clock inputs are left to the
 # tree.
@@ -89,8 +85,9 @@ detailed_placement
 # repair put on that net are removed, the synchronizer moves to the centroid of the
 # reset pins, and the tree is built anew from the pins up. A group takes at most
 # leaf_fanout inputs within its level's span, and its buffer is sized for the pins
-# and the wire that it drives. The tree's nets are then held, so that later repair
-# can size its buffers but never buffer its nets again.
+# and the wire that it drives. The tree's nets and buffers are then held. Repair
+# sized 196 of the clk_pg tree's 206 buffers down to the smallest size in release
+# 1.4, which left 0.70 ns at a buffer input (run 20).
 proc reset_source {sync} {
     set block [ord::get_db_block]
     set stages {}
@@ -199,6 +196,7 @@ proc build_reset_tree {sync depth} {
 
     set level 0
     set cells {}
+    set buffers {}
     set nets [list [$reset_net getName]]
     while {[llength $nodes] > 3} {
         set span [lindex [concat $::reset_tree_spans 0] [expr {min($level, [llength $::reset_tree_spans])}]]
@@ -209,6 +207,7 @@ proc build_reset_tree {sync depth} {
             set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap {pin - -} $group {set pin}] \
                 -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
             set name [get_full_name $buffer]
+            lappend buffers $name
             lappend parents "$name/A" $x $y
             lappend nets [[[[$block findInst $name] findITerm X] getNet] getName]
             dict incr cells $cell
@@ -222,6 +221,9 @@ proc build_reset_tree {sync depth} {
     foreach net $nets {
         set_dont_touch [get_nets $net]
     }
+    foreach name $buffers {
+        set_dont_touch $name
+    }
     puts [format "%s reset: %d levels, %s, %d buffers removed, synchronizer at %.0f %.0f" $sync $level \
         [join [lmap {cell count} $cells {set _ "$count $cell"}] ", "] [llength $removed] $sync_x $sync_y]
 }
@@ -231,132 +233,339 @@ foreach {sync depth} $reset_trees {
 }
 detailed_placement
 
-# TRUNK
-# The gated trunk is built by hand, from a buffer beside the root gate east along
-# the channel, north through the east strip and on to the centroid of the gated
-# sinks. The tree builder reaches the sinks from there with balanced branches.
-lassign [centroid [net_loads $gated_net]] sink_x sink_y
-set strip_x 0.0
-foreach {key master orient x y band} $macros {
-    if {$band ne "sequencer"} continue
-    foreach inst [$block getInsts] {
-        if {[string match "*$key.*" [$inst getName]] && [[$inst getMaster] getName] eq $master} {
-            set strip_x [expr {max($strip_x, [[$inst getBBox] xMax] / double($dbu))}]
-        }
+# BANDS
+# The macros stand flush with the west edge, and no clock layer crosses them from
+# south to north, so a clock net with pins on both sides of a macro row is routed
+# round the row's east end. Neither the tree builder nor the placement estimates
+# see that detour, which added up to 0.5 ns at the latest registers (run 20).
+# Every clock net with pins in more than one band is therefore split: a buffer in
+# the east strip takes each band's pins, each band's tree is built apart, and the
+# trunks and the nets between the band buffers run in the strip, clear of the
+# macros.
+set macro_east 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set macro_east [expr {max($macro_east, [[$inst getBBox] xMax] / double($dbu))}]
     }
 }
-set strip_x [expr {$strip_x + $macro_halo + $trunk_strip_offset}]
+set spine_x [expr {$macro_east + $macro_halo + $trunk_strip_offset}]
+
+proc band_of {y} {
+    foreach {name low high} $::bands {
+        if {$y - $::core_y < $high} {
+            return $name
+        }
+    }
+    return $name
+}
+
+# A net needs the split where the westmost pins of two of its bands lie on either
+# side of a macro that reaches further east than both.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+
+proc crosses_macro {x1 y1 x2 y2} {
+    foreach box $::macro_boxes {
+        lassign $box east bottom top
+        if {$top > min($y1, $y2) && $bottom < max($y1, $y2) && max($x1, $x2) < $east} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The pins of each band go to a buffer of their own in the east strip, at the
+# middle of their rows, and so does each pin kept apart. Each band net keeps its
+# band and the span of its pins' rows.
+set band_spans {}
+proc split_by_band {net prefix {apart {}}} {
+    set groups {}
+    set westmost {}
+    foreach {iterm x y} [net_loads $net] {
+        set band [band_of $y]
+        set pin [pin_name $iterm]
+        dict lappend groups [expr {$pin in $apart ? "$band $pin" : $band}] $pin $y
+        if {![dict exists $westmost $band] || $x < [lindex [dict get $westmost $band] 0]} {
+            dict set westmost $band [list $x $y]
+        }
+    }
+    set crossing 0
+    foreach {band1 pin1} $westmost {
+        foreach {band2 pin2} $westmost {
+            if {$band1 ne $band2 && [crosses_macro {*}$pin1 {*}$pin2]} {
+                set crossing 1
+            }
+        }
+    }
+    if {!$crossing} {
+        set band [expr {[dict size $groups] == 1 ? [lindex [dict keys $groups] 0] : ""}]
+        set ys [concat {*}[lmap members [dict values $groups] {lmap {pin y} $members {set y}}]]
+        dict set ::band_spans [$net getName] [list $band [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+        return {}
+    }
+    set taps {}
+    dict for {group members} $groups {
+        set band [lindex $group 0]
+        set ys [lmap {pin y} $members {set y}]
+        set low [tcl::mathfunc::min {*}$ys]
+        set high [tcl::mathfunc::max {*}$ys]
+        set buffer [insert_buffer -buffer_cell $::band_cell -load_pins [lmap {pin y} $members {set pin}] \
+            -location [list $::spine_x [expr {($low + $high) / 2.0}]] -buffer_name $prefix -net_name $prefix]
+        set inst [$::block findInst [get_full_name $buffer]]
+        set band_net [output_net $inst]
+        $band_net setSigType CLOCK
+        dict set ::band_spans [$band_net getName] [list $band $low $high]
+        lappend taps $group $inst
+    }
+    return $taps
+}
+
+# Tree buffers below a net, down to the registers and gates.
+proc tree_buffers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_clock_buffer $inst]} {
+                lappend found $inst
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return $found
+}
+
+# A tree buffer that legalization put across a macro row goes back to its band, at
+# the nearest row of its band's pins.
+proc keep_in_bands {nets} {
+    set moved 0
+    foreach name $nets {
+        lassign [dict get $::band_spans $name] band low high
+        if {$band eq ""} continue
+        foreach inst [tree_buffers [$::block findNet $name]] {
+            lassign [$inst getLocation] x y
+            set y [expr {$y / double($::dbu)}]
+            if {[band_of $y] eq $band} continue
+            set y [expr {min(max($y, $low), $high)}]
+            $inst setLocation $x [expr {round($y * $::dbu)}]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+proc place_in_bands {nets label} {
+    set moved [keep_in_bands $nets]
+    detailed_placement
+    set left [keep_in_bands $nets]
+    if {$left} {
+        detailed_placement
+    }
+    puts "$label: $moved tree buffers moved back into their bands, $left after legalization"
+}
+
+# BALANCE
+# Buffers go ahead of each band buffer, one a round, until its latest register
+# at the slow corner is within balance_step of the latest band's at the start, so
+# that the bands' latest registers line up. A chain that all the taps share takes
+# the common part first.
+proc balance_taps {taps label {target {}} {common {}}} {
+    set heads {}
+    set registers {}
+    foreach tap $taps {
+        set pins [register_pins [output_net $tap]]
+        if {[llength $pins]} {
+            dict set heads $tap "[$tap getName]/A"
+            dict set registers $tap $pins
+        }
+    }
+    set pads {}
+    estimate_parasitics -placement
+    set latest [dict map {tap pins} $registers {latest_arrival $pins}]
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $latest]]
+    }
+    if {$common ne ""} {
+        set head "[$common getName]/A"
+        while {$target - [tcl::mathfunc::max {*}[dict values $latest]] > $::balance_step && [llength $pads] < 40} {
+            set pad [pad_ahead $head [inst_location $common] clock_balance]
+            set head "$pad/A"
+            lappend pads $pad
+            estimate_parasitics -placement
+            set latest [dict map {tap pins} $registers {latest_arrival $pins}]
+        }
+    }
+    for {set round 0} {$round < 40} {incr round} {
+        set added 0
+        dict for {tap time} $latest {
+            if {$target - $time <= $::balance_step} continue
+            set pad [pad_ahead [dict get $heads $tap] [inst_location $tap] clock_balance]
+            dict set heads $tap "$pad/A"
+            lappend pads $pad
+            incr added
+        }
+        if {!$added} break
+        estimate_parasitics -placement
+        set latest [dict map {tap pins} $registers {latest_arrival $pins}]
+    }
+    foreach pad $pads {
+        set_dont_touch $pad
+    }
+    dict for {tap pins} $registers {
+        lassign [arrival_range $pins] earliest latest
+        puts [format "%s: %s, %d registers from %.3f to %.3f ns" $label [$tap getName] [llength $pins] $earliest $latest]
+    }
+    puts [format "%s: %d buffers of %s to %.3f ns" $label [llength $pads] $::balance_cell $target]
+    return $target
+}
+
+proc spine_y {taps} {
+    set ys [lmap {band tap} $taps {expr {[lindex [$tap getLocation] 1] / double($::dbu)}}]
+    return [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+}
+
+# GATE BRANCHES
+# The branches behind the register clock gates are built first, so that the tree
+# above them is balanced with their delays.
+set_max_fanout $leaf_fanout [current_design]
+set gate_tree_nets {}
+set gate_taps {}
+foreach name $gate_nets {
+    set net [$block findNet $name]
+    set taps [split_by_band $net clock_gate_band]
+    if {[llength $taps]} {
+        set driver [[$net getFirstOutput] getInst]
+        $driver setLocation [expr {round($spine_x * $dbu)}] [expr {round([spine_y $taps] * $dbu)}]
+        lappend gate_taps [dict values $taps]
+        foreach {band tap} $taps {
+            lappend gate_tree_nets [[output_net $tap] getName]
+        }
+    } else {
+        lappend gate_tree_nets $name
+    }
+}
+puts "register clock gates: [llength $gate_taps] of [llength $gate_nets] split by band"
+clock_tree_synthesis -clk_nets $gate_tree_nets \
+    -buf_list $tree_cells -sink_clustering_size $leaf_fanout -max_skew $skew_aim
+join_regions
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+place_in_bands $gate_tree_nets "gate branches"
+foreach taps $gate_taps {
+    balance_taps $taps "gate branch of [[[[lindex $taps 0] findITerm A] getNet] getName]"
+}
+detailed_placement
+
+# TRUNKS
+# The gated trunk is built by hand, from a buffer beside the root gate east along
+# the sequencer channel and north through the east strip, to the middle of the
+# band buffers. The free-running branch starts at a buffer beside the root gate,
+# so that the clock port drives two short wires, and has a trunk of its own
+# beside the gated one.
 set gate_box [$gate getBBox]
 set gate_x [expr {[$gate_box xMax] / double($dbu)}]
 set gate_y [expr {[$gate_box yMin] / double($dbu)}]
-set points [list $gate_x $gate_y $strip_x $gate_y $strip_x $sink_y $sink_x $sink_y]
-puts [format "clk_pg trunk: gate %.0f %.0f, strip %.0f, sink centroid %.0f %.0f" $gate_x $gate_y $strip_x $sink_x $sink_y]
-
-set legs {}
-set length 0.0
-foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
-    set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    lappend legs [list $x1 $y1 $x2 $y2 $leg]
-    set length [expr {$length + $leg}]
-}
-set count [expr {int(ceil($length / $trunk_step))}]
-set stops [list $gate_x $gate_y]
-for {set stop 1} {$stop <= $count} {incr stop} {
-    set along [expr {$stop * $length / $count}]
-    foreach leg $legs {
-        lassign $leg x1 y1 x2 y2 leg_length
-        if {$along <= $leg_length + 1e-6} {
-            set share [expr {$leg_length > 0 ? $along / $leg_length : 0.0}]
-            lappend stops [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]
-            break
-        }
-        set along [expr {$along - $leg_length}]
-    }
-}
-
-# Each buffer goes in after the last, so the gated net itself ends as the tap that
-# holds the sinks.
 create_ndr -name $trunk_rule -width *2 -spacing *2
-set tap_net [$gated_net getName]
-set trunk {}
-foreach {x y} $stops {
-    set buffer [insert_buffer -buffer_cell $trunk_cell -net $tap_net -location [list $x $y] \
-        -buffer_name clock_trunk -net_name clock_trunk]
-    set inst [$block findInst [get_full_name $buffer]]
-    lappend trunk $inst
-    set net [[$inst findITerm A] getNet]
-    $net setSigType CLOCK
-    assign_ndr -ndr $trunk_rule -net [$net getName]
-}
-foreach inst $trunk {
-    set_dont_touch [$inst getName]
-}
-puts "clk_pg trunk: [llength $trunk] buffers of $trunk_cell over [format %.0f $length] um, tap net $tap_net"
 
-# FREE-RUNNING BRANCH
-# The branch starts beside the root gate, so that the clock port drives two short
-# wires, and the tree builder buffers the way to the controller like any other.
-set free_root [insert_buffer -buffer_cell $balance_cell -load_pins $free_pins -location [list $gate_x $gate_y] \
+proc build_trunk {net from_x from_y to_x to_y first} {
+    set points [list $from_x $from_y $to_x $from_y $to_x $to_y]
+    set legs {}
+    set length 0.0
+    foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
+        set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        lappend legs [list $x1 $y1 $x2 $y2 $leg]
+        set length [expr {$length + $leg}]
+    }
+    set count [expr {int(ceil($length / $::trunk_step))}]
+    set stops {}
+    if {$first} {
+        set stops [list $from_x $from_y]
+    }
+    for {set stop 1} {$stop <= $count} {incr stop} {
+        set along [expr {$stop * $length / $count}]
+        foreach leg $legs {
+            lassign $leg x1 y1 x2 y2 leg_length
+            if {$along <= $leg_length + 1e-6} {
+                set share [expr {$leg_length > 0 ? $along / $leg_length : 0.0}]
+                lappend stops [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]
+                break
+            }
+            set along [expr {$along - $leg_length}]
+        }
+    }
+
+    # Each buffer goes in after the last, so the net itself ends as the spine that
+    # holds the band buffers.
+    set trunk {}
+    foreach {x y} $stops {
+        set buffer [insert_buffer -buffer_cell $::trunk_cell -net [$net getName] -location [list $x $y] \
+            -buffer_name clock_trunk -net_name clock_trunk]
+        set inst [$::block findInst [get_full_name $buffer]]
+        lappend trunk $inst
+        set input_net [[$inst findITerm A] getNet]
+        $input_net setSigType CLOCK
+        assign_ndr -ndr $::trunk_rule -net [$input_net getName]
+    }
+    assign_ndr -ndr $::trunk_rule -net [$net getName]
+    foreach inst $trunk {
+        set_dont_touch [$inst getName]
+    }
+    puts [format "trunk to %s: %d buffers of %s over %.0f um" [$net getName] [llength $trunk] $::trunk_cell $length]
+}
+
+set tap_net $gated_net
+set gated_taps [split_by_band $tap_net clock_band]
+build_trunk $tap_net $gate_x $gate_y $spine_x [spine_y $gated_taps] 1
+
+set free_root [insert_buffer -buffer_cell $trunk_cell -load_pins $free_pins -location [list $gate_x $gate_y] \
     -buffer_name clock_free -net_name clock_free]
 set free_root [$block findInst [get_full_name $free_root]]
-set free_net [[[$free_root findITerm X] getNet] getName]
+set free_net [output_net $free_root]
+$free_net setSigType CLOCK
+set free_taps [split_by_band $free_net clock_band]
+build_trunk $free_net $gate_x $gate_y $spine_x [spine_y $free_taps] 0
+detailed_placement
 
-# BRANCHES
+# BAND BRANCHES
 # The other clocks get trees from their ports.
-# The branches behind the register clock gates are built first, so that the tree
-# above them is balanced with their delays.
-set tree_nets [list $tap_net $free_net]
+set tree_nets {}
+foreach {band tap} [concat $gated_taps $free_taps] {
+    lappend tree_nets [[output_net $tap] getName]
+}
+set other_nets {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     if {$name ne $clock_pin} {
-        lappend tree_nets [[[$block findBTerm $name] getNet] getName]
+        lappend other_nets [[[$block findBTerm $name] getNet] getName]
     }
 }
-set_max_fanout $leaf_fanout [current_design]
-clock_tree_synthesis -clk_nets $gate_nets \
+clock_tree_synthesis -clk_nets [concat $tree_nets $other_nets] \
     -buf_list $tree_cells -sink_clustering_size $leaf_fanout -max_skew $skew_aim
-clock_tree_synthesis -clk_nets $tree_nets \
-    -buf_list $tree_cells -sink_clustering_size $leaf_fanout -max_skew $skew_aim
-set ::clock_tree_built 1
+join_regions
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+place_in_bands $tree_nets "band branches"
+set band_target [balance_taps [dict values $gated_taps] "gated bands"]
+balance_taps [dict values $free_taps] "free-running bands" $band_target
+set_dont_touch [$free_root getName]
 detailed_placement
 
-# BALANCE
-# Buffers go ahead of the free-running branch, one at a time, until its mean
-# arrival at the slow corner is within balance_step of that of the gated sinks.
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-set head [pin_name [$free_root findITerm A]]
-set balance {}
-for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics -placement
-    set gated_mean [mean_arrival $gated_pins]
-    set free_mean [mean_arrival $free_pins]
-    puts [format "balance %d: gated %.3f, free-running %.3f" $round $gated_mean $free_mean]
-    if {$gated_mean - $free_mean < $balance_step} break
-    set delay [insert_buffer -buffer_cell $balance_cell -load_pins [list $head] -location [list $gate_x $gate_y] \
-        -buffer_name clock_balance -net_name clock_balance]
-    set head "[get_full_name $delay]/A"
-    lappend balance [get_full_name $delay]
-}
-foreach name $balance {
-    set_dont_touch $name
-    [[[$block findInst $name] findITerm X] getNet] setSigType CLOCK
-}
-detailed_placement
-
-# EARLY MACRO CLOCKS
-# The tree builder takes A_BIST_CLK of a listed macro as a sink of its own, so it
-# is joined to the net of A_CLK first. The clock pins of each listed group of
-# macros then get a buffer of their own beside them, whose input leaves the leaf
-# net for the net that feeds it, up to the levels given, while that net has room
-# under the fanout limit. A buffer left without loads is removed with its net.
+# LOOP CLOCKS
+# The next-address loop from the microcode SRAMs' read data to pc is the block's
+# longest path. pc takes its clock as late as the latest register, and the SRAMs'
+# clock pins take theirs early_clock_lead before pc (plan, Clock plan), from a net
+# of pc's own clock path, so that launch and capture share all but their last
+# cells. The tree builder takes A_BIST_CLK as a sink of its own, so it joins the
+# net of A_CLK first.
 proc remove_if_unloaded {net} {
     if {[llength [$net getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
@@ -364,7 +573,42 @@ proc remove_if_unloaded {net} {
     }
 }
 
-set macro_clock_buffers {}
+# Buffers go ahead of a pin, one at a time, while the measured pins come nearer
+# to the target.
+proc pad_to {head location pins target prefix} {
+    set pads {}
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    while {$arrival < $target && [llength $pads] < 20} {
+        set pad [pad_ahead $head $location $prefix]
+        estimate_parasitics -placement
+        set padded [mean_arrival $pins]
+        if {$padded - $target > $target - $arrival} {
+            remove_buffers $pad
+            break
+        }
+        lappend pads $pad
+        set head "$pad/A"
+        set arrival $padded
+    }
+    foreach pad $pads {
+        set_dont_touch $pad
+    }
+    return [list [llength $pads] $arrival]
+}
+
+set reference [loop_registers $gated_net]
+set common [common_driver $reference]
+set others [lmap pin [concat [register_pins $gated_net] [register_pins $free_net]] \
+    {expr {$pin in $reference ? [continue] : $pin}}]
+estimate_parasitics -placement
+set latest [lindex [arrival_range $others] 1]
+lassign [pad_to [pin_name [clock_input $common]] [inst_location $common] $reference $latest clock_late] \
+    count late_time
+puts [format "loop clocks: %d registers behind %s, %d buffers ahead of it, at %.3f ns (latest other register %.3f ns)" \
+    [llength $reference] [$common getName] $count $late_time $latest]
+
+set early_target [expr {$late_time - $early_clock_lead}]
 foreach group $early_clock_macros {
     set pins {}
     set clock_net {}
@@ -392,59 +636,28 @@ foreach group $early_clock_macros {
     set buffer [insert_buffer -buffer_cell $macro_clock_cell -load_pins $pins -location [list $pin_x $pin_y] \
         -buffer_name clock_macro -net_name clock_macro]
     set buffer [$block findInst [get_full_name $buffer]]
-    [[$buffer findITerm X] getNet] setSigType CLOCK
-    lappend macro_clock_buffers $buffer [lindex $pins 0]
-    puts "early clock: [join $pins {, }] driven by [$buffer getName]"
-}
+    [output_net $buffer] setSigType CLOCK
 
-# A move is made only where the pins' new arrival stays within the skew limit
-# of the latest sink, less early_clock_margin for the routed wires.
-estimate_parasitics -placement
-set latest 0.0
-foreach pin [concat $gated_pins $free_pins] {
-    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
-}
-set earliest_allowed [expr {$latest - $skew_limit + $early_clock_margin}]
-puts [format "early clock: latest sink %.3f ns, macro pins no earlier than %.3f ns" $latest $earliest_allowed]
-
-for {set level 0} {$level < $early_clock_levels} {incr level} {
-    foreach {buffer macro_pin} $macro_clock_buffers {
-        set input [$buffer findITerm A]
-        set leaf_net [$input getNet]
-        set leaf_buffer {}
-        foreach other [$leaf_net getITerms] {
-            if {[$other isOutputSignal]} {
-                set leaf_buffer [$other getInst]
-            }
+    # The buffer takes the lowest net of pc's clock path with room under the fanout
+    # limit from which its pins can still reach the target.
+    set input [$buffer findITerm A]
+    set leaf_net [$input getNet]
+    set net [[clock_input $common] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {[llength [$net getITerms]] <= $leaf_fanout || $driver eq "NULL"} {
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            if {[mean_arrival $pins] <= $early_target + $balance_step || $driver eq "NULL"} break
         }
-        if {$leaf_buffer eq "" || [[$leaf_buffer getMaster] getName] ni $tree_cells} {
-            puts "early clock: $macro_pin stays on [$leaf_net getName], which no buffer of the tree drives"
-            continue
-        }
-        set parent_net [[$leaf_buffer findITerm A] getNet]
-        set parent_loads [llength [lsearch -all -inline -not [lmap other [$parent_net getITerms] {$other isInputSignal}] 0]]
-        if {$parent_loads >= $leaf_fanout} {
-            puts "early clock: $macro_pin stays on [$leaf_net getName], [$parent_net getName] has $parent_loads loads"
-            continue
-        }
-        set own_delay [expr {[get_property [get_pins $macro_pin] arrival_max_rise] -
-                             [get_property [get_pins [pin_name $input]] arrival_max_rise]}]
-        set parent_arrival [get_property [get_pins [pin_name [$leaf_buffer findITerm A]]] arrival_max_rise]
-        if {$parent_arrival + $own_delay < $earliest_allowed} {
-            puts [format "early clock: %s stays on %s, it would arrive at %.3f ns from %s" $macro_pin \
-                [$leaf_net getName] [expr {$parent_arrival + $own_delay}] [$parent_net getName]]
-            continue
-        }
-        $input disconnect
-        $input connect $parent_net
-        remove_if_unloaded $leaf_net
-        estimate_parasitics -placement
-        puts [format "early clock: %s now on %s, at %.3f ns" $macro_pin [$parent_net getName] \
-            [get_property [get_pins $macro_pin] arrival_max_rise]]
+        set net [[clock_input [$driver getInst]] getNet]
     }
-}
-foreach {buffer macro_pin} $macro_clock_buffers {
+    remove_if_unloaded $leaf_net
+    lassign [pad_to "[$buffer getName]/A" [list $pin_x $pin_y] $pins $early_target clock_lead] count arrival
     set_dont_touch [$buffer getName]
+    puts [format "loop clocks: %s on %s with %d buffers ahead, at %.3f ns, %.3f ns before pc" \
+        [join $pins {, }] [$net getName] $count $arrival [expr {$late_time - $arrival}]]
 }
 detailed_placement
 
@@ -453,6 +666,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 guard_sram_hold
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+join_regions
 detailed_placement
 check_placement -verbose
 

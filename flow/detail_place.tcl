@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 # and capacitance limits, before the cells are legalized.
 estimate_parasitics -placement
 repair_design
+join_regions
 
 # LEGALIZATION
 detailed_placement

@@ -28,14 +28,82 @@ proc save_state {index} {
     write_def $stem.def
     write_verilog $stem.v
 }
+# EDITS
+# An edit starts from the routed design without fillers. Cells that it leaves as
+# they were are locked while the new and resized ones are legalized, and only the
+# nets whose pins changed or moved lose their wires.
+proc start_edit {} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set ::before {}
+    foreach net [$block getNets] {
+        dict set ::before [$net getName] [net_signature $net]
+    }
+    set ::masters {}
+    foreach inst [$block getInsts] {
+        dict set ::masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+}
+
+proc route_edit {label} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    join_regions
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $::before $name] && [dict get $::before $name] eq [net_signature $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "$label: $touched nets to route again"
+    global_route -end_incremental
+
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+    filler_placement $::fill_cells
+    global_connect
+    check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt
+    check_placement -verbose
+}
+
+# CLOCK BALANCE ON EXTRACTED WIRES
+# The delay buffers ahead of the band buffers, of pc's clock and of the microcode
+# SRAMs' clock pins are counted again on the routed wires, which the placement
+# estimates miss by up to 0.2 ns on some branches (run 20). Each step is routed
+# before the next one is measured.
+foreach step {band gate loop macro} {
+    read_corner_parasitics [file rootname $::env(OUTPUT_DB)]_parasitics
+    set delay [pad_delay]
+    start_edit
+    balance_${step}_pads $delay
+    route_edit "clock balance, $step step, buffers of [format %.3f $delay] ns"
+}
+read_corner_parasitics [file rootname $::env(OUTPUT_DB)]_parasitics
+start_edit
+trim_pads
+route_edit "clock trim"
 save_state 0
 
 # ROUNDS
 # Up to eco_rounds rounds repair and route again while a limit is broken, or setup
-# or hold keeps less than its floor. Cells that a round leaves as they
-# were are locked while the new and resized ones are legalized, and only the nets
-# whose pins changed or moved lose their wires. A state counts one for each broken
-# limit and ten for each ns missed.
+# or hold keeps less than its floor. A state counts one for each broken limit and
+# ten for each ns missed.
 set best {}
 for {set round 1} {1} {incr round} {
     read_corner_parasitics [file rootname $::env(OUTPUT_DB)]_parasitics
@@ -51,53 +119,12 @@ for {set round 1} {1} {incr round} {
     if {$cost == 0.0 || $round > $eco_rounds} break
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
-    remove_fillers
-    set before {}
-    foreach net [$block getNets] {
-        dict set before [$net getName] [net_signature $net]
-    }
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-
-    global_route -start_incremental
+    start_edit
     repair_design -cap_margin $eco_cap_margin
     buffer_slow_macro_inputs $macro_input_slew $macro_input_buffer
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_floor
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    set touched 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr touched
-    }
-    puts "eco round $round: $touched nets to route again"
-    global_route -end_incremental
-
-    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt
-    check_placement -verbose
+    route_edit "eco round $round"
     save_state $round
 }
 

@@ -17,11 +17,13 @@ buffer_slow_macro_inputs $macro_input_slew $macro_input_buffer
 repair_timing -setup -setup_margin $setup_margin
 guard_sram_hold
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
 
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+join_regions
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

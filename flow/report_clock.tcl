@@ -2,8 +2,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Routed nets are extracted, placed ones estimated.
+# Routed nets are extracted, placed ones estimated. CLOCK_ESTIMATE=placement
+# estimates routed nets too, so that the stages compare on the same wires.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -11,17 +13,25 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+set estimate routed
+if {[info exists ::env(CLOCK_ESTIMATE)]} {
+    set estimate $::env(CLOCK_ESTIMATE)
+}
+if {$routed && $estimate ne "placement"} {
     read_corner_parasitics [file rootname $::env(INPUT_DB)]_parasitics_[join $corners _]
+    set wires extracted
 } else {
     estimate_parasitics -placement
+    set wires "estimated from placement"
 }
 
-if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
-    set skew_limit $::env(CLOCK_SKEW_LIMIT)
-}
-if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
-    set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+# BARS
+# The release holds the clocks to bars below the settings' limits.
+foreach {name variable} {CLOCK_SKEW_LIMIT clock_skew_bar CLOCK_SPREAD_LIMIT clock_spread_bar
+                         CLOCK_INSERTION_LIMIT clock_insertion_bar} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
 }
 
 # SINKS
@@ -51,7 +61,7 @@ proc clock_sinks {net} {
                 }
             }
             if {[$master isSequential] || [$master getType] eq "BLOCK"} {
-                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend sinks $iterm
             } elseif {[llength $outputs] == 1} {
                 lappend pending {*}$outputs
             }
@@ -60,49 +70,159 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc place_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# PATH
+# From a sink back to the port: each driver with its cell, the loads of the net it
+# drives, its own delay, and the wire from its output to the next pin on the way.
+proc clock_path {sink} {
+    set lines {}
+    set iterm $sink
+    while {1} {
+        set net [$iterm getNet]
+        set loads 0
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal] || [$other isClocked]} {
+                incr loads
+            } elseif {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        lassign [place_of $iterm] load_x load_y
+        if {$driver eq ""} {
+            set port [lindex [$net getBTerms] 0]
+            lappend lines [format "    %-58s %-16s %4d %8s %8.3f" [$port getName] port $loads - 0.0]
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        lassign [place_of $driver] driver_x driver_y
+        set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+        set out [arrival $driver]
+        lappend lines [format "    %-58s %-16s %4d %8.3f %8.3f %6.0f um %6.3f" [$inst getName] \
+            [[$inst getMaster] getName] $loads [expr {$out - [arrival $input]}] $out $distance \
+            [expr {[arrival $iterm] - $out}]]
+        set iterm $input
+    }
+    return [lreverse $lines]
+}
+
+proc say {line} {
+    puts $line
+    puts $::report $line
+}
+
 # REPORT
 set corner [lindex $corners 0]
 set report [open $::env(CLOCK_REPORT) w]
-puts $report [format "%-9s %-6s %6s %9s %9s %9s %9s" clock corner sinks earliest latest insertion skew]
+say "clock report at $corner, wires $wires"
+say [format "%-9s %-6s %6s %9s %9s %9s %9s %9s" clock corner sinks earliest latest insertion skew spread]
 set failures {}
+set details {}
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set port [$block findBTerm $name]
     set sinks [clock_sinks [$port getNet]]
-    set earliest 1e9
-    set latest -1e9
     set first {}
     set last {}
+    set first_register {}
+    set last_register {}
+    set macros {}
     foreach sink $sinks {
-        set arrival [get_property [get_pins $sink] arrival_max_rise]
-        if {$arrival < $earliest} {
-            set earliest $arrival
+        set time [arrival $sink]
+        if {$first eq "" || $time < [arrival $first]} {
             set first $sink
         }
-        if {$arrival > $latest} {
-            set latest $arrival
+        if {$last eq "" || $time > [arrival $last]} {
             set last $sink
         }
+        if {[[[$sink getInst] getMaster] getType] eq "BLOCK"} {
+            lappend macros $sink
+            continue
+        }
+        if {$first_register eq "" || $time < [arrival $first_register]} {
+            set first_register $sink
+        }
+        if {$last_register eq "" || $time > [arrival $last_register]} {
+            set last_register $sink
+        }
     }
-    set skew [expr {$latest - $earliest}]
-    set insertion [expr {$name eq $clock_pin ? $latest : 0.0}]
-    puts $report [format "%-9s %-6s %6d %9.3f %9.3f %9.3f %9.3f" $name $corner [llength $sinks] \
-        $earliest $latest $insertion $skew]
-    puts $report "          earliest $first"
-    puts $report "          latest   $last"
-    if {$skew > $skew_limit} {
-        lappend failures [format "%s skew %.3f ns at %s exceeds %.3f ns" $name $skew $corner $skew_limit]
+    set skew [expr {[arrival $last] - [arrival $first]}]
+    set spread [expr {[arrival $last_register] - [arrival $first_register]}]
+    set insertion [expr {$name eq $clock_pin ? [arrival $last] : 0.0}]
+    say [format "%-9s %-6s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $name $corner [llength $sinks] \
+        [arrival $first] [arrival $last] $insertion $skew $spread]
+    say "          earliest [pin_name $first]"
+    say "          latest   [pin_name $last]"
+    say "          earliest register [pin_name $first_register]"
+    say "          latest register   [pin_name $last_register]"
+
+    lappend details "$name: macro clock pins"
+    foreach sink [lsort -command {apply {{a b} {expr {[arrival $a] < [arrival $b] ? -1 : 1}}}} $macros] {
+        lappend details [format "    %-58s %8.3f" [pin_name $sink] [arrival $sink]]
     }
-    if {$insertion > $insertion_limit} {
-        lappend failures [format "%s insertion %.3f ns at %s exceeds %.3f ns" $name $insertion $corner $insertion_limit]
+    set traced [list "earliest register" $first_register "latest register" $last_register]
+    if {[info exists ::env(CLOCK_TRACE)]} {
+        foreach sink $sinks {
+            if {[pin_name $sink] in [split $::env(CLOCK_TRACE)]} {
+                lappend traced traced $sink
+            }
+        }
+    }
+    foreach {label sink} $traced {
+        lappend details "$name: $label [pin_name $sink] at [format %.3f [arrival $sink]] ns"
+        lappend details [format "    %-58s %-16s %4s %8s %8s %9s %6s" driver cell load delay arrival wire delay]
+        lappend details {*}[clock_path $sink]
+    }
+    if {[info exists ::env(CLOCK_ARRIVALS)]} {
+        set table [open $::env(CLOCK_ARRIVALS)_$name.tsv w]
+        foreach sink $sinks {
+            set leaf [[$sink getNet] getName]
+            puts $table [format "%s\t%.4f\t%s" [pin_name $sink] [arrival $sink] $leaf]
+        }
+        close $table
+    }
+
+    if {$skew > $clock_skew_bar} {
+        lappend failures [format "%s skew %.3f ns at %s exceeds %.3f ns" $name $skew $corner $clock_skew_bar]
+    }
+    if {$corner eq "slow" && $spread > $clock_spread_bar} {
+        lappend failures [format "%s register spread %.3f ns at %s exceeds %.3f ns" $name $spread $corner \
+            $clock_spread_bar]
+    }
+    if {$insertion > $clock_insertion_bar} {
+        lappend failures [format "%s insertion %.3f ns at %s exceeds %.3f ns" $name $insertion $corner \
+            $clock_insertion_bar]
     }
 }
+say [format "bars: skew %.3f ns, register spread %.3f ns at slow, insertion %.3f ns" $clock_skew_bar \
+    $clock_spread_bar $clock_insertion_bar]
+foreach line $details {
+    say $line
+}
 foreach failure $failures {
-    puts $report "FAIL: $failure"
+    say "FAIL: $failure"
 }
 close $report
 
-puts [read [open $::env(CLOCK_REPORT)]]
 if {[llength $failures]} {
     exit 1
 }

@@ -63,6 +63,17 @@ proc latest_release {release pins} {
         [get_full_name [get_property $end endpoint]]]
 }
 
+proc worst_transition {pins} {
+    set worst {}
+    foreach pin $pins {
+        set slew [get_property [get_pins $pin] slew_max]
+        if {![llength $worst] || $slew > [lindex $worst 0]} {
+            set worst [list $slew $pin]
+        }
+    }
+    return $worst
+}
+
 # TREES
 # From the release flop through buffers to the scan bypass mux, whose output is the
 # tree's root. Below it every cell with one input and one output counts as a level,
@@ -106,6 +117,7 @@ foreach {sync depth} $reset_trees {
     set pins 0
     set others {}
     set reset_pins {}
+    set buffer_inputs {}
     set longest {}
     set pending [list [list [output_net $bypass] {}]]
     while {[llength $pending]} {
@@ -116,6 +128,7 @@ foreach {sync depth} $reset_trees {
             set inst [$iterm getInst]
             if {[is_buffer $inst]} {
                 dict incr cells [[$inst getMaster] getName]
+                lappend buffer_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
                 lappend pending [list [output_net $inst] [concat $chain [list [$inst getName]]]]
                 continue
             }
@@ -152,6 +165,16 @@ foreach {sync depth} $reset_trees {
         say [format "%s: latest release %.3f ns at %s, recovery slack %.3f ns" $sync $time $endpoint $slack]
     }
     say "$sync: longest chain [expr {[llength $longest] - 1}] buffers: [join $longest { -> }]"
+    foreach {label group} [list "reset pin" $reset_pins "buffer input" $buffer_inputs] {
+        if {![llength $group]} continue
+        lassign [worst_transition $group] slew pin
+        say [format "%s: worst transition at a %s %.3f ns at %s" $sync $label $slew $pin]
+        if {$slew > $reset_transition_bar} {
+            say [format "FAIL: %s: a transition of %.3f ns at %s, above the bar of %.3f ns" $sync $slew $pin \
+                $reset_transition_bar]
+            incr failures
+        }
+    }
     if {[llength $reset_pins] == 0} {
         say "FAIL: $sync: the tree reaches no reset pin"
         incr failures

@@ -184,37 +184,43 @@ set place_density 0.60
 
 # CLOCK TREE
 # The gated trunk runs east along the sequencer channel on Metal5 and north through
-# the east strip on Metal4, to the centroid of the gated sinks, with a buffer every
-# trunk_step um. Nets above the leaves keep to clock_layers.
+# the east strip on Metal4, with a buffer every trunk_step um, to the middle of the
+# band buffers, and the free-running trunk runs beside it. Each band's pins of a
+# clock net take a band_cell in the strip. Nets above the leaves keep to
+# clock_layers.
 set trunk_cell sg13g2_buf_16
-set trunk_step 750.0
-set trunk_strip_offset 10.0                   ;# east of the sequencer macros' halo
+set trunk_step 1600.0
+set trunk_strip_offset 10.0                   ;# east of the macros' halo
 set trunk_rule clock_trunk
+set band_cell sg13g2_buf_8
 set clock_layers Metal4-Metal5
-set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8                             ;# the library's fanout limit
-set skew_aim 0.15
+set skew_aim 0.10
 
-# Useful skew: the next-address loop from the microcode SRAMs' read data to their
-# own address pins and pc is the block's longest path, so these macros take their
-# clock from above their leaf buffer. The register gates' branches put pc about
-# one buffer later than the other registers, so u_mc0 moves up two levels where
-# the fanout limit and the skew limit leave room. u_mc1 moves one: each pin
-# added to a net high in the tree slows every sink below it.
-set early_clock_macros {u_mc0.u_macro u_mc1.u_macro}   ;# groups that share a buffer
-set early_clock_levels 2
-set joined_clock_terms {A_BIST_CLK}             ;# shares the net of A_CLK and moves with it
-set macro_clock_cell sg13g2_buf_8
-set early_clock_margin 0.08
-
-# The free-running branch gets buffers at its root until its mean arrival is within
-# balance_step of the gated leaves' mean.
+# Band buffers get buffers ahead of them until their latest registers' arrivals
+# are within balance_step of each other.
 set balance_cell sg13g2_buf_2
 set balance_step 0.05
+set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-# Targets of the clock report
+# Useful skew: the next-address loop from the microcode SRAMs' read data to pc is
+# the block's longest path, so these macros take their clock early_clock_lead
+# before the mean of pc at the slow corner, as derived in the plan.
+set early_clock_macros {u_mc0.u_macro u_mc1.u_macro}   ;# groups that share a buffer
+set early_clock_reference {u_sequencer.pc*/CLK}
+set early_clock_lead 0.45
+set joined_clock_terms {A_BIST_CLK}             ;# shares the net of A_CLK and moves with it
+set macro_clock_cell sg13g2_buf_8
+
+# Limits of the clock tree, and the release's bars in the clock report. The
+# register spread counts register clock pins alone, without the macros' early
+# clocks.
 set insertion_limit 2.7
 set skew_limit 0.6
+set clock_insertion_bar 2.45
+set clock_skew_bar 0.50
+set clock_spread_bar 0.35
 
 # RESET TREES
 # Each synchronizer's reset is buffered anew from the centroid of its reset pins,
@@ -241,6 +247,11 @@ set reset_tree_cells {
     sg13g2_buf_8  0.140
     sg13g2_buf_16 0
 }
+
+# The kit characterizes recovery and removal at reset transitions of 0.019 and
+# 0.516 ns and then 1.263 ns. A reset pin or tree buffer input stays below the
+# second point less the flow's slew margin of 20% at the slow corner.
+set reset_transition_bar 0.41
 
 # TIMING REPAIR
 # Routed wires are read 12% heavier at the slow corner and 12% lighter at the fast
