@@ -35,7 +35,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
-    cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest views \
+    cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest clock-picture views \
     check-reset check-reset-selftest \
     check-views check-views-selftest \
     signoff-early signoff-function signoff-timing signoff power-sources ci clean-flow
@@ -78,6 +78,14 @@ check-clock-selftest: $(BUILD)/final.gds
 	@grep '^FAIL: .* register spread ' $(BUILD)/clock_tight.log \
 	    || { cat $(BUILD)/clock_tight.log; echo "check-clock-selftest: the spread bar was not refused"; exit 1; }
 	@echo "check-clock-selftest: bars of 0.1 ns on skew and spread were refused"
+
+# The routed clk_pg tree over the outline, with the root gate and the macros'
+# clock pins marked.
+PYTHON_EXE ?= python3
+CLOCK_PICTURE := $(BUILD)/clock_tree.png
+
+clock-picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/clock_picture.py --def $(BUILD)/final.def --lef $(SRAM_LEFS) --out $(CLOCK_PICTURE)
 
 .PHONY: clock-check-tight
 clock-check-tight:

@@ -396,11 +396,14 @@ proc balance_macro_pads {step} {
 # The last cell ahead of each balanced point takes the size from trim_cells that
 # brings its pins nearest their target. A size moves an arrival by 0.01 to
 # 0.05 ns, where a buffer moves it by about 0.12 ns.
-proc trim_arrival {inst pins target measure} {
+proc trim_arrival {inst pins target measure {cells {}}} {
+    if {![llength $cells]} {
+        set cells $::trim_cells
+    }
     set name [$inst getName]
     unset_dont_touch $name
     set best {}
-    foreach cell $::trim_cells {
+    foreach cell $cells {
         replace_cell $name $cell
         set error [expr {abs([$measure $pins] - $target)}]
         if {![llength $best] || $error < [lindex $best 1]} {
@@ -475,8 +478,11 @@ proc trim_pads {} {
         set pins [lmap iterm [[output_net $inst] getITerms] \
             {expr {[$iterm isInputSignal] ? [pin_name $iterm] : [continue]}}]
         set pads [pads_ahead $inst clock_lead]
-        set cell [trim_arrival [lindex [concat [list $inst] $pads] end] $pins \
-            [expr {$late_time - $::early_clock_lead}] mean_arrival]
+        set target [expr {$late_time - $::early_clock_lead}]
+        set cell [trim_arrival [lindex [concat [list $inst] $pads] end] $pins $target mean_arrival]
+        if {[llength $pads]} {
+            append cell ", " [trim_arrival $inst $pins $target mean_arrival $::macro_clock_cells]
+        }
         puts [format "clock trim: %s %.3f ns before pc, %s" [join $pins {, }] \
             [expr {$late_time - [mean_arrival $pins]}] $cell]
     }

@@ -209,9 +209,10 @@ set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # before the mean of pc at the slow corner, as derived in the plan.
 set early_clock_macros {u_mc0.u_macro u_mc1.u_macro}   ;# groups that share a buffer
 set early_clock_reference {u_sequencer.pc*/CLK}
-set early_clock_lead 0.45
+set early_clock_lead 0.42
 set joined_clock_terms {A_BIST_CLK}             ;# shares the net of A_CLK and moves with it
 set macro_clock_cell sg13g2_buf_8
+set macro_clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# sizes the trim may give it
 
 # Limits of the clock tree, and the release's bars in the clock report. The
 # register spread counts register clock pins alone, without the macros' early
