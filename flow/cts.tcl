@@ -536,7 +536,8 @@ build_trunk $free_net $gate_x $gate_y $spine_x [spine_y $free_taps] 0
 detailed_placement
 
 # BAND BRANCHES
-# The other clocks get trees from their ports.
+# The other clocks get trees from their ports, with the cells and aim that gave
+# them 0.01 ns of skew in release 1.4.
 set tree_nets {}
 foreach {band tap} [concat $gated_taps $free_taps] {
     lappend tree_nets [[output_net $tap] getName]
@@ -548,8 +549,10 @@ foreach clock [all_clocks] {
         lappend other_nets [[[$block findBTerm $name] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets [concat $tree_nets $other_nets] \
+clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $tree_cells -sink_clustering_size $leaf_fanout -max_skew $skew_aim
+clock_tree_synthesis -clk_nets $other_nets \
+    -buf_list $port_tree_cells -sink_clustering_size $leaf_fanout -max_skew $port_skew_aim
 join_regions
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -197,6 +197,8 @@ set clock_layers Metal4-Metal5
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8                             ;# the library's fanout limit
 set skew_aim 0.10
+set port_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   ;# clk_ref and clk_ring
+set port_skew_aim 0.15
 
 # Band buffers get buffers ahead of them until their latest registers' arrivals
 # are within balance_step of each other.
