@@ -15,8 +15,9 @@ scan, the tree and the enables' timing, and rows R37 and R38 from the review
 of release 1.1. Rows R39 to R46 come from the review of the plan for the
 memory BIST of release 1.3, row R47 from the review of release 1.2, and rows
 R48 to R56 from a review of the BIST's specification before its RTL. Rows R57
-to R62 come from reading the paths of release 1.3 for release 1.4. A run
-named
+to R62 come from reading the paths of release 1.3 for release 1.4, and rows
+R63 to R68 from tracing release 1.4's clock tree and the layouts of run 20. A
+run named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -582,6 +583,52 @@ R11 are flow runs.
        of the expected word during reads would find it. The fault bench runs
        the case and lists it as not detectable.
      - ``make mbist-faults``
+   * - R63
+     - Clock tree nets with pins on both sides of a macro row were routed round
+       the row's east end, up to 1,375 um over their length, which neither the
+       tree builder nor the estimates saw. Two such nets on one branch put the
+       latest register 0.5 ns after its estimate (0.475 ns of spread).
+     - moderate
+     - Every clock net with pins on both sides of a macro is split by band at
+       buffers in the east strip, and the trunks and spines run in the strip.
+     - ``make check-clock``, run 20
+   * - R64
+     - A balance set on placement or global-route estimates missed the routed
+       arrivals by 0.08 to 0.23 ns, by a different amount in each band.
+     - moderate
+     - The ECO counts the balance buffers again on extracted wires and sizes
+       the last cell ahead of each branch for its aim.
+     - ``make check-clock``, run 20
+   * - R65
+     - The microcode SRAMs' early clock took the room under the skew limit,
+       not what the loop needs, so any growth of the latest sink took the
+       rest of the limit.
+     - moderate
+     - The plan derives the lead from the loop's path (0.42 ns), pc comes as
+       late as the latest register, and the SRAM clocks feed from pc's own
+       clock path.
+     - sign-off slack of the microcode loop, ``make check-clock``
+   * - R66
+     - Repair sized the clk_pg reset tree down to the smallest buffers, 0.70 ns
+       at a buffer's input, and no report showed a reset transition.
+     - minor
+     - The reset trees keep their built sizes. ``make check-reset`` reports
+       and bars the worst transitions at the reset pins and buffer inputs.
+     - ``make check-reset`` and its self-test
+   * - R67
+     - Cells that repair added belong to no region, so the fences kept them
+       out, and buffers on u_mc0's read data stood 200 um from the pin. The
+       loop lost 0.23 ns to the buffering of the long pin net.
+     - moderate
+     - A new cell joins the region of most of the cells it connects to.
+     - sign-off slack of the microcode loop, run 20
+   * - R68
+     - In the sequencer band the tree builder left the loop counters' gate
+       branches 0.35 ns before pc, which put the spread over its bar.
+     - minor
+     - The ECO brings every register clock gate's branch up to the latest
+       register.
+     - ``make check-clock``, run 20
 
 Considered and not taken
 ------------------------

@@ -463,6 +463,13 @@ inside, 1,041 nets crossed the channel's east end, which has about 560 tracks,
 and 632 cross it now. A region over the whole channel let the placer spread
 the next-address logic 400 um from the read data pins.
 
+Regions are fences, and a cell that repair or the tree builder adds later
+belongs to none, so it is legalized outside. Since release 1.5 such a cell
+joins the region that holds most of the cells it connects to, clock buffers
+aside. Before that, two buffers on u_mc0's read data stood 200 um east of the
+sequencer region, and the loop lost 0.23 ns to the buffering that the long pin
+net then needed (run 20).
+
 The root gate stands at x 9.60 in the row beside the clk_pg pin. Its enable
 register and the logic before it are held to a region beside it (x 0 to 40,
 y 190 to 230). The registers that feed that logic stay with the rest of the
@@ -625,85 +632,130 @@ drops 0.70 mV (0.058%) (run 14).
 Clock plan
 ----------
 
-The clk_pg tree starts at the root gate. A trunk of three sg13g2_buf_16 at
-double width and spacing runs east along the sequencer channel on Metal5 and
-north through the east strip on Metal4, 1,486 um in all, to the centroid of the
-gated sinks just above the address band. Balanced branches with clusters of 8
-sinks run from there into every channel and band, and the SRAM clock pins are
-sinks on the pin rows facing the channels.
+The clk_pg pin and the root gate stand in the sequencer channel on the west
+edge. Every macro is flush with the west edge, Metal4 is blocked over the
+macros and TopMetal1 carries the straps, so no clock layer crosses a macro from
+south to north. A clock net with pins on both sides of a macro row is routed
+round the row's east end, which the tree builder and the wire estimates do not
+see. In release 1.4 two such detours on one branch put the latest register
+0.5 ns after its estimate (run 20). The tree is therefore built by band:
 
-The free-running branch clocks the 151 flops of ``apg_clock_control``. It
-starts at a buffer beside the root gate, so the pin drives two short wires,
-and is padded with buffers at its root to the gated leaves' mean arrival. Only
-the gate's own clock pin is then early, so the skew limit holds over the whole
-clk_pg domain and paths between the controller and gated registers are
-ordinary single-cycle paths.
+* A trunk of two sg13g2_buf_16 at double width and spacing runs from the root
+  gate east along the sequencer channel on Metal5 and north through the east
+  strip on Metal4, 1,510 um, to the middle of the band buffers. Its last net,
+  the spine, holds one sg13g2_buf_8 for each band with gated sinks, in the
+  strip at the middle of that band's pin rows.
+* The free-running branch clocks the 154 flops of ``apg_clock_control``, which
+  lie in all four bands. It starts at an sg13g2_buf_16 beside the root gate,
+  so the pin drives two short wires, and has a trunk, spine and band buffers
+  of its own beside the gated ones.
+* Each band buffer's pins get a tree of their own, with clusters of 8 and
+  sg13g2_buf_4 to sg13g2_buf_16, so no tree net leaves its band. A register
+  clock gate whose registers lie on both sides of a macro is split behind it
+  in the same way (3 of 82 gates). A net needs the split where the westmost
+  pins of two of its bands lie on either side of a macro that reaches further
+  east than both.
 
-u_mc0 and u_mc1 take their clock one buffer earlier than the other sinks, so
-their read data leaves earlier. This useful skew goes to the paths from their
-read data to pc and the other first registers, the block's longest. It is
-paid by every path from a register into the two SRAMs (address, enables, data
-and bit mask), which loses the same time in setup and gains it in hold. The
-loop from their read data back to their own address pins is launched and
-captured on the early clock and gains nothing. On the final layout (run 06)
-the two clock pins arrive 0.23 and 0.32 ns before the mean of pc at slow. The
-register-to-SRAM inputs keep at least +2.21 ns of setup at slow and +0.053 ns
-of hold at fast, both on the address pins.
+The trees are balanced by buffers of sg13g2_buf_2 (about 0.12 ns each at slow)
+ahead of the band buffers and the register clock gates. The tree stage sets
+them on placement estimates, which miss the routed arrivals by 0.08 to 0.23 ns
+depending on the band, and by as much on global routes (run 20). The ECO
+therefore counts them again on the extracted wires of the routed design, in
+steps that are each routed before the next is measured:
 
-In release 1.2, pc takes its clock through its own gate, one branch below the
-leaves that its neighbours share, and one level up left u_mc0 only 0.12 ns
-ahead of pc. The pins therefore move up to two levels, where the fanout limit
-leaves room on the net above. u_mc0 moves two levels and arrives 0.34 ns ahead
-of the mean of pc at slow. The net above u_mc1 then holds 8 loads, so u_mc1
-stays one level up (0.07 ns ahead), and its worst path from its read data
-keeps +0.71 ns at slow (run 13).
+#. every band's latest register within a quarter of a buffer above, or three
+   quarters below, that of the latest band without buffers;
+#. every register clock gate's branch up to the latest register;
+#. pc as late as the latest other register;
+#. the microcode SRAMs' clock pins early_clock_lead before pc;
+#. the last cell ahead of each of these sized from sg13g2_buf_1 to
+   sg13g2_buf_8 (each SRAM clock buffer from sg13g2_buf_4 to sg13g2_buf_16)
+   for the arrival nearest its aim, which moves it by 0.01 to 0.05 ns.
 
-In release 1.3 the tree has 2,994 clock pins, and two levels up put u_mc0
-0.69 ns before the latest register, beyond the skew limit. A move is now made
-only while the pins' arrival at the tree stage stays within the skew limit of
-the latest sink, less 0.08 ns, and only u_mc0 may move two levels, since each
-pin moved onto a net high in the tree slows every sink below it. A_BIST_CLK
-joins the net of A_CLK first and moves with it. On the release layout the net
-two levels up had no room, so u_mc0 moved one level, and the microcode loop
-keeps +0.175 ns at slow (runs 15 and 17).
+The latest band without buffers, the address band, sets the insertion. Its
+tree waits for the BIST controller's gate and its 203 registers.
 
-In release 1.4 each of u_mc0 and u_mc1 has a buffer of its own (sg13g2_buf_8)
-for A_CLK and A_BIST_CLK beside its clock pin, and it is this buffer's input
-that moves up to two levels under the same rule. The pins now see a sharp edge
-(0.08 ns against 0.22 ns from a shared leaf), which saves about 0.04 ns of
-access time, and no other sink shares their net. One buffer for both macros was
-tried and dropped (run 18): the loop then lost more to the routed tree than it
-gained.
+Useful skew
+~~~~~~~~~~~
+
+u_mc0 and u_mc1 take their clock before pc, so their read data leaves earlier.
+The loop from their read data through the next-address select to pc is the
+block's longest path, and its slack at slow moves one for one with the lead of
+the SRAM clock pins on pc, because both arrivals are read late (derate 1.05)
+and the lead lies on the launch side alone. On the development build of
+release 1.5 the loop kept +0.403 ns at a lead of 0.475 ns (run 20, layout E3),
+so it keeps +0.31 ns from a lead of 0.382 ns. Release 1.4 needed 0.358 ns by
+the same reading. We add 0.04 ns, which covers the trim's 0.02 ns and the
+repair rounds after it, which moved pc by up to 0.02 ns:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 60 20
+
+   * - term
+     - ns
+   * - loop slack at slow, layout E3, at a lead of 0.475 ns
+     - +0.403
+   * - loop slack at no lead
+     - -0.072
+   * - lead for +0.31 ns
+     - 0.382
+   * - trim and repair rounds
+     - 0.04
+   * - early_clock_lead
+     - 0.42
+
+The lead is measured against the mean of pc's registers, and pc comes as late
+as the latest other register, so the skew over registers and SRAM pins is
+about the lead. Each SRAM's clock buffer (A_CLK and A_BIST_CLK) feeds from the
+lowest net of pc's own clock path that has room under the fanout limit, so
+that launch and capture share all but their last cells. The loop from the read
+data back to the SRAMs' own address pins is launched and captured on the early
+clocks and gains nothing. Every path from a register into the two SRAMs loses
+the lead in setup and gains it in hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
 
    * - clk_pg, routed (ns)
-     - planned
      - slow
      - fast
+     - release's bar
      - specification's limit
+     - release 1.4, slow
    * - insertion
-     - 2.4
-     - 2.57
-     - 1.07
+     - 2.399
+     - 1.010
+     - 2.45
      - 2.7
-   * - skew
-     - 0.3 (aim)
-     - 0.57
-     - 0.27
+     - 2.565
+   * - skew, registers and SRAM pins
+     - 0.446
+     - 0.201
+     - 0.50
      - 0.6
+     - 0.573
+   * - registers' spread
+     - 0.311
+     - 0.163
+     - 0.35 at slow
+     -
+     - 0.475
 
-Skew is taken over all registers and macro clock pins, gated and ungated,
-A_BIST_CLK included (release 1.4, run 19). Release 1.3 had 2.34 and 0.32 ns
-at slow, release 1.2 2.34 and 0.52 ns. The earliest sink is u_mc1's clock
-pin, so the skew holds the early clocks. The latest is a register of u_expect's stage 4,
-at the end of a branch of six buffers whose last two are of sizes 4 and 2.
-Why the spread grew from release 1.3 was not established. In release 1.0 (run 06) insertion was 2.03 and 0.81 ns
-and skew 0.38 and 0.16 ns, and 0.26 ns at slow before the microcode SRAMs
-were clocked early. clk_ref and clk_ring have small trees from pins on the
-north edge, with 0.005 ns and 0.019 ns of skew at slow.
+The figures are ``make check-clock`` on the release 1.5 layout (run 20, layout
+F). clk_ref and clk_ring have small trees from pins on the north edge, built
+with sg13g2_buf_2 to sg13g2_buf_8 and an aim of 0.15 ns, with 0.009 and
+0.006 ns of skew at slow. The picture shows the routed clk_pg tree (``make
+clock-picture``), with the trunks in red, the band nets and branches in blue,
+the root gate in orange and the SRAM clock pins in magenta.
+
+.. image:: ../runs/clock_tree.png
+
+Until release 1.4 the tree was one tree from a tap at the centroid of the
+gated sinks, and the SRAM clock pins moved up its levels within the skew limit
+less 0.08 ns. Release 1.0 had 2.03 ns of insertion and 0.38 ns of skew at slow,
+release 1.3 2.34 and 0.32 ns.
 
 Reset trees
 ~~~~~~~~~~~
@@ -718,22 +770,31 @@ a group has 8 pins or fewer and spans at most 120 um (half perimeter). The
 group buffers are grouped again within 400 um, and the levels above by fanout
 alone, up to one root buffer beside the mux. Each buffer is sized for its
 pins and for 0.18 fF per um from the group's centroid to each of them, from
-sg13g2_buf_2 up to sg13g2_buf_16. The tree's nets are then marked, so that
-repair may size its buffers but never buffer its nets again.
+sg13g2_buf_2 up to sg13g2_buf_16. The tree's nets and buffers are then held,
+so that repair neither buffers its nets nor sizes its buffers.
 
 A tree needs no balance, only a release within one period, which the timing
 budgets bound at 5.25 ns. The settings state each tree's depth, the most
 buffers from the mux to a reset pin: 4 for the 899 pins of clk_pg's gated
 domain, 3 for the others (50, 21 and 53 pins). ``make check-reset`` reports
 each tree's pins, buffers by size, pins by level, the latest release at the
-slow corner with its recovery slack, and the longest chain, and fails on a
-chain longer than the stated depth. Its self-test strings three buffers onto
-one reset pin of the final layout.
+slow corner with its recovery slack, the longest chain and the worst
+transitions at a reset pin and at a tree buffer's input. It fails on a chain
+longer than the stated depth and on a transition above 0.41 ns at slow. The
+kit characterizes recovery and removal at reset transitions of 0.019, 0.516
+and 1.263 ns, and the bar keeps the flow's slew margin of 20% below the second
+point, so that the checks are read between the two finest points of the
+table. Its self-test strings three buffers onto one reset pin of the final
+layout, and sizes every tree buffer down to sg13g2_buf_1, and each must be
+refused.
 
 In release 1.3 the clk_pg tree was built by halving the pins, three levels
 deep. Setup repair after the clock tree rebuilt it into 15 levels, and the
 fanout and slew repair of the global-route stage and the ECO added strings of
 buffers, up to 32 in series (run 18). The nets are marked since release 1.4.
+Repair then sized 196 of the clk_pg tree's 206 buffers down to sg13g2_buf_1,
+which left 0.70 ns at a buffer's input and 0.40 ns at a reset pin (run 20).
+With the sizes held since release 1.5 the worst are 0.26 and 0.14 ns.
 
 Clock gating
 ------------
@@ -809,7 +870,9 @@ against the ungated registers. Built in one pass, the tree was balanced to the
 gates' clock pins, and the gated registers arrived 1.45 ns after the earliest
 sink (R35). The enable of a gate is timed as a clock-gating check against the
 gate's own clock pin, which sees the edge one branch earlier than its
-registers.
+registers. In the ECO every gate's branch is brought up to the latest register
+by buffers ahead of the gate (see Clock plan), since the tree builder left the
+loop counters' branches 0.35 ns before pc (run 20).
 
 Power
 -----
