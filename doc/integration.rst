@@ -12,6 +12,51 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps the ports, registers, behaviour, modes, outline, pins and
+timing budgets of release 1.4 and changes only the layout from the clock tree
+on: the clk_pg tree is built by band, its balance is set on routed wires, the
+reset trees keep their sizes and the microcode SRAMs' early clock is derived
+from the loop's path (*Osier-APG plan*, Clock plan and Reset trees). The cells'
+placement before the tree is nearly that of release 1.4, but every metal and
+via layer and the buffers are new, so the chip takes it as a new block.
+
+.. list-table:: Views of release 1.5 against release 1.4
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - change
+   * - GDS
+     - every metal and via layer, and the buffer and fill cells
+   * - LEF
+     - same outline, pins, pin layers and supply straps; new obstructions and
+       antenna figures
+   * - netlist
+     - same registers and logic; new clock, reset and repair buffers, 148
+       clock balance buffers
+   * - SPEF, Liberty, recovery and removal reports
+     - new values. clk_pg insertion is 2.399 ns at slow and 1.010 ns at fast
+       (2.565 and 1.074 in release 1.4), skew 0.446 and 0.201 ns; the mean
+       clk_pg arrival at the 179 link port registers is 2.42 ns at slow and
+       1.10 ns at fast (2.18 and 0.90 ns), read on the sign-off's extraction
+       (``make review-report``)
+   * - SDC, both modes
+     - none (the same files)
+
+The link budgets count from the mean clock arrival at our registers, so the
+later arrival moves the formatter's view of our output and input edges by
+0.24 ns at slow; the budgets of *Osier-APG interface* hold as before, and
+the Liberty models carry the new arrivals.
+
+Power on the testbench workload is 16.04 mW by the sign-off check (15.11 mW in
+release 1.4), 10.94 mW in the ring configuration window and 55.95 mW in the
+pattern stream window (23.20 mW time-weighted, 22.28 mW in release 1.4), and
+static IR drop 0.84 mV (0.070%). The BIST run's
+power was not measured again; release 1.4's figures stand as an estimate.
+
 Release 1.4
 -----------
 
@@ -310,8 +355,8 @@ Clocks
      - timing generator, west pin
      - Gated inside the block, at its root and before about 2,000 of its
        registers (82 register gates). Insertion up to 2.7 ns from the pin
-       (2.565 ns measured at slow, 1.074 ns at fast, release 1.4), skew
-       within 0.6 ns (0.573 ns at slow).
+       (2.399 ns measured at slow, 1.010 ns at fast, release 1.5), skew
+       within 0.6 ns (0.446 ns at slow, 0.201 ns at fast).
    * - clk_ref
      - 20 ns
      - tester timebase, north pin
@@ -328,9 +373,10 @@ every crossing itself. In scan shift all three run at 40 ns from the tester.
 The link budgets count from the mean clock arrival at our registers, which the
 hand-off Liberty gives as the clock insertion of clk_pg. The chip should
 balance the formatter's clock to that arrival, not to our clk_pg pin. At the
-registers behind the ``fmt_`` ports it is 2.14 ns at slow and 0.94 ns at
-fast from the clk_pg pin, with 0.090 ns between the earliest and latest of
-them at slow (run 17; 2.14 and 0.91 ns in release 1.2).
+179 registers behind the ``fmt_`` ports it is 2.42 ns at slow and 1.10 ns at
+fast from the clk_pg pin, on the sign-off's extraction, and the 172 registers
+that drive the outputs lie within 0.054 ns of each other at slow (run 21; 2.18
+and 0.90 ns in release 1.4, 2.14 and 0.94 ns in release 1.3).
 
 .. list-table::
    :header-rows: 1

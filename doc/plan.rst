@@ -645,8 +645,9 @@ see. In release 1.4 two such detours on one branch put the latest register
   strip on Metal4, 1,510 um, to the middle of the band buffers. Its last net,
   the spine, holds one sg13g2_buf_8 for each band with gated sinks, in the
   strip at the middle of that band's pin rows.
-* The free-running branch clocks the 154 flops of ``apg_clock_control``, which
-  lie in all four bands. It starts at an sg13g2_buf_16 beside the root gate,
+* The free-running branch clocks the 154 flops that run while the root gate is
+  closed, 119 of ``apg_clock_control`` and 35 of the configuration registers,
+  which lie in all four bands. It starts at an sg13g2_buf_16 beside the root gate,
   so the pin drives two short wires, and has a trunk, spine and band buffers
   of its own beside the gated ones.
 * Each band buffer's pins get a tree of their own, with clusters of 8 and
@@ -794,7 +795,7 @@ fanout and slew repair of the global-route stage and the ECO added strings of
 buffers, up to 32 in series (run 18). The nets are marked since release 1.4.
 Repair then sized 196 of the clk_pg tree's 206 buffers down to sg13g2_buf_1,
 which left 0.70 ns at a buffer's input and 0.40 ns at a reset pin (run 20).
-With the sizes held since release 1.5 the worst are 0.26 and 0.14 ns.
+With the sizes held since release 1.5 the worst are 0.24 and 0.13 ns (run 21).
 
 Clock gating
 ------------

@@ -194,6 +194,25 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `20 <r20_clock_tree.rst>`_
+     - 083598d to 78e427a and their development builds
+     - diagnosis of run 19's clock tree, ten layouts to the ECO, make signoff
+       with ``--record`` on the last
+     - +0.380
+     - 0
+     - +0.085
+     - none
+     - 0 (KLayout)
+     - 1.848
+   * - `21 <r21_release.rst>`_
+     - a5fe3ff (release 1.5)
+     - make signoff with ``--release``, clean checkout
+     - +0.380
+     - 0
+     - +0.085
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------
@@ -235,3 +254,8 @@ SIGNOFF_FLAGS=--release``.
      - `19 <r19_release.rst>`_
      - SIGNOFF PASS under the release bars, power goal met (15.11 mW), every
        setup class at +0.31 ns or more, reset trees within their depth
+   * - 1.5
+     - a5fe3ff
+     - `21 <r21_release.rst>`_
+     - SIGNOFF PASS under the release bars, power goal met (16.04 mW), clk_pg
+       insertion 2.399 ns, skew 0.446 ns, registers' spread 0.311 ns at slow

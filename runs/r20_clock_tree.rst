@@ -252,8 +252,8 @@ before pc. Layout E3 brings every register clock gate's branch up, which cost
 87 buffers of sg13g2_buf_2 and put the spread at 0.302 ns.
 
 Layout F holds the reset trees' buffers at their built sizes. With the sizes
-held, the worst transitions at slow are 0.26 ns at a tree buffer's input and
-0.14 ns at a reset pin, against 0.70 and 0.40 ns in release 1.4. The
+held, the worst transitions at slow are 0.24 ns at a tree buffer's input and
+0.13 ns at a reset pin, against 0.70 and 0.40 ns in release 1.4. The
 lead is derived in *Osier-APG plan*, Clock plan: the loop kept +0.403 ns at a
 lead of 0.475 ns in layout E3, so +0.31 ns needs 0.382 ns, and 0.04 ns is
 added for the trim. The trim now also sizes each SRAM clock buffer, so the pins
@@ -301,7 +301,14 @@ microcode loop +0.445, BIST compare +0.642 ns. Hold at fast +0.085 ns, the
 SRAM input pins +0.172 ns. The reset trees keep recovery of +4.95 ns or more
 at slow and removal of +0.386 ns or more at fast. Power on the workload is
 16.04 mW, 0.93 mW over release 1.4, for the 148 balance buffers and the reset
-trees at their built sizes.
+trees at their built sizes. The check's clock network figure is 5.45 mW
+(4.62 mW). In the two windows of the workload (the same configurations as in
+run 19, ``--only power``) the build draws 10.94 mW while the ring configures it
+and 55.95 mW while it streams, 23.20 mW time-weighted over 197.5 and 74.0 us
+(10.19, 54.56 and 22.28 mW in release 1.4). Static IR drop is 0.84 mV (0.070%,
+0.107% in release 1.4); its cause of change was not looked for. The
+sign-off's own clock figures are 2.288 ns of mean latency and 0.325 ns of
+register skew (2.180 and 0.511 ns in release 1.4).
 
 .. image:: r20_layout.png
 

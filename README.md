@@ -19,99 +19,102 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and the chip team's notes are
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 gives back the margins that release 1.3 spent, at unchanged
+Release 1.5 gives the clk_pg clock tree room at hand-off, at unchanged
 function: ports, registers, behaviour, modes, outline, pins and the locked
-testbench are those of release 1.3, and only the layout flow changed. A chip
-team timing the block at the top with its own fill and derates needs the
-margin, and run 18 found a cause for each fall.
+testbench are those of release 1.4, and only the layout flow changed. In
+release 1.4 the tree sat at the edge of its own limits (skew 0.573 ns against
+0.6 ns), and a chip team extracting the block with its own tools would land on
+the other side. Run 20 traced the cause.
 
-* Reset trees. In release 1.3 setup repair rebuilt the clk_pg reset tree after
-  the clock tree, and fanout and slew repair strung buffers onto it, up to 32
-  in series, so recovery fell to +0.86 ns. Each of the four reset
-  synchronizers now gets a tree built from its pins up, grouped by fanout and
-  by span, sized for pins and wire, with its nets marked so that repair can
-  only size its buffers. `make check-reset` reports each tree (levels,
-  buffers, latest release, longest chain) and fails on a chain longer than
-  the tree's stated depth; it refuses release 1.3's layout.
-* Setup. Every class of path keeps +0.31 ns at slow, release 1.2's margin:
-  repair aims at 0.35 ns before routing and the ECO repairs below 0.34 ns.
-  Hold repair now keeps that setup margin, since it had put a delay cell on
-  pc's input. Each microcode SRAM has a buffer of its own for A_CLK and
-  A_BIST_CLK, moved up the tree within the skew limit, in place of a shared
-  leaf that gave a 0.22 ns edge.
-* Hold at the SRAM pins. The kit's fast SRAM views are characterized at
-  -55 C against -40 C for the cells. *Osier-APG plan*, Hold at the SRAM pins,
-  bounds the difference at 0.06 ns from the kit's views
-  (`scripts/sram_hold_margin.py`), and the flow repairs every SRAM input to
-  0.14 ns at fast, every other endpoint to 0.08 ns.
-* The memory BIST fault bench gains a stuck write and memory enable of each
-  memory behind the BIST multiplexer (34 cases, of which 18 stuck-active
-  enables that no March element can see are run and listed with their
-  reason) and two faults found across a halt and a restart (88 cases).
+* Cause. The macros stand flush with the west edge and no clock layer crosses
+  them from south to north, so tree nets with pins on both sides of a macro
+  row were routed round the row's east end, up to 1,375 um over their length.
+  Neither the tree builder nor the wire estimates see that detour. Two such
+  nets on one branch put the latest register 0.5 ns after its estimate.
+* Band trees. Every clock net with pins on both sides of a macro is now split
+  by band at buffers in the east strip. The trunks and spines run in the strip,
+  and each band's tree stays in its band.
+* Balance on routed wires. Estimates missed the routed arrivals by 0.08 to
+  0.23 ns per band, so the ECO counts the balance buffers again on extracted
+  wires and sizes the last cell ahead of each branch for its aim.
+* Useful skew by derivation. The microcode SRAMs' clock pins come 0.42 ns
+  before pc, the lead that the loop needs for +0.31 ns plus 0.04 ns
+  (*Osier-APG plan*, Clock plan). pc comes as late as the latest register and
+  the SRAM clocks feed from pc's own clock path.
+* Reset trees keep their built sizes; repair had sized the clk_pg tree down to
+  0.70 ns at a buffer's input. `make check-reset` now reports the worst reset
+  transitions and fails above 0.41 ns, the plan's bar from the kit's Liberty
+  and the flow's slew margin.
+* New cells join the fence region of the cells they connect to, since repair's
+  buffers on u_mc0's read data had been legalized 200 um from the pin.
 
-Release 1.4 is commit db1621d. `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of it gave SIGNOFF PASS under the release bars (run 19, 43.7
+Release 1.5 is commit a5fe3ff. `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of it gave SIGNOFF PASS under the release bars (run 21, 39.3
 minutes), and every own check passed. Later commits change only documents and
 run records.
 
 Earlier releases are named by their commits and build from their own
-checkouts with `make signoff SIGNOFF_FLAGS=--release`: release 1.3 is 19c5fde
-(run 17; the memory BIST), release 1.2 cb32f8f (run 14), release 1.1 235011c
-(run 10, a metal-only change on the base 85e809c, run 08) and release 1.0
-2f2d25c (run 07). `runs/index.rst` lists each release with its run and
-verdict.
+checkouts with `make signoff SIGNOFF_FLAGS=--release`: release 1.4 is db1621d
+(run 19; reset trees and margins), release 1.3 19c5fde (run 17; the memory
+BIST), release 1.2 cb32f8f (run 14), release 1.1 235011c (run 10, a
+metal-only change on the base 85e809c, run 08) and release 1.0 2f2d25c (run
+07). `runs/index.rst` lists each release with its run and verdict.
 
 ## Targets and results
 
-Figures come from run 19 (release 1.4, commit db1621d) unless the row names
-another run; release 1.3's figures (run 17) stand in brackets where they
-changed. The sign-off limits are in `signoff/osier_apg.limits.toml`.
+Figures come from run 21 (release 1.5, commit a5fe3ff) unless the row names
+another run; release 1.4's figures (run 19) stand in brackets where they
+changed. The sign-off limits are in `signoff/osier_apg.limits.toml`. The clock
+tree's bars (insertion 2.45 ns, skew 0.50 ns, registers' spread 0.35 ns) are
+the release's own, 0.25 and 0.1 ns under the specification's limits, and
+`make check-clock` holds them.
 
-| target | limit | result (release 1.3) | source |
+| target | limit | result (release 1.4) | source |
 |---|---|---|---|
-| power on the workload, typical corner, whole run | <= 25.5 mW | 15.11 mW (15.15 mW), -0.04 mW; 22.28 mW by the configuration and stream windows (22.32 mW) | sign-off power and goal; windows: run 19 |
-| clk_pg at 7.5 ns, setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0, each class >= +0.31 ns | +0.351 ns (+0.126); microcode loop +0.351 (+0.175), u_pat_wr to u_background +0.369 (+0.126), BIST compare +0.523 (+0.162), BIST capture +0.453 (+0.221) | sign-off slack, run 19 |
+| power on the workload, typical corner, whole run | <= 25.5 mW | 16.04 mW (15.11 mW), +0.93 mW for 148 balance buffers and the reset trees at their built sizes; clock network 5.45 mW (4.62); 23.20 mW by the configuration and stream windows (22.28 mW) | sign-off power and goal; windows: run 20 |
+| clk_pg at 7.5 ns, setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0, each class >= +0.31 ns | +0.380 ns (+0.351); microcode loop +0.445 (+0.351), u_pat_wr to u_background +0.380 (+0.369), BIST compare +0.642 (+0.523), BIST capture +0.394 (+0.453) | sign-off slack |
 | clk_ref 20 ns, clk_ring 40 ns, setup (600 ps, 1.2 ns uncertainty) | slack >= 0 | met | sign-off slack |
-| hold at fast, 50 ps uncertainty | slack >= 0 | +0.125 ns (+0.094) | sign-off slack |
-| hold at the SRAM input pins, fast | >= +0.14 ns (*Osier-APG plan*, Hold at the SRAM pins) | +0.185 ns at u_mc1 A_ADDR[7] (+0.094) | sign-off slack, run 19 |
-| clock-gating checks, func and shift | slack >= 0 | setup +0.603 ns at slow (+0.760), from fmt_ready; hold +0.286 ns at fast (+0.323) | sign-off slack |
-| scan shift mode, all clocks 40 ns | slack >= 0 | setup +14.23 ns, hold +0.125 ns | sign-off slack |
+| hold at fast, 50 ps uncertainty | slack >= 0, the ECO's floor of 0.08 ns | +0.085 ns (+0.125), a scan input of a collar capture register | sign-off slack |
+| hold at the SRAM input pins, fast | >= +0.14 ns (*Osier-APG plan*, Hold at the SRAM pins) | +0.172 ns at u_mc0 A_ADDR[7] (+0.185) | sign-off slack |
+| clock-gating checks, func and shift | slack >= 0 | setup +1.001 ns at slow (+0.603); hold +0.336 ns at fast (+0.286) | sign-off slack |
+| scan shift mode, all clocks 40 ns | slack >= 0 | setup +14.38 ns, hold +0.085 ns | sign-off slack |
 | formatter link, east: output 3.0 ns, input 3.4 ns | budgets held | met | sign-off sdc, slack, clocks |
 | ring, north: 20 ns in and out; sync_in 9 ns | budgets held | met | sign-off sdc, slack |
-| clk_pg insertion from the pin, over every clock pin (A_BIST_CLK included) | <= 2.7 ns | 2.565 ns slow (2.340), 1.074 ns fast (0.993) | `make check-clock` |
-| skew in each domain, registers and macro clock pins, gated and ungated | <= 0.6 ns | clk_pg 0.573 (0.317), clk_ref 0.012, clk_ring 0.009 ns (slow) | `make check-clock` |
-| recovery and removal, four reset trees, both corners | slack >= 0; recovery >= +1.86 ns at slow, removal >= +0.289 ns at fast | recovery +4.28 / +6.14 ns (+0.86 / +4.73), removal +1.11 / +0.378 ns (+0.79 / +0.289) (slow / fast) | sign-off slack |
-| reset trees: longest buffer chain within the stated depth | 4 for clk_pg, 3 for the others | 4, 3, 3 and 3 (32, 4, 2 and 14 on release 1.3's layout) | `make check-reset` |
+| clk_pg insertion from the pin, over every clock pin (A_BIST_CLK included) | <= 2.7 ns; release bar 2.45 ns at slow | 2.399 ns slow (2.565), 1.010 ns fast (1.074) | `make check-clock` |
+| skew in each domain, registers and macro clock pins, gated and ungated | <= 0.6 ns; release bar 0.50 ns at both corners | clk_pg 0.446 slow (0.573), 0.201 fast (0.265); clk_ref 0.009 (0.012), clk_ring 0.006 (0.009) ns at slow | `make check-clock` |
+| clk_pg registers' spread, gated and ungated, BIST capture included | release bar 0.35 ns at slow | 0.311 ns slow (0.475), 0.163 ns fast (0.255); the sign-off's own figure 0.325 ns (0.511) | `make check-clock`; sign-off clocks |
+| recovery and removal, four reset trees, both corners | slack >= 0; recovery >= +1.86 ns at slow, removal >= +0.289 ns at fast | recovery +4.95 / +6.24 ns (+4.28 / +6.14), removal +1.03 / +0.386 ns (+1.11 / +0.378) (slow / fast) | sign-off slack |
+| reset trees: longest buffer chain, worst transition at slow | depth 4 for clk_pg, 3 for the others; <= 0.41 ns (*Osier-APG plan*, Reset trees) | 4, 3, 3 and 3; 0.24 ns at a buffer input, 0.13 ns at a reset pin (0.70 and 0.40 ns on release 1.4's layout) | `make check-reset` |
 | halt to last gated edge | <= 4 cycles | 2 cycles, on the RTL and the routed netlist | testbench `stop_restart`, sign-off gatesim |
 | stop-restart test, 20 halts in 50,000 cycles | same stream, no late refresh | pass on RTL and routed netlist | testbench, sign-off gatesim |
 | halt cause in STATUS[11:10] | as specified | pass on RTL and routed netlist | testbench `halt_cause`, sign-off gatesim |
 | memory BIST result, compare test, refused requests, halts and resets in a run | as specified | pass on RTL and routed netlist | testbench `mbist`, `mbist_rules`, sign-off gatesim |
-| memory BIST finds each injected fault with its memory and first failure | every case | 88 of 88 on RTL and routed netlist (52 of 52) | `make mbist-faults` |
-| memory BIST run | as specified | 11,288 cycles, 84.7 us; 29.7 mW by the power check (42 mW estimated), IR drop 0.140% (29.9 mW, 0.160%) | power and IR checks with the BIST run as workload, run 19 |
+| memory BIST finds each injected fault with its memory and first failure | every case | 88 of 88 on RTL and routed netlist | `make mbist-faults` |
+| memory BIST run | as specified | 11,288 cycles, 84.7 us; power and IR drop of the BIST run not measured again (release 1.4: 29.7 mW, 0.140%) | testbench; run 19 |
 | sustained link throughput | 1,000 beats per 1,000 cycles | 1,000 | testbench `workload`, sign-off goal |
 | outline, 1.6:1, fixed at RTL freeze | die area 1,884,500 to 1,884,700 um2 | die 1,085.30 x 1,736.48 um (1,884,602 um2) | sign-off goal |
-| utilization, placed scan design before the tree | in the band, <= 54.0% | 54.0% (54.0%), spare cells 0.22% apart | `make check-floorplan` |
+| utilization, placed scan design before the tree | in the band, <= 54.0% | 54.0% (54.0%), spare cells apart | `make check-floorplan` |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | sign-off routing, `make check-floorplan` |
-| static IR drop per rail | <= 3% (block share 1%) | 0.107% (1.29 mV) on the workload (0.073%) | sign-off ir |
+| static IR drop per rail | <= 3% (block share 1%) | 0.070% (0.84 mV) on the workload (0.107%) | sign-off ir |
 | DRC and LVS, IHP decks without waiver | clean | 0 markers, LVS match | sign-off drc, lvs |
-| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker (31 rules, 7 min, on the GDS of this layout) | sign-off antenna; the kit's antenna deck with the stricter count |
+| antennas, kit rules and the stricter driver count | ratio <= 200 | no marker | sign-off antenna; the kit's antenna deck with the stricter count |
 | coverage of lines and branches | >= 90% | 99.5% and 99.3% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| scan chains | every flop on a chain, flush through all | 8 chains, 3,172 flops, flush passes | `make scan-flush` |
-| planned size | about 20,000 placed instances (limit 30,000 cells) | 19,902 placed cells (20,114), 14,095 synthesized, 13,041 logic cells | sign-off placement, size |
+| scan chains | every flop on a chain, flush through all | 8 chains, flush passes | `make scan-flush` |
+| planned size | about 20,000 placed instances (limit 30,000 cells) | 21,023 placed cells (19,902), 14,095 synthesized, 13,041 logic cells | sign-off placement, size |
 
 ## Status
 
-Signed off as release 1.4 (run 19): 30 checks passed, none open, no
+Signed off as release 1.5 (run 21): 30 checks passed, none open, no
 `signoff/pending` rows, and our own checks passed on the same build:
-floorplan, utilization and spare cells, clock insertion and skew, the reset
-trees, read-back of the hand-off views, scan flush through all eight chains,
-four-state reset on the RTL and the final netlist, equivalence of the final
-netlist with the RTL, and memory BIST fault injection on the RTL and the
-routed netlist, each seen to fail on a bad input. `make ci` passes on the
-commit that carries this README.
+floorplan, utilization and spare cells, the clock tree against the release's
+bars, the reset trees with their transitions, read-back of the hand-off views,
+scan flush through all eight chains, four-state reset on the RTL and the final
+netlist, equivalence of the final netlist with the RTL, and memory BIST fault
+injection on the RTL and the routed netlist, each seen to fail on a bad input.
+`make ci` passes on the commit that carries this README.
 
 The outline was fixed at RTL freeze from the placed, scan-inserted design of
 release 1.0 at 53%: the die is 1,085.30 by 1,736.48 um (1,884,602 um2). The
@@ -122,38 +125,35 @@ added to reach it (*Osier-APG plan*, Core size).
 
 Open or not checked, each with its reason:
 
-* The clk_pg skew is 0.573 ns against the 0.6 ns limit (0.317 ns in release
-  1.3), and the insertion 2.565 ns against 2.7 ns. Part of it is by design:
-  the microcode SRAMs' clocks now move up two levels, as early as the skew
-  limit less 0.08 ns allows at the tree stage. The registers alone spread
-  over 0.511 ns at sign-off (0.320 ns in release 1.3), from a mailbox
-  register of the gate controller to a capture register of u_scr_row's
-  collar, and why that spread grew was not established. Both limits hold,
-  with little room.
-* Repair sized 196 of the clk_pg reset tree's 206 buffers down to sg13g2_buf_1,
-  where recovery had 4 ns to spare. The marking allows sizing, so the check
-  passes; the tree's delay is the repaired one.
-* Static IR drop on the workload rose from 0.073% to 0.107% (1.29 mV, at a
-  logic cell in the log band). The cause was not looked for; the limit is 3%.
-* The whole-run power figure counts SRAM accesses low. The check weighs an
-  SRAM's access energy by the product of its enable pins' duties, which come
-  from one net, so over a partly idle run an access counts at about the
-  square of its duty. Measured in two windows (the ring configuration and the
-  pattern stream), release 1.4 draws 22.28 mW and release 1.3 22.32 mW. The
-  goal holds by either figure, and the integration notes budget the chip by
-  the windows.
-  The BIST run's own figure (29.7 mW, run 19) is low for the same reason; the
-  integration notes give an estimate of 42 mW.
+* The insertion keeps 0.05 ns under its bar of 2.45 ns. It is set by the
+  latest band without balance buffers, the address band (2.39 ns), whose
+  tree waits for the BIST controller's gate and its 203 registers; the ECO
+  can only give up buffers that an earlier stage inserted. One tree buffer of
+  the band trees stays outside its band after legalization (run 20).
+* The balance is set on extracted wires by the ECO, in whole buffers of about
+  0.12 ns with a last cell sized to within 0.01 to 0.05 ns. The band
+  estimates before routing were not calibrated against the extracted wires.
+* Power rose by 0.93 mW to 16.04 mW for the 148 balance buffers and the
+  reset trees at their built sizes. The whole-run figure counts SRAM accesses
+  low: the check weighs an SRAM's access energy by the product of its enable
+  pins' duties, which come from one net, so over a partly idle run an access
+  counts at about the square of its duty. Measured in two windows (the ring
+  configuration and the pattern stream), release 1.5 draws 10.94 and
+  55.95 mW, 23.20 mW time-weighted (22.28 mW in release 1.4, run 20 on the
+  development build of the release layout). The goal holds by either figure,
+  and the integration notes budget the chip by the windows. The BIST run's
+  power and IR drop were not measured for release 1.5 (release 1.4: 29.7 mW by
+  the check, an estimate of 42 mW).
 * The fault bench cannot see A_WEN stuck at 1 on u_scr_row, u_scr_col,
   u_pat_wr and u_pat_exp: the collar drives the expected word on the data
   pins during a read, so the write-through returns it (design review R62).
   Driving its complement would find it, which is an RTL change and not part of
-  release 1.4. The other stuck-active enables are redundant by the wrappers'
-  wiring. Results of A_WEN and A_MEN stuck at 0 on the logs are identical, as
-  are those of B_MEN and B_REN, and the bench tells them apart only by its
-  own lines. The halt cases' latencies (100 cycles from the ring, 60 from
-  fmt_fail) were calibrated on this design; if they change, the cases end as
-  undecided, not as passing.
+  releases 1.4 and 1.5. The other stuck-active enables are redundant by the
+  wrappers' wiring. Results of A_WEN and A_MEN stuck at 0 on the logs are
+  identical, as are those of B_MEN and B_REN, and the bench tells them apart
+  only by its own lines. The halt cases' latencies (100 cycles from the ring,
+  60 from fmt_fail) were calibrated on this design; if they change, the cases
+  end as undecided, not as passing.
 * The memory BIST does not reach the functional pins of u_mc0 and u_mc1,
   A_CLK among them; only the chip's functional test covers them. Only one
   compare XOR is forced in the fault bench, the others rest on the compare
@@ -168,17 +168,16 @@ Open or not checked, each with its reason:
   an entry that matches no finding fails that check, so a comment in the
   configuration describes them instead.
 * Metal density is not part of the block's sign-off, and the block has no
-  metal fill. On release 1.4's GDS the kit's density rules pass on Activ,
-  GatPoly and Metal1 and fail on Metal2 to Metal5 and TopMetal1 (Metal5 10.6%
-  against 35%, run 19). The chip's fill must bring them into range, and timing
-  with fill was not extracted.
+  metal fill. On release 1.4's GDS the kit's density rules passed on Activ,
+  GatPoly and Metal1 and failed on Metal2 to Metal5 and TopMetal1 (Metal5
+  10.6% against 35%, run 19); they were not run on release 1.5's. The chip's
+  fill must bring them into range, and timing with fill was not extracted.
 * Releases 1.0, 1.1 and 1.2 still build from their commits, but their
   sign-off's lock check now fails, since it compares them with today's locked
   files: the power goal of release 1.2 and the testbench of release 1.3.
-  Release 1.3's commit passes it (checked on clean clones of 19c5fde and
-  cb32f8f).
+  Release 1.3's and 1.4's commits passed it when they were released.
 * The locked limits carry no bar for clk_pg insertion (2.7 ns) or skew
-  (0.6 ns), so `make check-clock` holds them.
+  (0.6 ns), so `make check-clock` holds them, and the release's tighter bars.
 * One drawn mutant survives, the same as in release 1.1 (the mailbox busy
   flag cleared one clk_ring edge late when a MB_GO meets the answer). No read
   can see the difference, as *Osier-APG interface*, Mailbox shows.
@@ -207,13 +206,15 @@ RTL with its self-test. It takes about two minutes.
 
 `make signoff` builds the layout from synthesis to the ECO, writes the
 hand-off views, runs the whole sign-off, then our own checks: utilization,
-floorplan and spare cells, clock insertion and skew, the reset trees
-(`make check-reset`), read-back of the views,
+floorplan and spare cells, the clock tree against the release's bars
+(`make check-clock`), the reset trees (`make check-reset`), read-back of the
+views,
 scan flush, four-state reset, equivalence, and the memory BIST fault
 injection on the RTL and the routed netlist (`make mbist-faults`). `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars. Other targets: `synth`,
 `place`, `cts`, `route`, `eco` (the routed and repaired layout), `views`,
-`check-views`, `bench`, `check-clock`, `scan-flush`, `xcheck-netlist`, and
+`check-views`, `bench`, `check-clock`, `clock-picture` (the routed clk_pg
+tree, `runs/clock_tree.png`), `scan-flush`, `xcheck-netlist`, and
 `review-report` (the microcode SRAM inputs, the root gate's enable and the
 worst endpoints by class on the final layout).
 
@@ -237,7 +238,7 @@ is never committed.
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, spare cells, clock tree, routing, ECO and view scripts, with `settings.tcl` |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `scripts/` | floorplan check, CI driver, layout picture, power breakdown, scan chain breaker for the self-test, memory BIST fault injection, the SRAM pins' hold margin |
+| `scripts/` | floorplan check, CI driver, layout and clock tree pictures, power breakdown, scan chain breaker for the self-test, memory BIST fault injection, the SRAM pins' hold margin |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | everything that names the tools: make include, synthesis script, GDS step |
 | `doc/` | plan, interface, design review, integration notes |
