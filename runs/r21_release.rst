@@ -129,6 +129,36 @@ register, and +0.172 ns at the SRAM input pins (u_mc0 A_ADDR[7]; +0.185).
 The sign-off's own clock figures are 2.288 ns of mean latency and 0.325 ns of
 register skew (2.180 and 0.511 ns in release 1.4).
 
+The latest and earliest registers at slow, against release 1.4's in run 20.
+The latest is pc, brought up to the latest other register by three buffers
+ahead of its leaf; both paths stay in the sequencer band, and no net of either
+leaves it:
+
+::
+
+    clk_pg: latest register u_sequencer.pc[3] at 2.399 ns
+    driver                                  cell            load    delay  arrival      wire  delay
+    u_clock_control.u_root_gate.u_cell      sg13g2_slgcp_1     1    0.241    0.278     34 um  0.000
+    clock_trunk30704                        sg13g2_buf_16      1    0.214    0.492  1,496 um  0.051
+    clock_trunk30706                        sg13g2_buf_16      4    0.223    0.767    566 um  0.010
+    clock_balance30726                      sg13g2_buf_8       1    0.143    0.920      5 um  0.000
+    clock_band30697                         sg13g2_buf_8       4    0.187    1.107    782 um  0.032
+    clkbuf_leaf_1_clock_band30698           sg13g2_buf_8       2    0.173    1.311     17 um  0.000
+    clkbuf_leaf_3_clock_band30698           sg13g2_buf_4       5    0.184    1.495     57 um  0.001
+    u_sequencer.u_pc_gate.u_cell            sg13g2_slgcp_1     1    0.235    1.731      6 um  0.000
+    clkbuf_0__00620_                        sg13g2_buf_16      1    0.148    1.879     29 um  0.000
+    clock_late33582 .. 30843                sg13g2_buf_4, 2, 2 1    0.369    2.249     32 um  0.000
+    clkbuf_leaf_0__00620_                   sg13g2_buf_16      8    0.142    2.391    255 um  0.008
+
+    clk_pg: earliest register u_sequencer.drain_left[1] at 2.088 ns
+    ... as above to clkbuf_leaf_3_clock_band30698 at 1.495 ns, then
+    clkbuf_leaf_6_clock_band30698           sg13g2_buf_8       4    0.201    1.696     22 um  0.002
+    clkbuf_2_1__f_clock_band30698           sg13g2_buf_8       3    0.213    1.911     20 um  0.002
+    clkbuf_leaf_16_clock_band30698          sg13g2_buf_16      8    0.166    2.079    257 um  0.008
+
+The SRAM clock pins arrive from 1.953 ns (u_mc0) to 2.313 ns (u_pat_wr), so
+the microcode SRAMs lead pc by 0.446 and 0.414 ns.
+
 The reset trees (``make check-reset``):
 
 ::
