@@ -177,7 +177,9 @@ Open or not checked, each with its reason:
   files: the power goal of release 1.2 and the testbench of release 1.3.
   Release 1.3's and 1.4's commits passed it when they were released.
 * The locked limits carry no bar for clk_pg insertion (2.7 ns) or skew
-  (0.6 ns), so `make check-clock` holds them, and the release's tighter bars.
+  (0.6 ns). `flow/settings.tcl` keeps them beside the release's bars, but
+  `make check-clock` tests the bars alone, which lie below them, so the limits
+  hold through the bars.
 * One drawn mutant survives, the same as in release 1.1 (the mailbox busy
   flag cleared one clk_ring edge late when a MB_GO meets the answer). No read
   can see the difference, as *Osier-APG interface*, Mailbox shows.
