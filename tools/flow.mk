@@ -79,6 +79,20 @@ $(eval $(call layout_stage,5_1_global_route,global_route,4_1_cts,$(CORNERS)))
 $(eval $(call layout_stage,5_2_route,route,5_1_global_route,$(CORNERS)))
 $(eval $(call layout_stage,6_1_eco,eco,5_2_route,$(CORNERS)))
 
+# METAL-ONLY ECO
+# The patch of ECO_PATCH made in the spare cells and metal of the base's final
+# database, which stays where the base's own build left it.
+$(STAMPS)/7_1_metal_eco.md5: $(BASE_BUILD)/final.odb FORCE
+	$(call write_stamp,$(BASE_BUILD)/final.def flow/metal_eco.tcl $(ECO_PATCH) $(FLOW_COMMON) $(FAST_VIEWS))
+
+$(BUILD)/7_1_metal_eco.odb: $(STAMPS)/7_1_metal_eco.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(BASE_BUILD)/final.odb ECO_PATCH=$(ECO_PATCH) OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/7_1_metal_eco.def \
+	    OUTPUT_NETLIST=$(BUILD)/7_1_metal_eco.v CORNERS="$(CORNERS)" \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/metal_eco.tcl > $(LOGS)/7_1_metal_eco.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOGS)/7_1_metal_eco.log; exit 1; }
+	@grep -E '^(spare|connect|patch|path) ' $(LOGS)/7_1_metal_eco.log
+
 # TIMING
 $(STAMPS)/timing_place.md5: $(BUILD)/3_3_detail_place.odb FORCE
 	$(call write_stamp,$(BUILD)/3_3_detail_place.def flow/report_timing.tcl $(FLOW_COMMON))
@@ -105,12 +119,12 @@ $(REPORTS)/timing_$(1).rpt: $(STAMPS)/timing_$(1).md5
 	@head -n 5 $$@
 endef
 
-$(foreach stage,4_1_cts 5_1_global_route 5_2_route 6_1_eco,$(eval $(call stage_timing,$(stage))))
+$(foreach stage,4_1_cts 5_1_global_route 5_2_route 6_1_eco 7_1_metal_eco,$(eval $(call stage_timing,$(stage))))
 
 # FINAL LAYOUT
 # The final database, DEF, netlist and GDS come from FINAL_STAGE, which is the
-# ECO on the routed design unless the routed design itself is asked for.
-FINAL_STAGE ?= 6_1_eco
+# metal-only ECO on the base unless a stage of this tree is asked for.
+FINAL_STAGE ?= 7_1_metal_eco
 STDCELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 export STDCELL_GDS SRAM_GDS
