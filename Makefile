@@ -26,19 +26,46 @@ EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 CORNERS := slow fast
 
 # DESIGN INPUTS
-RTL_FILE_LIST := rtl/files.f
+# Release 1.6 is release 1.5 with the change in eco/, which is applied to a copy
+# of the RTL. The file list names the copy for each file that the change touches.
+ECO_RTL_PATCH := eco/mbist_read_complement.patch
+ECO_RTL := build/eco_rtl
+RTL_FILE_LIST := $(ECO_RTL)/files.f
 SDC_FILE := constraints/$(DESIGN)_flow.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# RELEASE 1.5 BASE
+# The ECO is made on release 1.5's routed database, which the Makefile of that
+# commit builds in a tree of its own, so that no later edit can change it. The
+# base's final DEF and GDS must equal release 1.5's, whose sums eco/ holds.
+BASE_COMMIT := a5fe3ff1bbfe2f52e94e720bc090c1047571a04c
+BASE_TREE := build/base
+BASE_BUILD := $(BASE_TREE)/build/$(DESIGN)
+ECO_PATCH := eco/mbist_read_complement.tcl
+
+include $(ECO_RTL)/files.mk
 include tools/flow.mk
 include tools/sim.mk
 
+# The copy is made again whenever the RTL or the change moves, before make reads
+# the file list.
+$(ECO_RTL)/files.mk: rtl/files.f $(wildcard rtl/*.sv) $(ECO_RTL_PATCH)
+	@rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
+	@touched=$$(sed -n 's|^+++ b/||p' $(ECO_RTL_PATCH)); \
+	    for file in $$touched; do mkdir -p $(ECO_RTL)/$$(dirname $$file) && cp $$file $(ECO_RTL)/$$file || exit 1; done; \
+	    patch -s -p1 -d $(ECO_RTL) < $(ECO_RTL_PATCH) || exit 1; \
+	    cp rtl/files.f $(ECO_RTL)/files.f.new; \
+	    for file in $$touched; do sed -i "s|^$$file\$$|$(ECO_RTL)/$$file|" $(ECO_RTL)/files.f.new; done; \
+	    mv $(ECO_RTL)/files.f.new $(ECO_RTL)/files.f
+	@echo "ECO_RTL_FILES := $$(cat $(ECO_RTL)/files.f | tr '\n' ' ')" > $@
+	@echo "patched copy of the RTL in $(ECO_RTL): $$(sed -n 's|^+++ b/||p' $(ECO_RTL_PATCH))"
+
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
-    cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest clock-picture views \
+    cts global-route route finish gds eco base metal-eco timing-route timing-final check-clock check-clock-selftest clock-picture views \
     check-reset check-reset-selftest \
     check-views check-views-selftest \
-    signoff-early signoff-function signoff-timing signoff power-sources ci clean-flow
+    signoff-early signoff-function signoff-timing signoff signoff-frozen power-sources ci clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -60,6 +87,22 @@ finish gds:
 
 eco:
 	$(MAKE) $(BUILD)/final.gds FINAL_STAGE=6_1_eco
+
+# The base tree is unpacked from its commit and built to its final layout, which
+# is then held to release 1.5's sums. The metal-only change is made on it.
+.PHONY: base metal-eco
+base:
+	@if [ "$$(cat $(BASE_TREE)/COMMIT 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	    rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
+	    git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && \
+	    echo $(BASE_COMMIT) > $(BASE_TREE)/COMMIT || exit 1; fi
+	$(MAKE) -C $(BASE_TREE) eco
+	cd $(BASE_BUILD) && md5sum -c $(CURDIR)/eco/base.md5
+
+metal-eco: base
+	$(MAKE) $(BUILD)/final.gds FINAL_STAGE=7_1_metal_eco
+
+$(BASE_BUILD)/final.odb $(BASE_BUILD)/final.def: base ;
 
 timing-route: $(BUILD)/reports/timing_5_2_route.rpt
 
@@ -220,23 +263,28 @@ power-sources: $(BUILD)/final.gds
 	python3 scripts/power_sources.py --def $(BUILD)/final.def --out signoff/$(DESIGN).power.toml
 
 # FULL SIGN-OFF
-# The final layout and the views, the sign-off command on them, then the checks of
-# our own that it does not make.
-OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest check-reset \
-    check-reset-selftest check-views \
+# The base from its own commit, the metal-only change on it, the views, the
+# sign-off command on the final layout, then the checks of our own that it does
+# not make. The floorplan and the scan chains are the base's, and the base's
+# Makefile checks its floorplan.
+OWN_CHECKS := check-clock check-clock-selftest check-reset check-reset-selftest check-views \
     check-views-selftest scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence \
-    mbist-faults mbist-faults-selftest
+    mbist-faults mbist-faults-before mbist-faults-selftest
 
 # SIGNOFF_FLAGS=--record renews the recorded figures, and --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: eco views $(SYNTH_NETLIST)
+signoff: metal-eco views $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS); \
 	    status=$$?; \
+	    $(MAKE) --no-print-directory -C $(BASE_TREE) -k check-floorplan check-floorplan-selftest || status=1; \
 	    $(MAKE) --no-print-directory -k $(OWN_CHECKS) NETLIST=$(abspath $(BUILD))/final.v \
-	        EQ_NETLIST=$(BUILD)/final.v || status=1; \
+	        EQ_NETLIST=$(BUILD)/final.v SCAN_REPORT=$(abspath $(BASE_BUILD))/reports/scan_chains.rpt || status=1; \
 	    exit $$status
+
+signoff-frozen: metal-eco
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/frozen --only frozen,structure,equiv
 
 ci:
 	scripts/ci.sh
