@@ -25,7 +25,7 @@ BENCH_RUNS := \
 # SOURCES
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-RTL_FILES = $(addprefix $(SIM_ROOT)/,$(shell cat $(SIM_ROOT)/rtl/files.f))
+RTL_FILES = $(addprefix $(SIM_ROOT)/,$(shell cat $(SIM_ROOT)/$(RTL_FILE_LIST) 2>/dev/null))
 TB_FILES := $(addprefix $(SIM_ROOT)/tb/, \
   apg_tb_pkg.sv \
   apg_tb_if.sv \
@@ -54,7 +54,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -DFUNCTIONAL --top-module osier_apg_tb \
   --Mdir $(VERILATOR_DIR) -o osier_apg_tb -j $(SIM_THREADS)
 
-$(BENCH_BINARY): $(RTL_FILES) $(TB_FILES) $(SIM_ROOT)/rtl/files.f
+$(BENCH_BINARY): $(RTL_FILES) $(TB_FILES) $(SIM_ROOT)/$(RTL_FILE_LIST)
 	mkdir -p $(VERILATOR_DIR)
 	$(VERILATOR) $(VERILATOR_FLAGS) $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) \
 	  $(RTL_FILES) $(TB_FILES) > $(VERILATOR_DIR)/build.log 2>&1 \
@@ -86,7 +86,7 @@ POPPY_DIR := $(SIM_DIR)/poppy
 POPPY_FLAGS = -f $(POPPY_DIR)/files.f --top osier_apg_tb --timescale 1ns/1ps \
   --threads $(SIM_THREADS) --cache $(POPPY_DIR)/cache
 
-$(POPPY_DIR)/files.f: $(SIM_ROOT)/rtl/files.f $(TB_FILES)
+$(POPPY_DIR)/files.f: $(SIM_ROOT)/$(RTL_FILE_LIST) $(TB_FILES)
 	mkdir -p $(POPPY_DIR)
 	printf "%s\n" -DFUNCTIONAL $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) \
 	  $(RTL_FILES) $(TB_FILES) > $@
@@ -227,7 +227,15 @@ mbist_faults = $(shell mkdir -p $(MBIST_DIR)/$(1))$(file >$(MBIST_DIR)/batch.sh,
 MBIST_RTL_SOURCES = $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES)
 MBIST_NETLIST_SOURCES = $(addprefix -v ,$(CELL_MODELS)) $(MBIST_NETLIST)
 
-.PHONY: mbist-faults mbist-faults-rtl mbist-faults-netlist mbist-faults-selftest
+# Release 1.5, whose collar drives the expected word on the data pins in a read
+MBIST_BEFORE_FILE_LIST ?= rtl/files.f
+MBIST_BEFORE_NETLIST ?= $(SIM_ROOT)/build/base/build/osier_apg/final.v
+MBIST_BEFORE_RTL_SOURCES = $(addprefix -v ,$(CELL_MODELS)) \
+  $(addprefix $(SIM_ROOT)/,$(shell cat $(SIM_ROOT)/$(MBIST_BEFORE_FILE_LIST) 2>/dev/null))
+MBIST_BEFORE_NETLIST_SOURCES = $(addprefix -v ,$(CELL_MODELS)) $(MBIST_BEFORE_NETLIST)
+
+.PHONY: mbist-faults mbist-faults-rtl mbist-faults-netlist mbist-faults-selftest \
+  mbist-faults-before mbist-faults-before-rtl mbist-faults-before-netlist
 
 mbist-faults:
 	@status=0; $(MAKE) --no-print-directory mbist-faults-rtl || status=1; \
@@ -240,9 +248,26 @@ mbist-faults-netlist:
 	@test -f $(MBIST_NETLIST) || { echo "MBIST FAULTS FAIL: no netlist $(MBIST_NETLIST)"; exit 1; }
 	@$(call mbist_faults,netlist,netlist,$(MBIST_NETLIST_SOURCES),-nospecify,--netlist $(MBIST_NETLIST))
 
+# The faults that the expected-word collar misses and the complement collar finds,
+# run on release 1.5. Each must give the result of good memories, with its stuck
+# enable seen to act, so a design that finds one fails here.
+mbist-faults-before:
+	@status=0; $(MAKE) --no-print-directory mbist-faults-before-rtl || status=1; \
+	$(MAKE) --no-print-directory mbist-faults-before-netlist || status=1; exit $$status
+
+mbist-faults-before-rtl:
+	@test -s $(SIM_ROOT)/$(MBIST_BEFORE_FILE_LIST) || { echo "MBIST FAULTS FAIL: no file list $(MBIST_BEFORE_FILE_LIST)"; exit 1; }
+	@$(call mbist_faults,before_rtl,rtl,$(MBIST_BEFORE_RTL_SOURCES),,--collar expected --escapes)
+
+mbist-faults-before-netlist:
+	@test -f $(MBIST_BEFORE_NETLIST) || { echo "MBIST FAULTS FAIL: no netlist $(MBIST_BEFORE_NETLIST)"; exit 1; }
+	@$(call mbist_faults,before_netlist,netlist,$(MBIST_BEFORE_NETLIST_SOURCES),-nospecify,--netlist $(MBIST_BEFORE_NETLIST) --collar expected --escapes)
+
 # The fault-free case must pass. A case with its fault switched off in the SRAM
 # model, or with its halt left out, must be reported as failing on the check that
-# the change breaks. The script judges each case and gives the verdict.
+# the change breaks, and so must a fault that only the complement collar finds
+# when it is judged by the model of the expected-word collar. The script judges
+# each case and gives the verdict.
 mbist-faults-selftest:
 	@( $(call mbist_faults,selftest,rtl,$(MBIST_RTL_SOURCES),,--selftest) ) > $(MBIST_DIR)/selftest.log 2>&1; \
 	status=$$?; cat $(MBIST_DIR)/selftest.log; \
