@@ -535,6 +535,12 @@ MBIST_GROUP_LEAD = 4      # cycles ahead of a group's first operation
 MBIST_GROUP_TRAIL = 8     # cycles behind its last
 MBIST_COUNT_LIMIT = 0xFFFF
 
+# Word on the data pins in a read: the complement of the expected word since
+# release 1.6, the expected word itself in release 1.5
+COMPLEMENT_COLLAR = "complement"
+EXPECTED_COLLAR = "expected"
+MBIST_COLLARS = (COMPLEMENT_COLLAR, EXPECTED_COLLAR)
+
 
 class MbistMemory:
     """One memory as the BIST sees it: index, instance, width, group and ports."""
@@ -724,8 +730,11 @@ def mbist_power_up(address, width):
 class MbistArray:
     """Content of one macro under its faults. Unwritten bits are unknown."""
 
-    def __init__(self, memory, faults):
+    def __init__(self, memory, faults, collar=COMPLEMENT_COLLAR):
+        if collar not in MBIST_COLLARS:
+            raise ValueError(f"unknown collar {collar}")
         self.memory = memory
+        self.collar = collar
         self.width = memory.width
         self.full = (1 << memory.width) - 1
         self.words = [0] * MBIST_WORDS
@@ -795,15 +804,20 @@ class MbistArray:
     def access(self, operation):
         """One operation at the macro's pins. Returns the output register after a read.
 
-        The collar drives A_DIN and A_BM in a read as in a write of the same
-        polarity, so a read that becomes a write-through writes that word.
-        The two-port macro is written on port A, whose A_MEN and A_WEN both
-        carry the write, and read on port B, whose B_MEN and B_REN both carry
-        the read, with A_REN, B_WEN, B_DIN and B_BM tied low.
+        The expected-word collar drives A_DIN and A_BM in a read as in a write
+        of the same polarity, so a read that becomes a write-through writes
+        the word the read expects in every bit that A_BM lets through. The
+        complement collar inverts A_DIN in a read, so that such a write-through
+        writes the complement there. The two-port macro is written on port A,
+        whose A_MEN and A_WEN both carry the write, and read on port B, whose
+        B_MEN and B_REN both carry the read, with A_REN, B_WEN, B_DIN and B_BM
+        tied low.
         """
         address = operation.address
         read = operation.read
         data, mask = operation.write_word(self.width)
+        if read and self.collar == COMPLEMENT_COLLAR:
+            data ^= self.full
         if self.memory.two_port:
             if self._enable("A_MEN", not read) and self._enable("A_WEN", not read):
                 self.write(address, data, mask)
@@ -826,7 +840,7 @@ class MbistArray:
         return self.output
 
 
-def mbist_run(compare_test=False, faults=()):
+def mbist_run(compare_test=False, faults=(), collar=COMPLEMENT_COLLAR):
     """MBIST_STATUS and MBIST_FAIL after a run, its fail count and its length in cycles."""
     faults = tuple(faults)
     stuck_compare = {}
@@ -839,7 +853,7 @@ def mbist_run(compare_test=False, faults=()):
     cycles = 0
     for group in (0, 1):
         members = [m for m in MBIST_MEMORIES if m.group == group]
-        arrays = [MbistArray(m, faults) for m in members]
+        arrays = [MbistArray(m, faults, collar) for m in members]
         operations = 0
         for operation in mbist_operations():
             operations += 1

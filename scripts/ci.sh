@@ -52,8 +52,8 @@ for target in scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-se
     record "$target" $?
 done
 
-# MEMORY BIST FAULTS ON THE RTL
-for target in mbist-faults-rtl mbist-faults-selftest; do
+# MEMORY BIST FAULTS ON THE RTL, AND THE ESCAPE ON RELEASE 1.5
+for target in mbist-faults-rtl mbist-faults-before-rtl mbist-faults-selftest; do
     make "$target" > "$logs/$target.log" 2>&1
     record "$target" $?
 done

@@ -41,7 +41,7 @@ HALT_SOURCES = {"ring": "CTRL.halt", "fail": "fmt_fail"}
 
 class Case:
     def __init__(self, name, faults=(), compare_test=False, switched_off=False, expects_fault=None,
-                 halt=None, halted=True):
+                 halt=None, halted=True, collar=m.COMPLEMENT_COLLAR):
         self.name = name
         self.faults = tuple(faults)
         self.compare_test = compare_test
@@ -49,10 +49,12 @@ class Case:
         self.expects_fault = not switched_off if expects_fault is None else expects_fault
         self.halt = halt                      # (source, cycles after the start) or None
         self.halted = halted
-        self.expected = m.mbist_run(compare_test=compare_test, faults=self.faults)
+        self.collar = collar
+        self.expected = m.mbist_run(compare_test=compare_test, faults=self.faults, collar=collar)
 
     def variant(self, suffix, **changes):
-        settings = dict(faults=self.faults, compare_test=self.compare_test, halt=self.halt)
+        settings = dict(faults=self.faults, compare_test=self.compare_test, halt=self.halt,
+                        collar=self.collar)
         settings.update(changes)
         return Case(self.name + suffix, **settings)
 
@@ -76,6 +78,8 @@ class Case:
                 "" if self.halted else " (halt left out)"))
         if self.switched_off:
             parts.append("fault switched off in the macro model")
+        if self.collar != m.COMPLEMENT_COLLAR:
+            parts.append("%s-word collar" % self.collar)
         return ", ".join(parts)
 
     def plusargs(self):
@@ -125,8 +129,6 @@ PIN_FAULTS = (("u_scr_row", "A_ADDR"), ("u_scr_col", "A_DIN"), ("u_pat_wr", "A_B
 ENABLE_FAULTS = {False: ("A_WEN", "A_MEN"), True: ("A_WEN", "A_MEN", "B_MEN", "B_REN", "B_WEN")}
 TIED_VALUES = {("B_WEN", 0)}
 NOT_DETECTABLE = {
-    (False, "A_WEN", 1): "a read becomes a write-through of the word the collar drives on "
-                         "A_DIN and A_BM, which is the word the read expects",
     (False, "A_MEN", 1): "A_MEN is driven as the OR of A_WEN and A_REN, and with both low "
                          "the macro does nothing",
     (True, "A_WEN", 1): "A_MEN carries the same write enable and A_REN is tied low, so "
@@ -141,6 +143,15 @@ NOT_DETECTABLE = {
                         "no bit and returns the stored word",
 }
 
+# Release 1.5's collar drives the expected word on A_DIN in a read. The complement
+# collar of release 1.6 finds these faults.
+ESCAPES = {
+    m.EXPECTED_COLLAR: {
+        (False, "A_WEN", 1): "a read becomes a write-through of the word the collar drives on "
+                             "A_DIN and A_BM, which is the word the read expects",
+    },
+}
+
 
 def enable_faults():
     for memory in m.MBIST_MEMORIES:
@@ -152,10 +163,20 @@ def enable_faults():
                     yield memory, pin, value
 
 
-def not_detectable(fault):
+def not_detectable(fault, collar):
     if fault is None or fault.kind != m.PIN or fault.pin not in m.ENABLE_PINS:
         return None
-    return NOT_DETECTABLE.get((m.MBIST_MEMORIES[fault.memory].two_port, fault.pin, fault.value))
+    key = (m.MBIST_MEMORIES[fault.memory].two_port, fault.pin, fault.value)
+    return NOT_DETECTABLE.get(key) or ESCAPES.get(collar, {}).get(key)
+
+
+def escapes(fault):
+    """Whether the expected-word collar misses the fault and the complement collar finds it."""
+    return bool(not_detectable(fault, m.EXPECTED_COLLAR)) and not not_detectable(fault, m.COMPLEMENT_COLLAR)
+
+
+def other_collar(collar):
+    return m.EXPECTED_COLLAR if collar == m.COMPLEMENT_COLLAR else m.COMPLEMENT_COLLAR
 
 
 def failing_reads(case):
@@ -165,7 +186,7 @@ def failing_reads(case):
     reads = []
     start = 0
     for group in (0, 1):
-        arrays = [m.MbistArray(memory, case.faults) for memory in m.MBIST_MEMORIES
+        arrays = [m.MbistArray(memory, case.faults, case.collar) for memory in m.MBIST_MEMORIES
                   if memory.group == group]
         cycle = start + m.MBIST_GROUP_LEAD
         for operation in m.mbist_operations():
@@ -267,16 +288,17 @@ def draw_cases(seed):
 def check_list(cases):
     """Every memory fault that the run reaches sets exactly its memory's fail bit, and
     a halted run read by read ends at the model's result."""
-    clean = m.mbist_run()
+    results = {collar: m.mbist_run(collar=collar) for collar in m.MBIST_COLLARS}
     for case in cases:
         fault = case.macro_fault
         if fault is None or case.compare_fault is not None:
             continue
+        clean = results[case.collar]
         bits = case.expected["status"] >> 8 & 0xFF
         if fault.kind == m.PIN and m.MBIST_MEMORIES[fault.memory].own_bist_pins:
             if case.expected != clean:
                 fail("%s: the model finds a pin that the run does not use" % case.name)
-        elif not_detectable(fault):
+        elif not_detectable(fault, case.collar):
             if case.expected != clean:
                 fail("%s: the model finds %s, listed as not detectable" % (case.name, fault.describe()))
         elif bits != 1 << fault.memory or case.expected == clean:
@@ -556,18 +578,24 @@ def selftest_cases(cases):
             checks.append((case.variant(".off", switched_off=True), STATUS_WRONG))
             checks.append((case.variant(".no_halt", halted=False), r"^no halt"))
         elif fault is not None and fault.kind == m.PIN and fault.pin in m.ENABLE_PINS:
-            if not_detectable(fault):
+            if not_detectable(fault, case.collar):
                 # Its result is that of good memories either way, so the run is judged
                 # as one that arms the fault
                 checks.append((case.variant(".off", switched_off=True, expects_fault=True),
                                r"^0 faults armed"))
             else:
                 checks.append((case.variant(".off", switched_off=True), STATUS_WRONG))
+
+    # The faults that only one collar finds, each judged by the model of the other
+    for case in cases:
+        if escapes(case.macro_fault):
+            collar = other_collar(case.collar)
+            checks.append((case.variant("." + collar, collar=collar), STATUS_WRONG))
     return checks
 
 
 def print_not_detectable(cases):
-    listed = [(case.name, not_detectable(case.macro_fault)) for case in cases]
+    listed = [(case.name, not_detectable(case.macro_fault, case.collar)) for case in cases]
     listed = [(name, reason) for name, reason in listed if reason]
     if listed:
         print("Not detectable by the algorithm, run to show a result as on good memories:")
@@ -585,10 +613,21 @@ def main():
                         help="shell script that runs each row of $ROWS on $SOURCES into $RESULTS")
     parser.add_argument("--selftest", action="store_true",
                         help="a fault-free case and each case on a bad input, which must fail")
+    parser.add_argument("--collar", choices=m.MBIST_COLLARS, default=m.COMPLEMENT_COLLAR,
+                        help="word the design's collar drives on the data pins in a read")
+    parser.add_argument("--escapes", action="store_true",
+                        help="only the faults that the expected-word collar misses and the "
+                             "complement collar finds")
     parser.add_argument("--list", action="store_true", help="print the cases and stop")
     args = parser.parse_args()
 
     cases, compare_bit = draw_cases(SEED)
+    if args.escapes:
+        cases = [case for case in cases if escapes(case.macro_fault)]
+        if not cases:
+            fail("no case that only the complement collar finds")
+    if args.collar != m.COMPLEMENT_COLLAR:
+        cases = [case.variant("", collar=args.collar) for case in cases]
     check_list(cases)
     musts = {}
     if args.selftest:
@@ -623,8 +662,8 @@ def main():
         for case in cases:
             out.write(case.plusargs() + "\n")
 
-    print("%d cases on the %s, compare forced at %s bit %d" % (
-        len(cases), args.design, COMPARE_MEMORY, compare_bit))
+    print("%d cases on the %s with the %s-word collar, compare forced at %s bit %d" % (
+        len(cases), args.design, args.collar, COMPARE_MEMORY, compare_bit))
     start = time.time()
     environment = dict(os.environ, SOURCES=sources, ROWS=rows, RESULTS=results)
     batch = subprocess.run(["bash", os.path.abspath(args.batch)], cwd=ROOT, env=environment)

@@ -125,6 +125,14 @@ from = ["u_clock_control.mailbox_result", "u_clock_control.mailbox_read_data"]
 to = ["u_ring_node.result", "u_ring_node.read_data"]
 reason = "the result and read data are set before the acknowledge toggles and held until the next request, and the ring takes them only once the synchronized acknowledge matches its request"
 
+# FAULTS
+# The BIST's write enable of u_scr_row and u_scr_col stuck at 1. With release
+# 1.5's collar the BIST run still passed (design review R62), and release 1.6's
+# read word must make it fail.
+[[fault]]
+patch = "tests/faults/mbist_write_enable_stuck.patch"
+fails = "bench:run/test=mbist,seed=1"
+
 # POWER
 # Feed points lie where the chip's TopMetal2 straps, east to west with one strap of
 # each net every 100 um, cross our TopMetal1 straps of the same net. The included
