@@ -16,8 +16,9 @@ of release 1.1. Rows R39 to R46 come from the review of the plan for the
 memory BIST of release 1.3, row R47 from the review of release 1.2, and rows
 R48 to R56 from a review of the BIST's specification before its RTL. Rows R57
 to R62 come from reading the paths of release 1.3 for release 1.4, and rows
-R63 to R68 from tracing release 1.4's clock tree and the layouts of run 20. A
-run named
+R63 to R68 from tracing release 1.4's clock tree and the layouts of run 20.
+Rows R69 to R72 come from reading release 1.6's read word against the
+specification and from its metal-only ECO (run 22). A run named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -579,10 +580,12 @@ R11 are flow runs.
        is not seen by the BIST, because the collar drives the expected word
        on the data pins during a read, so the write-through returns it.
      - minor
-     - None in release 1.4, whose function is frozen. Driving the complement
-       of the expected word during reads would find it. The fault bench runs
-       the case and lists it as not detectable.
-     - ``make mbist-faults``
+     - Closed in release 1.6. A BIST read drives the complement of the word
+       it expects (*Osier-APG plan*, Memory BIST, Read word), so each read of
+       such a memory fails. ``make mbist-faults-before`` shows the escape on
+       release 1.5's RTL and routed netlist.
+     - ``make mbist-faults`` on the patched RTL and the routed ECO netlist,
+       run 22
    * - R63
      - Clock tree nets with pins on both sides of a macro row were routed round
        the row's east end, up to 1,375 um over their length, which neither the
@@ -629,6 +632,41 @@ R11 are flow runs.
      - The ECO brings every register clock gate's branch up to the latest
        register.
      - ``make check-clock``, run 20
+   * - R69
+     - The ECO's first patch took the read flag for the new XOR from
+       u_mbist.access_read[1], whose net also runs 430 um west to the group's
+       enables. Its flip-flop then took 0.99 ns at slow, and the read word kept
+       0.14 ns of setup to u_pat_exp's data pins.
+     - moderate
+     - A spare buffer beside the XOR takes the two far enables, which keep
+       over 3.5 ns. The read word keeps 0.75 ns in the ECO's timing.
+     - ``make metal-eco``, run 22
+   * - R70
+     - On a two-port log memory, the port A write enable (A_MEN and A_WEN
+       from one net) stuck at 1 turns each port B read into a write on port A
+       at the same address. Release 1.6 finds it, but the first failure rests
+       on how the model resolves a write and a read of one address at one
+       edge (the kit's model returns the old word, the project's model
+       races), and the fault bench has no such case.
+     - minor
+     - None. The case is listed as open in *Osier-APG integration notes*.
+     - review of the change, by simulation of both models
+   * - R71
+     - u_mc0 and u_mc1 are tested through their own A_BIST_* pins, and an
+       A_BIST_WEN stuck at 1 had the escape of R62. Release 1.6 finds it, but
+       no fault case covers it, and a part with the fault, which has no
+       effect in use, now fails its BIST.
+     - minor
+     - None. Listed as open.
+     - review of the change, by simulation
+   * - R72
+     - An A_WEN stuck at 1 now gives the same MBIST_STATUS and MBIST_FAIL as
+       an A_WEN stuck at 0 on that memory, so the result does not tell the
+       two apart.
+     - minor
+     - None. The result names the memory and its first failure, which is
+       what the specification asks.
+     - review of the change, by simulation
 
 Considered and not taken
 ------------------------

@@ -661,6 +661,13 @@ Its read expects (complement of D_1 where M is 1) and (D_1 where M is 0), which
 is 0 in every bit. A memory thus sees 11N = 2,816 writes and 2,816 reads, and a
 group 22N = 5,632 operations.
 
+During a read the BIST drives the complement of the word that the read
+expects on the memory's data pins (release 1.6). In the mask element the read
+expects 0, and the pins carry 1 in each bit that the mask lets through. A good
+memory ignores the data pins in a read, but a write enable stuck at 1 turns the
+read into a write of that word, which returns it, so the read fails. Release 1.5
+drove the expected word, and such a memory passed its run.
+
 Each read is compared with its expected word one cycle after the read data is
 registered. A read fails when any bit differs. With MBIST_CTRL.compare_test set
 at the start, the expected word of every read has bit (a mod W) inverted, so on

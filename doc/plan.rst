@@ -1536,6 +1536,22 @@ cycle would need after the access (B2). The microcode read data gains one D pin
 load on each bit; run records give the slack of the microcode loop and of the
 compare apart.
 
+Read word
+~~~~~~~~~
+
+A collar forms the word on its memory's data pins from control A as D_b(a)
+inverted when the polarity is 1. From release 1.6 the polarity is inverted
+again in a read, so a read drives the complement of the word it expects (the
+complement of 0, in the masked bits too, for the mask element's read). A good
+memory ignores its data pins in a read. A memory whose A_WEN is stuck at 1
+writes the word during the read and returns it, so every read fails, where
+release 1.5's word, equal to the expected one, let it pass (design review
+R62). The change is one XOR gate on the polarity in each collar, and in the
+netlist one for each group, because synthesis shares the word's two halves
+(even and odd bits of the alternating background) among a group's collars.
+Release 1.6 makes it as a metal-only ECO in spare cells on release 1.5's
+layout (*Osier-APG integration notes*, Release 1.6).
+
 Compare and its test
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -1,7 +1,8 @@
 Release 1.6: a memory BIST read drives the complement of the word that it
 expects on the SRAM's data pins, so that a write enable stuck at 1 writes a
 word that the compare refuses (design review R62). Applied by make to a copy
-of the RTL (make eco-rtl); the RTL of release 1.5 stays as it is.
+of the RTL in build/eco_rtl before it reads the file list; the RTL of
+release 1.5 stays as it is.
 
 --- a/rtl/apg_mbist_collar.sv
 +++ b/rtl/apg_mbist_collar.sv
