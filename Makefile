@@ -262,6 +262,127 @@ signoff-timing:
 power-sources: $(BUILD)/final.gds
 	python3 scripts/power_sources.py --def $(BUILD)/final.def --out signoff/$(DESIGN).power.toml
 
+# ELECTROMIGRATION
+# Average current in every segment and via of the supply grid, from the static
+# analysis of the workload run and of the memory BIST run, held to the technology
+# LEF's limits, and a bound on each clock net. Both runs must be of the layout
+# that is judged.
+EM_WORKLOAD ?= build/signoff/full
+EM_BIST ?= build/signoff/bist
+EM_DEF ?= $(BUILD)/final.def
+EM_DIR ?= $(BUILD)/em
+EM_SPEF = $(EM_WORKLOAD)/parasitics/slow_1p08V_125C.spef
+EM_CHECK = $(PYTHON_EXE) scripts/check_em.py --def $(EM_DEF) --tech-lef $(TECH_LEF) \
+    $(foreach lef,$(STDCELL_LEF) $(SRAM_LEFS),--lef $(lef)) \
+    $(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--liberty $(lib)) \
+    --sources signoff/$(DESIGN).power.toml --clocks signoff/$(DESIGN).limits.toml
+
+.PHONY: check-em check-em-selftest power-bist
+
+check-em:
+	@mkdir -p $(EM_DIR)
+	@$(EM_CHECK) --run workload=$(EM_WORKLOAD) --run bist=$(EM_BIST) --spef $(EM_SPEF) > $(EM_DIR)/check_em.rpt; \
+	    status=$$?; cat $(EM_DIR)/check_em.rpt; exit $$status
+
+# Copies of the workload run, each with one fault, must be refused for that fault,
+# while an unchanged copy passes: one Metal1 segment at a thousand times its
+# current, TopMetal1 renamed, a file cut short, a file missing, a current that is
+# not a number, a segment moved off the grid, clk_pg at 1 ps, a cell moved in the
+# layout that the run reports, and one cell at 0.5 W.
+EM_CASES := $(EM_DIR)/selftest
+EM_FAULTS := over_limit:'^FAIL: over_limit VDD Metal1: .* of the limit' \
+    renamed:'^FAIL: .*VSS.current.csv: unknown layer TopMetal9' \
+    truncated:'^FAIL: .*VDD.current.csv: (the last line is cut short|.* segments read, the analysis log states)' \
+    missing:'^FAIL: missing current file .*VSS.current.csv' \
+    unparsed:'^FAIL: .*VSS.current.csv: cannot parse line 1000:' \
+    off_grid:'^FAIL: off_grid VDD: no shape of Metal1 holds the segment node at \(-50\.000' \
+    clock:'^FAIL: clock clk_pg net .*: bound' \
+    other_layout:'^FAIL: other_layout: .* was run on another layout' \
+    heavy_cell:'^FAIL: heavy_cell (VDD|VSS) rail loads: '
+
+check-em-selftest:
+	@rm -rf $(EM_CASES); mkdir -p $(EM_CASES)
+	@for case in clean over_limit renamed truncated missing unparsed off_grid clock other_layout heavy_cell; do \
+	    mkdir -p $(EM_CASES)/$$case/ir $(EM_CASES)/$$case/layout $(EM_CASES)/$$case/power; \
+	    ln -s $(abspath $(EM_WORKLOAD))/layout/final.def $(EM_CASES)/$$case/layout/final.def; \
+	    ln -s $(abspath $(EM_WORKLOAD))/power/instances.tsv $(EM_CASES)/$$case/power/instances.tsv; \
+	    for file in VDD.current.csv VSS.current.csv VDD.log VSS.log; do \
+	        ln -s $(abspath $(EM_WORKLOAD))/ir/$$file $(EM_CASES)/$$case/ir/$$file; done; \
+	done
+	@cd $(EM_CASES) && rm over_limit/ir/VDD.current.csv && \
+	    awk -F, '$$1 == "Metal1" && $$4 == "Metal1" && $$7 + 0 > top { top = $$7 + 0; line = NR } END { print line }' \
+	        $(abspath $(EM_WORKLOAD))/ir/VDD.current.csv > over_limit/line && \
+	    awk -F, -v OFS=, -v line=$$(cat over_limit/line) 'NR == line { $$7 = sprintf("%.3e", $$7 * 1000) } { print }' \
+	        $(abspath $(EM_WORKLOAD))/ir/VDD.current.csv > over_limit/ir/VDD.current.csv
+	@cd $(EM_CASES) && rm renamed/ir/VSS.current.csv && \
+	    sed 's/^TopMetal1,/TopMetal9,/' $(abspath $(EM_WORKLOAD))/ir/VSS.current.csv > renamed/ir/VSS.current.csv
+	@cd $(EM_CASES) && rm truncated/ir/VDD.current.csv && \
+	    head -c $$(( $$(stat -c %s $(abspath $(EM_WORKLOAD))/ir/VDD.current.csv) / 2 + 7 )) \
+	        $(abspath $(EM_WORKLOAD))/ir/VDD.current.csv > truncated/ir/VDD.current.csv
+	@cd $(EM_CASES) && rm missing/ir/VSS.current.csv
+	@cd $(EM_CASES) && rm unparsed/ir/VSS.current.csv && \
+	    awk -F, -v OFS=, 'NR == 1000 { $$7 = "1.0e-0x5" } { print }' \
+	        $(abspath $(EM_WORKLOAD))/ir/VSS.current.csv > unparsed/ir/VSS.current.csv
+	@cd $(EM_CASES) && rm off_grid/ir/VDD.current.csv && \
+	    awk -F, -v OFS=, '!moved && $$1 == "Metal1" && $$4 == "Metal1" { $$2 = "-50.0000"; moved = 1 } { print }' \
+	        $(abspath $(EM_WORKLOAD))/ir/VDD.current.csv > off_grid/ir/VDD.current.csv
+	@cd $(EM_CASES) && rm other_layout/layout/final.def && \
+	    awk '!moved && / \+ PLACED \( / { sub(/ \+ PLACED \( /, " + PLACED ( 480"); moved = 1 } { print }' \
+	        $(abspath $(EM_WORKLOAD))/layout/final.def > other_layout/layout/final.def
+	@cd $(EM_CASES) && rm heavy_cell/power/instances.tsv && \
+	    awk -F '\t' -v OFS='\t' 'NR == 2 { $$NF = "0.5" } { print }' \
+	        $(abspath $(EM_WORKLOAD))/power/instances.tsv > heavy_cell/power/instances.tsv
+	@status=0; \
+	if $(EM_CHECK) --run clean=$(EM_CASES)/clean --spef $(EM_SPEF) > $(EM_CASES)/clean.log 2>&1 \
+	    && grep -q '^check-em: PASS$$' $(EM_CASES)/clean.log; then \
+	    echo "check-em-selftest: the unchanged copy passed"; \
+	else cat $(EM_CASES)/clean.log; echo "check-em-selftest: the unchanged copy was refused"; status=1; fi; \
+	for fault in $(EM_FAULTS); do \
+	    name=$${fault%%:*}; pattern=$${fault#*:}; log=$(EM_CASES)/$$name.log; \
+	    extra=; if [ $$name = clock ]; then extra="--clock clk_pg=0.001"; fi; \
+	    if $(EM_CHECK) --run $$name=$(EM_CASES)/$$name --spef $(EM_SPEF) $$extra > $$log 2>&1; then \
+	        cat $$log; echo "check-em-selftest: $$name was not refused"; status=1; \
+	    elif ! grep -m 1 -E -- "$$pattern" $$log; then \
+	        grep '^FAIL: ' $$log; echo "check-em-selftest: $$name was refused, but not for its fault"; status=1; \
+	    else echo "check-em-selftest: $$name was refused"; fi; \
+	done; exit $$status
+
+# MEMORY BIST POWER RUN
+# A power and static IR-drop run of the sign-off with the memory BIST as its
+# workload, counted between the bench's FIGURE mbist_start_ns and mbist_end_ns.
+# The locked limits file is copied with that workload and window, and the
+# configuration is copied to include the copy. POWER_BIST_LAYOUT names another
+# folder for the DEF, GDS and netlists.
+BIST_RUN := test=mbist,seed=1
+BIST_BENCH_LOG ?= build/signoff/full/bench/run.$(BIST_RUN).log
+POWER_BIST_CONFIG ?= build/signoff_bist
+POWER_BIST_OUT ?= build/signoff/bist
+POWER_BIST_LAYOUT ?= $(BUILD)
+
+power-bist:
+	@start=$$(awk '$$1 == "FIGURE" && $$2 == "mbist_start_ns" { print $$3 }' '$(BIST_BENCH_LOG)' 2>/dev/null | tail -n 1); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "mbist_end_ns" { print $$3 }' '$(BIST_BENCH_LOG)' 2>/dev/null | tail -n 1); \
+	if [ -z "$$start" ] || [ -z "$$end" ]; then \
+	    echo "power-bist: no FIGURE mbist_start_ns and mbist_end_ns in $(BIST_BENCH_LOG)"; exit 1; fi; \
+	echo "power-bist: memory BIST window $$start to $$end ns"; \
+	mkdir -p $(POWER_BIST_CONFIG) && \
+	awk -v start=$$start -v end=$$end ' \
+	    /^\[/ { inside = ($$0 == "[power]") } \
+	    inside && /^(workload|from_ns|to_ns) *=/ { next } \
+	    { print } \
+	    $$0 == "[power]" { print "workload = \"$(BIST_RUN)\""; print "from_ns = " start; print "to_ns = " end; found = 1 } \
+	    END { exit !found }' signoff/$(DESIGN).limits.toml > $(POWER_BIST_CONFIG)/$(DESIGN).limits.toml \
+	    || { echo "power-bist: no [power] table in signoff/$(DESIGN).limits.toml"; exit 1; }; \
+	sed -e 's|"signoff/$(DESIGN).limits.toml"|"$(POWER_BIST_CONFIG)/$(DESIGN).limits.toml"|' \
+	    -e '/^\[files\]/,/^\[/ s|"$(BUILD)/|"$(POWER_BIST_LAYOUT)/|' \
+	    $(SIGNOFF_CONFIG) > $(POWER_BIST_CONFIG)/$(DESIGN).toml; \
+	grep -q '"$(POWER_BIST_CONFIG)/$(DESIGN).limits.toml"' $(POWER_BIST_CONFIG)/$(DESIGN).toml \
+	    || { echo "power-bist: the configuration does not include signoff/$(DESIGN).limits.toml"; exit 1; }; \
+	signoff validate $(POWER_BIST_CONFIG)/$(DESIGN).toml || exit 1; \
+	signoff run $(POWER_BIST_CONFIG)/$(DESIGN).toml --only power,ir --out $(POWER_BIST_OUT) || exit 1; \
+	for net in VDD VSS; do test -s $(POWER_BIST_OUT)/ir/$$net.current.csv \
+	    || { echo "power-bist: no $(POWER_BIST_OUT)/ir/$$net.current.csv"; exit 1; }; done
+
 # FULL SIGN-OFF
 # The base from its own commit, the metal-only change on it, the views, the
 # sign-off command on the final layout, then the checks of our own that it does
@@ -269,7 +390,7 @@ power-sources: $(BUILD)/final.gds
 # Makefile checks its floorplan.
 OWN_CHECKS := check-clock check-clock-selftest check-reset check-reset-selftest check-views \
     check-views-selftest scan-flush scan-flush-selftest xcheck-rtl xcheck-netlist xcheck-selftest equivalence \
-    mbist-faults mbist-faults-before mbist-faults-selftest
+    mbist-faults mbist-faults-before mbist-faults-selftest check-em check-em-selftest
 
 # SIGNOFF_FLAGS=--record renews the recorded figures, and --release applies the
 # release bars.
@@ -278,6 +399,7 @@ SIGNOFF_FLAGS ?=
 signoff: metal-eco views $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS); \
 	    status=$$?; \
+	    $(MAKE) --no-print-directory power-bist || status=1; \
 	    $(MAKE) --no-print-directory -C $(BASE_TREE) -k check-floorplan check-floorplan-selftest || status=1; \
 	    $(MAKE) --no-print-directory -k $(OWN_CHECKS) NETLIST=$(abspath $(BUILD))/final.v \
 	        EQ_NETLIST=$(BUILD)/final.v SCAN_REPORT=$(abspath $(BASE_BUILD))/reports/scan_chains.rpt || status=1; \
