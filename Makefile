@@ -104,6 +104,15 @@ metal-eco: base
 
 $(BASE_BUILD)/final.odb $(BASE_BUILD)/final.def: base ;
 
+# The patched and rerouted nets of the ECO over the outline, with the spares it
+# took and the free ones.
+ECO_PICTURE := $(BUILD)/eco.png
+
+.PHONY: eco-picture
+eco-picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/eco_picture.py --base $(BASE_BUILD)/final.def --def $(BUILD)/final.def \
+	    --lef $(SRAM_LEFS) --out $(ECO_PICTURE)
+
 timing-route: $(BUILD)/reports/timing_5_2_route.rpt
 
 timing-final: $(BUILD)/reports/timing_6_1_eco.rpt
