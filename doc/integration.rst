@@ -12,6 +12,49 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with one functional change, made as a metal-only ECO
+on release 1.5's routed database: during a memory BIST read the collars drive
+the complement of the expected word on the SRAM data pins (*Osier-APG
+interface*, Memory BIST, Algorithm), so that a write enable stuck at 1 is found.
+Ports, registers, modes, outline, pins, placement, the clock and reset trees
+and every cell are those of release 1.5 (sign-off's frozen check: no cell
+added, removed, resized or moved, 13 nets routed again). Three spare cells of
+the spare groups by the BIST controller now carry logic, two XOR gates and one
+buffer (run 22).
+
+.. list-table:: Views of release 1.6 against release 1.5
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - change
+   * - GDS
+     - the metal and vias of 13 nets on Metal1 to Metal5; every base layer,
+       cell and fill cell as in release 1.5
+   * - LEF
+     - same outline, pins, pin layers and supply straps; obstructions and
+       antenna figures from the new wiring
+   * - netlist
+     - the same cells; spare_g02_xor2_1_0, spare_g04_xor2_1_0 and
+       spare_g04_buf_4_0 connected into the BIST controller's read word and
+       read flag
+   * - SPEF, Liberty, recovery and removal reports
+     - new values for the touched nets; the clock arrivals and port timing are
+       those of release 1.5
+   * - SDC, both modes
+     - none (the same files)
+
+Power on the testbench workload is 16.04 mW by the sign-off check and static
+IR drop 0.84 mV (0.070%), as in release 1.5. The BIST run draws 29.12 mW by
+the check (29.73 mW in release 1.4), of which SRAMs 11.16 mW, and static IR
+drop is 1.80 mV (0.150%) at its worst (run 22). With the SRAM accesses at their
+real rate, which the check counts at about half, the run draws about 40.3 mW. The data pins now toggle less
+in a run, because a read and the write that follows it at the same address
+drive the same word.
+
 Release 1.5
 -----------
 
@@ -569,8 +612,11 @@ TopMetal1 over the whole block.
      - 25% to 70% global
 
 The timing of the block was not analyzed with fill. With every wire's
-capacitance 10% higher as an allowance, setup keeps +0.108 ns at slow and hold
-+0.054 ns at fast in our own report (run 06).
+capacitance 10% higher as an allowance, on the sign-off's extraction of release
+1.6, setup keeps +0.215 ns at slow (u_pat_exp's A_DIN[22], on the BIST's read
+word) and hold +0.075 ns at fast (a collar capture register's scan input), in
+our own report (``make review-report``, run 22). These are estimates, not a
+sign-off. Release 1.5's layout gives +0.229 and +0.075 ns in the same report.
 
 Power feed
 ----------
@@ -591,6 +637,89 @@ corner by the sign-off check (12.2 mA per rail at 1.2 V), and the static drop
 inside the block is 0.70 mV (0.058%) (run 14). While a pattern streams the block draws
 53.9 mW (44.9 mA per rail), and the drop scales with the current to about
 2.6 mV (0.22%), still well inside the block's share.
+
+Average current
+~~~~~~~~~~~~~~~
+
+``make check-em`` holds every segment and via of the supply grid, from the
+sign-off's static analysis, to the average current limits of the technology
+LEF (DCCURRENTDENSITY AVERAGE: Metal1 1 mA/um, Metal2 to Metal5 2 mA/um,
+TopMetal1 15 mA/um, Via1 to Via4 0.4 mA and TopVia1 1.4 mA per cut). It reads
+the workload run (16.04 mW) and the BIST run (29.12 mW), the higher power, of
+release 1.6's layout, and fails above 1.0 of a limit (run 22).
+
+.. list-table:: Worst share of the average current limit, release 1.6
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - layer
+     - workload VDD / VSS
+     - BIST run VDD / VSS
+     - where (BIST run)
+   * - Metal1, segment currents of the analysis
+     - 0.146 / 0.158
+     - 0.221 / 0.351
+     - a cell's supply pin at (882.9, 801.6)
+   * - Metal1 rails, bound from the power of the cells between two via stacks
+     - 0.244 / 0.256
+     - 0.244 / 0.256
+     - rail at y 801.36
+   * - Via1 to Via4 stacks (5 cuts)
+     - 0.022 / 0.021
+     - 0.029 / 0.044
+     - (1048.6, 801.4)
+   * - Metal4 SRAM supply pins
+     - 0.001 / 0.001
+     - 0.006 / 0.005
+     -
+   * - Metal5 straps
+     - 0.003 / 0.002
+     - 0.011 / 0.008
+     -
+   * - TopVia1
+     - 0.015 / 0.015
+     - 0.021 / 0.032
+     -
+   * - TopMetal1 straps
+     - 0.004 / 0.004
+     - 0.004 / 0.004
+     -
+
+Each feed carries at most 0.31 mA in the BIST run, by a bound from what leaves
+the strap between its neighbours, against 10 mA for one TopVia2 cut. One chip
+TopMetal2 strap feeds 18 crossings of its net and carries at most 5.5 mA by
+that bound. The chip must keep the feeds of the section above: TopVia2 at
+every crossing of its TopMetal2 straps (every 100 um for each net) with the
+block's TopMetal1 straps of the same net, 306 crossings for each net. Fewer
+feeds raise both the current of each feed and the static drop.
+
+The clock nets switch most. For each net of the three trees the check bounds
+the average current in one direction as C x V x f, with C the extracted
+capacitance at slow and the pins', V = 1.2 V and f the clock's frequency,
+through the narrowest wire or fewest cuts of that net. The worst is 0.117 of
+the limit (47 uA through one Via4 cut on clk_pg), clk_ref 0.021 and clk_ring
+0.006. This is a bound, not a signal electromigration sign-off.
+
+Not checked:
+
+* the SRAMs' own grids below their Metal4 pins, which their LEF abstracts do
+  not show;
+* RMS and peak current, for which the technology LEF gives no limit;
+* the temperature of the limits, which the LEF does not state (the kit's
+  process specification gives the same figures for 11 years at 105 C, and the
+  slow corner is at 125 C);
+* contacts (Cont), which the analysis does not model;
+* signal nets other than the clock trees, and the pattern-streaming mode
+  (53.9 mW), which would take the worst rail to about 0.45 of its limit if
+  every current scaled with power.
+
+The analysis's Metal1 segment currents do not balance at every node (at least
+158 mA of unbalanced current on the workload run against 13.4 mA drawn), so
+the check adds the rail bound above, which rests on the cells' power alone.
+The LEF gives the cut layers' figures in the unit of a current density, and
+the check reads them per cut, as the kit's process specification gives them.
+Read per um2 of cut, the BIST run's via stacks would stand at 1.22 of the
+limit.
 
 Scan
 ----
@@ -633,6 +762,145 @@ The top has two parameters, both fixed in the hand-off netlist. RING_NODE, the
 ring node address, is 8'h21, and LOOP_COUNT is 12. The ring address must be
 unique on the chip's ring. Another address needs a new hardening run with the
 parameter set, because the block is delivered flat.
+
+Open items
+----------
+
+Release 1.6 changes only the memory BIST's read word, in spare cells and
+metal. Its clock trees, placement and base layers are release 1.5's, and the
+figures below that concern them are release 1.5's. We list what is open or
+was not checked, each with the run that gave its figure.
+
+The metal-only change kept every cell and place of release 1.5 and routed
+13 nets again (run 22). Its new paths keep 0.650 ns of setup at slow, and the
+slack of every other class is release 1.5's.
+
+Clock trees
+~~~~~~~~~~~
+
+* clk_pg insertion is 2.399 ns at slow (run 21), 0.05 ns under the release
+  bar of 2.45 ns. It is set by the latest band without balance buffers, the
+  address band (2.39 ns in run 20), whose tree waits for the BIST
+  controller's gate and its 203 registers. The ECO can only give up buffers
+  that an earlier stage inserted, so it cannot bring that band earlier.
+* One tree buffer of the band trees stays outside its band after
+  legalization (run 20). Its net was not looked at.
+* The balance is set by the ECO on extracted wires, in whole buffers of about
+  0.12 ns with a last cell sized to within 0.01 to 0.05 ns. The band
+  estimates before routing were not calibrated against the extracted wires
+  (run 20).
+* The locked limits carry no bar for clk_pg insertion (2.7 ns) or skew
+  (0.6 ns). The flow's settings keep them beside the release's bars, and
+  ``make check-clock`` tests the bars alone. The bars lie below the limits,
+  so the limits hold through them.
+
+Power
+~~~~~
+
+* The sign-off power check weighs an SRAM's access energy by the product of
+  its enable pins' duties, which come from one net. Over a partly idle run an
+  access therefore counts at about the square of its duty, and the whole-run
+  figure is low. Release 1.5 draws 16.04 mW by the check (run 21), 0.93 mW
+  over release 1.4 for the 148 balance buffers and the reset trees at their
+  built sizes. Measured in two windows on the development build of the
+  release layout (run 20), it draws 10.94 mW while the ring configures it and
+  55.95 mW while a pattern streams, 23.20 mW time-weighted. The goal of
+  25.5 mW holds by either figure, and the chip should be budgeted by the
+  windows.
+* The BIST run draws 29.12 mW by the check on release 1.6 (run 22), about
+  40.3 mW with the SRAM accesses at their real rate, and its static drop is
+  0.150%. The same weighting applies.
+* A clock gate on ``busy`` for the 778 pipeline registers, estimated at
+  4.10 mW, was not built, since the goal was met without it.
+
+Memory BIST
+~~~~~~~~~~~
+
+Release 1.5 missed A_WEN stuck at 1 on u_scr_row, u_scr_col, u_pat_wr and
+u_pat_exp, because its collars drove the expected word on the data pins in a
+read and the write-through returned it (*Osier-APG design review*, R62).
+Release 1.6 drives the complement and finds these faults, and ``make
+mbist-faults-before`` checks that release 1.5's RTL and netlist still give the
+result of good memories for each of them. The following stays open.
+
+* The port A write of a two-port log (u_log0, u_log1), which drives A_MEN and
+  A_WEN together, stuck at 1 is now detected. The result rests on how the
+  SRAM model resolves a write on port A and a read on port B of one address in
+  one edge. The kit's model returns the old word, while the project's model
+  has a race between the two ports. The fault bench has no such case.
+* A_BIST_WEN stuck at 1 on the microcode SRAMs u_mc0 and u_mc1 had the same
+  escape in release 1.5 and is now detected, but no fault case covers it.
+* A_WEN stuck at 1 now gives the same MBIST_STATUS and MBIST_FAIL as A_WEN
+  stuck at 0 on that memory, so the result does not tell the two apart. This
+  affects diagnosis only.
+* Each other enable pin stuck at 1 alone changes nothing that a read returns,
+  by the wrappers' wiring (A_MEN of a single-port memory, and A_MEN, A_WEN,
+  B_MEN, B_REN and B_WEN of a log). The fault bench runs these as not
+  detectable.
+* The results of A_WEN and A_MEN stuck at 0 on a log are identical, as are
+  those of B_MEN and B_REN, and the bench tells them apart only by its own
+  lines.
+* The halt cases' latencies (100 cycles from the ring, 60 from fmt_fail) were
+  calibrated on this design. If they change, the cases end as undecided, not
+  as passing.
+* The BIST does not reach the functional pins of u_mc0 and u_mc1, A_CLK among
+  them. Only the chip's functional test covers them.
+* Only one compare XOR is forced in the fault bench, and the others rest on the
+  compare test's count. No fault case meets a reset.
+* The benches bound the BIST's run length by polling from the ring (about 17
+  cycles). The fault bench reads the exact 11,288 cycles inside the design.
+* Scan capture with the BIST pins held low is not simulated.
+* The three spare cells that release 1.6 connects are not on a scan chain,
+  so their faults are covered only by the BIST's own results.
+
+Testbench
+~~~~~~~~~
+
+* A refresh that comes due while a start write is carried out, which the RTL
+  holds, cannot be produced from the ring and is not tested.
+* The halt cause test cannot tell a START taken at the edge of a halt request
+  from one taken an edge earlier (*Osier-APG design review*, R27).
+* One drawn mutant survives, the same as in release 1.1: the mailbox busy
+  flag cleared one clk_ring edge late when an MB_GO meets the answer. No read
+  can see the difference, as *Osier-APG interface*, Mailbox shows.
+
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Metal density is not part of the block's sign-off, and the block has no
+  metal fill. On release 1.4's GDS the kit's density rules passed on Activ,
+  GatPoly and Metal1 and failed on Metal2 to Metal5 and TopMetal1 (Metal5
+  10.6% against 35%, run 19). They were not run on release 1.5's GDS. The
+  chip's fill must bring these layers into range.
+* Timing with fill was not extracted. With every wire's capacitance 10%
+  higher as an allowance, setup keeps +0.215 ns at slow and hold +0.075 ns at
+  fast on release 1.6 (run 22), by our own report and not a sign-off.
+
+Sign-off and models
+~~~~~~~~~~~~~~~~~~~
+
+* Releases 1.0, 1.1 and 1.2 still build from their commits, but their
+  sign-off's lock check now fails, since it compares them with today's locked
+  files (the power goal of release 1.2 and the testbench of release 1.3).
+  Release 1.3's and 1.4's commits passed it when they were released.
+* The sign-off configuration does not list the spare cells under
+  ``[[allow]]``. Its structure check finds no constant output or unread input
+  in them, and an entry that matches no finding fails that check, so a
+  comment in the configuration describes them instead.
+* Figures at the fast corner that involve SRAM pins rest on the kit's fast
+  SRAM Liberty, characterized at -55 C. The flow holds those pins 0.06 ns
+  above the other endpoints for it. The bound assumes that an input's hold
+  time does not grow faster with temperature than from the fast to the
+  typical view (*Osier-APG design review*, R60).
+* scan_mode has no timing arc in any Liberty model, because it is static in
+  test mode. The section Hand-off views states when it must settle.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+* The supply grid is held to average limits only, at an unstated temperature,
+  and the analysis's Metal1 currents do not balance; the clock nets have a
+  C x V x f bound only (Power feed, Average current).
 
 What the block does not do
 --------------------------
