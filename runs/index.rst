@@ -213,6 +213,15 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `22 <r22_metal_eco.rst>`_
+     - c8f9030 (layout), a3590ff (record)
+     - metal-only ECO on release 1.5, make signoff with ``--record``
+     - +0.380
+     - 0
+     - +0.085
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------
@@ -259,3 +268,120 @@ SIGNOFF_FLAGS=--release``.
      - `21 <r21_release.rst>`_
      - SIGNOFF PASS under the release bars, power goal met (16.04 mW), clk_pg
        insertion 2.399 ns, skew 0.446 ns, registers' spread 0.311 ns at slow
+   * - 1.6
+     - ``{{...}}``
+     - `23 <r23_release.rst>`_
+     - ``{{...}}``
+
+Release notes
+-------------
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 (a5fe3ff, run 21) gives the clk_pg clock tree room at hand-off.
+Ports, registers, behaviour, modes, outline, pins and the locked testbench are
+those of release 1.4, and only the layout flow from the clock tree on changed.
+Release 1.4's tree sat at the edge of its limits (skew 0.573 ns against
+0.6 ns), so a chip team extracting the block with its own tools would land on
+the other side. Run 20 traced the cause and made the changes below.
+
+* The macros stand flush with the west edge and no clock layer crosses them
+  from south to north, so tree nets with pins on both sides of a macro row
+  were routed round the row's east end, up to 1,375 um over their length. Two
+  such nets on one branch put the latest register 0.5 ns after its estimate.
+  Every clock net with pins on both sides of a macro is now split by band at
+  buffers in the east strip, where the trunks and spines run.
+* The estimates missed the routed arrivals by 0.08 to 0.23 ns per band, so the
+  ECO counts the balance buffers again on extracted wires and sizes the last
+  cell ahead of each branch for its aim.
+* The microcode SRAMs' clock pins come 0.42 ns before pc, the lead that the
+  loop needs for +0.31 ns plus 0.04 ns (*Osier-APG plan*, Clock plan). pc comes
+  as late as the latest register, and the SRAM clocks feed from pc's own clock
+  path.
+* The reset trees keep their built sizes. Repair had sized the clk_pg reset
+  tree down to 0.70 ns at a buffer's input, and ``make check-reset`` now fails
+  a transition above 0.41 ns, the plan's bar from the kit's Liberty and the
+  flow's slew margin.
+* New cells join the fence region of the cells they connect to, because
+  repair's buffers on u_mc0's read data had been legalized 200 um from the pin.
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of a5fe3ff gave
+SIGNOFF PASS under the release bars in 39.3 minutes, with 30 checks passed,
+none open and no ``signoff/pending`` rows. Our own checks passed on the same
+build, each of them seen to fail on a bad input: floorplan, utilization and
+spare cells, the clock tree against the release's bars, the reset trees with
+their transitions, read-back of the hand-off views, scan flush through all
+eight chains, four-state reset on the RTL and the final netlist, equivalence
+of the final netlist with the RTL, and the memory BIST fault injection on the
+RTL and the routed netlist. ``make ci`` passed on the commit that carried
+release 1.5's README, and the commits after a5fe3ff up to 18a511e changed only
+documents and run records.
+
+Run 21 gives the setup classes and clock figures beside release 1.4's. The
+other figures that moved are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.4
+   * - power on the workload, whole run (mW)
+     - 16.04 (run 21), +0.93 for 148 balance buffers and the reset trees at
+       their built sizes
+     - 15.11 (run 19)
+   * - clock network power (mW)
+     - 5.45 (run 20)
+     - 4.62 (run 19)
+   * - configuration and stream windows, time-weighted (mW)
+     - 23.20 (10.94 and 55.95), run 20 on the development build of the
+       release layout
+     - 22.28 (10.19 and 54.56), run 19
+   * - clock gating hold at fast (ns)
+     - +0.336
+     - +0.286
+   * - recovery, slow / fast (ns)
+     - +4.95 / +6.24
+     - +4.28 / +6.14
+   * - removal, slow / fast (ns)
+     - +1.03 / +0.386
+     - +1.11 / +0.378
+   * - worst reset transition, buffer input / reset pin (ns)
+     - 0.24 / 0.13
+     - 0.70 / 0.40
+   * - static IR drop on the workload
+     - 0.070% (0.84 mV)
+     - 0.107%
+   * - placed cells
+     - 21,023
+     - 19,902
+
+Not measured for release 1.5: the BIST run's power and IR drop (release 1.4:
+29.73 mW by the check, about 42.2 mW at the SRAMs' real access rate, 0.140%
+on VSS, run 19) and the metal density deck.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+* Release 1.4 (db1621d, run 19) changed the reset trees, the microcode SRAMs'
+  clock buffers and the repair margins, at the function of release 1.3.
+* Release 1.3 (19c5fde, run 17) added the memory BIST.
+* Release 1.2 (cb32f8f, run 14) replaced enable multiplexers by clock gates
+  and read the read log and the write pattern SRAM only where their words are
+  used, which brought the workload's power below half of release 1.1's.
+* Release 1.1 (235011c, run 10) added the halt cause bits of STATUS as a
+  metal-only change on the base 85e809c (run 08).
+* Release 1.0 (2f2d25c, run 07) is the first release.
+
+The outline was fixed at RTL freeze from the placed, scan-inserted design of
+release 1.0 at 53%: the die is 1,085.30 by 1,736.48 um (1,884,602 um2). The
+design places about 20,000 instances with LOOP_COUNT at 12 and the memory
+BIST, the largest the specification allows. The first
+estimate of 31,000 assumed twice the logic for each flop that the design
+needs, and nothing was added to reach it (*Osier-APG plan*, Core size).
+
+Releases 1.0, 1.1 and 1.2 still build from their commits, but their
+sign-off's lock check now fails, since it compares them with today's locked
+files: the power goal of release 1.2 and the testbench of release 1.3.
+Release 1.3's and 1.4's commits passed it when they were released.
