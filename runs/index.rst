@@ -222,6 +222,15 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `23 <r23_release.rst>`_
+     - a9147e0 (release 1.6)
+     - make signoff with ``--release``, clean checkout
+     - +0.380
+     - 0
+     - +0.085
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------
@@ -269,12 +278,24 @@ SIGNOFF_FLAGS=--release``.
      - SIGNOFF PASS under the release bars, power goal met (16.04 mW), clk_pg
        insertion 2.399 ns, skew 0.446 ns, registers' spread 0.311 ns at slow
    * - 1.6
-     - ``{{...}}``
+     - a9147e0
      - `23 <r23_release.rst>`_
-     - ``{{...}}``
+     - SIGNOFF PASS under the release bars, frozen check against release 1.5
+       (a5fe3ff) with no cell added, removed, resized or moved and 13 nets
+       routed again; the four A_WEN stuck-at-1 faults found
 
 Release notes
 -------------
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 (a9147e0, run 23) is release 1.5 with the memory BIST's read word
+changed in three spare cells and the metal of 13 nets: a BIST read drives the
+complement of the word it expects, so a write enable stuck at 1 is found
+(R62). The ECO, its spares and the slack of each touched path are in run 22.
+The release adds the grid's electromigration check and measures the BIST run's
+power and drop and the fill allowance on the ECO layout.
 
 Release 1.5
 ~~~~~~~~~~~

@@ -23,54 +23,58 @@ of the RTL. In the layout it takes three spare cells and new metal on release
 1.5's routed database, and the sign-off's frozen check holds the placement,
 base layers, clock tree, pins and outline to release 1.5. The release also
 adds an electromigration check of the power grid, and measures the BIST run's
-power and IR drop and the timing with the fill allowance again. The ECO and its
-figures are recorded in run 22 (`runs/r22_metal_eco.rst`), and the release run
-from a clean checkout in run 23 (`runs/r23_release.rst`). `runs/index.rst` describes
+power and IR drop and the timing with the fill allowance again. Release 1.6 is
+commit a9147e0: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+it gave SIGNOFF PASS (32 checks, the frozen check and the fault table among
+them) and passed every own check, `make check-em` too, in 50.9 minutes (run 23,
+`runs/r23_release.rst`). Its DEF and GDS are those of the development build
+whose figures were recorded (run 22, `runs/r22_metal_eco.rst`). Later commits
+change only documents. `runs/index.rst` describes
 the earlier releases.
 
 ## Targets and results
 
-Release 1.6's figures come from run 22 (the ECO layout of commit c8f9030, recorded at a3590ff), release 1.5's from
+Release 1.6's figures come from runs 22 and 23 (commit a9147e0, the same layout), release 1.5's from
 run 21 (commit a5fe3ff) unless another run is named. The sign-off limits are in
 `signoff/osier_apg.limits.toml`. The clock bars are the release's own, 0.25 and
 0.1 ns under the specification's limits, and `make check-clock` holds them.
 
-| target | limit | release 1.6 | release 1.5 |
+| target | limit | release 1.6 | release 1.5, where it differs |
 |---|---|---|---|
-| power on the workload, typical corner | <= 25.5 mW | 16.04 mW | 16.04 mW; 23.20 mW by the two windows (run 20) |
+| power on the workload, typical corner | <= 25.5 mW | 16.04 mW (+0.001 mW) | 16.04 mW; 23.20 mW by the two windows (run 20, not run again) |
 | clk_pg setup at slow (1.08 V, 125 C), 5% OCV, 225 ps uncertainty | slack >= 0, each class >= +0.31 ns | +0.380 ns; microcode loop +0.445, BIST compare +0.642, BIST capture +0.394, BIST control to collars +0.650 (+0.661) | +0.380 ns; microcode loop +0.445, BIST compare +0.642, BIST capture +0.394 |
-| clk_ref 20 ns, clk_ring 40 ns, setup | slack >= 0 | met | met |
-| hold at fast, 50 ps uncertainty | slack >= 0, the ECO's floor of 0.08 ns | +0.085 ns | +0.085 ns |
-| hold at the SRAM input pins, fast | >= +0.14 ns | +0.172 ns | +0.172 ns |
+| clk_ref 20 ns, clk_ring 40 ns, setup | slack >= 0 | met | same |
+| hold at fast, 50 ps uncertainty | slack >= 0, the ECO's floor of 0.08 ns | +0.085 ns | same |
+| hold at the SRAM input pins, fast | >= +0.14 ns | +0.172 ns | same |
 | clock-gating checks | slack >= 0 | setup +1.005, hold +0.336 ns | setup +1.001, hold +0.336 ns |
-| scan shift, all clocks 40 ns | slack >= 0 | setup +14.38, hold +0.085 ns | setup +14.38, hold +0.085 ns |
-| formatter link: output 3.0 ns, input 3.4 ns | budgets held | met | met |
-| ring 20 ns in and out, sync_in 9 ns | budgets held | met | met |
-| clk_pg insertion, every clock pin | <= 2.7 ns; release bar 2.45 ns at slow | 2.399 ns slow, 1.010 ns fast | 2.399 ns slow, 1.010 ns fast |
-| skew in each domain | <= 0.6 ns; release bar 0.50 ns | as release 1.5 | clk_pg 0.446 slow, 0.201 fast; clk_ref 0.009, clk_ring 0.006 ns |
-| clk_pg registers' spread | release bar 0.35 ns at slow | 0.311 ns slow, 0.163 ns fast | 0.311 ns slow, 0.163 ns fast |
-| recovery and removal, slow / fast | slack >= 0; recovery >= +1.86 ns at slow, removal >= +0.289 ns at fast | as release 1.5 (removal +0.386 ns at fast) | recovery +4.95 / +6.24, removal +1.03 / +0.386 ns |
-| reset trees: buffer chain, worst transition | depth 4 for clk_pg, 3 for the others; <= 0.41 ns | 4, 3, 3, 3; 0.24 ns | 4, 3, 3, 3; 0.24 ns |
-| halt to last gated edge | <= 4 cycles | pass | 2 cycles |
-| stop-restart test | same stream, no late refresh | pass, RTL and routed netlist | pass |
-| halt cause in STATUS[11:10] | as specified | pass | pass |
-| memory BIST benches | as specified | pass | pass |
+| scan shift, all clocks 40 ns | slack >= 0 | setup +14.38, hold +0.085 ns | same |
+| formatter link: output 3.0 ns, input 3.4 ns | budgets held | met | same |
+| ring 20 ns in and out, sync_in 9 ns | budgets held | met | same |
+| clk_pg insertion, every clock pin | <= 2.7 ns; release bar 2.45 ns at slow | 2.399 ns slow, 1.010 ns fast | same |
+| skew in each domain | <= 0.6 ns; release bar 0.50 ns | clk_pg 0.446 slow, 0.201 fast; clk_ref 0.010, clk_ring 0.006 ns at slow | clk_ref 0.009 ns |
+| clk_pg registers' spread | release bar 0.35 ns at slow | 0.311 ns slow, 0.163 ns fast | same |
+| recovery and removal, slow / fast | slack >= 0; recovery >= +1.86 ns at slow, removal >= +0.289 ns at fast | removal +1.03 / +0.386 ns; recovery at the four trees +5.07 ns or more at slow (`make check-reset`) | recovery +4.95 / +6.24, removal +1.03 / +0.386 ns |
+| reset trees: buffer chain, worst transition | depth 4 for clk_pg, 3 for the others; <= 0.41 ns | 4, 3, 3, 3; 0.24 ns | same |
+| halt to last gated edge | <= 4 cycles | pass | same |
+| stop-restart test | same stream, no late refresh | pass, RTL and routed netlist | same |
+| halt cause in STATUS[11:10] | as specified | pass | same |
+| memory BIST benches | as specified | pass | same |
 | memory BIST injected faults | every case | 92 of 92 with the four A_WEN stuck at 1, RTL and routed netlist | 88 of 88 |
 | release 1.5's R62 escapes, on release 1.5 | good-memory result | 4 of 4 undetected on release 1.5's RTL and netlist, as the model predicts | in the 88 cases, listed as not detectable |
 | memory BIST run, its power and IR drop | as specified | 11,288 cycles; 29.12 mW, 0.150% | 11,288 cycles; not measured (29.73 mW, 0.140% in release 1.4, run 19) |
-| link throughput | 1,000 beats per 1,000 cycles | 1,000 | 1,000 |
-| outline, fixed at RTL freeze | die area 1,884,500 to 1,884,700 um2 | 1,884,602 um2 | 1,884,602 um2 |
-| utilization before the tree | in the band, <= 54.0% | 54.0% (spares apart; no cell added) | 54.0% |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | met |
-| static IR drop per rail | <= 3% (block share 1%) | 0.070% | 0.070% |
+| link throughput | 1,000 beats per 1,000 cycles | 1,000 | same |
+| outline, fixed at RTL freeze | die area 1,884,500 to 1,884,700 um2 | 1,884,602 um2 | same |
+| utilization before the tree | in the band, <= 54.0% | 54.0% (spares apart; no cell added) | same |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | same |
+| static IR drop per rail | <= 3% (block share 1%) | 0.070% | same |
 | power grid electromigration, average current | <= 1.0 of the technology LEF's limit | 0.351 (Metal1, BIST run); clock nets 0.117 by bound | not checked |
 | timing with 10% more wire capacitance, for fill | reported | +0.215 ns setup, +0.075 ns hold (estimate) | not run (run 06: +0.108, +0.054 ns) |
-| DRC and LVS | clean | clean | clean |
-| antennas, with the stricter driver count | ratio <= 200 | no marker (31 rules, run 22) | no marker |
-| coverage of lines and branches | >= 90% | 99.5%, 99.3% | 99.5%, 99.3% |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| scan chains | every flop on a chain, flush through all | 8 chains pass | 8 chains pass |
-| size | about 20,000 placed instances (limit 30,000 cells) | 21,023 placed | 21,023 placed |
+| DRC and LVS | clean | clean | same |
+| antennas, with the stricter driver count | ratio <= 200 | no marker (31 rules, run 22) | same |
+| coverage of lines and branches | >= 90% | 99.5%, 99.3% | same |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | same |
+| scan chains | every flop on a chain, flush through all | 8 chains pass | same |
+| size | about 20,000 placed instances (limit 30,000 cells) | 21,023 placed | same |
 
 ## Open
 
@@ -93,6 +97,8 @@ noted.
 * Fast SRAM views are characterized at -55 C (*Osier-APG design review*, R60).
 * The spare cells are not listed under `[[allow]]`.
 * scan_mode has no timing arc, and the `busy` clock gate was not built.
+* The grid is held to average current limits only, at no stated temperature, and the analysis's Metal1 currents do not balance (Power feed, Average current).
+* The three spare cells that release 1.6 connects are on no scan chain.
 
 ## Building and testing
 
