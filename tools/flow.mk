@@ -180,7 +180,7 @@ endef
 # driving cells. The shift model leaves scan_en free, so that it carries scan_en's
 # setup and hold to each clock for the edges between shift and capture.
 VIEWS := $(BUILD)/views
-VIEW_MODES := func shift
+VIEW_MODES := func shift atspeed
 export VIEW_MODES
 
 $(STAMPS)/views.md5: $(BUILD)/final.gds FORCE
