@@ -15,6 +15,30 @@ sdc = ["constraints/osier_apg_func.sdc"]
 name = "shift"
 sdc = ["constraints/osier_apg_shift.sdc"]
 
+# The at-speed capture of the transition patterns: scan_en low through two pulses
+# of one clock at its functional period, with the functional uncertainties.
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/osier_apg_atspeed.sdc"]
+
+[[timing.clock]]
+name = "clk_pg"
+modes = ["atspeed"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "clk_ref"
+modes = ["atspeed"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["atspeed"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
