@@ -237,6 +237,57 @@ check-stil-selftest: $(STIL_FILE)
 	python3 scripts/stil.py selftest --stil $(STIL_FILE) --patterns $(ATPG_DIR)/patterns.json \
 	    --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --work $(dir $(STIL_FILE))stil_selftest
 
+# TRANSITION PATTERNS
+# Launch on capture under the at-speed protocol of Osier-APG integration notes,
+# Scan, on the same netlist and chains as the stuck-at set.
+TRANSITION_DIR ?= $(BUILD)/atpg_transition
+TRANSITION_THREADS := 8
+TRANSITION_OPTIONS ?=
+TRANSITION_STIL ?= $(TRANSITION_DIR)/$(DESIGN)_transition.stil
+ATSPEED_SDC := constraints/$(DESIGN)_atspeed.sdc
+
+$(TRANSITION_DIR)/patterns.json: $(STAMPS)/atpg.md5 $(ATPG_PYTHON)
+	@rm -rf $(TRANSITION_DIR); mkdir -p $(TRANSITION_DIR) $(LOGS)
+	$(ATPG_PYTHON) scripts/atpg.py --liberty $(STDCELL_TYP_LIB) --seed $(ATPG_SEED) --threads $(TRANSITION_THREADS) \
+	    --fault-model transition --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --out $(TRANSITION_DIR) \
+	    $(TRANSITION_OPTIONS) > $(LOGS)/atpg_transition.log 2>&1 || { tail -n 30 $(LOGS)/atpg_transition.log; rm -f $@; exit 1; }
+	@test -s $(TRANSITION_DIR)/faults.tsv && test -s $(TRANSITION_DIR)/coverage.rpt \
+	    || { echo "atpg-transition: no fault list or coverage report in $(TRANSITION_DIR)"; rm -f $@; exit 1; }
+
+.PHONY: atpg-transition check-atspeed-masks check-atspeed-masks-selftest
+atpg-transition: $(TRANSITION_DIR)/patterns.json
+	@cat $(TRANSITION_DIR)/coverage.rpt
+
+# Every endpoint of an exception inside one clock in the at-speed constraints must
+# be masked at the capture pulse of every transition pattern.
+check-atspeed-masks: $(TRANSITION_DIR)/patterns.json
+	python3 scripts/check_atspeed_masks.py --sdc $(ATSPEED_SDC) --netlist $(ATPG_NETLIST) \
+	    --patterns $(TRANSITION_DIR)/patterns.json
+
+check-atspeed-masks-selftest: $(TRANSITION_DIR)/patterns.json
+	python3 scripts/check_atspeed_masks.py --sdc $(ATSPEED_SDC) --netlist $(ATPG_NETLIST) \
+	    --patterns $(TRANSITION_DIR)/patterns.json --selftest
+
+# RELEASE 1.8 LAYOUT
+# Release 1.9 keeps release 1.8's layout, so the final DEF, GDS and netlist built
+# from the RTL must carry its sums. make layout-sums writes the file from a build.
+LAYOUT_SUMS := flow/release18.md5
+
+.PHONY: check-layout-sums check-layout-sums-selftest layout-sums
+check-layout-sums: $(BUILD)/final.gds
+	cd $(BUILD) && md5sum --strict -c $(CURDIR)/$(LAYOUT_SUMS)
+
+check-layout-sums-selftest: $(BUILD)/final.gds
+	@sed -e '1 {s/^0/Z/; s/^[1-9a-f]/0/; s/^Z/1/}' $(LAYOUT_SUMS) > $(BUILD)/layout_sums_damaged.md5
+	@if (cd $(BUILD) && md5sum --strict -c layout_sums_damaged.md5) > $(BUILD)/layout_sums_damaged.log 2>&1; then \
+	    cat $(BUILD)/layout_sums_damaged.log; echo "check-layout-sums-selftest: a wrong sum was not refused"; exit 1; fi
+	@grep -q 'FAILED' $(BUILD)/layout_sums_damaged.log \
+	    || { cat $(BUILD)/layout_sums_damaged.log; echo "check-layout-sums-selftest: refused without a failed file"; exit 1; }
+	@echo "check-layout-sums-selftest: a wrong sum was refused"
+
+layout-sums: $(BUILD)/final.gds
+	cd $(BUILD) && md5sum final.def final.gds final.v > $(CURDIR)/$(LAYOUT_SUMS)
+
 picture: $(BUILD)/$(DESIGN)_place.png
 
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
