@@ -25,7 +25,7 @@ set_load 0.010 [all_outputs]
 # TEST CONTROLS
 # The at-speed capture holds scan_en at 0 from after the last shift to after the capture pulse, so every scan flop takes its functional data input in both pulses.
 set_case_analysis 0 [get_ports scan_en]
-# The at-speed capture keeps scan_mode at 1, so the root gate and the register clock gates are held open by their test enables, the resets bypass their synchronizers and the SRAMs are read through their bypass.
+# The at-speed capture keeps scan_mode at 1, so the root gate of clk_pg is held open, the resets bypass their synchronizers and the SRAM read data comes through the bypass. The register clock gates take scan_en and follow their functional enables.
 set_case_analysis 1 [get_ports scan_mode]
 # The protocol holds every reset inactive from the first shift to the last unload, so no reset pin changes in the two pulses.
 set_case_analysis 1 [get_ports {rst_pg_n rst_ref_n rst_ring_n}]
@@ -113,5 +113,5 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clo
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pg]
 
 # SRAM OBSERVATION FLOPS
-# The observation flops take the XOR of the SRAM input nets, whose compaction trees reach up to 11.2 ns at the slow corner. The at-speed protocol masks every one of them at the capture pulse (the patterns carry them as masked cells, and make check-atspeed-masks compares that list with the endpoints of this exception), so no at-speed pattern depends on what they take there. What they take at the launch pulse settled during the slow cycles before it, and the stuck-at capture at 40 ns reads them, so their paths keep that bound.
-set_max_delay 40.0 -to [get_cells {u_*.u_test.observed*}]
+# The observation flops take the XOR of the SRAM input nets, through compaction trees of up to 8.4 ns at the slow corner, and 30 of them miss the clk_pg period. The at-speed protocol masks every observation flop at the capture pulse (the patterns list them as masked cells, and make check-atspeed-masks shows that each flop under this bound is unknown in every pattern of its clock), so no at-speed pattern depends on what they take there. What they take at the launch pulse settled in the slow cycle before it, and the stuck-at capture at 40 ns reads them, so their paths keep that bound. The names end in an underscore, which leaves out the tie cells named after them.
+set_max_delay 40.0 -to [get_cells {u_*.u_test.observed*_}]

@@ -22,7 +22,9 @@ specification and from its metal-only ECO (run 22), and rows R73 to R82 from
 reading release 1.7's scan test protocol against the plan, the shift mode's
 constraints and the chains of the routed netlist. Rows R83 to R94 come from a
 review of the plan for the SRAM test logic of release 1.8 before its RTL was
-written. A run named
+written, and rows R95 to R106 from reading release 1.9's at-speed protocol
+against the plan, the atspeed mode's constraints and the routed netlist
+before the transition patterns were generated. A run named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -858,6 +860,203 @@ R11 are flow runs.
        macro legs are passed by every BIST read at scan_mode 0, so the memory
        BIST tests them.
      - ``make equivalence-release16``; ``make mbist-faults``, run 25
+   * - R95
+     - The protocol sets the free inputs and scan_in at two different times.
+       The integration notes change them at 0 ns of the set cycle, after the
+       last shift edge. The generator's modelling rules set them during the
+       last shift cycle, where scan_in is the bit that the last shift edge
+       loads into the first flop of each chain. A pattern's scan_in value
+       then cannot differ from its first load bit, and the stuck-at protocol
+       holds the free inputs at 0 in shift.
+     - major
+     - One rule in both texts. The free inputs and scan_in take the
+       pattern's values at 0 ns of the set cycle and keep them to the end of
+       the launch and capture cycle. At 0 ns of the release cycle the free
+       inputs return to 0 and scan_in to shift data. The STIL writer and the
+       pattern check follow the same rule.
+     - ``make atpg-transition``, ``make check-stil`` and ``make
+       pattern-check`` on the transition set
+   * - R96
+     - clk_ring's capture pulse is high for half of 40 ns from 60 ns, so it
+       falls at 80 ns. That is the end of the 80 ns cycle, where the release
+       cycle raises scan_en. scan_en then changes at a clock edge, against
+       the rule of Pins in test mode, and a tester cannot place an edge at
+       the end of its own period. The launch and capture is also one 80 ns
+       cycle among 40 ns ones, so the STIL needs a second timing set, which
+       the notes do not name.
+     - minor
+     - clk_ref and clk_ring pulse high for 10 ns as in shift (20 to 30 and
+       40 to 50 ns, or 20 to 30 and 60 to 70 ns), and clk_pg keeps 3.75 ns.
+       In the routed netlist every clk_ref and clk_ring flop takes the rising
+       edge and none of the 83 clock gates sits on those clocks, so their
+       high time is free. The notes name the 80 ns timing set (516 vectors a
+       pattern, 20.68 us).
+     - netlist trace; ``make check-stil`` on the transition set
+   * - R97
+     - The notes bound the two pulses' period and width only for a clock
+       controller on the chip. Nothing is said for a tester that drives the
+       pins. The mode keeps 0.225 ns of setup uncertainty on clk_pg and the
+       worst register path has +0.321 ns, so the tester's edge placement and
+       the chip's path from pad to block pin decide whether a good part
+       passes.
+     - minor
+     - The notes state the requirement for any source of the pulses. The two
+       rising edges at the block's pin are at least the period less the
+       setup uncertainty apart (7.275, 19.4 and 38.8 ns), with the tester's
+       edge placement accuracy and the chip's clock path counted in.
+     - integration notes, At-speed test
+   * - R98
+     - The generator's rule counts a detection only at a captured flop "with
+       its gate enabled at pulse 2". Case u_config.u_load_gate, whose GATE
+       is the free-running flop u_clock_control.write_strobe with 41 flops
+       behind it (load_address, load_data, load_upper). write_strobe falls at
+       the launch pulse, so the gate is closed for the capture pulse in the
+       good machine. A slow-to-fall fault keeps it open, and the 41 flops
+       take D in the faulty machine where they hold in the good one. The
+       rule excludes exactly these flops. In the slow-to-rise case it does
+       not say that the faulty flop holds its value because the fault closes
+       its gate. The timing side is right.
+       The mode times GATE setup and hold at the functional period
+       (u_config.g_select[14] gate +0.593 ns setup at slow,
+       u_sequencer.g_loop[0] counter gate +0.443 ns hold at fast), and each
+       latch takes the loaded state for the launch and the state after it
+       for the capture.
+     - major
+     - At the capture pulse every gate enable is also evaluated in the
+       faulty machine, and a flop's faulty next state is D or its second
+       frame value by that enable. A fault is detected at an unmasked flop
+       of the pulsing domain whose good and faulty next states are both
+       known and differ. The SCE pins of the 82 register gates carry
+       scan_en, constant in both frames, and their faults are tied.
+     - ``make atpg-transition``; ``make pattern-check-faults`` with a fault
+       on the GATE net of u_config.u_load_gate
+   * - R99
+     - u_mc0's read bits 37 to 22 spread further in two frames than in the
+       stuck-at capture. With every macro output unknown at scan_mode 1,
+       every other bit stops at its NAND gate. In one frame these 16 reach 73
+       pins: the D of u_mc0's collar flops g_bit[37:22], u_sequencer.pc[7:0],
+       g_loop[11:0].consumed, draining, running, pop_held, push_held and
+       stack_underflow, and through microcode_address the A_ADDR pins of
+       u_mc0 and u_mc1 and the D of their observed[14:7]. What the launch
+       pulse takes from them is the state of the second frame. At the
+       capture pulse the unknown can then reach the D of up to 238 flops and
+       the GATE of 15 register gates in u_sequencer (u_pc_gate,
+       u_push_address_gate, u_stack_gate and the 12 u_counter_gate), with
+       348 flops behind them. The notes call the bits unknown "as in the
+       stuck-at capture", and the rules say that every observation flop's
+       launch value is good. Both are wrong wherever a pattern lets the
+       fields through.
+     - major
+     - Rules and notes say that an observation flop of u_mc0 or u_mc1 takes
+       an unknown at the launch pulse when its group holds an address bit
+       that depends on the fields. They also say that a gate with an unknown
+       enable leaves each flop behind it unknown unless its D and its value
+       are known and equal, and that every such flop is X in the expected
+       unload. The pattern check holds the idle macros' outputs unknown, or
+       runs each pattern with them all 0 and all 1, and fails on any
+       compared bit that is not the same in both.
+     - netlist trace; ``make atpg-transition``, ``make pattern-check``
+   * - R100
+     - The plan and the notes give every port half of its clock's period in
+       the mode, while the functional mode gives fmt_ready and fmt_fail
+       3.4 ns, the ``fmt_`` outputs 3.0 ns and sync_in 9 ns. With 3.75 ns on
+       fmt_ready, the mode's worst setup at slow is +0.232 ns at the GATE of
+       u_link.u_port_gate (+0.582 ns in func), under the +0.31 ns class bar,
+       on a path that no pattern exercises.
+     - minor
+     - None. The specification's budgets for the formatter link, the ring
+       and sync_in hold in functional mode only, and every other mode takes
+       its catch-all entry, at least half of the clock's period, so 3.75 ns
+       is the least the mode may give. The +0.31 ns class bars are the
+       functional mode's. The port paths meet their budget, and the worst
+       register path in the mode is +0.321 ns, as in func.
+     - sign-off timing of the atspeed mode, run 27
+   * - R101
+     - Three comments in the at-speed constraints are wrong or loose. The
+       scan_mode comment says the root gate and the register clock gates are
+       held open by their test enables. Only u_clock_control.u_root_gate
+       takes scan_mode. The other 82 gates take scan_en, which is 0 in this
+       mode, and they follow their enables as the plan's Modes table says.
+       The same comment says the SRAMs are read through the bypass, which
+       u_mc0's bits 37 to 22 are not. The observation exception gives the
+       compaction trees 11.2 ns, but that is the arrival from the clock
+       source. The data path from the launching flop's output
+       (u_config.load_upper, clocked at 2.41 ns) takes 8.4 ns. Its cell
+       pattern also matches 12 tiehi cells that synthesis named after
+       observation flops (u_log0.u_test.observed[4]$_SDFF_PP0__29540 and
+       others). Timing has no endpoint on them and the mask check keeps
+       flops only, but a repair buffer named the same way would be taken
+       in.
+     - minor
+     - Comments corrected, and the pattern is narrowed to names that end in
+       an underscore, which only the flops have.
+     - sign-off exceptions check and ``make check-atspeed-masks``, run 27
+   * - R102
+     - The plan says the mode times the functional paths "plus those through
+       the reset bypass multiplexers, the root gate's test enable". With
+       scan_mode and the resets held by case analysis, both carry constants
+       and no path through them is timed. The mode does time the shift paths
+       (Q to SCD) at the functional periods, because case analysis on
+       scan_en leaves the SCD checks in. Its worst hold, +0.097 ns at fast,
+       is the shift path from u_mc0.u_test.observed[9] to the SCD of
+       u_mc0.u_collar.g_bit[34]. The worst on a D pin is +0.128 ns
+       (u_sequencer.s4_command[2] to u_link.skid[340]), and +0.164 ns on the
+       read bypass.
+     - minor
+     - Plan corrected. The bypass multiplexers and the root gate's test
+       enable are timed by the capture timing run. The README gives the
+       mode's hold on a D pin beside its worst hold, which is on a scan data
+       pin.
+     - sign-off timing of the atspeed mode
+   * - R103
+     - The notes say that ``make check-atspeed-masks`` shows every endpoint
+       of the exception masked "in every pattern". The plan says in every
+       pattern of its domain, and the check compares only the patterns whose
+       capture clock is the chain's clock. In clk_ref and clk_ring patterns
+       the observation flops take no pulse and keep their loaded values,
+       which are rightly compared.
+     - minor
+     - The notes and the plan say "in every pattern of its clock", which is
+       clk_pg for all 96.
+     - ``make check-atspeed-masks``
+   * - R104
+     - All 96 observation flops are masked at the capture pulse, but only 30
+       miss the period (worst -2.162 ns at u_pat_exp.u_test.observed[2]) and
+       8 more lie under +0.31 ns. The other 58 meet it with margin and still
+       lose their at-speed observation of the macro inputs. In the trial
+       without the exception no other endpoint is negative, so the
+       exception covers every failing path.
+     - minor
+     - None. A list taken from one layout's report would have to be rebuilt
+       and checked at each layout, and the coverage report counts the loss as
+       the masked class.
+     - sign-off timing of both at-speed trials; ``make atpg-transition``
+   * - R105
+     - The rules define detection but no class for sites that no pattern can
+       launch or observe under the protocol. These are the nets held by case
+       analysis (scan_en, scan_mode, the resets, the bypass multiplexers and
+       the test pins of every clock gate), the root gate's GATE from
+       u_clock_control.gate_enable, which scan_mode masks, the data nets of
+       the 106 crossing flops, the input port paths, the paths that reach
+       only outputs, and the clock network (flop CLK, gate CLK and GCLK, tree
+       buffers), which has no value in either frame. The notes' list of what
+       the patterns do not cover still says that no transition patterns
+       were generated.
+     - minor
+     - The rules class these sites. Constants are tied, the crossing, port
+       and output-only sites are blocked by SAT under the protocol, and the
+       clock network gets a class of its own. All stay out of test coverage
+       as in the stuck-at set. The notes list them for the chip's own test
+       (the stop and restart test for the root gate's enable, the
+       functional test for the ports).
+     - ``make atpg-transition`` coverage report
+   * - R106
+     - The notes give 30 spare flops, in Scan and in what the patterns do
+       not cover. The routed netlist holds 34 (spare_g00 to spare_g16, two
+       each), all with their clock tied low and off the chains.
+     - minor
+     - Figure corrected from the netlist.
+     - netlist trace
 
 Considered and not taken
 ------------------------

@@ -781,7 +781,7 @@ views (``osier_apg.stil``), with the fault list and the class of every fault
      - scan_in[7], scan_out[7]
 
 Every functional flop of the block is on a chain, and so are the 96
-observation flops of the SRAM test logic. The 30 spare flops are not.
+observation flops of the SRAM test logic. The 34 spare flops are not.
 Their inputs are tied low and their outputs are open, and a spare flop that a
 later metal-only change takes into use stays off the chains. No chain crosses
 clocks, so chains of different domains may be joined at the chip only through
@@ -1124,7 +1124,7 @@ The chip's own test must cover the following.
   reach.
 * The reset release through the bypass multiplexers, the root gate's
   functional enable and the reset nets' stuck-inactive faults.
-* The 30 spare flops and the unused spare gates.
+* The 34 spare flops and the unused spare gates.
 
 We did not generate transition (at-speed) or path-delay patterns, nor
 bridging, IDDQ or cell-aware tests. The patterns are not compressed, and no
@@ -1137,6 +1137,136 @@ with 5.28 mW of macro accesses, and a static drop of 0.16% on VSS. Release
 1.8, with the macros idle, draws 13.57 mW in shift, 1.69 mW of it in the
 macros' pins and leakage, with a static drop of 0.19% (run 26). The estimate
 leaves out glitches and dynamic drop at the clock edges.
+
+At-speed test
+~~~~~~~~~~~~~
+
+Release 1.9 adds transition patterns, launched and captured by the functional
+clocks (launch on capture). They use the chains, the shift and the pin
+settings of the stuck-at protocol above. Only the capture differs: scan_en
+stays low through two pulses of one domain's clock at that clock's functional
+period, so that a path from a flop to a flop of the same domain is exercised
+in one functional cycle. The constraints of that state are the ``atspeed``
+mode (*Osier-APG plan*, At-speed test), delivered in the views as
+``osier_apg_atspeed.sdc`` with its slow and fast Liberty models. The patterns
+are delivered as ``osier_apg_transition.stil``, with their fault list and
+coverage report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - cycle
+     - length
+     - what happens
+   * - load
+     - 513 x 40 ns
+     - shift as in the stuck-at protocol, unloading the previous pattern
+   * - set
+     - 40 ns
+     - scan_en falls at 0 ns and the free inputs and scan_in take the
+       pattern's values; no clock pulses
+   * - launch and capture
+     - 80 ns
+     - the pattern's clock rises at 20 ns (launch) and again one functional
+       period later (capture); the other two clocks stay low
+   * - release
+     - 40 ns
+     - scan_en rises at 0 ns and the free inputs return to 0; no clock
+       pulses
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - capture clock
+     - launch edge
+     - capture edge
+     - pulses high
+   * - clk_pg
+     - 20 ns
+     - 27.5 ns
+     - 3.75 ns
+   * - clk_ref
+     - 20 ns
+     - 40 ns
+     - 10 ns
+   * - clk_ring
+     - 20 ns
+     - 60 ns
+     - 10 ns
+
+clk_ref and clk_ring have no falling-edge logic and no clock gate, so their
+pulses are 10 ns wide, which ends the capture pulse well before scan_en rises.
+A pattern takes 517 cycles of 40 ns, 20.68 us, and the set ends with one
+unload of 513 cycles. The chain test of the stuck-at set is not repeated.
+The time from launch edge to capture edge at the pin must not fall below the
+functional period by more than the mode's setup uncertainty (0.225, 0.6 and
+1.2 ns), whether the tester or the chip's clock controller makes the pulses,
+and each pulse must be at least 3.75 ns wide, clk_pg's half period, which
+is the narrowest pulse that the mode's timing assumes.
+
+The two pulses must come at the clock pins themselves, from the tester or
+from the chip's clock controller. The block has no clock controller of its
+own: the root gate of clk_pg is held open by scan_mode, so a pulse at the pin
+reaches every clk_pg register through the same tree as in functional mode,
+and clk_ref and clk_ring have no gate at their roots. A chip that generates
+its functional clocks on chip must give its controller a scan capture mode
+that passes exactly two pulses of one clock at the functional period on
+request, and keeps the other two clocks low, and its own timing must hold
+the pulses' period and width at the pins to the functional mode's
+uncertainties (0.225, 0.6 and 1.2 ns).
+
+We chose these conditions for the following reasons.
+
+* scan_en falls in the set cycle, a full 40 ns cycle before the launch edge,
+  so the scan enable tree never switches at speed and its paths keep the
+  stuck-at protocol's timing. It rises only after the capture pulse.
+* The register clock gates follow their functional enables in both pulses,
+  as in the stuck-at capture. Each gate's latch is open while its clock is
+  low, so the launch pulse passes where the loaded state enables it, and the
+  capture pulse where the state after the launch enables it. The enable
+  path from a flop through the gate's latch is timed at the functional period
+  by the mode's clock gating check. The generator models both enables, so a
+  launch through a gate whose enable changes in the launch cycle is handled
+  as the netlist does it.
+* The free inputs are set in the set cycle and held through both pulses, so
+  no transition starts at a port. The outputs are not strobed in a
+  transition pattern. The port paths belong to the chip's pads and board,
+  and the chip's own timing covers them at its ports; the mode still gives
+  every port half of its clock's period as a budget, and the ports' timing
+  is met in it.
+* One clock pulses in a pattern. The 106 flops that capture from another
+  domain then take a value that their source has held since the load, so no
+  transition crosses a domain and no pattern depends on the phase of two
+  clocks. A synchronizer's first stage is ordinary scan data in its own
+  domain.
+* The resets are held high as in the stuck-at protocol and bypass their
+  synchronizers, so no reset pin changes during the pulses.
+* The SRAMs take no access at scan_mode 1. The 96 observation flops take the
+  parity of their macro's input nets, whose compaction trees take up to
+  8.4 ns at slow from the launching flop's clock pin, so that 30 of them
+  miss clk_pg's period. All 96 are therefore masked at the capture pulse:
+  every clk_pg pattern's expected unload holds an unknown at each of them,
+  and the constraints give their paths only the stuck-at capture's 40 ns
+  bound. ``make check-atspeed-masks`` shows that every flop under that bound
+  is masked in every pattern of its clock. What they take at the launch
+  pulse settled during the set cycle, so the read bypass from them to the
+  logic is exercised at speed, through the NAND gates of *Osier-APG
+  interface*, SRAMs in scan test. We masked all 96 rather than the 30 that
+  fail, because a list that follows one layout's slack would have to be
+  renewed with every layout.
+* Bits 37 to 22 of u_mc0 keep the idle macro's stale output and are unknown
+  in both frames. In two frames the unknowns spread further than in the
+  stuck-at capture: through the next-address logic they reach A_ADDR, so
+  observation flops 7 to 14 of u_mc0 and u_mc1 can take an unknown at the
+  launch pulse, and at the capture pulse they can reach the enables of the
+  u_sequencer clock gates. The generator carries every such value as
+  unknown, with each gate's enable evaluated in the good and the faulty
+  machine, and a flop behind a gate with an unknown enable takes an unknown
+  unless its data equals its state. The pattern check simulates the idle
+  macros' outputs as unknown too, so a compared bit that depends on them
+  fails it.
 
 Parameters
 ----------

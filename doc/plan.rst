@@ -1307,6 +1307,12 @@ Modes
        and the reset synchronizers are bypassed
      - shift paths within each domain, the resets from their pins, and scan
        ports at 50% of the period
+   * - atspeed
+     - clk_pg 7.5 ns, clk_ref 20 ns, clk_ring 40 ns, asynchronous
+     - scan_en 0, scan_mode 1, resets 1. The root gate is held open and the
+       register clock gates follow their enables
+     - launch-to-capture paths within each domain, setup at slow and hold at
+       fast, every port at 50% of the period (At-speed test)
 
 Capture cycles run with scan_mode 1 and scan_en 0 at the shift clock, with one
 clock pulsing. Their paths are the functional ones, which func times at 7.5,
@@ -1344,7 +1350,7 @@ the branches are balanced. Every functional flop of the design is on a chain, th
 cause registers included. The synchronizer flops are on the chains, and so are
 the memory BIST's controller, collar and capture registers, and the 96
 observation flops of the SRAM test logic. The SRAM arrays are not; the memory
-BIST tests them. The 30 spare flops are not on a chain either.
+BIST tests them. The 34 spare flops are not on a chain either.
 The RTL ties scan_out low, and the flow stitches the chains in placement order
 after scan insertion, so in the netlist each scan_out follows the last flop of
 its chain in every mode. Each chain ends on a flop
@@ -1449,6 +1455,44 @@ Functional mode. With scan_mode at 0 the design equals release 1.6 (release
 netlist synthesized from this RTL, with scan_mode and scan_en held at 0, is
 proven equal to release 1.6's RTL (``make equivalence-release16``), and the
 same netlist is proven equal to this RTL (``make equivalence``).
+
+At-speed test
+-------------
+
+The transition patterns launch and capture with two pulses of one clock at
+its functional period while scan_en is low (*Osier-APG integration notes*,
+Scan, At-speed test). The ``atspeed`` mode times that state: scan_mode 1,
+scan_en 0 and the resets high by case analysis, the three clocks at 7.5, 20
+and 40 ns, asynchronous to one another, with the functional mode's
+uncertainties (setup 0.225, 0.6 and 1.2 ns, hold 0.05 ns) and 5% OCV. Its
+paths are the functional ones with the root gate open and the resets
+constant, plus the SRAM read bypass and the observation trees. The paths to
+the SRAM pins stay timed, although no macro takes an access at scan_mode 1,
+and so do the scan data pins' hold checks.
+
+Ports. The patterns hold the inputs and strobe no output during the pulses,
+so no port path is exercised at speed. The mode still gives every port half
+of its clock's period (3.75, 10 and 20 ns), the specification's budget for a
+port in a mode without a budget of its own, and the ports meet it.
+
+Crossings. Only one clock pulses in a pattern, so a path between domains
+carries no transition. The mode keeps the functional mode's bound of one
+clk_pg period on those paths, with no hold check between the clocks.
+
+Observation flops. The compaction trees from the SRAM input nets to the 96
+observation flops were sized for the stuck-at capture at 40 ns (the flow
+bounds them to 20 ns), and on release 1.8's layout they take up to 8.4 ns
+at slow from the launching flop's clock pin, so 30 of them miss clk_pg's
+period by up to 2.16 ns (run 27). We kept the
+layout and masked the observation flops at the capture pulse instead. Their
+value at the launch pulse settled during the set cycle, so the read bypass
+from them stays exercised, and only the faults that the observation trees
+alone would show at speed are lost (the masked class of the transition
+coverage). Closing the trees at 7.5 ns would need a new layout whose flow
+constraints time them at the clk_pg period, so that repair resizes the longest
+branches, where size-1 buffers now drive up to 0.2 pF each. The mode bounds their paths to 40 ns, and ``make
+check-atspeed-masks`` shows that every flop under that bound is masked in
+every pattern of its clock, clk_pg.
 
 Spare cells
 -----------
