@@ -34,6 +34,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 include tools/flow.mk
 include tools/sim.mk
 include tools/power.mk
+include tools/sdf.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
     cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest clock-picture views \
