@@ -241,33 +241,33 @@ check-stil-selftest: $(STIL_FILE)
 # TRANSITION PATTERNS
 # Launch on capture under the at-speed protocol of Osier-APG integration notes,
 # Scan, on the same netlist and chains as the stuck-at set.
-TRANSITION_DIR ?= $(BUILD)/atpg_transition
-TRANSITION_THREADS := 8
-TRANSITION_OPTIONS ?=
-TRANSITION_STIL ?= $(TRANSITION_DIR)/$(DESIGN)_transition.stil
+ATPG_TRANSITION_DIR ?= $(BUILD)/atpg_transition
+ATPG_TRANSITION_THREADS := 8
+ATPG_TRANSITION_OPTIONS ?=
+TRANSITION_STIL ?= $(ATPG_TRANSITION_DIR)/$(DESIGN)_transition.stil
 ATSPEED_SDC := constraints/$(DESIGN)_atspeed.sdc
 
-$(TRANSITION_DIR)/patterns.json: $(STAMPS)/atpg.md5 $(ATPG_PYTHON)
-	@rm -rf $(TRANSITION_DIR); mkdir -p $(TRANSITION_DIR) $(LOGS)
-	$(ATPG_PYTHON) scripts/atpg.py --liberty $(STDCELL_TYP_LIB) --seed $(ATPG_SEED) --threads $(TRANSITION_THREADS) \
-	    --fault-model transition --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --out $(TRANSITION_DIR) \
-	    $(TRANSITION_OPTIONS) > $(LOGS)/atpg_transition.log 2>&1 || { tail -n 30 $(LOGS)/atpg_transition.log; rm -f $@; exit 1; }
-	@test -s $(TRANSITION_DIR)/faults.tsv && test -s $(TRANSITION_DIR)/coverage.rpt \
-	    || { echo "atpg-transition: no fault list or coverage report in $(TRANSITION_DIR)"; rm -f $@; exit 1; }
+$(ATPG_TRANSITION_DIR)/patterns.json: $(STAMPS)/atpg.md5 $(ATPG_PYTHON)
+	@rm -rf $(ATPG_TRANSITION_DIR); mkdir -p $(ATPG_TRANSITION_DIR) $(LOGS)
+	$(ATPG_PYTHON) scripts/atpg.py --liberty $(STDCELL_TYP_LIB) --seed $(ATPG_SEED) --threads $(ATPG_TRANSITION_THREADS) \
+	    --fault-model transition --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --out $(ATPG_TRANSITION_DIR) \
+	    $(ATPG_TRANSITION_OPTIONS) > $(LOGS)/atpg_transition.log 2>&1 || { tail -n 30 $(LOGS)/atpg_transition.log; rm -f $@; exit 1; }
+	@test -s $(ATPG_TRANSITION_DIR)/faults.tsv && test -s $(ATPG_TRANSITION_DIR)/coverage.rpt \
+	    || { echo "atpg-transition: no fault list or coverage report in $(ATPG_TRANSITION_DIR)"; rm -f $@; exit 1; }
 
 .PHONY: atpg-transition check-atspeed-masks check-atspeed-masks-selftest
-atpg-transition: $(TRANSITION_DIR)/patterns.json
-	@cat $(TRANSITION_DIR)/coverage.rpt
+atpg-transition: $(ATPG_TRANSITION_DIR)/patterns.json
+	@cat $(ATPG_TRANSITION_DIR)/coverage.rpt
 
 # Every endpoint of an exception inside one clock in the at-speed constraints must
 # be masked at the capture pulse of every transition pattern.
-check-atspeed-masks: $(TRANSITION_DIR)/patterns.json
+check-atspeed-masks: $(ATPG_TRANSITION_DIR)/patterns.json
 	python3 scripts/check_atspeed_masks.py --sdc $(ATSPEED_SDC) --netlist $(ATPG_NETLIST) \
-	    --patterns $(TRANSITION_DIR)/patterns.json
+	    --patterns $(ATPG_TRANSITION_DIR)/patterns.json
 
-check-atspeed-masks-selftest: $(TRANSITION_DIR)/patterns.json
+check-atspeed-masks-selftest: $(ATPG_TRANSITION_DIR)/patterns.json
 	python3 scripts/check_atspeed_masks.py --sdc $(ATSPEED_SDC) --netlist $(ATPG_NETLIST) \
-	    --patterns $(TRANSITION_DIR)/patterns.json --selftest
+	    --patterns $(ATPG_TRANSITION_DIR)/patterns.json --selftest
 
 # RELEASE 1.8 LAYOUT
 # Release 1.9 keeps release 1.8's layout, so the final DEF, GDS and netlist built
