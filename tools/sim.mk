@@ -256,8 +256,11 @@ mbist-faults-selftest:
 # injection point per sampled fault, and runs the rows of plusargs through
 # PATTERN_BATCH with SOURCES, ROWS, RESULTS, JOBS, THREADS, LANE_TIMEOUT and
 # BATCH_TIMEOUT set. The batch leaves each row's output in RESULTS/N.log and its
-# exit status, or how it ended, in RESULTS/N.exit. FAULT_SAMPLE sets the sample
+# exit status, or how it ended, in RESULTS/N.exit. POWER_UP, where set, starts every
+# flop of the cell models at that value. FAULT_SAMPLE sets the sample
 # (--detected, --untestable, --chain); an empty FAULT_SHARE runs every pattern.
+# The transition patterns have their own files, sample and folder, and no chain
+# test, so no chain faults.
 PATTERN_DIR ?= $(SIM_DIR)/patterns
 PATTERN_NETLIST ?= $(SIM_ROOT)/build/osier_apg/final.v
 PATTERNS ?= $(SIM_ROOT)/build/osier_apg/atpg/patterns.json
@@ -270,6 +273,10 @@ PATTERN_JOBS ?= 4
 FAULT_SAMPLE ?=
 PATTERN_FROM ?=
 PATTERN_COUNT ?=
+TRANSITION_PATTERNS ?= $(SIM_ROOT)/build/osier_apg/atpg_transition/patterns.json
+TRANSITION_FAULTS ?= $(SIM_ROOT)/build/osier_apg/atpg_transition/faults.tsv
+TRANSITION_DIR ?= $(PATTERN_DIR)/transition
+TRANSITION_SAMPLE ?=
 
 # NETLIST keeps its older default for the other checks, so only a command-line value counts here
 pattern_netlist = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(PATTERN_NETLIST))
@@ -279,21 +286,24 @@ rm -rf "$$RESULTS/batch"
 status=0
 timeout "$$BATCH_TIMEOUT" $(POPPY) batch --plain -f "$$SOURCES" --top pattern_check_tb --timescale 1ns/1ps \
   --threads "$$THREADS" --build-threads 4 -nospecify --lanes "$$ROWS" --out "$$RESULTS/batch" \
-  -j "$$JOBS" --timeout "$$LANE_TIMEOUT" || status=$$?
+  -j "$$JOBS" --timeout "$$LANE_TIMEOUT" $${POWER_UP:+-initreg "$$POWER_UP"} || status=$$?
 awk '{ n = $$1; $$1 = ""; sub(/^ V EXIT status=/, ""); sub(/^ /, ""); print > (out "/" n ".exit") }' \
   out="$$RESULTS" "$$RESULTS/batch/records.txt" || status=1
 for row in "$$RESULTS"/batch/rows/*; do cp "$$row/stdout" "$$RESULTS/$${row##*/}.log" || status=1; done
 exit $$status
 endef
 
-# $(call pattern_run,COMMAND,OPTIONS,SHARE)
-pattern_run = $(shell mkdir -p $(PATTERN_DIR))$(file >$(PATTERN_DIR)/batch.sh,$(PATTERN_BATCH))\
-  printf "%s\n" $(GATE_SOURCES) > $(PATTERN_DIR)/design.f && \
+# $(call pattern_run,COMMAND,OPTIONS,SHARE[,FOLDER])
+pattern_folder = $(or $(1),$(PATTERN_DIR))
+pattern_run = $(shell mkdir -p $(call pattern_folder,$(4)))$(file >$(call pattern_folder,$(4))/batch.sh,$(PATTERN_BATCH))\
+  printf "%s\n" $(GATE_SOURCES) > $(call pattern_folder,$(4))/design.f && \
   cd $(SIM_ROOT) && python3 scripts/pattern_check.py $(1) --netlist $(pattern_netlist) \
-  --work $(PATTERN_DIR) --batch $(PATTERN_DIR)/batch.sh --design-list $(PATTERN_DIR)/design.f \
+  --work $(call pattern_folder,$(4)) --batch $(call pattern_folder,$(4))/batch.sh \
+  --design-list $(call pattern_folder,$(4))/design.f \
   --seed $(PATTERN_SEED) --timeout $(PATTERN_TIMEOUT) --jobs $(PATTERN_JOBS) $(if $(3),--share $(3)) $(2)
 
 .PHONY: pattern-check pattern-check-faults pattern-check-selftest
+.PHONY: pattern-check-transition pattern-check-transition-faults pattern-check-transition-selftest
 
 pattern-check:
 	@status=0; $(call pattern_run,check,--patterns $(PATTERNS) $(if $(PATTERN_FROM),--patterns-from $(PATTERN_FROM)) \
@@ -305,3 +315,16 @@ pattern-check-faults:
 
 pattern-check-selftest:
 	@$(call pattern_run,selftest,--patterns $(PATTERNS) --faults $(FAULTS) $(FAULT_SAMPLE),$(SHARE))
+
+transition_sample = --patterns $(TRANSITION_PATTERNS) --faults $(TRANSITION_FAULTS) --chain 0 $(TRANSITION_SAMPLE)
+
+pattern-check-transition:
+	@status=0; $(call pattern_run,check,--patterns $(TRANSITION_PATTERNS) $(if $(PATTERN_FROM),--patterns-from \
+	  $(PATTERN_FROM)) $(if $(PATTERN_COUNT),--count $(PATTERN_COUNT)),$(SHARE),$(TRANSITION_DIR)) || status=1; \
+	$(call pattern_run,faults,$(transition_sample),$(FAULT_SHARE),$(TRANSITION_DIR)) || status=1; exit $$status
+
+pattern-check-transition-faults:
+	@$(call pattern_run,faults,$(transition_sample),$(FAULT_SHARE),$(TRANSITION_DIR))
+
+pattern-check-transition-selftest:
+	@$(call pattern_run,selftest,$(transition_sample),$(SHARE),$(TRANSITION_DIR))
