@@ -1094,6 +1094,9 @@ def flop_next(circuit, frame, cell, enable, overlay, forced):
         return frame.V[net], frame.K[net]
     data = dr_mux(value("SCE"), value("D"), value("SCD"))
     held = dr_mux(enable, value("Q"), data)
+    # A gated clock with an unknown enable leaves the flop unknown even where D equals Q,
+    # as the cell models do when D moves while their clock is unknown.
+    held = (held[0], held[1] & enable[1])
     return dr_and(value("RESET_B"), held)
 
 
@@ -1203,12 +1206,16 @@ def simulate_fault(circuit, frame, fault_id, faults):
     kind = effect[0]
     if kind == "none":
         return 0
+    # A transition frame is the second time frame: outputs are not strobed, a flop's own Q fault is gone by
+    # the unload, and a masked flop captures X
+    transition = getattr(frame, "transition", False)
+    masked = frame.masked if transition else ()
     forced_pin = None
     if kind == "net":
         net = effect[1]
         if net is None:
             return 0
-        if effect[2] is not None:
+        if effect[2] is not None and not transition:
             good = frame.next[effect[2]]
             detect |= good[1] & (good[0] ^ forced[0])
         if (V[net], K[net]) != forced:
@@ -1248,9 +1255,10 @@ def simulate_fault(circuit, frame, fault_id, faults):
             overlay[out] = result
             spread(out)
 
-    for net in overlay:
-        if net in circuit.measured:
-            detect |= dr_diff((V[net], K[net]), overlay[net])
+    if not transition:
+        for net in overlay:
+            if net in circuit.measured:
+                detect |= dr_diff((V[net], K[net]), overlay[net])
 
     def net_value(net):
         if net is None:
@@ -1258,6 +1266,10 @@ def simulate_fault(circuit, frame, fault_id, faults):
         if net in overlay:
             return overlay[net]
         return V[net], K[net]
+
+    def net_value_good(cell):
+        net = cell.pins.get("Q")
+        return (V[net], K[net]) if net is not None else (0, 0)
 
     changed_enable = {}
     for gate in touched_gates:
@@ -1285,8 +1297,14 @@ def simulate_fault(circuit, frame, fault_id, faults):
         else:
             enable = frame.enable[flop]
         pins_forced = {pin: forced} if kind == "flop" and flop == cell_index else None
+        if transition:
+            # the flop holds its own state whatever its Q output does
+            pins_forced = dict(pins_forced or {})
+            pins_forced["Q"] = net_value_good(cells[flop])
+            if flop in masked:
+                pins_forced["D"] = (0, 0)
         faulty = flop_next(circuit, frame, cells[flop], enable, overlay, pins_forced)
-        if kind == "net" and effect[2] == flop:
+        if kind == "net" and effect[2] == flop and not transition:
             continue
         detect |= dr_diff(frame.next[flop], faulty)
     return detect
@@ -1408,6 +1426,8 @@ class Generator:
                      model=shift_model(circuit, self.chains))
         size = self.args.chain_batch
         started = time.time()
+        chain_place = {flop: (chain["index"], place) for chain in self.chains for place, flop in enumerate(chain["flops"])}
+        self.chain_late = set()
 
         def simulate(machines, macro_value=None):
             offsets = range(0, len(machines), size)
@@ -1434,9 +1454,52 @@ class Generator:
                 starts[fault] = starts.get(fault, 0) + 1
             for fault, _ in simulate(split, macro_value):
                 starts[fault] -= 1
-            return found, {fault for fault, left in starts.items() if left == 0}
+            resolved = {fault for fault, left in starts.items() if left == 0}
+
+            # The same split made once the first load is in: a flop still unknown there is tried at 0 and 1,
+            # and the other flops keep the values that the first load's shifting gave them. A fault with many
+            # held flops is split at the last held flop of one chain, which alone drives that scan_out.
+            late = []
+            for fault in fault_list:
+                if fault in found or fault in resolved:
+                    continue
+                holders = sorted(hold_flops(circuit, faults, fault))
+                if not holders:
+                    continue
+                if len(holders) <= HOLD_LIMIT:
+                    # The flops after a held flop on its chain took its unknown values in the first load, so
+                    # those that feed its data are split too
+                    chosen = set(holders)
+                    for flop in holders:
+                        chain, place = chain_place[flop]
+                        for source in data_flops(circuit, circuit.cells[flop].pins.get("D")):
+                            if source in chain_place and chain_place[source][0] == chain and chain_place[source][1] > place:
+                                chosen.add(source)
+                    choices = [holders]
+                    if len(chosen) > len(holders) and len(chosen) <= LATE_LIMIT:
+                        choices.append(sorted(chosen))
+                else:
+                    last = {}
+                    for flop in holders:
+                        chain, place = chain_place[flop]
+                        if place > last.get(chain, (-1, None))[0]:
+                            last[chain] = (place, flop)
+                    choices = [[flop] for _, flop in sorted(last.values(), key=lambda item: item[1])]
+                for number, chosen in enumerate(choices):
+                    for values in range(1 << len(chosen)):
+                        late.append((fault, (), tuple((flop, values >> bit & 1) for bit, flop in enumerate(chosen)),
+                                     number))
+            cases = {}
+            for machine in late:
+                cases[(machine[0], machine[3])] = cases.get((machine[0], machine[3]), 0) + 1
+            for machine in simulate(late, macro_value):
+                cases[(machine[0], machine[3])] -= 1
+            shown_late = {fault for (fault, _), left in cases.items() if left == 0}
+            self.chain_late |= shown_late
+            return found, resolved | shown_late
 
         found, resolved = shown(targets)
+        late_count = len(self.chain_late)
         for fault in targets:
             if fault in found or fault in resolved:
                 self.classify(fault, "chain")
@@ -1452,7 +1515,8 @@ class Generator:
         shift = max(chain["length"] for chain in self.chains)
         self.note(f"chain test: {len(self.chain_loads)} loads of {shift} shift cycles and their unload, "
                   f"{len(targets)} faults simulated, {len(found)} detected from an unknown state and "
-                  f"{len(resolved)} from every known start of their held flops, {len(macro)} of the "
+                  f"{len(resolved)} from every known start of their held flops ({late_count} of them "
+                  f"split once the first load is in), {len(macro)} of the "
                   f"{len(left)} left shown only with known macro outputs ({time.time() - started:.0f} s)")
 
     # SAT STAGE
@@ -2143,6 +2207,28 @@ def chain_candidates(circuit, faults, targets):
 
 CHAIN_FLUSH = "0011"
 HOLD_LIMIT = 4
+LATE_LIMIT = 6
+
+
+def data_flops(circuit, net):
+    """Chain flops whose Q reaches the net through logic."""
+    found = set()
+    work = [net]
+    seen = set()
+    while work:
+        net = work.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        source = circuit.driver[net]
+        if source is None or source[0] in ("port", "const", "sram"):
+            continue
+        cell = circuit.cells[source[0]]
+        if cell.kind == "flop" and cell.index in circuit.chain_flops:
+            found.add(cell.index)
+        elif cell.kind == "comb" and not cell.clock:
+            work.extend(cell.pins.get(pin) for pin in cell.inputs)
+    return found
 
 
 def chain_test_loads(chains, seed):
@@ -2353,10 +2439,10 @@ def worker_chain(task):
     machines, macro_value = task
     circuit, faults, chains, loads, model = (CHAIN[key] for key in ("circuit", "faults", "chains", "loads", "model"))
     cells = circuit.cells
-    inject, kills = fault_sites(circuit, faults, [fault for fault, _ in machines])
+    inject, kills = fault_sites(circuit, faults, [machine[0] for machine in machines])
     data_flops = set(model["data_flops"])
     gates = set(model["gates"])
-    for fault in {fault for fault, _ in machines}:
+    for fault in {machine[0] for machine in machines}:
         flops, reached = fault_reach(circuit, faults, fault)
         data_flops |= flops
         gates |= reached
@@ -2368,7 +2454,9 @@ def worker_chain(task):
     position_of = {flop: position for position, flop in enumerate(circuit.chain_list)}
     Q = [0] * len(circuit.chain_list)
     QK = [0] * len(circuit.chain_list)
-    for number, (fault, start) in enumerate(machines):
+    late = {}
+    for number, machine in enumerate(machines):
+        fault, start = machine[0], machine[1]
         bit = 1 << (number + 1)
         key = fault_slot_key(circuit, faults, fault)
         if key[0] == "kill" or not faults.stuck[fault]:
@@ -2380,6 +2468,8 @@ def worker_chain(task):
             QK[position] |= bit
             if value:
                 Q[position] |= bit
+        for flop, value in (machine[2] if len(machine) > 2 else ()):
+            late.setdefault(position_of[flop], []).append((bit, value))
 
     count = len(circuit.net_names)
     V = [0] * count
@@ -2402,6 +2492,13 @@ def worker_chain(task):
     scan_out = [circuit.ports[chain["scan_out"]][1] for chain in chains]
     detected = 0
     for phase in range(len(loads) + 1):
+        # A late start gives a flop that is still unknown once the first load is in each known value
+        if phase == 1:
+            for position, items in late.items():
+                for bit, value in items:
+                    if not QK[position] & bit:
+                        QK[position] |= bit
+                        Q[position] |= bit if value else 0
         for t in range(shift):
             k = shift - 1 - t
             for number, chain in enumerate(chains):
@@ -2425,6 +2522,911 @@ def worker_chain(task):
                                     f"{chain['scan_out']} in load {phase} shift {t}, expected {expected}")
                 detected |= K[net] & (V[net] ^ (A if expected else 0))
     return [number for number in range(len(machines)) if detected >> (number + 1) & 1]
+
+
+# TRANSITION FAULTS
+
+TRANSITION_FORMAT = "osier-apg-transition-patterns 1"
+AT_SPEED_PERIOD_NS = {"clk_pg": 7.5, "clk_ref": 20.0, "clk_ring": 40.0}
+DEAD_CYCLES = 1
+MASKED_CELL = re.compile(r"u_[^.]+\.u_test\.observed")
+TRANSITION_CLASSES = ["detected", "chain", "unused", "tied", "blocked", "masked", "sram", "redundant", "undetected"]
+UNTESTABLE_CLASSES = ["unused", "tied", "blocked", "redundant"]
+TRANSITION_NAMES = {0: "rise", 1: "fall"}
+
+# reach of a net in the second frame
+REACH_FLOP = 1
+REACH_MASKED = 2
+REACH_MACRO = 4
+REACH_SCAN = 8
+
+
+def build_transition_faults(circuit):
+    """Slow-to-rise (stuck 0 in the second frame) and slow-to-fall (stuck 1) at every standard cell pin,
+    collapsed through buffers, inverters and fanout-free connections only."""
+    cells = circuit.cells
+    faults = FaultList()
+    faults.cell = []
+    faults.pin = []
+    faults.stuck = []
+    index = {}
+    for cell in cells:
+        if cell.kind == "sram":
+            continue
+        pins = sorted(pin for pin, (direction, _) in circuit.library[cell.type].items()
+                      if direction in ("input", "output"))
+        for pin in pins:
+            for stuck in (0, 1):
+                index[(cell.index, pin, stuck)] = len(faults.cell)
+                faults.cell.append(cell.index)
+                faults.pin.append(pin)
+                faults.stuck.append(stuck)
+    count = len(faults.cell)
+    parent = list(range(count))
+
+    def find(item):
+        while parent[item] != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    def union(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            if second < first:
+                first, second = second, first
+            parent[second] = first
+
+    # fanout-free connections
+    for net, source in enumerate(circuit.driver):
+        if source is None or source[0] in ("port", "const", "sram"):
+            continue
+        if net in circuit.ports_on_net:
+            continue
+        loads = circuit.loads[net]
+        if len(loads) != 1 or cells[loads[0][0]].kind == "sram":
+            continue
+        for stuck in (0, 1):
+            union(index[(source[0], source[1], stuck)], index[(loads[0][0], loads[0][1], stuck)])
+
+    # buffers and inverters
+    for cell in cells:
+        if cell.kind != "comb" or not cell.gate or "#buffer" not in cell.gate or cell.output is None:
+            continue
+        pin = cell.inputs[0]
+        inverted = cell.gate[pin][1]
+        for stuck in (0, 1):
+            union(index[(cell.index, pin, stuck)], index[(cell.index, cell.output, stuck ^ inverted)])
+    faults.representative = [find(item) for item in range(count)]
+    faults.index = index
+    faults.count = count
+    faults.representatives = sorted(set(faults.representative))
+    return faults
+
+
+def transition_frames(circuit, evaluate, width, sources, pulse, masked):
+    """Both time frames of a batch: the first from the load, the second from the state after the launch
+    pulse. The second frame's next state is the unload, with the masked flops capturing X."""
+    first = capture_frame(circuit, evaluate, width, sources, pulse)
+    second_sources = dict(sources)
+    for flop in circuit.chain_flops:
+        second_sources[circuit.cells[flop].pins["Q"]] = first.next[flop]
+    second = capture_frame(circuit, evaluate, width, second_sources, pulse)
+    second.transition = True
+    second.masked = masked
+    for flop in masked:
+        second.next[flop] = flop_next(circuit, second, circuit.cells[flop], second.enable[flop], None,
+                                      {"D": (0, 0)})
+    return first, second
+
+
+def launch_mask(first, second, net, stuck):
+    """Patterns whose site holds the initial value in the first frame and the final one in the second."""
+    if net is None:
+        return 0
+    value1, known1, value2, known2 = first.V[net], first.K[net], second.V[net], second.K[net]
+    if stuck:
+        return known1 & known2 & value1 & ~value2 & second.A
+    return known1 & known2 & ~value1 & value2 & second.A
+
+
+def simulate_transition(circuit, first, second, fault_id, faults):
+    net = circuit.cells[faults.cell[fault_id]].pins.get(faults.pin[fault_id])
+    launched = launch_mask(first, second, net, faults.stuck[fault_id])
+    if not launched:
+        return 0
+    return simulate_fault(circuit, second, fault_id, faults) & launched
+
+
+def worker_transition(part):
+    circuit, first, second, faults = (WORKER[key] for key in ("circuit", "first", "second", "faults"))
+    results = []
+    for fault_id in part:
+        mask = simulate_transition(circuit, first, second, fault_id, faults)
+        if mask:
+            results.append((fault_id, mask))
+    return results
+
+
+def parallel_transition(circuit, first, second, faults, fault_ids, threads):
+    WORKER.update(circuit=circuit, first=first, second=second, faults=faults)
+    if threads <= 1 or len(fault_ids) < 64:
+        results = worker_transition(fault_ids)
+    else:
+        parts = [fault_ids[offset::threads] for offset in range(threads)]
+        with multiprocessing.get_context("fork").Pool(threads) as pool:
+            results = [item for chunk in pool.map(worker_transition, parts) for item in chunk]
+    return dict(results)
+
+
+# TWO-FRAME SAT
+
+def launch_dependence(circuit):
+    """Per domain, the nets whose second-frame value can differ from the first: those behind a flop of the
+    pulsing domain."""
+    cells = circuit.cells
+    result = {}
+    for domain in CLOCKS:
+        depends = bytearray(len(circuit.net_names))
+        for flop in circuit.chain_list:
+            if circuit.flop_domain[flop] == domain:
+                depends[cells[flop].pins["Q"]] = 1
+        for index in circuit.order:
+            cell = cells[index]
+            out = cell.pins.get(cell.output)
+            if out is not None and any(depends[net] for net in (cell.pins.get(pin) for pin in cell.inputs)
+                                       if net is not None):
+                depends[out] = 1
+        result[domain] = depends
+    return result
+
+
+class TransitionEncoder(Encoder):
+    """good() gives the second frame and first() the first. A flop of the pulsing domain enters the second
+    frame with the value that the launch pulse clocks into it, the other flops with their loaded value. Inputs
+    are held, so a port is one variable in both frames.
+
+    A macro output is X unless the selector literal macro_known is true; it then holds one free value in both
+    frames (the stale word of an idle macro)."""
+
+    def __init__(self, circuit, domain):
+        super().__init__(circuit, "x", domain)
+        self.first_cache = {}
+        self.depends = circuit.launch_dependent[domain]
+        self.macro_known = self.new()
+
+    def first(self, net):
+        if net is None:
+            return self.unknown(None)
+        if net in self.first_cache:
+            return self.first_cache[net]
+        circuit = self.circuit
+        source = circuit.driver[net]
+        if source is not None and source[0] == "sram":
+            value = self.new()
+            pair = (self.conj([self.macro_known, value]), self.conj([self.macro_known, -value]))
+        elif source is None or source[0] in ("const", "port"):
+            pair = super().good(net)
+        else:
+            cell = circuit.cells[source[0]]
+            if cell.kind == "flop" and cell.index in circuit.chain_flops:
+                pair = self.free_source(net)
+            elif cell.kind == "flop":
+                pair = self.unknown(net)
+            elif cell.kind == "tie":
+                pair = self.constant_pair[cell.tree[1]]
+            elif cell.kind == "comb" and not cell.clock:
+                operands = {pin: self.first(cell.pins.get(pin)) for pin in cell.inputs}
+                pair = self.tree(cell.tree, operands)
+            else:
+                raise AtpgError(f"net {circuit.net_names[net]} from the clock network used as data")
+        self.first_cache[net] = pair
+        return pair
+
+    def good(self, net):
+        if net is None:
+            return self.unknown(None)
+        if net in self.good_cache:
+            return self.good_cache[net]
+        if not self.depends[net]:
+            pair = self.first(net)
+            self.good_cache[net] = pair
+            return pair
+        circuit = self.circuit
+        cell = circuit.cells[circuit.driver[net][0]]
+        if cell.kind == "flop":
+            pair = self.launched(cell)
+        else:
+            operands = {pin: self.good(cell.pins.get(pin)) for pin in cell.inputs}
+            pair = self.tree(cell.tree, operands)
+        self.good_cache[net] = pair
+        return pair
+
+    def launched(self, cell):
+        circuit = self.circuit
+        enables = [(1, -1)]
+        for gate in circuit.flop_gates[cell.index]:
+            gate_cell = circuit.cells[gate]
+            enables.append(self.op_or([self.first(gate_cell.pins.get("GATE")), self.first(gate_cell.pins.get("SCE"))]))
+        enable = self.op_and(enables)
+        data = self.op_mux(self.first(cell.pins.get("SCE")), self.first(cell.pins.get("D")),
+                           self.first(cell.pins.get("SCD")))
+        held = self.op_mux(enable, self.first(cell.pins.get("Q")), data)
+        return self.op_and([self.first(cell.pins.get("RESET_B")), held])
+
+
+def encode_transition(circuit, fault_id, faults, domain, cone_info, masked):
+    """CNF of one transition fault with one domain pulsing. encoder.detect holds three literals: detection at
+    an unmasked flop, also at a masked flop, and also at a macro input."""
+    cell_index, pin, stuck = faults.cell[fault_id], faults.pin[fault_id], faults.stuck[fault_id]
+    effect = fault_effect(circuit, cell_index, pin, stuck)
+    cone, flops, gates, outputs, macro_inputs, scan_outputs = cone_info
+    encoder = TransitionEncoder(circuit, domain)
+    encoder.cone = cone
+    encoder.stuck = stuck
+    if effect[0] == "net":
+        encoder.forced_net = effect[1]
+    elif effect[0] == "pin":
+        encoder.forced_pin = (effect[1], effect[2])
+    cells = circuit.cells
+    forced = encoder.constant_pair[stuck]
+
+    def gate_enable(gate, faulty):
+        cell = cells[gate]
+        pairs = []
+        for gate_pin in ("GATE", "SCE"):
+            if faulty and effect[0] == "gate" and effect[1] == gate and effect[2] == gate_pin:
+                pairs.append(forced)
+            else:
+                net = cell.pins.get(gate_pin)
+                pairs.append(encoder.faulty(net) if faulty else encoder.good(net))
+        return encoder.op_or(pairs)
+
+    plain = []
+    hidden = []
+    for flop in sorted(flops):
+        if circuit.flop_domain[flop] != domain:
+            continue
+        cell = cells[flop]
+        results = []
+        for faulty in (False, True):
+            def value(flop_pin):
+                if faulty and effect[0] == "flop" and effect[1] == flop and effect[2] == flop_pin:
+                    return forced
+                net = cell.pins.get(flop_pin)
+                return encoder.faulty(net) if faulty else encoder.good(net)
+            enable = encoder.op_and([gate_enable(gate, faulty) for gate in circuit.flop_gates[flop]] + [(1, -1)])
+            data = encoder.op_mux(value("SCE"), value("D"), value("SCD"))
+            held = encoder.op_mux(enable, encoder.good(cell.pins.get("Q")), data)
+            results.append(encoder.op_and([value("RESET_B"), held]))
+        (hidden if flop in masked else plain).append(encoder.differ(results[0], results[1]))
+    macro = [encoder.differ(encoder.good(net), encoder.faulty(net)) for net in macro_inputs]
+    site = cells[cell_index].pins.get(pin)
+    before, after = encoder.first(site), encoder.good(site)
+    launch = [before[1], after[0]] if stuck == 0 else [before[0], after[1]]
+    plain = encoder.disj(plain)
+    hidden = encoder.disj([plain] + hidden)
+    macro = encoder.disj([hidden] + macro)
+    encoder.detect = [encoder.conj(launch + [observed]) for observed in (plain, hidden, macro)]
+    return encoder
+
+
+def shrink_transition(solver, encoder, assignment, budget):
+    """Keep only the source values that imply detection whatever the other sources are."""
+    literals = {}
+    for net, value in assignment.items():
+        variable = encoder.sources[net]
+        literals[variable if value else -variable] = net
+    solver.conf_budget(budget)
+    if solver.solve_limited(assumptions=list(literals) + [-encoder.macro_known, -encoder.detect[0]]) is not False:
+        return assignment
+    core = solver.get_core() or []
+    return {literals[literal]: assignment[literals[literal]] for literal in core if literal in literals}
+
+
+def classify_transition(circuit, faults, fault_id, budget, masked):
+    """Test under the protocol, else the reason the fault stays without one. The same instance is asked again
+    with the masked flops observed, then with known macro outputs and macro inputs observed."""
+    from pysat.solvers import Solver
+    effect = fault_effect(circuit, faults.cell[fault_id], faults.pin[fault_id], faults.stuck[fault_id])
+    cone_info = fault_cone(circuit, effect)
+    flops, macro_inputs = cone_info[1], cone_info[4]
+    domains = [clock for clock in CLOCKS if any(circuit.flop_domain[flop] == clock for flop in flops)]
+    if not domains and macro_inputs:
+        domains = ["clk_pg"]
+    found = {}
+    for domain in domains:
+        encoder = encode_transition(circuit, fault_id, faults, domain, cone_info, masked)
+        with Solver(name="cd19", bootstrap_with=encoder.clauses) as solver:
+            for level, (detect, known) in enumerate(zip(encoder.detect, (False, False, True))):
+                if detect == -1 or found.get(level) == "sat":
+                    continue
+                solver.conf_budget(budget)
+                answer = solver.solve_limited(assumptions=[detect, encoder.macro_known if known else -encoder.macro_known])
+                if answer is None:
+                    found.setdefault(level, "timeout")
+                    continue
+                if not answer:
+                    continue
+                found[level] = "sat"
+                if level == 0:
+                    model = solver.get_model()
+                    assignment = {net: int(model[variable - 1] > 0) for net, variable in encoder.sources.items()
+                                  if variable <= len(model)}
+                    return ("sat", domain, shrink_transition(solver, encoder, assignment, budget))
+                break
+    if found.get(0) == "timeout":
+        return ("undetected", "SAT time-out")
+    if found.get(1) == "sat":
+        return ("masked", "needs a masked observation flop at the capture pulse")
+    if found.get(1) == "timeout":
+        return ("undetected", "SAT time-out (masked flops observed)")
+    if found.get(2) == "sat":
+        return ("sram", "needs macro output values or macro input observation")
+    if found.get(2) == "timeout":
+        return ("undetected", "SAT time-out (macro model)")
+    site = circuit.cells[faults.cell[fault_id]].pins.get(faults.pin[fault_id])
+    launching = [clock for clock in CLOCKS if circuit.launch_dependent[clock][site]]
+    if not launching:
+        return ("redundant", "no launch: the site follows held inputs and constants only")
+    if not set(launching) & set(domains):
+        return ("redundant", "crossing: only a domain that holds in the capture can launch the site")
+    return ("redundant", "no two-frame test under the protocol")
+
+
+def worker_transition_task(task):
+    circuit, faults, masked = WORKER["circuit"], WORKER["faults"], WORKER["masked"]
+    if task[0] == "sat":
+        _, fault_ids, budget = task
+        return [(fault_id, classify_transition(circuit, faults, fault_id, budget, masked)) for fault_id in fault_ids]
+    _, sources, masks, width, fault_ids = task
+    first, second = transition_frames(circuit, WORKER["evaluate"], width, sources, masks, masked)
+    results = []
+    for fault_id in fault_ids:
+        mask = simulate_transition(circuit, first, second, fault_id, faults)
+        if mask:
+            results.append((fault_id, mask))
+    return results
+
+
+class TransitionSat:
+    """SAT stage of the transition generator."""
+
+    def sat_stage(self):
+        circuit, faults = self.circuit, self.faults
+        budget = max(100, int(self.args.sat_limit * 10000))
+        circuit.launch_dependent = launch_dependence(circuit)
+        WORKER.update(circuit=circuit, faults=faults, evaluate=self.evaluate, masked=self.masked)
+        pool = multiprocessing.get_context("fork").Pool(self.threads) if self.threads > 1 else None
+        run = pool.map if pool else lambda function, tasks: [function(task) for task in tasks]
+        targets = self.remaining()
+        self.note(f"SAT stage: {len(targets)} faults, {budget} conflicts per instance, "
+                  f"{self.args.sat_seconds} s budget")
+        started = time.time()
+        tally = {}
+        position = 0
+        group = self.args.sat_group
+        step = 0
+        spent = {"SAT": 0.0, "simulation": 0.0}
+        tests = []
+        while position < len(targets):
+            if time.time() - started > self.args.sat_seconds:
+                left = [fault for fault in targets[position:] if fault not in self.fault_class]
+                for fault in left:
+                    self.classify(fault, "undetected", "SAT stage time budget spent")
+                tally["not tried"] = len(left)
+                self.note(f"SAT stage: time budget spent, {len(left)} faults not tried")
+                break
+            batch = [fault for fault in targets[position:position + group * self.threads] if fault not in self.fault_class]
+            position += group * self.threads
+            if not batch:
+                continue
+            tasks = [("sat", batch[offset::self.threads], budget) for offset in range(self.threads)]
+            moment = time.time()
+            answers = dict(item for chunk in run(worker_transition_task, tasks) for item in chunk)
+            spent["SAT"] += time.time() - moment
+            moment = time.time()
+            for fault in batch:
+                answer = answers[fault]
+                if answer[0] == "sat":
+                    tests.append((fault, answer[1], answer[2]))
+                else:
+                    fault_class, cause = answer
+                    tally[fault_class] = tally.get(fault_class, 0) + 1
+                    self.classify(fault, fault_class, cause)
+
+            # Tests are merged in large groups, so more of them share a pattern
+            if tests and (len(tests) >= self.args.merge_tests or position >= len(targets)):
+                self.apply_tests(tests, run, tally)
+                tests = []
+            spent["simulation"] += time.time() - moment
+            step += 1
+            if step % 10 == 0:
+                self.note(f"SAT progress: {min(position, len(targets))} of {len(targets)}, {tally}, "
+                          f"{len(self.patterns)} patterns, {time.time() - started:.0f} s "
+                          f"({spent['SAT']:.0f} s SAT, {spent['simulation']:.0f} s simulation)")
+        if tests:
+            self.apply_tests(tests, run, tally)
+        if pool:
+            pool.close()
+            pool.join()
+        self.note(f"SAT stage done: {tally}, {len(self.patterns)} patterns, {time.time() - started:.0f} s")
+
+    def apply_tests(self, tests, run, tally):
+        merged = []
+        for fault, domain, assignment in sorted(tests, key=lambda test: (-len(test[2]), test[0])):
+            for entry in merged:
+                if entry[1] == domain and all(entry[2].get(net, value) == value for net, value in assignment.items()):
+                    entry[2].update(assignment)
+                    break
+            else:
+                merged.append((fault, domain, dict(assignment)))
+        circuit = self.circuit
+        width = len(merged)
+        A = (1 << width) - 1
+        bits = {}
+        masks = {clock: 0 for clock in CLOCKS}
+        for position, (fault, domain, assignment) in enumerate(merged):
+            rng = random.Random(self.args.seed * 7919 + fault)
+            masks[domain] |= 1 << position
+            for name in self.capture_inputs:
+                value = assignment.get(circuit.ports[name][1], rng.getrandbits(1))
+                bits[name] = bits.get(name, 0) | (value << position)
+            for chain in self.chains:
+                for flop in chain["flops"]:
+                    value = assignment.get(circuit.cells[flop].pins["Q"], rng.getrandbits(1))
+                    bits[flop] = bits.get(flop, 0) | (value << position)
+        sources = self.bit_sources(bits, A)
+        remaining = self.remaining()
+        tasks = [("sim", sources, masks, width, remaining[offset::self.threads]) for offset in range(self.threads)]
+        detections = dict(item for chunk in run(worker_transition_task, tasks) for item in chunk)
+        first, second = self.frames(sources, masks, width)
+        chosen = select_patterns(detections)
+        numbers = self.record_transition(second, bits, masks, chosen)
+        for fault, mask in detections.items():
+            self.classify(fault, "detected", pattern=numbers[lowest_bit(mask & chosen_mask(chosen))])
+        for fault, _, _ in tests:
+            if fault in detections:
+                tally["detected"] = tally.get("detected", 0) + 1
+            else:
+                self.classify(fault, "undetected", "SAT test not confirmed by simulation")
+                tally["unconfirmed"] = tally.get("unconfirmed", 0) + 1
+
+
+class TransitionGenerator(TransitionSat, Generator):
+    def __init__(self, circuit, chains, faults, args):
+        super().__init__(circuit, chains, faults, args)
+        cells = circuit.cells
+        self.masked = {flop for flop in circuit.chain_flops if MASKED_CELL.match(cells[flop].name)}
+        self.scan_path_faults = set()
+        self.chain_loads = []
+
+    # STRUCTURAL CLASSES
+
+    def constant_frame(self, scan_enable):
+        circuit = self.circuit
+        sources = {circuit.ports[name][1]: (value, 1) for name, value in CONSTANTS.items()}
+        sources[circuit.ports[SCAN_ENABLE][1]] = (scan_enable, 1)
+        return capture_frame(circuit, self.evaluate, 1, sources, {})
+
+    def reach(self, capture):
+        """Per net, what the second frame can reach from it: unmasked or masked flops, macro inputs or
+        only the scan path. A net held constant in capture stops the search."""
+        circuit = self.circuit
+        cells = circuit.cells
+        reach = [0] * len(circuit.net_names)
+
+        def constant(net):
+            return net is None or capture.K[net]
+
+        for flop in circuit.chain_list:
+            cell = cells[flop]
+            kind = REACH_MASKED if flop in self.masked else REACH_FLOP
+            for pin in ("D", "SCE", "RESET_B"):
+                net = cell.pins.get(pin)
+                if not constant(net):
+                    reach[net] |= kind if pin == "D" else REACH_FLOP
+            net = cell.pins.get("SCD")
+            if net is not None:
+                reach[net] |= REACH_SCAN
+        for net in circuit.scan_outputs:
+            reach[net] |= REACH_SCAN
+        for gate, flops in circuit.gate_flops.items():
+            kind = REACH_MASKED if all(flop in self.masked for flop in flops) else REACH_FLOP
+            for pin in ("GATE", "SCE"):
+                net = cells[gate].pins.get(pin)
+                if not constant(net):
+                    reach[net] |= kind
+        for cell in cells:
+            if cell.kind == "sram":
+                for pin, nets in cell.pins.items():
+                    if cell.function[pin] == "input":
+                        for net in nets:
+                            reach[net] |= REACH_MACRO
+        for index in reversed(circuit.order):
+            cell = cells[index]
+            out = cell.pins.get(cell.output)
+            if out is None or constant(out):
+                continue
+            for pin in cell.inputs:
+                net = cell.pins.get(pin)
+                if net is not None:
+                    reach[net] |= reach[out]
+        return reach
+
+    def fault_reach(self, reach, capture, cell, pin):
+        if cell.kind == "flop":
+            if pin == "D":
+                return REACH_MASKED if cell.index in self.masked else REACH_FLOP
+            if pin == "Q":
+                net = cell.pins.get("Q")
+                return reach[net] if net is not None else 0
+            return REACH_FLOP
+        if cell.kind == "cgate":
+            return REACH_FLOP
+        if pin == cell.output:
+            net = cell.pins.get(pin)
+            return reach[net] if net is not None else 0
+        out = cell.pins.get(cell.output)
+        if out is None or capture.K[out]:
+            return 0
+        return reach[out]
+
+    def structural_classes(self):
+        circuit, faults = self.circuit, self.faults
+        cells = circuit.cells
+        observable = structural_observability(circuit)
+        capture = self.constant_frame(0)
+        shift = self.constant_frame(1)
+        enable_nets = [cells[flop].pins.get("SCE") for flop in circuit.chain_list]
+        enable_nets += [cells[gate].pins.get("SCE") for gate in circuit.gate_flops]
+        enable_cone = logic_cone(circuit, enable_nets)
+        reach = self.reach(capture)
+        tally = {}
+
+        def put(fault, fault_class, cause):
+            self.classify(fault, fault_class, cause)
+            tally[fault_class] = tally.get(fault_class, 0) + 1
+
+        for fault in faults.representatives:
+            cell = cells[faults.cell[fault]]
+            pin = faults.pin[fault]
+            net = cell.pins.get(pin)
+            if not fault_observable(circuit, observable, cell, pin) or net is None:
+                put(fault, "unused", "no path to an observation point")
+                continue
+            if (cell.kind == "comb" and cell.clock) or (cell.kind == "cgate" and pin in ("CLK", "GCLK")) \
+                    or (cell.kind == "flop" and pin == "CLK"):
+                put(fault, "chain", "clock network")
+                continue
+            if cell.kind == "flop" and pin == "SCD":
+                put(fault, "chain", "scan data input")
+                continue
+            if capture.K[net]:
+                if shift.K[net] and shift.V[net] == capture.V[net]:
+                    put(fault, "tied", "net constant in test mode")
+                elif pin == "SCE" or cell.index in enable_cone:
+                    put(fault, "chain", "scan enable")
+                else:
+                    put(fault, "tied", "net constant in capture")
+                continue
+            found = self.fault_reach(reach, capture, cell, pin)
+            scan_path = (cell.kind == "flop" and pin == "Q") or cell.index in circuit.scan_path_cells
+            if scan_path:
+                self.scan_path_faults.add(fault)
+            if found & REACH_FLOP:
+                continue
+            if found & REACH_SCAN and scan_path:
+                put(fault, "chain", "scan path")
+            elif found & REACH_MASKED:
+                put(fault, "masked", "observed only at a masked observation flop")
+            elif found & REACH_MACRO:
+                put(fault, "sram", "observable only at macro inputs")
+            else:
+                put(fault, "blocked", "no path to an unmasked flop")
+        self.note("structural: " + ", ".join(f"{count} {name}" for name, count in sorted(tally.items()))
+                  + " representatives")
+
+    def close_scan_path(self):
+        """Scan path faults that no pattern detects are left to the shift, which exercises them."""
+        count = 0
+        for fault in sorted(self.scan_path_faults):
+            if fault not in self.fault_class:
+                self.classify(fault, "chain", "scan path")
+                count += 1
+        if count:
+            self.note(f"scan path: {count} representatives left to the shift")
+
+    # PATTERNS
+
+    def frames(self, sources, masks, width):
+        return transition_frames(self.circuit, self.evaluate, width, sources, masks, self.masked)
+
+    def record_transition(self, second, bits, masks, chosen):
+        numbers = {}
+        for bit in sorted(chosen):
+            capture = next(clock for clock in CLOCKS if masks[clock] >> bit & 1)
+            load = []
+            unload = []
+            for chain in self.chains:
+                load.append("".join(str(bits[flop] >> bit & 1) for flop in chain["flops"]))
+                text = []
+                for flop in chain["flops"]:
+                    value, known = second.next[flop]
+                    text.append(("1" if value >> bit & 1 else "0") if known >> bit & 1 else "X")
+                unload.append("".join(text))
+            numbers[bit] = len(self.patterns)
+            self.patterns.append({"index": len(self.patterns), "capture": capture, "load": load,
+                                  "inputs": "".join(str(bits[name] >> bit & 1) for name in self.inputs),
+                                  "scan_in": "".join(str(bits[name] >> bit & 1) for name in self.scan_inputs),
+                                  "unload": unload})
+        return numbers
+
+    def random_stage(self):
+        total = self.args.random_patterns
+        width = self.args.batch
+        batch = 0
+        produced = 0
+        while produced < total:
+            targets = self.remaining()
+            if not targets:
+                break
+            size = min(width, total - produced)
+            rng = random.Random(self.args.seed * 1000003 + batch)
+            masks = self.domain_masks(rng, size)
+            sources, bits = self.pattern_sources(rng, size)
+            first, second = self.frames(sources, masks, size)
+            detections = parallel_transition(self.circuit, first, second, self.faults, targets, self.threads)
+            chosen = select_patterns(detections)
+            numbers = self.record_transition(second, bits, masks, chosen)
+            for fault, mask in detections.items():
+                self.classify(fault, "detected", pattern=numbers[lowest_bit(mask & chosen_mask(chosen))])
+            produced += size
+            batch += 1
+            self.note(f"random batch {batch}: {size} patterns, {len(detections)} of {len(targets)} faults detected, "
+                      f"{len(chosen)} patterns kept, {len(self.patterns)} in total")
+            if len(detections) < self.args.random_stop:
+                break
+
+    def pattern_bits(self, patterns):
+        circuit = self.circuit
+        width = len(patterns)
+        A = (1 << width) - 1
+        masks = {clock: 0 for clock in CLOCKS}
+        bits = {name: 0 for name in self.capture_inputs}
+        for chain in self.chains:
+            for flop in chain["flops"]:
+                bits[flop] = 0
+        for position, pattern in enumerate(patterns):
+            masks[pattern["capture"]] |= 1 << position
+            for index, name in enumerate(self.inputs):
+                if pattern["inputs"][index] == "1":
+                    bits[name] |= 1 << position
+            for index, name in enumerate(self.scan_inputs):
+                if pattern["scan_in"][index] == "1":
+                    bits[name] |= 1 << position
+            for number, chain in enumerate(self.chains):
+                text = pattern["load"][number]
+                for index, flop in enumerate(chain["flops"]):
+                    if text[index] == "1":
+                        bits[flop] |= 1 << position
+        return self.bit_sources(bits, A), bits, masks
+
+    def bit_sources(self, bits, A):
+        circuit = self.circuit
+        sources = {}
+        for name, value in CONSTANTS.items():
+            sources[circuit.ports[name][1]] = (A if value else 0, A)
+        sources[circuit.ports[SCAN_ENABLE][1]] = (0, A)
+        for name in self.capture_inputs:
+            sources[circuit.ports[name][1]] = (bits[name], A)
+        for chain in self.chains:
+            for flop in chain["flops"]:
+                sources[circuit.cells[flop].pins["Q"]] = (bits[flop], A)
+        return sources
+
+    # COMPACTION
+
+    def compact(self):
+        """Resimulate every pattern against every detected fault, last patterns first, and keep a covering
+        subset; the unloads are computed again from the kept loads."""
+        patterns = self.patterns
+        width = len(patterns)
+        if width == 0:
+            return
+        sources, bits, masks = self.pattern_bits(patterns)
+        first, second = self.frames(sources, masks, width)
+        detected = [fault for fault in self.faults.representatives if self.fault_class.get(fault) == "detected"]
+        detections = parallel_transition(self.circuit, first, second, self.faults, detected, self.threads)
+        missing = [fault for fault in detected if fault not in detections]
+        if missing:
+            raise AtpgError(f"{len(missing)} detected faults are not detected when the pattern set is resimulated")
+        chosen = select_patterns(detections)
+        for position in sorted(chosen):
+            pattern = patterns[position]
+            for number, chain in enumerate(self.chains):
+                expected = "".join(("1" if second.next[flop][0] >> position & 1 else "0")
+                                   if second.next[flop][1] >> position & 1 else "X" for flop in chain["flops"])
+                if expected != pattern["unload"][number]:
+                    raise AtpgError(f"pattern {position}: unload of chain {chain['index']} differs on resimulation")
+        numbers = {}
+        kept = []
+        for position in sorted(chosen):
+            numbers[position] = len(kept)
+            pattern = dict(patterns[position])
+            pattern["index"] = len(kept)
+            kept.append(pattern)
+        self.patterns = kept
+        selected = chosen_mask(chosen)
+        for fault, mask in detections.items():
+            self.fault_pattern[fault] = numbers[lowest_bit(mask & selected)]
+        self.note(f"compaction: {width} patterns resimulated against {len(detected)} detected faults, "
+                  f"{len(kept)} kept")
+
+
+def transition_cycles(patterns, shift):
+    """Tester cycles and time: setup, each pattern's load, two dead cycles and the two at-speed pulses, and
+    the last unload."""
+    cycles = 1 + len(patterns) * (shift + 2 * DEAD_CYCLES + 2) + shift
+    time_ns = (1 + len(patterns) * (shift + 2 * DEAD_CYCLES) + shift) * PERIOD_NS
+    time_ns += sum(2 * AT_SPEED_PERIOD_NS[pattern["capture"]] for pattern in patterns)
+    return cycles, time_ns
+
+
+def write_transition_outputs(generator, out_dir, started):
+    circuit, faults, chains = generator.circuit, generator.faults, generator.chains
+    os.makedirs(out_dir, exist_ok=True)
+    md5 = hashlib.md5(open(circuit.netlist_path, "rb").read()).hexdigest()
+    shift = max(chain["length"] for chain in chains)
+    document = {
+        "format": TRANSITION_FORMAT,
+        "design": circuit.module,
+        "netlist": circuit.netlist_path, "netlist_md5": md5,
+        "period_ns": PERIOD_NS, "input_ns": 0, "strobe_ns": 10, "clock_rise_ns": 20, "clock_fall_ns": 30,
+        "constants": dict(CONSTANTS),
+        "scan_enable": SCAN_ENABLE,
+        "clocks": list(CLOCKS),
+        "inputs": generator.inputs,
+        "outputs": generator.outputs,
+        "shift_cycles": shift,
+        "chains": [{key: chain[key] for key in ("index", "scan_in", "scan_out", "clock", "length", "cells",
+                                                 "invert_in", "invert_out")} for chain in chains],
+        "fault_model": "transition",
+        "launch": "capture",
+        "at_speed_period_ns": dict(AT_SPEED_PERIOD_NS),
+        "dead_cycles": DEAD_CYCLES,
+        "masked_cells": sorted(circuit.cells[flop].name for flop in generator.masked),
+        "chain_test": None,
+        "patterns": generator.patterns,
+    }
+    with open(os.path.join(out_dir, "patterns.json"), "w") as handle:
+        json.dump(document, handle, indent=1)
+        handle.write("\n")
+
+    classes = [generator.fault_class.get(faults.representative[fault], "undetected") for fault in range(faults.count)]
+    with open(os.path.join(out_dir, "faults.tsv"), "w") as handle:
+        handle.write("fault\tcell\tpin\tcell_type\ttransition\tclass\tpattern\trepresentative\n")
+        for fault in range(faults.count):
+            cell = circuit.cells[faults.cell[fault]]
+            representative = faults.representative[fault]
+            pattern = generator.fault_pattern.get(representative, "-") if classes[fault] == "detected" else "-"
+            handle.write(f"{fault}\t{cell.name}\t{faults.pin[fault]}\t{cell.type}\t"
+                         f"{TRANSITION_NAMES[faults.stuck[fault]]}\t{classes[fault]}\t{pattern}\t{representative}\n")
+
+    full = {name: 0 for name in TRANSITION_CLASSES}
+    collapsed = {name: 0 for name in TRANSITION_CLASSES}
+    for fault in range(faults.count):
+        full[classes[fault]] += 1
+        if faults.representative[fault] == fault:
+            collapsed[classes[fault]] += 1
+
+    # Chain faults count as detected (by implication), are left out of the list, or count as not detected
+    def coverage(counts, chain):
+        total = sum(counts.values())
+        found = counts["detected"] + (counts["chain"] if chain == "detected" else 0)
+        if chain == "left out":
+            total -= counts["chain"]
+        testable = total - sum(counts[name] for name in UNTESTABLE_CLASSES)
+        return (100.0 * found / total if total else 0.0), (100.0 * found / testable if testable else 0.0)
+
+    figures = {}
+    for label, counts in (("", full), ("_collapsed", collapsed)):
+        for chain, suffix in (("detected", ""), ("left out", "_without_chain"), ("undetected", "_chain_undetected")):
+            fault_coverage, test_coverage = coverage(counts, chain)
+            figures["fault_coverage" + suffix + label] = round(fault_coverage, 3)
+            figures["test_coverage" + suffix + label] = round(test_coverage, 3)
+    count = len(generator.patterns)
+    cycles, time_ns = transition_cycles(generator.patterns, shift)
+    by_clock = {clock: sum(1 for pattern in generator.patterns if pattern["capture"] == clock) for clock in CLOCKS}
+    target = generator.args.target
+    met = figures["test_coverage"] >= target
+    summary = {
+        "fault_model": "transition", "launch": "capture",
+        "netlist": circuit.netlist_path, "netlist_md5": md5, "seed": generator.args.seed,
+        "threads": generator.threads,
+        "faults_uncollapsed": faults.count, "faults_collapsed": len(faults.representatives),
+        "classes_uncollapsed": full, "classes_collapsed": collapsed,
+        "untestable_uncollapsed": sum(full[name] for name in UNTESTABLE_CLASSES),
+        "untestable_collapsed": sum(collapsed[name] for name in UNTESTABLE_CLASSES),
+        "untestable_classes": UNTESTABLE_CLASSES,
+    }
+    summary.update(figures)
+    summary.update({
+        "target_test_coverage": target, "target_met": met,
+        "patterns": count, "patterns_by_capture": by_clock,
+        "shift_cycles": shift, "dead_cycles": DEAD_CYCLES, "masked_cells": len(generator.masked),
+        "total_cycles": cycles, "test_time_us": round(time_ns / 1000.0, 3),
+        "run_seconds": round(time.time() - started, 1),
+        "log": generator.log,
+    })
+
+    left_classes = ["masked", "sram", "redundant", "undetected"]
+    left = {}
+    causes = {}
+    for fault in range(faults.count):
+        if classes[fault] in left_classes or classes[fault] == "blocked":
+            unit = unit_of(circuit.cells[faults.cell[fault]].name)
+            left.setdefault(unit, {name: 0 for name in ["blocked"] + left_classes})[classes[fault]] += 1
+        if classes[fault] != "detected":
+            cause = generator.cause.get(faults.representative[fault], "not targeted")
+            key = f"{classes[fault]}: {cause}"
+            causes[key] = causes.get(key, 0) + 1
+    summary["left_by_unit"] = left
+    summary["left_by_cause"] = causes
+    with open(os.path.join(out_dir, "summary.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+        handle.write("\n")
+
+    lines = []
+    lines.append(f"Transition test (launch on capture) of {circuit.module}")
+    lines.append(f"Netlist   {circuit.netlist_path} (md5 {md5})")
+    lines.append(f"Seed {generator.args.seed}, {generator.threads} processes, run time {summary['run_seconds']} s")
+    lines.append("")
+    lines.append("FAULTS")
+    lines.append(f"  uncollapsed  {faults.count}")
+    lines.append(f"  collapsed    {len(faults.representatives)}")
+    lines.append("")
+    lines.append(f"  {'class':<12}{'uncollapsed':>12}{'collapsed':>12}")
+    for name in TRANSITION_CLASSES:
+        lines.append(f"  {name:<12}{full[name]:>12}{collapsed[name]:>12}")
+    lines.append(f"  {'total':<12}{sum(full.values()):>12}{sum(collapsed.values()):>12}")
+    lines.append(f"  {'untestable':<12}{summary['untestable_uncollapsed']:>12}{summary['untestable_collapsed']:>12}"
+                 f"   ({', '.join(UNTESTABLE_CLASSES)})")
+    lines.append("")
+    lines.append("COVERAGE")
+    lines.append(f"  {'':<38}{'uncollapsed':>12}{'collapsed':>12}")
+    for title, key in (("fault coverage, chain as detected", "fault_coverage"),
+                       ("test coverage, chain as detected", "test_coverage"),
+                       ("fault coverage, chain left out", "fault_coverage_without_chain"),
+                       ("test coverage, chain left out", "test_coverage_without_chain"),
+                       ("fault coverage, chain as undetected", "fault_coverage_chain_undetected"),
+                       ("test coverage, chain as undetected", "test_coverage_chain_undetected")):
+        lines.append(f"  {title:<38}{figures[key]:>11.3f}%{figures[key + '_collapsed']:>11.3f}%")
+    lines.append(f"  target test coverage {target:.3f} %, {'MET' if met else 'NOT MET'}")
+    lines.append("")
+    lines.append("PATTERNS")
+    lines.append(f"  patterns        {count}")
+    for clock in CLOCKS:
+        lines.append(f"  capture {clock:<9}{by_clock[clock]}   pulses {AT_SPEED_PERIOD_NS[clock]} ns apart")
+    lines.append(f"  shift cycles    {shift} per load, {DEAD_CYCLES} dead cycle before and after the pulses")
+    lines.append(f"  total cycles    {cycles}")
+    lines.append(f"  test time       {time_ns / 1000.0:.3f} us (shift at {PERIOD_NS} ns)")
+    lines.append(f"  masked cells    {len(generator.masked)} observation flops, X at the capture pulse")
+    lines.append("")
+    lines.append("FAULTS LEFT BY UNIT (uncollapsed)")
+    lines.append(f"  {'unit':<28}" + "".join(f"{name:>12}" for name in ["blocked"] + left_classes))
+    for unit in sorted(left):
+        lines.append(f"  {unit:<28}" + "".join(f"{left[unit][name]:>12}" for name in ["blocked"] + left_classes))
+    lines.append("")
+    lines.append("FAULTS NOT DETECTED BY CAUSE (uncollapsed)")
+    for key in sorted(causes, key=lambda key: (TRANSITION_CLASSES.index(key.split(":")[0]), key)):
+        lines.append(f"  {causes[key]:>8}  {key}")
+    lines.append("")
+    lines.append("RUN LOG")
+    lines.extend(f"  {message}" for message in generator.log)
+    with open(os.path.join(out_dir, "coverage.rpt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return summary
 
 
 # REPORTS
@@ -2560,7 +3562,7 @@ def write_outputs(generator, out_dir, started):
                  f"(a seeded random load, then the flush {CHAIN_FLUSH}), "
                  f"each unloaded by the next load")
     lines.append(f"  length          {chain_cycles} shift cycles, the last load unloaded by pattern 0")
-    lines.append(f"  fault simulation {'from an unknown power-up state' if generator.chain_simulated else 'not run'}")
+    lines.append(f"  fault simulation {'from an unknown power-up state, held flops split at power-up and once the first load is in' if generator.chain_simulated else 'not run'}")
     lines.append("")
     lines.append("PATTERNS")
     lines.append(f"  patterns        {count}")
@@ -2606,30 +3608,50 @@ def run_case(case, directory, args):
     case_args.threads = 1
     case_args.random_patterns = 256
     case_args.batch = 64
+    transition = case.get("fault_model") == "transition"
+    case_args.fault_model = "transition" if transition else "stuck-at"
+    case_args.target = 85.0 if transition else 95.0
     started = time.time()
     circuit = build_circuit(case_args.netlist, case_args.liberty)
     chains = trace_chains(circuit, read_chain_report(case_args.chains))
-    faults = build_faults(circuit)
-    prepare_propagation(circuit)
-    generator = Generator(circuit, chains, faults, case_args)
-    generator.structural_classes()
-    generator.chain_stage()
-    generator.random_stage()
-    generator.sat_stage()
-    generator.compact()
-    write_outputs(generator, case_args.out, started)
+    if transition:
+        faults = build_transition_faults(circuit)
+        prepare_propagation(circuit)
+        generator = TransitionGenerator(circuit, chains, faults, case_args)
+        generator.structural_classes()
+        generator.random_stage()
+        generator.close_scan_path()
+        generator.sat_stage()
+        generator.compact()
+        write_transition_outputs(generator, case_args.out, started)
+    else:
+        faults = build_faults(circuit)
+        prepare_propagation(circuit)
+        generator = Generator(circuit, chains, faults, case_args)
+        generator.structural_classes()
+        generator.chain_stage()
+        generator.random_stage()
+        generator.sat_stage()
+        generator.compact()
+        write_outputs(generator, case_args.out, started)
     by_name = {cell.name: cell.index for cell in circuit.cells}
     failures = 0
     for item in case["expect"]:
         if item["cell"] not in by_name:
             raise AtpgError(f"self-test {case['name']}: no instance {item['cell']}")
-        key = (by_name[item["cell"]], item["pin"], item["stuck"])
+        if transition:
+            polarity = {"rise": 0, "fall": 1}[item["transition"]]
+            label = f"slow-to-{item['transition']}"
+        else:
+            polarity = item["stuck"]
+            label = f"stuck-at-{item['stuck']}"
+        key = (by_name[item["cell"]], item["pin"], polarity)
         if key not in faults.index:
             raise AtpgError(f"self-test {case['name']}: no fault {key}")
         found = generator.fault_class.get(faults.representative[faults.index[key]], "undetected")
         verdict = "ok" if found == item["class"] else "WRONG"
         failures += verdict != "ok"
-        print(f"  {case['name']}: {item['cell']}/{item['pin']} stuck-at-{item['stuck']}: "
+        print(f"  {case['name']}: {item['cell']}/{item['pin']} {label}: "
               f"expected {item['class']}, found {found}: {verdict}")
     return failures
 
@@ -2662,7 +3684,31 @@ def selftest(args):
 
 # MAIN
 
+def run_transition(args):
+    started = time.time()
+    circuit = build_circuit(args.netlist, args.liberty)
+    log(f"netlist: {len(circuit.cells)} instances, {len(circuit.net_names)} nets")
+    chains = trace_chains(circuit, read_chain_report(args.chains))
+    log("chains: " + ", ".join(f"{chain['index']}:{chain['length']}" for chain in chains))
+    faults = build_transition_faults(circuit)
+    prepare_propagation(circuit)
+    generator = TransitionGenerator(circuit, chains, faults, args)
+    generator.note(f"transition faults: {faults.count} uncollapsed, {len(faults.representatives)} collapsed")
+    generator.structural_classes()
+    generator.random_stage()
+    generator.close_scan_path()
+    if not args.no_sat:
+        generator.sat_stage()
+    generator.compact()
+    summary = write_transition_outputs(generator, args.out, started)
+    log(f"test coverage {summary['test_coverage']} % ({summary['test_coverage_without_chain']} % with the chain "
+        f"faults left out), {summary['patterns']} patterns")
+    return 0
+
+
 def run(args):
+    if args.fault_model == "transition":
+        return run_transition(args)
     started = time.time()
     circuit = build_circuit(args.netlist, args.liberty)
     log(f"netlist: {len(circuit.cells)} instances, {len(circuit.net_names)} nets")
@@ -2699,10 +3745,16 @@ def main():
     parser.add_argument("--no-sat", action="store_true")
     parser.add_argument("--sat-group", type=int, default=32)
     parser.add_argument("--skip-chain", action="store_true")
-    parser.add_argument("--target", type=float, default=95.0)
+    parser.add_argument("--target", type=float)
+    parser.add_argument("--fault-model", choices=["stuck-at", "transition"], default="stuck-at")
+    parser.add_argument("--sat-seconds", type=float, default=900.0)
+    parser.add_argument("--random-stop", type=int, default=1)
+    parser.add_argument("--merge-tests", type=int, default=4096)
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--selftest-expect-wrong", action="store_true")
     args = parser.parse_args()
+    if args.target is None:
+        args.target = 85.0 if args.fault_model == "transition" else 95.0
     try:
         if args.selftest:
             return selftest(args)
