@@ -13,6 +13,7 @@ from collections import defaultdict
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 DESIGN = "osier_apg"
 FORMAT = "osier-apg-patterns 2"
+TRANSITION_FORMAT = "osier-apg-transition-patterns 1"
 TOP = "pattern_check_tb"
 TIMING = {"period_ns": 40, "input_ns": 0, "strobe_ns": 10, "clock_rise_ns": 20, "clock_fall_ns": 30}
 CONSTANTS = {"scan_mode": 1, "rst_pg_n": 1, "rst_ref_n": 1, "rst_ring_n": 1}
@@ -21,6 +22,10 @@ FREE_INPUTS = {"fmt_fail", "fmt_ready", "ring_in_frame", "sync_in"} | {"ring_in_
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 UNTESTABLE = ("unused", "tied", "blocked", "redundant")
 FAULT_COLUMNS = ["fault", "cell", "pin", "cell_type", "stuck", "class", "pattern", "representative"]
+AT_SPEED_NS = {"clk_pg": 7.5, "clk_ref": 20.0, "clk_ring": 40.0}
+MASKED_CELLS = re.compile(r"u_\w+\.u_test\.observed")
+TRANSITION_UNTESTABLE = ("unused", "tied", "blocked", "redundant")
+TRANSITION_COLUMNS = ["fault", "cell", "pin", "cell_type", "transition", "class", "pattern", "representative"]
 MAX_REPORTS = 20
 CELL_MODELS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                            "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
@@ -290,6 +295,10 @@ def compare_chains(design, traced):
 
 
 # PATTERN FILE
+def transition(design):
+    return design.get("format") == TRANSITION_FORMAT
+
+
 def load_patterns(path, netlist):
     try:
         with open(path) as source:
@@ -302,7 +311,7 @@ def load_patterns(path, netlist):
         if not condition:
             problems.append(message)
 
-    need(design.get("format") == FORMAT, "format %r" % design.get("format"))
+    need(design.get("format") in (FORMAT, TRANSITION_FORMAT), "format %r" % design.get("format"))
     need(design.get("design") == DESIGN, "design %r" % design.get("design"))
     for key, value in TIMING.items():
         need(design.get(key) == value, "%s is %r, the protocol has %d" % (key, design.get(key), value))
@@ -335,24 +344,47 @@ def load_patterns(path, netlist):
         fail("pattern file %s: %s" % (path, "; ".join(problems[:6])))
 
     lengths = [chain["length"] for chain in chains]
-    chain_test = design.get("chain_test")
-    loads = chain_test.get("loads") if isinstance(chain_test, dict) else None
-    need(isinstance(loads, list) and len(loads) > 0, "no chain test loads")
-    for number, load in enumerate(loads or []):
-        need(isinstance(load, list) and len(load) == 8 and all(
-            isinstance(s, str) and re.fullmatch("[01]{%d}" % n, s) for s, n in zip(load, lengths)),
-            "chain test load %d" % number)
+    masked = {}
+    if transition(design):
+        need(design.get("fault_model") == "transition", "fault_model %r" % design.get("fault_model"))
+        need(design.get("launch") == "capture", "launch %r" % design.get("launch"))
+        need(design.get("at_speed_period_ns") == AT_SPEED_NS, "at_speed_period_ns %r, the protocol has %r" % (
+            design.get("at_speed_period_ns"), AT_SPEED_NS))
+        need(design.get("dead_cycles") == 1, "dead_cycles %r" % design.get("dead_cycles"))
+        need(design.get("chain_test") is None, "a transition file carries no chain test")
+        # Every SRAM observation flop is masked at the capture pulse, and nothing else
+        place = {name: (chain["index"], k) for chain in chains for k, name in enumerate(chain["cells"])}
+        listed = design.get("masked_cells")
+        observation = sorted(name for name in place if MASKED_CELLS.match(name))
+        need(isinstance(listed, list) and sorted(listed) == observation,
+             "masked_cells are not the %d SRAM observation flops of the chains" % len(observation))
+        masked = {name: place[name] for name in observation}
+    else:
+        chain_test = design.get("chain_test")
+        loads = chain_test.get("loads") if isinstance(chain_test, dict) else None
+        need(isinstance(loads, list) and len(loads) > 0, "no chain test loads")
+        for number, load in enumerate(loads or []):
+            need(isinstance(load, list) and len(load) == 8 and all(
+                isinstance(s, str) and re.fullmatch("[01]{%d}" % n, s) for s, n in zip(load, lengths)),
+                "chain test load %d" % number)
     for pattern_number, pattern in enumerate(design.get("patterns", [])):
         where = "pattern %d" % pattern_number
         need(pattern.get("index") == pattern_number, where + " index %r" % pattern.get("index"))
         need(pattern.get("capture") in CLOCKS, where + " capture %r" % pattern.get("capture"))
         need(re.fullmatch("[01]{%d}" % len(inputs), pattern.get("inputs", "")), where + " inputs")
         need(re.fullmatch("[01]{%d}" % len(chains), pattern.get("scan_in", "")), where + " scan_in")
-        need(re.fullmatch("[01X]{%d}" % len(outputs), pattern.get("outputs", "")), where + " outputs")
+        if transition(design):
+            need("outputs" not in pattern, where + " strobes outputs")
+        else:
+            need(re.fullmatch("[01X]{%d}" % len(outputs), pattern.get("outputs", "")), where + " outputs")
         for key, digits in (("load", "01"), ("unload", "01X")):
             strings = pattern.get(key, [])
             need(len(strings) == 8 and all(re.fullmatch("[%s]{%d}" % (digits, n), s)
                                            for s, n in zip(strings, lengths)), where + " " + key)
+        if masked and not problems:
+            known = [name for name, (c, k) in masked.items()
+                     if chains[c]["clock"] == pattern["capture"] and pattern["unload"][c][k] != "X"]
+            need(not known, where + " expects a known value from masked cell %s" % (known[:1] or [""])[0])
         if len(problems) > 6:
             break
     need(len(design.get("patterns", [])) > 0, "no patterns")
@@ -397,6 +429,7 @@ def vector_rows(design, selection, chain_test=False):
     chains = design["chains"]
     shifts = design["shift_cycles"]
     patterns = design["patterns"]
+    at_speed = transition(design)
     loads = [{"load": load, "unload": load} for load in design["chain_test"]["loads"]] if chain_test else []
     width_in = len(design["inputs"])
     width_out = len(design["outputs"])
@@ -429,13 +462,15 @@ def vector_rows(design, selection, chain_test=False):
                 compared += sum(bit != "x" for bit in seen)
             applied.append(bits)
             expected.append(seen)
+        # The at-speed protocol sets the free inputs in the last shift cycle already
+        held = pattern["inputs"][::-1] if at_speed and pattern is not None else zero_in
         for t in range(shifts):
             scan_in = "".join(applied[c][t] for c in reversed(range(len(chains))))
             scan_out = "".join(expected[c][t] for c in reversed(range(len(chains))))
-            rows.append(shift_clocks + scan_in + zero_in + scan_out + none_out)
+            rows.append(shift_clocks + scan_in + (held if t == shifts - 1 else zero_in) + scan_out + none_out)
         if pattern is not None and "capture" in pattern:
             clocks = "".join("1" if name == pattern["capture"] else "0" for name in reversed(CLOCKS))
-            outputs = pattern["outputs"][::-1].replace("X", "x")
+            outputs = none_out if at_speed else pattern["outputs"][::-1].replace("X", "x")
             compared += width_out - outputs.count("x")
             rows.append(clocks + pattern["scan_in"][::-1] + pattern["inputs"][::-1] + none_scan + outputs)
         previous = pattern
@@ -450,6 +485,8 @@ def write_vectors(design, selection, prefix, chain_test=False):
     with open(prefix + ".sel", "w") as out:
         out.write("".join("%x\n" % index for index in selection) or "0\n")
     loads = len(design["chain_test"]["loads"]) if chain_test else 0
+    if transition(design) and chain_test:
+        fail("a transition pattern file has no chain test")
     return ("+vectors=%s.vec +selected=%s.sel +patterns=%d +chain_loads=%d +expect_bits=%d" % (
         prefix, prefix, len(selection), loads, compared), compared)
 
@@ -466,12 +503,13 @@ def port_declarations(netlist):
     return "\n".join(lines)
 
 
-def bench_text(design, netlist):
+def bench_text(design, netlist, injected=False):
     chains = design["chains"]
     shifts = design["shift_cycles"]
     inputs = design["inputs"]
     outputs = design["outputs"]
-    chain_loads = len(design["chain_test"]["loads"])
+    at_speed = transition(design)
+    chain_loads = 0 if at_speed else len(design["chain_test"]["loads"])
     cycles_max = 1 + chain_loads * shifts + len(design["patterns"]) * (shifts + 1) + shifts
     connections = ",\n".join("    .%s(%s)" % (name, name) for name in sorted(netlist.ports))
     lengths = ", ".join(str(chain["length"]) for chain in chains)
@@ -482,6 +520,8 @@ def bench_text(design, netlist):
     cell_names = "\n".join('    cell_name[%d][%d] = "%s";' % (c, k, name)
                            for c, chain in enumerate(chains) for k, name in enumerate(chain["cells"]))
     output_names = "\n".join('    output_name[%d] = "%s";' % (j, name) for j, name in enumerate(outputs))
+    capture_call = "at_speed(label);" if at_speed else "cycle(1'b0, label, -1);"
+    at_speed_task = at_speed_text(free, injected) if at_speed else ""
     return f"""`timescale 1ns/1ps
 
 module {TOP};
@@ -521,6 +561,7 @@ module {TOP};
   int               row = 0;
   int               compared = 0;
   int               errors = 0;
+  int               unknowns = 0;
   bit               record = 0;
 
   initial begin
@@ -528,9 +569,16 @@ module {TOP};
 {output_names}
   end
 
+  // Only a known wrong value is a mismatch. An unknown where a value is expected
+  // is counted apart, and fails a fault-free run as well.
   function automatic void mismatch(input string text);
     errors++;
     if (errors <= MAX_REPORTS) $display("MISMATCH %s", text);
+  endfunction
+
+  function automatic void unknown(input string text);
+    unknowns++;
+    if (unknowns <= MAX_REPORTS) $display("UNKNOWN %s", text);
   endfunction
 
   task automatic set_clocks(input logic [CLOCK_COUNT-1:0] pulse, input logic level);
@@ -546,6 +594,7 @@ module {TOP};
     logic [OUTPUTS-1:0]     expect_out;
     logic [INPUTS-1:0]      free;
     int                     position;
+    string                  text;
 
     #(INPUT_NS);
     {{pulse, scan_in, free, expect_scan, expect_out}} = vectors[row];
@@ -558,16 +607,20 @@ module {TOP};
       if (expect_scan[c] === 1'bx) continue;
       compared++;
       position = LENGTH[c] - 1 - step;
-      if (scan_out[c] !== expect_scan[c])
-        mismatch($sformatf("%s chain %0d cell %0d %s: expected %b, seen %b (scan_out[%0d], shift %0d, %0.1f ns)",
-                           label, c, position, cell_name[c][position], expect_scan[c], scan_out[c], c, step, $realtime));
+      if (scan_out[c] === expect_scan[c]) continue;
+      text = $sformatf("%s chain %0d cell %0d %s: expected %b, seen %b (scan_out[%0d], shift %0d, %0.1f ns)",
+                       label, c, position, cell_name[c][position], expect_scan[c], scan_out[c], c, step, $realtime);
+      if ($isunknown(scan_out[c])) unknown(text);
+      else mismatch(text);
     end
     for (int j = 0; j < OUTPUTS; j++) begin
       if (expect_out[j] === 1'bx) continue;
       compared++;
-      if (observed[j] !== expect_out[j])
-        mismatch($sformatf("%s output %s: expected %b, seen %b (capture, %0.1f ns)",
-                           label, output_name[j], expect_out[j], observed[j], $realtime));
+      if (observed[j] === expect_out[j]) continue;
+      text = $sformatf("%s output %s: expected %b, seen %b (capture, %0.1f ns)",
+                       label, output_name[j], expect_out[j], observed[j], $realtime);
+      if ($isunknown(observed[j])) unknown(text);
+      else mismatch(text);
     end
     #(RISE_NS - STROBE_NS);
     set_clocks(pulse, 1'b1);
@@ -576,7 +629,7 @@ module {TOP};
     #(PERIOD_NS - FALL_NS);
   endtask
 
-  // SEQUENCE
+{at_speed_task}  // SEQUENCE
   initial begin
     string vector_file;
     string selected_file;
@@ -621,23 +674,72 @@ module {TOP};
         cycle(1'b1, label, step);
       if (load < patterns) begin
         label = $sformatf("pattern %0d", selected[load]);
-        cycle(1'b0, label, -1);
+        {capture_call}
       end
     end
 
     if (record) begin
       $display("PATTERN RECORD DONE: %0d cycles", row);
-    end else if (errors == 0 && compared == expect_bits && compared > 0) begin
+    end else if (errors == 0 && unknowns == 0 && compared == expect_bits && compared > 0) begin
       $display("PATTERN CHECK PASS: %0d patterns, %0d bits compared", patterns, compared);
     end else begin
-      $display("PATTERN CHECK FAIL: %0d mismatches, %0d bits compared, %0d in the vectors",
-               errors, compared, expect_bits);
+      $display("PATTERN CHECK FAIL: %0d mismatches, %0d unknown, %0d bits compared, %0d in the vectors",
+               errors, unknowns, compared, expect_bits);
       $error("pattern check failed");
     end
     $finish;
   end
 
 endmodule
+"""
+
+
+def at_speed_text(free, injected):
+    periods = " : ".join("pulse[%d] ? %.3f" % (k, AT_SPEED_NS[name]) for k, name in enumerate(CLOCKS)) + " : 0.0"
+    launch = "    dut.fault_launch = 1'b1;\n" if injected else ""
+    window = "    dut.fault_window = 1'b1;\n" if injected else ""
+    release = "    dut.fault_window = 1'b0;\n    dut.fault_launch = 1'b0;\n" if injected else ""
+    # A sampled fault holds its site from the launch pulse's fall to the end of the
+    # capture cycle, while the pulsing clock is low, so no edge races the release.
+    return f"""  // AT-SPEED SEQUENCE
+  // Dead cycle with scan_en falling, launch and capture pulses of the pattern's
+  // clock at its functional period, dead cycle with scan_en rising. The inputs
+  // hold from the last shift cycle and nothing is strobed.
+  task automatic at_speed(input string label);
+    logic [CLOCK_COUNT-1:0] pulse;
+    logic [CHAINS-1:0]      expect_scan;
+    logic [OUTPUTS-1:0]     expect_out;
+    logic [INPUTS-1:0]      free;
+    real                    period;
+
+    #(INPUT_NS);
+    {{pulse, scan_in, free, expect_scan, expect_out}} = vectors[row];
+    row++;
+    scan_en = 1'b0;
+{free}
+    if ($isunknown(pulse) || $countones(pulse) != 1) begin
+      $display("PATTERN CHECK FAIL: %s pulses %b, not one clock", label, pulse);
+      $fatal(1, "capture clock");
+    end
+    period = {periods};
+    #(PERIOD_NS - INPUT_NS);
+
+{launch}    #(period / 4.0);
+    set_clocks(pulse, 1'b1);
+    #(period / 2.0);
+    set_clocks(pulse, 1'b0);
+    #(period / 4.0);
+
+{window}    #(period / 4.0);
+    set_clocks(pulse, 1'b1);
+    #(period / 2.0);
+    set_clocks(pulse, 1'b0);
+    #(period / 4.0);
+
+{release}    scan_en = 1'b1;
+    #(PERIOD_NS);
+  endtask
+
 """
 
 
@@ -653,7 +755,7 @@ class Batch:
             if not os.path.isfile(path):
                 fail("no file " + path)
 
-    def run(self, name, sources, rows, jobs, threads, lane_timeout):
+    def run(self, name, sources, rows, jobs, threads, lane_timeout, power_up=None):
         folder = os.path.join(self.work, name)
         results = os.path.join(folder, "results")
         os.makedirs(results, exist_ok=True)
@@ -671,6 +773,9 @@ class Batch:
         environment = dict(os.environ, SOURCES=file_list, ROWS=row_file, RESULTS=results,
                            JOBS=str(jobs), THREADS=str(threads), LANE_TIMEOUT=str(lane_timeout),
                            BATCH_TIMEOUT=str(limit))
+        environment.pop("POWER_UP", None)
+        if power_up is not None:
+            environment["POWER_UP"] = str(power_up)
         start = time.time()
         status = subprocess.run(["bash", self.script], cwd=ROOT, env=environment).returncode
         elapsed = time.time() - start
@@ -696,22 +801,33 @@ class Outcome:
         self.verdict = verdicts[-1][0] if verdicts else None
         self.detail = verdicts[-1][1] if verdicts else ""
         self.mismatches = re.findall(r"^MISMATCH (.*)$", text or "", re.M)
-        numbers = re.fullmatch(r"(\d+) mismatches, (\d+) bits compared, (\d+) in the vectors", self.detail)
+        self.unknown_lines = re.findall(r"^UNKNOWN (.*)$", text or "", re.M)
+        numbers = re.fullmatch(r"(\d+) mismatches, (\d+) unknown, (\d+) bits compared, (\d+) in the vectors",
+                               self.detail)
         self.errors = int(numbers.group(1)) if numbers else None
-        self.compared = int(numbers.group(2)) if numbers else None
+        self.unknowns = int(numbers.group(2)) if numbers else None
+        self.compared = int(numbers.group(3)) if numbers else None
         if self.verdict == "PASS":
             numbers = re.fullmatch(r"\d+ patterns, (\d+) bits compared", self.detail)
             self.errors = 0
+            self.unknowns = 0
             self.compared = int(numbers.group(1)) if numbers else None
 
     def passed(self, expect_bits):
         return (self.exit == "0" and self.verdict == "PASS" and self.compared == expect_bits
                 and expect_bits > 0)
 
-    def failed_cleanly(self, expect_bits):
-        """A run that ended on its own with a FAIL verdict from mismatches."""
+    def ended(self, expect_bits):
         return (self.exit in ("0", "1") and self.verdict == "FAIL" and self.errors is not None
-                and self.errors > 0 and self.compared == expect_bits)
+                and self.unknowns is not None and self.compared == expect_bits)
+
+    def failed_cleanly(self, expect_bits):
+        """A run that ended on its own with a FAIL verdict from known wrong values."""
+        return self.ended(expect_bits) and self.errors > 0
+
+    def unknown_only(self, expect_bits):
+        """Possibly detected: the run ended on its own, and every difference is an unknown."""
+        return self.ended(expect_bits) and self.errors == 0 and self.unknowns > 0
 
     def describe(self):
         if self.text is None:
@@ -722,11 +838,11 @@ class Outcome:
         return "exit %s, %s: %s" % (self.exit, self.verdict, self.detail)
 
 
-def write_bench(design, netlist, folder):
+def write_bench(design, netlist, folder, injected=False):
     os.makedirs(folder, exist_ok=True)
     path = os.path.join(folder, TOP + ".sv")
     with open(path, "w") as out:
-        out.write(bench_text(design, netlist))
+        out.write(bench_text(design, netlist, injected))
     return path
 
 
@@ -737,20 +853,41 @@ def read_faults(path):
             lines = source.read().splitlines()
     except OSError as error:
         fail("fault list: %s" % error)
-    if not lines or lines[0].split("\t") != FAULT_COLUMNS:
-        fail("fault list %s: header is not %s" % (path, " ".join(FAULT_COLUMNS)))
+    header = lines[0].split("\t") if lines else []
+    if header not in (FAULT_COLUMNS, TRANSITION_COLUMNS):
+        fail("fault list %s: header is neither %s nor %s" % (path, " ".join(FAULT_COLUMNS),
+                                                              " ".join(TRANSITION_COLUMNS)))
     faults = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != len(FAULT_COLUMNS):
+        if len(fields) != len(header):
             fail("fault list %s line %d: %d columns" % (path, number, len(fields)))
-        row = dict(zip(FAULT_COLUMNS, fields))
-        if not row["fault"].isdigit() or row["stuck"] not in ("0", "1"):
+        row = dict(zip(header, fields))
+        kind = row.get("stuck", row.get("transition"))
+        if not row["fault"].isdigit() or kind not in ("0", "1", "rise", "fall") or \
+                ("stuck" in row) != (kind in ("0", "1")):
             fail("fault list %s line %d: unparsed: %s" % (path, number, line))
         if (row["class"] == "detected") != row["pattern"].isdigit():
             fail("fault list %s line %d: class %s with pattern %s" % (path, number, row["class"], row["pattern"]))
         faults.append(row)
     return faults
+
+
+def fault_kind(fault):
+    if "transition" in fault:
+        return {"rise": "slow-to-rise", "fall": "slow-to-fall", "x": "unknown in frame 2"}[fault["transition"]]
+    return "stuck-at-%s" % fault["stuck"]
+
+
+def fault_columns(faults):
+    return TRANSITION_COLUMNS if faults and "transition" in faults[0] else FAULT_COLUMNS
+
+
+def write_faults(faults, path):
+    columns = fault_columns(faults)
+    with open(path, "w") as out:
+        out.write("\t".join(columns) + "\n")
+        out.write("".join("\t".join(f[c] for c in columns) + "\n" for f in faults))
 
 
 def scan_enable_cells(netlist, directions):
@@ -781,25 +918,30 @@ def scan_enable_cells(netlist, directions):
     return found
 
 
+def untestable_classes(faults):
+    return TRANSITION_UNTESTABLE if fault_columns(faults) == TRANSITION_COLUMNS else UNTESTABLE
+
+
 def draw_faults(faults, detected, untestable, seed, force=(), chain=0, places=None):
     """Detected, untestable and chain-class samples. places: (chain of each scan cell, scan-enable cells,
     pattern of the test-logic instances)."""
     generator = random.Random(seed)
+    classes = untestable_classes(faults)
     pool = [f for f in faults if f["class"] == "detected"]
     if len(pool) < detected:
         fail("%d detected faults in the list, %d to draw" % (len(pool), detected))
     sample = generator.sample(pool, detected)
-    by_class = {name: [f for f in faults if f["class"] == name] for name in UNTESTABLE}
+    by_class = {name: [f for f in faults if f["class"] == name] for name in classes}
     available = sum(len(rows) for rows in by_class.values())
     if available < untestable:
         fail("%d proven untestable faults in the list, %d to draw" % (available, untestable))
     # Every class present gets its share before the rest is drawn from all of them
-    share = untestable // len(UNTESTABLE)
+    share = untestable // len(classes)
     drawn = []
-    for name in UNTESTABLE:
+    for name in classes:
         drawn += generator.sample(by_class[name], min(share, len(by_class[name])))
     chosen = {f["fault"] for f in drawn}
-    rest = [f for name in UNTESTABLE for f in by_class[name] if f["fault"] not in chosen]
+    rest = [f for name in classes for f in by_class[name] if f["fault"] not in chosen]
     drawn += generator.sample(rest, untestable - len(drawn))
 
     # Chain faults: a share on the cells of every chain, a share on the scan-enable path, a share on the
@@ -832,13 +974,26 @@ def draw_faults(faults, detected, untestable, seed, force=(), chain=0, places=No
     chosen = {f["fault"] for f in sample + drawn + flush}
     for fault in faults:
         if fault["fault"] in force and fault["fault"] not in chosen:
-            if fault["class"] in UNTESTABLE:
+            if fault["class"] in classes:
                 drawn.append(fault)
             elif fault["class"] == "chain":
                 flush.append(fault)
             else:
                 sample.append(fault)
     return sample, drawn, flush
+
+
+def forcing(number, fault, point):
+    """The condition and value that select fault number at its injection point."""
+    if "transition" not in fault:
+        return "(fault_select == %d) ? 1'b%s : " % (number, fault["stuck"])
+    if fault["transition"] == "x":
+        return "(fault_window && fault_select == %d) ? 1'bx : " % number
+    # The site keeps its frame 1 value through frame 2 where that value is the
+    # transition's initial one, which holds a late rise (or fall) past the capture pulse
+    held = "0" if fault["transition"] == "rise" else "1"
+    return "(fault_window && fault_select == %d && fault_old[%d] === 1'b%s) ? 1'b%s : " % (
+        number, point, held, held)
 
 
 def inject(netlist, directions, faults, path):
@@ -854,23 +1009,27 @@ def inject(netlist, directions, faults, path):
         direction = directions.get(instance.type, {}).get(fault["pin"])
         if direction is None:
             fail("fault %s: %s has no pin %s in the cell models" % (fault["fault"], instance.type, fault["pin"]))
-        points[(fault["cell"], fault["pin"])].append((number, fault["stuck"]))
+        points[(fault["cell"], fault["pin"])].append((number, fault))
 
     edits = []
     wires = []
     assigns = []
+    samples = []
     for point, (key, selections) in enumerate(sorted(points.items())):
         instance = netlist.instances[key[0]]
         pin = key[1]
         wire = "fault_point_%d" % point
         wires.append(" wire %s;" % wire)
-        choice = "".join("(fault_select == %d) ? 1'b%s : " % (number, stuck) for number, stuck in selections)
+        choice = "".join(forcing(number, fault, point) for number, fault in selections)
         connection = instance.pins.get(pin)
         if directions[instance.type][pin] == "input":
             original = connection[0] if connection else "1'bz"
             assigns.append(" assign %s = %s%s;" % (wire, choice, original))
-        elif connection:
-            assigns.append(" assign %s = %s%s;" % (connection[0], choice, wire))
+            samples.append("  fault_old[%d] = %s;" % (point, original))
+        else:
+            if connection:
+                assigns.append(" assign %s = %s%s;" % (connection[0], choice, wire))
+            samples.append("  fault_old[%d] = %s;" % (point, wire))
         if connection:
             if connection[0].startswith("{"):
                 fail("fault on bus pin %s.%s" % key)
@@ -879,8 +1038,16 @@ def inject(netlist, directions, faults, path):
             # An unconnected pin gets the wire in a new connection
             edits.append((instance.close, instance.close, "%s.%s(%s)" % (", " if instance.pins else "", pin, wire)))
     text = netlist.text
-    head = "\n".join([" int fault_select = 0;"] + wires) + "\n"
-    tail = "\n".join(assigns + [
+    head = [" int fault_select = 0;"]
+    tail = list(assigns)
+    if any("transition" in fault for fault in faults):
+        # The testbench raises fault_launch at the start of the launch cycle and
+        # fault_window from the launch pulse to the end of the capture cycle
+        head += [" bit fault_launch = 1'b0;", " bit fault_window = 1'b0;",
+                 " logic [%d:0] fault_old;" % (len(points) - 1)]
+        tail += [" always @(posedge fault_launch) begin"] + samples + [" end"]
+    head = "\n".join(head + wires) + "\n"
+    tail = "\n".join(tail + [
         " initial begin",
         '  if (!$value$plusargs("fault_select=%d", fault_select)) fault_select = 0;',
         '  $display("fault_select %0d", fault_select);',
@@ -925,15 +1092,36 @@ def command_check(args):
     selection = select_patterns(len(design["patterns"]), args.share, args.seed, args.patterns_from, args.count)
     folder = os.path.join(args.work, "check")
     bench = write_bench(design, netlist, folder)
-    plusargs, expect_bits = write_vectors(design, selection, os.path.join(folder, "patterns"), chain_test=True)
-    print("pattern check on %s: the chain test (%d loads) and %d of %d patterns, %d bits to compare" % (
-        netlist.path, len(design["chain_test"]["loads"]), len(selection), len(design["patterns"]), expect_bits))
+    at_speed = transition(design)
+    plusargs, expect_bits = write_vectors(design, selection, os.path.join(folder, "patterns"),
+                                          chain_test=not at_speed)
+    if at_speed:
+        captures = defaultdict(int)
+        for index in selection:
+            captures[design["patterns"][index]["capture"]] += 1
+        # The last shift cycle must shift the first cell's bit in, so a pattern whose
+        # scan_in differs from that bit gets it at the start of the dead cycle
+        late = sum(1 for index in selection if design["patterns"][index]["scan_in"] != "".join(
+            invert(design["patterns"][index]["load"][c][0], chain["invert_in"][0])
+            for c, chain in enumerate(design["chains"])))
+        print("scan_in: %d of %d patterns set it apart from the first cells' scan-in bits, so it changes at the "
+              "start of the dead cycle instead of the last shift cycle" % (late, len(selection)))
+        print("transition pattern check on %s: %d of %d patterns (%s), launch and capture at %s, %d bits to "
+              "compare" % (netlist.path, len(selection), len(design["patterns"]),
+                           ", ".join("%d %s" % (captures[name], name) for name in CLOCKS),
+                           ", ".join("%g ns" % AT_SPEED_NS[name] for name in CLOCKS), expect_bits))
+    else:
+        print("pattern check on %s: the chain test (%d loads) and %d of %d patterns, %d bits to compare" % (
+            netlist.path, len(design["chain_test"]["loads"]), len(selection), len(design["patterns"]),
+            expect_bits))
     batch = Batch(args.batch, args.design_list, args.work)
     outcomes, status, elapsed = batch.run("check", [os.path.abspath(netlist.path), bench], [plusargs],
                                           jobs=1, threads=args.threads, lane_timeout=args.timeout)
     outcome = outcomes[0]
     for line in outcome.mismatches:
         print("MISMATCH " + line)
+    for line in outcome.unknown_lines:
+        print("UNKNOWN " + line)
     summary_time(elapsed, len(selection), "run time")
     print("log: %s" % outcome.log)
     if status != 0:
@@ -954,8 +1142,15 @@ def fault_places(netlist, directions, design, args):
 
 def fault_check(args, netlist, directions, design, faults, folder, force=(), label=None):
     """Runs the sample; returns the faults that disagree with their class (an empty list passes)."""
+    at_speed = transition(design)
+    if at_speed != (fault_columns(faults) == TRANSITION_COLUMNS):
+        fail("fault list %s does not go with the %s pattern file" % (args.faults, design["format"]))
+    chain = args.chain if args.chain is not None else 0 if at_speed else 50
+    if at_speed and chain:
+        fail("a transition pattern file has no chain test for %d chain faults" % chain)
+    classes = untestable_classes(faults)
     detected, untestable, flush = draw_faults(faults, args.detected, args.untestable, args.seed, force,
-                                              args.chain, fault_places(netlist, directions, design, args))
+                                              chain, fault_places(netlist, directions, design, args))
     # The long runs go first, so the batch ends with the short ones
     sample = untestable + flush + detected
     os.makedirs(folder, exist_ok=True)
@@ -966,7 +1161,7 @@ def fault_check(args, netlist, directions, design, faults, folder, force=(), lab
         counts[fault["class"]] += 1
     print("%s%d detected, %d proven untestable (%s) and %d chain faults drawn from all rows of %s with seed %d, "
           "%d injection points" % (label or "", len(detected), len(untestable),
-                                   ", ".join("%d %s" % (counts[n], n) for n in UNTESTABLE), len(flush),
+                                   ", ".join("%d %s" % (counts[n], n) for n in classes), len(flush),
                                    args.faults, args.seed, points))
     if flush:
         cell_chain, enable_cells, focus = fault_places(netlist, directions, design, args)
@@ -977,13 +1172,14 @@ def fault_check(args, netlist, directions, design, faults, folder, force=(), lab
             ", ".join("%d on %s" % (spread[key], key) for key in sorted(spread)),
             sum(1 for f in flush if f["cell"] in enable_cells or (f["cell"] in cell_chain and f["pin"] == "SCE")),
             sum(1 for f in flush if re.search(focus, f["cell"])), focus))
-    bench = write_bench(design, netlist, folder)
+    bench = write_bench(design, netlist, folder, injected=at_speed)
     count = len(design["patterns"])
     full = select_patterns(count, args.share, args.seed)
-    full_args, full_bits = write_vectors(design, full, os.path.join(folder, "share"), chain_test=True)
-    chain_args, chain_bits = write_vectors(design, [], os.path.join(folder, "chain_test"), chain_test=True)
+    full_args, full_bits = write_vectors(design, full, os.path.join(folder, "share"), chain_test=not at_speed)
     rows = [full_args + " +fault_select=0"]
     expects = [full_bits]
+    if flush:
+        chain_args, chain_bits = write_vectors(design, [], os.path.join(folder, "chain_test"), chain_test=True)
     single = {}
     for number, fault in enumerate(sample, 1):
         if fault["class"] == "detected":
@@ -1000,62 +1196,123 @@ def fault_check(args, netlist, directions, design, faults, folder, force=(), lab
         else:
             rows.append(full_args + " +fault_select=%d" % number)
             expects.append(full_bits)
-    print("untestable faults and the fault-free run each take the chain test and %d of %d patterns%s; "
-          "chain faults the chain test alone" % (
-              len(full), count, "" if len(full) == count else " (share %g, seed %d)" % (args.share, args.seed)))
+    shared = "" if len(full) == count else " (share %g, seed %d)" % (args.share, args.seed)
+    if at_speed:
+        print("untestable faults and the fault-free run each take %d of %d patterns%s; detected faults their "
+              "pattern alone" % (len(full), count, shared))
+    else:
+        print("untestable faults and the fault-free run each take the chain test and %d of %d patterns%s; "
+              "chain faults the chain test alone" % (len(full), count, shared))
     batch = Batch(args.batch, args.design_list, args.work)
     outcomes, status, elapsed = batch.run(os.path.relpath(folder, args.work), [injected, bench], rows,
                                           jobs=args.jobs, threads=1, lane_timeout=args.timeout)
     print("%d runs in %.1f s on %d processes" % (len(rows), elapsed, args.jobs))
 
+    # A fault seen only as an unknown from the unknown power-up state is run again from an
+    # all-0 and from an all-1 start of every flop, and counts as seen only where both starts
+    # show a known wrong value.
+    unknown = [number for number, fault in enumerate(sample, 1)
+               if fault["class"] in ("detected", "chain") and outcomes[number].unknown_only(expects[number])
+               and "fault_select %d" % number in (outcomes[number].text or "")]
+    starts = {}
+    if unknown:
+        again = [0] + unknown
+        for power_up in (0, 1):
+            rerun, rerun_status, rerun_elapsed = batch.run(
+                os.path.relpath(folder, args.work) + "_start%d" % power_up, [injected, bench],
+                [rows[number] for number in again], jobs=args.jobs, threads=1, lane_timeout=args.timeout,
+                power_up=power_up)
+            starts[power_up] = dict(zip(again, rerun))
+            print("%d faults seen only as unknowns run again from an all-%d start: %d runs in %.1f s" % (
+                len(unknown), power_up, len(again), rerun_elapsed))
+            if rerun_status != 0 and any(outcome.exit is None or outcome.text is None for outcome in rerun):
+                fail("the simulator batch from an all-%d start ended with %d before every run had ended" % (
+                    power_up, rerun_status))
+
+    def known_from_both(number, kind):
+        for power_up in (0, 1):
+            outcome = starts[power_up][number]
+            if not outcome.failed_cleanly(expects[number]) or "fault_select %d" % number not in (outcome.text or ""):
+                return False
+            if kind == "chain" and not any("(scan_out[" in line for line in outcome.mismatches):
+                return False
+        return True
+
     wrong = []
+    for power_up, outcomes_from in starts.items():
+        clean_start = outcomes_from[0]
+        if not clean_start.passed(expects[0]):
+            wrong.append("fault-free run from an all-%d start did not pass: %s" % (power_up, clean_start.describe()))
     clean = outcomes[0]
     if not clean.passed(expects[0]) or "fault_select 0" not in (clean.text or ""):
         wrong.append("fault-free run (fault_select=0) did not pass: %s" % clean.describe())
-        for line in clean.mismatches[:5]:
+        for line in (clean.mismatches + clean.unknown_lines)[:5]:
             wrong.append("  MISMATCH " + line)
     else:
         print("fault-free run on the injected copy: %s" % clean.detail)
-    seen_detected = 0
-    seen_chain = 0
-    quiet_untestable = 0
+    seen = defaultdict(int)
+    split = defaultdict(int)
+    possible = defaultdict(list)
     for number, fault in enumerate(sample, 1):
         outcome = outcomes[number]
-        name = "fault %s %s/%s stuck-at-%s (%s%s)" % (fault["fault"], fault["cell"], fault["pin"], fault["stuck"],
-                                                      fault["class"], ", pattern " + fault["pattern"]
-                                                      if fault["class"] == "detected" else "")
+        kind = "chain" if fault["class"] == "chain" else "detected" if fault["class"] == "detected" else "untestable"
+        name = "fault %s %s/%s %s (%s%s)" % (fault["fault"], fault["cell"], fault["pin"], fault_kind(fault),
+                                             fault["class"], ", pattern " + fault["pattern"]
+                                             if fault["class"] == "detected" else "")
+        known = outcome.failed_cleanly(expects[number])
+        if kind == "chain":
+            known = known and any("(scan_out[" in line for line in outcome.mismatches)
         if "fault_select %d" % number not in (outcome.text or ""):
             wrong.append("%s: the run did not select the fault: %s" % (name, outcome.describe()))
-        elif fault["class"] == "detected":
-            if outcome.failed_cleanly(expects[number]):
-                seen_detected += 1
+            continue
+        if outcome.unknown_only(expects[number]) and kind != "untestable" and known_from_both(number, kind):
+            seen[kind] += 1
+            split[kind] += 1
+            continue
+        if outcome.unknown_only(expects[number]):
+            possible[kind].append(fault)
+        if kind == "untestable":
+            if outcome.passed(expects[number]) or outcome.unknown_only(expects[number]):
+                seen[kind] += 1
             else:
-                wrong.append("%s: not seen by its pattern: %s" % (name, outcome.describe()))
-        elif fault["class"] == "chain":
-            scan_out = [line for line in outcome.mismatches if "(scan_out[" in line]
-            if outcome.failed_cleanly(expects[number]) and scan_out:
-                seen_chain += 1
-            else:
-                wrong.append("%s: not seen by the chain test: %s" % (name, outcome.describe()))
-        elif outcome.passed(expects[number]):
-            quiet_untestable += 1
+                wrong.append("%s: seen by the patterns: %s" % (name, outcome.describe()))
+                for line in outcome.mismatches[:3]:
+                    wrong.append("  MISMATCH " + line)
+        elif known:
+            seen[kind] += 1
+        elif outcome.unknown_only(expects[number]):
+            wrong.append("%s: seen only as an unknown by %s, possibly detected: %s" % (
+                name, "its pattern" if kind == "detected" else "the chain test", outcome.describe()))
+            for line in outcome.unknown_lines[:2]:
+                wrong.append("  UNKNOWN " + line)
         else:
-            wrong.append("%s: seen by the patterns: %s" % (name, outcome.describe()))
-            for line in outcome.mismatches[:3]:
-                wrong.append("  MISMATCH " + line)
+            wrong.append("%s: not seen by %s: %s" % (
+                name, "its pattern" if kind == "detected" else "the chain test", outcome.describe()))
     # The batch exits 1 when any run does, as every detected fault's run must
     if status != 0 and any(outcome.exit is None or outcome.text is None for outcome in outcomes):
         wrong.append("the simulator batch ended with %d before every run had ended" % status)
     for line in wrong:
         print(line)
+    print("unknown rule: a fault counts as seen only by a known wrong value; seen only as an unknown (possibly "
+          "detected): %d of %d detected, %d of %d chain, %d of %d untestable" % (
+              len(possible["detected"]), len(detected), len(possible["chain"]), len(flush),
+              len(possible["untestable"]), len(untestable)))
+    if unknown:
+        print("seen only as an unknown from the unknown start, and with a known wrong value from both the all-0 "
+              "and the all-1 start: %d of %d detected, %d of %d chain" % (
+                  split["detected"], len(detected), split["chain"], len(flush)))
+    for fault in possible["untestable"]:
+        print("  possibly detected, not counted: fault %s %s/%s %s (%s)" % (
+            fault["fault"], fault["cell"], fault["pin"], fault_kind(fault), fault["class"]))
+    chain_part = "" if at_speed else ", %d of %d chain faults seen by the chain test" % (seen["chain"], len(flush))
     if wrong:
-        print("FAULT SAMPLE FAIL: %d of %d detected faults seen, %d of %d chain faults seen by the chain test, "
-              "%d of %d untestable faults never seen, %d disagreements" % (
-                  seen_detected, len(detected), seen_chain, len(flush), quiet_untestable, len(untestable),
-                  len([w for w in wrong if not w.startswith("  ")])))
+        print("FAULT SAMPLE FAIL: %d of %d detected faults seen%s, %d of %d untestable faults never seen, "
+              "%d disagreements" % (seen["detected"], len(detected), chain_part, seen["untestable"],
+                                    len(untestable), len([w for w in wrong if not w.startswith("  ")])))
     else:
-        print("FAULT SAMPLE PASS: %d detected faults all seen, %d chain faults all seen by the chain test, "
-              "%d untestable faults never seen" % (seen_detected, seen_chain, quiet_untestable))
+        chain_part = "" if at_speed else ", %d chain faults all seen by the chain test" % seen["chain"]
+        print("FAULT SAMPLE PASS: %d detected faults all seen%s, %d untestable faults never seen" % (
+            seen["detected"], chain_part, seen["untestable"]))
     return wrong
 
 
@@ -1069,6 +1326,8 @@ def command_faults(args):
 def command_selftest(args):
     netlist, directions, design = prepare(args)
     faults = read_faults(args.faults)
+    if transition(design):
+        return selftest_transition(args, netlist, directions, design, faults)
     generator = random.Random(args.seed)
     folder = os.path.join(args.work, "selftest")
     os.makedirs(folder, exist_ok=True)
@@ -1154,15 +1413,17 @@ def command_selftest(args):
         verdicts.append(good)
     verdicts.append(all(outcome.exit is not None and outcome.text is not None for outcome in outcomes))
 
-    # A detected fault relabelled redundant, and a fault that the chain test cannot see (a scan flop's
-    # functional data pin) relabelled chain
+    # A detected fault relabelled redundant, a fault that the chain test cannot see (a scan flop's
+    # functional data pin) relabelled chain, and a detected fault forced to an unknown instead of its value
     detected, _, _ = draw_faults(faults, args.detected, args.untestable, args.seed)
     shared = set(select_patterns(count, args.share, args.seed))
     chosen = next((f for f in detected if int(f["pattern"]) in shared), None)
     data_pins = [f for f in faults if f["class"] == "detected" and f["cell_type"] in SCAN_FLOPS and f["pin"] == "D"
                  and chosen is not None and f["fault"] != chosen["fault"]]
     hidden = generator.choice(data_pins) if data_pins else None
-    if chosen is None or hidden is None:
+    blurred = next((f for f in detected if chosen is not None and hidden is not None
+                    and f["fault"] not in (chosen["fault"], hidden["fault"])), None)
+    if chosen is None or hidden is None or blurred is None:
         print("no drawn detected fault has its pattern in the share, or no scan flop data pin fault is detected")
         verdicts.append(False)
     else:
@@ -1174,27 +1435,171 @@ def command_selftest(args):
             elif fault["fault"] == hidden["fault"]:
                 fault["class"] = "chain"
                 fault["pattern"] = "-"
+            elif fault["fault"] == blurred["fault"]:
+                fault["stuck"] = "x"
         bad_list = os.path.join(folder, "faults_relabelled.tsv")
-        with open(bad_list, "w") as out:
-            out.write("\t".join(FAULT_COLUMNS) + "\n")
-            out.write("".join("\t".join(f[c] for c in FAULT_COLUMNS) + "\n" for f in relabelled))
+        write_faults(relabelled, bad_list)
         print("fault %s (%s/%s stuck-at-%s, first detected by pattern %s) relabelled redundant" % (
             chosen["fault"], chosen["cell"], chosen["pin"], chosen["stuck"], chosen["pattern"]))
         print("fault %s (%s/%s stuck-at-%s, first detected by pattern %s) relabelled chain" % (
             hidden["fault"], hidden["cell"], hidden["pin"], hidden["stuck"], hidden["pattern"]))
+        print("fault %s (%s/%s stuck-at-%s, first detected by pattern %s) forced to x instead" % (
+            blurred["fault"], blurred["cell"], blurred["pin"], blurred["stuck"], blurred["pattern"]))
         local = argparse.Namespace(**vars(args))
         local.faults = bad_list
         wrong = fault_check(local, netlist, directions, design, relabelled, os.path.join(folder, "faults"),
-                            force={chosen["fault"], hidden["fault"]}, label="relabelled list: ")
+                            force={chosen["fault"], hidden["fault"], blurred["fault"]}, label="relabelled list: ")
         flagged = [line for line in wrong if line.startswith(("fault %s " % chosen["fault"],
-                                                              "fault %s " % hidden["fault"]))]
-        good = (len(flagged) == 2 and all(line in flagged or line.startswith("  ") for line in wrong)
+                                                              "fault %s " % hidden["fault"],
+                                                              "fault %s " % blurred["fault"]))]
+        good = (len(flagged) == 3
                 and any("(chain" in line and "not seen by the chain test" in line for line in flagged)
-                and any("(redundant" in line and "seen by the patterns" in line for line in flagged))
-        print("relabelled faults %s and %s: %s" % (chosen["fault"], hidden["fault"],
-                                                   "the sample check fails on them alone as it must"
-                                                   if good else "NOT AS IT MUST"))
+                and any("(redundant" in line and "seen by the patterns" in line for line in flagged)
+                and any(line.startswith("fault %s " % blurred["fault"]) and "possibly detected" in line
+                        for line in flagged))
+        print("relabelled faults %s and %s, fault %s as x: %s" % (
+            chosen["fault"], hidden["fault"], blurred["fault"],
+            "the sample check fails on each for its reason as it must" if good else "NOT AS IT MUST"))
         verdicts.append(good)
+        verdicts.append(others_quiet(wrong, flagged))
+    print("PATTERN CHECK SELFTEST %s" % ("PASS" if all(verdicts) else "FAIL"))
+    return 0 if all(verdicts) else 1
+
+
+def others_quiet(wrong, flagged):
+    """The rest of the relabelled sample must agree with its classes, or the self-test proves nothing."""
+    others = [line for line in wrong if line not in flagged and not line.startswith("  ")]
+    if others:
+        print("%d other faults of the sample disagree with their class as well, so the sample does not fail on "
+              "the relabelled faults alone:" % len(others))
+        for line in others:
+            print("    " + line[:160])
+    else:
+        print("no other fault of the sample disagrees with its class")
+    return not others
+
+
+def selftest_transition(args, netlist, directions, design, faults):
+    generator = random.Random(args.seed)
+    folder = os.path.join(args.work, "selftest_transition")
+    os.makedirs(folder, exist_ok=True)
+    verdicts = []
+
+    # Pattern file refusals
+    place = {name: (chain["index"], k) for chain in design["chains"] for k, name in enumerate(chain["cells"])}
+    clock_of = {chain["index"]: chain["clock"] for chain in design["chains"]}
+    bad = json.loads(json.dumps(design))
+    target = next(((p, name) for p in bad["patterns"] for name in bad["masked_cells"]
+                   if clock_of[place[name][0]] == p["capture"]), None)
+    refusals = []
+    if target is not None:
+        pattern, name = target
+        c, k = place[name]
+        pattern["unload"][c] = pattern["unload"][c][:k] + "0" + pattern["unload"][c][k + 1:]
+        refusals.append(("masked cell %s given a known value" % name, bad, "from masked cell"))
+    else:
+        print("no pattern captures on the clock of a masked cell")
+        verdicts.append(False)
+    bad = json.loads(json.dumps(design))
+    bad["at_speed_period_ns"] = dict(AT_SPEED_NS, clk_pg=10.0)
+    refusals.append(("clk_pg launch and capture at 10 ns", bad, "at_speed_period_ns"))
+    for text, bad, token in refusals:
+        bad_file = os.path.join(folder, "patterns_refused.json")
+        with open(bad_file, "w") as out:
+            json.dump(bad, out)
+        try:
+            load_patterns(bad_file, netlist)
+            print("%s: NOT REFUSED" % text)
+            verdicts.append(False)
+        except CheckError as error:
+            print("%s: refused (...%s)" % (text, str(error)[-90:]))
+            verdicts.append(token in str(error))
+
+    # Inverted expected bit
+    count = len(design["patterns"])
+    shared = select_patterns(count, args.share, args.seed)
+    index = generator.choice(shared)
+    pattern = design["patterns"][index]
+    known = [(c, k) for c, bits in enumerate(pattern["unload"]) for k, bit in enumerate(bits) if bit != "X"]
+    chain, cell = generator.choice(known)
+    selection = list(range(max(0, index - 1), min(count, index + 2)))
+    bad = json.loads(json.dumps(design))
+    bits = list(bad["patterns"][index]["unload"][chain])
+    bits[cell] = "1" if bits[cell] == "0" else "0"
+    bad["patterns"][index]["unload"][chain] = "".join(bits)
+    marker = "pattern %d chain %d cell %d %s: expected %s" % (index, chain, cell,
+                                                              design["chains"][chain]["cells"][cell], bits[cell])
+    with open(os.path.join(folder, "patterns_unload.json"), "w") as out:
+        json.dump(bad, out)
+    bench = write_bench(design, netlist, folder)
+    rows = []
+    expects = []
+    for name, source in (("clean", design), ("unload", bad)):
+        plusargs, expect_bits = write_vectors(source, selection, os.path.join(folder, name))
+        rows.append(plusargs)
+        expects.append(expect_bits)
+    batch = Batch(args.batch, args.design_list, args.work)
+    outcomes, status, _ = batch.run("selftest_transition", [os.path.abspath(netlist.path), bench], rows,
+                                    jobs=args.jobs, threads=1, lane_timeout=args.timeout)
+    good = outcomes[0].passed(expects[0])
+    print("patterns %d to %d as written: %s (%s)" % (selection[0], selection[-1], "passes as it must" if good
+                                                     else "DID NOT PASS", outcomes[0].describe()))
+    verdicts.append(good)
+    outcome = outcomes[1]
+    good = (outcome.failed_cleanly(expects[1]) and outcome.errors == 1 and outcome.unknowns == 0
+            and outcome.mismatches[0].startswith(marker))
+    print("one unload bit inverted (%s): %s (%s)" % (marker, "fails as it must" if good
+                                                     else "DID NOT FAIL ON THAT BIT ALONE", outcome.describe()))
+    for line in outcome.mismatches[:3]:
+        print("    MISMATCH " + line)
+    verdicts.append(good)
+
+    # A detected fault relabelled redundant, an untestable one relabelled detected by a pattern,
+    # and a detected fault forced to an unknown in frame 2 instead of its late transition
+    detected, untestable, _ = draw_faults(faults, args.detected, args.untestable, args.seed)
+    in_share = set(shared)
+    chosen = next((f for f in detected if int(f["pattern"]) in in_share), None)
+    proven = [f for f in untestable if f["class"] == "redundant"] or untestable
+    claimed = proven[0] if proven else None
+    blurred = next((f for f in detected if chosen is not None and f["fault"] != chosen["fault"]), None)
+    if chosen is None or claimed is None or blurred is None:
+        print("no drawn detected fault has its pattern in the share, or no untestable fault was drawn")
+        verdicts.append(False)
+    else:
+        relabelled = [dict(f) for f in faults]
+        for fault in relabelled:
+            if fault["fault"] == chosen["fault"]:
+                fault["class"] = "redundant"
+                fault["pattern"] = "-"
+            elif fault["fault"] == claimed["fault"]:
+                fault["class"] = "detected"
+                fault["pattern"] = chosen["pattern"]
+            elif fault["fault"] == blurred["fault"]:
+                fault["transition"] = "x"
+        bad_list = os.path.join(folder, "faults_relabelled.tsv")
+        write_faults(relabelled, bad_list)
+        print("fault %s (%s/%s %s, detected by pattern %s) relabelled redundant" % (
+            chosen["fault"], chosen["cell"], chosen["pin"], fault_kind(chosen), chosen["pattern"]))
+        print("fault %s (%s/%s %s, %s) relabelled detected by pattern %s" % (
+            claimed["fault"], claimed["cell"], claimed["pin"], fault_kind(claimed), claimed["class"],
+            chosen["pattern"]))
+        print("fault %s (%s/%s %s, detected by pattern %s) forced to x in frame 2 instead" % (
+            blurred["fault"], blurred["cell"], blurred["pin"], fault_kind(blurred), blurred["pattern"]))
+        local = argparse.Namespace(**vars(args))
+        local.faults = bad_list
+        names = ("fault %s " % chosen["fault"], "fault %s " % claimed["fault"], "fault %s " % blurred["fault"])
+        wrong = fault_check(local, netlist, directions, design, relabelled, os.path.join(folder, "faults"),
+                            force={chosen["fault"], claimed["fault"], blurred["fault"]}, label="relabelled list: ")
+        flagged = [line for line in wrong if line.startswith(names)]
+        good = (len(flagged) == 3
+                and any(line.startswith(names[0]) and "seen by the patterns" in line for line in flagged)
+                and any(line.startswith(names[1]) and "not seen by its pattern" in line for line in flagged)
+                and any(line.startswith(names[2]) and "possibly detected" in line for line in flagged))
+        print("relabelled faults %s and %s, fault %s as x: %s" % (
+            chosen["fault"], claimed["fault"], blurred["fault"],
+            "the sample check fails on each for its reason as it must" if good else "NOT AS IT MUST"))
+        verdicts.append(good)
+        verdicts.append(others_quiet(wrong, flagged))
     print("PATTERN CHECK SELFTEST %s" % ("PASS" if all(verdicts) else "FAIL"))
     return 0 if all(verdicts) else 1
 
@@ -1281,7 +1686,7 @@ def main():
     parser.add_argument("--count", type=int)
     parser.add_argument("--detected", type=int, default=200)
     parser.add_argument("--untestable", type=int, default=50)
-    parser.add_argument("--chain", type=int, default=50, help="chain-class faults to draw")
+    parser.add_argument("--chain", type=int, help="chain-class faults to draw (50, none for transition patterns)")
     parser.add_argument("--chain-focus", default=r"\.u_test\.", help="instances of the test logic (regex)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=4)

@@ -12,6 +12,8 @@ WFT = "_default_WFT_"
 BURST = "_burst"
 PATTERN = "_pattern"
 PATTERN_FORMAT = "osier-apg-patterns 2"
+TRANSITION_FORMAT = "osier-apg-transition-patterns 1"
+AT_SPEED_NS = {"clk_pg": 7.5, "clk_ref": 20.0, "clk_ring": 40.0}
 EXPECT = {"0": "L", "1": "H", "X": "X"}
 REPORT_LIMIT = 5
 
@@ -25,13 +27,16 @@ class StilError(Exception):
 def read_patterns(path):
     with open(path) as handle:
         data = json.load(handle)
-    if data.get("format") != PATTERN_FORMAT:
-        raise StilError(f"{path}: format is {data.get('format')!r}, not {PATTERN_FORMAT!r}")
+    if data.get("format") not in (PATTERN_FORMAT, TRANSITION_FORMAT):
+        raise StilError(f"{path}: format is {data.get('format')!r}, not {PATTERN_FORMAT!r} "
+                        f"or {TRANSITION_FORMAT!r}")
     for key in ("design", "constants", "scan_enable", "clocks", "inputs", "outputs", "shift_cycles",
                 "chains", "chain_test", "patterns", "period_ns", "input_ns", "strobe_ns", "clock_rise_ns",
                 "clock_fall_ns"):
         if key not in data:
             raise StilError(f"{path}: no '{key}'")
+    if transition(data):
+        return read_transition(path, data)
     shift = data["shift_cycles"]
     for chain in data["chains"]:
         length = chain["length"]
@@ -62,6 +67,45 @@ def read_patterns(path):
             raise StilError(f"{path}: pattern {number} inputs/scan_in/outputs lengths differ from the port lists")
         if set("".join(pattern["load"]) + pattern["inputs"] + pattern["scan_in"]) - set("01") \
                 or set("".join(pattern["unload"]) + pattern["outputs"]) - set("01X"):
+            raise StilError(f"{path}: pattern {number} holds characters other than 0/1/X")
+    return data
+
+
+def transition(data):
+    return data.get("format") == TRANSITION_FORMAT
+
+
+def read_transition(path, data):
+    for key in ("fault_model", "launch", "at_speed_period_ns", "dead_cycles", "masked_cells"):
+        if key not in data:
+            raise StilError(f"{path}: no '{key}'")
+    if data["fault_model"] != "transition" or data["launch"] != "capture" or data["dead_cycles"] != 1:
+        raise StilError(f"{path}: fault_model {data['fault_model']!r}, launch {data['launch']!r} and dead_cycles "
+                        f"{data['dead_cycles']!r} are not a launch-on-capture transition set with one dead cycle")
+    if data["at_speed_period_ns"] != {clock: AT_SPEED_NS.get(clock) for clock in data["clocks"]}:
+        raise StilError(f"{path}: at_speed_period_ns {data['at_speed_period_ns']} is not the protocol's "
+                        f"{AT_SPEED_NS}")
+    if data["chain_test"] is not None:
+        raise StilError(f"{path}: a transition set carries no chain test")
+    shift = data["shift_cycles"]
+    lengths = [chain["length"] for chain in data["chains"]]
+    for chain in data["chains"]:
+        if len(chain["cells"]) != chain["length"] or len(chain["invert_in"]) != chain["length"] \
+                or len(chain["invert_out"]) != chain["length"] or chain["length"] > shift:
+            raise StilError(f"{path}: chain {chain['index']} lists do not match its length {chain['length']}")
+    if [chain["index"] for chain in data["chains"]] != list(range(len(data["chains"]))):
+        raise StilError(f"{path}: chain indices are not 0..{len(data['chains']) - 1} in order")
+    for number, pattern in enumerate(data["patterns"]):
+        if pattern["index"] != number or pattern["capture"] not in data["clocks"] or "outputs" in pattern:
+            raise StilError(f"{path}: pattern {number}: index {pattern['index']}, capture {pattern['capture']}, "
+                            f"or strobed outputs")
+        if [len(bits) for bits in pattern["load"]] != lengths \
+                or [len(bits) for bits in pattern["unload"]] != lengths:
+            raise StilError(f"{path}: pattern {number} load/unload lengths differ from the chains")
+        if len(pattern["inputs"]) != len(data["inputs"]) or len(pattern["scan_in"]) != len(lengths):
+            raise StilError(f"{path}: pattern {number} inputs/scan_in lengths differ from the port lists")
+        if set("".join(pattern["load"]) + pattern["inputs"] + pattern["scan_in"]) - set("01") \
+                or set("".join(pattern["unload"])) - set("01X"):
             raise StilError(f"{path}: pattern {number} holds characters other than 0/1/X")
     return data
 
@@ -114,31 +158,25 @@ def group(names):
 
 # WRITER
 
-def write_stil(data, out_path):
+CONVENTION = [
+    "// Scan data convention: the first character of a chain's ScanIn data is shifted in first and",
+    "// ends in the last cell (nearest scan_out); the first character of its ScanOut data is the",
+    "// first strobe and shows the last cell. Data are pin values, so inverting cells (!) are already",
+    "// applied. A chain shorter than the load is padded by the tester: ScanIn data at the start",
+    "// (the chain takes its bits in the last cycles of the load), ScanOut data at the end with X.",
+]
+
+
+def declarations(data, title, emit):
+    """Header, Signals, SignalGroups and ScanStructures, shared by both pattern sets."""
     inputs, outputs = port_layout(data)
     chains = data["chains"]
     clocks = data["clocks"]
     free = data["inputs"]
     measured = data["outputs"]
-    shift = data["shift_cycles"]
     non_clock = [name for name in inputs if name not in clocks]
-    period, input_ns, strobe_ns = data["period_ns"], data["input_ns"], data["strobe_ns"]
-    rise, fall = data["clock_rise_ns"], data["clock_fall_ns"]
-    lines = []
-    emit = lines.append
-
-    emit("STIL 1.0;")
-    emit("")
-    emit("// Scan data convention: the first character of a chain's ScanIn data is shifted in first and")
-    emit("// ends in the last cell (nearest scan_out); the first character of its ScanOut data is the")
-    emit("// first strobe and shows the last cell. Data are pin values, so inverting cells (!) are already")
-    emit("// applied. A chain shorter than the load is padded by the tester: ScanIn data at the start")
-    emit("// (the chain takes its bits in the last cycles of the load), ScanOut data at the end with X.")
-    emit("// The chain test comes first: loads without capture, each unloaded by the next load. A capture")
-    emit("// call sets the scan inputs, then the free inputs, for its one cycle.")
-    emit("")
     emit("Header {")
-    emit(f'   Title "{data["design"]} scan patterns";')
+    emit(f'   Title "{data["design"]} {title}";')
     emit(f'   Source "{os.path.basename(str(data.get("netlist", "")))} md5 {data.get("netlist_md5", "")}";')
     emit("}")
     emit("")
@@ -196,6 +234,29 @@ def write_stil(data, out_path):
         emit("   }")
     emit("}")
     emit("")
+
+
+
+def write_stil(data, out_path):
+    if transition(data):
+        return write_transition_stil(data, out_path)
+    inputs, outputs = port_layout(data)
+    chains = data["chains"]
+    clocks = data["clocks"]
+    free = data["inputs"]
+    measured = data["outputs"]
+    period, input_ns, strobe_ns = data["period_ns"], data["input_ns"], data["strobe_ns"]
+    rise, fall = data["clock_rise_ns"], data["clock_fall_ns"]
+    lines = []
+    emit = lines.append
+
+    emit("STIL 1.0;")
+    emit("")
+    lines += CONVENTION
+    emit("// The chain test comes first: loads without capture, each unloaded by the next load. A capture")
+    emit("// call sets the scan inputs, then the free inputs, for its one cycle.")
+    emit("")
+    declarations(data, "scan patterns", emit)
 
     # TIMING
     emit("Timing {")
@@ -288,6 +349,161 @@ def write_stil(data, out_path):
             expected = "".join(EXPECT[bit] for bit in pattern["outputs"])
             emit(f'   Call "capture_{pattern["capture"]}" {{ "_pi"={pattern["scan_in"]}{pattern["inputs"]}; '
                  f'"_po"={expected}; }}')
+        previous = pattern
+    emit("}")
+
+    text = "\n".join(lines) + "\n"
+    with open(out_path, "w") as handle:
+        handle.write(text)
+    return len(text)
+
+
+def at_speed_table(clock):
+    return f"_at_speed_{clock}_WFT_"
+
+
+def nanoseconds(value):
+    return f"{value:g}ns"
+
+
+def at_speed_edges(clock):
+    """Launch and capture pulses: high for half the functional period, centred in the cycle."""
+    period = AT_SPEED_NS[clock]
+    return nanoseconds(period), nanoseconds(period / 4), nanoseconds(period * 3 / 4)
+
+
+def free_input_data(data, pattern):
+    # One vector of the free inputs a shift cycle: 0 until the last one, which carries the pattern's
+    width = len(data["inputs"])
+    shift = data["shift_cycles"]
+    if pattern is None:
+        return f"\\r{shift} {'0' * width}"
+    return f"\\r{shift - 1} {'0' * width} {pattern['inputs']}"
+
+
+def write_transition_stil(data, out_path):
+    chains = data["chains"]
+    clocks = data["clocks"]
+    free = data["inputs"]
+    measured = data["outputs"]
+    input_ns, strobe_ns = data["input_ns"], data["strobe_ns"]
+    rise, fall = data["clock_rise_ns"], data["clock_fall_ns"]
+    lines = []
+    emit = lines.append
+
+    emit("STIL 1.0;")
+    emit("")
+    lines += CONVENTION
+    emit("// Transition patterns, launch on capture. Each load shifts at the tester period and sets the")
+    emit("// free inputs in its last cycle. The launch_capture procedure of the pattern's clock follows:")
+    emit("// a dead cycle with scan_en low, the launch and capture pulses at the clock's functional")
+    emit("// period, and a dead cycle with scan_en high. The inputs hold from the last shift cycle to the")
+    emit("// capture pulse, and no output is strobed outside the shift.")
+    emit("")
+    declarations(data, "transition patterns", emit)
+
+    # TIMING
+    emit("Timing {")
+    emit(f'   WaveformTable "{WFT}" {{')
+    emit(f"      Period '{data['period_ns']}ns';")
+    emit("      Waveforms {")
+    emit(f"         \"_data_in\" {{ 01 {{ '{input_ns}ns' D/U; }} }}")
+    emit(f"         \"clocks\" {{ 0P {{ '{input_ns}ns' D; '{rise}ns' D/U; '{fall}ns' D; }} }}")
+    emit(f"         \"_po\" {{ X {{ '{input_ns}ns' X; }} }}")
+    emit(f"         \"_so\" {{ LHX {{ '{input_ns}ns' X; '{strobe_ns}ns' L/H/X; }} }}")
+    emit("      }")
+    emit("   }")
+    for clock in clocks:
+        period, up, down = at_speed_edges(clock)
+        emit(f'   WaveformTable "{at_speed_table(clock)}" {{')
+        emit(f"      Period '{period}';")
+        emit("      Waveforms {")
+        emit(f"         \"_data_in\" {{ 01 {{ '0ns' D/U; }} }}")
+        emit(f"         \"clocks\" {{ 0P {{ '0ns' D; '{up}' D/U; '{down}' D; }} }}")
+        emit(f"         \"_po\" {{ X {{ '0ns' X; }} }}")
+        emit(f"         \"_so\" {{ X {{ '0ns' X; }} }}")
+        emit("      }")
+        emit("   }")
+    emit("}")
+    emit("")
+
+    emit(f'PatternBurst "{BURST}" {{')
+    emit(f'   PatList {{ "{PATTERN}"; }}')
+    emit("}")
+    emit("")
+    emit("PatternExec {")
+    emit(f'   PatternBurst "{BURST}";')
+    emit("}")
+    emit("")
+
+    # PROCEDURES
+    held = "0" * len(free)
+    emit("Procedures {")
+    emit('   "load_unload" {')
+    emit(f'      W "{WFT}";')
+    emit(f'      C {{ "_pi"={input_vector(data, "0" * len(clocks), 1, held)}; "_po"=\\r{len(measured)} X; }}')
+    emit("      Shift {")
+    emit("         V {")
+    for chain in chains:
+        emit(f'            "chain{chain["index"]}_si"=#;')
+    for chain in chains:
+        emit(f'            "chain{chain["index"]}_so"=#;')
+    emit('            "free_inputs"=#;')
+    emit(f'            "clocks"={"P" * len(clocks)};')
+    emit("         }")
+    emit("      }")
+    emit("   }")
+    for clock in clocks:
+        pulse = "".join("P" if name == clock else "0" for name in clocks)
+        emit(f'   "launch_capture_{clock}" {{')
+        emit(f'      W "{WFT}";')
+        emit(f'      C {{ "_po"=\\r{len(measured)} X; "_so"=\\r{len(chains)} X; }}')
+        fixed = input_vector(data, "0" * len(clocks), 0, "", "")
+        emit(f'      V {{ "_pi"={fixed} \\r{len(chains) + len(free)} #; }}')
+        emit(f'      W "{at_speed_table(clock)}";')
+        emit(f'      V {{ "clocks"={pulse}; }}')
+        emit(f'      V {{ "clocks"={pulse}; }}')
+        emit(f'      W "{WFT}";')
+        emit(f'      V {{ "clocks"={"0" * len(clocks)}; {quote(data["scan_enable"])}=1; }}')
+        emit("   }")
+    emit("}")
+    emit("")
+    emit("MacroDefs {")
+    emit('   "test_setup" {')
+    emit(f'      W "{WFT}";')
+    emit(f'      V {{ "_pi"={input_vector(data, "0" * len(clocks), 1, held)}; '
+         f'"_po"=\\r{len(measured)} X; "_so"=\\r{len(chains)} X; }}')
+    emit("   }")
+    emit("}")
+    emit("")
+
+    # PATTERNS
+    emit(f'Pattern "{PATTERN}" {{')
+    emit(f'   W "{WFT}";')
+    emit('   Macro "test_setup";')
+    previous = None
+    for pattern in data["patterns"] + [None]:
+        if pattern is None:
+            emit("   Ann {* final unload *}")
+        else:
+            emit(f'   Ann {{* pattern {pattern["index"]} launch and capture {pattern["capture"]} *}}')
+        emit('   Call "load_unload" {')
+        for number, chain in enumerate(chains):
+            if pattern is None:
+                bits = f"\\r{chain['length']} 0"
+            else:
+                bits = scan_in_data(pattern["load"][number], chain["invert_in"])
+            emit(f'      "chain{chain["index"]}_si"={bits};')
+        for number, chain in enumerate(chains):
+            if previous is None:
+                bits = f"\\r{chain['length']} X"
+            else:
+                bits = scan_out_data(previous["unload"][number], chain["invert_out"])
+            emit(f'      "chain{chain["index"]}_so"={bits};')
+        emit(f'      "free_inputs"={free_input_data(data, pattern)};')
+        emit("   }")
+        if pattern is not None:
+            emit(f'   Call "launch_capture_{pattern["capture"]}" {{ "_pi"={pattern["scan_in"]}{pattern["inputs"]}; }}')
         previous = pattern
     emit("}")
 
@@ -982,7 +1198,10 @@ def check_stil(stil_path, data, netlist, report, results):
             results.fail(f"SignalGroup {name} names undeclared signals {unknown[:REPORT_LIMIT]}")
 
     # TIMING
-    check_timing(stil, data, results)
+    if transition(data):
+        check_transition_timing(stil, data, results)
+    else:
+        check_timing(stil, data, results)
 
     # SCAN STRUCTURES
     traced, problems, off_chain = trace_chains(netlist)
@@ -1004,8 +1223,12 @@ def check_stil(stil_path, data, netlist, report, results):
                     chains_json[index] if index < len(chains_json) else None, data, signals, results)
 
     # PROCEDURES AND PATTERNS
-    check_procedures(stil, data, results)
-    check_patterns(stil, data, results)
+    if transition(data):
+        check_transition_procedures(stil, data, results)
+        check_transition_patterns(stil, data, results)
+    else:
+        check_procedures(stil, data, results)
+        check_patterns(stil, data, results)
 
 
 def check_timing(stil, data, results):
@@ -1263,6 +1486,197 @@ def check_patterns(stil, data, results):
                   f"+ {shift})", f"the STIL gives {cycles}")
 
 
+# TRANSITION CHECKS
+
+def check_transition_timing(stil, data, results):
+    clocks = data["clocks"]
+    wanted_names = {WFT} | {at_speed_table(clock) for clock in clocks}
+    results.check(set(stil["waveforms"]) == wanted_names,
+                  f"WaveformTables {WFT} and one at-speed table per clock", f"found {sorted(stil['waveforms'])}")
+    table = stil["waveforms"].get(WFT)
+    if table is not None:
+        input_at, strobe_at = f"{data['input_ns']}ns", f"{data['strobe_ns']}ns"
+        rise_at, fall_at = f"{data['clock_rise_ns']}ns", f"{data['clock_fall_ns']}ns"
+        wanted = {
+            "_data_in": {"01": [(input_at, "D/U")]},
+            "clocks": {"0P": [(input_at, "D"), (rise_at, "D/U"), (fall_at, "D")]},
+            "_po": {"X": [(input_at, "X")]},
+            "_so": {"LHX": [(input_at, "X"), (strobe_at, "L/H/X")]},
+        }
+        results.check(table["period"] == f"{data['period_ns']}ns" and table["waveforms"] == wanted,
+                      f"{WFT}: period {data['period_ns']}ns, inputs at {input_at}, scan_out strobed at "
+                      f"{strobe_at}, clocks {rise_at}/{fall_at}, outputs not strobed",
+                      f"found {table['period']} {table['waveforms']}")
+    for clock in clocks:
+        table = stil["waveforms"].get(at_speed_table(clock))
+        if table is None:
+            continue
+        period, up, down = at_speed_edges(clock)
+        wanted = {
+            "_data_in": {"01": [("0ns", "D/U")]},
+            "clocks": {"0P": [("0ns", "D"), (up, "D/U"), (down, "D")]},
+            "_po": {"X": [("0ns", "X")]},
+            "_so": {"X": [("0ns", "X")]},
+        }
+        results.check(table["period"] == period and table["waveforms"] == wanted,
+                      f"{at_speed_table(clock)}: period {period}, {clock} high from {up} to {down}, nothing strobed",
+                      f"found {table['period']} {table['waveforms']}")
+
+
+def check_transition_procedures(stil, data, results):
+    clocks = data["clocks"]
+    free = data["inputs"]
+    measured = len(data["outputs"])
+    chains = data["chains"]
+    shift_state = input_vector(data, "0" * len(clocks), 1, "0" * len(free))
+    procedures = stil["procedures"]
+    wanted = {"load_unload"} | {f"launch_capture_{clock}" for clock in clocks}
+    results.check(set(procedures) == wanted, "procedures load_unload and one launch_capture per clock",
+                  f"found {sorted(procedures)}")
+
+    steps = procedures.get("load_unload")
+    if steps is not None and expect_steps(steps, ["W", "C", "Shift"], "load_unload", results):
+        results.check(steps[0][1] == WFT and steps[1][1] == {"_pi": shift_state, "_po": "X" * measured},
+                      f"load_unload: {WFT}, scan_en=1, constants, outputs not measured")
+        vector = {f"chain{chain['index']}_{side}": "#" for chain in chains for side in ("si", "so")}
+        vector["free_inputs"] = "#"
+        vector["clocks"] = "P" * len(clocks)
+        shift = steps[2][1]
+        results.check(len(shift) == 1 and shift[0][0] == "V" and shift[0][1] == vector,
+                      "load_unload: Shift vector takes every chain's data and the free inputs, and pulses "
+                      "every clock")
+
+    for clock in clocks:
+        name = f"launch_capture_{clock}"
+        steps = procedures.get(name)
+        if steps is None or not expect_steps(steps, ["W", "C", "V", "W", "V", "V", "W", "V"], name, results):
+            continue
+        pulse = "".join("P" if other == clock else "0" for other in clocks)
+        dead = input_vector(data, "0" * len(clocks), 0, "#" * len(free), "#" * len(chains))
+        found = [step[1] for step in steps]
+        wanted = [WFT, {"_po": "X" * measured, "_so": "X" * len(chains)}, {"_pi": dead},
+                  at_speed_table(clock), {"clocks": pulse}, {"clocks": pulse},
+                  WFT, {"clocks": "0" * len(clocks), data["scan_enable"]: "1"}]
+        results.check(found == wanted,
+                      f"{name}: dead cycle with scan_en=0 and the scan and free inputs of the call, launch and "
+                      f"capture pulses of {clock} in {at_speed_table(clock)}, dead cycle with scan_en=1",
+                      f"found {found}")
+
+    steps = stil["macros"].get("test_setup")
+    if results.check(steps is not None, "MacroDefs test_setup present") \
+            and expect_steps(steps, ["W", "V"], "test_setup", results):
+        results.check(steps[1][1] == {"_pi": shift_state, "_po": "X" * measured, "_so": "X" * len(chains)},
+                      "test_setup: constants applied, scan_en=1, clocks low, one cycle")
+    results.check(stil["burst"] == (BURST, [PATTERN]) and stil["exec"] == [BURST],
+                  f"PatternBurst {BURST} lists {PATTERN} and PatternExec runs it")
+
+
+def check_transition_patterns(stil, data, results):
+    if stil["pattern"] is None:
+        results.fail("no Pattern block")
+        return
+    name, steps = stil["pattern"]
+    chains = data["chains"]
+    patterns = data["patterns"]
+    shift = data["shift_cycles"]
+    width = len(data["inputs"])
+    results.check(name == PATTERN, f"Pattern block {PATTERN}", f"named {name}")
+    if not expect_steps(steps[:2], ["W", "Macro"], "Pattern start", results):
+        return
+    results.check(steps[0][1] == WFT and steps[1][1] == "test_setup", "Pattern starts with test_setup")
+
+    errors = []
+    position = 2
+    vectors = 1
+    previous = None
+    previous_label = None
+    for pattern in patterns + [None]:
+        if pattern is None:
+            label = annotation = "final unload"
+        else:
+            label = f"pattern {pattern['index']}"
+            annotation = f"pattern {pattern['index']} launch and capture {pattern['capture']}"
+        chunk = steps[position:position + (2 if pattern is None else 3)]
+        kinds = [step[0] for step in chunk]
+        if kinds != (["Ann", "Call"] if pattern is None else ["Ann", "Call", "Call"]):
+            errors.append(f"{label}: statements {kinds} at line {chunk[0][2] if chunk else 'end'}")
+            break
+        position += len(chunk)
+        if chunk[0][1] != annotation:
+            errors.append(f"{label}: annotation '{chunk[0][1]}' at line {chunk[0][2]}")
+        call_name, values = chunk[1][1]
+        line = chunk[1][2]
+        wanted_keys = {f"chain{chain['index']}_{side}" for chain in chains for side in ("si", "so")}
+        wanted_keys.add("free_inputs")
+        if call_name != "load_unload" or set(values) != wanted_keys:
+            errors.append(f"{label}: load_unload call at line {line} is '{call_name}' with {sorted(values)}")
+            continue
+        vectors += shift
+        for number, chain in enumerate(chains):
+            scan_in = values[f"chain{chain['index']}_si"]
+            scan_out = values[f"chain{chain['index']}_so"]
+            if pattern is None:
+                if scan_in != "0" * chain["length"]:
+                    errors.append(f"{label}: chain {chain['index']} scan-in data is not {chain['length']} zeros")
+            else:
+                load = decode_load(scan_in, chain["invert_in"])
+                if load != pattern["load"][number]:
+                    detail = f"{len(scan_in)} characters, not {chain['length']} of 0/1" if load is None else \
+                        first_difference(load, pattern["load"][number], chain["cells"])
+                    errors.append(f"{label}: load of chain {chain['index']} differs ({detail}) at line {line}")
+            if previous is None:
+                if scan_out != "X" * chain["length"]:
+                    errors.append(f"{label}: chain {chain['index']} unload before the first pattern is not all X")
+            else:
+                unload = decode_unload(scan_out, chain["invert_out"])
+                if unload != previous["unload"][number]:
+                    detail = f"{len(scan_out)} characters, not {chain['length']} of L/H/X" if unload is None else \
+                        first_difference(unload, previous["unload"][number], chain["cells"])
+                    errors.append(f"{previous_label}: unload of chain {chain['index']} differs "
+                                  f"({detail}) at line {line}")
+        held = pattern["inputs"] if pattern is not None else "0" * width
+        wanted = "0" * (width * (shift - 1)) + held
+        if values["free_inputs"] != wanted:
+            found = values["free_inputs"]
+            if len(found) != len(wanted):
+                detail = f"{len(found)} characters, not {shift} vectors of {width}"
+            else:
+                k = next(k for k, (a, b) in enumerate(zip(found, wanted)) if a != b)
+                detail = f"{data['inputs'][k % width]} in shift cycle {k // width} is {found[k]}, not {wanted[k]}"
+            errors.append(f"{label}: free inputs of the load differ ({detail}) at line {line}")
+        if pattern is not None:
+            call_name, values = chunk[2][1]
+            line = chunk[2][2]
+            if call_name != f"launch_capture_{pattern['capture']}":
+                errors.append(f"{label}: procedure {call_name}, the pattern file launches and captures on "
+                              f"{pattern['capture']} (line {line})")
+            if set(values) != {"_pi"}:
+                errors.append(f"{label}: launch_capture call at line {line} passes {sorted(values)}")
+            else:
+                wanted = pattern["scan_in"] + pattern["inputs"]
+                if values["_pi"] != wanted:
+                    names = [chain["scan_in"] for chain in chains] + data["inputs"]
+                    errors.append(f"{label}: held inputs differ ("
+                                  f"{first_difference(values['_pi'], wanted, names)}) at line {line}")
+            vectors += 4
+        previous = pattern
+        previous_label = label
+    if position != len(steps) and not any("statements" in error for error in errors):
+        errors.append(f"{len(steps) - position} statements after the final unload (line {steps[position][2]})")
+    for error in errors[:REPORT_LIMIT * 4]:
+        results.fail(error)
+    if len(errors) > REPORT_LIMIT * 4:
+        results.fail(f"{len(errors) - REPORT_LIMIT * 4} more pattern differences")
+    results.check(not errors, f"{len(patterns)} transition patterns: loads, unloads, free inputs of the last shift "
+                              f"cycle, held inputs and launch and capture clocks equal the pattern file")
+    total = 1 + len(patterns) * (shift + 4) + shift
+    slow = 1 + len(patterns) * (shift + 2) + shift
+    time_ns = slow * data["period_ns"] + sum(2 * AT_SPEED_NS[pattern["capture"]] for pattern in patterns)
+    results.check(vectors == total and max(chain["length"] for chain in chains) == shift,
+                  f"{total} vectors (1 + {len(patterns)} x ({shift} + 4) + {shift}), "
+                  f"{time_ns / 1000:.3f} us at the protocol's periods", f"the STIL gives {vectors}")
+
+
 def run_check(args, netlist=None, out=sys.stdout):
     results = Results(out)
     try:
@@ -1345,6 +1759,52 @@ def damage_truncate(text):
     return text[:cut], "parse:"
 
 
+def damage_unload_bit(text):
+    calls = list(re.finditer(r'"chain(\d+)_so"=([LHX]+);', text))
+    for match in calls[len(calls) // 2:]:
+        offset = next((k for k, bit in enumerate(match.group(2)) if bit in "LH"), None)
+        if offset is None:
+            continue
+        where = match.start(2) + offset
+        flipped = "H" if text[where] == "L" else "L"
+        return text[:where] + flipped + text[where + 1:], f"unload of chain {match.group(1)} differs"
+    return None, None
+
+
+def damage_at_speed_period(text):
+    match = re.search(r"WaveformTable \"_at_speed_clk_pg_WFT_\" \{\n\s*Period '(7\.5ns)';", text)
+    if not match:
+        return None, None
+    return text[:match.start(1)] + "8ns" + text[match.end(1):], "_at_speed_clk_pg_WFT_: period"
+
+
+def damage_launch_pulse(text):
+    match = re.search(r'"launch_capture_clk_pg" \{\n(?:.*\n)*?(      V \{ "clocks"=P00; \}\n)', text)
+    if not match:
+        return None, None
+    return text[:match.start(1)] + text[match.end(1):], "launch_capture_clk_pg structure"
+
+
+def damage_held_input(text):
+    calls = list(re.finditer(r'Call "launch_capture_\w+" \{ "_pi"=([01]+); \}', text))
+    if not calls:
+        return None, None
+    match = calls[len(calls) // 2]
+    where = match.end(1) - 1
+    flipped = "1" if text[where] == "0" else "0"
+    return text[:where] + flipped + text[where + 1:], "held inputs differ (sync_in"
+
+
+def damage_last_shift_input(text):
+    calls = list(re.finditer(r'"free_inputs"=\\r\d+ 0+ ([01]+);', text))
+    if not calls:
+        return None, None
+    match = calls[len(calls) // 3]
+    where = match.start(1)
+    flipped = "1" if text[where] == "0" else "0"
+    return text[:where] + flipped + text[where + 1:], "free inputs of the load differ (fmt_fail in shift cycle"
+
+
 def selftest(args):
     os.makedirs(args.work, exist_ok=True)
     with open(args.stil) as handle:
@@ -1357,10 +1817,17 @@ def selftest(args):
         print(f"FAIL: stil: selftest inputs: {error}")
         print("STIL SELFTEST FAIL")
         return 1
-    cases = [("undamaged", lambda body: (body, None)), ("scan_length", damage_scan_length),
-             ("swapped_cells", damage_swap_cells), ("expected_bit", damage_expected_bit),
-             ("chain_test_bit", damage_chain_test), ("capture_scan_in", damage_capture_scan_in),
-             ("truncated", damage_truncate)]
+    if transition(data):
+        cases = [("undamaged", lambda body: (body, None)), ("scan_length", damage_scan_length),
+                 ("swapped_cells", damage_swap_cells), ("unload_bit", damage_unload_bit),
+                 ("at_speed_period", damage_at_speed_period), ("launch_pulse", damage_launch_pulse),
+                 ("held_input", damage_held_input), ("last_shift_input", damage_last_shift_input),
+                 ("truncated", damage_truncate)]
+    else:
+        cases = [("undamaged", lambda body: (body, None)), ("scan_length", damage_scan_length),
+                 ("swapped_cells", damage_swap_cells), ("expected_bit", damage_expected_bit),
+                 ("chain_test_bit", damage_chain_test), ("capture_scan_in", damage_capture_scan_in),
+                 ("truncated", damage_truncate)]
     for name, damage in cases:
         body, marker = damage(text)
         if body is None:
