@@ -130,9 +130,10 @@ views: $(VIEWS)/done
 
 # Every view read back as the chip will read it: LEF, netlist, both SDC and each
 # Liberty model.
-check-views: $(VIEWS)/done $(VIEWS)/$(DESIGN).stil
+check-views: $(VIEWS)/done $(VIEWS)/$(DESIGN).stil $(VIEWS)/$(DESIGN)_transition.stil
 	$(call views_check,$(VIEWS),views_check)
 	$(STIL_CHECK) --stil $(VIEWS)/$(DESIGN).stil
+	$(TRANSITION_STIL_CHECK) --stil $(VIEWS)/$(DESIGN)_transition.stil
 
 # Copies of the views with one fault each must be refused, and the fault named,
 # while an undamaged copy passes: a pin dropped from the LEF, an SRAM of the netlist
@@ -229,7 +230,7 @@ $(VIEWS)/$(DESIGN).stil: $(STIL_FILE) $(VIEWS)/done
 	cp $(ATPG_DIR)/coverage.rpt $(VIEWS)/$(DESIGN)_scan_coverage.rpt
 	cp $(STIL_FILE) $@
 
-scan-views: $(VIEWS)/$(DESIGN).stil
+scan-views: $(VIEWS)/$(DESIGN).stil $(VIEWS)/$(DESIGN)_transition.stil
 
 check-stil: $(STIL_FILE)
 	$(STIL_CHECK) --stil $(STIL_FILE)
@@ -255,9 +256,30 @@ $(ATPG_TRANSITION_DIR)/patterns.json: $(STAMPS)/atpg.md5 $(ATPG_PYTHON)
 	@test -s $(ATPG_TRANSITION_DIR)/faults.tsv && test -s $(ATPG_TRANSITION_DIR)/coverage.rpt \
 	    || { echo "atpg-transition: no fault list or coverage report in $(ATPG_TRANSITION_DIR)"; rm -f $@; exit 1; }
 
-.PHONY: atpg-transition check-atspeed-masks check-atspeed-masks-selftest
+.PHONY: atpg-transition check-atspeed-masks check-atspeed-masks-selftest check-stil-transition \
+    check-stil-transition-selftest
 atpg-transition: $(ATPG_TRANSITION_DIR)/patterns.json
 	@cat $(ATPG_TRANSITION_DIR)/coverage.rpt
+
+# The transition set as STIL, with the at-speed timing of the launch and capture,
+# beside the stuck-at set in the views.
+TRANSITION_STIL_CHECK = python3 scripts/stil.py check --patterns $(ATPG_TRANSITION_DIR)/patterns.json \
+    --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS)
+
+$(TRANSITION_STIL): $(ATPG_TRANSITION_DIR)/patterns.json scripts/stil.py
+	python3 scripts/stil.py write --patterns $(ATPG_TRANSITION_DIR)/patterns.json --out $@.new && mv $@.new $@
+
+$(VIEWS)/$(DESIGN)_transition.stil: $(TRANSITION_STIL) $(VIEWS)/done
+	cp $(ATPG_TRANSITION_DIR)/faults.tsv $(VIEWS)/$(DESIGN)_transition_faults.tsv
+	cp $(ATPG_TRANSITION_DIR)/coverage.rpt $(VIEWS)/$(DESIGN)_transition_coverage.rpt
+	cp $(TRANSITION_STIL) $@
+
+check-stil-transition: $(TRANSITION_STIL)
+	$(TRANSITION_STIL_CHECK) --stil $(TRANSITION_STIL)
+
+check-stil-transition-selftest: $(TRANSITION_STIL)
+	python3 scripts/stil.py selftest --stil $(TRANSITION_STIL) --patterns $(ATPG_TRANSITION_DIR)/patterns.json \
+	    --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --work $(dir $(TRANSITION_STIL))stil_selftest
 
 # Every endpoint of an exception inside one clock in the at-speed constraints must
 # be masked at the capture pulse of every transition pattern.
@@ -474,7 +496,8 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-s
     check-reset-selftest check-views check-views-selftest scan-flush scan-flush-selftest xcheck-rtl \
     xcheck-netlist xcheck-selftest equivalence equivalence-release16 equivalence-release16-selftest mbist-faults \
     mbist-faults-selftest check-em check-em-selftest \
-    timing-capture atpg-selftest check-stil-selftest
+    timing-capture atpg-selftest check-stil-selftest check-layout-sums check-layout-sums-selftest \
+    check-atspeed-masks check-atspeed-masks-selftest check-stil-transition-selftest
 
 # SIGNOFF_FLAGS=--record renews the recorded figures, and --release applies the
 # release bars.
@@ -490,6 +513,12 @@ signoff: eco views scan-views $(SYNTH_NETLIST)
 	        FAULT_SHARE= PATTERN_JOBS=8 || status=1; \
 	    $(MAKE) --no-print-directory pattern-check-selftest NETLIST=$(abspath $(BUILD))/final.v \
 	        SHARE=0.1 PATTERN_JOBS=8 || status=1; \
+	    $(MAKE) --no-print-directory pattern-check-transition NETLIST=$(abspath $(BUILD))/final.v \
+	        FAULT_SHARE= PATTERN_JOBS=8 || status=1; \
+	    $(MAKE) --no-print-directory pattern-check-transition-selftest NETLIST=$(abspath $(BUILD))/final.v \
+	        SHARE=0.1 PATTERN_JOBS=8 || status=1; \
+	    $(MAKE) --no-print-directory sdf-sample sdf-sample-selftest SDF_NETLIST=$(abspath $(BUILD))/final.v \
+	        SDF_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef) || status=1; \
 	    $(MAKE) --no-print-directory shift-power || status=1; \
 	    exit $$status
 

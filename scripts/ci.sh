@@ -67,6 +67,20 @@ for target in atpg-selftest atpg check-stil check-stil-selftest pattern-check pa
     record "$target" $?
 done
 
+# TRANSITION PATTERNS ON THE STITCHED NETLIST
+# A short random launch-on-capture set, its masks against the at-speed constraints, its
+# STIL read back, and a drawn share simulated serially with a fault sample.
+transition="ATPG_NETLIST=$PWD/build/osier_apg/3_2_scan_stitch.v ATPG_CHAINS=$PWD/build/osier_apg/reports/scan_chains.rpt"
+transition="$transition ATPG_TRANSITION_DIR=$PWD/build/ci_atpg_transition ATPG_TRANSITION_OPTIONS='--no-sat --random-patterns 256'"
+transition="$transition NETLIST=$PWD/build/osier_apg/3_2_scan_stitch.v TRANSITION_PATTERNS=$PWD/build/ci_atpg_transition/patterns.json"
+transition="$transition TRANSITION_FAULTS=$PWD/build/ci_atpg_transition/faults.tsv SHARE=0.25"
+transition="$transition TRANSITION_SAMPLE='--detected 20 --untestable 10'"
+for target in atpg-transition check-atspeed-masks check-atspeed-masks-selftest check-stil-transition \
+        check-stil-transition-selftest pattern-check-transition pattern-check-transition-selftest; do
+    eval make "$target" "$transition" > "$logs/$target.log" 2>&1
+    record "$target" $?
+done
+
 # MEMORY BIST FAULTS ON THE RTL
 for target in mbist-faults-rtl mbist-faults-selftest; do
     make "$target" > "$logs/$target.log" 2>&1
