@@ -869,13 +869,13 @@ R11 are flow runs.
        then cannot differ from its first load bit, and the stuck-at protocol
        holds the free inputs at 0 in shift.
      - major
-     - One rule in both texts. The free inputs and scan_in take the
-       pattern's values at 0 ns of the set cycle and keep them to the end of
-       the launch and capture cycle. At 0 ns of the release cycle the free
-       inputs return to 0 and scan_in to shift data. The STIL writer and the
-       pattern check follow the same rule.
-     - ``make atpg-transition``, ``make check-stil`` and ``make
-       pattern-check`` on the transition set
+     - One rule in the notes, the generator, the pattern check and the STIL.
+       The free inputs take the pattern's values at 0 ns of the last shift
+       cycle, where scan_en still masks them, and scan_in at 0 ns of the set
+       cycle, after the last shift edge has taken its load bit. Both hold to
+       the end of the capture cycle.
+     - ``make pattern-check-transition`` and ``make check-stil-transition``,
+       run 29
    * - R96
      - clk_ring's capture pulse is high for half of 40 ns from 60 ns, so it
        falls at 80 ns. That is the end of the 80 ns cycle, where the release
@@ -885,13 +885,12 @@ R11 are flow runs.
        cycle among 40 ns ones, so the STIL needs a second timing set, which
        the notes do not name.
      - minor
-     - clk_ref and clk_ring pulse high for 10 ns as in shift (20 to 30 and
-       40 to 50 ns, or 20 to 30 and 60 to 70 ns), and clk_pg keeps 3.75 ns.
-       In the routed netlist every clk_ref and clk_ring flop takes the rising
-       edge and none of the 83 clock gates sits on those clocks, so their
-       high time is free. The notes name the 80 ns timing set (516 vectors a
-       pattern, 20.68 us).
-     - netlist trace; ``make check-stil`` on the transition set
+     - The launch and capture cycles are each one functional period long,
+       in a waveform table of their own for each clock, and the pulse is
+       high from a quarter to three quarters of the period. clk_ring's
+       capture pulse then falls 10 ns before the release cycle raises
+       scan_en. The notes name the tables.
+     - ``make check-stil-transition`` and its self-test, run 29
    * - R97
      - The notes bound the two pulses' period and width only for a clock
        controller on the chip. Nothing is said for a tester that drives the

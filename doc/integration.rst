@@ -934,110 +934,110 @@ Patterns and coverage
 The patterns come from the project's own generator (``make atpg``), run on the
 routed, stitched netlist under the protocol above with seed 1 and four
 processes. It simulates the chain test with every flop unknown at power-up and
-the functional data computed in each shift cycle, so a flop whose scan enable
-is stuck takes a known value once the state is known. It then simulates
-random patterns in parallel with fault dropping, gives every fault left a SAT
-instance on its cone, and keeps a pattern only where it detects a new fault.
-The fault model is a single stuck-at 0 or 1 on every pin of every standard
-cell. The SRAM macros are black boxes whose outputs are unknown. The figures
-are those of release 1.8 (run 26), beside release 1.7's (run 24).
+the functional data computed in each shift cycle. Where a flop whose scan
+enable or clock is faulty stays unknown, the simulation is split: the unknown
+flops are tried at 0 and at 1, at power-up and once the first load is in, and
+the fault counts only if every case shows a known wrong value at scan_out. It
+then simulates random patterns in parallel with fault dropping, gives every
+fault left a SAT instance on its cone, and keeps a pattern only where it
+detects a new fault. The fault model is a single stuck-at 0 or 1 on every pin
+of every standard cell. The SRAM macros are black boxes whose outputs are
+unknown, and a flop behind a clock gate whose enable is unknown takes an
+unknown. The figures are those of release 1.9 (run 29), beside release 1.8's
+(run 26), on the same netlist.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 14 14 28
 
    * - class
-     - release 1.8
+     - release 1.9
      - collapsed
-     - release 1.7
+     - release 1.8
      - meaning
    * - detected
+     - 100,320
+     - 64,593
      - 103,708
-     - 66,065
-     - 89,715
      - by a pattern, confirmed by fault simulation
    * - chain
+     - 35,732
+     - 28,690
      - 31,316
-     - 26,392
-     - 29,109
      - by the chain test (shift path, clocks, scan enables), in a simulation
        of the chain test with the fault
    * - unused
      - 1,684
      - 1,438
-     - 1,460
+     - 1,684
      - no path to a flop or output (antenna diodes, spare cells)
    * - tied
      - 8,519
      - 6,211
-     - 5,607
+     - 8,519
      - stuck at the value of a constant net (tie cells, scan_mode, resets, the
        enables held at scan_mode 1)
    * - blocked
      - 1,129
      - 698
-     - 179
+     - 1,129
      - SAT proves no test under the protocol's constants
    * - redundant
      - 194
      - 145
-     - 97
+     - 194
      - SAT proves no test even with every input free
    * - untestable through an SRAM
+     - 5,683
+     - 3,457
      - 5,680
-     - 3,456
-     - 11,927
      - observable only at macro inputs, or needing macro read data
    * - undetected
+     - 401
+     - 252
      - 1,432
-     - 1,079
-     - 2,350
      - no test and no proof
    * - total
      - 153,662
      - 105,484
-     - 140,444
+     - 153,662
      -
 
-Fault coverage (detected and chain over all faults) is 87.87% (release 1.7:
-84.61%). Test coverage, which leaves out the unused, tied, blocked and
-redundant faults, is 94.996% (95.32% over the collapsed list) against the
-target of 95% (release 1.7: 89.27%): 135,024 of 142,136 faults, six short of
-the target. The set holds 1,447 patterns (1,312 capture clk_pg, 52 clk_ref, 83
-clk_ring), 745,298 cycles with the chain test, 29.8 ms at 25 MHz.
+Fault coverage (detected and chain over all faults) is 88.54% (release 1.8:
+87.87%). Test coverage, which leaves out the unused, tied, blocked and
+redundant faults, is 95.72% (96.18% over the collapsed list) against the
+target of 95% (release 1.8: 94.996%), so the target is met. The set holds
+1,450 patterns (1,315 capture clk_pg, 52 clk_ref, 83 clk_ring), 746,840 cycles
+with the chain test, 29.9 ms at 25 MHz. About 3,400 faults moved from detected
+to chain, because the chain test now shows them first, and the undetected
+faults fell from 1,432 to 401, most of them on the scan enable paths that the
+split chain test now shows. What is left:
 
-The target was reached on two trial layouts of run 25 (96.43% with a bypass on
-every read data bit, 95.006% on the layout before the ECO's last repair
-setting) and missed by six faults on the released one, whose repair resized and
-buffered a few nets beside the SRAMs again. What is left:
-
-* 3,808 faults are observable only at macro inputs. Most sit on cells that
+* About 3,800 faults are observable only at macro inputs. Most sit on cells that
   the layout put between the macro pins and the logic that drives them
   (repair buffers and hold buffers, 2,000 or so) and on the tie cells of the
-  macros' constant pins (876). The flow moves each observation tap onto the
-  net at the macro pin, which gained about 300 faults on the trial layouts;
-  taps on a net that reaches two pins (the two halves of A_DIN) see one
-  branch only.
-* 1,803 faults need macro read data: the next-address logic behind u_mc0's
+  macros' constant pins (876). Taps on a net that reaches two pins (the two
+  halves of A_DIN) see one branch only.
+* About 1,800 faults need macro read data: the next-address logic behind u_mc0's
   direct bits, and the macro side of each bypass gate (its input from the
   macro, tested by the memory BIST, *Osier-APG design review*, R94).
-* 44 faults sit on the macros' clock pins.
-* 1,430 faults on the scan enable paths stay undetected because the chain
-  test is simulated from an unknown power-up state: the flop's functional
-  data loops back through flops of its own chain, whose values the
-  three-valued simulation cannot settle. They would most likely fail a chain
-  test on silicon, but no proof was found. 2 more hit the SAT limit.
+* 401 faults have neither a test nor a proof. In the case traced, a scan
+  enable fault makes a flop take data from a clk_ring flop that is still
+  unknown while chains 6 and 7 shift their padding bits, which the generator
+  takes as unknown although the tester drives them at 0.
 
-The 53 faults that needed scan_in in the capture cycle in release 1.7 are
-detected now that the patterns set it. The three spare cells that release 1.6
-connected in metal are spares again in release 1.8 and are unused.
+The fault sample of the pattern check (run 29) forces each drawn fault in the
+serial simulation. A chain fault whose flop is never clocked (a clock pin
+stuck) shows only unknowns from the simulation's unknown start, so such a
+fault runs again from an all-0 and an all-1 start of every flop, and counts as
+seen only where both show a known wrong value at scan_out.
 
 Faults left by unit
 ~~~~~~~~~~~~~~~~~~~
 
 The netlist keeps the unit's name for registers, macros and collars. Gates
 that synthesis named by number, and the buffers that the layout added, are
-counted under top level. Release 1.8, run 26:
+counted under top level. Stuck-at faults of release 1.9, run 29:
 
 .. list-table::
    :header-rows: 1
@@ -1047,65 +1047,65 @@ counted under top level. Release 1.8, run 26:
      - untestable through an SRAM
      - undetected
    * - top level
-     - 4,344
-     - 624
+     - 4,348
+     - 260
    * - u_addr_alu
      - 0
-     - 28
+     - 5
    * - u_background
      - 0
-     - 18
+     - 2
    * - u_clock_control
      - 0
-     - 41
+     - 6
    * - u_config
      - 0
-     - 83
+     - 6
    * - u_expect
      - 0
-     - 86
+     - 1
    * - u_link
      - 0
-     - 106
+     - 2
    * - u_log0
      - 254
      - 0
    * - u_log1
      - 254
-     - 6
+     - 0
    * - u_mbist
      - 0
-     - 48
+     - 11
    * - u_mc0
-     - 115
-     - 44
+     - 116
+     - 23
    * - u_mc1
-     - 66
-     - 17
+     - 65
+     - 4
    * - u_pat_exp
      - 206
-     - 7
+     - 0
    * - u_pat_wr
      - 206
-     - 7
+     - 1
    * - u_refresh_timer
      - 0
-     - 3
+     - 1
    * - u_ring_node
      - 0
-     - 35
+     - 25
    * - u_scr_col
      - 110
-     - 8
+     - 7
    * - u_scr_row
      - 109
-     - 11
+     - 8
    * - u_scramble
      - 0
-     - 27
+     - 2
    * - u_sequencer
-     - 16
-     - 233
+     - 15
+     - 37
 
 What the patterns do not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1154,57 +1154,65 @@ coverage report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 68
+   :widths: 18 20 62
 
    * - cycle
      - length
      - what happens
    * - load
      - 513 x 40 ns
-     - shift as in the stuck-at protocol, unloading the previous pattern
+     - shift as in the stuck-at protocol, unloading the previous pattern;
+       the free inputs take the pattern's values at 0 ns of the last shift
+       cycle, where scan_en still masks them
    * - set
      - 40 ns
-     - scan_en falls at 0 ns and the free inputs and scan_in take the
-       pattern's values; no clock pulses
-   * - launch and capture
-     - 80 ns
-     - the pattern's clock rises at 20 ns (launch) and again one functional
-       period later (capture); the other two clocks stay low
+     - scan_en falls and scan_in takes the pattern's values at 0 ns; no
+       clock pulses
+   * - launch
+     - one functional period
+     - the pattern's clock is high from a quarter to three quarters of the
+       period; the other two clocks stay low
+   * - capture
+     - one functional period
+     - the same pulse again, one period after the launch edge
    * - release
      - 40 ns
-     - scan_en rises at 0 ns and the free inputs return to 0; no clock
-       pulses
+     - scan_en rises at 0 ns; no clock pulses
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - capture clock
-     - launch edge
-     - capture edge
-     - pulses high
+     - launch and capture cycles
+     - launch edge to capture edge
+     - each pulse high
    * - clk_pg
-     - 20 ns
-     - 27.5 ns
+     - 7.5 ns each
+     - 7.5 ns
      - 3.75 ns
    * - clk_ref
+     - 20 ns each
      - 20 ns
-     - 40 ns
      - 10 ns
    * - clk_ring
+     - 40 ns each
+     - 40 ns
      - 20 ns
-     - 60 ns
-     - 10 ns
 
-clk_ref and clk_ring have no falling-edge logic and no clock gate, so their
-pulses are 10 ns wide, which ends the capture pulse well before scan_en rises.
-A pattern takes 517 cycles of 40 ns, 20.68 us, and the set ends with one
-unload of 513 cycles. The chain test of the stuck-at set is not repeated.
-The time from launch edge to capture edge at the pin must not fall below the
-functional period by more than the mode's setup uncertainty (0.225, 0.6 and
-1.2 ns), whether the tester or the chip's clock controller makes the pulses,
-and each pulse must be at least 3.75 ns wide, clk_pg's half period, which
-is the narrowest pulse that the mode's timing assumes.
+The launch and capture cycles have a waveform table of their own in the STIL
+(``osier_apg_transition.stil``), one for each clock, with the clock's
+functional period. The free inputs hold their values from the last shift
+cycle to the end of the capture cycle and return to 0 with the next load, and
+the last shift edge has already taken scan_in's load bit when scan_in changes.
+A clk_pg pattern takes 513 x 40 + 40 + 15 + 40 ns, 20.615 us, and the set ends
+with one unload of 513 cycles. The chain test of the stuck-at set is not
+repeated. The time from launch edge to capture edge at the pin must not fall
+below the functional period by more than the mode's setup uncertainty (0.225,
+0.6 and 1.2 ns), whether the tester or the chip's clock controller makes the
+pulses, with the tester's edge placement and the chip's clock path to the
+block counted in, and each pulse must be at least 3.75 ns wide, the narrowest
+pulse that the mode's timing assumes.
 
 The two pulses must come at the clock pins themselves, from the tester or
 from the chip's clock controller. The block has no clock controller of its
@@ -1213,15 +1221,14 @@ reaches every clk_pg register through the same tree as in functional mode,
 and clk_ref and clk_ring have no gate at their roots. A chip that generates
 its functional clocks on chip must give its controller a scan capture mode
 that passes exactly two pulses of one clock at the functional period on
-request, and keeps the other two clocks low, and its own timing must hold
-the pulses' period and width at the pins to the functional mode's
-uncertainties (0.225, 0.6 and 1.2 ns).
+request and keeps the other two clocks low.
 
 We chose these conditions for the following reasons.
 
-* scan_en falls in the set cycle, a full 40 ns cycle before the launch edge,
-  so the scan enable tree never switches at speed and its paths keep the
-  stuck-at protocol's timing. It rises only after the capture pulse.
+* scan_en falls at the start of the set cycle, at least 40 ns before the
+  launch edge, so the scan enable tree never switches at speed and its paths
+  keep the stuck-at protocol's timing. It rises only after the capture
+  cycle.
 * The register clock gates follow their functional enables in both pulses,
   as in the stuck-at capture. Each gate's latch is open while its clock is
   low, so the launch pulse passes where the loaded state enables it, and the
@@ -1230,8 +1237,8 @@ We chose these conditions for the following reasons.
   by the mode's clock gating check. The generator models both enables, so a
   launch through a gate whose enable changes in the launch cycle is handled
   as the netlist does it.
-* The free inputs are set in the set cycle and held through both pulses, so
-  no transition starts at a port. The outputs are not strobed in a
+* The free inputs are set in the last shift cycle and held through both
+  pulses, so no transition starts at a port. The outputs are not strobed in a
   transition pattern. The port paths belong to the chip's pads and board,
   and the chip's own timing covers them at its ports; the mode still gives
   every port half of its clock's period as a budget, and the ports' timing
@@ -1267,6 +1274,168 @@ We chose these conditions for the following reasons.
   unless its data equals its state. The pattern check simulates the idle
   macros' outputs as unknown too, so a compared bit that depends on them
   fails it.
+
+Transition patterns and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transition patterns come from the same generator (``make
+atpg-transition``), run on the routed, stitched netlist with seed 1 and eight
+processes. The fault model is a slow-to-rise and a slow-to-fall transition at
+every pin of every standard cell, collapsed only through buffers, inverters
+and fanout-free connections (153,662 faults, 113,990 collapsed). A fault is
+detected where the site holds its initial value in the first frame, the
+opposite value after the launch pulse, and the matching stuck-at fault in the
+second frame gives a known wrong value at a flop that the capture pulse
+clocks and the protocol does not mask. The generator simulates random
+patterns over both frames with fault dropping, gives every fault left a SAT
+instance over both frames under the protocol's constants, and compacts the
+set. Release 1.9, run 29:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - class
+     - faults
+     - collapsed
+     - meaning
+   * - detected
+     - 80,383
+     - 57,820
+     - by a pattern, confirmed by fault simulation
+   * - chain
+     - 33,381
+     - 25,898
+     - exercised only by the shift: the clock network (10,216), scan enable
+       nets (9,956), scan data inputs (5,838) and scan path cells (7,371)
+   * - unused
+     - 1,684
+     - 1,574
+     - no path to a flop (antenna diodes, spare cells)
+   * - tied
+     - 15,694
+     - 13,300
+     - on a net constant in test mode or in the capture (scan_mode, scan_en,
+       resets, tie cells, the enables held at scan_mode 1)
+   * - blocked
+     - 2,724
+     - 1,254
+     - no path to a flop that the capture pulse takes unmasked
+   * - masked
+     - 5,720
+     - 3,364
+     - observed only at a masked observation flop
+   * - untestable through an SRAM
+     - 11,618
+     - 8,591
+     - needing macro read data (9,146) or observable only at macro inputs
+       (2,472)
+   * - redundant
+     - 2,456
+     - 2,187
+     - SAT proves no two-frame test under the protocol: 1,624 without a
+       test, 616 that follow only held inputs and constants, 216 that only
+       a clock that holds in the pattern could launch
+   * - undetected
+     - 2
+     - 2
+     - SAT time-outs (u_clock_control)
+   * - total
+     - 153,662
+     - 113,990
+     -
+
+Test coverage leaves out the unused, tied, blocked and redundant faults. The
+usual tools count the faults that only the shift exercises as detected by the
+chain test, and so counted, test coverage is 86.77% (87.50% collapsed)
+against the 85% target, and fault coverage 74.04%. With the chain class left
+out of the list, test coverage is 82.26% and fault coverage 66.83%, and with
+it counted as undetected 61.31% and 52.31%. The set holds 2,979 patterns
+(2,804 clk_pg, 74 clk_ref, 101 clk_ring), 1,540,657 cycles, 61.44 ms at the
+protocol's timing.
+
+Transition faults left by unit, release 1.9, run 29:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 13 13 13 13 13
+
+   * - unit
+     - blocked
+     - masked
+     - SRAM
+     - redundant
+     - undetected
+   * - top level
+     - 1,980
+     - 5,528
+     - 11,517
+     - 2,398
+     - 0
+   * - u_clock_control
+     - 2
+     - 0
+     - 0
+     - 12
+     - 2
+   * - u_log0, u_log1, u_scr_col, u_scr_row, each
+     - 64
+     - 16
+     - 0
+     - 0
+     - 0
+   * - u_mc0
+     - 96
+     - 32
+     - 0
+     - 32
+     - 0
+   * - u_mc1, u_pat_exp, u_pat_wr, each
+     - 128
+     - 32
+     - 0
+     - 0
+     - 0
+   * - u_mbist
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+   * - u_pg_reset_sync, u_ref_reset_sync, u_ring_reset_sync, each
+     - 2
+     - 0
+     - 0
+     - 1
+     - 0
+   * - u_refresh_timer
+     - 0
+     - 0
+     - 0
+     - 4
+     - 0
+   * - u_ring_node
+     - 0
+     - 0
+     - 0
+     - 6
+     - 0
+   * - u_sequencer
+     - 0
+     - 0
+     - 101
+     - 0
+     - 0
+
+The SRAM class bounds the coverage: the sites that only macro read data can
+launch or that only the macro input pins observe (11,517 of its faults lie
+under top level, on the cells between the macros and the logic), then the
+masked class. Masking the observation flops costs 5,720 faults. A layout whose
+flow constraints time the observation trees at the clk_pg period would make
+the mask unnecessary and lift the coverage without the chain class from
+82.3% to at most 88.1%, if every masked fault were then detected, which was
+not run. The rest of the SRAM class needs the macros themselves in the test,
+which the memory BIST covers.
 
 Parameters
 ----------
