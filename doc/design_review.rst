@@ -927,8 +927,8 @@ R11 are flow runs.
        of the pulsing domain whose good and faulty next states are both
        known and differ. The SCE pins of the 82 register gates carry
        scan_en, constant in both frames, and their faults are tied.
-     - ``make atpg-transition``; ``make pattern-check-faults`` with a fault
-       on the GATE net of u_config.u_load_gate
+     - ``make atpg-selftest`` (a detectable slow-to-fall at a gate's GATE
+       claimed redundant is refused); transition fault sample, run 29
    * - R99
      - u_mc0's read bits 37 to 22 spread further in two frames than in the
        stuck-at capture. With every macro output unknown at scan_mode 1,
@@ -946,15 +946,15 @@ R11 are flow runs.
        launch value is good. Both are wrong wherever a pattern lets the
        fields through.
      - major
-     - Rules and notes say that an observation flop of u_mc0 or u_mc1 takes
-       an unknown at the launch pulse when its group holds an address bit
-       that depends on the fields. They also say that a gate with an unknown
-       enable leaves each flop behind it unknown unless its D and its value
-       are known and equal, and that every such flop is X in the expected
-       unload. The pattern check holds the idle macros' outputs unknown, or
-       runs each pattern with them all 0 and all 1, and fails on any
-       compared bit that is not the same in both.
-     - netlist trace; ``make atpg-transition``, ``make pattern-check``
+     - The notes now describe the spread. The generator carries every such
+       value as unknown and evaluates each gate's enable in both machines,
+       and a flop behind a gate with an unknown enable takes an unknown even
+       where its data equals its state, because the kit's flop models turn
+       Q unknown when D moves while their clock is unknown (the timed sample
+       found 64 such bits before the rule). The pattern check simulates the
+       idle macros' outputs as unknown, since they are never written or
+       read, so a compared bit that depends on them fails it.
+     - ``make pattern-check-transition`` and ``make sdf-sample``, run 29
    * - R100
      - The plan and the notes give every port half of its clock's period in
        the mode, while the functional mode gives fmt_ready and fmt_fail
@@ -1042,13 +1042,13 @@ R11 are flow runs.
        the patterns do not cover still says that no transition patterns
        were generated.
      - minor
-     - The rules class these sites. Constants are tied, the crossing, port
-       and output-only sites are blocked by SAT under the protocol, and the
-       clock network gets a class of its own. All stay out of test coverage
-       as in the stuck-at set. The notes list them for the chip's own test
-       (the stop and restart test for the root gate's enable, the
-       functional test for the ports).
-     - ``make atpg-transition`` coverage report
+     - The generator classes them. Nets constant in test mode or in the
+       capture are tied, and sites that only held inputs, constants or a
+       clock that does not pulse could launch are redundant by SAT. The
+       clock network, the scan enables and the scan path form the chain
+       class, which the coverage is given with and without. The notes list
+       what the chip's own test must cover.
+     - ``make atpg-transition`` coverage report, run 29
    * - R106
      - The notes give 30 spare flops, in Scan and in what the patterns do
        not cover. The routed netlist holds 34 (spare_g00 to spare_g16, two

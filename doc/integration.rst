@@ -12,6 +12,20 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
+Release 1.9
+-----------
+
+Release 1.9 keeps release 1.8's layout: the final DEF, GDS and netlist built
+from the RTL carry release 1.8's sums (``flow/release18.md5``, ``make
+check-layout-sums``), so ports, pins, outline, timing in the functional and
+shift modes, power and every mask are release 1.8's. It adds transition
+patterns, launched and captured by the functional clocks, with the
+``atspeed`` mode that times their capture state, its SDC and its two Liberty
+models in the views (Scan, At-speed test). The stuck-at set keeps its
+protocol and reaches 95.72% test coverage, with the chain test's simulation
+split at power-up. The transition set reaches 86.77% test coverage as the
+usual tools count, 82.26% with the shift-only faults left out.
+
 Release 1.8
 -----------
 
@@ -512,8 +526,9 @@ Hand-off views
 The Makefile builds every view from a clean checkout, and ``make
 check-views`` reads them back as the chip will: the LEF and each Liberty model
 must give the netlist's ports with their directions, the netlist must link
-against the kit's cells and SRAMs, and both SDC must match every name they
-use on it.
+against the kit's cells and SRAMs, every SDC must match every name it uses on
+it, and both STIL files must agree with their pattern sets, the netlist and
+the chains.
 
 .. list-table::
    :header-rows: 1
@@ -530,15 +545,15 @@ use on it.
        area of the cell outputs and diodes (ANTENNADIFFAREA) on its net
        inside the block
    * - Liberty, per mode and corner
-     - the four models in the table below
+     - the six models in the table below
    * - scan-inserted netlist
      - Verilog of the routed block, with the eight chains stitched and the
        SRAMs as instances of their macros
    * - SPEF
      - parasitics of the routed block, slow corner with maximum RC and fast
        corner with minimum RC
-   * - SDC, func and shift
-     - the block's constraints of both modes, with the written reason of
+   * - SDC, func, shift and atspeed
+     - the block's constraints of the three modes, with the written reason of
        every exception
    * - recovery and removal report
      - the three reset trees at the slow and fast corners, from the final
@@ -548,6 +563,12 @@ use on it.
        (``osier_apg.stil``), every fault with its class
        (``osier_apg_faults.tsv``), and the coverage by class and unit
        (``osier_apg_scan_coverage.rpt``)
+   * - transition STIL, fault list, coverage report
+     - the launch-on-capture patterns with a waveform table for each clock's
+       launch and capture (``osier_apg_transition.stil``), every transition
+       fault with its class (``osier_apg_transition_faults.tsv``), and the
+       coverage by class, unit and cause
+       (``osier_apg_transition_coverage.rpt``)
 
 Each Liberty model is written from its mode's SDC without the driving cells,
 and its library is named as its file.
@@ -571,6 +592,12 @@ and its library is named as its file.
    * - osier_apg_shift_fast.lib
      - shift
      - fast (1.32 V, -40 C)
+   * - osier_apg_atspeed_slow.lib
+     - atspeed
+     - slow (1.08 V, 125 C)
+   * - osier_apg_atspeed_fast.lib
+     - atspeed
+     - fast (1.32 V, -40 C)
 
 The functional models give the clk_pg insertion used by the link budgets, and
 hold scan_en and scan_mode at 0. The shift models hold scan_mode at 1 and leave
@@ -581,7 +608,9 @@ scan_in and clock-to-output arcs on scan_out. Beyond scan_en, the shift models
 differ from the functional ones only in the reset arcs, because scan_mode
 bypasses the reset synchronizers. scan_mode is static. It must settle before
 the first shift edge and stay until the last capture, and no model gives it an
-arc, only its pin capacitance.
+arc, only its pin capacitance. The at-speed models hold scan_mode at 1,
+scan_en at 0 and the resets high, at the functional periods, for the chip's
+timing of the transition patterns' launch and capture.
 
 Antennas and metal fill
 -----------------------
@@ -1126,9 +1155,10 @@ The chip's own test must cover the following.
   functional enable and the reset nets' stuck-inactive faults.
 * The 34 spare flops and the unused spare gates.
 
-We did not generate transition (at-speed) or path-delay patterns, nor
-bridging, IDDQ or cell-aware tests. The patterns are not compressed, and no
-pattern pulses a reset.
+The transition patterns of At-speed test leave the port paths, the
+observation trees at speed and the SRAM class to the chip's own test. We did
+not generate path-delay patterns, nor bridging, IDDQ or cell-aware tests. The
+patterns are not compressed, and no pattern pulses a reset.
 
 Shift power was estimated from the patterns' own activity (``make
 shift-power``, 20 patterns simulated on the routed netlist, typical corner,
@@ -1448,23 +1478,18 @@ parameter set, because the block is delivered flat.
 Open items
 ----------
 
-Release 1.6 changes only the memory BIST's read word, in spare cells and
-metal. Its clock trees, placement and base layers are release 1.5's, and the
-figures below that concern them are release 1.5's. We list what is open or
-was not checked, each with the run that gave its figure.
-
-The metal-only change kept every cell and place of release 1.5 and routed
-13 nets again (run 22). Its new paths keep 0.650 ns of setup at slow, and the
-slack of every other class is release 1.5's.
+We list what is open or was not checked, each with the run that gave its
+figure. Release 1.9's layout is release 1.8's, so a figure of release 1.8's
+layout holds for it. Some figures below come from earlier layouts, as their
+runs show, and were not measured again.
 
 Clock trees
 ~~~~~~~~~~~
 
-* clk_pg insertion is 2.399 ns at slow (run 21), 0.05 ns under the release
-  bar of 2.45 ns. It is set by the latest band without balance buffers, the
-  address band (2.39 ns in run 20), whose tree waits for the BIST
-  controller's gate and its 203 registers. The ECO can only give up buffers
-  that an earlier stage inserted, so it cannot bring that band earlier.
+* clk_pg insertion is 2.437 ns at slow on release 1.8's layout, which
+  release 1.9 keeps (run 26), 0.013 ns under the release bar of 2.45 ns. The
+  tree's figures moved by up to 0.3 ns between the trial layouts of run 25,
+  so a new layout may miss the bar.
 * One tree buffer of the band trees stays outside its band after
   legalization (run 20). Its net was not looked at.
 * The balance is set by the ECO on extracted wires, in whole buffers of about
@@ -1538,22 +1563,35 @@ result of good memories for each of them. The following stays open.
 Scan test
 ~~~~~~~~~
 
-* Test coverage is 94.996% against 95%, six faults short. The cells between
-  the observation taps and the macro pins are the largest remainder, then the
-  logic behind u_mc0's direct bits and the scan enable faults that the chain
-  test's simulation leaves unknown.
-* 1,430 faults on the scan enable paths are undetected without a proof,
-  because the chain test is simulated from an unknown power-up state. A reset
-  cycle ahead of the chain test would settle part of them; the protocol does
-  not have one.
+* Transition test coverage is 86.77% with the faults that only the shift
+  exercises counted as detected, as the usual tools count them, and 82.26%
+  with them left out of the list, under the 85% target (run 29). The SRAM
+  class (11,618 faults) and the masked class (5,720) bound it.
+* The 96 SRAM observation flops are masked at the capture pulse, because 30
+  of them miss clk_pg's period on release 1.8's layout (run 27). A layout
+  whose flow constraints time their trees at 7.5 ns would remove the mask.
+* The transition patterns launch nothing from a port and strobe no output,
+  so the port paths are not tested at speed. The chip's own test covers them.
 * Bits 37 to 22 of u_mc0 have no scan bypass, because the microcode loop has
-  no room for the gate.
-* The chain-fault check counts an unknown value at scan_out as a mismatch.
-* No STIL reader other than our own has read the pattern file.
-* Shift power is a static, typical-corner estimate over 20 patterns, without
-  glitches or the drop at the clock edges.
-* There are no transition, path-delay, bridging or IDDQ patterns, and no
-  pattern pulses a reset.
+  no room for the gate. Their unknowns reach the u_sequencer clock gates in
+  the second frame (*Osier-APG design review*, R99).
+* 401 stuck-at faults have neither a test nor a proof (run 29). The generator
+  takes the padding bits of chains 6 and 7 as unknown, although the tester
+  drives them at 0.
+* A fault that shows only unknowns from the unknown power-up state is
+  simulated again from an all-0 and an all-1 start of every flop. Mixed
+  starts are not simulated, so for a fault with several flops that are never
+  clocked the result is an argument per chain, not a proof.
+* The timed sample simulates 12 transition patterns with the slow corner's
+  delays, without the 5% derate or the clock uncertainty, and with the
+  timing checks reported rather than turned into unknowns. Nine output wire
+  delays of 0.3 ps are not applied.
+* Neither the launch and capture power nor its dynamic drop at the
+  functional period was estimated. Shift power is a static, typical-corner
+  estimate over 20 stuck-at patterns.
+* No STIL reader other than our own has read either pattern file.
+* There are no path-delay, bridging, IDDQ or cell-aware patterns, no pattern
+  compression, and no pattern pulses a reset.
 
 Testbench
 ~~~~~~~~~

@@ -260,6 +260,35 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `27 <r27_atspeed_mode.rst>`_
+     - f733ebc (release 1.8's layout)
+     - the atspeed mode, sign-off timing subset, with and without the
+       observation flops' bound
+     - +0.232 (atspeed), -2.162 without the bound
+     - 0
+     - +0.097
+     -
+     -
+     - 1.848
+   * - `28 <r28_record.rst>`_
+     - 043c397 (release 1.8's layout)
+     - sign-off with ``--record``, three modes
+     - +0.232 (atspeed), +0.321 (func)
+     - 0
+     - +0.097
+     - none
+     - 0 (KLayout)
+     - 1.848
+   * - `29 <r29_release.rst>`_
+     - 9ab4e79 (release 1.9)
+     - make signoff with ``--release``, clean checkout, release 1.8's
+       layout with the transition patterns
+     - +0.232 (atspeed), +0.321 (func)
+     - 0
+     - +0.097
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------
@@ -325,9 +354,28 @@ SIGNOFF_FLAGS=--release``.
        release 1.6's function proven at scan_mode 0, every setup class at
        +0.31 ns or more, 1,447 stuck-at patterns matching on the routed
        netlist, test coverage 94.996% against a 95% target
+   * - 1.9
+     - 9ab4e79
+     - `29 <r29_release.rst>`_
+     - SIGNOFF PASS under the release bars with three modes, release 1.8's
+       layout held to its sums, 2,979 transition and 1,450 stuck-at patterns
+       matching on the routed netlist, transition test coverage 86.77%
+       (82.26% without the shift-only faults), stuck-at 95.72%
 
 Release notes
 -------------
+
+Release 1.9
+~~~~~~~~~~~
+
+Release 1.9 (9ab4e79, run 29) keeps release 1.8's layout, held to its sums,
+and adds launch-on-capture transition patterns with the ``atspeed`` mode that
+times their capture at the functional periods. The SRAM observation flops are
+masked at the capture pulse, since 30 of them miss clk_pg's period (run 27).
+The stuck-at chain test is simulated from the state that the first load
+leaves, and stuck-at coverage reaches 95.72%. Every fault check counts only a
+known wrong value. The sign-off record was taken on this layout with the three
+modes (run 28), and twelve review rows (R95 to R106) come with it.
 
 Release 1.8
 ~~~~~~~~~~~
