@@ -248,11 +248,17 @@ ATPG_TRANSITION_OPTIONS ?=
 TRANSITION_STIL ?= $(ATPG_TRANSITION_DIR)/$(DESIGN)_transition.stil
 ATSPEED_SDC := constraints/$(DESIGN)_atspeed.sdc
 
-$(ATPG_TRANSITION_DIR)/patterns.json: $(STAMPS)/atpg.md5 $(ATPG_PYTHON)
+# The flops masked at the capture pulse are those where an exception inside one
+# clock of the at-speed constraints ends.
+$(STAMPS)/atpg_transition.md5: FORCE
+	$(call write_stamp,$(ATPG_NETLIST) $(ATPG_CHAINS) $(STDCELL_TYP_LIB) $(ATSPEED_SDC) \
+	    $(wildcard scripts/atpg.py scripts/atpg/*.py) scripts/check_atspeed_masks.py)
+
+$(ATPG_TRANSITION_DIR)/patterns.json: $(STAMPS)/atpg_transition.md5 $(ATPG_PYTHON)
 	@rm -rf $(ATPG_TRANSITION_DIR); mkdir -p $(ATPG_TRANSITION_DIR) $(LOGS)
 	$(ATPG_PYTHON) scripts/atpg.py --liberty $(STDCELL_TYP_LIB) --seed $(ATPG_SEED) --threads $(ATPG_TRANSITION_THREADS) \
 	    --fault-model transition --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --out $(ATPG_TRANSITION_DIR) \
-	    $(ATPG_TRANSITION_OPTIONS) > $(LOGS)/atpg_transition.log 2>&1 || { tail -n 30 $(LOGS)/atpg_transition.log; rm -f $@; exit 1; }
+	    --masked-sdc $(ATSPEED_SDC) $(ATPG_TRANSITION_OPTIONS) > $(LOGS)/atpg_transition.log 2>&1 || { tail -n 30 $(LOGS)/atpg_transition.log; rm -f $@; exit 1; }
 	@test -s $(ATPG_TRANSITION_DIR)/faults.tsv && test -s $(ATPG_TRANSITION_DIR)/coverage.rpt \
 	    || { echo "atpg-transition: no fault list or coverage report in $(ATPG_TRANSITION_DIR)"; rm -f $@; exit 1; }
 

@@ -113,5 +113,14 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clo
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pg]
 
 # SRAM OBSERVATION FLOPS
-# The observation flops take the XOR of the SRAM input nets, through compaction trees of up to 8.4 ns at the slow corner, and 30 of them miss the clk_pg period. The at-speed protocol masks every observation flop at the capture pulse (the patterns list them as masked cells, and make check-atspeed-masks shows that each flop under this bound is unknown in every pattern of its clock), so no at-speed pattern depends on what they take there. What they take at the launch pulse settled in the slow cycle before it, and the stuck-at capture at 40 ns reads them, so their paths keep that bound. The names end in an underscore, which leaves out the tie cells named after them.
-set_max_delay 40.0 -to [get_cells {u_*.u_test.observed*_}]
+# The observation flops take the XOR of the SRAM input nets through compaction trees. On this layout the paths into 30 of the 96 miss the clk_pg period at the slow corner (up to 8.4 ns, through repair buffers sized for the stuck-at capture at 40 ns); the other 66 meet it and are timed here at speed like any register. The at-speed protocol masks these 30 at the capture pulse (the patterns list them as masked cells, the generator takes them from this line, and make check-atspeed-masks shows that each flop under this bound is unknown in every pattern of its clock), so no at-speed pattern depends on what they take there. What they take at the launch pulse settled in the slow cycle before it, and the stuck-at capture at 40 ns reads them, so their paths keep that bound. The list holds the flops of release 1.8's layout that miss without the bound (run 30); a ? stands for each bracket of a bus index, and the names end in the flop's type, which leaves out the tie cells named after them.
+set_max_delay 40.0 -to [get_cells { \
+    u_log0.u_test.observed?4?$_SDFF_PP0_ u_log0.u_test.observed?7?$_SDFF_PP0_ \
+    u_log1.u_test.observed?6?$_SDFF_PP0_ u_log1.u_test.observed?7?$_SDFF_PP0_ \
+    u_mc0.u_test.observed?7?$_SDFF_PP0_ u_mc0.u_test.observed?8?$_SDFF_PP0_ u_mc0.u_test.observed?9?$_SDFF_PP0_ u_mc0.u_test.observed?10?$_SDFF_PP0_ u_mc0.u_test.observed?11?$_SDFF_PP0_ u_mc0.u_test.observed?12?$_SDFF_PP0_ u_mc0.u_test.observed?13?$_SDFF_PP0_ u_mc0.u_test.observed?14?$_SDFF_PP0_ u_mc0.u_test.observed?15?$_DFF_P_ \
+    u_mc1.u_test.observed?7?$_SDFF_PP0_ u_mc1.u_test.observed?8?$_SDFF_PP0_ u_mc1.u_test.observed?9?$_SDFF_PP0_ u_mc1.u_test.observed?10?$_SDFF_PP0_ u_mc1.u_test.observed?11?$_SDFF_PP0_ u_mc1.u_test.observed?12?$_SDFF_PP0_ u_mc1.u_test.observed?13?$_SDFF_PP0_ u_mc1.u_test.observed?14?$_SDFF_PP0_ u_mc1.u_test.observed?15?$_DFF_P_ \
+    u_pat_exp.u_test.observed?0?$_SDFF_PP0_ u_pat_exp.u_test.observed?2?$_SDFF_PP0_ \
+    u_pat_wr.u_test.observed?0?$_SDFF_PP0_ u_pat_wr.u_test.observed?2?$_SDFF_PP0_ \
+    u_scr_col.u_test.observed?4?$_SDFF_PP0_ \
+    u_scr_row.u_test.observed?0?$_SDFF_PP0_ u_scr_row.u_test.observed?1?$_SDFF_PP0_ u_scr_row.u_test.observed?4?$_SDFF_PP0_ \
+}]

@@ -2997,7 +2997,20 @@ class TransitionGenerator(TransitionSat, Generator):
     def __init__(self, circuit, chains, faults, args):
         super().__init__(circuit, chains, faults, args)
         cells = circuit.cells
-        self.masked = {flop for flop in circuit.chain_flops if MASKED_CELL.match(cells[flop].name)}
+        if getattr(args, "masked_sdc", None):
+            # the cells that an exception inside one clock of the at-speed constraints ends at
+            sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+            import check_atspeed_masks
+            names = {cells[flop].name: flop for flop in circuit.chain_flops}
+            try:
+                covered, empty = check_atspeed_masks.covered_cells(args.masked_sdc, names)
+            except check_atspeed_masks.CheckError as error:
+                raise AtpgError(str(error))
+            if empty:
+                raise AtpgError(f"{args.masked_sdc}: line {empty[0][0]} ends at no flop of the chains")
+            self.masked = {names[name] for name in covered}
+        else:
+            self.masked = {flop for flop in circuit.chain_flops if MASKED_CELL.match(cells[flop].name)}
         self.scan_path_faults = set()
         self.chain_loads = []
 
@@ -3747,6 +3760,8 @@ def main():
     parser.add_argument("--skip-chain", action="store_true")
     parser.add_argument("--target", type=float)
     parser.add_argument("--fault-model", choices=["stuck-at", "transition"], default="stuck-at")
+    parser.add_argument("--masked-sdc", help="transition: mask the flops where an exception inside one clock of "
+                        "this at-speed SDC ends (default: every SRAM observation flop)")
     parser.add_argument("--sat-seconds", type=float, default=900.0)
     parser.add_argument("--random-stop", type=int, default=1)
     parser.add_argument("--merge-tests", type=int, default=4096)

@@ -2,7 +2,6 @@
 """Check that every endpoint of an at-speed timing exception is masked in the transition patterns."""
 import argparse
 import copy
-import fnmatch
 import json
 import re
 import sys
@@ -72,6 +71,33 @@ def exception_endpoints(sdc):
     return covered
 
 
+def sdc_pattern(pattern):
+    """A get_cells pattern as a regular expression: * and ? are wildcards, a backslash makes the next
+    character literal (as in observed\\[2\\]), and every other character, brackets among them, stands for itself."""
+    parts, position = [], 0
+    while position < len(pattern):
+        char = pattern[position]
+        if char == "\\" and position + 1 < len(pattern):
+            parts.append(re.escape(pattern[position + 1]))
+            position += 2
+            continue
+        parts.append(".*" if char == "*" else "." if char == "?" else re.escape(char))
+        position += 1
+    return re.compile("".join(parts) + r"\Z")
+
+
+def covered_cells(sdc, names):
+    """The cells among names that an exception inside one clock ends at, and the lines that match none."""
+    cells, empty = set(), []
+    for number, cell_patterns in exception_endpoints(sdc):
+        compiled = [sdc_pattern(item) for item in cell_patterns]
+        matched = {name for name in names if any(item.match(name) for item in compiled)}
+        if not matched:
+            empty.append((number, cell_patterns))
+        cells |= matched
+    return cells, empty
+
+
 def netlist_instances(path):
     """Names of the flops and latches, the only cells where a timing path can end."""
     names = set()
@@ -94,16 +120,11 @@ def check(sdc, netlist, patterns):
         for index, cell in enumerate(entry["cells"]):
             position[cell] = (chain, index, entry["clock"])
     instances = netlist_instances(netlist)
-    exceptions = exception_endpoints(sdc)
-    if not exceptions:
+    if not exception_endpoints(sdc):
         problems.append(f"{sdc}: no exception inside a clock, so nothing is checked")
-    endpoints = set()
-    for number, cell_patterns in exceptions:
-        matched = {name for name in instances
-                   if any(fnmatch.fnmatchcase(name, item) for item in cell_patterns)}
-        if not matched:
-            problems.append(f"{sdc}:{number}: {' '.join(cell_patterns)} matches no instance")
-        endpoints |= matched
+    endpoints, empty = covered_cells(sdc, instances)
+    for number, cell_patterns in empty:
+        problems.append(f"{sdc}:{number}: {' '.join(cell_patterns)} matches no instance")
     for cell in sorted(endpoints - masked):
         problems.append(f"{cell}: an at-speed exception ends here, but the patterns do not mask it")
     unmasked_bits = 0

@@ -352,13 +352,14 @@ def load_patterns(path, netlist):
             design.get("at_speed_period_ns"), AT_SPEED_NS))
         need(design.get("dead_cycles") == 1, "dead_cycles %r" % design.get("dead_cycles"))
         need(design.get("chain_test") is None, "a transition file carries no chain test")
-        # Every SRAM observation flop is masked at the capture pulse, and nothing else
+        # Only SRAM observation flops of the chains are masked at the capture pulse
+        # (make check-atspeed-masks shows that they cover the at-speed exceptions)
         place = {name: (chain["index"], k) for chain in chains for k, name in enumerate(chain["cells"])}
         listed = design.get("masked_cells")
-        observation = sorted(name for name in place if MASKED_CELLS.match(name))
-        need(isinstance(listed, list) and sorted(listed) == observation,
-             "masked_cells are not the %d SRAM observation flops of the chains" % len(observation))
-        masked = {name: place[name] for name in observation}
+        need(isinstance(listed, list) and len(set(listed)) == len(listed) and all(
+            isinstance(name, str) and name in place and MASKED_CELLS.match(name) for name in listed),
+             "masked_cells are not distinct SRAM observation flops of the chains")
+        masked = {name: place[name] for name in sorted(listed or []) if name in place}
     else:
         chain_test = design.get("chain_test")
         loads = chain_test.get("loads") if isinstance(chain_test, dict) else None
