@@ -875,7 +875,7 @@ R11 are flow runs.
        cycle, after the last shift edge has taken its load bit. Both hold to
        the end of the capture cycle.
      - ``make pattern-check-transition`` and ``make check-stil-transition``,
-       run 29
+       run 31
    * - R96
      - clk_ring's capture pulse is high for half of 40 ns from 60 ns, so it
        falls at 80 ns. That is the end of the 80 ns cycle, where the release
@@ -890,7 +890,7 @@ R11 are flow runs.
        high from a quarter to three quarters of the period. clk_ring's
        capture pulse then falls 10 ns before the release cycle raises
        scan_en. The notes name the tables.
-     - ``make check-stil-transition`` and its self-test, run 29
+     - ``make check-stil-transition`` and its self-test, run 31
    * - R97
      - The notes bound the two pulses' period and width only for a clock
        controller on the chip. Nothing is said for a tester that drives the
@@ -928,7 +928,7 @@ R11 are flow runs.
        known and differ. The SCE pins of the 82 register gates carry
        scan_en, constant in both frames, and their faults are tied.
      - ``make atpg-selftest`` (a detectable slow-to-fall at a gate's GATE
-       claimed redundant is refused); transition fault sample, run 29
+       claimed redundant is refused); transition fault sample, run 31
    * - R99
      - u_mc0's read bits 37 to 22 spread further in two frames than in the
        stuck-at capture. With every macro output unknown at scan_mode 1,
@@ -954,7 +954,7 @@ R11 are flow runs.
        found 64 such bits before the rule). The pattern check simulates the
        idle macros' outputs as unknown, since they are never written or
        read, so a compared bit that depends on them fails it.
-     - ``make pattern-check-transition`` and ``make sdf-sample``, run 29
+     - ``make pattern-check-transition`` and ``make sdf-sample``, run 31
    * - R100
      - The plan and the notes give every port half of its clock's period in
        the mode, while the functional mode gives fmt_ready and fmt_fail
@@ -968,8 +968,12 @@ R11 are flow runs.
        its catch-all entry, at least half of the clock's period, so 3.75 ns
        is the least the mode may give. The +0.31 ns class bars are the
        functional mode's. The port paths meet their budget, and the worst
-       register path in the mode is +0.321 ns, as in func.
-     - sign-off timing of the atspeed mode, run 27
+       register path in the mode was +0.321 ns, as in func. Since the masks
+       were narrowed to the 30 observation flops that miss, the mode's worst
+       is +0.076 ns at a compared observation flop
+       (u_pat_wr.u_test.observed[9]); it meets the mode's bar of 0, and no
+       class bar of +0.31 ns applies to a test mode.
+     - sign-off timing of the atspeed mode, runs 27 and 30
    * - R101
      - Three comments in the at-speed constraints are wrong or loose. The
        scan_mode comment says the root gate and the register clock gates are
@@ -1016,7 +1020,7 @@ R11 are flow runs.
        which are rightly compared.
      - minor
      - The notes and the plan say "in every pattern of its clock", which is
-       clk_pg for all 96.
+       clk_pg for every observation flop.
      - ``make check-atspeed-masks``
    * - R104
      - All 96 observation flops are masked at the capture pulse, but only 30
@@ -1026,10 +1030,16 @@ R11 are flow runs.
        without the exception no other endpoint is negative, so the
        exception covers every failing path.
      - minor
-     - None. A list taken from one layout's report would have to be rebuilt
-       and checked at each layout, and the coverage report counts the loss as
-       the masked class.
-     - sign-off timing of both at-speed trials; ``make atpg-transition``
+     - First none: a list taken from one layout's report would have to be
+       rebuilt at each layout. Then changed, since release 1.9 holds one
+       layout to its sums: the exception names the 30 flops that miss, the
+       generator masks the flops that the exception names, and the other 66
+       are timed at 7.5 ns (worst +0.076 ns) and compared. A stale list fails
+       sign-off's setup check or the mask check. Test coverage rose from
+       86.77% to 89.98% (82.26% to 86.57% without the chain class).
+     - sign-off timing without the bound and with the 30 named, ``make
+       atpg-transition`` and ``make check-atspeed-masks``, run 30; release
+       run 31
    * - R105
      - The rules define detection but no class for sites that no pattern can
        launch or observe under the protocol. These are the nets held by case
@@ -1048,7 +1058,7 @@ R11 are flow runs.
        clock network, the scan enables and the scan path form the chain
        class, which the coverage is given with and without. The notes list
        what the chip's own test must cover.
-     - ``make atpg-transition`` coverage report, run 29
+     - ``make atpg-transition`` coverage report, run 31
    * - R106
      - The notes give 30 spare flops, in Scan and in what the patterns do
        not cover. The routed netlist holds 34 (spare_g00 to spare_g16, two

@@ -23,8 +23,8 @@ patterns, launched and captured by the functional clocks, with the
 ``atspeed`` mode that times their capture state, its SDC and its two Liberty
 models in the views (Scan, At-speed test). The stuck-at set keeps its
 protocol and reaches 95.72% test coverage, with the chain test's simulation
-split at power-up. The transition set reaches 86.77% test coverage as the
-usual tools count, 82.26% with the shift-only faults left out.
+split at power-up. The transition set reaches 89.98% test coverage as the
+usual tools count, 86.57% with the shift-only faults left out.
 
 Release 1.8
 -----------
@@ -972,7 +972,7 @@ fault left a SAT instance on its cone, and keeps a pattern only where it
 detects a new fault. The fault model is a single stuck-at 0 or 1 on every pin
 of every standard cell. The SRAM macros are black boxes whose outputs are
 unknown, and a flop behind a clock gate whose enable is unknown takes an
-unknown. The figures are those of release 1.9 (run 29), beside release 1.8's
+unknown. The figures are those of release 1.9 (run 31), beside release 1.8's
 (run 26), on the same netlist.
 
 .. list-table::
@@ -1055,7 +1055,7 @@ split chain test now shows. What is left:
   unknown while chains 6 and 7 shift their padding bits, which the generator
   takes as unknown although the tester drives them at 0.
 
-The fault sample of the pattern check (run 29) forces each drawn fault in the
+The fault sample of the pattern check (run 31) forces each drawn fault in the
 serial simulation. A chain fault whose flop is never clocked (a clock pin
 stuck) shows only unknowns from the simulation's unknown start, so such a
 fault runs again from an all-0 and an all-1 start of every flop, and counts as
@@ -1066,7 +1066,7 @@ Faults left by unit
 
 The netlist keeps the unit's name for registers, macros and collars. Gates
 that synthesis named by number, and the buffers that the layout added, are
-counted under top level. Stuck-at faults of release 1.9, run 29:
+counted under top level. Stuck-at faults of release 1.9, run 31:
 
 .. list-table::
    :header-rows: 1
@@ -1155,8 +1155,8 @@ The chip's own test must cover the following.
   functional enable and the reset nets' stuck-inactive faults.
 * The 34 spare flops and the unused spare gates.
 
-The transition patterns of At-speed test leave the port paths, the
-observation trees at speed and the SRAM class to the chip's own test. We did
+The transition patterns of At-speed test leave the port paths, the 30
+masked observation trees at speed and the SRAM class to the chip's own test. We did
 not generate path-delay patterns, nor bridging, IDDQ or cell-aware tests. The
 patterns are not compressed, and no pattern pulses a reset.
 
@@ -1283,16 +1283,23 @@ We chose these conditions for the following reasons.
 * The SRAMs take no access at scan_mode 1. The 96 observation flops take the
   parity of their macro's input nets, whose compaction trees take up to
   8.4 ns at slow from the launching flop's clock pin, so that 30 of them
-  miss clk_pg's period. All 96 are therefore masked at the capture pulse:
-  every clk_pg pattern's expected unload holds an unknown at each of them,
-  and the constraints give their paths only the stuck-at capture's 40 ns
-  bound. ``make check-atspeed-masks`` shows that every flop under that bound
-  is masked in every pattern of its clock. What they take at the launch
-  pulse settled during the set cycle, so the read bypass from them to the
-  logic is exercised at speed, through the NAND gates of *Osier-APG
-  interface*, SRAMs in scan test. We masked all 96 rather than the 30 that
-  fail, because a list that follows one layout's slack would have to be
-  renewed with every layout.
+  miss clk_pg's period on this layout (run 30): u_log0 4 and 7, u_log1 6
+  and 7, u_mc0 and u_mc1 7 to 15, u_pat_exp and u_pat_wr 0 and 2, u_scr_col
+  4, u_scr_row 0, 1 and 4. These 30 are masked at the capture pulse: every
+  clk_pg pattern's expected unload holds an unknown at each of them, and the
+  constraints give their paths only the stuck-at capture's 40 ns bound. The
+  other 66 are timed at clk_pg's period like any register (worst +0.076 ns
+  at slow, u_pat_wr.u_test.observed[9]) and compared at the capture pulse.
+  The generator takes the masked flops from the constraints' exception, and
+  ``make check-atspeed-masks`` shows that every flop under that bound is
+  masked in every pattern of its clock. What all 96 take at the launch pulse
+  settled during the set cycle, so the read bypass from them to the logic
+  is exercised at speed, through the NAND gates of *Osier-APG interface*,
+  SRAMs in scan test. The list follows this layout's slack; on another
+  layout a flop that misses and is not listed fails the mode's setup check
+  in sign-off, and a listed name that no longer exists fails the mask check,
+  so a stale list cannot pass unseen. Release 1.9 first masked all 96
+  (runs 27 and 28), which cost 4,224 detected faults.
 * Bits 37 to 22 of u_mc0 keep the idle macro's stale output and are unknown
   in both frames. In two frames the unknowns spread further than in the
   stuck-at capture: through the next-address logic they reach A_ADDR, so
@@ -1319,7 +1326,7 @@ second frame gives a known wrong value at a flop that the capture pulse
 clocks and the protocol does not mask. The generator simulates random
 patterns over both frames with fault dropping, gives every fault left a SAT
 instance over both frames under the protocol's constants, and compacts the
-set. Release 1.9, run 29:
+set. Release 1.9, run 31:
 
 .. list-table::
    :header-rows: 1
@@ -1330,14 +1337,14 @@ set. Release 1.9, run 29:
      - collapsed
      - meaning
    * - detected
-     - 80,383
-     - 57,820
+     - 84,576
+     - 60,183
      - by a pattern, confirmed by fault simulation
    * - chain
-     - 33,381
-     - 25,898
+     - 33,141
+     - 25,796
      - exercised only by the shift: the clock network (10,216), scan enable
-       nets (9,956), scan data inputs (5,838) and scan path cells (7,371)
+       nets (9,956), scan data inputs (5,838) and scan path cells (7,131)
    * - unused
      - 1,684
      - 1,574
@@ -1352,18 +1359,19 @@ set. Release 1.9, run 29:
      - 1,254
      - no path to a flop that the capture pulse takes unmasked
    * - masked
-     - 5,720
-     - 3,364
-     - observed only at a masked observation flop
+     - 1,496
+     - 876
+     - observed only at a masked observation flop (1,444), or needing one
+       (52)
    * - untestable through an SRAM
      - 11,618
      - 8,591
      - needing macro read data (9,146) or observable only at macro inputs
        (2,472)
    * - redundant
-     - 2,456
-     - 2,187
-     - SAT proves no two-frame test under the protocol: 1,624 without a
+     - 2,727
+     - 2,414
+     - SAT proves no two-frame test under the protocol: 1,895 without a
        test, 616 that follow only held inputs and constants, 216 that only
        a clock that holds in the pattern could launch
    * - undetected
@@ -1377,14 +1385,16 @@ set. Release 1.9, run 29:
 
 Test coverage leaves out the unused, tied, blocked and redundant faults. The
 usual tools count the faults that only the shift exercises as detected by the
-chain test, and so counted, test coverage is 86.77% (87.50% collapsed)
-against the 85% target, and fault coverage 74.04%. With the chain class left
-out of the list, test coverage is 82.26% and fault coverage 66.83%, and with
-it counted as undetected 61.31% and 52.31%. The set holds 2,979 patterns
-(2,804 clk_pg, 74 clk_ref, 101 clk_ring), 1,540,657 cycles, 61.44 ms at the
-protocol's timing.
+chain test, and so counted, test coverage is 89.98% (90.08% collapsed)
+against the 85% target, and fault coverage 76.61%. With the chain class left
+out of the list, test coverage is 86.57% (86.41% collapsed) and fault
+coverage 70.18%, and with it counted as undetected 64.64% and 55.04%. The set
+holds 2,998 patterns (2,823 clk_pg, 74 clk_ref, 101 clk_ring), 1,550,480
+cycles, 61.83 ms at the protocol's timing. With all 96 observation flops
+masked (run 28's constraints) the same generator gave 86.77% and 82.26% with
+2,979 patterns (run 30).
 
-Transition faults left by unit, release 1.9, run 29:
+Transition faults left by unit, release 1.9, run 31:
 
 .. list-table::
    :header-rows: 1
@@ -1398,9 +1408,9 @@ Transition faults left by unit, release 1.9, run 29:
      - undetected
    * - top level
      - 1,980
-     - 5,528
+     - 1,436
      - 11,517
-     - 2,398
+     - 2,669
      - 0
    * - u_clock_control
      - 2
@@ -1408,21 +1418,39 @@ Transition faults left by unit, release 1.9, run 29:
      - 0
      - 12
      - 2
-   * - u_log0, u_log1, u_scr_col, u_scr_row, each
+   * - u_log0, u_log1, each
      - 64
-     - 16
+     - 4
+     - 0
+     - 0
+     - 0
+   * - u_scr_col
+     - 64
+     - 2
+     - 0
+     - 0
+     - 0
+   * - u_scr_row
+     - 64
+     - 6
      - 0
      - 0
      - 0
    * - u_mc0
      - 96
-     - 32
+     - 18
      - 0
      - 32
      - 0
-   * - u_mc1, u_pat_exp, u_pat_wr, each
+   * - u_mc1
      - 128
-     - 32
+     - 18
+     - 0
+     - 0
+     - 0
+   * - u_pat_exp, u_pat_wr, each
+     - 128
+     - 4
      - 0
      - 0
      - 0
@@ -1460,12 +1488,12 @@ Transition faults left by unit, release 1.9, run 29:
 The SRAM class bounds the coverage: the sites that only macro read data can
 launch or that only the macro input pins observe (11,517 of its faults lie
 under top level, on the cells between the macros and the logic), then the
-masked class. Masking the observation flops costs 5,720 faults. A layout whose
-flow constraints time the observation trees at the clk_pg period would make
-the mask unnecessary and lift the coverage without the chain class from
-82.3% to at most 88.1%, if every masked fault were then detected, which was
-not run. The rest of the SRAM class needs the macros themselves in the test,
-which the memory BIST covers.
+masked class. Masking the 30 observation flops that miss the period costs
+1,496 faults. A layout whose flow constraints time the observation trees at
+the clk_pg period would make the mask unnecessary and lift the coverage
+without the chain class from 86.6% to at most 88.1%, if every masked fault
+were then detected, which was not run. The rest of the SRAM class needs the
+macros themselves in the test, which the memory BIST covers.
 
 Parameters
 ----------
@@ -1563,19 +1591,22 @@ result of good memories for each of them. The following stays open.
 Scan test
 ~~~~~~~~~
 
-* Transition test coverage is 86.77% with the faults that only the shift
-  exercises counted as detected, as the usual tools count them, and 82.26%
-  with them left out of the list, under the 85% target (run 29). The SRAM
-  class (11,618 faults) and the masked class (5,720) bound it.
-* The 96 SRAM observation flops are masked at the capture pulse, because 30
-  of them miss clk_pg's period on release 1.8's layout (run 27). A layout
-  whose flow constraints time their trees at 7.5 ns would remove the mask.
+* Transition test coverage is 89.98% with the faults that only the shift
+  exercises counted as detected, as the usual tools count them, and 86.57%
+  with them left out of the list (run 31), both over the 85% target. The
+  SRAM class (11,618 faults) and the masked class (1,496) bound it.
+* 30 of the 96 SRAM observation flops are masked at the capture pulse,
+  because they miss clk_pg's period on release 1.8's layout (run 30), and
+  the list of them follows this layout. A layout whose flow constraints time
+  the observation trees at 7.5 ns would remove the mask. The other 66 meet
+  the period with +0.076 ns or more at slow, the mode's thinnest setup
+  margin.
 * The transition patterns launch nothing from a port and strobe no output,
   so the port paths are not tested at speed. The chip's own test covers them.
 * Bits 37 to 22 of u_mc0 have no scan bypass, because the microcode loop has
   no room for the gate. Their unknowns reach the u_sequencer clock gates in
   the second frame (*Osier-APG design review*, R99).
-* 401 stuck-at faults have neither a test nor a proof (run 29). The generator
+* 401 stuck-at faults have neither a test nor a proof (run 31). The generator
   takes the padding bits of chains 6 and 7 as unknown, although the tester
   drives them at 0.
 * A fault that shows only unknowns from the unknown power-up state is

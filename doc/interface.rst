@@ -830,9 +830,9 @@ The macros take no access in scan test. No test checks their content
 afterwards, so the configuration and the microcode are to be loaded again
 before functional use, as before. The observation flops have no reset and are unknown until the first clk_pg edge,
 which nothing reads at scan_mode 0. In the at-speed capture of the transition
-patterns their paths are slower than clk_pg's period, so the patterns mask
-them at the capture pulse (*Osier-APG integration notes*, Scan, At-speed
-test).
+patterns the paths into 30 of them are slower than clk_pg's period, so the
+patterns mask those 30 at the capture pulse and compare the other 66
+(*Osier-APG integration notes*, Scan, At-speed test).
 
 Register ring
 -------------

@@ -1483,16 +1483,22 @@ Observation flops. The compaction trees from the SRAM input nets to the 96
 observation flops were sized for the stuck-at capture at 40 ns (the flow
 bounds them to 20 ns), and on release 1.8's layout they take up to 8.4 ns
 at slow from the launching flop's clock pin, so 30 of them miss clk_pg's
-period by up to 2.16 ns (run 27). We kept the
-layout and masked the observation flops at the capture pulse instead. Their
-value at the launch pulse settled during the set cycle, so the read bypass
-from them stays exercised, and only the faults that the observation trees
-alone would show at speed are lost (the masked class of the transition
-coverage). Closing the trees at 7.5 ns would need a new layout whose flow
-constraints time them at the clk_pg period, so that repair resizes the longest
-branches, where size-1 buffers now drive up to 0.2 pF each. The mode bounds their paths to 40 ns, and ``make
-check-atspeed-masks`` shows that every flop under that bound is masked in
-every pattern of its clock, clk_pg.
+period by up to 2.16 ns (runs 27 and 30). We kept the layout and masked
+those 30 at the capture pulse instead; the other 66 meet the period (worst
++0.076 ns) and are timed and compared at speed. The mode bounds the 30
+flops' paths to 40 ns in one exception that names them, the generator masks
+the flops that the exception names, and ``make check-atspeed-masks`` shows
+that every flop under that bound is masked in every pattern of its clock,
+clk_pg. The names follow this layout: on another, a flop that misses and is
+not named fails the mode's setup check, and a name that no longer exists
+fails the mask check. The value of every observation flop at the launch
+pulse settled during the set cycle, so the read bypass from them stays
+exercised, and only the faults that the 30 trees alone would show at speed
+are lost (the masked class of the transition coverage, 1,496 faults).
+Closing those trees at 7.5 ns would need a new layout whose flow constraints
+time them at the clk_pg period, so that repair resizes the longest branches,
+where size-1 buffers now drive up to 0.2 pF each. Release 1.9 first masked
+all 96 (run 28's constraints), at a cost of 4,224 detected faults.
 
 Spare cells
 -----------

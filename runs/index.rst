@@ -279,11 +279,32 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
-   * - `29 <r29_release.rst>`_
-     - 9ab4e79 (release 1.9)
+   * - `29 <r29_stopped.rst>`_
+     - 47aa4a5
+     - make signoff with ``--release``, clean checkout, stopped after the
+       layout and the stuck-at patterns
+     -
+     -
+     -
+     -
+     -
+     - 1.848
+   * - `30 <r30_atspeed_masks.rst>`_
+     - d24d78b, 773c30a (release 1.8's layout)
+     - the atspeed mode without the observation flops' bound, then with the
+       30 that miss named; transition patterns with only them masked;
+       sign-off record renewed
+     - +0.076 (atspeed), -2.162 without the bound
+     - 0
+     - +0.097
+     -
+     -
+     - 1.848
+   * - `31 <r31_release.rst>`_
+     - 773c30a (release 1.9)
      - make signoff with ``--release``, clean checkout, release 1.8's
        layout with the transition patterns
-     - +0.232 (atspeed), +0.321 (func)
+     - +0.076 (atspeed), +0.321 (func)
      - 0
      - +0.097
      - none
@@ -355,12 +376,12 @@ SIGNOFF_FLAGS=--release``.
        +0.31 ns or more, 1,447 stuck-at patterns matching on the routed
        netlist, test coverage 94.996% against a 95% target
    * - 1.9
-     - 9ab4e79
-     - `29 <r29_release.rst>`_
+     - 773c30a
+     - `31 <r31_release.rst>`_
      - SIGNOFF PASS under the release bars with three modes, release 1.8's
-       layout held to its sums, 2,979 transition and 1,450 stuck-at patterns
-       matching on the routed netlist, transition test coverage 86.77%
-       (82.26% without the shift-only faults), stuck-at 95.72%
+       layout held to its sums, 2,998 transition and 1,450 stuck-at patterns
+       matching on the routed netlist, transition test coverage 89.98%
+       (86.57% without the shift-only faults), stuck-at 95.72%
 
 Release notes
 -------------
@@ -368,10 +389,11 @@ Release notes
 Release 1.9
 ~~~~~~~~~~~
 
-Release 1.9 (9ab4e79, run 29) keeps release 1.8's layout, held to its sums,
+Release 1.9 (773c30a, run 31) keeps release 1.8's layout, held to its sums,
 and adds launch-on-capture transition patterns with the ``atspeed`` mode that
-times their capture at the functional periods. The SRAM observation flops are
-masked at the capture pulse, since 30 of them miss clk_pg's period (run 27).
+times their capture at the functional periods. The 30 SRAM observation flops
+that miss clk_pg's period (runs 27 and 30) are masked at the capture pulse,
+and the other 66 are timed and compared at speed.
 The stuck-at chain test is simulated from the state that the first load
 leaves, and stuck-at coverage reaches 95.72%. Every fault check counts only a
 known wrong value. The sign-off record was taken on this layout with the three
