@@ -1616,7 +1616,10 @@ Scan test
 * The timed sample simulates 12 transition patterns with the slow corner's
   delays, without the 5% derate or the clock uncertainty, and with the
   timing checks reported rather than turned into unknowns. Nine output wire
-  delays of 0.3 ps are not applied.
+  delays of 0.3 ps are not applied. It reports 55 setup-check violations
+  outside the launch and capture windows, all at u_clock_control.access_write
+  in the slow cycles, a clk_pg flop that takes data from the clk_ring domain;
+  they were not analysed further (run 31).
 * Neither the launch and capture power nor its dynamic drop at the
   functional period was estimated. Shift power is a static, typical-corner
   estimate over 20 stuck-at patterns.

@@ -21,17 +21,18 @@ GDS and netlist (`make check-layout-sums`). Transition patterns, launched and
 captured by two pulses of one functional clock (launch on capture), come from
 the project's own generator (`make atpg-transition`), and the new `atspeed`
 mode times their capture state at 7.5, 20 and 40 ns. Its SDC and Liberty
-models join the views with the transition STIL. The 96 SRAM observation flops
-are masked at the capture pulse, because 30 of them miss clk_pg's period on
-this layout (run 27). The stuck-at chain test is now simulated from the
+models join the views with the transition STIL. The 30 SRAM observation flops
+whose paths miss clk_pg's period on this layout are masked at the capture
+pulse, and the other 66 are timed and compared at speed (run 30). The stuck-at chain test is now simulated from the
 state that the first load leaves, and the stuck-at target of 95% is met. The
 protocol is in *Osier-APG integration notes*, Scan, At-speed test, the mode
 in *Osier-APG plan*, At-speed test, and its review in *Osier-APG design
 review*, R95 to R106.
 
-Release 1.9 is commit 9ab4e79: `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of it is run 29 (`runs/r29_release.rst`). The sign-off
-record of the three modes was taken on the same layout (run 28).
+Release 1.9 is commit 773c30a: `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of it is run 31 (`runs/r31_release.rst`). The sign-off
+record of the three modes was taken on the same layout (run 28) and renewed
+for the at-speed timing with the narrowed masks (run 30).
 
 Release 1.8 (commit ab4823e, run 26) added test logic at the SRAMs as a new
 layout, release 1.7 (commit afa17df, run 24) the stuck-at scan test on release
@@ -41,14 +42,14 @@ earlier releases. Each builds from its own commit.
 
 ## Targets and results
 
-Release 1.9's figures come from run 29 on commit 9ab4e79 and, for the at-speed
-mode's trials, run 27; release 1.8's from run 26 on commit ab4823e. The
+Release 1.9's figures come from run 31 on commit 773c30a and, for the at-speed
+mode's trials, runs 27 and 30; release 1.8's from run 26 on commit ab4823e. The
 layout is the same, so the layout's figures are equal. The sign-off limits
 are in `signoff/osier_apg.limits.toml`. The clock bars are the release's own,
 0.25 and 0.1 ns under the specification's limits, and `make check-clock` holds
 them.
 
-| target | limit | release 1.9 (run 29) | release 1.8 (run 26) |
+| target | limit | release 1.9 (run 31) | release 1.8 (run 26) |
 |---|---|---|---|
 | layout | release 1.8's, held to its sums | final DEF, GDS and netlist equal | - |
 | power on the workload, typical corner | <= 25.5 mW | 17.15 mW | 17.15 mW |
@@ -57,7 +58,7 @@ them.
 | hold at fast, 50 ps uncertainty | slack >= 0 | +0.097 ns | +0.097 ns |
 | hold at the SRAM input pins, fast | >= +0.14 ns | +0.167 ns | +0.167 ns |
 | scan shift, all clocks 40 ns | slack >= 0 | setup +14.69, hold +0.097 ns | same |
-| at-speed capture (atspeed mode), scan_mode 1, scan_en 0, functional periods | setup at slow and hold at fast >= 0 | setup +0.232 ns (a port path that no pattern exercises; +0.32 ns register to register, run 27), hold +0.097 ns (+0.128 ns on a D pin, run 27); the observation flops bound to 40 ns and masked | - |
+| at-speed capture (atspeed mode), scan_mode 1, scan_en 0, functional periods | setup at slow and hold at fast >= 0 | setup +0.076 ns (u_config.load_data[24] to SRAM observation flop u_pat_wr.u_test.observed[9], run 30), hold +0.097 ns (+0.128 ns on a D pin, run 27); the 30 observation flops that miss bound to 40 ns and masked |
 | stuck-at capture cycle at 40 ns | slack >= 0 | setup +8.859 ns slow, hold +0.112 ns fast | same |
 | formatter link, ring, sync_in budgets | held | met | met |
 | clk_pg insertion, every clock pin | <= 2.7 ns; release bar 2.45 ns at slow | 2.437 ns slow, 1.024 ns fast | same |
@@ -79,12 +80,12 @@ them.
 | scan chains | every flop on a chain, flush through all | 8 chains, 3,268 flops, 513 on each clk_pg chain | same |
 | stuck-at test coverage | >= 95% | 95.72% (96.18% collapsed), met | 94.996%, six faults short |
 | stuck-at fault coverage, patterns, test time | reported | 88.54%; 1,450 patterns, 746,840 cycles with the chain test, 29.9 ms at 25 MHz | 87.87%; 1,447 patterns, 29.8 ms |
-| transition test coverage, launch on capture | >= 85% | 86.77% with the shift-only faults counted as detected, as the usual tools count; 82.26% with them left out | - |
-| transition fault coverage, patterns, test time | reported | 74.04%; 2,979 patterns (2,804 clk_pg, 74 clk_ref, 101 clk_ring), 1,540,657 cycles, 61.4 ms | - |
-| patterns on the routed netlist, serially | 0 mismatches | stuck-at: chain test and 1,450 patterns; transition: 2,979 patterns at the protocol's timing, 9,181,216 bits | 0 of 4,968,291 bits |
+| transition test coverage, launch on capture | >= 85% | 89.98% with the shift-only faults counted as detected, as the usual tools count; 86.57% with them left out; met | - |
+| transition fault coverage, patterns, test time | reported | 76.61%; 2,998 patterns (2,823 clk_pg, 74 clk_ref, 101 clk_ring), 1,550,480 cycles, 61.8 ms | - |
+| patterns on the routed netlist, serially | 0 mismatches | stuck-at: chain test and 1,450 patterns, 4,978,599 bits; transition: 2,998 patterns at the protocol's timing, 9,422,383 bits | 0 of 4,968,291 bits |
 | fault samples on the routed netlist | every fault as classed, only a known wrong value counts | stuck-at: 200 detected, 50 untestable, 50 chain faults; transition: 200 detected seen one cycle late, 50 untestable never seen | stuck-at, an unknown counted as seen |
 | transition patterns with slow-corner delays | a sample, 0 mismatches | 12 patterns from the sign-off parasitics; clk_pg's capture 2 ns after the launch fails | - |
-| shift power at 25 MHz, static drop | reported | 13.57 mW, static drop 0.19% | same |
+| shift power at 25 MHz, static drop | reported | 13.56 mW (the new stuck-at set's first 20 patterns), static drop 0.19% | 13.57 mW, 0.19% |
 | size | about 20,000 placed instances (limit 30,000 cells) | 22,873 placed (15,892 cells after synthesis) | same |
 
 ## Open
@@ -92,7 +93,7 @@ them.
 In order of what each costs the chip team. *Osier-APG integration notes*,
 Open items, gives the detail of each.
 
-* Transition test coverage is 82.26% with the shift-only faults left out, under 85%; the SRAM class and the masked observation flops bound it (Scan test). The port paths are not tested at speed.
+* The port paths are not tested at speed, and 30 SRAM observation flops are masked at the capture pulse by a list that follows this layout; the SRAM class bounds transition coverage at 86.57% without the shift-only faults (Scan test).
 * Launch and capture power and its dynamic drop at the functional period were not estimated; shift power is a static estimate over 20 patterns (Scan test).
 * Fast SRAM views are characterized at -55 C, and the SRAM pins' hold figures rest on them (Sign-off and models).
 * There is no metal fill, density is outside the sign-off, and timing with fill was not extracted (Metal fill and density).
