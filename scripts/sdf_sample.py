@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import hashlib
 import json
 import math
@@ -145,6 +146,14 @@ def by_bench_order(names, values, order):
     return "".join(values[position[name]] for name in order)
 
 
+def cycle_kind(first, at_speed, shift, pulse):
+    if at_speed:
+        return "launch and capture"
+    if shift:
+        return "shift" if pulse else "test setup" if first else "release"
+    return "capture" if pulse else "set"
+
+
 class Plan:
     """The rows of the bench, with the place of every compared bit for the report."""
 
@@ -157,6 +166,7 @@ class Plan:
         self.compared = 0
         self.flipped = None
         self.windows = []       # (pattern, launch ns, capture ns)
+        self.cycles = []        # (start ns, kind)
         self.current = None
         self.time = 0.0
         self.build(flip)
@@ -166,6 +176,7 @@ class Plan:
         text = ("1" if at_speed else "0") + ("1" if shift else "0") + clocks + scan_in[::-1] + free[::-1] \
             + expect_scan[::-1] + expect_out[::-1]
         self.rows.append(text)
+        self.cycles.append((self.time, cycle_kind(len(self.rows) == 1, at_speed, shift, pulse)))
         if at_speed:
             gap = max(self.gaps[clock] for clock in pulse)
             self.windows.append((self.current, self.time + LAUNCH_NS, self.time + LAUNCH_NS + gap))
@@ -413,6 +424,29 @@ def judge_annotation(work, macro_counts, port_wires):
     return values, problems
 
 
+def check_pins(path, entries):
+    """The pin and edge of each reported check, found by its limit among the instance's checks in the delay file."""
+    wanted = {sdf_name(entry[1]): entry[1] for entry in entries}
+    limits = {}
+    instance = None
+    if wanted:
+        with open(path) as source:
+            for line in source:
+                text = line.strip()
+                match = re.match(r"\(INSTANCE (.*)\)$", text)
+                if match:
+                    instance = wanted.get(match.group(1))
+                    continue
+                match = re.match(r"\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH) \(((?:posedge|negedge) )?([^\s()]+)\)"
+                                 r".*\(([^()]*)\)\)$", text)
+                if instance is not None and match:
+                    value = round(float(match.group(4).split(":")[-1]), 3)
+                    key = (instance, match.group(1).lower(), value)
+                    limits.setdefault(key, []).append("%s%s" % (match.group(2) or "", match.group(3)))
+    return {(entry[1], entry[3], entry[4]): " or ".join(limits[(entry[1], entry[3], entry[4])])
+            for entry in entries if (entry[1], entry[3], entry[4]) in limits}
+
+
 def judge_violations(work, windows, masked):
     """Violations in a launch and capture window are failures unless the cell is masked there."""
     path = os.path.join(work, "violations.tsv")
@@ -465,8 +499,8 @@ def prepare(args):
         "delays": {name: [[list(key), value] for key, value in table.items()] for name, table in delays.items()},
         "places": [[list(key), value] for key, value in plan.places.items()],
         "chain_cells": [chain["cells"] for chain in design["chains"]],
-        "windows": plan.windows, "masked": design.get("masked_cells", []), "macros": macro_counts,
-        "port_wires": port_wires,
+        "windows": plan.windows, "cycles": plan.cycles, "sdf": os.path.abspath(args.sdf),
+        "masked": design.get("masked_cells", []), "macros": macro_counts, "port_wires": port_wires,
     }
     with open(os.path.join(args.work, "plan.json"), "w") as out:
         json.dump(record, out)
@@ -494,6 +528,8 @@ def judge(args):
     cells = [tuple(cell) for cell in record["cells"]]
     delays = {name: {tuple(key): tuple(value) for key, value in table} for name, table in record["delays"].items()}
     places = {tuple(key): value for key, value in record["places"]}
+    if "cycles" not in record or "sdf" not in record:
+        fail("the plan in %s has no cycle list or delay file, prepare it again" % args.work)
 
     verdicts = re.findall(r"^SDF SAMPLE (PASS|FAIL): (.*)$", text, re.M)
     verdict, detail = verdicts[-1] if verdicts else (None, "")
@@ -532,14 +568,27 @@ def judge(args):
     probe_problems += annotation_problems
 
     outside, inside, window_problems = judge_violations(args.work, record["windows"], record["masked"])
-    print("timing checks: %d violations in the shift and slow cycles, %d in launch and capture windows"
-          " (%d on masked cells)" % (len(outside), len(inside), len(inside) - len(window_problems)))
+    starts = [start for start, _ in record["cycles"]]
+    kinds = [record["cycles"][bisect.bisect_right(starts, entry[0]) - 1][1] for entry in outside]
+    pins = check_pins(record["sdf"], outside)
+    counts = ", ".join("%d in %s cycles" % (kinds.count(kind), kind) for kind in sorted(set(kinds)))
+    print("timing checks: %d violations outside the launch and capture windows%s, %d in the windows"
+          " (%d on masked cells)" % (len(outside), " (%s)" % counts if counts else "", len(inside),
+                                     len(inside) - len(window_problems)))
     shown = {}
-    for time, instance, cell, check, limit, short, _ in outside:
-        shown.setdefault((instance, check), []).append(time)
-    for (instance, check), times in sorted(shown.items())[:REPORT_LIMIT]:
-        print("  slow cycles: %s %s, %d times from %.3f ns" % (check, instance, len(times), times[0]))
-    for problem in window_problems[:REPORT_LIMIT]:
+    other_problems = []
+    for (time, instance, cell, check, limit, short, _), kind in zip(outside, kinds):
+        pin = pins.get((instance, check, limit), "unknown pin")
+        shown.setdefault((kind, check, pin, instance), []).append(time)
+        # In shift a scan flop takes SCD, but the kit's model checks D whatever SCE is
+        if kind == "shift" and cell.startswith("sg13g2_sdf") and check in ("setup", "hold") \
+                and all(name.split()[-1] == "D" for name in pin.split(" or ")):
+            continue
+        other_problems.append("%s of %s at %s at %.3f ns in a %s cycle, short by %.3f ns" % (
+            check, pin, instance, time, kind, short))
+    for (kind, check, pin, instance), times in sorted(shown.items())[:REPORT_LIMIT]:
+        print("  %s cycles: %s of %s at %s, %d times from %.3f ns" % (kind, check, pin, instance, len(times), times[0]))
+    for problem in (window_problems + other_problems)[:REPORT_LIMIT]:
         print("TIMING " + problem)
     for pattern, chain, cell, name, wanted, seen in mismatches[:REPORT_LIMIT]:
         where = "chain %d cell %d %s" % (chain, cell, name) if chain is not None else "output %s" % name
@@ -550,14 +599,14 @@ def judge(args):
     ended = status in ("0", "1") and verdict is not None and compared == record["compared"] \
         and counted is not None and counted >= len(mismatches)
     passed = ended and status == "0" and verdict == "PASS" and not mismatches and not probe_problems \
-        and not window_problems
+        and not window_problems and not other_problems
     unknown = sum(1 for m in mismatches if m[5] not in "01")
     split = " (%d of the %d listed unknown)" % (unknown, len(mismatches)) if mismatches else ""
-    summary = "%d patterns (%s), %d bits compared of %d, %d mismatches%s, %d window violations, %d probed edges, " \
-        "%d delay file problems" % (
+    summary = "%d patterns (%s), %d bits compared of %d, %d mismatches%s, %d window violations, " \
+        "%d other violations, %d probed edges, %d delay file problems" % (
             len(record["selection"]), " ".join(record["captures"]), compared or 0, record["compared"],
-            counted or 0, split, len(window_problems), sum(count for _, count, _ in probes.values()),
-            len(probe_problems))
+            counted or 0, split, len(window_problems), len(other_problems),
+            sum(count for _, count, _ in probes.values()), len(probe_problems))
 
     if args.expect == "pass":
         if passed:
