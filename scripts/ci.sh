@@ -87,6 +87,12 @@ for target in mbist-faults-rtl mbist-faults-selftest; do
     record "$target" $?
 done
 
+# CROSSTALK AND GLITCH CHECKS ON THEIR FIXTURES
+for target in crosstalk-ci glitch-ci; do
+    make "$target" > "$logs/$target.log" 2>&1
+    record "$target" $?
+done
+
 wait "$function_pid"
 record signoff-function $?
 
