@@ -16,11 +16,10 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 }
 
 # EXTRACTION WITH COUPLING
-# The rules and the settings are sign-off's, but couplings down to 0.01 fF stay
-# between their nets (sign-off grounds those under 0.1 fF), so that the bound
-# doubles nearly all of the coupled capacitance.
+# The rules are sign-off's with the neighbour's share of the fringe kept as
+# coupling at every spacing, and the settings are sign-off's.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -coupling_threshold 0.01
+extract_parasitics -ext_model_file $::env(XT_RULES)
 write_spef $::env(XT_FOLDER)/nominal.spef
 
 # CORNER COPIES

@@ -132,7 +132,35 @@ sink_arrivals bound max
 # Each net's window runs from its earliest arrival less its slowest slew to its
 # latest arrival plus that slew, over all its pins, in the clock that launches it.
 # A net in several clocks or in none is written without a window.
+# A reset asserts without a clock, so the nets from a reset pin back through its
+# buffers and inverters get no window either.
+proc reset_nets {} {
+    set found {}
+    set pending {}
+    foreach pin [get_pins -quiet -hierarchical */RESET_B] {
+        lappend pending [get_nets -quiet -of_objects $pin]
+    }
+    foreach pin [get_pins -quiet -hierarchical */SET_B] {
+        lappend pending [get_nets -quiet -of_objects $pin]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "" || [dict exists $found [get_full_name $net]]} continue
+        dict set found [get_full_name $net] 1
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_property [get_property $driver instance] ref_name]
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} $cell]} continue
+            foreach input [get_pins -quiet -of_objects [get_property $driver instance] -filter "direction == input"] {
+                lappend pending [get_nets -quiet -of_objects $input]
+            }
+        }
+    }
+    return $found
+}
+
 if {[info exists ::env(XT_WINDOWS)]} {
+    set resets [reset_nets]
     set windows [open $::env(XT_WINDOWS) w]
     foreach clock [all_clocks] {
         puts $windows [format "clock\t%s\t%.4f" [get_name $clock] [get_property $clock period]]
@@ -166,7 +194,8 @@ if {[info exists ::env(XT_WINDOWS)]} {
             }
         }
         set name [string map {\\ {}} [get_full_name $net]]
-        if {[llength $clocks] == 1 && [llength $early] && [llength $late]} {
+        if {[llength $clocks] == 1 && [llength $early] && [llength $late]
+            && ![dict exists $resets [get_full_name $net]]} {
             puts $windows [format "net\t%s\t%s\t%.4f\t%.4f" $name [lindex $clocks 0] \
                 [expr {[tcl::mathfunc::min {*}$early] - $slew}] [expr {[tcl::mathfunc::max {*}$late] + $slew}]]
         } else {

@@ -194,9 +194,16 @@ def command_coupling(args):
     lines.append("%-60s %10s %10s %8s" % ("worst nets", "ours fF", "sign-off", "change"))
     for share, name, ours, theirs in deviations[:5]:
         lines.append("%-60s %10.3f %10.3f %7.2f%%" % (name, 1e3 * ours, 1e3 * theirs, 100 * share))
+    # A net may also differ by up to floor_ff, which the smallest nets reach: a
+    # few hundredths of a fF move no delay by 0.5 ps even at the weakest driver.
+    within_floor = 0
     for share, name, ours, theirs in deviations:
         if share > args.tolerance:
+            if abs(ours - theirs) <= args.floor_ff * 1e-3:
+                within_floor += 1
+                continue
             failures.append("%s: total %.4f fF against sign-off's %.4f fF" % (name, 1e3 * ours, 1e3 * theirs))
+    lines.append("nets beyond %.0f%% but within %.2f fF: %d" % (100 * args.tolerance, args.floor_ff, within_floor))
     lines.append("")
 
     # Coupling share
@@ -221,6 +228,10 @@ def command_coupling(args):
         mean = sum(nets[n]["coupled"] / nets[n]["total"] for n in selection if nets[n]["total"] > 0) / len(selection)
         lines.append("%-36s %6d %6.1f%% %s" % (label, len(selection), 100 * mean,
                                                "  ".join("%6d" % count for count in shares(selection))))
+    for name, rule in clocks.items():
+        if rule and name in nets and nets[name]["total"] > args.trunk and nets[name]["coupled"] <= 0:
+            failures.append("clock net %s under rule %s carries no coupling in %.1f fF" % (
+                name, rule, 1e3 * nets[name]["total"]))
     total = sum(net["total"] for net in nets.values())
     coupled = sum(net["coupled"] for net in nets.values())
     lines.append("design: %.1f pF of %.1f pF coupled (%.1f%%)" % (coupled, total, 100 * coupled / total))
@@ -283,6 +294,31 @@ def read_table(path, clocks):
     return slacks, sinks
 
 
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+def read_signoff(path):
+    """Sign-off's slack at each endpoint, by side."""
+    if not os.path.isfile(path):
+        stop("no sign-off timing table %s" % path)
+    slacks = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) != 7:
+                stop("%s:%d: cannot parse the line" % (path, number))
+            try:
+                key = (fields[1], fields[5])
+                slacks[key] = min(float(fields[4]), slacks.get(key, float("inf")))
+            except ValueError:
+                stop("%s:%d: cannot parse the line" % (path, number))
+    if not slacks:
+        stop("%s: no slack rows" % path)
+    return slacks
+
+
 def check_name(role):
     return {"setup": "setup", "hold": "hold", "recovery": "recovery", "removal": "removal",
             "clock gating setup": "gating setup", "clock gating hold": "gating hold",
@@ -298,6 +334,15 @@ def command_timing(args):
             folder = os.path.join(args.tables, "%s_%s" % (mode, corner))
             slacks, sinks = read_table(os.path.join(folder, "timing.tsv"), args.clocks.split())
 
+            # An endpoint that ends paths of two groups keeps the worse of them.
+            for variant in list(slacks):
+                worst_rows = {}
+                for row in slacks[variant]:
+                    key = (row["side"], row["end"])
+                    if key not in worst_rows or row["slack"] < worst_rows[key]["slack"]:
+                        worst_rows[key] = row
+                slacks[variant] = list(worst_rows.values())
+
             # The setup check's clock reconvergence credit may not grow from coupling,
             # since launch and capture are different edges.
             base_crpr = {(row["end"], row["start"]): row["crpr"] for row in slacks["base"] if row["side"] == "max"}
@@ -312,6 +357,25 @@ def command_timing(args):
                     row["charged"] = row["slack"] - max(0.0, row["crpr"] - credit)
             for row in slacks["base"]:
                 row["charged"] = row["slack"]
+
+            # Sign-off's own slack stands for the base, and the bound adds this
+            # timer's change at each endpoint to it.
+            if args.signoff:
+                signoff = read_signoff(os.path.join(args.signoff, mode, SIGNOFF_CORNERS[corner], "sta.tsv"))
+                base_own = {(row["side"], row["end"]): row["slack"] for row in slacks["base"]}
+                if set(base_own) != set(signoff):
+                    extra = sorted(set(base_own) ^ set(signoff))
+                    stop("%s %s: %d endpoints are timed on one side only, such as %s" % (
+                        mode, corner, len(extra), " ".join(extra[0])))
+                differences = sorted((abs(base_own[key] - signoff[key]), key) for key in signoff)
+                apart = sum(1 for difference, _ in differences if difference > args.apart)
+                lines.append("%s %s: %d endpoints, this timer and sign-off's apart by %.3f ns at most "
+                             "(%s), %d by more than %.3f ns" % (mode, corner, len(differences), differences[-1][0],
+                                                               differences[-1][1][1], apart, args.apart))
+                for row in slacks["base"]:
+                    row["charged"] = signoff[(row["side"], row["end"])]
+                for row in slacks["bound"]:
+                    row["charged"] = signoff[(row["side"], row["end"])] + row["charged"] - base_own[(row["side"], row["end"])]
 
             lines.append("MODE %s, CORNER %s" % (mode, corner))
             lines.append("%-15s %-16s %7s %10s %10s %9s  %s" % ("check", "class", "ends", "sign-off", "bound",
@@ -547,10 +611,14 @@ def main():
     coupling.add_argument("--def", dest="def_file", required=True)
     coupling.add_argument("--tolerance", type=float, default=0.02)
     coupling.add_argument("--top", type=int, default=10)
+    coupling.add_argument("--trunk", type=float, default=0.02)
+    coupling.add_argument("--floor-ff", type=float, default=0.05)
     timing = commands.add_parser("timing")
     timing.add_argument("--tables", required=True)
     timing.add_argument("--insertion", type=float, default=2.7)
     timing.add_argument("--skew", type=float, default=0.6)
+    timing.add_argument("--signoff", default="")
+    timing.add_argument("--apart", type=float, default=0.005)
     timing.add_argument("--modes", default=" ".join(MODES))
     timing.add_argument("--corners", default=" ".join(CORNERS))
     timing.add_argument("--clocks", default=" ".join(CLOCKS))
