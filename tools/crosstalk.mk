@@ -10,6 +10,7 @@ XT_DIR ?= $(BUILD)/crosstalk
 XT_DEF ?= $(BUILD)/final.def
 XT_DB ?= $(BUILD)/final.odb
 XT_REFERENCE ?= build/signoff/full/parasitics
+XT_SIGNOFF ?= build/signoff/full/timing
 XT_MODES := func shift atspeed
 XT_CORNERS := slow fast
 XT_CORNER_NAME_slow := slow_1p08V_125C
@@ -32,9 +33,10 @@ endef
 
 crosstalk-extract: $(XT_DIR)/slow.spef
 
-$(XT_DIR)/slow.spef: $(XT_DEF) flow/crosstalk_extract.tcl
+$(XT_DIR)/slow.spef: $(XT_DEF) flow/crosstalk_extract.tcl scripts/lateral_rules.py
 	@mkdir -p $(XT_DIR); rm -f $(XT_DIR)/slow.spef $(XT_DIR)/fast.spef
-	XT_DEF=$(XT_DEF) XT_FOLDER=$(XT_DIR) $(XT_EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/crosstalk_extract.tcl \
+	python3 scripts/lateral_rules.py --rules $(EXTRACTION_RULES) --out $(XT_DIR)/lateral.rules
+	XT_DEF=$(XT_DEF) XT_FOLDER=$(XT_DIR) XT_RULES=$(XT_DIR)/lateral.rules $(XT_EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/crosstalk_extract.tcl \
 	    > $(XT_DIR)/extract.log 2>&1 || { tail -n 20 $(XT_DIR)/extract.log; rm -f $(XT_DIR)/slow.spef; exit 1; }
 	@grep -q '^CROSSTALK EXTRACTION DONE' $(XT_DIR)/extract.log && test -s $(XT_DIR)/fast.spef \
 	    || { echo "crosstalk: the extraction did not finish"; rm -f $(XT_DIR)/slow.spef; exit 1; }
@@ -62,7 +64,7 @@ crosstalk: crosstalk-extract
 	    grep -q '^CROSSTALK TIMING DONE' $$folder/timing.log || { tail -n 20 $$folder/timing.log; exit 1; }; \
 	    rm -f $$folder/late.spef $$folder/early.spef; done
 	@status=0; for model in bound windowed; do \
-	    $(XT_CHECK) timing --tables $(XT_DIR)/$$model > $(XT_DIR)/$$model.rpt || status=1; \
+	    $(XT_CHECK) timing --tables $(XT_DIR)/$$model --signoff $(XT_SIGNOFF) > $(XT_DIR)/$$model.rpt || status=1; \
 	    sed -n '1,/^$$/p' $(XT_DIR)/$$model.rpt; grep '^FAIL' $(XT_DIR)/$$model.rpt; tail -n 1 $(XT_DIR)/$$model.rpt; done; \
 	    exit $$status
 
