@@ -10,9 +10,17 @@ set folder $::env(POWER_DIR)
 # SCAN CLOCKS
 # All three clocks pulse in every shift cycle at the tester period. They are
 # defined so that the clock network is reported as a group of its own.
-create_clock -name clk_pg -period 40.0 [get_ports clk_pg]
-create_clock -name clk_ref -period 40.0 [get_ports clk_ref]
-create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+# A launch and capture window gives POWER_CLOCKS its pulsing clock alone, at
+# its functional period. The timer charges a pin of a defined clock's tree
+# that no annotation reaches at the clock's own rate, so a clock that stays
+# low must not be defined.
+set clocks {clk_pg 40.0 clk_ref 40.0 clk_ring 40.0}
+if {[info exists ::env(POWER_CLOCKS)]} {
+    set clocks $::env(POWER_CLOCKS)
+}
+foreach {name period} $clocks {
+    create_clock -name $name -period $period [get_ports $name]
+}
 set_propagated_clock [all_clocks]
 
 # ACTIVITY
@@ -109,5 +117,24 @@ if {$::env(POWER_STEP) eq "ir"} {
     annotate shift
     source $folder/macro_power_shift.tcl
     ir_drop shift
+}
+
+# LAUNCH AND CAPTURE CASES
+# Each case is reported with its own activity and again with the enables held,
+# and the worst one is solved for its static drop with its macro powers.
+if {$::env(POWER_STEP) eq "cases"} {
+    foreach case $::env(POWER_CASES) {
+        annotate $case
+        report_mode $case
+        set_power_activity -pins $enables -density 0 -duty 0
+        report_mode ${case}_held
+    }
+}
+
+if {$::env(POWER_STEP) eq "case_ir"} {
+    set case $::env(POWER_CASES)
+    annotate $case
+    source $folder/macro_power_$case.tcl
+    ir_drop $case
 }
 puts "SHIFT POWER DONE"
