@@ -2952,6 +2952,25 @@ class TransitionSat:
             pool.join()
         self.note(f"SAT stage done: {tally}, {len(self.patterns)} patterns, {time.time() - started:.0f} s")
 
+    def fill_chain(self, chain, assignment, rng):
+        """A chain's load with the test's care bits, and its free bits drawn at random, or for fewer toggles
+        in the launch and capture each the value of the nearest care bit before it in shift order (adjacent)
+        or 0 (zero)."""
+        circuit = self.circuit
+        cares = [assignment.get(circuit.cells[flop].pins["Q"]) for flop in chain["flops"]]
+        if self.args.fill == "random":
+            draws = [rng.getrandbits(1) for _ in cares]
+            return [draw if care is None else care for care, draw in zip(cares, draws)]
+        if self.args.fill == "zero":
+            return [0 if care is None else care for care in cares]
+        values = []
+        last = next((care for care in cares if care is not None), 0)
+        for care in cares:
+            if care is not None:
+                last = care
+            values.append(last)
+        return values
+
     def apply_tests(self, tests, run, tally):
         merged = []
         for fault, domain, assignment in sorted(tests, key=lambda test: (-len(test[2]), test[0])):
@@ -2970,11 +2989,11 @@ class TransitionSat:
             rng = random.Random(self.args.seed * 7919 + fault)
             masks[domain] |= 1 << position
             for name in self.capture_inputs:
-                value = assignment.get(circuit.ports[name][1], rng.getrandbits(1))
+                free = 0 if self.args.fill != "random" else rng.getrandbits(1)
+                value = assignment.get(circuit.ports[name][1], free)
                 bits[name] = bits.get(name, 0) | (value << position)
             for chain in self.chains:
-                for flop in chain["flops"]:
-                    value = assignment.get(circuit.cells[flop].pins["Q"], rng.getrandbits(1))
+                for flop, value in zip(chain["flops"], self.fill_chain(chain, assignment, rng)):
                     bits[flop] = bits.get(flop, 0) | (value << position)
         sources = self.bit_sources(bits, A)
         remaining = self.remaining()
@@ -3764,6 +3783,8 @@ def main():
                         "this at-speed SDC ends (default: every SRAM observation flop)")
     parser.add_argument("--sat-seconds", type=float, default=900.0)
     parser.add_argument("--random-stop", type=int, default=1)
+    parser.add_argument("--fill", choices=["random", "adjacent", "zero"], default="random",
+                        help="transition: the values of a targeted pattern's free bits")
     parser.add_argument("--merge-tests", type=int, default=4096)
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--selftest-expect-wrong", action="store_true")
