@@ -24,7 +24,12 @@ constraints and the chains of the routed netlist. Rows R83 to R94 come from a
 review of the plan for the SRAM test logic of release 1.8 before its RTL was
 written, and rows R95 to R106 from reading release 1.9's at-speed protocol
 against the plan, the atspeed mode's constraints and the routed netlist
-before the transition patterns were generated. A run named
+before the transition patterns were generated. Rows R107 to R114 come from a
+review of the crosstalk analysis of release 1.10 against the plan, the three
+modes' constraints and the routed netlist, with the clk_pg trunk and a leaf
+beside a data bus, the microcode SRAMs' address nets, the clk_pg reset tree,
+the root gate's enable, the worst hold path, the atspeed mode's worst path
+and a crossing's first stage worked through. A run named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -1066,6 +1071,85 @@ R11 are flow runs.
      - minor
      - Figure corrected from the netlist.
      - netlist trace
+   * - R107
+     - The kit's extraction rules give coupling only at the minimum spacing
+       and fold a neighbour at any wider spacing into the fringe to ground.
+       The first extraction therefore held no coupling on 335,510 of 594,252
+       pairs of wires and none on any double-spaced clock trunk, and the
+       bound doubled too little: with the fringe's growth counted as
+       coupling, clk_pg's latest clock pin under the bound moves from 2.658
+       to 2.871 ns and its skew from 0.499 to 0.866 ns at slow.
+     - major
+     - The extraction runs on a copy of the rules that keeps the fringe's
+       growth over its isolated value as coupling, with each net's total
+       unchanged. The coupling check refuses a double-spaced clock net
+       without coupling.
+     - run 32
+   * - R108
+     - The factors 2 and 0 bound a victim only while it is as fast as its
+       aggressor. A circuit simulation at slow of net38022 (buf_2, 333 fF)
+       beside a clk_pg leaf with a 0.215 ns ramp gives an effective factor
+       of 3.2 against an opposite edge and -1.1 against one in the same
+       direction, 0.094 ns later and 0.086 ns earlier than the bound. The
+       failing setup paths carry slews of 0.9 to 1.8 ns.
+     - major
+     - Not changed. The figures are called a bound in the usual sense of the
+       static factors, and the plan says that they are not an upper bound
+       for a victim slower than its aggressor. A factor for each coupling
+       from a table of slew ratios is listed open.
+     - listed
+   * - R109
+     - The layout tool's slack without the bound differs from sign-off's at
+       1,387 of 17,766 endpoints by more than 5 ps in func at slow, by up to
+       0.239 ns (fmt_expect[57]); an SRAM read bit reads 0.150 ns better
+       than in sign-off, because the gate after the SRAM output sees a
+       sharper slew.
+     - major
+     - Each endpoint's change under the bound is added to sign-off's own
+       slack, and the report gives how far the two timers lie apart.
+     - run 32
+   * - R110
+     - u_clock_control.gate_enable, the root gate's enable, peaks at 19.2% of
+       the supply under the holding model with the first extraction, just
+       under its 20% bar, and at 29.2% with the fringe's coupling and the
+       slow corner's capacitance. A glitch there passes a pulse to the whole
+       clk_pg tree if it meets the latch open.
+     - major
+     - Listed open with the other clock gate enables over the bar (run 34).
+       A stronger driver or spacing is a new layout.
+     - listed
+   * - R111
+     - The glitch check ran only with the fast corner's capacitance
+       (0.88). With the slow corner's (1.12) on the fast devices 1,163 data
+       nets exceed their bar against 1,060.
+     - minor
+     - The check runs with both, and the worse is reported.
+     - run 34
+   * - R112
+     - The totals check compared sign-off's file with itself: every
+       coupling threshold from 0.0001 to 1 fF gave the same SPEF body, so it
+       could not fail.
+     - minor
+     - With the rules' copy the totals differ from sign-off's in the
+       coupling split, and the check now compares two extractions; it also
+       refuses the other corner's file (crosstalk self-test).
+     - run 32
+   * - R113
+     - The reset tree nets took clk_pg switching windows from the
+       synchronous release alone, although rst_pg_n asserts without a
+       clock; 11.3% of their coupling was counted quiet.
+     - minor
+     - Nets from a reset pin back through its buffers and inverters get no
+       window.
+     - run 32
+   * - R114
+     - The report keeps each endpoint's worst path, so an endpoint whose
+       worst path changes under the bound loses its class's own path: at
+       u_mc0.u_macro/A_ADDR[4] the microcode loop's path (+0.517 ns) gives
+       way to the configuration write (-0.798 ns).
+     - minor
+     - Not changed; listed.
+     - listed
 
 Considered and not taken
 ------------------------

@@ -12,6 +12,20 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
+Release 1.10
+------------
+
+Release 1.10 keeps release 1.8's layout, held to its sums, and adds what
+crosstalk does to it, with the coupled SPEF of each corner in the views
+(Crosstalk). Under the delta-delay bound the layout fails: setup by up to
+2.31 ns in func and 2.91 ns in atspeed at slow, hold by up to 0.22 ns, and
+clk_pg's insertion and skew bars. 51 nets at sensitive pins and 1,163 others
+are over their glitch bars. None of this was fixed in the layout, and the
+chip team must treat the block's margins as those of a block without a
+crosstalk sign-off. The release also gives the launch and capture power of
+the transition patterns, and shows the timed sample's shift reports to be an
+artefact of the cell model (At-speed test).
+
 Release 1.9
 -----------
 
@@ -551,7 +565,11 @@ the chains.
        SRAMs as instances of their macros
    * - SPEF
      - parasitics of the routed block, slow corner with maximum RC and fast
-       corner with minimum RC
+       corner with minimum RC, coupling grounded
+   * - coupled SPEF
+     - the same corners from sign-off's extractor with each coupling kept
+       between its two nets at every spacing (``osier_apg_slow_coupled.spef``,
+       ``osier_apg_fast_coupled.spef``), for the chip's crosstalk analysis
    * - SDC, func, shift and atspeed
      - the block's constraints of the three modes, with the written reason of
        every exception
@@ -674,6 +692,80 @@ capacitance 10% higher as an allowance, on the sign-off's extraction of release
 word) and hold +0.075 ns at fast (a collar capture register's scan input), in
 our own report (``make review-report``, run 22). These are estimates, not a
 sign-off. Release 1.5's layout gives +0.229 and +0.075 ns in the same report.
+
+Crosstalk
+---------
+
+Sign-off grounds every coupling at its nominal value. Half of the block's
+wire capacitance is coupling (53%, 289 of 546 pF at slow), so we bounded
+crosstalk apart from it, by the method of *Osier-APG plan*, Signal integrity:
+each coupling twice on late paths and not at all on early ones, clock paths
+included, added endpoint by endpoint to sign-off's own slack (run 32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, sign-off (ns)
+     - setup, bound (ns)
+     - hold, sign-off (ns)
+     - hold, bound (ns)
+   * - func, slow
+     - +0.321
+     - -2.310
+     - +0.362
+     - -0.224
+   * - func, fast
+     - +2.586
+     - +2.122
+     - +0.097
+     - -0.123
+   * - shift, slow
+     - +14.688
+     - +14.167
+     - +0.362
+     - +0.073
+   * - shift, fast
+     - +17.199
+     - +17.040
+     - +0.097
+     - -0.099
+   * - atspeed, slow
+     - +0.076
+     - -2.907
+     - +0.362
+     - +0.073
+   * - atspeed, fast
+     - +2.294
+     - +1.927
+     - +0.097
+     - -0.099
+
+* In func at slow 644 setup endpoints fail, on register paths (303), SRAM
+  inputs (273, mostly the BIST's address and select nets into u_log0 and
+  u_log1), SRAM read data (49), the microcode loop (14, -0.164 ns) and ports
+  (5). At fast, 100 hold endpoints fail, most on SRAM data inputs. Recovery
+  and removal hold on the four reset trees (+0.273 ns at least).
+* clk_pg's latest clock pin reaches 2.871 ns at slow under the bound (limit
+  2.7 ns) and its skew 0.866 ns (limit 0.6 ns). clk_ref's skew is 0.155 ns and
+  clk_ring's 0.028 ns. The double-spaced trunks still couple 23 to 29%.
+* Switching windows prune under 2.1% of the coupled capacitance and change
+  little (func at slow -2.296 ns).
+* The bound uses factors of 2 and 0, which do not bound a victim much slower
+  than its aggressor (up to 3 and down to -1), and the failing paths carry
+  slews of 0.9 to 1.8 ns.
+* Glitches (run 34): 51 nets at a clock gate enable, a tie-held reset or an
+  SRAM read enable exceed the 20% bar, among them the root gate's enable
+  u_clock_control.gate_enable at 29.2%, and 1,163 data nets exceed 30%. No
+  clock net or SRAM clock, memory-enable or write-enable pin does.
+
+The chip's crosstalk sign-off must time the block from the coupled SPEF, with
+its own aggressors added: the chip's TopMetal2 over the block, which lies on
+the block's Metal5 and TopMetal1, and the chip's wires beside the block's
+edges, where the pins sit on Metal2 and Metal3. The coupled SPEF holds the
+block's side of every boundary net. The block assumes no aggressor outside it
+beyond what the port budgets leave. On the figures above the block will not
+pass such a sign-off without a new layout.
 
 Power feed
 ----------
@@ -1389,10 +1481,31 @@ chain test, and so counted, test coverage is 89.98% (90.08% collapsed)
 against the 85% target, and fault coverage 76.61%. With the chain class left
 out of the list, test coverage is 86.57% (86.41% collapsed) and fault
 coverage 70.18%, and with it counted as undetected 64.64% and 55.04%. The set
-holds 2,998 patterns (2,823 clk_pg, 74 clk_ref, 101 clk_ring), 1,550,480
-cycles, 61.83 ms at the protocol's timing. With all 96 observation flops
-masked (run 28's constraints) the same generator gave 86.77% and 82.26% with
-2,979 patterns (run 30).
+of release 1.9 held 2,998 patterns (2,823 clk_pg, 74 clk_ref, 101 clk_ring),
+1,550,480 cycles, 61.83 ms at the protocol's timing. Release 1.10 fills the
+free bits of the targeted patterns with the care bit before them on the chain
+in place of random values (run 35): every fault keeps its class, and the set
+holds 3,237 patterns (3,056 clk_pg, 75 clk_ref, 106 clk_ring), 1,674,043
+cycles, 66.76 ms. With all 96 observation flops masked (run 28's
+constraints) the same generator gave 86.77% and 82.26% with 2,979 patterns
+(run 30).
+
+Launch and capture power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transition pattern was simulated on the routed netlist and its two
+pulses' window (two periods of its clock) priced at the typical corner with
+sign-off's parasitics, by the method of the shift power (run 35). With the
+adjacent fill the worst clk_pg window draws 47.30 mW and the mean 27.22 mW
+(54.12 and 32.65 mW with random fill), against the workload's 17.15 mW and
+the limit of 25.5 mW; clk_ref's and clk_ring's windows draw under 0.3 mW. The
+flops and the clock tree alone take about 27 mW in the worst window, so no
+fill brings it under the limit. The static drop at the worst window's power
+is 0.73%, inside the block's 1% share. A window lasts 15 ns of a 20.6 us
+pattern, so it sets the supply's current at the two pulses rather than the
+average. No dynamic drop was computed, because the tools here solve the grid
+for average currents only, and the chip team should budget the tester's
+supply for the windows.
 
 Transition faults left by unit, release 1.9, run 31:
 
@@ -1507,9 +1620,30 @@ Open items
 ----------
 
 We list what is open or was not checked, each with the run that gave its
-figure. Release 1.9's layout is release 1.8's, so a figure of release 1.8's
-layout holds for it. Some figures below come from earlier layouts, as their
-runs show, and were not measured again.
+figure. The layouts of releases 1.9 and 1.10 are release 1.8's, so a figure
+of release 1.8's layout holds for them. Some figures below come from earlier
+layouts, as their runs show, and were not measured again.
+
+Crosstalk
+~~~~~~~~~
+
+* The layout fails the delta-delay bound in func and atspeed at slow (setup
+  -2.310 and -2.907 ns) and hold at both corners (-0.224 ns at slow, -0.123
+  at fast), and clk_pg's insertion (2.871 ns) and skew (0.866 ns) exceed the
+  specification's limits under it (run 32). Six repair attempts, on the
+  routed design and in new layouts, either left the bound far from met or
+  moved the clock tree and the functional setup off the release's bars; the
+  cure is a new layout whose tree is built for the coupling.
+* 51 nets at clock gate enables, tie-held resets and SRAM read enables, the
+  root gate's enable among them, and 1,163 data nets exceed their glitch bars
+  (run 34). None is fixed or waived.
+* The factors of 2 and 0 do not bound a victim much slower than its
+  aggressor; a factor for each coupling from the slew ratio was not built
+  (*Osier-APG design review*, R108).
+* The report keeps each endpoint's worst path only, so a class whose path
+  to an endpoint is not the worst there is not reported (R114).
+* Neither the glitch's passage through its receivers nor the windows in
+  which a data net's glitch could reach a flop were modelled.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1616,13 +1750,23 @@ Scan test
 * The timed sample simulates 12 transition patterns with the slow corner's
   delays, without the 5% derate or the clock uncertainty, and with the
   timing checks reported rather than turned into unknowns. Nine output wire
-  delays of 0.3 ps are not applied. It reports 55 setup-check violations
-  outside the launch and capture windows, all at u_clock_control.access_write
-  in the slow cycles, a clk_pg flop that takes data from the clk_ring domain;
-  they were not analysed further (run 31).
-* Neither the launch and capture power nor its dynamic drop at the
-  functional period was estimated. Shift power is a static, typical-corner
-  estimate over 20 stuck-at patterns.
+  delays of 0.3 ps are not applied. It reports 55 setup violations outside
+  the launch and capture windows, all at the D pin of
+  u_clock_control.access_write in shift cycles (run 33). There all three
+  clocks pulse together, and a rise of u_ring_node.mailbox_write (clk_ring)
+  reaches D 0.389 ns before clk_pg's edge at the flop, inside its 0.399 ns
+  setup limit. scan_en is high in shift, so the flop takes SCD from its
+  chain, but the kit's cell model and Liberty check D whatever SCE is. The
+  reports are therefore an artefact of the model, and the sample accepts a
+  report outside the windows only on a scan flop's D pin in a shift cycle.
+  In capture only one clock pulses, so the crossing never meets clk_pg's
+  edge. A simulation of the patterns with the kit's models whose notifiers
+  turn violations into unknowns fails at this flop (340 of the sample's
+  37,730 bits); it must report the checks instead, or condition the D checks
+  of sg13g2_sdfrbpq on SCE low.
+* The launch and capture windows draw up to 47.30 mW, over the workload
+  limit of 25.5 mW, and their dynamic drop was not computed (run 35). Shift
+  power is a static, typical-corner estimate over 20 stuck-at patterns.
 * No STIL reader other than our own has read either pattern file.
 * There are no path-delay, bridging, IDDQ or cell-aware patterns, no pattern
   compression, and no pattern pulses a reset.

@@ -1495,10 +1495,210 @@ fails the mask check. The value of every observation flop at the launch
 pulse settled during the set cycle, so the read bypass from them stays
 exercised, and only the faults that the 30 trees alone would show at speed
 are lost (the masked class of the transition coverage, 1,496 faults).
+The targeted patterns fill their free bits with the care bit before them on
+the chain, which cuts the launch and capture power by 13 to 17% at no cost in
+coverage (*Osier-APG integration notes*, Launch and capture power).
 Closing those trees at 7.5 ns would need a new layout whose flow constraints
 time them at the clk_pg period, so that repair resizes the longest branches,
 where size-1 buffers now drive up to 0.2 pF each. Release 1.9 first masked
 all 96 (run 28's constraints), at a cost of 4,224 detected faults.
+
+Signal integrity
+----------------
+
+Coupling is 53% of the block's wire capacitance (44% on a signal net on
+average, up to 90% on long nets beside others on Metal2 and Metal3), so
+crosstalk is bounded apart from sign-off, which grounds every coupling at its
+nominal value. The figures are in *Osier-APG integration notes*, Crosstalk.
+
+Extraction
+~~~~~~~~~~
+
+The routed layout is extracted by sign-off's extractor, via resistances and
+corner scaling (capacitance times 1.12 at slow, 0.88 at fast), with each
+coupling kept between its two nets. The kit's rules give coupling only at the
+minimum spacing and fold a neighbour at a wider spacing into the fringe to
+ground. We extract with a copy of the rules, made at run time, in which the
+fringe's growth over its value at the widest spacing of its table is coupling
+to the neighbour, so that each wire's total stays as it was. Each net's total,
+with the couplings grounded, must equal sign-off's extraction within 2% (or
+0.05 fF, which only nets under 2 fF reach), so that the analysis differs from
+sign-off only in how coupling counts, and a clock net under a non-default
+rule must carry coupling. The same parasitics go to the chip in the hand-off
+views, as the coupled SPEF of each corner.
+
+Delta delay
+~~~~~~~~~~~
+
+The bound times every mode at both corners as sign-off does (one corner in a
+session, the mode's constraints, 5% OCV and the modes' uncertainties), with
+each coupling counted twice on late paths, where the aggressors switch
+against the victim, and not at all on early paths, where they switch with it.
+Clock paths take the same factors, so setup's capture clock and hold's launch
+clock earn nothing from their own coupling. Clock reconvergence credit on a
+setup path may not grow from coupling, since launch and capture are different
+edges there; on a hold path it may, since the common clock path switches
+once for both. The layout tool times each mode and corner with sign-off's
+reading and with the bound, and each endpoint's change is added to
+sign-off's own slack, because the two timers differ by up to 0.24 ns at an
+endpoint. The targets under the bound are setup and hold at 0 or more in
+every mode, recovery and removal met on the four reset trees, and the
+specification's clock bars at both corners (clk_pg insertion at most 2.7 ns,
+skew at most 0.6 ns in each domain, taken as the latest clock pin's arrival
+with each coupling doubled against the earliest with none). The release's own
+clock bars stay judged at sign-off's extraction.
+
+The factors of 2 and 0 are the usual static bound, and they hold for a victim
+as fast as its aggressors. A victim much slower than its aggressor sees an
+effective factor of up to about 3 against an opposite edge and down to about
+-1 with a same-direction edge (a circuit simulation of one clk_pg leaf's
+neighbour gave 3.2 and -1.1), so on slow nets the figures are not an upper
+bound.
+
+Where the bound fails, the refinement by switching windows counts a coupling
+at the bound only where the aggressor can switch while the victim does. A
+net's window runs from its earliest arrival less its slowest slew to its
+latest arrival plus that slew, in the clock that launches it, repeated every
+period. Windows come from the bound's own analysis, which gives the widest.
+An aggressor in another clock, in several clocks or in none always counts,
+and so does every net from a reset pin back through its buffers, because a
+reset asserts without a clock. A coupling whose windows never meet counts
+once, grounded, as in sign-off.
+
+Glitch noise
+~~~~~~~~~~~~
+
+A net that holds its value still moves when the nets beside it switch, by the
+charge that they push through the coupling capacitance between them. We bound
+that glitch on every net of the routed layout at the fast corner (1.32 V,
+-40 C), where the drivers are strongest and the edges fastest, once with the
+fast corner's wire capacitance and once with the slow corner's, and the worse
+counts. The kit's Liberty has no noise models, so the model and its bars are
+our own and are stated here.
+
+Model
+^^^^^
+
+The quiet net (the victim) is taken as one lumped node. Its capacitance C is
+the sum of its ground and coupling capacitance in the extraction and the input
+capacitance of its receivers in Liberty. Coupling to a net driven by a tie cell
+counts as ground capacitance, because that net never switches.
+
+The first bound is charge sharing. Every aggressor switches together in the
+same direction and the victim's driver does not respond, so the peak is
+
+.. math::
+
+   V = V_{DD} \frac{\sum_i C_{c,i}}{C}
+
+A net under its bar by this bound passes.
+
+A net over its bar is taken again with its driver holding it. The driver is a
+linear resistance to its rail, and each aggressor a ramp over the full swing
+in time :math:`t_i`. The peak of the sum of their responses is
+
+.. math::
+
+   V = V_{DD} \sum_i \frac{R_i C_{c,i}}{t_i}
+       \left(1 - e^{-t_i / (R_i C)}\right),
+   \qquad R_i = R_{hold} + R_{wire,i}
+
+where :math:`R_{wire,i}` is the largest wire resistance from the driver to a
+node coupled to aggressor i. Each term stays below its charge-sharing share
+and reaches it when the ramp is much faster than :math:`R_i C`.
+
+The inputs of the second model are taken as follows.
+
+* The holding resistance is the least-squares slope of the output delay over
+  the load, at the smallest input slew of the table, over every delay arc of
+  the driver's output. The rising tables give the pull-up, which holds a
+  quiet-high victim against falling aggressors, and the falling tables the
+  pull-down. Both states are computed and the worse is reported. A slope of
+  delay over load measures the saturated drive, which is weaker than the same
+  transistor's linear resistance, so the holding resistance is high.
+* A tie cell holds one side only. Its output transistor is at least as wide as
+  that of sg13g2_inv_1 (880 against 740 nm n-channel, 1.155 against 1.12 um
+  p-channel in the kit's CDL), with its gate at the rail, so the inverter's
+  resistance on that side stands in for it.
+* An SRAM output holds through its clock-to-output arcs, by the same slope.
+* An input port is driven by the SDC's driving cell (sg13g2_buf_4). An output
+  port is a receiver outside the block with the 30% bar, and its external load
+  is left out of C.
+* The ramp time of an aggressor is its slew at its driver pin from the timer,
+  with the mode's constraints less their case analysis, since a net held in
+  one mode switches in another. The slew is scaled to the full swing by the
+  thresholds of the driver's library (20% to 80% for the cells, 30% to 70% for
+  the SRAMs' outputs).
+
+Assumptions
+^^^^^^^^^^^
+
+* The victim is lumped, and its wire resistance only adds to the holding
+  resistance of each aggressor's coupling.
+* The holding resistance is linear. The slope of delay over load is about
+  half the supply over the driver's average current. If the holding
+  transistor saturates below half the supply, no glitch up to half the supply
+  sees a larger ratio of voltage to current, and the linear model is an upper
+  bound over the range of every bar. That saturation is expected of a 130 nm
+  device at 1.32 V but was not simulated.
+* Every aggressor switches at the same time and in the same direction, with
+  no logic correlation and no timing windows. The glitch is therefore an
+  upper bound for nets whose aggressors cannot align.
+* The aggressor's slew is the one at its driver, the fastest along its net.
+* The glitch is judged at the victim, and its passage through the receiving
+  logic is not modelled.
+
+Bars
+^^^^
+
+A net takes the lowest bar of its receivers, and every net that the timer
+counts as part of a clock network takes the 20% bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 12 43
+
+   * - receiver
+     - bar, share of the supply
+     - reason
+   * - clock pin of a flop or clock gate (CLK), or of a latch (GATE, GATE_N)
+     - 20%
+     - A glitch there is a clock edge, which captures whatever is at D.
+   * - clock gate's enable (GATE and SCE of sg13g2_slgcp_1)
+     - 20%
+     - A glitch while the gate's latch is open passes to the gated clock.
+   * - asynchronous reset or set (RESET_B, SET_B)
+     - 20%
+     - A glitch clears or sets the register with no clock.
+   * - SRAM clock, enable, write enable and read enable (\*_CLK, \*_MEN,
+       \*_WEN, \*_REN)
+     - 20%
+     - A glitch starts an access or corrupts the one under way.
+   * - every other input, and the block's output ports
+     - 30%
+     - A glitch only delays the receiving path, which the delta-delay
+       analysis covers, unless it reaches a latch or a flop in its window.
+
+Each net over its bar under the second model is fixed at its cause (a
+stronger driver, more spacing from its aggressors, a repeater) or is listed in
+a waiver file with a reason that a reviewer can check. The report prints each
+waiver beside its net, and a waiver for a net that is under its bar fails the
+check, so that the list cannot go stale. The check also fails where an input
+cannot be read: an unknown cell, an unparsed SPEF line, a missing file, or an
+aggressor with no slew.
+
+``scripts/glitch_noise.py`` computes both models, and ``flow/net_slews.tcl``
+writes the aggressors' slews.
+
+What the chip must still do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's analysis sees only its own wires. The chip's sign-off must add
+the coupling of its TopMetal2 straps and signal wires over the block, which
+lie over the block's Metal5 and TopMetal1, and of its wires beside the block's
+edges, where the pins sit on Metal2 and Metal3. The coupled SPEF gives the
+block's side of every boundary net. The block assumes no aggressor outside it
+beyond what the chip's timing of the port budgets covers.
 
 Spare cells
 -----------

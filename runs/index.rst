@@ -310,6 +310,46 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `32 <r32_crosstalk.rst>`_
+     - fcf55f9, 0896898 (release 1.8's layout); trials not kept
+     - crosstalk: extraction with coupling, the delta-delay bound in the
+       three modes at both corners, switching windows, six repair attempts
+       (three ECOs on the routed design, two new layouts from the RTL)
+     - -2.310 (func), -2.907 (atspeed) under the bound; +0.321 by sign-off
+     - -
+     - -0.224 (slow), -0.123 (fast) under the bound
+     -
+     -
+     - 1.848
+   * - `33 <r33_timed_sample.rst>`_
+     - ecc6ff0, f9584d8
+     - the timed sample's 55 shift reports analysed, the sample's judge
+       sorting reports by cycle
+     - -
+     - -
+     - -
+     -
+     -
+     - 1.848
+   * - `34 <r34_glitch.rst>`_
+     - 92d6eef, 0896898
+     - glitch noise at the fast corner with both capacitance corners
+     - -
+     - -
+     - -
+     -
+     -
+     - 1.848
+   * - `35 <r35_capture_power.rst>`_
+     - a16cb4c, c258396
+     - launch and capture power of every transition pattern, random and
+       adjacent fill
+     - -
+     - -
+     - -
+     -
+     -
+     - 1.848
 
 Releases
 --------
