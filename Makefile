@@ -531,7 +531,7 @@ signoff: eco views scan-views coupled-views $(SYNTH_NETLIST)
 	    $(MAKE) --no-print-directory sdf-sample sdf-sample-selftest SDF_NETLIST=$(abspath $(BUILD))/final.v \
 	        SDF_SPEF=$(abspath build/signoff/full/parasitics/slow_1p08V_125C.spef) || status=1; \
 	    $(MAKE) --no-print-directory shift-power || status=1; \
-	    $(MAKE) --no-print-directory capture-power capture-power-selftest || status=1; \
+	    $(MAKE) --no-print-directory -k capture-power capture-power-selftest || status=1; \
 	    $(MAKE) --no-print-directory -k crosstalk crosstalk-selftest glitch glitch-selftest || status=1; \
 	    $(MAKE) --no-print-directory glitch GLITCH_SPEF=$(XT_DIR)/slow.spef || status=1; \
 	    exit $$status
