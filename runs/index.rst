@@ -350,6 +350,16 @@ that the settings hold back, all with free tracks.
      -
      -
      - 1.848
+   * - `36 <r36_release.rst>`_
+     - 711bc90 (release 1.10)
+     - make signoff with ``--release``, clean checkout, release 1.8's
+       layout with the crosstalk, glitch and capture power checks
+     - +0.076 (atspeed), +0.321 (func); -2.907 under the crosstalk bound
+     - 0
+     - +0.097
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------
@@ -422,9 +432,29 @@ SIGNOFF_FLAGS=--release``.
        layout held to its sums, 2,998 transition and 1,450 stuck-at patterns
        matching on the routed netlist, transition test coverage 89.98%
        (86.57% without the shift-only faults), stuck-at 95.72%
+   * - 1.10
+     - 711bc90
+     - `36 <r36_release.rst>`_
+     - SIGNOFF PASS under the release bars with three modes, release 1.8's
+       layout held to its sums, 3,237 transition patterns with adjacent fill
+       matching on the routed netlist; the crosstalk bound, the glitch bars
+       and the capture power limit missed and listed
 
 Release notes
 -------------
+
+Release 1.10
+~~~~~~~~~~~~
+
+Release 1.10 (711bc90, run 36) keeps release 1.8's layout and adds the
+crosstalk analysis (run 32), the glitch check (run 34) and the launch and
+capture power (run 35), each with its self-test in ``make signoff``, and the
+coupled SPEF of each corner in the views. The layout misses the crosstalk
+bound, the glitch bars and the capture power limit, and six repair attempts
+did not close the bound within the release's own bars, so the three stay
+open. The transition patterns take the adjacent fill, and the timed sample
+accepts only the model's data-pin reports in shift (run 33). Eight review
+rows (R107 to R114) come with it.
 
 Release 1.9
 ~~~~~~~~~~~

@@ -34,6 +34,13 @@ and the timed sample's shift reports proved an artefact of the cell model
 and what the chip must apply in *Osier-APG integration notes*, Crosstalk, and
 its review in *Osier-APG design review*, R107 to R114.
 
+Release 1.10 is commit 711bc90: `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of it is run 36 (`runs/r36_release.rst`), SIGNOFF PASS with
+the three modes and record 18 of 18, and every check of ours passing but the
+crosstalk bound, the glitch bars and the capture power limit, which are the
+open targets above. Later commits change only documents, log excerpts and
+the capture power line of `make signoff`.
+
 Release 1.9 (commit 773c30a, run 31) added at-speed scan test, release 1.8
 (commit ab4823e, run 26) test logic at the SRAMs as a new layout, release 1.7
 (commit afa17df, run 24) the stuck-at scan test on release 1.6's layout, and
@@ -43,14 +50,14 @@ builds from its own commit.
 
 ## Targets and results
 
-Release 1.10's crosstalk, glitch, capture power and pattern figures come from
-runs 32 to 35 on release 1.8's layout, and the others from run 31 on commit
-773c30a, since the layout is the same. The sign-off limits are in
+Release 1.10's figures come from run 36 on commit 711bc90, which repeated
+those of runs 32 to 35 (crosstalk, glitch, capture power) and of run 31 (the
+layout, the same); release 1.9's from run 31 on commit 773c30a. The sign-off limits are in
 `signoff/osier_apg.limits.toml`. The clock bars are the release's own, 0.25
 and 0.1 ns under the specification's limits, and `make check-clock` holds
 them. The crosstalk targets are the specification's limits under the bound.
 
-| target | limit | release 1.10 | release 1.9 (run 31) |
+| target | limit | release 1.10 (run 36) | release 1.9 (run 31) |
 |---|---|---|---|
 | layout | release 1.8's, held to its sums | final DEF, GDS and netlist equal | same |
 | power on the workload, typical corner | <= 25.5 mW | 17.15 mW | same |
@@ -85,7 +92,7 @@ them. The crosstalk targets are the specification's limits under the bound.
 | transition fault coverage, patterns, test time | reported | 76.61%; 3,237 patterns with adjacent fill (3,056 clk_pg, 75 clk_ref, 106 clk_ring), 1,674,043 cycles, 66.8 ms | 76.61%; 2,998 patterns, random fill, 1,550,480 cycles, 61.8 ms |
 | patterns on the routed netlist, serially | 0 mismatches | stuck-at: chain test and 1,450 patterns, 4,978,599 bits; transition: 3,237 patterns at the protocol's timing, 10,119,629 bits | transition: 2,998 patterns, 9,422,383 bits |
 | fault samples on the routed netlist | every fault as classed, only a known wrong value counts | stuck-at: 200 detected, 50 untestable, 50 chain faults; transition: 200 detected seen one cycle late, 50 untestable never seen | same |
-| transition patterns with slow-corner delays | a sample, 0 mismatches | 12 patterns from the sign-off parasitics; clk_pg's capture 2 ns after the launch fails; outside the windows only a scan flop's D in shift is accepted (55 reports at access_write, a model artefact, run 33) | 55 reports outside the windows not analysed |
+| transition patterns with slow-corner delays | a sample, 0 mismatches | 12 patterns from the sign-off parasitics; clk_pg's capture 2 ns after the launch fails; outside the windows only a scan flop's D in shift is accepted (2 reports at access_write with the new set; release 1.9's 55 shown a model artefact, run 33) | 55 reports outside the windows not analysed |
 | shift power at 25 MHz, static drop | reported | 13.56 mW (the new stuck-at set's first 20 patterns), static drop 0.19% | same |
 | launch and capture power, every transition pattern, typical corner | <= 25.5 mW; static drop within the 1% share | worst clk_pg window 47.30 mW, mean 27.22 mW; drop 0.73% (run 35); over the limit, no dynamic drop computed | not estimated (54.12 mW worst with random fill, run 35) |
 | coupling extracted and checked | each net's total within 2% of sign-off's | 53% of the wire capacitance coupled; 0 nets beyond 2% and 0.05 fF (run 32) | not extracted |
