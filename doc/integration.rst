@@ -16,8 +16,8 @@ Release 1.10
 ------------
 
 Release 1.10 (commit 711bc90, run 36) keeps release 1.8's layout, held to
-its sums, and adds what crosstalk does to it, with the coupled SPEF of each corner in the views
-(Crosstalk). Under the delta-delay bound the layout fails: setup by up to
+its sums, and adds what crosstalk does to it, with the coupled SPEF of each
+corner in the views (Crosstalk). Under the delta-delay bound the layout fails: setup by up to
 2.31 ns in func and 2.91 ns in atspeed at slow, hold by up to 0.22 ns, and
 clk_pg's insertion and skew bars. 51 nets at sensitive pins and 1,163 others
 are over their glitch bars. None of this was fixed in the layout, and the
