@@ -37,6 +37,7 @@ include tools/power.mk
 include tools/sdf.mk
 include tools/crosstalk.mk
 include tools/noise.mk
+include tools/trial.mk
 
 .PHONY: synth floorplan place picture timing check-floorplan check-floorplan-selftest equivalence ci-flow \
     cts global-route route finish gds eco timing-route timing-final check-clock check-clock-selftest clock-picture views \
