@@ -326,6 +326,7 @@ def check_name(role):
 
 
 def command_timing(args):
+    base_label = "sign-off" if args.signoff else "this timer"
     lines = []
     failures = []
     summary = []
@@ -378,7 +379,7 @@ def command_timing(args):
                     row["charged"] = signoff[(row["side"], row["end"])] + row["charged"] - base_own[(row["side"], row["end"])]
 
             lines.append("MODE %s, CORNER %s" % (mode, corner))
-            lines.append("%-15s %-16s %7s %10s %10s %9s  %s" % ("check", "class", "ends", "sign-off", "bound",
+            lines.append("%-15s %-16s %7s %10s %10s %9s  %s" % ("check", "class", "ends", base_label, "bound",
                                                                 "change", "worst endpoint under the bound"))
             worst = {}
             for variant in ("base", "bound"):
@@ -437,7 +438,7 @@ def command_timing(args):
     lines.insert(0, "")
     for mode, corner, check, base, bound in reversed(summary):
         lines.insert(0, "%-8s %-5s %-13s %10.3f %10.3f %9.3f" % (mode, corner, check, base, bound, bound - base))
-    lines.insert(0, "%-8s %-5s %-13s %10s %10s %9s" % ("mode", "corner", "check", "sign-off", "bound", "change"))
+    lines.insert(0, "%-8s %-5s %-13s %10s %10s %9s" % ("mode", "corner", "check", base_label, "bound", "change"))
     lines.insert(0, "WORST SLACK BY MODE, CORNER AND CHECK (ns)")
     for failure in failures:
         lines.append("FAIL: %s" % failure)
