@@ -1632,8 +1632,14 @@ Crosstalk
   at fast), and clk_pg's insertion (2.871 ns) and skew (0.866 ns) exceed the
   specification's limits under it (run 32). Six repair attempts, on the
   routed design and in new layouts, either left the bound far from met or
-  moved the clock tree and the functional setup off the release's bars; the
-  cure is a new layout whose tree is built for the coupling.
+  moved the clock tree and the functional setup off the release's bars
+  (run 32). Five more layouts from the RTL (run 37) tried repeaters on long
+  nets, the trunk's wire rule on every clock net, strong drivers on the
+  sensitive nets and data slew limits. Only the slew limit moved the bound
+  (func at slow -1.52 ns at 0.5 ns), and every new tree missed the insertion
+  bar (2.49 to 3.17 ns at slow). The cure is a layout with that limit and a
+  tree whose gated branches start from a strong buffer beside each register
+  clock gate.
 * 51 nets at clock gate enables, tie-held resets and SRAM read enables, the
   root gate's enable among them, and 1,163 data nets exceed their glitch bars
   (run 34). None is fixed or waived.
@@ -1651,7 +1657,8 @@ Clock trees
 * clk_pg insertion is 2.437 ns at slow on release 1.8's layout, which
   release 1.9 keeps (run 26), 0.013 ns under the release bar of 2.45 ns. The
   tree's figures moved by up to 0.3 ns between the trial layouts of run 25,
-  so a new layout may miss the bar.
+  and the five trial layouts of run 37 reached 2.49 to 3.17 ns, so a new
+  layout may miss the bar.
 * One tree buffer of the band trees stays outside its band after
   legalization (run 20). Its net was not looked at.
 * The balance is set by the ECO on extracted wires, in whole buffers of about
