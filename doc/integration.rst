@@ -1633,13 +1633,14 @@ Crosstalk
   specification's limits under it (run 32). Six repair attempts, on the
   routed design and in new layouts, either left the bound far from met or
   moved the clock tree and the functional setup off the release's bars
-  (run 32). Five more layouts from the RTL (run 37) tried repeaters on long
-  nets, the trunk's wire rule on every clock net, strong drivers on the
-  sensitive nets and data slew limits. Only the slew limit moved the bound
-  (func at slow -1.52 ns at 0.5 ns), and every new tree missed the insertion
-  bar (2.49 to 3.17 ns at slow). The cure is a layout with that limit and a
-  tree whose gated branches start from a strong buffer beside each register
-  clock gate.
+  (run 32). Seven more layouts from the RTL (run 37) tried repeaters on long
+  nets, the trunk's wire rule on every clock net, strong drivers and
+  receiver buffers on the sensitive nets, data slew limits, a larger setup
+  margin and a strong buffer behind each register clock gate. The slew limit
+  moved the bound most (func at slow -1.52 ns at 0.5 ns), and the gate's
+  buffer brought clk_pg's insertion back to 2.427 ns, but no trial kept the
+  functional setup bar, and the register and SRAM input paths need about
+  twice the margin at nominal that repair reaches.
 * 51 nets at clock gate enables, tie-held resets and SRAM read enables, the
   root gate's enable among them, and 1,163 data nets exceed their glitch bars
   (run 34). None is fixed or waived.
@@ -1657,8 +1658,8 @@ Clock trees
 * clk_pg insertion is 2.437 ns at slow on release 1.8's layout, which
   release 1.9 keeps (run 26), 0.013 ns under the release bar of 2.45 ns. The
   tree's figures moved by up to 0.3 ns between the trial layouts of run 25,
-  and the five trial layouts of run 37 reached 2.49 to 3.17 ns, so a new
-  layout may miss the bar.
+  and the trial layouts of run 37 reached 2.43 to 3.17 ns, so a new layout
+  may miss the bar.
 * One tree buffer of the band trees stays outside its band after
   legalization (run 20). Its net was not looked at.
 * The balance is set by the ECO on extracted wires, in whole buffers of about

@@ -361,12 +361,12 @@ that the settings hold back, all with free tracks.
      - 0 (KLayout)
      - 1.848
    * - `37 <r37_layout_trials.rst>`_
-     - cee68b3 (five trial layouts from the RTL, ``make trial``)
+     - cee68b3 and later (seven trial layouts from the RTL, ``make trial``)
      - ECO, clock check and the crosstalk bound, no sign-off
-     - -1.520 to -2.865 under the bound (func); +0.334 to -0.020 in this
+     - -1.520 to -2.865 under the bound (func); +0.334 to -0.167 in this
        timer's own reading
      - -
-     - -0.117 to -0.166 (slow), -0.141 to -0.211 (fast) under the bound
+     - -0.117 to -0.235 (slow), -0.120 to -0.211 (fast) under the bound
      -
      -
      - 1.848

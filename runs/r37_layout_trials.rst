@@ -3,10 +3,10 @@ Run 37: layout trials for the crosstalk bound
 
 Run 32 left the crosstalk bound open and named a new layout as the cure: its
 failing paths ran through weak drivers on long nets, and repairs on the routed
-design diverged. We built five layouts from the RTL, each one change on top of
-the last, and timed them under the bound. Each trial is a patch under
-``flow/trials`` and rebuilds with ``make trial TRIAL=NAME`` from commit
-cee68b3. The slew_0p50 trial was rebuilt that way and gave the same DEF as
+design diverged. We built seven layouts from the RTL, most of them one change
+on top of the last, and timed them under the bound. Each trial is a patch under
+``flow/trials`` and rebuilds with ``make trial TRIAL=NAME`` (the first five from commit cee68b3,
+setup_margin and gate_drive from the commit that adds their patches). The slew_0p50 trial was rebuilt that way and gave the same DEF as
 the first build. Every trial ran at 7 threads but glitch_buffers, which ran
 at 4.
 
@@ -38,6 +38,13 @@ Trials
        observation paths timed at clk_pg's period
    * - slew_0p75
      - as slew_0p50 with a limit of 0.75 ns
+   * - setup_margin
+     - as slew_0p50, with setup repaired to +1.0 ns in place of +0.35 ns
+       before the ECO
+   * - gate_drive
+     - as slew_0p50, and each register clock gate that feeds several bands
+       drives its spine through a sg13g2_buf_16 beside it; every clock gate
+       enable and every SRAM enable pin takes a sg13g2_buf_4 beside its pin
 
 Results
 -------
@@ -90,11 +97,26 @@ row is release 1.8's layout with sign-off's base (run 32).
      - -0.160 / -0.173
      - 3.172 / 0.427 / 0.262
      - 0.865
+   * - setup_margin
+     - -0.018
+     - -1.625
+     - -0.235 / -0.194
+     - 2.826 / 0.403 / 0.305
+     - 0.828
+   * - gate_drive
+     - -0.167
+     - -1.858
+     - -0.225 / -0.120
+     - 2.427 / 0.417 / 0.301
+     - 0.915
 
 Only the slew limit moves the bound: at 0.5 ns the change under it falls from
-2.63 to 1.70 ns. No trial keeps the release bars (insertion 2.45 ns, skew
-0.50 ns, spread 0.35 ns, setup +0.31 ns in each class), and none meets the
-bound, so none was adopted.
+2.63 to 1.70 ns. A larger setup margin before the ECO does not keep its gain
+through the extracted wires. The strong buffer behind the register clock gates
+brings clk_pg's insertion back under its bar (2.427 ns), but the microcode
+loop then reads -0.167 ns. No trial keeps all the release bars (insertion
+2.45 ns, skew 0.50 ns, spread 0.35 ns, setup +0.31 ns in each class), and
+none meets the bound, so none was adopted.
 
 What we saw
 -----------
@@ -109,26 +131,34 @@ What we saw
   0.83 ns. The skew comes mostly from the cells, not the leaf wires.
 * Strong drivers at the sources of the sensitive nets take the nets over the
   20% glitch bar from 51 to 20 (fast corner, glitch_buffers). The glitch
-  check names the wire's own resistance as the cause for most of the rest,
-  so the buffer belongs beside the receiver.
+  check names the wire's own resistance as the cause for most of the rest.
+  With a buffer beside each receiver as well (gate_drive) 9 remain: seven
+  SRAM enable nets, whose buffers stand outside the macro's halo and whose
+  worst aggressors are the neighbouring enable nets of the same macro, and
+  two clock gate enables. The nets over 30% stay near 1,100 in every trial.
 * With the 0.5 ns limit the worst path under the bound runs from
   u_config.load_upper to u_pat_exp's A_BM[32] (-1.348 ns in this timer). Its
   launch clock leaves u_config.u_load_gate, a sg13g2_slgcp_1 that drives
   171 fF at a slew of 1.08 ns under the bound, and arrives 0.8 ns after the
   SRAM's clock. The data path holds ten sg13g2_buf_2 and the hold buffers of
   an SRAM input.
-* Every new tree came out deeper than release 1.8's (2.49 to 3.17 ns against
-  2.437 ns): the bands are balanced up to the deepest gated branch, and the
-  branches behind the register clock gates moved with each placement.
+* Every new tree without the gate's buffer came out deeper than release
+  1.8's (2.49 to 3.17 ns against 2.437 ns): the bands are balanced up to the
+  deepest gated branch, and the branches behind the register clock gates
+  moved with each placement.
 
 What bounds it
 --------------
 
-A layout that meets the bound needs both the slew limit and a tree whose
-gated branches start from a strong buffer beside each register clock gate,
-balanced within the release's insertion bar. Neither the tree nor the
-receiver-side glitch buffers were built in this run. The release 1.8 layout
-stays, and the bound stays open with run 32's figures.
+The best trial still misses the bound by 1.5 ns in func at slow, with 136
+endpoints under zero (slew_0p50, against 529 on release 1.8's layout in the
+same reading), and no trial keeps the functional setup bar. The paths that
+remain combine the clock gates' branches, the SRAM inputs' hold buffers and
+long buffered nets. Under the bound the register and SRAM input classes lose
+1.5 to 2.5 ns in the last four trials, while the flow leaves them 0.05 to
+0.86 ns at nominal, so a layout that meets the bound must leave those paths
+about twice the margin that repair now reaches. The release 1.8 layout stays, and the bound stays open with
+run 32's figures.
 
 Not checked
 -----------
