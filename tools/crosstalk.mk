@@ -50,7 +50,7 @@ crosstalk: crosstalk-extract
 	    tail -n 1 $(XT_DIR)/coupling_$$corner.rpt; done; exit $$status
 	@$(foreach mode,$(XT_MODES),$(foreach corner,$(XT_CORNERS),\
 	    $(call xt_session,$(XT_DIR)/bound/$(mode)_$(corner),$(mode),$(corner),$(XT_DIR)/$(corner).spef,\
-	        XT_WINDOWS=$(XT_DIR)/bound/$(mode)_$(corner)/windows.tsv))) wait
+	        XT_WINDOWS=$(XT_DIR)/bound/$(mode)_$(corner)/windows.tsv XT_REQUIRED=$(XT_DIR)/bound/$(mode)_$(corner)/required.tsv))) wait
 	@for mode in $(XT_MODES); do for corner in $(XT_CORNERS); do \
 	    folder=$(XT_DIR)/bound/$${mode}_$$corner; windowed=$(XT_DIR)/windowed/$${mode}_$$corner; mkdir -p $$windowed; \
 	    grep -q '^CROSSTALK TIMING DONE' $$folder/timing.log || { tail -n 20 $$folder/timing.log; exit 1; }; \

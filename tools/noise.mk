@@ -15,6 +15,18 @@ GLITCH_REPORT = $(GLITCH_DIR)/glitch_$(GLITCH_NAME).rpt
 GLITCH_SCRIPT = python3 scripts/glitch_noise.py --liberty $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS) --sdc $(GLITCH_SDC) \
     --spef $(GLITCH_SPEF) --netlist $(GLITCH_NETLIST) --slews $(GLITCH_SLEWS)
 
+# Switching windows and required times, as WINDOWS:REQUIRED:SCALE, one for each
+# bound timing session of the crosstalk analysis. An aggressor that can reach a
+# capture of its victim in any of them still counts. Empty leaves them out.
+# The glitch's width comes from the fast corner's drivers. The cells are about
+# 2.4 times slower at the slow corner (clk_pg's insertion, run 31), so the
+# slow sessions take it three times over.
+GLITCH_WIDTH_SCALE_fast := 1
+GLITCH_WIDTH_SCALE_slow := 3
+GLITCH_WINDOWS ?= $(foreach mode,$(XT_MODES),$(foreach corner,$(XT_CORNERS),\
+    $(XT_DIR)/bound/$(mode)_$(corner)/windows.tsv:$(XT_DIR)/bound/$(mode)_$(corner)/required.tsv:$(GLITCH_WIDTH_SCALE_$(corner))))
+GLITCH_WINDOW_ARGS = $(foreach pair,$(GLITCH_WINDOWS),--windows $(subst :, ,$(pair)))
+
 .PHONY: glitch glitch-slews glitch-selftest glitch-ci
 
 # The timer reads the mode's constraints without their case analysis, because a
@@ -31,7 +43,8 @@ glitch-slews: $(if $(filter $(XT_DIR)/fast.spef,$(GLITCH_SPEF)),crosstalk-extrac
 	@grep '^net slews: ' $(GLITCH_DIR)/net_slews.log
 
 glitch: glitch-slews
-	@$(GLITCH_SCRIPT) $(if $(GLITCH_WAIVERS),--waivers $(GLITCH_WAIVERS)) \
+	@$(GLITCH_SCRIPT) $(if $(GLITCH_WAIVERS),--waivers $(GLITCH_WAIVERS)) $(GLITCH_WINDOW_ARGS) \
+	    $(if $(GLITCH_WINDOWS),--dropped $(GLITCH_DIR)/dropped_$(GLITCH_NAME).tsv) \
 	    --report $(GLITCH_REPORT) --table $(GLITCH_DIR)/glitch_$(GLITCH_NAME).tsv > /dev/null; \
 	status=$$?; grep -E '^(FAIL|GLITCH)' $(GLITCH_REPORT) 2>/dev/null | tail -n 12; \
 	test -s $(GLITCH_REPORT) || echo "GLITCH FAIL: no report"; \
@@ -39,7 +52,11 @@ glitch: glitch-slews
 
 # The net under its bar with the largest single coupling gets that coupling ten
 # times over and must fail by name, and a 2% bar must fail more nets than the
-# layout as it stands. The layout's own verdict is shown beside them.
+# layout as it stands. The layout's own verdict is shown beside them. With the
+# switching windows, a net that they clear and whose worst dropped aggressor
+# would lift it over its bar again gets that aggressor's window moved later, in
+# the session where it has the least setup margin, until its glitch ends 5 ps
+# past the victim's setup requirement, and must then fail by name.
 glitch-selftest: glitch-slews
 	@$(GLITCH_SCRIPT) --report $(GLITCH_DIR)/selftest_as_is.rpt --table $(GLITCH_DIR)/selftest_as_is.tsv > /dev/null; \
 	as_is=$$?; failing=$$(grep -c '^FAIL: ' $(GLITCH_DIR)/selftest_as_is.rpt); \
@@ -58,6 +75,30 @@ glitch-selftest: glitch-slews
 	test $$tight -gt $$failing || { echo "glitch-selftest: a 2% bar failed $$tight nets, not more than $$failing"; exit 1; }; \
 	echo "glitch-selftest: $$victim with its coupling to $$aggressor ten times over was refused by name"; \
 	echo "glitch-selftest: a 2% bar was refused at $$tight nets against $$failing as the layout stands (exit $$as_is)"
+	@test -n "$(GLITCH_WINDOWS)" || { echo "glitch-selftest: GLITCH_WINDOWS is empty, so the switching windows went untested"; exit 1; }
+	@$(GLITCH_SCRIPT) $(GLITCH_WINDOW_ARGS) --dropped $(GLITCH_DIR)/selftest_dropped.tsv \
+	    --report $(GLITCH_DIR)/selftest_windows.rpt > /dev/null; \
+	grep '^GLITCH ' $(GLITCH_DIR)/selftest_windows.rpt || { echo "glitch-selftest: no verdict with the switching windows"; exit 1; }; \
+	grep -q '^harmless by switching windows ' $(GLITCH_DIR)/selftest_windows.rpt \
+	    || { echo "glitch-selftest: the switching windows were not read"; exit 1; }; \
+	pick=$$(awk -F'\t' 'NR > 1 && $$5 == 1 && $$7 > $$2 { print $$16 "\t" NR }' $(GLITCH_DIR)/selftest_dropped.tsv \
+	    | sort -g | head -n 1 | cut -f2); \
+	test -n "$$pick" || { echo "glitch-selftest: no net that the windows clear and one aggressor would lift again"; exit 1; }; \
+	row=$$(sed -n "$${pick}p" $(GLITCH_DIR)/selftest_dropped.tsv); \
+	victim=$$(echo "$$row" | cut -f1); aggressor=$$(echo "$$row" | cut -f4); session=$$(echo "$$row" | cut -f9); \
+	windows=$$(echo "$$row" | cut -f10); shift=$$(echo "$$row" | awk -F'\t' '{ printf "%.4f", $$16 + 0.005 }'); \
+	moved=$(GLITCH_DIR)/selftest_moved_$$session/windows.tsv; rm -rf $(GLITCH_DIR)/selftest_moved_*; mkdir -p $$(dirname $$moved); \
+	awk -F'\t' -v OFS='\t' -v net="$$aggressor" -v shift=$$shift '$$1 == "net" && $$2 == net \
+	    { $$4 = sprintf("%.4f", $$4 + shift); $$5 = sprintf("%.4f", $$5 + shift) } { print }' $$windows > $$moved; \
+	arguments=""; for pair in $(GLITCH_WINDOWS); do \
+	    table=$${pair%%:*}; if [ "$$table" = "$$windows" ]; then table=$$moved; fi; \
+	    arguments="$$arguments --windows $$table $$(echo $${pair#*:} | tr : ' ')"; done; \
+	if $(GLITCH_SCRIPT) $$arguments --report $(GLITCH_DIR)/selftest_moved.rpt > /dev/null; then \
+	    echo "glitch-selftest: $$aggressor's window moved past the setup requirement of $$victim was not refused"; exit 1; fi; \
+	grep -F "FAIL: $$victim peak" $(GLITCH_DIR)/selftest_moved.rpt \
+	    || { echo "glitch-selftest: refused, but $$victim is not named"; exit 1; }; \
+	echo "glitch-selftest: $$victim, harmless by its switching windows, was refused by name once $$aggressor's window" \
+	    "in $$session was moved $$shift ns later, to end its glitch 5 ps past the setup requirement"
 
 # The script's own cases on the hand-written design, with the kit's Liberty in place.
 glitch-ci:
