@@ -205,6 +205,114 @@ if {[info exists ::env(XT_WINDOWS)]} {
     close $windows
 }
 
+# REQUIRED TIMES
+# The latest change at a net's loads that still meets setup (arrival plus slack)
+# and the earliest that keeps hold (arrival less slack), in the clock that
+# launches into them, for the glitch check. A net with loads in several clocks or
+# in none, or on a path captured by another clock, which samples it at any phase,
+# gets no times, and a side stays open where a load has no constrained path.
+# Antenna diodes have no outputs and capture nothing.
+proc crossing_nets {} {
+    set found {}
+    foreach launch [all_clocks] {
+        foreach capture [all_clocks] {
+            if {[get_name $launch] eq [get_name $capture]} continue
+            set ends [find_timing_paths -from $launch -to $capture -path_delay max \
+                -group_path_count 10000000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
+            foreach end $ends {
+                foreach point [get_property $end points] {
+                    set net [get_nets -quiet -of_objects [get_property $point pin]]
+                    if {$net ne ""} {
+                        dict set found [get_full_name $net] 1
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+if {[info exists ::env(XT_REQUIRED)]} {
+    set crossings [crossing_nets]
+    set required [open $::env(XT_REQUIRED) w]
+    foreach clock [all_clocks] {
+        puts $required [format "clock\t%s\t%.4f" [get_name $clock] [get_property $clock period]]
+    }
+    set written 0
+    set open 0
+    foreach net [get_nets *] {
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[llength [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction == output"]]} {
+                lappend loads $pin
+            }
+        }
+        lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $loads]} continue
+        set clocks {}
+        set early {}
+        set late {}
+        set early_open 0
+        set late_open 0
+        foreach pin $loads {
+            foreach clock [concat [get_property $pin clocks] [get_property $pin clock_domains]] {
+                if {[lsearch -exact $clocks [get_name $clock]] < 0} {
+                    lappend clocks [get_name $clock]
+                }
+            }
+            set pin_early {}
+            set pin_late {}
+            foreach edge {rise fall} {
+                set arrival [get_property $pin arrival_max_$edge]
+                set slack [get_property $pin slack_max_$edge]
+                if {[finite $arrival] && [finite $slack]} {
+                    lappend pin_late [expr {$arrival + $slack}]
+                }
+                set arrival [get_property $pin arrival_min_$edge]
+                set slack [get_property $pin slack_min_$edge]
+                if {[finite $arrival] && [finite $slack]} {
+                    lappend pin_early [expr {$arrival - $slack}]
+                }
+            }
+            if {[llength $pin_early]} {
+                lappend early {*}$pin_early
+            } else {
+                set early_open 1
+            }
+            if {[llength $pin_late]} {
+                lappend late {*}$pin_late
+            } else {
+                set late_open 1
+            }
+        }
+        set name [string map {\\ {}} [get_full_name $net]]
+        if {[llength $clocks] != 1 || [dict exists $crossings [get_full_name $net]]} {
+            puts $required [format "required\t%s\t-\t-\t-" $name]
+            incr open
+        } else {
+            set early_text -
+            if {!$early_open} {
+                set early_text [format %.4f [tcl::mathfunc::max {*}$early]]
+            }
+            set late_text -
+            if {!$late_open} {
+                set late_text [format %.4f [tcl::mathfunc::min {*}$late]]
+            }
+            puts $required [format "required\t%s\t%s\t%s\t%s" $name [lindex $clocks 0] $early_text $late_text]
+            if {$early_open || $late_open} {
+                incr open
+            }
+        }
+        incr written
+    }
+    close $required
+    puts "required times: $written nets, $open without both sides, [dict size $crossings] on paths between clocks"
+}
+
 # The early arrival of each clock sink for the skew bound, on the late side's
 # derate as sign-off's skew is measured.
 if {[info exists ::env(XT_EARLY_SPEF)]} {

@@ -502,7 +502,9 @@ def read_slews(path):
             except (ValueError, IndexError):
                 raise Unread(f"{path}:{number}: unparsed line: {line.strip()}")
             slews[canonical(net)] = {"driver": canonical(driver), "cell": cell, "clock": clock,
-                                     "rise": min(values[0], values[2]), "fall": min(values[1], values[3])}
+                                     "rise": min(values[0], values[2]), "fall": min(values[1], values[3]),
+                                     "rise_slowest": max(values[0], values[2]),
+                                     "fall_slowest": max(values[1], values[3])}
     return slews
 
 
@@ -618,11 +620,13 @@ def analyse(options):
                 for other, reach in wire_resistance(net, canonical(node)).items():
                     wire[other] = max(wire.get(other, 0.0), reach)
             worst = None
+            states = []
             # a quiet-high victim is held by its pull-up against falling aggressors
             for side, edge in (("rise", "fall"), ("fall", "rise")):
                 if side not in holding:
                     continue
                 parts = []
+                slowest = {}
                 for other, value in switching.items():
                     if other not in slews:
                         raise Unread(f"aggressor {other} of {name} has no slew")
@@ -637,10 +641,13 @@ def analyse(options):
                     tau = resistance * total
                     part = vdd * (resistance * value / ramp) * (1.0 - math.exp(-ramp / tau))
                     parts.append((part, other, value, slew, resistance, ramp))
+                    slowest[other] = slews[other][edge + "_slowest"] / swing_of(source)[edge]
                 peak = sum(part[0] for part in parts)
+                states.append((peak, "high" if side == "rise" else "low", holding[side], parts, slowest))
                 if worst is None or peak > worst[0]:
-                    worst = (peak, "high" if side == "rise" else "low", holding[side], parts)
-            row["model"], row["quiet"], row["resistance"], parts = worst
+                    worst = states[-1]
+            row["model"], row["quiet"], row["resistance"], parts, _ = worst
+            row["states"] = states
             row["wire"] = max(wire.values(), default=0.0)
             if row["model"] > bar * vdd:
                 row["needed"] = needed_holding(parts, row["resistance"], total, bar * vdd, vdd)
@@ -676,6 +683,146 @@ def needed_holding(parts, old, total, bar, vdd):
         else:
             low = middle
     return low
+
+
+# SWITCHING WINDOWS
+# A glitch is taken to last its aggressor's slowest ramp over the full swing and
+# then three time constants of the victim (the holding resistance with the wire
+# to the coupled node, times the victim's capacitance), by which it has decayed
+# to 5% of its peak. An aggressor is dropped only where, in every mode and
+# corner given, that whole glitch lies between the victim's hold and setup
+# requirements in the same clock.
+NEVER_REFINED = ("clock pin", "SRAM clk", "asynchronous reset", "asynchronous set")
+
+
+def read_clocked_table(path, kind):
+    if not os.path.isfile(path):
+        raise Unread(f"no {'window' if kind == 'net' else 'required-time'} table {path}")
+    periods = {}
+    rows = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "clock" and len(fields) == 3:
+                    periods[fields[1]] = float(fields[2])
+                elif fields[0] == kind and len(fields) == 5:
+                    if fields[2] == "-":
+                        if fields[3:] != ["-", "-"]:
+                            raise ValueError
+                        rows[fields[1]] = None
+                    else:
+                        times = [None if field == "-" and kind == "required" else float(field) for field in fields[3:]]
+                        rows[fields[1]] = (fields[2], times[0], times[1])
+                else:
+                    raise ValueError
+            except (ValueError, IndexError):
+                raise Unread(f"{path}:{number}: unparsed line: {line.strip()}")
+    if not rows:
+        raise Unread(f"{path}: no nets")
+    for row in rows.values():
+        if row and row[0] not in periods:
+            raise Unread(f"{path}: net in unknown clock {row[0]}")
+    return periods, rows
+
+
+def read_pairs(given):
+    pairs = []
+    for entry in given:
+        if len(entry) not in (2, 3):
+            raise Unread(f"--windows takes a window table, a required-time table and a width scale: {entry}")
+        windows_path, required_path = entry[:2]
+        try:
+            scale = float(entry[2]) if len(entry) == 3 else 1.0
+        except ValueError:
+            raise Unread(f"--windows: width scale {entry[2]} is not a number")
+        if scale < 1.0:
+            raise Unread(f"--windows: width scale {scale} is under 1")
+        periods, windows = read_clocked_table(windows_path, "net")
+        required_periods, required = read_clocked_table(required_path, "required")
+        if periods != required_periods:
+            raise Unread(f"{windows_path} and {required_path} give different clocks, so they are not one session's")
+        label = os.path.basename(os.path.dirname(os.path.abspath(windows_path)))
+        pairs.append({"label": label, "windows_path": windows_path, "required_path": required_path,
+                      "periods": periods, "windows": windows, "required": required, "scale": scale})
+    if len({pair["label"] for pair in pairs}) < len(pairs):
+        for pair in pairs:
+            pair["label"] = pair["windows_path"]
+    return pairs
+
+
+def never_refined(row):
+    if row["clock"]:
+        return "clock net"
+    for _, _, kind in row["receivers"]:
+        if kind in NEVER_REFINED:
+            return kind
+    return None
+
+
+def capture_overlap(pair, victim, aggressor, width):
+    """Why the aggressor's glitch can reach a capture of the victim, or None and the hold and setup margins."""
+    if aggressor not in pair["windows"]:
+        raise Unread(f"aggressor {aggressor} of {victim} has no row in {pair['windows_path']}")
+    if victim not in pair["required"]:
+        raise Unread(f"{victim} has no row in {pair['required_path']}")
+    window = pair["windows"][aggressor]
+    required = pair["required"][victim]
+    if window is None:
+        return "no window", None
+    if required is None or required[1] is None or required[2] is None:
+        return "victim has no required times", None
+    if window[0] != required[0]:
+        return f"{window[0]} against the victim's {required[0]}", None
+    if window[2] - window[1] > pair["periods"][window[0]] - width:
+        return "window longer than the period less the width", None
+    if window[1] < required[1]:
+        return f"starts {required[1] - window[1]:.3f} ns before the hold requirement", None
+    if window[2] + width > required[2]:
+        return f"ends {window[2] + width - required[2]:.3f} ns past the setup requirement", None
+    return None, (window[1] - required[1], required[2] - window[2] - width)
+
+
+def refine(rows, pairs, vdd):
+    """The peak of each net over its bar from the aggressors that can switch while it is captured."""
+    for row in rows:
+        if row["model"] is None or row["model"] <= row["bar"] * vdd:
+            continue
+        row["unrefined"] = never_refined(row)
+        if row["unrefined"]:
+            continue
+        states = []
+        for peak, quiet, holding, parts, slowest in row["states"]:
+            counted = []
+            dropped = []
+            for part in parts:
+                other = part[1]
+                width = slowest[other] + 3.0 * part[4] * row["total"]
+                reasons = []
+                margins = []
+                for pair in pairs:
+                    reason, margin = capture_overlap(pair, row["net"], other, width * pair["scale"])
+                    if reason:
+                        reasons.append((pair["label"], reason))
+                    else:
+                        margins.append((pair, margin))
+                if reasons:
+                    counted.append((part, width, reasons))
+                else:
+                    dropped.append((part, width, margins))
+            states.append({"peak": sum(item[0][0] for item in counted), "quiet": quiet, "with": {},
+                           "counted": sorted(counted, key=lambda item: -item[0][0]),
+                           "dropped": sorted(dropped, key=lambda item: -item[0][0])})
+        worst = max(states, key=lambda state: state["peak"])
+
+        # the peak with one dropped aggressor counted again, in the worse quiet state
+        for part, width, margins in worst["dropped"]:
+            back = []
+            for state in states:
+                extra = [item[0][0] for item in state["dropped"] if item[0][1] == part[1]]
+                back.append(state["peak"] + sum(extra))
+            worst["with"][part[1]] = max(back)
+        row["windowed"] = worst
 
 
 def proposed_fix(row):
@@ -736,8 +883,11 @@ def report(options, rows, no_receiver, out):
     waivers = read_waivers(options.waivers)
     over_bound = [r for r in rows if r["bound"] > r["bar"] * vdd]
     over_model = [r for r in over_bound if r["model"] > r["bar"] * vdd]
-    failing = [r for r in over_model if r["net"] not in waivers]
-    stale = sorted(set(waivers) - {r["net"] for r in over_model})
+    harmless = [r for r in over_model if "windowed" in r and r["windowed"]["peak"] <= r["bar"] * vdd]
+    cleared = {r["net"] for r in harmless}
+    kept = [r for r in over_model if r["net"] not in cleared]
+    failing = [r for r in kept if r["net"] not in waivers]
+    stale = sorted(set(waivers) - {r["net"] for r in kept})
     bars = sorted({r["bar"] for r in rows})
 
     def say(text=""):
@@ -748,6 +898,11 @@ def report(options, rows, no_receiver, out):
     say(f"supply {vdd:.2f} V, bars {', '.join(f'{100 * b:.0f}%' for b in bars)} of the supply")
     if options.inflate:
         say(f"coupling between {options.inflate[0]} and {options.inflate[1]} times {options.inflate[2]:g}")
+    if options.pairs:
+        say("switching windows and required times: " + ", ".join(
+            p["label"] + (f" (width x{p['scale']:g})" if p["scale"] != 1.0 else "") for p in options.pairs))
+        say("  a glitch is taken to last its aggressor's slowest full-swing ramp and three time constants of the victim, and "
+            "an aggressor is dropped only where that lies between the victim's hold and setup requirements in every one")
     say(f"nets with receivers: {len(rows)}, without: {no_receiver}")
     say()
     say("CHARGE-SHARING BOUND, nets by peak in % of the supply")
@@ -759,9 +914,12 @@ def report(options, rows, no_receiver, out):
     say()
     say("COUNTS")
     say("%-34s" % "bar" + "".join(f"{100 * b:>10.0f}%" for b in bars))
-    for label, subset in (("nets", rows), ("over the bar, charge sharing", over_bound),
-                          ("over the bar, holding resistance", over_model),
-                          ("of those waived", [r for r in over_model if r["net"] in waivers])):
+    counted = [("nets", rows), ("over the bar, charge sharing", over_bound),
+               ("over the bar, holding resistance", over_model)]
+    if options.pairs:
+        counted.append(("harmless by switching windows", harmless))
+    counted.append(("of those waived", [r for r in kept if r["net"] in waivers]))
+    for label, subset in counted:
         say("%-34s" % label + "".join(f"{sum(1 for r in subset if r['bar'] == b):>11d}" for b in bars))
     say()
     say("OVER THE BAR BY CHARGE SHARING, with the holding-resistance peak")
@@ -772,6 +930,8 @@ def report(options, rows, no_receiver, out):
             f"{r['quiet']:>5} {r['resistance']:>6.3f} {r['wire']:>6.3f} {1000 * r['total']:>7.2f}  "
             f"{', '.join(cell for _, cell, _ in r['drivers'])}; {r['class']}: "
             f"{describe_receivers(r)}; {describe_aggressors(r, vdd)}")
+    if options.pairs:
+        report_windows(harmless, kept, vdd, say)
     say()
     say(f"WORST {options.worst} NETS BY PEAK OVER BAR")
     say(f"{'net':<48} {'bar':>4} {'peak':>6} {'model':>16}  driver; receivers; aggressors")
@@ -780,11 +940,14 @@ def report(options, rows, no_receiver, out):
         say(f"{r['net']:<48} {100 * r['bar']:>3.0f}% {percent(r['final'], vdd):>5.1f}% {model:>16}  "
             f"{', '.join(f'{p} ({c})' for p, c, _ in r['drivers'])}; {describe_receivers(r)}; {describe_aggressors(r, vdd)}")
     say()
-    for r in over_model:
+    for r in kept:
         if r["net"] in waivers:
             say(f"WAIVED: {r['net']} {percent(r['model'], vdd):.1f}% over its {100 * r['bar']:.0f}% bar: {waivers[r['net']]}")
     for net in stale:
-        say(f"FAIL: waiver for {net}, which is not over its bar")
+        if net in cleared:
+            say(f"FAIL: waiver for {net}, which the switching windows show harmless")
+        else:
+            say(f"FAIL: waiver for {net}, which is not over its bar")
     for r in failing:
         say(f"FAIL: {r['net']} peak {percent(r['model'], vdd):.1f}% of the supply over its {100 * r['bar']:.0f}% bar "
             f"({r['class']}), driver {', '.join(c for _, c, _ in r['drivers'])}, worst aggressor {r['aggressors'][0][1]}; "
@@ -801,10 +964,66 @@ def report(options, rows, no_receiver, out):
                       f"{r['resistance'] if model else '':.4}\t{r['wire'] if model else '':.4}\t"
                       f"{r['total']:.6f}\t{r['coupled']:.6f}\t{','.join(c for _, c, _ in r['drivers'])}\t"
                       f"{len(r['receivers'])}\t{worst[1]}\t{worst[2]:.6f}", file=table)
+    if options.dropped:
+        write_dropped(options.dropped, harmless, vdd)
     failed = bool(failing or stale)
+    windowed = f", {len(harmless)} harmless by switching windows" if options.pairs else ""
     say(f"GLITCH {'FAIL' if failed else 'PASS'}: {len(over_bound)} nets over their bar by charge sharing, "
-        f"{len(over_model)} by holding resistance, {len(over_model) - len(failing)} waived")
+        f"{len(over_model)} by holding resistance{windowed}, {len(kept) - len(failing)} waived")
     return failed
+
+
+def report_windows(harmless, kept, vdd, say):
+    say()
+    say("HARMLESS BY SWITCHING WINDOWS, with the peak of the aggressors that can reach a capture")
+    say(f"{'net':<48} {'bar':>4} {'peak':>6} {'refined':>7} {'margin':>6} {'quiet':>5} {'C fF':>7}  "
+        "receivers; dropped aggressors (share, glitch width, least hold and setup margins in ns)")
+    for r in sorted(harmless, key=lambda r: -r["model"] / r["bar"]):
+        windowed = r["windowed"]
+        dropped = []
+        for part, width, margins in windowed["dropped"][:4]:
+            hold = min(margins, key=lambda m: m[1][0])
+            setup = min(margins, key=lambda m: m[1][1])
+            dropped.append(f"{part[1]} ({percent(part[0], vdd):.1f}%, {width:.3f} ns, hold {hold[1][0]:+.3f} "
+                           f"{hold[0]['label']}, setup {setup[1][1]:+.3f} {setup[0]['label']})")
+        if len(windowed["dropped"]) > 4:
+            dropped.append(f"{len(windowed['dropped']) - 4} more")
+        say(f"{r['net']:<48} {100 * r['bar']:>3.0f}% {percent(r['model'], vdd):>5.1f}% "
+            f"{percent(windowed['peak'], vdd):>6.1f}% {percent(r['bar'] * vdd - windowed['peak'], vdd):>5.1f}% "
+            f"{windowed['quiet']:>5} {1000 * r['total']:>7.2f}  {r['class']}: {describe_receivers(r, 2)}; "
+            f"{', '.join(dropped)}")
+    say()
+    say("STILL OVER THE BAR WITH SWITCHING WINDOWS, and the aggressors that keep each")
+    say(f"{'net':<48} {'bar':>4} {'peak':>6} {'refined':>7}  class; aggressors that count (share: first reason)")
+    for r in sorted(kept, key=lambda r: -r["model"] / r["bar"]):
+        if r.get("unrefined"):
+            say(f"{r['net']:<48} {100 * r['bar']:>3.0f}% {percent(r['model'], vdd):>5.1f}% {'':>7}  {r['class']}; "
+                f"never refined ({r['unrefined']}), where a glitch acts at once")
+            continue
+        windowed = r["windowed"]
+        reasons = [f"{part[1]} ({percent(part[0], vdd):.1f}%: {why[0][1]} in {why[0][0]})"
+                   for part, width, why in windowed["counted"][:4]]
+        if len(windowed["counted"]) > 4:
+            reasons.append(f"{len(windowed['counted']) - 4} more")
+        say(f"{r['net']:<48} {100 * r['bar']:>3.0f}% {percent(r['model'], vdd):>5.1f}% "
+            f"{percent(windowed['peak'], vdd):>6.1f}%  {r['class']}; {', '.join(reasons)}")
+
+
+def write_dropped(path, harmless, vdd):
+    """One row for each aggressor that the windows drop from a harmless net, in each mode and corner."""
+    with open(path, "w") as table:
+        print("net\tbar\twindowed_peak\taggressor\tworst\tshare\tpeak_with\twidth_ns\tsession\twindows\t"
+              "early\tlate\trequired_early\trequired_late\thold_margin\tsetup_margin", file=table)
+        for r in harmless:
+            windowed = r["windowed"]
+            for rank, (part, width, margins) in enumerate(windowed["dropped"]):
+                for pair, (hold, setup) in margins:
+                    window = pair["windows"][part[1]]
+                    required = pair["required"][r["net"]]
+                    print(f"{r['net']}\t{r['bar']:.2f}\t{windowed['peak'] / vdd:.4f}\t{part[1]}\t{int(rank == 0)}\t"
+                          f"{part[0] / vdd:.4f}\t{windowed['with'][part[1]] / vdd:.4f}\t{width * pair['scale']:.4f}\t{pair['label']}\t"
+                          f"{pair['windows_path']}\t{window[1]:.4f}\t{window[2]:.4f}\t{required[1]:.4f}\t"
+                          f"{required[2]:.4f}\t{hold:.4f}\t{setup:.4f}", file=table)
 
 
 # SELF-TEST
@@ -824,7 +1043,8 @@ def selftest(options):
     def expect(label, arguments, code, pattern=None):
         status, text = run_self(base + arguments if arguments is not None else base)
         verdict = [line for line in text.splitlines() if line.startswith("GLITCH ")]
-        good = status == code and (pattern is None or re.search(pattern, text, re.M))
+        patterns = [pattern] if isinstance(pattern, str) else pattern or []
+        good = status == code and all(re.search(p, text, re.M) for p in patterns)
         print(f"{'ok' if good else 'WRONG'}: {label}: exit {status}, {verdict[-1] if verdict else 'no verdict'}")
         if not good:
             failures.append(label)
@@ -869,6 +1089,103 @@ def selftest(options):
         expect("a netlist that disagrees with the SPEF fails", ["--netlist", netlist], 1, r"sg13g2_buf_99 in the netlist")
         expect("a missing file fails", ["--spef", os.path.join(work, "none.spef")], 1, r"GLITCH FAIL")
 
+        # switching windows
+        windows = os.path.join(case, "windows.tsv")
+        required = os.path.join(case, "required.tsv")
+        inflated = ["--inflate", "victim_d", "agg_a", "20"]
+        expect("the windows leave the fixture as written passing", ["--windows", windows, required], 0,
+               [r"^harmless by switching windows\s+0\s+0$", r"^GLITCH PASS"])
+        dropped = os.path.join(work, "dropped.tsv")
+        cleared = expect("the inflated couplings are harmless by their switching windows",
+                         inflated + ["--windows", windows, required, "--dropped", dropped], 0,
+                         [r"^victim_d\s+30%\s+\S+%\s+\S+%.*; agg_a \(", r"^agg_a\s+30%.*; victim_d \(",
+                          r"^GLITCH PASS: .* 2 harmless by switching windows"])
+        moved = None
+        if os.path.isfile(dropped):
+            with open(dropped) as source:
+                header = source.readline().rstrip("\n").split("\t")
+                for line in source:
+                    row = dict(zip(header, line.rstrip("\n").split("\t")))
+                    if row["net"] == "victim_d" and row["worst"] == "1":
+                        moved = row
+
+        def edited(name, source_path, edit):
+            with open(source_path) as source:
+                lines = [edit(line.rstrip("\n").split("\t")) for line in source]
+            path = os.path.join(work, name)
+            with open(path, "w") as sink:
+                sink.write("".join("\t".join(fields) + "\n" for fields in lines if fields))
+            return path
+
+        def window_of(net, early, late):
+            return lambda f: ["net", net, f[2], f"{early:.4f}", f"{late:.4f}"] if f[:2] == ["net", net] else f
+
+        if moved is None:
+            failures.append("no dropped aggressor of victim_d to move")
+            print("WRONG: the dropped table names no aggressor of victim_d")
+        else:
+            aggressor = moved["aggressor"]
+            early, late, width = float(moved["early"]), float(moved["late"]), float(moved["width_ns"])
+            shift = float(moved["required_late"]) - width + 0.005 - late
+            path = edited("late.tsv", windows, window_of(aggressor, early + shift, late + shift))
+            expect(f"{aggressor}'s window moved to end its glitch 5 ps past the setup requirement fails victim_d",
+                   inflated + ["--windows", path, required], 1,
+                   [r"^FAIL: victim_d peak", rf"{aggressor} \(\S+%: ends 0\.00\d ns past the setup requirement in"])
+            shift = float(moved["required_early"]) - 0.005 - early
+            path = edited("early.tsv", windows, window_of(aggressor, early + shift, late + shift))
+            expect(f"{aggressor}'s window moved to start 5 ps before the hold requirement fails victim_d",
+                   inflated + ["--windows", path, required], 1,
+                   [r"^FAIL: victim_d peak", rf"{aggressor} \(\S+%: starts 0\.00\d ns before the hold requirement"])
+        open_window = edited("open.tsv", windows,
+                             lambda f: ["net", "agg_a", "-", "-", "-"] if f[:2] == ["net", "agg_a"] else f)
+        expect("an aggressor without a window counts", inflated + ["--windows", open_window, required], 1,
+               [r"^FAIL: victim_d peak", r"agg_a \(\S+%: no window in"])
+        path = edited("unknown.tsv", required, lambda f: ["required", "victim_d", "-", "-", "-"]
+                      if f[:2] == ["required", "victim_d"] else f)
+        expect("a victim without required times keeps its aggressors", inflated + ["--windows", windows, path], 1,
+               [r"^FAIL: victim_d peak", r"agg_a \(\S+%: victim has no required times in"])
+        other_windows = edited("other_clock.tsv", windows, lambda f: f[:2] + ["other"] + f[3:]
+                               if f[:2] == ["net", "agg_a"] else f)
+        with open(other_windows, "a") as sink:
+            sink.write("clock\tother\t10.0000\n")
+        other_required = edited("other_required.tsv", required, lambda f: f)
+        with open(other_required, "a") as sink:
+            sink.write("clock\tother\t10.0000\n")
+        expect("an aggressor in another clock counts", inflated + ["--windows", other_windows, other_required], 1,
+               [r"^FAIL: victim_d peak", r"agg_a \(\S+%: other against the victim's clk in"])
+        long_window = edited("long.tsv", windows, window_of("agg_a", 0.5, 7.5))
+        long_required = edited("long_required.tsv", required, lambda f: ["required", "victim_d", "clk", "0.2000", "14.9000"]
+                               if f[:2] == ["required", "victim_d"] else f)
+        expect("a window longer than the period less the glitch counts",
+               inflated + ["--windows", long_window, long_required], 1,
+               [r"^FAIL: victim_d peak", r"agg_a \(\S+%: window longer than the period less the width in"])
+        expect("the slow corner's wider glitch keeps an aggressor that the fast width drops",
+               inflated + ["--windows", windows, required, "50"], 1,
+               [r"^FAIL: victim_d peak", r"agg_a \(\S+%: (window longer than the period less the width|ends .* past the setup requirement) in"])
+        expect("a width scale under 1 fails", inflated + ["--windows", windows, required, "0.5"], 1,
+               r"^GLITCH FAIL: --windows: width scale 0.5 is under 1")
+        expect("any one mode and corner where an aggressor can reach a capture keeps it",
+               inflated + ["--windows", windows, required, "--windows", open_window, required], 1,
+               [r"^FAIL: victim_d peak", rf"agg_a \(\S+%: no window in {os.path.basename(work)}\)"])
+        expect("an asynchronous reset and a clock net are never refined",
+               ["--bar-sensitive", "0.005", "--windows", windows, required], 1,
+               [r"^FAIL: rst_n peak", r"^FAIL: victim_clk peak", r"^rst_n .*never refined \(asynchronous reset\)",
+                r"^victim_clk .*never refined \(clock net\)"])
+        expect("a waiver for a net that the windows clear fails", inflated + ["--windows", windows, required,
+                                                                             "--waivers", waiver], 1,
+               r"^FAIL: waiver for victim_d, which the switching windows show harmless")
+        expect("a missing window table fails", inflated + ["--windows", os.path.join(work, "none.tsv"), required], 1,
+               r"^GLITCH FAIL: no window table")
+        expect("a missing required-time table fails", ["--windows", windows, os.path.join(work, "none.tsv")], 1,
+               r"^GLITCH FAIL: no required-time table")
+        path = edited("unparsed.tsv", required, lambda f: f[:4] if f[:2] == ["required", "victim_d"] else f)
+        expect("an unparsed required-time line fails", ["--windows", windows, path], 1,
+               r"unparsed line: required\s+victim_d")
+        path = edited("missing_row.tsv", windows, lambda f: [] if f[:2] == ["net", "agg_b"] else f)
+        expect("an aggressor with no row in the window table fails", inflated + ["--windows", path, required], 1,
+               r"aggressor agg_b of victim_d has no row in")
+        expect("tables of two sessions fail", ["--windows", other_windows, required], 1, r"give different clocks")
+
     # the model against the fixture's numbers by hand: 50 ohm of wire to the coupled node
     libraries = Libraries(options.liberty)
     ground, coupled, wire = 0.010, 0.004 + 0.003, 0.050
@@ -889,6 +1206,27 @@ def selftest(options):
         failures.append("hand calculation")
         print(f"WRONG: victim_d by hand: bound {expected_bound:.2f}%, peak {peaks[quiet]:.2f}% quiet {quiet}, "
               f"report {match and match.groups()}")
+
+    # the switching-window refinement of the inflated victim_d by hand: agg_b alone counts
+    coupled = 20 * 0.004 + 0.003
+    total = ground + coupled + libraries.cell("sg13g2_sdfrbpq_1").capacitance("D")
+    states = {}
+    for quiet, side, slews in (("high", "rise", (0.045, 0.055)), ("low", "fall", (0.050, 0.060))):
+        resistance = holding[side] + wire
+        ramp = slews[1] / 0.6
+        refined = 100.0 * (resistance * 0.003 / ramp) * (1 - math.exp(-ramp / (resistance * total)))
+        states[quiet] = (refined, slews[0] / 0.6 + 3 * resistance * total)
+    quiet = max(states, key=lambda q: states[q][0])
+    refined, width = states[quiet]
+    match = re.search(r"^victim_d\s+30%\s+\S+%\s+(\S+)%\s+\S+%\s+(high|low)\s.*; agg_a \(\S+%, (\S+) ns", cleared, re.M)
+    if match and abs(float(match.group(1)) - refined) < 0.06 and match.group(2) == quiet \
+            and abs(float(match.group(3)) - width) < 0.0006 and moved and abs(float(moved["width_ns"]) - width) < 0.00006:
+        print(f"ok: victim_d with its windows by hand: agg_b alone {refined:.2f}%, agg_a's glitch {width:.4f} ns, "
+              f"quiet {quiet}")
+    else:
+        failures.append("hand calculation with windows")
+        print(f"WRONG: victim_d with its windows by hand: agg_b alone {refined:.2f}%, agg_a's glitch {width:.4f} ns, "
+              f"quiet {quiet}, report {match and match.groups()}")
     print(f"glitch self-test: {'FAIL, ' + '; '.join(failures) if failures else 'PASS'}")
     return 1 if failures else 0
 
@@ -904,6 +1242,10 @@ def main():
     parser.add_argument("--bar-sensitive", type=float, default=0.20)
     parser.add_argument("--bar-other", type=float, default=0.30)
     parser.add_argument("--inflate", nargs=3, metavar=("VICTIM", "AGGRESSOR", "FACTOR"))
+    parser.add_argument("--windows", nargs="+", action="append", default=[], metavar="TABLE",
+                        help="a switching-window table and a required-time table of one mode and corner, "
+                             "and a scale for the glitch's width at that corner (1 if left out)")
+    parser.add_argument("--dropped", help="table of the aggressors that the windows drop")
     parser.add_argument("--waivers")
     parser.add_argument("--worst", type=int, default=20)
     parser.add_argument("--report")
@@ -920,7 +1262,12 @@ def main():
                 raise Unread(f"no file {getattr(options, name)}")
         if options.inflate:
             options.inflate = (options.inflate[0], options.inflate[1], float(options.inflate[2]))
+        if options.dropped and not options.windows:
+            raise Unread("--dropped needs --windows")
+        options.pairs = read_pairs(options.windows)
         rows, no_receiver = analyse(options)
+        if options.pairs:
+            refine(rows, options.pairs, options.vdd)
         if options.report:
             with open(options.report, "w") as sink:
                 failed = report(options, rows, no_receiver, sink)
