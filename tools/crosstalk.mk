@@ -111,6 +111,15 @@ crosstalk-ci:
 	    || { cat build/crosstalk_ci/clean.rpt; echo "crosstalk-ci: the fixture was refused"; exit 1; }
 	@grep -q '^FAIL: func slow setup register: .* at capture/D' build/crosstalk_ci/inflated.rpt \
 	    || { cat build/crosstalk_ci/inflated.rpt; echo "crosstalk-ci: the inflated coupling was not refused at capture/D"; exit 1; }
+	@for aggressor in "constant\t-\t-" "clk\t0.5000\t1.5000"; do \
+	    printf "clock\tclk\t5.0000\nnet\tlaunched\tclk\t0.5000\t1.0000\nnet\tvictim\tclk\t0.6000\t1.6000\nnet\ta_out\t$$aggressor\n" \
+	        > build/crosstalk_ci/windows.tsv; \
+	    $(XT_CHECK) windows --spef $(XT_CASE)/case.spef --windows build/crosstalk_ci/windows.tsv \
+	        --late build/crosstalk_ci/late.spef --early build/crosstalk_ci/early.spef > build/crosstalk_ci/windows.log || exit 1; \
+	    grep -c ' 0.07$$' build/crosstalk_ci/late.spef; done > build/crosstalk_ci/constant.txt
+	@test "$$(tr '\n' ' ' < build/crosstalk_ci/constant.txt)" = "0 4 " \
+	    || { cat build/crosstalk_ci/constant.txt; echo "crosstalk-ci: a constant aggressor's coupling was doubled, or a switching one's was not"; exit 1; }
+	@echo "constant: a coupling to a net held constant stays at its value, one to a switching net doubles"
 	@echo "CROSSTALK CI PASS"
 
 # COUPLED PARASITICS FOR THE HAND-OFF
