@@ -131,7 +131,8 @@ sink_arrivals bound max
 # SWITCHING WINDOWS
 # Each net's window runs from its earliest arrival less its slowest slew to its
 # latest arrival plus that slew, over all its pins, in the clock that launches it.
-# A net in several clocks or in none is written without a window.
+# A net in several clocks or in none is written without a window, and a net that
+# the mode's case analysis holds constant is written as such.
 # A reset asserts without a clock, so the nets from a reset pin back through its
 # buffers and inverters get no window either.
 proc reset_nets {} {
@@ -193,8 +194,17 @@ if {[info exists ::env(XT_WINDOWS)]} {
                 }
             }
         }
+        set constant 0
+        foreach pin $pins {
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                set constant 1
+                break
+            }
+        }
         set name [string map {\\ {}} [get_full_name $net]]
-        if {[llength $clocks] == 1 && [llength $early] && [llength $late]
+        if {$constant} {
+            puts $windows [format "net\t%s\tconstant\t-\t-" $name]
+        } elseif {[llength $clocks] == 1 && [llength $early] && [llength $late]
             && ![dict exists $resets [get_full_name $net]]} {
             puts $windows [format "net\t%s\t%s\t%.4f\t%.4f" $name [lindex $clocks 0] \
                 [expr {[tcl::mathfunc::min {*}$early] - $slew}] [expr {[tcl::mathfunc::max {*}$late] + $slew}]]

@@ -10,6 +10,7 @@ MODES = ("func", "shift", "atspeed")
 CORNERS = ("slow", "fast")
 CLASSES = ("register", "microcode_loop", "sram_read_data", "sram_input", "port", "reset", "test", "crossing")
 CLOCKS = ("clk_pg", "clk_ref", "clk_ring")
+CONSTANT = "constant"
 
 
 class CheckError(Exception):
@@ -459,6 +460,8 @@ def read_windows(path):
             try:
                 if fields[0] == "clock" and len(fields) == 3:
                     periods[fields[1]] = float(fields[2])
+                elif fields[0] == "net" and len(fields) == 5 and fields[2] == "constant" and fields[3:] == ["-", "-"]:
+                    windows[fields[1]] = CONSTANT
                 elif fields[0] == "net" and len(fields) == 5:
                     windows[fields[1]] = None if fields[2] == "-" else (fields[2], float(fields[3]), float(fields[4]))
                 else:
@@ -466,7 +469,7 @@ def read_windows(path):
             except ValueError:
                 stop("%s:%d: cannot parse the line" % (path, number))
     for window in windows.values():
-        if window and window[0] not in periods:
+        if window and window != CONSTANT and window[0] not in periods:
             stop("%s: window in unknown clock %s" % (path, window[0]))
     if not windows:
         stop("%s: no nets" % path)
@@ -474,7 +477,9 @@ def read_windows(path):
 
 
 def overlap(first, second, periods):
-    """Whether two nets can switch at once: always unless both lie in one clock and their windows, repeated every period, never meet."""
+    """Whether two nets can switch at once: never where one is held constant in the mode, always unless both lie in one clock and their windows, repeated every period, never meet."""
+    if first == CONSTANT or second == CONSTANT:
+        return False
     if first is None or second is None or first[0] != second[0]:
         return True
     period = periods[first[0]]
@@ -523,6 +528,8 @@ def command_windows(args):
                     else:
                         factors = (1.0, 1.0)
                         counts["quiet"] += value
+                        if CONSTANT in (windows[current], windows[other]):
+                            counts["constant"] += value
                     late_line = " ".join(fields[:3] + ["%.6g" % (value * factors[0])]) + "\n"
                     early_line = " ".join(fields[:3] + ["%.6g" % (value * factors[1])]) + "\n"
             late.write(late_line)
@@ -530,8 +537,9 @@ def command_windows(args):
     total = counts["switching"] + counts["quiet"]
     if total <= 0:
         stop("%s: no coupling capacitance" % args.spef)
-    print("windows: %.1f%% of the coupled capacitance can switch with its victim, %.1f%% cannot" % (
-        100 * counts["switching"] / total, 100 * counts["quiet"] / total))
+    print("windows: %.1f%% of the coupled capacitance can switch with its victim, %.1f%% cannot "
+          "(%.1f%% beside a net held constant in the mode)" % (
+              100 * counts["switching"] / total, 100 * counts["quiet"] / total, 100 * counts["constant"] / total))
     return 0
 
 

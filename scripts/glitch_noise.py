@@ -707,7 +707,7 @@ def read_clocked_table(path, kind):
                 if fields[0] == "clock" and len(fields) == 3:
                     periods[fields[1]] = float(fields[2])
                 elif fields[0] == kind and len(fields) == 5:
-                    if fields[2] == "-":
+                    if fields[2] == "-" or (kind == "net" and fields[2] == "constant"):
                         if fields[3:] != ["-", "-"]:
                             raise ValueError
                         rows[fields[1]] = None
