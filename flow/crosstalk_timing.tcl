@@ -221,7 +221,9 @@ if {[info exists ::env(XT_WINDOWS)]} {
 # launches into them, for the glitch check. A net with loads in several clocks or
 # in none, or on a path captured by another clock, which samples it at any phase,
 # gets no times, and a side stays open where a load has no constrained path.
-# Antenna diodes have no outputs and capture nothing.
+# Antenna diodes have no outputs and capture nothing. A net whose every load is
+# held constant by the mode's case analysis reaches no capture and is written as
+# blocked.
 proc crossing_nets {} {
     set found {}
     foreach launch [all_clocks] {
@@ -256,13 +258,33 @@ if {[info exists ::env(XT_REQUIRED)]} {
     set open 0
     foreach net [get_nets *] {
         set loads {}
+        set blocked 0
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            if {[llength [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction == output"]]} {
+            set outputs [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction == output"]
+            if {![llength $outputs]} continue
+
+            # A load whose every output the case analysis holds constant passes nothing
+            # from this net in the mode.
+            set held 1
+            foreach output $outputs {
+                if {[sta::pin_sim_logic_value $output] ni {0 1}} {
+                    set held 0
+                }
+            }
+            if {$held} {
+                incr blocked
+            } else {
                 lappend loads $pin
             }
         }
         lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
-        if {![llength $loads]} continue
+        if {![llength $loads]} {
+            if {$blocked} {
+                puts $required [format "required\t%s\tblocked\t-\t-" [string map {\\ {}} [get_full_name $net]]]
+                incr written
+            }
+            continue
+        }
         set clocks {}
         set early {}
         set late {}

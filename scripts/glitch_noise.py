@@ -8,6 +8,8 @@ import subprocess
 import sys
 import tempfile
 
+BLOCKED = "blocked"
+
 
 class Unread(Exception):
     pass
@@ -711,6 +713,10 @@ def read_clocked_table(path, kind):
                         if fields[3:] != ["-", "-"]:
                             raise ValueError
                         rows[fields[1]] = None
+                    elif kind == "required" and fields[2] == BLOCKED:
+                        if fields[3:] != ["-", "-"]:
+                            raise ValueError
+                        rows[fields[1]] = BLOCKED
                     else:
                         times = [None if field == "-" and kind == "required" else float(field) for field in fields[3:]]
                         rows[fields[1]] = (fields[2], times[0], times[1])
@@ -721,7 +727,7 @@ def read_clocked_table(path, kind):
     if not rows:
         raise Unread(f"{path}: no nets")
     for row in rows.values():
-        if row and row[0] not in periods:
+        if row and row != BLOCKED and row[0] not in periods:
             raise Unread(f"{path}: net in unknown clock {row[0]}")
     return periods, rows
 
@@ -768,6 +774,8 @@ def capture_overlap(pair, victim, aggressor, width):
         raise Unread(f"{victim} has no row in {pair['required_path']}")
     window = pair["windows"][aggressor]
     required = pair["required"][victim]
+    if required == BLOCKED:
+        return None, (math.inf, math.inf)
     if window is None:
         return "no window", None
     if required is None or required[1] is None or required[2] is None:
@@ -1020,10 +1028,13 @@ def write_dropped(path, harmless, vdd):
                 for pair, (hold, setup) in margins:
                     window = pair["windows"][part[1]]
                     required = pair["required"][r["net"]]
+                    if required == BLOCKED:
+                        times = "-\t-\t-\t-"
+                    else:
+                        times = f"{window[1]:.4f}\t{window[2]:.4f}\t{required[1]:.4f}\t{required[2]:.4f}"
                     print(f"{r['net']}\t{r['bar']:.2f}\t{windowed['peak'] / vdd:.4f}\t{part[1]}\t{int(rank == 0)}\t"
                           f"{part[0] / vdd:.4f}\t{windowed['with'][part[1]] / vdd:.4f}\t{width * pair['scale']:.4f}\t{pair['label']}\t"
-                          f"{pair['windows_path']}\t{window[1]:.4f}\t{window[2]:.4f}\t{required[1]:.4f}\t"
-                          f"{required[2]:.4f}\t{hold:.4f}\t{setup:.4f}", file=table)
+                          f"{pair['windows_path']}\t{times}\t{hold:.4f}\t{setup:.4f}", file=table)
 
 
 # SELF-TEST
@@ -1144,6 +1155,16 @@ def selftest(options):
                       if f[:2] == ["required", "victim_d"] else f)
         expect("a victim without required times keeps its aggressors", inflated + ["--windows", windows, path], 1,
                [r"^FAIL: victim_d peak", r"agg_a \(\S+%: victim has no required times in"])
+        blocked = edited("blocked.tsv", required, lambda f: ["required", "victim_d", "blocked", "-", "-"]
+                         if f[:2] == ["required", "victim_d"] else f)
+        expect("a victim that no capture can reach in the mode drops even an aggressor without a window",
+               inflated + ["--windows", open_window, blocked], 0, r"^GLITCH PASS: .* harmless by switching windows")
+        expect("a victim blocked in one mode keeps an aggressor that can reach a capture in another",
+               inflated + ["--windows", open_window, blocked, "--windows", open_window, required], 1,
+               [r"^FAIL: victim_d peak", r"agg_a \(\S+%: no window in"])
+        path = edited("blocked_times.tsv", required, lambda f: ["required", "victim_d", "blocked", "1.0", "-"]
+                      if f[:2] == ["required", "victim_d"] else f)
+        expect("a blocked row with times fails", inflated + ["--windows", windows, path], 1, r"^GLITCH FAIL: .*unparsed line")
         other_windows = edited("other_clock.tsv", windows, lambda f: f[:2] + ["other"] + f[3:]
                                if f[:2] == ["net", "agg_a"] else f)
         with open(other_windows, "a") as sink:
