@@ -18,13 +18,18 @@ GLITCH_SCRIPT = python3 scripts/glitch_noise.py --liberty $(STDCELL_FAST_LIB) $(
 # Switching windows and required times, as WINDOWS:REQUIRED:SCALE, one for each
 # bound timing session of the crosstalk analysis. An aggressor that can reach a
 # capture of its victim in any of them still counts. Empty leaves them out.
-# The glitch's width comes from the fast corner's drivers. The cells are about
-# 2.4 times slower at the slow corner (clk_pg's insertion, run 31), so the
-# slow sessions take it three times over.
+# The glitch's width comes from the fast corner's drivers and wires. The kit's
+# transitions and holding slopes are up to 2.58 and 2.52 times the fast ones at
+# the slow corner, and the slow wires 1.27 times heavier, so the slow sessions
+# take the width 3.5 times over. Both requirements keep a guard band of about
+# one gate's delay (0.1 ns at fast, 0.25 ns at slow) for a receiving gate's
+# slower answer to a partial swing.
 GLITCH_WIDTH_SCALE_fast := 1
-GLITCH_WIDTH_SCALE_slow := 3
+GLITCH_WIDTH_SCALE_slow := 3.5
+GLITCH_GUARD_fast := 0.1
+GLITCH_GUARD_slow := 0.25
 GLITCH_WINDOWS ?= $(foreach mode,$(XT_MODES),$(foreach corner,$(XT_CORNERS),\
-    $(XT_DIR)/bound/$(mode)_$(corner)/windows.tsv:$(XT_DIR)/bound/$(mode)_$(corner)/required.tsv:$(GLITCH_WIDTH_SCALE_$(corner))))
+    $(XT_DIR)/bound/$(mode)_$(corner)/windows.tsv:$(XT_DIR)/bound/$(mode)_$(corner)/required.tsv:$(GLITCH_WIDTH_SCALE_$(corner)):$(GLITCH_GUARD_$(corner))))
 GLITCH_WINDOW_ARGS = $(foreach pair,$(GLITCH_WINDOWS),--windows $(subst :, ,$(pair)))
 
 .PHONY: glitch glitch-slews glitch-selftest glitch-ci
