@@ -134,7 +134,7 @@ sink_arrivals bound max
 # A net in several clocks or in none is written without a window, and a net that
 # the mode's case analysis holds constant is written as such.
 # A reset asserts without a clock, so the nets from a reset pin back through its
-# buffers and inverters get no window either.
+# buffers, inverters and bypass multiplexers get no window either.
 proc reset_nets {} {
     set found {}
     set pending {}
@@ -151,7 +151,7 @@ proc reset_nets {} {
         dict set found [get_full_name $net] 1
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set cell [get_property [get_property $driver instance] ref_name]
-            if {![regexp {^sg13g2_(buf|inv|dlygate)} $cell]} continue
+            if {![regexp {^sg13g2_(buf|inv|dlygate|mux2)} $cell]} continue
             foreach input [get_pins -quiet -of_objects [get_property $driver instance] -filter "direction == input"] {
                 lappend pending [get_nets -quiet -of_objects $input]
             }
@@ -219,8 +219,9 @@ if {[info exists ::env(XT_WINDOWS)]} {
 # The latest change at a net's loads that still meets setup (arrival plus slack)
 # and the earliest that keeps hold (arrival less slack), in the clock that
 # launches into them, for the glitch check. A net with loads in several clocks or
-# in none, or on a path captured by another clock, which samples it at any phase,
-# gets no times, and a side stays open where a load has no constrained path.
+# in none, on a path captured by another clock, which samples it at any phase, or
+# on a reset cone gets no times, and a side stays open where a load has no
+# constrained path.
 # Antenna diodes have no outputs and capture nothing. A net whose every load is
 # held constant by the mode's case analysis reaches no capture and is written as
 # blocked.
@@ -249,7 +250,13 @@ proc finite {value} {
 }
 
 if {[info exists ::env(XT_REQUIRED)]} {
+    # Each victim's own reconvergence credit would widen its interval against
+    # aggressors that share less of its clock path, so none is given.
+    set sta_crpr_enabled 0
     set crossings [crossing_nets]
+    if {![info exists resets]} {
+        set resets [reset_nets]
+    }
     set required [open $::env(XT_REQUIRED) w]
     foreach clock [all_clocks] {
         puts $required [format "clock\t%s\t%.4f" [get_name $clock] [get_property $clock period]]
@@ -322,7 +329,8 @@ if {[info exists ::env(XT_REQUIRED)]} {
             }
         }
         set name [string map {\\ {}} [get_full_name $net]]
-        if {[llength $clocks] != 1 || [dict exists $crossings [get_full_name $net]]} {
+        if {[llength $clocks] != 1 || [dict exists $crossings [get_full_name $net]]
+            || [dict exists $resets [get_full_name $net]]} {
             puts $required [format "required\t%s\t-\t-\t-" $name]
             incr open
         } else {
@@ -342,6 +350,7 @@ if {[info exists ::env(XT_REQUIRED)]} {
         incr written
     }
     close $required
+    set sta_crpr_enabled 1
     puts "required times: $written nets, $open without both sides, [dict size $crossings] on paths between clocks"
 }
 

@@ -735,22 +735,26 @@ def read_clocked_table(path, kind):
 def read_pairs(given):
     pairs = []
     for entry in given:
-        if len(entry) not in (2, 3):
-            raise Unread(f"--windows takes a window table, a required-time table and a width scale: {entry}")
+        if len(entry) not in (2, 3, 4):
+            raise Unread(f"--windows takes a window table, a required-time table, a width scale and a guard band: {entry}")
         windows_path, required_path = entry[:2]
         try:
-            scale = float(entry[2]) if len(entry) == 3 else 1.0
+            scale = float(entry[2]) if len(entry) >= 3 else 1.0
+            guard = float(entry[3]) if len(entry) == 4 else 0.0
         except ValueError:
-            raise Unread(f"--windows: width scale {entry[2]} is not a number")
+            raise Unread(f"--windows: width scale or guard band in {entry[2:]} is not a number")
         if scale < 1.0:
             raise Unread(f"--windows: width scale {scale} is under 1")
+        if guard < 0.0:
+            raise Unread(f"--windows: guard band {guard} is negative")
         periods, windows = read_clocked_table(windows_path, "net")
         required_periods, required = read_clocked_table(required_path, "required")
         if periods != required_periods:
             raise Unread(f"{windows_path} and {required_path} give different clocks, so they are not one session's")
         label = os.path.basename(os.path.dirname(os.path.abspath(windows_path)))
         pairs.append({"label": label, "windows_path": windows_path, "required_path": required_path,
-                      "periods": periods, "windows": windows, "required": required, "scale": scale})
+                      "periods": periods, "windows": windows, "required": required, "scale": scale,
+                      "guard": guard})
     if len({pair["label"] for pair in pairs}) < len(pairs):
         for pair in pairs:
             pair["label"] = pair["windows_path"]
@@ -782,12 +786,15 @@ def capture_overlap(pair, victim, aggressor, width):
         return "victim has no required times", None
     if window[0] != required[0]:
         return f"{window[0]} against the victim's {required[0]}", None
+    if required[2] - required[1] > pair["periods"][required[0]]:
+        return "victim's required times further apart than the period", None
     if window[2] - window[1] > pair["periods"][window[0]] - width:
         return "window longer than the period less the width", None
-    if window[1] < required[1]:
-        return f"starts {required[1] - window[1]:.3f} ns before the hold requirement", None
-    if window[2] + width > required[2]:
-        return f"ends {window[2] + width - required[2]:.3f} ns past the setup requirement", None
+    guard = pair["guard"]
+    if window[1] < required[1] + guard:
+        return f"starts {required[1] + guard - window[1]:.3f} ns before the hold requirement and guard", None
+    if window[2] + width + guard > required[2]:
+        return f"ends {window[2] + width + guard - required[2]:.3f} ns past the setup requirement and guard", None
     return None, (window[1] - required[1], required[2] - window[2] - width)
 
 
@@ -823,7 +830,15 @@ def refine(rows, pairs, vdd):
                            "dropped": sorted(dropped, key=lambda item: -item[0][0])})
         worst = max(states, key=lambda state: state["peak"])
 
-        # the peak with one dropped aggressor counted again, in the worse quiet state
+        # the aggressors dropped in either quiet state, each with its larger share, and
+        # the peak with one of them counted again, in the worse state
+        merged = {}
+        for state in states:
+            for item in state["dropped"]:
+                name = item[0][1]
+                if name not in merged or item[0][0] > merged[name][0][0]:
+                    merged[name] = item
+        worst["dropped"] = sorted(merged.values(), key=lambda item: -item[0][0])
         for part, width, margins in worst["dropped"]:
             back = []
             for state in states:
@@ -908,7 +923,7 @@ def report(options, rows, no_receiver, out):
         say(f"coupling between {options.inflate[0]} and {options.inflate[1]} times {options.inflate[2]:g}")
     if options.pairs:
         say("switching windows and required times: " + ", ".join(
-            p["label"] + (f" (width x{p['scale']:g})" if p["scale"] != 1.0 else "") for p in options.pairs))
+            p["label"] + f" (width x{p['scale']:g}, guard {p['guard']:g} ns)" for p in options.pairs))
         say("  a glitch is taken to last its aggressor's slowest full-swing ramp and three time constants of the victim, and "
             "an aggressor is dropped only where that lies between the victim's hold and setup requirements in every one")
     say(f"nets with receivers: {len(rows)}, without: {no_receiver}")
@@ -1141,12 +1156,12 @@ def selftest(options):
             path = edited("late.tsv", windows, window_of(aggressor, early + shift, late + shift))
             expect(f"{aggressor}'s window moved to end its glitch 5 ps past the setup requirement fails victim_d",
                    inflated + ["--windows", path, required], 1,
-                   [r"^FAIL: victim_d peak", rf"{aggressor} \(\S+%: ends 0\.00\d ns past the setup requirement in"])
+                   [r"^FAIL: victim_d peak", rf"{aggressor} \(\S+%: ends 0\.00\d ns past the setup requirement and guard in"])
             shift = float(moved["required_early"]) - 0.005 - early
             path = edited("early.tsv", windows, window_of(aggressor, early + shift, late + shift))
             expect(f"{aggressor}'s window moved to start 5 ps before the hold requirement fails victim_d",
                    inflated + ["--windows", path, required], 1,
-                   [r"^FAIL: victim_d peak", rf"{aggressor} \(\S+%: starts 0\.00\d ns before the hold requirement"])
+                   [r"^FAIL: victim_d peak", rf"{aggressor} \(\S+%: starts 0\.00\d ns before the hold requirement and guard"])
         open_window = edited("open.tsv", windows,
                              lambda f: ["net", "agg_a", "-", "-", "-"] if f[:2] == ["net", "agg_a"] else f)
         expect("an aggressor without a window counts", inflated + ["--windows", open_window, required], 1,
@@ -1175,7 +1190,7 @@ def selftest(options):
         expect("an aggressor in another clock counts", inflated + ["--windows", other_windows, other_required], 1,
                [r"^FAIL: victim_d peak", r"agg_a \(\S+%: other against the victim's clk in"])
         long_window = edited("long.tsv", windows, window_of("agg_a", 0.5, 7.5))
-        long_required = edited("long_required.tsv", required, lambda f: ["required", "victim_d", "clk", "0.2000", "14.9000"]
+        long_required = edited("long_required.tsv", required, lambda f: ["required", "victim_d", "clk", "0.2000", "7.2000"]
                                if f[:2] == ["required", "victim_d"] else f)
         expect("a window longer than the period less the glitch counts",
                inflated + ["--windows", long_window, long_required], 1,
@@ -1183,6 +1198,16 @@ def selftest(options):
         expect("the slow corner's wider glitch keeps an aggressor that the fast width drops",
                inflated + ["--windows", windows, required, "50"], 1,
                [r"^FAIL: victim_d peak", r"agg_a \(\S+%: (window longer than the period less the width|ends .* past the setup requirement) in"])
+        expect("a guard band keeps an aggressor whose glitch comes within it of a requirement",
+               inflated + ["--windows", windows, required, "1", "2.5"], 1,
+               [r"^FAIL: victim_d peak", r"agg_a \(\S+%: (starts|ends) .* requirement and guard in"])
+        expect("a negative guard band fails", inflated + ["--windows", windows, required, "1", "-0.1"], 1,
+               r"^GLITCH FAIL: --windows: guard band -0.1 is negative")
+        path = edited("wide_required.tsv", required, lambda f: ["required", "victim_d", "clk", "0.2000", "7.8000"]
+                      if f[:2] == ["required", "victim_d"] else f)
+        expect("required times further apart than the period keep every aggressor",
+               inflated + ["--windows", windows, path], 1,
+               [r"^FAIL: victim_d peak", r"agg_a \(\S+%: victim's required times further apart than the period in"])
         expect("a width scale under 1 fails", inflated + ["--windows", windows, required, "0.5"], 1,
                r"^GLITCH FAIL: --windows: width scale 0.5 is under 1")
         expect("any one mode and corner where an aggressor can reach a capture keeps it",
@@ -1265,7 +1290,8 @@ def main():
     parser.add_argument("--inflate", nargs=3, metavar=("VICTIM", "AGGRESSOR", "FACTOR"))
     parser.add_argument("--windows", nargs="+", action="append", default=[], metavar="TABLE",
                         help="a switching-window table and a required-time table of one mode and corner, "
-                             "and a scale for the glitch's width at that corner (1 if left out)")
+                             "a scale for the glitch's width at that corner (1 if left out) and a guard band "
+                             "in ns on both requirements (0 if left out)")
     parser.add_argument("--dropped", help="table of the aggressors that the windows drop")
     parser.add_argument("--waivers")
     parser.add_argument("--worst", type=int, default=20)
