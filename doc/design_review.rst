@@ -29,7 +29,13 @@ review of the crosstalk analysis of release 1.10 against the plan, the three
 modes' constraints and the routed netlist, with the clk_pg trunk and a leaf
 beside a data bus, the microcode SRAMs' address nets, the clk_pg reset tree,
 the root gate's enable, the worst hold path, the atspeed mode's worst path
-and a crossing's first stage worked through. A run named
+and a crossing's first stage worked through. Rows R115 to R124 come from a
+review of the glitch check's switching windows against the plan, the three
+modes' constraints and the window and required-time tables of release 1.8's
+layout, with two clock gate enables, the root gate's enable, data nets that
+reach a flop through logic, the exceptions, the wrap-around of windows past a
+period, the slow corner's glitch width and the reset cone worked through. A
+run named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -1150,6 +1156,86 @@ R11 are flow runs.
      - minor
      - Not changed; listed.
      - listed
+   * - R115
+     - The required times took arrival plus slack at each load, which
+       includes the victim's own clock reconvergence credit, while an
+       aggressor's window has none. At _01456_, a loop on one flop, the
+       credit of 0.606 ns widened the interval past the period (1.795 to
+       9.454 ns); 824 nets in func at slow had such intervals, and about
+       half the cleared nets went back over their bar without the credit.
+     - major
+     - The required times are written without reconvergence credit.
+     - run 38
+   * - R116
+     - Many aggressors were dropped with margins of a few picoseconds
+       (_02695_ beside u_mbist.compare_address[11], +0.003 ns), inside the
+       bound's own error.
+     - minor
+     - Both requirements keep a guard band of 0.1 ns at fast and 0.25 ns at
+       slow.
+     - run 38
+   * - R117
+     - The slow sessions took the glitch's width three times over, from
+       the insertion ratio of 2.4. The kit's slow transitions and holding
+       slopes reach 2.58 and 2.52 times the fast ones, and with the fast
+       corner's wire capacitance the width needs about 3.2.
+     - minor
+     - The slow width is taken 3.5 times over.
+     - run 38
+   * - R118
+     - The plan gave as the reason for the enable's bar that a glitch while
+       the latch is open passes to the gated clock. sg13g2_slgcp_1 holds
+       GCLK low while its latch is open, so only a glitch across the rising
+       edge is captured, which is what the windows rely on.
+     - minor
+     - The plan's reason is corrected.
+     - plan
+   * - R119
+     - u_clock_control.gate_enable keeps every aggressor, and its interval
+       comes from its data loads rather than from the root gate. With the
+       root gate's own requirement in its place the net still peaks at
+       24.9%, so the verdict holds.
+     - minor
+     - No change; the net stays over its bar and listed.
+     - listed
+   * - R120
+     - For a data net that reaches a flop through logic, the windows assume
+       that a glitch passes with a transition's delay. That holds to first
+       order for the cleared peaks (30 to 41% of the supply), but some were
+       dropped within 0.02 ns of a requirement.
+     - minor
+     - Covered by the guard band of R116.
+     - run 38
+   * - R121
+     - Where a victim's late requirement comes from a multi-period exception
+       (atspeed's 40 ns bound on the observation flops), its interval spans
+       several periods and any aggressor passes there; only the other modes
+       kept those nets.
+     - minor
+     - A victim whose requirements lie further apart than the period keeps
+       every aggressor in that session.
+     - run 38
+   * - R122
+     - Windows and requirements are both absolute from the launch edge, and
+       a glitch between them stays between the sensitive intervals in every
+       later period. The check holds.
+     - minor
+     - No change.
+     - review
+   * - R123
+     - The reset cone stopped at buffers, inverters and delay cells, so the
+       synchronizers' outputs ahead of the bypass multiplexers and 86 reset
+       tree nets had windows and required times from their recovery checks.
+     - minor
+     - The cone passes the bypass multiplexers, and its nets get neither a
+       window nor required times.
+     - run 38
+   * - R124
+     - Only the worse quiet state's dropped aggressors were written, so a net
+       cleared by the other state (_12400_) had no evidence in the report.
+     - minor
+     - The aggressors dropped in either state are reported.
+     - run 38
 
 Considered and not taken
 ------------------------

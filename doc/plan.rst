@@ -1561,9 +1561,12 @@ net's window runs from its earliest arrival less its slowest slew to its
 latest arrival plus that slew, in the clock that launches it, repeated every
 period. Windows come from the bound's own analysis, which gives the widest.
 An aggressor in another clock, in several clocks or in none always counts,
-and so does every net from a reset pin back through its buffers, because a
-reset asserts without a clock. A coupling whose windows never meet counts
-once, grounded, as in sign-off.
+and so does every net from a reset pin back through its buffers, inverters
+and bypass multiplexers, because a reset asserts without a clock. A net that
+the mode's case analysis holds constant never switches in that mode (the
+test controls and the logic they hold, the tie cells, and in atspeed the
+reset ports), so its couplings keep their nominal value. A coupling whose
+windows never meet counts once, grounded, as in sign-off.
 
 Glitch noise
 ~~~~~~~~~~~~
@@ -1642,11 +1645,12 @@ Assumptions
   bound over the range of every bar. That saturation is expected of a 130 nm
   device at 1.32 V but was not simulated.
 * Every aggressor switches at the same time and in the same direction, with
-  no logic correlation and no timing windows. The glitch is therefore an
-  upper bound for nets whose aggressors cannot align.
+  no logic correlation. The glitch is therefore an upper bound for nets whose
+  aggressors cannot align.
 * The aggressor's slew is the one at its driver, the fastest along its net.
-* The glitch is judged at the victim, and its passage through the receiving
-  logic is not modelled.
+* The glitch is judged at the victim. Its passage through the receiving
+  logic enters only through the switching windows below, and there it is
+  taken to pass with the delay of a transition and without attenuation.
 
 Bars
 ^^^^
@@ -1666,7 +1670,9 @@ counts as part of a clock network takes the 20% bar.
      - A glitch there is a clock edge, which captures whatever is at D.
    * - clock gate's enable (GATE and SCE of sg13g2_slgcp_1)
      - 20%
-     - A glitch while the gate's latch is open passes to the gated clock.
+     - The gate's latch is open while the clock is low and closes as it
+       rises, so a glitch that it holds then adds or drops a whole pulse
+       of the gated clock.
    * - asynchronous reset or set (RESET_B, SET_B)
      - 20%
      - A glitch clears or sets the register with no clock.
@@ -1679,9 +1685,46 @@ counts as part of a clock network takes the 20% bar.
      - A glitch only delays the receiving path, which the delta-delay
        analysis covers, unless it reaches a latch or a flop in its window.
 
-Each net over its bar under the second model is fixed at its cause (a
-stronger driver, more spacing from its aggressors, a repeater) or is listed in
-a waiver file with a reason that a reviewer can check. The report prints each
+Switching windows
+^^^^^^^^^^^^^^^^^
+
+A glitch harms only where something samples it: a flop, a latch or an SRAM
+input at its clock edge, directly or through the logic between. The bound's
+own timing of each mode and corner gives every net two required times over
+its loads: the latest change that still meets setup (arrival plus slack, the
+least over the loads and both edges) and the earliest that keeps hold
+(arrival less slack, the greatest). These are taken without clock
+reconvergence credit, since an aggressor may share less of the victim's
+clock path than the victim's own launch does. An aggressor's glitch lasts at
+most its ramp over the full swing plus three time constants of the victim,
+:math:`(R_{hold} + R_{wire,i}) C`, from the fast corner's drivers. At the
+slow corner that width is taken 3.5 times over: the kit's transitions and
+delay slopes there are up to 2.58 and 2.52 times the fast corner's, and the
+wires 1.27 times heavier.
+
+An aggressor is dropped from a net's peak only where, in every mode (func,
+shift and atspeed) at both corners, it and the victim lie in one clock, its
+window is shorter than the period less the width, it starts at least a guard
+band after the victim's hold requirement, and its window plus the width ends
+at least a guard band before the victim's setup requirement. The guard band,
+0.1 ns at fast and 0.25 ns at slow, is about one gate's delay, for a receiving
+gate that answers a partial swing more slowly than a transition. An aggressor
+in another clock, in several or in none, or held constant in the mode (it
+switches between modes), always counts, and so does any aggressor of a
+victim without both required times (a load without a constrained path, one
+captured by another clock, or a net of a reset cone) or whose requirements
+lie further apart than the period. A victim whose every load the mode's case
+analysis holds constant reaches no capture in that mode, and its aggressors
+drop there. Asynchronous resets and sets and clock nets are never refined,
+since a glitch acts there at once. The peak is
+then computed again from the aggressors that remain, and a net at or under its
+bar that way is reported harmless by its windows, with the aggressors dropped
+and their margins.
+
+Each net over its bar under the second model and not cleared by its windows
+is fixed at its cause (a stronger driver, more spacing from its aggressors, a
+repeater) or is listed in a waiver file with a reason that a reviewer can
+check. The report prints each
 waiver beside its net, and a waiver for a net that is under its bar fails the
 check, so that the list cannot go stale. The check also fails where an input
 cannot be read: an unknown cell, an unparsed SPEF line, a missing file, or an
