@@ -26,6 +26,13 @@ crosstalk sign-off. The release also gives the launch and capture power of
 the transition patterns, and shows the timed sample's shift reports to be an
 artefact of the cell model (At-speed test).
 
+Since release 1.10 the analysis counts nets that a mode holds constant as
+quiet in the bound's switching windows, and the glitch check drops an
+aggressor whose glitch cannot reach a capture of its victim (run 38). With
+both, setup under the bound is -2.15 ns in func and -2.59 ns in atspeed at
+slow, and 50 nets at sensitive pins and 1,077 others stay over their glitch
+bars. The views and the layout are release 1.10's.
+
 Release 1.9
 -----------
 
@@ -750,14 +757,21 @@ included, added endpoint by endpoint to sign-off's own slack (run 32).
   2.7 ns) and its skew 0.866 ns (limit 0.6 ns). clk_ref's skew is 0.155 ns and
   clk_ring's 0.028 ns. The double-spaced trunks still couple 23 to 29%.
 * Switching windows prune under 2.1% of the coupled capacitance and change
-  little (func at slow -2.296 ns).
+  little (func at slow -2.296 ns, run 32). A net that the mode's case
+  analysis holds constant (the test controls and what they hold, the ties,
+  and in atspeed the resets) never switches there, which leaves 20 to 24% of
+  the coupling at its nominal value: func at slow -2.150 ns, atspeed -2.585
+  ns, hold -0.169 ns at slow and -0.102 ns at fast, clk_pg's insertion
+  2.842 ns and skew 0.816 ns under the bound (run 38).
 * The bound uses factors of 2 and 0, which do not bound a victim much slower
   than its aggressor (up to 3 and down to -1), and the failing paths carry
   slews of 0.9 to 1.8 ns.
 * Glitches (run 34): 51 nets at a clock gate enable, a tie-held reset or an
   SRAM read enable exceed the 20% bar, among them the root gate's enable
   u_clock_control.gate_enable at 29.2%, and 1,163 data nets exceed 30%. No
-  clock net or SRAM clock, memory-enable or write-enable pin does.
+  clock net or SRAM clock, memory-enable or write-enable pin does. The
+  switching windows (run 38) show one enable and 86 data nets harmless, so
+  50 and 1,077 stay over their bars.
 
 The chip's crosstalk sign-off must time the block from the coupled SPEF, with
 its own aggressors added: the chip's TopMetal2 over the block, which lies on
@@ -1641,16 +1655,23 @@ Crosstalk
   buffer brought clk_pg's insertion back to 2.427 ns, but no trial kept the
   functional setup bar, and the register and SRAM input paths need about
   twice the margin at nominal that repair reaches.
-* 51 nets at clock gate enables, tie-held resets and SRAM read enables, the
-  root gate's enable among them, and 1,163 data nets exceed their glitch bars
-  (run 34). None is fixed or waived.
+* 50 nets at clock gate enables, tie-held resets and SRAM read enables, the
+  root gate's enable among them, and 1,077 data nets exceed their glitch bars
+  after the switching windows (runs 34 and 38). None is fixed or waived. In
+  the trial layouts a buffer beside each sensitive pin left 9 over the 20%
+  bar (run 37).
+* The switching windows keep most aggressors at the slow corner, where the
+  glitch's width of 3.5 times the fast corner's leaves their windows longer
+  than the period less the width, and every aggressor of a victim that has
+  no required times in some mode (a load that no clock captures). They take
+  a propagated glitch at a transition's delay within a guard band
+  (*Osier-APG design review*, R115 to R124). A width from the slow corner's
+  own drivers would clear more.
 * The factors of 2 and 0 do not bound a victim much slower than its
   aggressor; a factor for each coupling from the slew ratio was not built
   (*Osier-APG design review*, R108).
 * The report keeps each endpoint's worst path only, so a class whose path
   to an endpoint is not the worst there is not reported (R114).
-* Neither the glitch's passage through its receivers nor the windows in
-  which a data net's glitch could reach a flop were modelled.
 
 Clock trees
 ~~~~~~~~~~~

@@ -370,6 +370,17 @@ that the settings hold back, all with free tracks.
      -
      -
      - 1.848
+   * - `38 <r38_windows.rst>`_
+     - b25ab90 (release 1.8's layout)
+     - make signoff with ``--release``, clean checkout, constant nets in the
+       bound's windows and the glitch check's switching windows
+     - +0.076 (atspeed), +0.321 (func); -2.150 (func) and -2.585 (atspeed)
+       with the windows
+     - 0
+     - +0.097; -0.169 (slow), -0.102 (fast) with the windows
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------

@@ -38,8 +38,29 @@ Release 1.10 is commit 711bc90: `make signoff SIGNOFF_FLAGS=--release` on a
 clean checkout of it is run 36 (`runs/r36_release.rst`), SIGNOFF PASS with
 the three modes and record 18 of 18, and every check of ours passing but the
 crosstalk bound, the glitch bars and the capture power limit, which are the
-open targets above. Later commits change only documents, log excerpts and
-the capture power line of `make signoff`.
+open targets above.
+
+## Since release 1.10
+
+Seven trial layouts from the RTL (run 37, `make trial`) tried repeaters on
+long nets, the trunk's wire rule on every clock net, strong drivers and
+receiver buffers on the sensitive nets, data slew limits, a larger setup
+margin and a strong buffer behind each register clock gate. A slew limit of
+0.5 ns took the bound in func at slow from -2.31 to -1.52 ns and the gate's
+buffer brought clk_pg's insertion back to 2.427 ns, but no trial met the
+bound or kept every release bar, so the layout stays release 1.8's.
+
+The analysis gained two refinements, each with a self-test that must fail
+(run 38). In the bound's switching windows a net that the mode's case
+analysis holds constant no longer switches, which leaves 20 to 24% of the
+coupling at its nominal value (func at slow -2.150 ns). The glitch check
+drops an aggressor whose glitch cannot reach a capture of its victim, from
+each net's required times in every mode and corner; after its review (R115
+to R124) that clears few nets, and 50 nets at sensitive pins and 1,077
+others stay over their bars. `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of b25ab90 is run 38 (`runs/r38_windows.rst`, 155.5 min):
+SIGNOFF PASS as in run 36 with every figure unchanged, and the same three
+targets failing. Later commits change only documents and log excerpts.
 
 Release 1.9 (commit 773c30a, run 31) added at-speed scan test, release 1.8
 (commit ab4823e, run 26) test logic at the SRAMs as a new layout, release 1.7
@@ -52,7 +73,9 @@ builds from its own commit.
 
 Release 1.10's figures come from run 36 on commit 711bc90, which repeated
 those of runs 32 to 35 (crosstalk, glitch, capture power) and of run 31 (the
-layout, the same); release 1.9's from run 31 on commit 773c30a. The sign-off limits are in
+layout, the same); the figures with switching windows come from run 38 on
+commit b25ab90, which repeated every other figure of run 36; release 1.9's
+from run 31 on commit 773c30a. The sign-off limits are in
 `signoff/osier_apg.limits.toml`. The clock bars are the release's own, 0.25
 and 0.1 ns under the specification's limits, and `make check-clock` holds
 them. The crosstalk targets are the specification's limits under the bound.
@@ -96,12 +119,12 @@ them. The crosstalk targets are the specification's limits under the bound.
 | shift power at 25 MHz, static drop | reported | 13.56 mW (the new stuck-at set's first 20 patterns), static drop 0.19% | same |
 | launch and capture power, every transition pattern, typical corner | <= 25.5 mW; static drop within the 1% share | worst clk_pg window 47.30 mW, mean 27.22 mW; drop 0.73% (run 35); over the limit, no dynamic drop computed | not estimated (54.12 mW worst with random fill, run 35) |
 | coupling extracted and checked | each net's total within 2% of sign-off's | 53% of the wire capacitance coupled; 0 nets beyond 2% and 0.05 fF (run 32) | not extracted |
-| setup under the crosstalk bound, each mode and corner | >= 0 | func -2.310 ns slow, +2.122 fast; shift +14.167, +17.040; atspeed -2.907, +1.927 (run 32); not met | not analysed |
-| hold under the crosstalk bound | >= 0 | func -0.224 ns slow, -0.123 fast; shift and atspeed -0.099 fast (run 32); not met | not analysed |
+| setup under the crosstalk bound, each mode and corner | >= 0 | func -2.310 ns slow, +2.122 fast; shift +14.167, +17.040; atspeed -2.907, +1.927 (run 32); with switching windows and constant nets func -2.150, atspeed -2.585 ns at slow (run 38); not met | not analysed |
+| hold under the crosstalk bound | >= 0 | func -0.224 ns slow, -0.123 fast; shift and atspeed -0.099 fast (run 32); with the windows func -0.169 slow, -0.102 fast (run 38); not met | not analysed |
 | recovery and removal under the bound, four reset trees | met | removal +0.273 ns at fast at least (run 32) | not analysed |
-| clk_pg insertion and skew under the bound | <= 2.7 ns, <= 0.6 ns | 2.871 ns, 0.866 ns at slow (run 32); not met | not analysed |
-| glitch at clock pins, clock gate enables, async resets, SRAM clock and enables | <= 20% of the supply | 51 nets over (44 enables, the root gate's at 29.2%; 5 tie-held resets; 2 SRAM read enables) (run 34); not met | not analysed |
-| glitch at every other receiver | <= 30% of the supply | 1,163 nets over (run 34); not met | not analysed |
+| clk_pg insertion and skew under the bound | <= 2.7 ns, <= 0.6 ns | 2.871 ns, 0.866 ns at slow (run 32); 2.842, 0.816 ns with the windows (run 38); not met | not analysed |
+| glitch at clock pins, clock gate enables, async resets, SRAM clock and enables | <= 20% of the supply | 51 nets over (44 enables, the root gate's at 29.2%; 5 tie-held resets; 2 SRAM read enables) (run 34); 50 after the switching windows (run 38); not met | not analysed |
+| glitch at every other receiver | <= 30% of the supply | 1,163 nets over (run 34); 1,077 after the switching windows (run 38); not met | not analysed |
 | size | about 20,000 placed instances (limit 30,000 cells) | 22,873 placed (15,892 cells after synthesis) | same |
 
 ## Open
@@ -109,10 +132,10 @@ them. The crosstalk targets are the specification's limits under the bound.
 In order of what each costs the chip team. *Osier-APG integration notes*,
 Open items, gives the detail of each.
 
-* The layout fails the crosstalk bound: setup by up to 2.91 ns and hold by up to 0.22 ns, clk_pg's insertion and skew over the limits under it, and 51 nets at sensitive pins over their glitch bar, the root gate's enable among them; a new layout with its tree built for the coupling is the cure (Crosstalk). The bound's factors do not bound victims much slower than their aggressors.
+* The layout fails the crosstalk bound: setup by up to 2.91 ns (2.59 ns with switching windows) and hold by up to 0.22 ns, clk_pg's insertion and skew over the limits under it, and 50 nets at sensitive pins over their glitch bar after the windows, the root gate's enable among them (runs 32, 34 and 38). Seven trial layouts did not close it (run 37); the paths that cross the die need about twice the margin at nominal that repair reaches (Crosstalk). The bound's factors do not bound victims much slower than their aggressors.
 * The launch and capture windows draw up to 47.30 mW, over the 25.5 mW limit, and no dynamic drop was computed (Scan test).
 * The port paths are not tested at speed, and 30 SRAM observation flops are masked at the capture pulse by a list that follows this layout; the SRAM class bounds transition coverage at 86.57% without the shift-only faults (Scan test).
-* 1,163 data nets exceed their 30% glitch bar; their passage to a flop was not modelled (Crosstalk).
+* 1,077 data nets exceed their 30% glitch bar after the switching windows (run 38) (Crosstalk).
 * Fast SRAM views are characterized at -55 C, and the SRAM pins' hold figures rest on them (Sign-off and models).
 * There is no metal fill, density is outside the sign-off, and timing with fill was not extracted (Metal fill and density).
 * The memory BIST does not reach the microcode SRAMs' functional pins, and bits 37 to 22 of u_mc0 have no scan bypass (Memory BIST, Scan test).
@@ -152,10 +175,14 @@ four-state reset, both equivalence runs and the self-test of the second,
 the generator's and both STIL self-tests, both pattern checks with their fault
 samples and self-tests, the timed sample with slow-corner delays and its
 self-test, the shift power, the launch and capture power, the crosstalk
-analysis and the glitch check, each check of ours seen failing on a bad input
-by its self-test. The crosstalk bound and the glitch check fail on this
-layout, so `make signoff` ends with status 1 there, as the open list says. `make signoff SIGNOFF_FLAGS=--release` applies the release
-bars. Releases 1.6 to 1.9 build from their own commits.
+analysis with its switching windows and the glitch check with its own, each
+check of ours seen failing on a bad input by its self-test. The capture power
+limit, the crosstalk bound and the glitch bars fail on this layout, so `make
+signoff` ends with status 2 there, as the open list says. `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars. Releases 1.6 to 1.10
+build from their own commits. `make trial TRIAL=NAME` builds one of the trial
+layouts of `flow/trials` on a copy of the committed tree and times it under
+the crosstalk bound (run 37).
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD
 (the extraction of the crosstalk analysis), git, patch,
