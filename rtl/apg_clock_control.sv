@@ -322,28 +322,38 @@ module apg_clock_control
       pending <= 1'b0;
       write_strobe <= 1'b0;
       start <= 1'b0;
-      mailbox_result <= RESULT_NOT_READY;
-      mailbox_read_data <= 32'd0;
     end else begin
       sampled <= request_event;
       pending <= sampled;
       write_strobe <= pending & write_accepted;
       start <= start_accepted;
-      if (pending) begin
-        mailbox_result <= result;
-        mailbox_read_data <= answer_data;
-      end
     end
   end
 
-  // The answer toggle has no reset and holds through rst_pg_n, so that a
-  // request made during the reset waits for the release. The absorb window
-  // then answers it with the reset result, NOT_READY.
+  // MAILBOX ANSWER
+  // The answer toggle, result and read data have no reset and hold through
+  // rst_pg_n, because the ring end may be taking an answer as the reset falls.
+  // A request made during the reset waits for the release, and the absorb
+  // window then answers it with the reset result, NOT_READY.
+  logic reset_answer;
+
+  assign reset_answer = rst_n & absorb & (mailbox_ack ^ request_level);
+
   always_ff @(posedge clk_pg) begin
     if (rst_n & absorb) begin
       mailbox_ack <= request_level;
     end else if (pending) begin
       mailbox_ack <= request_seen;
+    end
+  end
+
+  always_ff @(posedge clk_pg) begin
+    if (reset_answer) begin
+      mailbox_result <= RESULT_NOT_READY;
+      mailbox_read_data <= 32'd0;
+    end else if (pending) begin
+      mailbox_result <= result;
+      mailbox_read_data <= answer_data;
     end
   end
 

@@ -41,7 +41,6 @@ module apg_refresh_timer (
     if (!rst_n) begin
       count <= 16'd0;
       after_reset <= 1'b1;
-      refresh_due <= 1'b0;
     end else begin
       after_reset <= 1'b0;
       if (!enable_level | due) begin
@@ -49,9 +48,18 @@ module apg_refresh_timer (
       end else begin
         count <= count + 16'd1;
       end
-      if (due) begin
-        refresh_due <= ~refresh_due;
-      end
+    end
+  end
+
+  // The toggle is cleared at a clock edge, not at once, so that every change
+  // of it lasts a full clk_ref cycle. An asynchronous clear just after a due
+  // could undo the toggle before the clk_pg synchronizer sampled it, and both
+  // the due and the refresh that the reset adds would be lost.
+  always_ff @(posedge clk_ref) begin
+    if (!rst_n) begin
+      refresh_due <= 1'b0;
+    end else if (due) begin
+      refresh_due <= ~refresh_due;
     end
   end
 
@@ -64,12 +72,16 @@ module apg_refresh_timer (
     if (!rst_n) begin
       sync_sample <= 1'b1;
       sync_previous <= 1'b1;
-      sync_pulse <= 1'b0;
     end else begin
       sync_sample <= sync_in;
       sync_previous <= sync_sample;
-      sync_pulse <= sync_sample & ~sync_previous;
     end
+  end
+
+  // The pulse has no reset of its own. It ends at the next edge, since both
+  // samples read high in reset, so a reset never shortens a pulse already sent.
+  always_ff @(posedge clk_ref) begin
+    sync_pulse <= sync_sample & ~sync_previous;
   end
 
 endmodule

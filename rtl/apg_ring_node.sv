@@ -63,9 +63,12 @@ module apg_ring_node
   logic [7:0] register_address;
   logic [31:0] shift;
 
+  // Reset leaves the position past the eighth byte, so a frame that runs on
+  // through the release is forwarded unchanged and only a cycle with
+  // ring_in_frame low makes the next byte a frame start.
   always_ff @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
-      byte_index <= 4'd0;
+      byte_index <= 4'd8;
     end else if (!ring_in_frame) begin
       byte_index <= 4'd0;
     end else if (byte_index != 4'd8) begin
@@ -171,14 +174,20 @@ module apg_ring_node
   assign write_now = ring_in_frame & addressed & (byte_index == 4'd7) & command_write;
   assign write_value = shift;
 
+  // CROSSING REGISTERS
+  // The registers that the clk_pg end samples are cleared at a clk_ring edge
+  // while the synchronized reset is low, never at once. A change then lasts a
+  // full clk_ring cycle, which the clk_pg synchronizers always see, and the
+  // clear never meets the clk_pg end sampling a request in flight.
+  //
   // A ring reset moves the request toggle, which the clk_pg end takes as a
-  // new request. Only the write flag is cleared, so that request is a read
-  // and has no effect. The address and data keep no reset, to stay steady
-  // while the clk_pg end may be sampling them for a request in flight.
+  // new request. The write flag is cleared at the same edge, so that request
+  // is a read and has no effect. The address and data keep no reset, to stay
+  // steady while the clk_pg end may be sampling them for a request in flight.
   logic        mailbox_write;
   logic [15:0] mailbox_target;
 
-  always_ff @(posedge clk_ring or negedge rst_n) begin
+  always_ff @(posedge clk_ring) begin
     if (!rst_n) begin
       mailbox_write <= 1'b0;
     end else if (write_now & (register_address == REG_MB_ADDR)) begin
@@ -198,7 +207,7 @@ module apg_ring_node
   assign mailbox_address = {mailbox_write, mailbox_target};
 
   // HALT HANDSHAKE
-  always_ff @(posedge clk_ring or negedge rst_n) begin
+  always_ff @(posedge clk_ring) begin
     if (!rst_n) begin
       halt_request <= 1'b0;
     end else if (halt_request & halt_ack_level) begin
@@ -217,7 +226,6 @@ module apg_ring_node
 
   always_ff @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
-      mailbox_request <= 1'b0;
       outstanding <= 1'b0;
       overrun <= 1'b0;
       result <= RESULT_OK;
@@ -237,9 +245,16 @@ module apg_ring_node
         read_data <= 32'd0;
       end else if (go) begin
         overrun <= 1'b0;
-        mailbox_request <= ~mailbox_request;
         outstanding <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (!rst_n) begin
+      mailbox_request <= 1'b0;
+    end else if (go & ~outstanding & (ack_level == mailbox_request)) begin
+      mailbox_request <= ~mailbox_request;
     end
   end
 
