@@ -216,7 +216,8 @@ MB_STATUS and MB_RDATA).
 #. Let the last pattern end and its beats leave: STATUS[0] (busy) reads 0, the
    owed count STATUS[7:4] reads 0, and the formatter takes the beats in the
    link (fmt_ready high).
-#. Write REF_CTRL with bit 31 clear. Refresh of the DRAM stops for the run.
+#. Write REF_CTRL with bit 31 clear and the interval kept. Refresh of the DRAM
+   stops for the run.
 #. Write MBIST_CTRL (0x0040) with 0x1. The answer is OK, or REFUSED while a
    beat or a refresh is still in flight; poll and write again.
 #. Poll MBIST_STATUS (0x0041) until bit 0 (busy) is 0 and bit 1 (done) is 1.

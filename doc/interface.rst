@@ -23,7 +23,8 @@ Ports
      - 1
      -
      - west
-     - pattern clock, 133 MHz, gated inside the block
+     - pattern clock, 133 MHz, gated inside the block. The period must be
+       below 20 ns
    * - rst_pg_n
      - in
      - 1
@@ -180,7 +181,10 @@ A beat is taken at a clk_pg edge where fmt_valid and fmt_ready are both high.
 While fmt_valid is high the beat's outputs hold until it is taken. fmt_valid
 never depends on fmt_ready in the same cycle, so the formatter may wait for
 fmt_valid before it raises fmt_ready. With fmt_ready high the link takes one beat
-every cycle without a gap, refresh beats included.
+every cycle without a gap, refresh beats included. While fmt_valid is low the
+other outputs hold, except at the last gated edge of a halt, where the port
+registers may take the beat that is shown first after the restart, and at
+rst_pg_n, which clears fmt_cmd and fmt_cmp.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -452,6 +456,8 @@ REF_CTRL.interval cycles a refresh falls due. The timer loads interval while
 enable is clear, so interval can change only then. A refresh that falls due is
 owed until the sequencer inserts its REF beat. The owed count saturates at 8;
 a due refresh that finds 8 owed sets the sticky flag owed_overflow and is lost.
+A stop that begins with k refreshes owed (STATUS[7:4]) loses none if it lasts
+less than 7 - k intervals.
 
 The sequencer inserts a REF beat in place of the next instruction whenever one
 is owed, so owed refreshes leave back to back ahead of any later instruction.
@@ -525,19 +531,26 @@ clock. A reset of one domain leaves the other domains running.
    * - rst_pg_n
      - 4 clk_pg cycles (30 ns)
      - the sequencer is idle, fmt_valid falls at once, the owed count,
-       STATUS[10], STATUS[11] and the configuration registers are cleared, and
-       the gate opens within 3 cycles.
-       A ring access to clk_pg space is answered NOT_READY and has no effect
+       owed_overflow and the stack flags (STATUS[3], [8] and [9]), STATUS[10],
+       STATUS[11] and the configuration registers are cleared, and the gate
+       opens within 3 cycles.
+       A ring access to clk_pg space is answered NOT_READY and has no effect.
+       A rising edge of fmt_fail at the first clk_pg edge after the release
+       requests nothing. A CTRL.halt written while rst_pg_n is low requests
+       nothing
    * - rst_ref_n
      - 2 clk_ref cycles (40 ns)
-     - no refresh falls due and sync_in is ignored. The release makes one
-       refresh due at once if REF_CTRL.enable is set. The reset can add one
-       owed refresh and never loses one: it adds one when an odd number of
-       refreshes fell due since the previous rst_ref_n
+     - no refresh falls due and sync_in is ignored. A rising edge of sync_in
+       at one of the first three clk_ref edges after the release is ignored
+       too. The release makes one refresh due at once if REF_CTRL.enable is
+       set. The reset can add one owed refresh and never loses one: it adds
+       one when an odd number of refreshes fell due since the previous
+       rst_ref_n
    * - rst_ring_n
      - 2 clk_ring cycles (80 ns)
-     - the ring outputs are idle, and bytes that arrive are dropped. A transfer
-       to clk_pg that is in flight either completes or has no effect
+     - ring_out_frame and ring_out_data are 0, and bytes that arrive are
+       dropped. A transfer to clk_pg that is in flight either completes or has
+       no effect
 
 No event is seen from a reset. For three clk_pg cycles after rst_pg_n releases,
 the gate controller takes the synchronized ring, refresh and sync levels as
@@ -786,8 +799,7 @@ Requests during a run
 
 No beat leaves while a run is going, so fmt_valid stays low from the start to
 the end of the run, and no compare reaches the formatter. The other ``fmt_``
-outputs keep the values of the last beat, as whenever fmt_valid is low. The
-workload never starts a run.
+outputs keep the values of the last beat. The workload never starts a run.
 
 While a run goes, a write is answered NOT_READY if the gate is closed or
 closing or a halt is requested, and otherwise REFUSED, also where it would be
@@ -862,12 +874,14 @@ node in the bytes it forwards.
      - read data for a read, unchanged for a write
    * - 7
      - 0
-     - status: 0x80 done, 0x81 unknown command or register
+     - status: 0x80 done, 0x81 unknown command or register, or a register
+       that the command cannot access (a read of CTRL or MB_GO, a write of
+       ID, MB_STATUS or MB_RDATA)
 
-A write takes effect when byte 7 arrives. A frame that ends early changes
-nothing. Bytes past the eighth are forwarded unchanged. Frames must be
-separated by at least one cycle with ring_in_frame low, and after rst_ring_n the
-node decodes only a frame that starts after such a cycle.
+A write takes effect when byte 7 arrives. A frame that ends early, or whose
+status is 0x81, changes nothing. Bytes past the eighth are forwarded unchanged.
+Frames must be separated by at least one cycle with ring_in_frame low, and after
+rst_ring_n the node decodes only a frame that starts after such a cycle.
 In a cycle with ring_in_frame low the node forwards ring_in_data unchanged, with
 ring_out_frame low.
 
@@ -914,17 +928,21 @@ the byte taken at edge 3 is the first one forwarded, shown between edges 3 and
      - read
      - read data of the last access
 
+Unlisted bits of the ring registers read as zero and are ignored on a write,
+so MB_ADDR bits 30 to 16 read as zero.
+
 Mailbox
 ~~~~~~~
 
 Accesses to clk_pg space go through the mailbox, one at a time. MB_GO starts an
 access and sets busy. The gate controller takes the request on the free-running
 clock, carries it out and answers. A MB_GO while busy is ignored and sets bit 3,
-which the next accepted MB_GO clears. After a reset of clk_pg the clk_pg end may
-not yet have answered the last request, and a MB_GO is then answered NOT_READY
-at once. A MB_GO whose byte 7 arrives in the cycle in which the previous
-access is answered is either ignored (bit 3 set, the previous result kept) or
-accepted. Busy clears in both cases.
+which the next accepted MB_GO clears. A MB_GO made during rst_pg_n keeps busy
+set until the clk_pg end has left reset, and is then answered NOT_READY. After
+rst_ring_n the clk_pg end may not yet have answered the last request, and a
+MB_GO is then answered NOT_READY at once. A MB_GO whose byte 7 arrives in the
+cycle in which the previous access is answered is either ignored (bit 3 set,
+the previous result kept) or accepted. Busy clears in both cases.
 
 .. list-table:: Results
    :header-rows: 1
@@ -944,8 +962,9 @@ accepted. Busy clears in both cases.
        or a BIST start that Memory BIST refuses. Nothing changed
    * - 3
      - BAD
-     - no such address, a read of an SRAM, or a value out of range. Nothing
-       changed
+     - no such address, a write of a read-only register (STATUS,
+       MBIST_STATUS, MBIST_FAIL), a read of a write-only one (START,
+       MBIST_CTRL, an SRAM), or a value out of range. Nothing changed
 
 STATUS is read at any time, with the gate closed too. Other reads are answered
 while the gate is open or closed. A write is carried out only with the gate
@@ -971,7 +990,8 @@ open.
      - START
      - write
      -
-     - [7:0] start address. Starts a pattern. Clears the sticky flags
+     - [7:0] start address. Starts a pattern with the call stack empty.
+       Clears the sticky flags
    * - 0x0002
      - LATENCY
      - read, write
@@ -981,7 +1001,8 @@ open.
      - REF_CTRL
      - read, write
      - 0
-     - [15:0] interval in clk_ref cycles, 16 or more, [31] enable
+     - [15:0] interval in clk_ref cycles, 16 or more, also with enable
+       clear, [31] enable
    * - 0x0004
      - SCR_CTRL
      - read, write
@@ -1112,11 +1133,6 @@ the earliest. A MB_GO can therefore meet an answer only when rst_pg_n has held
 the access, and that answer is the one the clk_pg end shows while in reset
 (NOT_READY).
 
-With a clk_pg period above 48 ns an answer other than NOT_READY can meet a
-MB_GO. A late copy with rst_pg_n falling in the next cycle would then show
-NOT_READY. An answer that arrives one cycle later gives the same outcome, and
-the crossing allows that, so the status is correct in both cases.
-
 Ordering where requests meet
 ----------------------------
 
@@ -1126,7 +1142,8 @@ Ordering where requests meet
    * - case
      - outcome
    * - ring write while the sequencer is busy
-     - REFUSED, nothing changes. Reads are answered
+     - REFUSED, also where it would be BAD, and nothing changes. Reads are
+       answered
    * - ring access while the gate is closed or closing
      - writes are NOT_READY with no effect. Reads are answered
    * - ring access during rst_pg_n

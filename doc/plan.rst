@@ -252,8 +252,10 @@ scan_mode. A free-running branch, taken ahead of the gate, clocks
 Requests that arrive in CLOSING or CLOSED are ignored. fmt_fail is sampled on
 the free-running clock, so the flag is watched through a stop, and only its
 rising edge while the gate is open requests a halt. The sample register and the
-copy behind it reset to 1, so a flag that is high when a reset releases
-requests nothing.
+copy behind it have no reset. No halt is taken while ``pg_reset_seen`` (below)
+is high, which it still is for a rising edge sampled at the first edge after
+the release. A flag that is high when a reset releases therefore requests
+nothing.
 
 gate_en has no asynchronous reset, because a reset that changed it between
 edges could cut a runt pulse into the gated tree. A two-flop synchronizer of
@@ -292,9 +294,9 @@ holds. The controller decrements the count on that edge only if gate_en was 1
 before it, which tells whether the edge reached the gated registers.
 
 sync_in is captured by a clk_ref register, and a rising edge gives a pulse
-register of one clk_ref cycle (20 ns), which the free-running synchronizer
-always sees. The capture register and the one behind it reset to 1, so the line
-gives no pulse from a reset.
+register of one clk_ref cycle (20 ns). The free-running synchronizer sees every
+pulse because clk_pg's period is below 20 ns. The capture register and the one
+behind it reset to 1, so the line gives no pulse from a reset.
 
 Mailbox
 -------
@@ -302,11 +304,12 @@ Mailbox
 Ring accesses to clk_pg space pass through a two-phase handshake between the
 ring node and the free-running side of the gate controller.
 
-* On an accepted MB_GO the ring end copies MB_ADDR and MB_WDATA into request
-  registers, flips ``req_toggle`` and sets busy. The copy keeps the request
-  steady if the host writes MB_ADDR or MB_WDATA again before the answer.
+* On an accepted MB_GO the ring end flips ``req_toggle`` and sets busy.
+  MB_ADDR and MB_WDATA are not copied. The clk_pg end samples them at the
+  third or fourth clk_pg edge after the toggle, and the next frame can write
+  them nine clk_ring cycles after the MB_GO at the earliest.
 * The clk_pg end sees a request when its synchronized ``req_toggle`` differs
-  from its ``ack_toggle``. It samples the request registers, carries out the
+  from its ``ack_toggle``. It samples MB_ADDR and MB_WDATA, carries out the
   access, sets the result and read data, and sets ``ack_toggle`` equal to the
   synchronized request.
 * The ring end takes the result and read data once its synchronized
@@ -322,23 +325,24 @@ write therefore takes effect.
 
 The handshake survives a reset of either end.
 
-* rst_pg_n clears ``ack_toggle`` and sets the result to NOT_READY. In the
-  three-cycle window after the release, ``ack_toggle`` copies the synchronized
-  request. A request left open by the reset is then answered NOT_READY, and a
-  finished one is not carried out again. While the two toggles differ, a new
-  MB_GO is answered NOT_READY by the ring end at once.
-* rst_ring_n clears ``req_toggle``, busy and the write flag of the request
-  registers. The address and data of the request have no reset. If the clear
-  flips the toggle, or meets a request while the clk_pg end samples it, the
-  clk_pg end carries out either the whole access or a read of the same
-  address, and reads change nothing.
+* rst_pg_n sets the result to NOT_READY. ``ack_toggle`` has no reset and
+  holds, so a MB_GO during the reset keeps busy set until the clk_pg end has
+  left reset. In the three-cycle window after the release, ``ack_toggle``
+  copies the synchronized request. A request left open by the reset is then
+  answered NOT_READY, and a finished one is not carried out again.
+* rst_ring_n clears ``req_toggle``, busy and the write flag of MB_ADDR. The
+  rest of MB_ADDR and MB_WDATA have no reset. If the clear flips the toggle,
+  or meets a request while the clk_pg end samples it, the clk_pg end carries
+  out either the whole access or a read of the same address, and reads change
+  nothing. While the two toggles differ, a new MB_GO is answered NOT_READY by
+  the ring end at once.
 
 The ring halt is a four-phase handshake. A CTRL.halt write raises
 ``halt_req``. The clk_pg end echoes its synchronized level as ``halt_ack``, and
 the ring end drops ``halt_req`` when it sees the echo. Only a rising edge of the
 synchronized level is a request, so rst_ring_n, which clears ``halt_req``,
 makes none. A CTRL.halt write that arrives while the echo of the previous one
-is still high is held and raised once the echo falls.
+is still high is ignored.
 
 Floorplan
 ---------
@@ -1233,9 +1237,14 @@ After a restart with 8 owed, the last REF enters S1 at edge s + 8 and is
 accepted at s + 14. A refresh can have run at most 12 cycles before the stop,
 so none is older than 26 cycles of running time when it leaves. The shortest
 interval is 16 clk_ref cycles, 42.7 clk_pg cycles, so no interval is
-exceeded. At most one refresh is owed when a stop begins, and a stop shorter
-than 7 intervals adds at most 7, so it loses none. The stop-restart test keeps
-its stops shorter than that.
+exceeded.
+
+A stop can begin with several refreshes owed, for example when the halt comes a
+few cycles after a restart or after fmt_ready was low. A stop that begins with
+k refreshes owed loses none if it lasts less than 7 - k intervals, whatever the
+spacing of the halts. Such a stop adds at most 7 - k, and at most one more that
+fell due before it can still be in the synchronizer, so the count reaches 8 at
+most.
 
 Halt and restart
 ----------------
