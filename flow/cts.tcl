@@ -165,8 +165,11 @@ proc group_nodes {nodes span} {
 proc reset_buffer_cell {nodes x y} {
     set load 0.0
     foreach {pin px py} $nodes {
-        set load [expr {$load + [dict get $::reset_tree_pin_load [lindex [split $pin /] end]] +
-                        $::reset_tree_wire_load * (abs($px - $x) + abs($py - $y))}]
+        set pin_load $::reset_tree_gate_load
+        if {[dict exists $::reset_tree_pin_load [lindex [split $pin /] end]]} {
+            set pin_load [dict get $::reset_tree_pin_load [lindex [split $pin /] end]]
+        }
+        set load [expr {$load + $pin_load + $::reset_tree_wire_load * (abs($px - $x) + abs($py - $y))}]
     }
     foreach {cell limit} $::reset_tree_cells {
         if {$load <= $limit || $limit == 0} {

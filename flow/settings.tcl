@@ -243,9 +243,12 @@ set reset_tree_spans {120.0 400.0}
 
 # A buffer is sized for its load, which counts each pin and 0.18 fF for each um from
 # the group's centroid to it (Metal2 to Metal4). Loads are in pF, the size's upper
-# limit for a transition near 0.2 ns at the slow corner.
+# limit for a transition near 0.2 ns at the slow corner. The clk_ref and clk_ring
+# resets also reach a few gate inputs, where the crossing registers are cleared at
+# a clock edge, and such a pin counts as reset_tree_gate_load.
 set reset_tree_wire_load 0.00018
 set reset_tree_pin_load {RESET_B 0.0048 A 0.016}
+set reset_tree_gate_load 0.005
 set reset_tree_cells {
     sg13g2_buf_2  0.035
     sg13g2_buf_4  0.070
