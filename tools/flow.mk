@@ -355,18 +355,25 @@ timing-capture: $(CAPTURE_DB)
 
 # EQUIVALENCE TO RELEASE 1.6 IN FUNCTIONAL MODE
 # Release 1.6's RTL is release 1.5's with the read word change of its ECO patch,
-# both taken from the release 1.7 commit. The synthesized netlist of this tree,
+# both taken from the release 1.7 commit. The reset crossing mend (the RTL diff
+# between RESET_MEND_BASE and RESET_MEND_COMMIT, in three modules that release
+# 1.6 shares with them) is applied on top. The synthesized netlist of this tree,
 # with scan_mode and scan_en held at 0, must be equal to it. Release 1.5's RTL
-# without the patch must be refused, with the difference found at the SRAMs' data
-# pins.
+# with the mend but without the read word patch must be refused, with the
+# difference found at the SRAMs' data pins.
 RELEASE16_COMMIT := afa17df
 RELEASE16_PATCH := eco/mbist_read_complement.patch
+RESET_MEND_BASE := af26b26
+RESET_MEND_COMMIT := b68edbe
 R16_DIR = $(realpath $(BUILD))/eqcheck16
 
 define release16_check
 	@rm -rf $(BUILD)/eqcheck16/$(1) && mkdir -p $(BUILD)/eqcheck16/$(1)/in/tree $(LOGS)
 	git archive $(RELEASE16_COMMIT) rtl eco | tar -x -C $(BUILD)/eqcheck16/$(1)/in/tree
 	$(if $(2),sed -n '/^--- a/$(comma)$$p' $(BUILD)/eqcheck16/$(1)/in/tree/$(RELEASE16_PATCH) | patch -s -p1 -d $(BUILD)/eqcheck16/$(1)/in/tree)
+	git diff $(RESET_MEND_BASE) $(RESET_MEND_COMMIT) -- rtl > $(BUILD)/eqcheck16/$(1)/in/reset_mend.patch
+	test -s $(BUILD)/eqcheck16/$(1)/in/reset_mend.patch
+	patch -s -p1 -d $(BUILD)/eqcheck16/$(1)/in/tree < $(BUILD)/eqcheck16/$(1)/in/reset_mend.patch
 	sed 's|^rtl/|$(R16_DIR)/$(1)/in/tree/rtl/|' $(BUILD)/eqcheck16/$(1)/in/tree/rtl/files.f > $(BUILD)/eqcheck16/$(1)/in/files.f
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(lib)) \
 	    -o $(BUILD)/eqcheck16/$(1)/in/ref.v -f $(BUILD)/eqcheck16/$(1)/in/files.f \
@@ -385,7 +392,7 @@ equivalence-release16: $(SYNTH_NETLIST)
 	$(call release16_check,release16,patch)
 	@status=$$(cat $(BUILD)/eqcheck16/release16/exit_status); \
 	if [ "$$status" -ne 0 ]; then echo "equivalence-release16: exit $$status, not proven equal to release 1.6"; exit 1; fi
-	@echo "equivalence-release16: equal to release 1.6 with scan_mode and scan_en at 0"
+	@echo "equivalence-release16: equal to release 1.6 with the reset crossing mend, scan_mode and scan_en at 0"
 
 equivalence-release16-selftest: $(SYNTH_NETLIST)
 	$(call release16_check,release15,)
@@ -393,4 +400,4 @@ equivalence-release16-selftest: $(SYNTH_NETLIST)
 	if [ "$$status" -eq 0 ]; then echo "equivalence-release16-selftest: release 1.5 was taken as equal"; exit 1; fi; \
 	if ! grep -q 'points that differ.*A_BIST_DIN' $(BUILD)/eqcheck16/release15/run.log; then \
 	    echo "equivalence-release16-selftest: release 1.5 was refused (exit $$status), but not at the SRAMs' data pins"; exit 1; fi
-	@echo "equivalence-release16-selftest: release 1.5 without the read word change was refused at the SRAMs' data pins"
+	@echo "equivalence-release16-selftest: release 1.5 with the reset crossing mend, without the read word change, was refused at the SRAMs' data pins"
