@@ -703,7 +703,10 @@ class apg_tb_bench;
     end
   endfunction
 
-  task train_run(string what);
+  // With first_taken set, rst_ring_n is low from the start and rises 10 ns after the edge
+  // that takes cycle first_taken - 3, so cycle first_taken is taken at edge 3 after it.
+  // Nothing before that cycle may be forwarded.
+  task train_run(string what, int first_taken = -1);
     logic [7:0] bytes[];
     bit frame_bits[];
     logic [7:0] out_data[];
@@ -715,17 +718,147 @@ class apg_tb_bench;
       bytes[i] = train_bytes[i];
       frame_bits[i] = train_frame[i];
     end
-    ring.send_cycles(bytes, frame_bits, out_data, out_frame);
+    if (first_taken < 0) begin
+      ring.send_cycles(bytes, frame_bits, out_data, out_frame);
+    end else begin
+      vif.rst_ring_n = 0;
+      ring.forget();
+      fork
+        ring.send_cycles(bytes, frame_bits, out_data, out_frame);
+        begin
+          @(negedge vif.clk_ring);
+          repeat (first_taken - 2) @(posedge vif.clk_ring);
+          #(10.0);
+          vif.rst_ring_n = 1;
+        end
+      join
+    end
     wrong = 0;
-    foreach (bytes[i])
-      if (out_frame[i] !== train_frame[i]
-          || (train_judged[i] && out_data[i] !== train_want[i])) begin
+    foreach (bytes[i]) begin
+      bit want_frame;
+      bit judged;
+      want_frame = i < first_taken ? 1'b0 : train_frame[i];
+      judged = i >= first_taken && train_judged[i];
+      if (out_frame[i] !== want_frame || (judged && out_data[i] !== train_want[i])) begin
         wrong++;
         if (wrong <= 4)
           fail($sformatf("%s: cycle %0d of %0d forwarded as %02h frame %b, %02h frame %b wanted",
                          what, i, bytes.size(), out_data[i], out_frame[i], train_want[i],
-                         train_frame[i]));
+                         want_frame));
       end
+    end
+  endtask
+
+  // RST_RING_N INSIDE A FRAME
+  // A 40-byte frame for another node runs through the release with no low cycle, and its
+  // byte position is taken at edge 3 after rst_ring_n rises. From edge start on it carries
+  // a write of MB_WDATA or a read of ID to this node, which must pass unchanged.
+  task ring_release_in_frame(input int position, input int start, input bit read_id,
+                             input logic [31:0] kept);
+    logic [7:0] bytes[40];
+    logic [31:0] value;
+    logic [31:0] data;
+    int embedded;
+    string access;
+    value = 32'hD000_0000 | (position << 12) | (start << 4) | read_id;
+    embedded = position + start - RING_FIRST_TAKEN_EDGE;
+    foreach (bytes[i])
+      bytes[i] = 8'(urandom(256));
+    bytes[0] = 8'h5C;
+    bytes[embedded] = NODE;
+    bytes[embedded + 1] = read_id ? 8'h01 : 8'h02;
+    bytes[embedded + 2] = read_id ? RING_ID : RING_MB_WDATA;
+    for (int i = 0; i < 4; i++)
+      bytes[embedded + 3 + i] = value[8 * (3 - i) +: 8];
+    bytes[embedded + 7] = 8'h00;
+    ring.write(RING_MB_WDATA, 32'h600D_F00D);
+    train_clear();
+    train_gap(3);
+    foreach (bytes[i])
+      train_push(bytes[i], 1, 1, bytes[i]);
+    train_gap(2);
+    access = read_id ? "ID read" : "MB_WDATA write";
+    train_run($sformatf("rst_ring_n released at byte %0d of a long frame, %s from edge %0d",
+                        position, access, start), 3 + position);
+    repeat (2) @(posedge vif.clk_ring);
+    ring.read(RING_MB_WDATA, data);
+    if (data !== kept)
+      fail($sformatf("rst_ring_n released at byte %0d of a long frame: MB_WDATA %08h, %08h %s",
+                     position, data, kept, "wanted as the frame is not decoded"));
+  endtask
+
+  // The last low cycle before a frame to this node is taken at edge low_edge after
+  // rst_ring_n rises, and byte 0 at the edge after it. Before the low cycle the line is idle
+  // or carries a frame that runs through the reset. The frame is decoded only when its low
+  // cycle is taken at edge 3 or later.
+  task ring_release_before_frame(input int low_edge, input bit carried, input bit read_id,
+                                 input logic [31:0] kept);
+    localparam int FIRST_TAKEN = 6;
+    logic [7:0] bytes[];
+    logic [31:0] value;
+    logic [31:0] data;
+    bit decoded;
+    string line;
+    string access;
+    string what;
+    decoded = low_edge >= RING_FIRST_TAKEN_EDGE;
+    value = 32'hB000_0000 | (low_edge << 8) | (carried << 4) | read_id;
+    bytes = '{NODE, read_id ? 8'h01 : 8'h02, read_id ? RING_ID : RING_MB_WDATA, value[31:24],
+              value[23:16], value[15:8], value[7:0], 8'h00};
+    line = carried ? "a frame through it" : "an idle line";
+    access = read_id ? "ID read" : "MB_WDATA write";
+    what = $sformatf("rst_ring_n with %s, a low cycle at edge %0d and an %s from edge %0d", line,
+                     low_edge, access, low_edge + 1);
+    ring.write(RING_MB_WDATA, 32'h600D_F00D);
+    train_clear();
+    for (int i = 0; i < FIRST_TAKEN + low_edge - RING_FIRST_TAKEN_EDGE; i++)
+      if (carried)
+        train_push(8'hE0 + i, 1, 1, 8'hE0 + i);
+      else
+        train_gap();
+    train_gap();
+    if (decoded)
+      train_full(bytes, ID_VALUE, RING_DONE);
+    else
+      foreach (bytes[i])
+        train_push(bytes[i], 1, 1, bytes[i]);
+    train_gap(2);
+    train_run(what, FIRST_TAKEN);
+    repeat (2) @(posedge vif.clk_ring);
+    ring.read(RING_MB_WDATA, data);
+    if (!read_id && decoded && data !== value)
+      fail($sformatf("%s: MB_WDATA %08h, %08h wanted", what, data, value));
+    if ((read_id || !decoded) && data !== kept)
+      fail($sformatf("%s: MB_WDATA %08h, %08h wanted", what, data, kept));
+  endtask
+
+  // The value MB_WDATA keeps through a plain rst_ring_n, which the cases below compare with.
+  task ring_frames_after_release();
+    int positions[4];
+    logic [31:0] kept;
+    positions = '{3, 9, 15, 22};
+    ring.write(RING_MB_WDATA, 32'h600D_F00D);
+    @(posedge vif.clk_ring);
+    #(5.0);
+    ring_reset(RING_RESET_NS);
+    repeat (4) @(posedge vif.clk_ring);
+    ring.read(RING_MB_WDATA, kept);
+    note($sformatf("MB_WDATA %08h after rst_ring_n", kept));
+
+    note("rst_ring_n released inside a long frame: nothing in the rest of it is decoded");
+    foreach (positions[k]) begin
+      ring_release_in_frame(positions[k], 3, 0, kept);
+      ring_release_in_frame(positions[k], 4 + k, k % 2, kept);
+    end
+    ring_release_in_frame(5, 3, 1, kept);
+
+    note("the first frame decoded after rst_ring_n has its low cycle at edge 3 or later");
+    for (int low_edge = 2; low_edge <= 3; low_edge++)
+      for (int carried = 0; carried <= 1; carried++) begin
+        ring_release_before_frame(low_edge, carried, 0, kept);
+        ring_release_before_frame(low_edge, carried, 1, kept);
+      end
+    ring.forget();
   endtask
 
   // MB_GO AGAINST THE ANSWER
@@ -1165,6 +1298,8 @@ class apg_tb_bench;
     read_status(status);
     if (status[3] !== 1'b0)
       fail($sformatf("STATUS %08h, START did not clear owed_overflow", status));
+
+    ring_frames_after_release();
   endtask
 
   // RESETS
