@@ -1372,6 +1372,116 @@ class apg_tb_bench;
     repeat (4) @(posedge vif.clk_ring);
   endtask
 
+  // A sweep gives one error, with its first miss and the count.
+  function void sweep_miss(inout int missed, inout string first, input string text);
+    if (missed == 0)
+      first = text;
+    missed++;
+  endfunction
+
+  function void sweep_result(string what, int missed, int trials, string first);
+    if (missed > 0)
+      fail($sformatf("%s: %0d of %0d missed, first %s", what, missed, trials, first));
+    else
+      note($sformatf("%s: %0d of %0d kept", what, trials, trials));
+  endfunction
+
+  // REFRESH DUE AGAINST RST_REF_N
+  // A first rst_ref_n is released in mid cycle, so the clk_ref edges after it are counted
+  // exactly. The second falls offset ns after edge due_edge, and the REF beats are counted
+  // from its fall until the refresh made due by its own release has left.
+  task ref_reset_after_edge(input int due_edge, input real offset, output int beats);
+    longint counted;
+    @(posedge vif.clk_ref);
+    #(REF_PERIOD / 2.0);
+    ref_reset(REF_RESET_NS);
+    repeat (due_edge) @(posedge vif.clk_ref);
+    #(offset);
+    counted = scoreboard.refresh_beats;
+    ref_reset(REF_RESET_NS);
+    #(300.0);
+    beats = int'(scoreboard.refresh_beats - counted);
+  endtask
+
+  // The release makes a refresh due and two more follow, one interval apart, so a reset
+  // after the third owes its REF beat, one for the odd count and the release's own.
+  task refresh_due_against_reset();
+    localparam int INTERVAL = 32;
+    int due_edge;
+    int beats;
+    int missed;
+    string first;
+    due_edge = REF_RELEASE_DUE_EDGE + 2 * INTERVAL;
+    formatter.set_mode(HIGH, 100);
+    cfg_write(REF_CTRL, 32'(INTERVAL));
+    cfg_write(REF_CTRL, 32'h8000_0000 | 32'(INTERVAL));
+
+    // due edge
+    ref_reset_after_edge(due_edge - 1, 15.0, beats);
+    if (beats != 1)
+      fail($sformatf("rst_ref_n 15 ns after clk_ref edge %0d: %0d REF beats, 1 wanted",
+                     due_edge - 1, beats));
+    ref_reset_after_edge(due_edge, 15.0, beats);
+    if (beats != 3)
+      fail($sformatf("rst_ref_n 15 ns after clk_ref edge %0d: %0d REF beats, 3 wanted", due_edge,
+                     beats));
+
+    missed = 0;
+    for (int step = 1; step <= 13; step++) begin
+      ref_reset_after_edge(due_edge, 0.5 * step, beats);
+      if (beats != 3)
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with REF beats %0d, 3 wanted",
+                                            0.5 * step, beats));
+    end
+    sweep_result("rst_ref_n 0.5 to 6.5 ns after the edge of the third refresh due", missed, 13,
+                 first);
+    cfg_write(REF_CTRL, 32'(INTERVAL));
+  endtask
+
+  // SYNC_IN AGAINST RST_REF_N
+  // sync_in is taken at the first clk_ref edge, its pulse leaves at the second, and
+  // rst_ref_n falls offset ns after that.
+  task sync_against_reset(input real offset, output logic [31:0] status);
+    longint edge_number;
+    halt_by_fail(edge_number);
+    pg_cycles(10);
+    formatter.set_fail(0);
+    expect_closed(1);
+    @(negedge vif.clk_ref);
+    vif.sync_in = 1;
+    repeat (2) @(posedge vif.clk_ref);
+    scoreboard.restarted();
+    #(offset);
+    refresh.ref_reset_assert($realtime);
+    vif.rst_ref_n = 0;
+    #(REF_PERIOD);
+    vif.sync_in = 0;
+    #(REF_RESET_NS - REF_PERIOD);
+    vif.rst_ref_n = 1;
+    refresh.ref_reset_release($realtime);
+    pg_cycles(20);
+    read_status(status);
+    if (status[1] !== 1'b0)
+      pulse_sync();
+    pg_cycles(10);
+    set_running(1);
+  endtask
+
+  task syncs_against_reset();
+    logic [31:0] status;
+    int missed;
+    string first;
+    missed = 0;
+    for (int step = 0; step < 7; step++) begin
+      sync_against_reset(0.5 + step, status);
+      if (status[1] !== 1'b0)
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with STATUS %08h, gate open wanted",
+                                            0.5 + step, status));
+    end
+    sweep_result("rst_ref_n 0.5 to 6.5 ns after the sync_in pulse left its edge", missed, 7,
+                 first);
+  endtask
+
   task test_resets();
     logic [31:0] status;
     logic [31:0] data;
@@ -1727,6 +1837,16 @@ class apg_tb_bench;
       fail($sformatf("STATUS %08h after all resets", status));
     replay_registers(1);
     start_segment(1);
+    wait_stream(10000);
+    check_end_status();
+
+    note("rst_ref_n 0.5 to 6.5 ns after a refresh falls due loses no refresh");
+    refresh_due_against_reset();
+
+    note("rst_ref_n just after the sync_in pulse leaves its edge keeps the restart");
+    formatter.set_mode(RANDOM, 80);
+    start_segment(1);
+    syncs_against_reset();
     wait_stream(10000);
     check_end_status();
   endtask

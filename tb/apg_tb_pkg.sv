@@ -75,6 +75,7 @@ package apg_tb_pkg;
   localparam real REF_RESET_NS = 40.0;
   localparam real RING_RESET_NS = 80.0;
   localparam int RING_FIRST_TAKEN_EDGE = 3;  // edge that takes the first byte after rst_ring_n
+  localparam int REF_RELEASE_DUE_EDGE = 3;   // edge whose refresh the rst_ref_n release makes due
 
   function automatic string result_name(logic [1:0] result);
     case (result)
