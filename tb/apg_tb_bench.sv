@@ -1482,6 +1482,82 @@ class apg_tb_bench;
                  first);
   endtask
 
+  // MAILBOX ANSWER AGAINST RST_PG_N
+  // rst_pg_n falls delay ns after the edge that takes byte 7 of the MB_GO.
+  task answer_against_pg_reset(input bit write_access, input logic [15:0] address,
+                               input logic [31:0] data, input real delay,
+                               output logic [31:0] status, output logic [31:0] rdata);
+    ring.write(RING_MB_ADDR, {write_access, 15'b0, address});
+    if (write_access)
+      ring.write(RING_MB_WDATA, data);
+    fork
+      ring.write(RING_MB_GO, 0);
+      begin
+        ring.wait_byte7();
+        @(posedge vif.clk_ring);
+        #(delay);
+        pg_reset(pg_reset_ns);
+      end
+    join
+    ring.accesses++;
+    ring.wait_done(status);
+    rdata = 'x;
+    if (!write_access)
+      ring.read(RING_MB_RDATA, rdata);
+  endtask
+
+  // The node takes the answer three or four clk_ring cycles after the MB_GO, so a reset from
+  // two cycles on comes after the answer. LATENCY is written before each read, as rst_pg_n
+  // clears it.
+  task answers_against_pg_reset();
+    logic [31:0] status;
+    logic [31:0] rdata;
+    real delay;
+    int missed;
+    string first;
+
+    // read answered OK
+    missed = 0;
+    for (int step = 0; step < 17; step++) begin
+      delay = 2 * RING_PERIOD + 2.0 + 5.0 * step;
+      cfg_write(LATENCY, 32'h28);
+      answer_against_pg_reset(0, LATENCY, 0, delay, status, rdata);
+      if (status[2:1] !== OK || rdata !== 32'h28)
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with MB_STATUS %08h and MB_RDATA %08h, %s",
+                                            delay, status, rdata, "OK and 00000028 wanted"));
+    end
+    sweep_result("rst_pg_n 82 to 162 ns after a MB_GO reading LATENCY", missed, 17, first);
+
+    // read answered BAD
+    missed = 0;
+    for (int step = 0; step < 4; step++) begin
+      delay = 2 * RING_PERIOD + 7.0 + 10.0 * step;
+      answer_against_pg_reset(0, 16'h0006, 0, delay, status, rdata);
+      if (status[2:1] !== BAD)
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with MB_STATUS %08h, BAD wanted", delay,
+                                            status));
+    end
+    sweep_result("rst_pg_n 87 to 117 ns after a MB_GO reading 0006", missed, 4, first);
+
+    // write answered REFUSED
+    missed = 0;
+    formatter.set_mode(LOW, 0);
+    for (int step = 0; step < 3; step++) begin
+      delay = 2 * RING_PERIOD + 12.0 + 12.0 * step;
+      replay_registers(1);
+      start_segment(1);
+      pg_cycles(20);
+      answer_against_pg_reset(1, XBASE, 32'h1111, delay, status, rdata);
+      if (status[2:1] !== REFUSED)
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with MB_STATUS %08h, REFUSED wanted",
+                                            delay, status));
+    end
+    sweep_result("rst_pg_n 92 to 116 ns after a MB_GO writing XBASE in a pattern", missed, 3,
+                 first);
+    formatter.set_mode(RANDOM, 80);
+    ring.forget();
+  endtask
+
   task test_resets();
     logic [31:0] status;
     logic [31:0] data;
@@ -1849,6 +1925,9 @@ class apg_tb_bench;
     syncs_against_reset();
     wait_stream(10000);
     check_end_status();
+
+    note("rst_pg_n between the mailbox answer and the node taking it keeps the answer");
+    answers_against_pg_reset();
   endtask
 
   // LIMITS
