@@ -1558,6 +1558,90 @@ class apg_tb_bench;
     ring.forget();
   endtask
 
+  // MB_GO AND CTRL.HALT AGAINST RST_RING_N
+  // rst_ring_n falls offset ns after the edge that takes byte 7.
+  task go_against_ring_reset(input real offset, input logic [31:0] value,
+                             output logic [31:0] data);
+    logic [7:0] bytes[];
+    logic [7:0] answer[];
+    ring.write(RING_MB_ADDR, {1'b1, 15'b0, LATENCY});
+    ring.write(RING_MB_WDATA, value);
+    bytes = '{NODE, 8'h02, RING_MB_GO, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    fork
+      ring.send(bytes, answer);
+      begin
+        ring.wait_byte7();
+        @(posedge vif.clk_ring);
+        #(offset);
+        ring_reset(RING_RESET_NS);
+      end
+    join
+    ring.accesses++;
+    repeat (3) @(posedge vif.clk_ring);
+    access_retry(0, LATENCY, 0, data);
+  endtask
+
+  // The gate is closed and opened again for the next trial.
+  task halt_against_ring_reset(input real offset, output logic [31:0] status);
+    logic [7:0] bytes[];
+    logic [7:0] answer[];
+    set_running(0);
+    halt_time = $realtime;
+    scoreboard.allow_drop(1);
+    bytes = '{NODE, 8'h02, RING_CTRL, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00};
+    fork
+      ring.send(bytes, answer);
+      begin
+        ring.wait_byte7();
+        @(posedge vif.clk_ring);
+        #(offset);
+        ring_reset(RING_RESET_NS);
+      end
+    join
+    repeat (3) @(posedge vif.clk_ring);
+    cfg_read(STATUS, status);
+    if (status[1] === 1'b1) begin
+      halts++;
+      cause_set(0, 1, "after a CTRL.halt cut by rst_ring_n");
+      restart();
+    end else begin
+      cause_expect(status[11:10], "after a CTRL.halt cut by rst_ring_n");
+      scoreboard.allow_drop(0);
+      set_running(1);
+    end
+    pg_cycles(10);
+    expect_closed(0);
+  endtask
+
+  task accesses_against_ring_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] status;
+    int missed;
+    string first;
+
+    missed = 0;
+    for (int step = 0; step < 7; step++) begin
+      value = 32'h30 + step;
+      go_against_ring_reset(0.5 + step, value, data);
+      if (data !== value)
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with LATENCY %08h, %08h wanted",
+                                            0.5 + step, data, value));
+    end
+    sweep_result("rst_ring_n 0.5 to 6.5 ns after byte 7 of a MB_GO writing LATENCY", missed, 7,
+                 first);
+
+    missed = 0;
+    for (int step = 0; step < 4; step++) begin
+      halt_against_ring_reset(0.5 + 2.0 * step, status);
+      if (status[1] !== 1'b1 || status[11] !== 1'b1)
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with STATUS %08h, %s", 0.5 + 2.0 * step,
+                                            status, "closed by the ring wanted"));
+    end
+    sweep_result("rst_ring_n 0.5 to 6.5 ns after byte 7 of a CTRL.halt", missed, 4, first);
+    ring.forget();
+  endtask
+
   task test_resets();
     logic [31:0] status;
     logic [31:0] data;
@@ -1928,6 +2012,9 @@ class apg_tb_bench;
 
     note("rst_pg_n between the mailbox answer and the node taking it keeps the answer");
     answers_against_pg_reset();
+
+    note("rst_ring_n just after byte 7 of a MB_GO or a CTRL.halt keeps the access");
+    accesses_against_ring_reset();
   endtask
 
   // LIMITS
