@@ -113,20 +113,20 @@ reason = "the interval is loaded only while the synchronized enable reads 0, and
 scheme = "synchroniser"
 from = ["u_refresh_timer.refresh_due", "u_refresh_timer.sync_pulse"]
 to = ["u_clock_control.u_due_sync.first_stage", "u_clock_control.u_restart_sync.first_stage"]
-reason = "the refresh toggle and the one-cycle sync pulse (20 ns, longer than a clk_pg period) reach the free-running clk_pg branch through two-flop synchronizers"
+reason = "the refresh toggle and the one-cycle sync pulse (20 ns, longer than a clk_pg period) reach the free-running clk_pg branch through two-flop synchronizers, and rst_ref_n changes either only at a clk_ref edge"
 
 # CLK_RING TO CLK_PG
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.halt_request", "u_ring_node.mailbox_request"]
 to = ["u_clock_control.u_halt_sync.first_stage", "u_clock_control.u_request_sync.first_stage"]
-reason = "the ring halt level and the mailbox request toggle reach the gate controller through two-flop synchronizers"
+reason = "the ring halt level and the mailbox request toggle reach the gate controller through two-flop synchronizers, and rst_ring_n clears them only at a clk_ring edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.mailbox_write", "u_ring_node.mailbox_target", "u_ring_node.mailbox_data"]
 to = ["u_clock_control.access_write", "u_clock_control.access_address", "u_clock_control.access_data"]
-reason = "the ring holds address and data from its request toggle until the answer, and clk_pg samples them only once the synchronized toggle has moved"
+reason = "the ring holds address and data from its request toggle until the answer, rst_ring_n clears the write flag only at the clk_ring edge where it moves the toggle, and clk_pg samples them only once the synchronized toggle has moved"
 
 # CLK_PG TO CLK_RING
 [[crossing]]
@@ -139,7 +139,7 @@ reason = "the halt echo and the mailbox acknowledge toggle return to the ring no
 scheme = "qualified"
 from = ["u_clock_control.mailbox_result", "u_clock_control.mailbox_read_data"]
 to = ["u_ring_node.result", "u_ring_node.read_data"]
-reason = "the result and read data are set before the acknowledge toggles and held until the next request, and the ring takes them only once the synchronized acknowledge matches its request"
+reason = "the result and read data are set at the edge where the acknowledge toggles and held until the next request, through rst_pg_n too, and the ring takes them only once the synchronized acknowledge matches its request"
 
 # FAULTS
 # The BIST's write enable of u_scr_row and u_scr_col stuck at 1. With release
