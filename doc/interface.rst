@@ -545,12 +545,15 @@ clock. A reset of one domain leaves the other domains running.
        too. The release makes one refresh due at once if REF_CTRL.enable is
        set. The reset can add one owed refresh and never loses one: it adds
        one when an odd number of refreshes fell due since the previous
-       rst_ref_n
+       rst_ref_n. A rising edge of sync_in taken at a clk_ref edge restarts a
+       closed gate if rst_ref_n falls after the next clk_ref edge
    * - rst_ring_n
      - 2 clk_ring cycles (80 ns)
      - ring_out_frame and ring_out_data are 0, and bytes that arrive are
-       dropped. A transfer to clk_pg that is in flight either completes or has
-       no effect
+       dropped. A CTRL.halt or MB_GO whose byte 7 was taken before the reset
+       still reaches the gate controller, and Mailbox gives when such an
+       access is carried out whole. An answer on its way to the node is
+       dropped
 
 No event is seen from a reset. For three clk_pg cycles after rst_pg_n releases,
 the gate controller takes the synchronized ring, refresh and sync levels as
@@ -888,7 +891,12 @@ ring_out_frame low.
 The node is released by a two-flop synchronizer. Counting the rising clk_ring
 edges after rst_ring_n rises, the bytes taken at edges 1 and 2 are dropped, and
 the byte taken at edge 3 is the first one forwarded, shown between edges 3 and
-4. rst_ring_n clears MB_STATUS bits 0 and 3.
+4. The node is released as if past the eighth byte of a frame, so a frame
+that runs on through the release is forwarded unchanged. The first frame it
+decodes has its byte 0 taken at edge 4 or later, after a cycle with
+ring_in_frame low taken at edge 3 or later, and a frame whose byte 0 is taken
+at edge 3 is forwarded unchanged. rst_ring_n clears MB_STATUS (busy, the
+result to OK, bit 3), MB_RDATA and the write flag of MB_ADDR.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -938,9 +946,13 @@ Accesses to clk_pg space go through the mailbox, one at a time. MB_GO starts an
 access and sets busy. The gate controller takes the request on the free-running
 clock, carries it out and answers. A MB_GO while busy is ignored and sets bit 3,
 which the next accepted MB_GO clears. A MB_GO made during rst_pg_n keeps busy
-set until the clk_pg end has left reset, and is then answered NOT_READY. After
+set until the clk_pg end has left reset, and is then answered NOT_READY. The
+clk_pg end holds its last answer through rst_pg_n, so an answer that the node
+takes as the reset falls arrives whole. After
 rst_ring_n the clk_pg end may not yet have answered the last request, and a
-MB_GO is then answered NOT_READY at once. A MB_GO whose byte 7 arrives in the
+MB_GO is then answered NOT_READY at once. A MB_GO taken before rst_ring_n falls
+is carried out whole if clk_pg's period is below 10 ns, and otherwise whole or
+as a read of the same address, which changes nothing. A MB_GO whose byte 7 arrives in the
 cycle in which the previous access is answered is either ignored (bit 3 set,
 the previous result kept) or accepted. Busy clears in both cases.
 
@@ -1125,13 +1137,12 @@ a MB_GO meeting the answer.
 A read therefore sees busy clear either way, and a second MB_GO comes long
 after it. An answer taken one edge later would copy the result and read data
 again at t+1 from the clk_pg end, which holds its answer until the next
-request. The copies could differ only if rst_pg_n fell in that cycle, and at
-the stated clocks even that changes nothing. The clk_pg end answers within five
+request, through rst_pg_n too, so both copies are equal. The clk_pg end answers within five
 clk_pg cycles of the request, and the node takes the answer three or four
 clk_ring cycles after its MB_GO. The next MB_GO arrives nine cycles after it at
 the earliest. A MB_GO can therefore meet an answer only when rst_pg_n has held
-the access, and that answer is the one the clk_pg end shows while in reset
-(NOT_READY).
+the access, and that answer is NOT_READY, given in the window after the
+release.
 
 Ordering where requests meet
 ----------------------------

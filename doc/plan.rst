@@ -279,7 +279,9 @@ interval into its own register only while the synchronized enable is 0, so the
 interval crosses as qualified data. While enabled, the counter counts clk_ref
 cycles. When it reaches interval - 1 a refresh falls due, the counter restarts
 at 0 and ``due_toggle`` flips. The release of rst_ref_n with the enable set
-makes one refresh due in the first cycle after the release.
+makes one refresh due in the first cycle after the release. rst_ref_n clears
+``due_toggle`` at a clk_ref edge and not at once, so a flip just before the
+reset lasts a full clk_ref cycle and the clk_pg side counts it.
 
 The free-running side synchronizes ``due_toggle``, and each change adds one to
 the owed count. The count has 4 bits and saturates at 8, and a refresh that
@@ -296,7 +298,9 @@ before it, which tells whether the edge reached the gated registers.
 sync_in is captured by a clk_ref register, and a rising edge gives a pulse
 register of one clk_ref cycle (20 ns). The free-running synchronizer sees every
 pulse because clk_pg's period is below 20 ns. The capture register and the one
-behind it reset to 1, so the line gives no pulse from a reset.
+behind it reset to 1, so the line gives no pulse from a reset. The pulse
+register has no reset. Both captures read 1 in reset, so a pulse ends at the
+next edge and a reset never shortens one already sent.
 
 Mailbox
 -------
@@ -325,24 +329,32 @@ write therefore takes effect.
 
 The handshake survives a reset of either end.
 
-* rst_pg_n sets the result to NOT_READY. ``ack_toggle`` has no reset and
-  holds, so a MB_GO during the reset keeps busy set until the clk_pg end has
-  left reset. In the three-cycle window after the release, ``ack_toggle``
-  copies the synchronized request. A request left open by the reset is then
-  answered NOT_READY, and a finished one is not carried out again.
-* rst_ring_n clears ``req_toggle``, busy and the write flag of MB_ADDR. The
-  rest of MB_ADDR and MB_WDATA have no reset. If the clear flips the toggle,
-  or meets a request while the clk_pg end samples it, the clk_pg end carries
-  out either the whole access or a read of the same address, and reads change
-  nothing. While the two toggles differ, a new MB_GO is answered NOT_READY by
-  the ring end at once.
+* ``ack_toggle``, the result and the read data have no reset and hold
+  through rst_pg_n, since the ring end may be taking an answer as the reset
+  falls. A MB_GO during the reset keeps busy set until the clk_pg end has left
+  reset. In the three-cycle window after the release, ``ack_toggle`` copies
+  the synchronized request. A request left open by the reset is then answered
+  NOT_READY with read data 0 at that edge, and a finished one is not carried
+  out again and keeps its answer.
+* rst_ring_n clears busy at once. It clears ``req_toggle`` and the write
+  flag of MB_ADDR at the first clk_ring edge of the reset, never at once, so
+  each change of the toggle lasts a full clk_ring cycle and the clk_pg end
+  always sees it. The rest of MB_ADDR and MB_WDATA have no reset. If the clear
+  flips the toggle, the clk_pg end carries out a read of the same address,
+  which changes nothing. At a clk_pg period below 10 ns the clk_pg end samples
+  MB_ADDR within 40 ns of the MB_GO, before that edge, so an access whose
+  MB_GO came before the reset is carried out whole. At longer periods the
+  clear can meet the sample, and the access is carried out whole or as a read.
+  While the two toggles differ, a new MB_GO is answered NOT_READY by the ring
+  end at once.
 
-The ring halt is a four-phase handshake. A CTRL.halt write raises
-``halt_req``. The clk_pg end echoes its synchronized level as ``halt_ack``, and
-the ring end drops ``halt_req`` when it sees the echo. Only a rising edge of the
+The ring halt is a four-phase handshake. A CTRL.halt write raises ``halt_req``.
+The clk_pg end echoes its synchronized level as ``halt_ack``, and the ring end
+drops ``halt_req`` when it sees the echo. Only a rising edge of the
 synchronized level is a request, so rst_ring_n, which clears ``halt_req``,
-makes none. A CTRL.halt write that arrives while the echo of the previous one
-is still high is ignored.
+makes none. The clear waits for a clk_ring edge, so a request raised before the
+reset lasts a full clk_ring cycle and the clk_pg end sees it. A CTRL.halt write
+that arrives while the echo of the previous one is still high is ignored.
 
 Floorplan
 ---------
@@ -1176,11 +1188,15 @@ Reset lengths
 -------------
 
 A reset is asserted asynchronously, so its registers clear within the reset
-tree's delay and need no clock for that. Its length is set by the
-synchronizers without reset, which must hold a settled value when the reset
-releases, and by the clk_pg gate, which must be open. The lengths below are
-those of *Osier-APG interface*, Resets. The clock of each domain must run
-while its reset is low.
+tree's delay and need no clock for that. The registers that another domain
+samples are the exception. They clear at the first clock edge of the reset, so
+that no change of theirs is shorter than a cycle of their clock (the refresh
+toggle, the ring's request toggle, write flag and halt request), or they have
+no reset (the sync pulse and the clk_pg end's mailbox answer). The length is
+set by the synchronizers without reset, which must hold a settled value when
+the reset releases, and by the clk_pg gate, which must be open. The lengths
+below are those of *Osier-APG interface*, Resets. The clock of each domain must
+run while its reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -1201,15 +1217,17 @@ while its reset is low.
    * - rst_ref_n
      - The REF_CTRL.enable synchronizer has no reset, so the release can make a
        refresh due at once. It must hold the current enable when the reset
-       releases, which takes its two flops. The toggle flip from the reset and
-       the one from the release are then at least 80 ns apart, and the clk_pg
-       side counts both.
+       releases, which takes its two flops. The reset clears ``due_toggle`` at
+       its first clk_ref edge and the release flips it four edges later at the
+       earliest, so the two flips are at least 80 ns apart and the clk_pg side
+       counts both.
      - 2 clk_ref cycles, 40 ns
    * - rst_ring_n
      - The synchronizers of ``ack_toggle`` and ``halt_ack`` have no reset and
        must hold the current levels when the reset releases, which takes their
-       two flops. After the release the node takes a byte as the start of a
-       frame only after it has seen ring_in_frame low.
+       two flops. The node resets its byte position past the eighth byte, so
+       after the release it takes a byte as the start of a frame only after it
+       has seen ring_in_frame low.
      - 2 clk_ring cycles, 80 ns
 
 At power-up the three resets are asserted together for at least 80 ns, so
