@@ -320,14 +320,19 @@ module apg_clock_control
     if (!rst_n) begin
       sampled <= 1'b0;
       pending <= 1'b0;
-      write_strobe <= 1'b0;
       start <= 1'b0;
     end else begin
       sampled <= request_event;
       pending <= sampled;
-      write_strobe <= pending & write_accepted;
       start <= start_accepted;
     end
+  end
+
+  // The strobe has no reset, so a write answered OK still reaches the SRAMs
+  // when rst_pg_n falls before it lands. It clears at the next edge, since
+  // pending is held clear in reset.
+  always_ff @(posedge clk_pg) begin
+    write_strobe <= pending & write_accepted;
   end
 
   // MAILBOX ANSWER

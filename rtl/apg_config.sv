@@ -386,22 +386,18 @@ module apg_config #(
 
   // SRAM LOADS
   // A load is registered on its strobe and reaches the macros one edge
-  // later. The SRAMs are loaded only while the sequencer is idle.
+  // later. The SRAMs are loaded only while the sequencer is idle. The write
+  // enables have no reset: SRAM contents survive rst_pg_n, so a load that was
+  // answered OK must land even if the reset falls before it. They clear at
+  // the next edge after the strobe.
   logic load_upper;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      microcode_write <= 2'b00;
-      pattern_write <= 1'b0;
-      row_lookup_write <= 1'b0;
-      column_lookup_write <= 1'b0;
-    end else begin
-      microcode_write[0] <= write_strobe & is_microcode & ~access_address[1];
-      microcode_write[1] <= write_strobe & is_microcode & access_address[1];
-      pattern_write <= write_strobe & is_pattern;
-      row_lookup_write <= write_strobe & is_row_lookup;
-      column_lookup_write <= write_strobe & is_column_lookup;
-    end
+  always_ff @(posedge clk) begin
+    microcode_write[0] <= write_strobe & is_microcode & ~access_address[1];
+    microcode_write[1] <= write_strobe & is_microcode & access_address[1];
+    pattern_write <= write_strobe & is_pattern;
+    row_lookup_write <= write_strobe & is_row_lookup;
+    column_lookup_write <= write_strobe & is_column_lookup;
   end
 
   logic clk_load;
