@@ -356,7 +356,7 @@ timing-capture: $(CAPTURE_DB)
 # EQUIVALENCE TO RELEASE 1.6 IN FUNCTIONAL MODE
 # Release 1.6's RTL is release 1.5's with the read word change of its ECO patch,
 # both taken from the release 1.7 commit. The reset crossing mend (the RTL diff
-# between RESET_MEND_BASE and RESET_MEND_COMMIT, in three modules that release
+# between RESET_MEND_BASE and RESET_MEND_COMMIT, in four modules that release
 # 1.6 shares with them) is applied on top. The synthesized netlist of this tree,
 # with scan_mode and scan_en held at 0, must be equal to it. Release 1.5's RTL
 # with the mend but without the read word patch must be refused, with the
@@ -364,7 +364,7 @@ timing-capture: $(CAPTURE_DB)
 RELEASE16_COMMIT := afa17df
 RELEASE16_PATCH := eco/mbist_read_complement.patch
 RESET_MEND_BASE := af26b26
-RESET_MEND_COMMIT := b68edbe
+RESET_MEND_COMMIT := 4545e95
 R16_DIR = $(realpath $(BUILD))/eqcheck16
 
 define release16_check
