@@ -1558,6 +1558,65 @@ class apg_tb_bench;
     ring.forget();
   endtask
 
+  // MICROCODE WRITE AGAINST RST_PG_N
+  // Word 0x80 holds a single END instruction, and each trial writes its bits 31:0 with the
+  // other of two commands, MRS or PREA. rst_pg_n falls 30 to 140 ns after the edge that
+  // takes byte 7 of the MB_GO, so it meets the answer or the SRAM write that follows. An OK
+  // must leave the new word and a NOT_READY the old one. A START at 0x80 then shows the
+  // word's command in its first beat, which holds on the link while fmt_ready is low, and a
+  // second rst_pg_n ends the pattern. The program reads no register, so nothing cleared by
+  // the reset has to be written again.
+  task microcode_write_against_pg_reset();
+    localparam logic [7:0] WORD = 8'h80;
+    localparam logic [31:0] END_MRS = 32'h0140_0007;
+    localparam logic [31:0] END_PREA = 32'h0140_0006;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] held;
+    logic [31:0] sent;
+    logic [31:0] want;
+    logic [3:0] command;
+    real delay;
+    int missed;
+    string first;
+
+    formatter.set_mode(LOW, 0);
+    for (int quarter = 1; quarter < 4; quarter++)
+      cfg_write(MICROCODE + 4 * WORD + quarter, 0);
+    cfg_write(MICROCODE + 4 * WORD, END_MRS);
+    held = END_MRS;
+
+    missed = 0;
+    for (int step = 0; step < 56; step++) begin
+      delay = 30.0 + 2.0 * step;
+      sent = held == END_MRS ? END_PREA : END_MRS;
+      answer_against_pg_reset(1, MICROCODE + 4 * WORD, sent, delay, status, rdata);
+
+      // the word by its beat
+      cfg_write(START, 32'(WORD));
+      for (int waited = 0; waited < 24 && vif.fmt_valid !== 1'b1; waited++)
+        @(posedge vif.clk_pg);
+      command = vif.fmt_valid === 1'b1 ? vif.fmt_cmd : 4'bx;
+      pg_reset(pg_reset_ns);
+
+      want = status[2:1] === OK ? sent : held;
+      if (status[2:1] !== OK && status[2:1] !== NOT_READY)
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with MB_STATUS %08h, %s", delay,
+                                            status, "OK or NOT_READY wanted"));
+      else if (command !== want[3:0])
+        sweep_miss(missed, first, $sformatf("at %0.1f ns with MB_STATUS %08h (%s), %s %0d, %0d %s",
+                                            delay, status, result_name(status[2:1]),
+                                            "the beat of word 80 shows command", command,
+                                            want[3:0], "wanted"));
+      if (command === sent[3:0])
+        held = sent;
+    end
+    sweep_result("rst_pg_n 30 to 140 ns after a MB_GO writing microcode word 80", missed, 56,
+                 first);
+    formatter.set_mode(RANDOM, 80);
+    ring.forget();
+  endtask
+
   // MB_GO AND CTRL.HALT AGAINST RST_RING_N
   // rst_ring_n falls offset ns after the edge that takes byte 7.
   task go_against_ring_reset(input real offset, input logic [31:0] value,
@@ -2012,6 +2071,9 @@ class apg_tb_bench;
 
     note("rst_pg_n between the mailbox answer and the node taking it keeps the answer");
     answers_against_pg_reset();
+
+    note("a microcode write cut by rst_pg_n lands if answered OK and never if NOT_READY");
+    microcode_write_against_pg_reset();
 
     note("rst_ring_n just after byte 7 of a MB_GO or a CTRL.halt keeps the access");
     accesses_against_ring_reset();
