@@ -40,8 +40,9 @@ if {[info exists ::env(INPUT_DB)]} {
 
 # EXTRACTED PARASITICS
 # The extraction rules are nominal. Each corner reads its own copy of the SPEF with
-# the capacitance scaled by capacitance_spread, as sign-off reads the wires, and the
-# copies stay in the folder given.
+# the capacitance scaled by capacitance_spread and the resistance by
+# resistance_spread, as sign-off reads the wires, and the copies stay in the folder
+# given.
 proc read_corner_parasitics {folder} {
     file mkdir $folder
     extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
@@ -49,8 +50,12 @@ proc read_corner_parasitics {folder} {
     set source [open $folder/nominal.spef]
     set text [read $source]
     close $source
+    if {![regexp {\*C_UNIT 1 PF} $text] || ![regexp {\*R_UNIT 1 OHM} $text]} {
+        error "the extraction's SPEF has no C_UNIT of 1 PF or no R_UNIT of 1 OHM"
+    }
     foreach corner $::corners {
         set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_spread $corner] PF"]
+        set scaled [regsub {\*R_UNIT 1 OHM} $scaled "*R_UNIT [dict get $::resistance_spread $corner] OHM"]
         set spef [open $folder/$corner.spef w]
         puts -nonewline $spef $scaled
         close $spef

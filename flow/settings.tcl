@@ -263,8 +263,12 @@ set reset_transition_bar 0.41
 
 # TIMING REPAIR
 # Routed wires are read 12% heavier at the slow corner and 12% lighter at the fast
-# one than the nominal extraction rules give them.
+# one than the nominal extraction rules give them. The sign-off extraction gives a
+# net above 400 ohm 1.75 to 2.1 times the resistance of the flow's rules (the median
+# of each band of nets), at both corners, because it counts the vias. Left at 1,
+# the ECO read a 1.4 mm SRAM read data net at 0.13 ns where sign-off found 0.22 ns.
 set capacitance_spread {slow 1.12 fast 0.88}
+set resistance_spread {slow 1.8 fast 1.8}
 
 # SRAM inputs need up to 0.41 ns of hold at the fast corner, so hold is repaired to
 # a margin. Limits are repaired with a margin before the detailed route, because the
