@@ -146,6 +146,17 @@ proc node_span {nodes} {
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+proc split_in_two {nodes} {
+    set points [lmap {pin x y} $nodes {list $pin $x $y}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set cut [expr {[llength $points] / 2}]
+    return [list [concat {*}[lrange $points 0 [expr {$cut - 1}]]] [concat {*}[lrange $points $cut end]]]
+}
+
 proc group_nodes {nodes span} {
     if {[llength $nodes] / 3 <= $::leaf_fanout && ($span <= 0 || [node_span $nodes] <= $span)} {
         return [list $nodes]
@@ -198,14 +209,28 @@ proc build_reset_tree {sync depth} {
     }
 
     set level 0
+    set top_nets {}
     set cells {}
     set buffers {}
     set nets [list [$reset_net getName]]
-    while {[llength $nodes] > 3} {
+    set top 0
+    while {[llength $nodes] > 3 && !$top} {
         set span [lindex [concat $::reset_tree_spans 0] [expr {min($level, [llength $::reset_tree_spans])}]]
         set parents {}
-        foreach group [group_nodes $nodes $span] {
-            lassign [centroid $group] x y
+        set top_nets {}
+        set groups [group_nodes $nodes $span]
+
+        # A single buffer over nodes that span the die drove a wire whose far end
+        # reached 0.47 ns at the sign-off's resistance. The top level then takes
+        # two buffers, each over one half. Both stand at the middle of all the
+        # nodes, beside the synchronizer, whose multiplexer would give a slow edge
+        # on a long wire.
+        if {[llength $groups] == 1 && [llength $nodes] > 3 && [node_span $nodes] > $::reset_tree_top_span} {
+            set groups [split_in_two $nodes]
+            set top 1
+        }
+        foreach group $groups {
+            lassign [centroid [expr {$top ? $nodes : $group}]] x y
             set cell [reset_buffer_cell $group $x $y]
             set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap {pin - -} $group {set pin}] \
                 -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
@@ -213,6 +238,7 @@ proc build_reset_tree {sync depth} {
             lappend buffers $name
             lappend parents "$name/A" $x $y
             lappend nets [[[[$block findInst $name] findITerm X] getNet] getName]
+            lappend top_nets [lindex $nets end]
             dict incr cells $cell
         }
         set nodes $parents
@@ -221,6 +247,7 @@ proc build_reset_tree {sync depth} {
             error "$sync: the reset tree needs more than $depth levels"
         }
     }
+    lappend ::reset_top_nets {*}$top_nets
     foreach net $nets {
         set_dont_touch [get_nets $net]
     }
@@ -231,6 +258,7 @@ proc build_reset_tree {sync depth} {
         [join [lmap {cell count} $cells {set _ "$count $cell"}] ", "] [llength $removed] $sync_x $sync_y]
 }
 
+set reset_top_nets {}
 foreach {sync depth} $reset_trees {
     build_reset_tree $sync $depth
 }
@@ -448,6 +476,15 @@ foreach name $gate_nets {
     if {[llength $taps]} {
         set driver [[$net getFirstOutput] getInst]
         $driver setLocation [expr {round($spine_x * $dbu)}] [expr {round([spine_y $taps] * $dbu)}]
+
+        # The gate drives the spine to its taps through a strong buffer beside it.
+        # On its own, the size-1 gate of the SRAM loads drove 178 fF of spine with
+        # a slew of 1.12 ns, and the band trees were balanced to that branch.
+        set drive [insert_buffer -buffer_cell $gate_drive_cell -net $name \
+            -location [list $spine_x [spine_y $taps]] -buffer_name clock_gate_drive -net_name clock_gate_drive]
+        set drive [$block findInst [get_full_name $drive]]
+        [[$drive findITerm A] getNet] setSigType CLOCK
+        set_dont_touch [$drive getName]
         lappend gate_taps [dict values $taps]
         foreach {band tap} $taps {
             lappend gate_tree_nets [[output_net $tap] getName]
@@ -478,6 +515,13 @@ set gate_box [$gate getBBox]
 set gate_x [expr {[$gate_box xMax] / double($dbu)}]
 set gate_y [expr {[$gate_box yMin] / double($dbu)}]
 create_ndr -name $trunk_rule -width *2 -spacing *2
+
+# The top nets of the reset trees cross the die as well. At the sign-off's wire
+# resistance the clk_pg tree's top net reached a buffer input with 0.48 ns, so they
+# take the trunks' wide rule too.
+foreach net $reset_top_nets {
+    assign_ndr -ndr $trunk_rule -net $net
+}
 
 proc build_trunk {net from_x from_y to_x to_y first} {
     set points [list $from_x $from_y $to_x $from_y $to_x $to_y]

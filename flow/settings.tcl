@@ -195,6 +195,7 @@ set trunk_step 1600.0
 set trunk_strip_offset 10.0                   ;# east of the macros' halo
 set trunk_rule clock_trunk
 set band_cell sg13g2_buf_8
+set gate_drive_cell sg13g2_buf_16               ;# behind a register clock gate split by band
 set clock_layers Metal4-Metal5
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8                             ;# the library's fanout limit
@@ -240,6 +241,7 @@ set reset_trees {
     u_clock_control.u_reset_sync 3
 }
 set reset_tree_spans {120.0 400.0}
+set reset_tree_top_span 800.0                  ;# above it the top level takes two buffers
 
 # A buffer is sized for its load, which counts each pin and 0.18 fF for each um from
 # the group's centroid to it (Metal2 to Metal4). Loads are in pF, the size's upper
