@@ -134,14 +134,17 @@ foreach {sync depth} $reset_trees {
             }
             set pin "[$inst getName]/[[$iterm getMTerm] getName]"
             incr pins
+            # The depth counts the cells ahead of each reset pin. A gate input,
+            # where a crossing register is cleared at a clock edge, is timed as
+            # data and may sit behind logic of its own.
+            if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+                lappend others "$pin after [llength $chain] cells"
+                continue
+            }
+            lappend reset_pins $pin
             dict incr levels [llength $chain]
             if {[llength $chain] + 1 > [llength $longest]} {
                 set longest [concat $chain [list $pin]]
-            }
-            if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-                lappend reset_pins $pin
-            } else {
-                lappend others $pin
             }
         }
     }
