@@ -317,7 +317,7 @@ set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # hold lies on SRAM data inputs whose fast Liberty is an estimate.
 set eco_rounds 4
 set pad_reach 40.0
-set early_spread 0.30
+set early_spread 0.25                         ;# 0.30 left a register spread of 0.38 ns after routing
 set eco_hold_floor 0.08
 set eco_setup_floor 0.34
 set eco_setup_margin 0.40
