@@ -455,32 +455,141 @@ class apg_tb_bench;
   endtask
 
   // STOP AND RESTART
+  // Figures of the current draw, cleared by the caller. Verilator 5.046 carries a value
+  // set before a loop that waits on a clock past the loop, as if the loop never ran.
+  int owed_stops = 0;
+  int most_owed = 0;
+  int near_limit = 0;
+  int held = 0;
+  int kept = 0;
+  longint longest_hold = 0;
+  real longest = 0.0;
+
+  // Halt points are counted in cycles that the pattern runs, from the answer to its START
+  // and from the first beat shown after each restart, so two points one cycle apart put a
+  // halt in the first cycle after a restart.
   task test_stop_restart();
-    longint start_cycle;
+    logic [31:0] status;
+    load_case("stop_restart");
+
+    // Two draws in turn, each on a new START of the pattern
+    for (int draw = 0; draw < 2; draw++) begin
+      formatter.set_mode(HIGH, 100);
+      if (draw == 0)
+        run_segment(0);
+      else
+        start_segment(0);
+      owed_stops = 0;
+      most_owed = 0;
+      near_limit = 0;
+      longest = 0.0;
+      held = 0;
+      kept = 0;
+      longest_hold = 0;
+      stop_restart_draw(draw);
+
+      formatter.set_mode(HIGH, 100);
+      wait_stream(120000);
+      check_end_status();
+      read_status(status);
+      if (status[3] !== 1'b0)
+        fail($sformatf("draw %0d ended with STATUS %08h, a refresh was lost", draw, status));
+    end
+
+    $display("SUMMARY stop_restart: %0d halts, %0d restarts owing refreshes, %0d STATUS reads %s",
+             halts, restarts_with_owed, cause_checks, "checked");
+    $display("SUMMARY stop_restart: last beat %0d cycles after a request, %s %0d",
+             scoreboard.max_halt_cycles, "beats ahead of owed refreshes at most",
+             scoreboard.restart_max_beats);
+    if (scoreboard.max_halt_cycles > 2)
+      fail($sformatf("a beat was taken %0d cycles after the halt request",
+                     scoreboard.max_halt_cycles));
+  endtask
+
+  // One draw of 20 halt points over 50,000 cycles of a pattern that has just started.
+  // A stop that begins with k refreshes owed ends within 0.95 of 7 - k intervals. The
+  // owed count is read about a microsecond into the stop, so it may include a refresh
+  // that fell due after the halt, which only shortens the stop.
+  task stop_restart_draw(int draw);
+    localparam int HALTS = 20;
+    localparam int SPAN = 50000;
+    longint points[$];
+    longint resume_cycle;
+    longint resume_point;
+    longint target;
+    longint hold_end;
     longint edge_number;
     logic [31:0] status;
     logic [1:0] causes;
     int plan;
-    load_case("stop_restart");
-    formatter.set_mode(HIGH, 100);
-    run_segment(0);
-    start_cycle = scoreboard.cycle;
+    int lead;
+    int after_mode;
+    int owed;
+    int owed_known;
+    real owed_known_at;
+    longint refs_known;
+    real limit;
+    real stop_end;
+    real started;
+    real read_ns;
+    real tail;
+    real stopped;
+    longint closest;
+    int interval_cycles;
+    bit keep_owed;
+
+    for (int i = 0; i < HALTS; i++)
+      points.push_back(urandom(SPAN));
+    points.sort();
+    closest = SPAN;
+    for (int i = 1; i < HALTS; i++)
+      if (points[i] - points[i - 1] < closest)
+        closest = points[i] - points[i - 1];
+
+    interval_cycles = int'(refresh.interval_ns / pg_period);
+    keep_owed = 0;
+
+    // A refresh may be owed at the START.
+    owed_known = 1;
+    owed_known_at = $realtime;
+    refs_known = scoreboard.refresh_beats;
+    read_ns = 1300.0;  // until a STATUS read of this draw is timed
+    resume_cycle = scoreboard.cycle;
+    resume_point = 0;
+    hold_end = -1;
+    after_mode = HIGH;
     causes = 2'b00;
 
-    // The one START comes first, so each halt adds its source to the cause bits.
-    for (int i = 0; i < 20; i++) begin
-      longint point;
-      point = 1000 + i * 2400 + urandom(1200);
-      while (scoreboard.cycle < start_cycle + point)
+    // The draw's START comes first, so each halt adds its source to the cause bits.
+    for (int i = 0; i < HALTS; i++) begin
+      target = resume_cycle + (points[i] > resume_point ? points[i] - resume_point : 0);
+      plan = keep_owed ? 2 : urandom(3);
+      lead = plan == 2 ? 1 + urandom(20) : 0;
+      while (scoreboard.cycle < target) begin
+        if (hold_end >= 0 && scoreboard.cycle >= hold_end) begin
+          formatter.set_mode(after_mode, 80);
+          hold_end = -1;
+        end
+        if (plan == 2 && scoreboard.cycle >= target - lead)
+          formatter.set_mode(LOW, 0);
         @(posedge vif.clk_pg);
-      plan = urandom(3);
+      end
+
+      // A halt soon after a restart may find more refreshes owed than its shortest stop
+      // has room for. It then waits with fmt_ready high until enough have left.
+      if (owed_bound(owed_known, owed_known_at, refs_known) > owed_room(i, read_ns)) begin
+        formatter.set_mode(HIGH, 100);
+        hold_end = -1;
+        while (owed_bound(owed_known, owed_known_at, refs_known) > owed_room(i, read_ns))
+          @(posedge vif.clk_pg);
+        held++;
+        if (scoreboard.cycle - target > longest_hold)
+          longest_hold = scoreboard.cycle - target;
+      end
       case (plan)
         0: formatter.set_mode(HIGH, 100);
         1: formatter.set_mode(RANDOM, 70);
-        default: begin
-          formatter.set_mode(LOW, 0);
-          pg_cycles(1 + urandom(20));
-        end
+        default: formatter.set_mode(LOW, 0);
       endcase
 
       if (i % 5 == 3) begin
@@ -492,49 +601,135 @@ class apg_tb_bench;
       end
       cause_context = $sformatf("at halt %0d, by %s", i, i % 5 == 3 ? "the ring" : "fmt_fail");
       pg_cycles(10);
+      started = $realtime;
       read_status(status);
+      read_ns = $realtime - started;
       if (status[1:0] !== 2'b11)
         fail($sformatf("halt %0d: STATUS %08h, busy and closed wanted", i, status));
       if (status[11:10] !== causes)
         fail($sformatf("halt %0d: STATUS %08h, halt cause %b wanted", i, status, causes));
+      if (status[3] !== 1'b0)
+        fail($sformatf("halt %0d: STATUS %08h, a refresh was lost", i, status));
+      owed = int'(status[7:4]);
       if (i % 4 == 1) begin
         cfg_write_expect(FIX1_LO, 32'h0F0F_0000 | i, NOT_READY);
         cfg_write_expect(START, 0, NOT_READY);
       end
 
-      #(100.0 + urandom(3000));
+      // Half the stops are drawn from 0.85 to 0.95 of the limit. The last STATUS read
+      // and the sync pulse are started early enough to end before it.
+      limit = (7 - owed) * refresh.interval_ns;
+      stop_end = halt_time + limit * (urandom(2) ? 0.85 + 0.01 * urandom(11) : 0.01 * urandom(85));
+      tail = read_ns + 150.0;
+      if (i % 4 == 1)
+        tail += 450.0;
+      wait_until(stop_end - tail - urandom(500));
       formatter.set_fail(0);
-      #(urandom(500));
+      wait_until(stop_end - tail);
+      owed_known_at = $realtime;
       read_status(status);
       if (status[11:10] !== causes)
         fail($sformatf("halt %0d: STATUS %08h before the restart, halt cause %b wanted", i,
                        status, causes));
-      if (i % 3 == 1)
+      if (status[3] !== 1'b0)
+        fail($sformatf("halt %0d: STATUS %08h before the restart, a refresh was lost", i,
+                       status));
+      owed_known = int'(status[7:4]);
+      refs_known = scoreboard.refresh_beats;
+
+      // A restart before a halt less than an interval away holds fmt_ready low until that
+      // halt, so that it begins with these refreshes still owed, where its shortest stop
+      // leaves room for them and two more.
+      keep_owed = i + 1 < HALTS && points[i + 1] - points[i] < interval_cycles
+                  && owed_known + 2 <= owed_room(i + 1, read_ns);
+      if (i % 3 == 1 || keep_owed)
         formatter.set_mode(LOW, 0);
-      scoreboard.watch_restart(int'(status[7:4]));
-      if (status[7:4] != 0)
+      scoreboard.watch_restart(owed_known);
+      if (owed_known != 0)
         restarts_with_owed++;
-      restart();
-      if (!scoreboard.finished())
-        expect_valid_soon();
-      if (i % 3 == 1)
-        pg_cycles(5 + urandom(40));
-      formatter.set_mode(urandom(2) ? HIGH : RANDOM, 80);
+      stop_resume();
+
+      stopped = $realtime - halt_time;
+      note($sformatf("halt %0d at cycle %0d, %0d owed: stop %0.0f ns, %0.2f of the limit, %s",
+                     i, points[i], owed, stopped, stopped / limit,
+                     $sformatf("%0d owed at the restart", owed_known)));
+      if (stopped >= limit)
+        fail($sformatf("halt %0d: stop of %0.0f ns with %0d refreshes owed, under %0.0f wanted",
+                       i, stopped, owed, limit));
+      if (owed > 0)
+        owed_stops++;
+      if (owed > most_owed)
+        most_owed = owed;
+      if (stopped / limit >= 0.85)
+        near_limit++;
+      if (stopped / limit > longest)
+        longest = stopped / limit;
+
+      resume_cycle = scoreboard.cycle;
+      resume_point = points[i] + 1;
+      after_mode = urandom(2) ? HIGH : RANDOM;
+      hold_end = -1;
+      if (keep_owed)
+        kept++;
+      else if (i % 3 == 1)
+        hold_end = resume_cycle + 5 + urandom(40);
+      else
+        formatter.set_mode(after_mode, 80);
     end
 
-    formatter.set_mode(HIGH, 100);
-    wait_stream(120000);
-    check_end_status();
-    $display("SUMMARY stop_restart: %0d halts, %0d restarts owing refreshes", halts,
-             restarts_with_owed);
-    $display("SUMMARY stop_restart: halt cause bits %b at the end, %0d STATUS reads checked",
-             causes, cause_checks);
-    $display("SUMMARY stop_restart: last beat %0d cycles after a request, %s %0d",
-             scoreboard.max_halt_cycles, "beats ahead of owed refreshes at most",
-             scoreboard.restart_max_beats);
-    if (scoreboard.max_halt_cycles > 2)
-      fail($sformatf("a beat was taken %0d cycles after the halt request",
-                     scoreboard.max_halt_cycles));
+    $display("SUMMARY stop_restart draw %0d: closest halts %0d cycles apart, %0d %s %0d",
+             draw, closest, owed_stops, "stops began owing refreshes, at most", most_owed);
+    $display("SUMMARY stop_restart draw %0d: %0d stops from 0.85 of the limit, longest %0.2f",
+             draw, near_limit, longest);
+    $display("SUMMARY stop_restart draw %0d: %0d restarts held owed refreshes, %0d %s %0d %s",
+             draw, kept, held, "halts waited for them to leave,", longest_hold, "cycles at most");
+  endtask
+
+  // Refreshes that can be owed by the next STATUS read: those of the last read, those
+  // that fell due since, and one more, less the REF beats taken since.
+  function int owed_bound(int owed, real read_at, longint refs_at_read);
+    int bound;
+    bound = owed + 1 - int'(scoreboard.refresh_beats - refs_at_read);
+    for (int k = refresh.due_hi.size() - 1; k >= 0 && refresh.due_hi[k] >= read_at; k--)
+      bound++;
+    return bound;
+  endfunction
+
+  // Shortest stop of halt i, with its STATUS reads, its NOT_READY writes and the restart.
+  function real shortest_stop(int i, real read_ns);
+    real length;
+    length = 10 * pg_period + 2 * read_ns + 150.0;
+    if (i % 5 == 3)
+      length += 500.0 + 16 * pg_period;
+    if (i % 4 == 1)
+      length += 2 * read_ns + 1350.0;
+    return length;
+  endfunction
+
+  // Most refreshes that halt i may find owed, so that its shortest stop fits in 0.95 of
+  // the limit.
+  function int owed_room(int i, real read_ns);
+    return 7 - int'($ceil(shortest_stop(i, read_ns) / (0.95 * refresh.interval_ns)));
+  endfunction
+
+  // The first beat shown after sync_in is taken as the first cycle that the pattern runs
+  // again. It must show within 35 cycles of the pulse, the 80 ns and 24 cycles that
+  // restart and expect_valid_soon allow. Without a pattern the gate is taken as open
+  // 80 ns after the pulse.
+  task stop_resume();
+    int waited;
+    pulse_sync();
+    scoreboard.restarted();
+    if (scoreboard.finished()) begin
+      #(80.0);
+      set_running(1);
+      return;
+    end
+    for (waited = 0; waited < 35 && vif.fmt_valid !== 1'b1; waited++)
+      @(posedge vif.clk_pg);
+    set_running(1);
+    if (vif.fmt_valid !== 1'b1)
+      fail("no beat shown after the restart");
   endtask
 
   // LINK
