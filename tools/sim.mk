@@ -196,6 +196,57 @@ xcheck-selftest:
 	  echo "x-check did not fail (see $(XCHECK_DIR)/selftest.log)"; echo "XCHECK SELFTEST FAIL"; exit 1; \
 	fi
 
+# STOP-RESTART SEEDS
+# Further seeds of the stop-restart test, each with the bench's two draws of halt
+# points, on the RTL in Verilator and on a netlist with the kit's cell models and
+# path delays off. The netlist is the routed one unless NETLIST is given on the
+# command line. A netlist run passes only when the simulator exits 0 and its last
+# verdict line is BENCH PASS.
+STOP_SEEDS ?= 3 4 5 6 7 8 9 10
+STOP_DIR := $(SIM_DIR)/stop_restart
+STOP_NETLIST ?= $(SIM_ROOT)/build/osier_apg/final.v
+stop_netlist = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(STOP_NETLIST))
+
+# $(call stop_line,NAME,START,END): one row of the table, and the first error of a failing run
+define stop_line
+awk -v n="$(1)" -v v="$$verdict" -v a="$(2)" -v b="$(3)" \
+  'BEGIN { printf "%-34s %s %7.2f s\n", n, v, b - a }'; \
+[ $$verdict = PASS ] || grep -m1 "^ERROR" $$log || true
+endef
+
+.PHONY: stop-restart-seeds stop-restart-seeds-rtl stop-restart-seeds-netlist
+
+stop-restart-seeds:
+	@status=0; $(MAKE) --no-print-directory stop-restart-seeds-rtl || status=1; \
+	$(MAKE) --no-print-directory stop-restart-seeds-netlist || status=1; exit $$status
+
+stop-restart-seeds-rtl: $(BENCH_BINARY)
+	@mkdir -p $(STOP_DIR); cd $(SIM_ROOT) && status=0; \
+	for seed in $(STOP_SEEDS); do \
+	  log=$(STOP_DIR)/rtl_$$seed.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +test=stop_restart +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  if $(call verdict,$$log); then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  $(call stop_line,rtl stop_restart seed $$seed,$$start,$$end); \
+	done; exit $$status
+
+stop-restart-seeds-netlist:
+	@test -f $(stop_netlist) || { echo "STOP-RESTART SEEDS FAIL: no netlist $(stop_netlist)"; exit 1; }
+	@echo "stop-restart seeds on $(stop_netlist)"
+	@mkdir -p $(STOP_DIR); printf "%s\n" $(GATE_SOURCES) $(stop_netlist) $(TB_FILES) > $(STOP_DIR)/netlist.f; \
+	cd $(SIM_ROOT) && status=0; \
+	for seed in $(STOP_SEEDS); do \
+	  log=$(STOP_DIR)/netlist_$$seed.log; \
+	  start=$$(date +%s.%N); code=0; \
+	  timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(STOP_DIR)/netlist.f --top osier_apg_tb --timescale 1ns/1ps \
+	    --threads $(SIM_THREADS) --seed $$seed -nospecify +test=stop_restart +seed=$$seed \
+	    +period_ns=$(PERIOD_NS) > $$log 2>&1 || code=$$?; \
+	  end=$$(date +%s.%N); \
+	  if [ $$code -eq 0 ] && $(call verdict,$$log); then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  $(call stop_line,netlist stop_restart seed $$seed,$$start,$$end); \
+	done; exit $$status
+
 # MEMORY BIST FAULTS
 # Every fault case runs on one build of the design with the project's own SRAM
 # models. The script writes the file list, the rows of plusargs and the compare
