@@ -507,7 +507,7 @@ power-bist:
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest check-reset \
     check-reset-selftest check-views check-views-selftest scan-flush scan-flush-selftest xcheck-rtl \
     xcheck-netlist xcheck-selftest equivalence equivalence-release16 equivalence-release16-selftest mbist-faults \
-    mbist-faults-selftest check-em check-em-selftest \
+    mbist-faults-selftest stop-restart-seeds check-em check-em-selftest \
     timing-capture atpg-selftest check-stil-selftest check-layout-sums check-layout-sums-selftest \
     check-atspeed-masks check-atspeed-masks-selftest check-stil-transition-selftest
 
