@@ -303,6 +303,20 @@ check-atspeed-masks-selftest: $(ATPG_TRANSITION_DIR)/patterns.json
 	python3 scripts/check_atspeed_masks.py --sdc $(ATSPEED_SDC) --netlist $(ATPG_NETLIST) \
 	    --patterns $(ATPG_TRANSITION_DIR)/patterns.json --selftest
 
+# The observation flops that miss the clk_pg period on a layout, from a sign-off
+# run's layout and slow parasitics, for the atspeed bound's list. The list is
+# typed into the atspeed constraints by hand when the layout changes.
+ATSPEED_RUN ?= build/signoff/full
+.PHONY: atspeed-misses
+atspeed-misses:
+	@test -s $(ATSPEED_RUN)/parasitics/slow_1p08V_125C.spef \
+	    || { echo "atspeed-misses: no slow parasitics in $(ATSPEED_RUN)"; exit 1; }
+	@mkdir -p $(REPORTS)
+	ATSPEED_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" ATSPEED_ODB=$(ATSPEED_RUN)/layout/final.odb \
+	    ATSPEED_SPEF=$(ATSPEED_RUN)/parasitics/slow_1p08V_125C.spef ATSPEED_SDC=$(ATSPEED_SDC) \
+	    ATSPEED_OUT=$(REPORTS) openroad -no_splash -no_init -threads $(THREADS) -exit flow/report_atspeed_misses.tcl
+	@cat $(REPORTS)/atspeed_misses.rpt
+
 # RELEASE 1.8 LAYOUT
 # Release 1.9 keeps release 1.8's layout, so the final DEF, GDS and netlist built
 # from the RTL must carry its sums. make layout-sums writes the file from a build.
