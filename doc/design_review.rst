@@ -34,8 +34,11 @@ review of the glitch check's switching windows against the plan, the three
 modes' constraints and the window and required-time tables of release 1.8's
 layout, with two clock gate enables, the root gate's enable, data nets that
 reach a flop through logic, the exceptions, the wrap-around of windows past a
-period, the slow corner's glitch width and the reset cone worked through. A
-run named
+period, the slow corner's glitch width and the reset cone worked through.
+Rows R125 to R129 come from a review of the reset crossing change of release
+1.11, with each reset alone at every phase of each crossing handshake,
+power-up from an unknown state, scan mode and clk_pg periods up to 20 ns
+worked through the RTL. A run named
 ``+test=NAME`` is a run of the top-level testbench. The runs for R8, R10 and
 R11 are flow runs.
 
@@ -1236,6 +1239,49 @@ R11 are flow runs.
      - minor
      - The aggressors dropped in either state are reported.
      - run 38
+   * - R125
+     - With the mailbox answer held through rst_pg_n, a reset falling in the
+       two cycles between the answer and an SRAM's write edge cleared the
+       write strobe and the write enable, so a microcode write was answered
+       OK and not written (15 of 50 trials of a 1 ns sweep).
+     - major
+     - The write strobe and the four SRAM write enables have no reset, so a
+       write answered OK lands. They clear at the next edge in reset.
+     - ``+test=resets``
+   * - R126
+     - The ring's request toggle, write flag and halt request were cleared
+       from the reset synchronizer's output, which falls asynchronously. An
+       assertion inside a flop's setup window could leave the toggle
+       metastable and show the clk_pg end an extra change with the write
+       flag still set, which repeats the last write.
+     - minor
+     - They clear from a two-flop synchronizer of the reset level, at the
+       third or fourth clk_ring edge. The refresh toggle keeps its clear from
+       the reset level, because a metastable clear there gives both changes
+       or neither, which the refresh rule allows.
+     - review
+   * - R127
+     - Plan, Reset lengths said that every register another domain samples
+       clears at a clock edge. REF_CTRL, which clk_ref samples, clears at
+       once. That is harmless, since the interval is taken only while the
+       synchronized enable is 0.
+     - minor
+     - The sentence names the toggles, pulses and request levels that
+       another domain takes as events.
+     - review
+   * - R128
+     - Interface, Ordering said that rst_ring_n alone keeps the gate's state
+       and that rst_ref_n alone keeps a closed gate closed, while Resets now
+       carries out a CTRL.halt or a sync_in edge taken just before the reset.
+     - minor
+     - Both rows name the exception.
+     - ``+test=resets``
+   * - R129
+     - Plan, Mailbox said a write lands on the next edge. SRAM loads land one
+       edge later.
+     - minor
+     - Corrected together with R125.
+     - review
 
 Considered and not taken
 ------------------------
