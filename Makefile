@@ -317,10 +317,11 @@ atspeed-misses:
 	    ATSPEED_OUT=$(REPORTS) openroad -no_splash -no_init -threads $(THREADS) -exit flow/report_atspeed_misses.tcl
 	@cat $(REPORTS)/atspeed_misses.rpt
 
-# RELEASE 1.8 LAYOUT
-# Release 1.9 keeps release 1.8's layout, so the final DEF, GDS and netlist built
-# from the RTL must carry its sums. make layout-sums writes the file from a build.
-LAYOUT_SUMS := flow/release18.md5
+# RELEASE 1.11 LAYOUT
+# The final DEF, GDS and netlist built from the RTL must carry the sums of release
+# 1.11's layout, the first since release 1.8's (flow/release18.md5, which releases
+# 1.8 to 1.10 checked). make layout-sums writes the file from a build.
+LAYOUT_SUMS := flow/release111.md5
 
 .PHONY: check-layout-sums check-layout-sums-selftest layout-sums
 check-layout-sums: $(BUILD)/final.gds
