@@ -42,7 +42,6 @@ module apg_ring_node
   // SYNCHRONIZERS
   logic halt_ack_level;
   logic ack_level;
-  logic reset_level;
 
   apg_sync u_halt_ack_sync (
     .clk      (clk_ring),
@@ -54,14 +53,6 @@ module apg_ring_node
     .clk      (clk_ring),
     .data_in  (mailbox_ack),
     .data_out (ack_level)
-  );
-
-  // The reset level for the crossing registers, taken through two flops so
-  // that an assertion near a clock edge cannot leave one of them metastable
-  apg_sync u_reset_sync (
-    .clk      (clk_ring),
-    .data_in  (rst_n),
-    .data_out (reset_level)
   );
 
   // FRAME POSITION
@@ -184,10 +175,11 @@ module apg_ring_node
   assign write_value = shift;
 
   // CROSSING REGISTERS
-  // The registers that the clk_pg end samples are cleared at a clk_ring edge,
-  // two or three edges after the reset falls, never at once. A change then
-  // lasts a full clk_ring cycle, which the clk_pg synchronizers always see,
-  // and the clear never meets the clk_pg end sampling a request in flight.
+  // The registers that the clk_pg end samples are cleared at the first
+  // clk_ring edge of the reset, never at once. A change then lasts a full
+  // clk_ring cycle, which the clk_pg synchronizers always see. They must be
+  // known by the end of the clk_pg end's absorb window after a power-up
+  // reset, so the clear takes the reset level itself, not a synchronized copy.
   //
   // A ring reset moves the request toggle, which the clk_pg end takes as a
   // new request. The write flag is cleared at the same edge, so that request
@@ -197,7 +189,7 @@ module apg_ring_node
   logic [15:0] mailbox_target;
 
   always_ff @(posedge clk_ring) begin
-    if (!reset_level) begin
+    if (!rst_n) begin
       mailbox_write <= 1'b0;
     end else if (write_now & (register_address == REG_MB_ADDR)) begin
       mailbox_write <= write_value[31];
@@ -217,7 +209,7 @@ module apg_ring_node
 
   // HALT HANDSHAKE
   always_ff @(posedge clk_ring) begin
-    if (!reset_level) begin
+    if (!rst_n) begin
       halt_request <= 1'b0;
     end else if (halt_request & halt_ack_level) begin
       halt_request <= 1'b0;
@@ -260,7 +252,7 @@ module apg_ring_node
   end
 
   always_ff @(posedge clk_ring) begin
-    if (!reset_level) begin
+    if (!rst_n) begin
       mailbox_request <= 1'b0;
     end else if (go & ~outstanding & (ack_level == mailbox_request)) begin
       mailbox_request <= ~mailbox_request;
