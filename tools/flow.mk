@@ -364,7 +364,7 @@ timing-capture: $(CAPTURE_DB)
 RELEASE16_COMMIT := afa17df
 RELEASE16_PATCH := eco/mbist_read_complement.patch
 RESET_MEND_BASE := af26b26
-RESET_MEND_COMMIT := 4545e95
+RESET_MEND_COMMIT := dc65c97
 R16_DIR = $(realpath $(BUILD))/eqcheck16
 
 define release16_check
