@@ -1255,11 +1255,13 @@ R11 are flow runs.
        metastable and show the clk_pg end an extra change with the write
        flag still set, which repeats the last write.
      - minor
-     - They clear from a two-flop synchronizer of the reset level, at the
-       third or fourth clk_ring edge. The refresh toggle keeps its clear from
-       the reset level, because a metastable clear there gives both changes
-       or neither, which the refresh rule allows.
-     - review
+     - Not taken. A clear from a two-flop synchronizer came at the third or
+       fourth clk_ring edge, after the clk_pg end's absorb window of a
+       power-up reset, and the netlist's four-state check then saw the gate
+       controller take the unknown toggles. The clear stays at the first
+       edge, and the weakness is listed. The refresh toggle's metastable
+       clear gives both changes or neither, which the refresh rule allows.
+     - four-state check of the netlist
    * - R127
      - Plan, Reset lengths said that every register another domain samples
        clears at a clock edge. REF_CTRL, which clk_ref samples, clears at

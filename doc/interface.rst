@@ -551,8 +551,9 @@ clock. A reset of one domain leaves the other domains running.
      - 2 clk_ring cycles (80 ns)
      - ring_out_frame and ring_out_data are 0, and bytes that arrive are
        dropped. A CTRL.halt or MB_GO whose byte 7 was taken before the reset
-       still reaches the gate controller, and such an access is carried out
-       whole. An answer on its way to the node is dropped
+       still reaches the gate controller, and Mailbox gives when such an
+       access is carried out whole. An answer on its way to the node is
+       dropped
 
 No event is seen from a reset. For three clk_pg cycles after rst_pg_n releases,
 the gate controller takes the synchronized ring, refresh and sync levels as
@@ -950,7 +951,8 @@ clk_pg end holds its last answer through rst_pg_n, so an answer that the node
 takes as the reset falls arrives whole. After
 rst_ring_n the clk_pg end may not yet have answered the last request, and a
 MB_GO is then answered NOT_READY at once. A MB_GO taken before rst_ring_n falls
-is carried out whole. An access answered OK has been carried out: a write to an
+is carried out whole if clk_pg's period is below 10 ns, and otherwise whole or
+as a read of the same address, which changes nothing. An access answered OK has been carried out: a write to an
 SRAM lands even if rst_pg_n falls before the SRAM's write edge. A MB_GO whose byte 7 arrives in the
 cycle in which the previous access is answered is either ignored (bit 3 set,
 the previous result kept) or accepted. Busy clears in both cases.

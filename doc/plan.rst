@@ -339,16 +339,16 @@ The handshake survives a reset of either end.
   NOT_READY with read data 0 at that edge, and a finished one is not carried
   out again and keeps its answer.
 * rst_ring_n clears busy at once. ``req_toggle`` and the write flag of
-  MB_ADDR clear at the third or fourth clk_ring edge after it falls, from a
-  two-flop synchronizer of the reset level, never at once. Each change of the
-  toggle then lasts a full clk_ring cycle, which the clk_pg end always sees,
-  and an assertion near an edge cannot leave the toggle metastable. The rest
-  of MB_ADDR and MB_WDATA have no reset. If the clear flips the toggle, the
-  clk_pg end carries out a read of the same address, which changes nothing.
-  The clk_pg end samples MB_ADDR within four of its cycles of the toggle, so
-  within 80 ns and before the clear, and an access whose MB_GO came before
-  the reset is carried out whole. While the two toggles differ, a new MB_GO
-  is answered NOT_READY by the ring end at once.
+  MB_ADDR clear at the first clk_ring edge of the reset, never at once, so
+  each change of the toggle lasts a full clk_ring cycle and the clk_pg end
+  always sees it. The rest of MB_ADDR and MB_WDATA have no reset. If the clear
+  flips the toggle, the clk_pg end carries out a read of the same address,
+  which changes nothing. At a clk_pg period below 10 ns the clk_pg end samples
+  MB_ADDR within 40 ns of the MB_GO, before that edge, so an access whose
+  MB_GO came before the reset is carried out whole. At longer periods the
+  clear can meet the sample, and the access is carried out whole or as a read.
+  While the two toggles differ, a new MB_GO is answered NOT_READY by the ring
+  end at once.
 
 The ring halt is a four-phase handshake. A CTRL.halt write raises ``halt_req``.
 The clk_pg end echoes its synchronized level as ``halt_ack``, and the ring end
@@ -1192,10 +1192,9 @@ Reset lengths
 A reset is asserted asynchronously, so its registers clear within the reset
 tree's delay and need no clock for that. The toggles, pulses and request levels
 that another domain takes as events are the exception, so that no change of
-theirs is shorter than a cycle of their clock. The refresh toggle clears at the
-first clk_ref edge of the reset, and the ring's request toggle, write flag and
-halt request at the third or fourth clk_ring edge, from a two-flop synchronizer
-of the reset level. The sync pulse, the clk_pg end's mailbox answer, its write
+theirs is shorter than a cycle of their clock. The refresh toggle and the
+ring's request toggle, write flag and halt request clear at the first clock
+edge of their reset. The sync pulse, the clk_pg end's mailbox answer, its write
 strobe and the SRAM write enables have no reset. The length is set by the
 synchronizers without reset, which must hold a settled value when the reset
 releases, and by the clk_pg gate, which must be open. The lengths below are
