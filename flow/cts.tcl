@@ -222,20 +222,15 @@ proc build_reset_tree {sync depth} {
 
         # A single buffer over nodes that span the die drove a wire whose far end
         # reached 0.47 ns at the sign-off's resistance. The top level then takes
-        # two buffers, each over one half. Both stand beside the synchronizer,
-        # whose multiplexer would give a slow edge on a long wire (0.59 ns where
-        # they stood at their halves' centroids, 0.47 ns at the middle of the
-        # nodes where one node lay far from the rest).
+        # two buffers, each over one half. Both stand at the middle of all the
+        # nodes, beside the synchronizer, whose multiplexer would give a slow edge
+        # on a long wire.
         if {[llength $groups] == 1 && [llength $nodes] > 3 && [node_span $nodes] > $::reset_tree_top_span} {
             set groups [split_in_two $nodes]
             set top 1
         }
         foreach group $groups {
-            lassign [centroid $group] x y
-            if {$top} {
-                set x $sync_x
-                set y $sync_y
-            }
+            lassign [centroid [expr {$top ? $nodes : $group}]] x y
             set cell [reset_buffer_cell $group $x $y]
             set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap {pin - -} $group {set pin}] \
                 -location [list $x $y] -buffer_name reset_tree -net_name reset_tree]
