@@ -12,6 +12,25 @@ derivations in *Osier-APG plan*.
 Coordinates below are in um from the core origin, which lies at (5.28, 7.56)
 in the block's own frame.
 
+Release 1.11
+------------
+
+Release 1.11 (commit 488507a, run 39) is a new layout from the RTL, with the
+outline, floorplan, macro and pin placement, power grid and clock structure
+of release 1.8. Its RTL mends three reset defects at the crossings between
+the clock domains (*Osier-APG interface*, Resets and Mailbox), so the block
+no longer equals release 1.6 at scan_mode 0: the equivalence run applies the
+mend's RTL diff to release 1.6's RTL. The chip sees the mend at the ports as
+stated there: a refresh is never lost to rst_ref_n, a frame that runs on
+through the release of rst_ring_n is forwarded unchanged, and the mailbox
+answer holds through rst_pg_n. The flow reads wire resistance as sign-off
+extracts it, so clock and reset figures of this release are not comparable
+with earlier ones: by the same measure release 1.8's clk_pg insertion is
+2.535 ns where 2.437 ns was given. The views, the pattern files and the
+SRAM observation flops masked at speed (56 of 96) are new. Figures in the
+sections below name their release or run, and those of earlier layouts were
+not measured again on this one unless this section or Open items says so.
+
 Release 1.10
 ------------
 
@@ -1635,14 +1654,21 @@ Open items
 ----------
 
 We list what is open or was not checked, each with the run that gave its
-figure. The layouts of releases 1.9 and 1.10 are release 1.8's, so a figure
-of release 1.8's layout holds for them. Some figures below come from earlier
-layouts, as their runs show, and were not measured again.
+figure. Release 1.11 is a new layout (run 39). The layouts of releases 1.9
+and 1.10 are release 1.8's, so a figure of release 1.8's layout holds for
+them and not for release 1.11 unless it is named again here. Some figures
+below come from earlier layouts, as their runs show, and were not measured
+again.
 
 Crosstalk
 ~~~~~~~~~
 
-* The layout fails the delta-delay bound in func and atspeed at slow (setup
+* On release 1.11's layout the coupling check refused one net, a spare
+  group's tie net (spare_g00_low_1, 2.292 fF against sign-off's 2.359 fF,
+  beyond 2% and 0.05 fF), so ``make signoff`` timed neither the delta-delay
+  bound nor the switching windows, and the glitch check did not run (run 39).
+  The bullets below are of release 1.8's layout and do not hold for this one.
+* Release 1.8's layout fails the delta-delay bound in func and atspeed at slow (setup
   -2.310 and -2.907 ns) and hold at both corners (-0.224 ns at slow, -0.123
   at fast), and clk_pg's insertion (2.871 ns) and skew (0.866 ns) exceed the
   specification's limits under it (run 32). Six repair attempts, on the
@@ -1677,11 +1703,17 @@ Crosstalk
 Clock trees
 ~~~~~~~~~~~
 
-* clk_pg insertion is 2.437 ns at slow on release 1.8's layout, which
-  release 1.9 keeps (run 26), 0.013 ns under the release bar of 2.45 ns. The
-  tree's figures moved by up to 0.3 ns between the trial layouts of run 25,
-  and the trial layouts of run 37 reached 2.43 to 3.17 ns, so a new layout
-  may miss the bar.
+* clk_pg insertion is 2.572 ns at slow on release 1.11's layout, with the
+  resistance that sign-off extracts, over the release's bar of 2.45 ns and
+  under the specification's 2.7 ns; skew is 0.494 ns and the registers'
+  spread 0.338 ns (run 39). Release 1.8's layout measures 2.535 ns the same
+  way. Layouts built after small changes in run 39 gave 2.46 to 3.12 ns at
+  the clock tree and ECO stages, and the one that met setup at sign-off was
+  kept.
+* One buffer input of the clk_ref reset tree sees a 0.466 ns transition at
+  slow, over the tree's bar of 0.41 ns, where the tree's top level reaches
+  the refresh toggle's clear across the block; the reset pins themselves see
+  0.119 ns or less (run 39).
 * One tree buffer of the band trees stays outside its band after
   legalization (run 20). Its net was not looked at.
 * The balance is set by the ECO on extracted wires, in whole buffers of about
@@ -1755,22 +1787,24 @@ result of good memories for each of them. The following stays open.
 Scan test
 ~~~~~~~~~
 
-* Transition test coverage is 89.98% with the faults that only the shift
-  exercises counted as detected, as the usual tools count them, and 86.57%
-  with them left out of the list (run 31), both over the 85% target. The
-  SRAM class (11,618 faults) and the masked class (1,496) bound it.
-* 30 of the 96 SRAM observation flops are masked at the capture pulse,
-  because they miss clk_pg's period on release 1.8's layout (run 30), and
-  the list of them follows this layout. A layout whose flow constraints time
-  the observation trees at 7.5 ns would remove the mask. The other 66 meet
-  the period with +0.076 ns or more at slow, the mode's thinnest setup
-  margin.
+* Transition test coverage is 88.95% with the faults that only the shift
+  exercises counted as detected, as the usual tools count them, and 85.26%
+  with them left out of the list (run 39; 89.98% and 86.57% on release 1.8's
+  layout), both over the 85% target. The SRAM class and the masked class,
+  larger with 56 observation flops masked, bound it.
+* 56 of the 96 SRAM observation flops are masked at the capture pulse,
+  because they miss clk_pg's period on release 1.11's layout (run 39; 30 on
+  release 1.8's), and the list of them follows the layout (``make
+  atspeed-misses``). A layout whose flow constraints time the observation
+  trees at 7.5 ns would remove the mask. The other 40 meet the period with
+  +0.006 ns or more at slow, the mode's thinnest setup margin.
 * The transition patterns launch nothing from a port and strobe no output,
   so the port paths are not tested at speed. The chip's own test covers them.
 * Bits 37 to 22 of u_mc0 have no scan bypass, because the microcode loop has
   no room for the gate. Their unknowns reach the u_sequencer clock gates in
   the second frame (*Osier-APG design review*, R99).
-* 401 stuck-at faults have neither a test nor a proof (run 31). The generator
+* 528 stuck-at faults (399 collapsed) have neither a test nor a proof
+  (run 39). The generator
   takes the padding bits of chains 6 and 7 as unknown, although the tester
   drives them at 0.
 * A fault that shows only unknowns from the unknown power-up state is
@@ -1794,9 +1828,16 @@ Scan test
   turn violations into unknowns fails at this flop (340 of the sample's
   37,730 bits); it must report the checks instead, or condition the D checks
   of sg13g2_sdfrbpq on SCE low.
-* The launch and capture windows draw up to 47.30 mW, over the workload
-  limit of 25.5 mW, and their dynamic drop was not computed (run 35). Shift
-  power is a static, typical-corner estimate over 20 stuck-at patterns.
+* The launch and capture windows draw up to 45.30 mW (mean 28.57 mW in
+  clk_pg's windows), over the workload limit of 25.5 mW, with a static drop
+  of 1.25% over the block's 1% share, and their dynamic drop was not computed
+  (run 39; 47.30 mW and 0.73% on release 1.8's layout, run 35). Shift power
+  is a static, typical-corner estimate over 20 stuck-at patterns.
+* In the stuck-at fault sample of run 39 the chain fault
+  u_mc1.u_test.observed[13] SCE stuck at 0 is seen by the chain test only as
+  unknowns, so the sample fails on it. The timed sample fails on four setup
+  reports at u_clock_control.access_address[3] in shift cycles whose pin it
+  could not name from the delay file.
 * No STIL reader other than our own has read either pattern file.
 * There are no path-delay, bridging, IDDQ or cell-aware patterns, no pattern
   compression, and no pattern pulses a reset.
@@ -1811,6 +1852,28 @@ Testbench
 * One drawn mutant survives, the same as in release 1.1: the mailbox busy
   flag cleared one clk_ring edge late when an MB_GO meets the answer. No read
   can see the difference, as *Osier-APG interface*, Mailbox shows.
+* The refresh checker treats a refresh that falls due near rst_ref_n as
+  optional and flags a late refresh only past a rounded-up interval, so it
+  sees neither a refresh lost at a reset nor one lost by saturation. The
+  reset cases count REF beats and the stop-restart test reads
+  owed_overflow at every STATUS read instead.
+* With REF_CTRL.enable clear, the first rst_ref_n of the sync case can add
+  one refresh beat, which the checker's allowance accepts without a note.
+* The first-cycle ring access case accepts either outcome for a frame in the
+  first cycle after rst_ring_n; the boundary cases of the ring run are the
+  strict check. The ring run prints 24 error lines on a design that fails all
+  its reset cases, one under the bench's limit of 25.
+* The stop-restart test reads the owed count about 1.2 us into each stop, so
+  a refresh due in that time counts in it, and 0.9% of its halts wait up to
+  13 cycles past their drawn point for refreshes to leave. It clears its
+  per-draw figures in the caller because Verilator 5.046 folded their
+  values across a loop that waits on the clock; other tests were not
+  searched for the same fault.
+* A clear of the ring's request toggle, write flag or halt request that
+  rst_ring_n's assertion meets inside a flop's setup window can leave the
+  toggle metastable and show the clk_pg end an extra change, with the write
+  flag possibly still set (*Osier-APG design review*, R126). A synchronized
+  clear left them unknown after a power-up reset, so none was built.
 
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1859,8 +1922,8 @@ What the block does not do
   microcode issues, one beat per cycle.
 * It does not refresh the DRAM while clk_pg is stopped, while rst_pg_n is low
   or while fmt_ready is held low. Owed refreshes leave first after a restart,
-  and a stop of 7 intervals or more can lose refreshes and set
-  owed_overflow.
+  and a stop that begins with k refreshes owed and lasts 7 - k intervals or
+  more can lose refreshes and set owed_overflow.
 * It does not keep its configuration across rst_pg_n.
 * It does not test the functional pins of u_mc0 and u_mc1 in its memory
   BIST, and it does not repair an SRAM: the macros have no spare rows or

@@ -381,6 +381,16 @@ that the settings hold back, all with free tracks.
      - none
      - 0 (KLayout)
      - 1.848
+   * - `39 <r39_release.rst>`_
+     - 488507a (release 1.11, a new layout, after eleven development
+       layouts)
+     - make signoff with ``--release``, clean checkout
+     - +0.006 (atspeed), +0.354 (func)
+     - 0
+     - +0.102
+     - none
+     - 0 (KLayout)
+     - 1.848
 
 Releases
 --------
@@ -460,9 +470,33 @@ SIGNOFF_FLAGS=--release``.
        layout held to its sums, 3,237 transition patterns with adjacent fill
        matching on the routed netlist; the crosstalk bound, the glitch bars
        and the capture power limit missed and listed
+   * - 1.11
+     - 488507a
+     - `39 <r39_release.rst>`_
+     - SIGNOFF PASS under the release bars with three modes (31 checks,
+       record 18 of 18), a new layout held to its sums, the reset crossing
+       mend with a failing-then-passing bench case for each defect, 1,443
+       stuck-at and 3,281 transition patterns matching on the routed
+       netlist; clk_pg insertion and one reset tree input over the release's
+       bars, the timed sample, the crosstalk bound, the glitch bars and the
+       capture power limit missed and listed
 
 Release notes
 -------------
+
+Release 1.11
+~~~~~~~~~~~~
+
+Release 1.11 (488507a, run 39) mends three reset defects at the clock-domain
+crossings (a refresh lost to rst_ref_n, a frame decoded from its middle after
+rst_ring_n, the mailbox answer cleared by rst_pg_n while the ring node took
+it) and a fourth that the first mend exposed (a write answered OK and then
+cancelled by rst_pg_n). It is a new layout from the RTL. The flow reads wire
+resistance as sign-off extracts it, gives each clock gate split by band a
+strong buffer and the reset trees' top nets the wide rule, and pads early
+clock leaves to within 0.25 ns. The stop-restart test draws its halts as the
+requirement states them, and the specification was corrected in sixteen
+places. Five review rows (R125 to R129) come with it.
 
 Release 1.10
 ~~~~~~~~~~~~
